@@ -1,0 +1,23 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+source flow/stage.sh
+
+out=build/synth
+mkdir -p $out
+files=$(grep -v '^\s*#' flow/rtl_files.txt | tr '\n' ' ')
+hash=$(stage_hash flow/synth.sh flow/rtl_files.txt $files)
+if stage_current $out/inputs.sha "$hash" $out/paita_top.json $out/stat.txt; then
+    echo "synth: inputs unchanged, keeping $out/paita_top.json"
+    exit 0
+fi
+rm -f $out/inputs.sha
+
+yosys -q -l $out/yosys.log -p "
+    read_slang -DSYNTHESIS $files --top paita_top;
+    synth_ecp5 -nowidelut -top paita_top -json $out/paita_top.json;
+    tee -q -o $out/stat.txt stat;
+    check -assert"
+
+python3 flow/utilization.py $out/stat.txt | tee $out/utilization.txt
+echo "$hash" > $out/inputs.sha
