@@ -1,0 +1,291 @@
+Clocks and resets
+=================
+
+The engine runs on eight clocks. A 25 MHz oscillator feeds two PLLs, which
+make the core, accumulator and SRAM clocks and one read capture clock per
+SRAM. The lidar head forwards the lane clock and the host drives the quad-SPI
+clock. ``rtl/top/clock_reset.sv`` holds both PLLs and every reset synchronizer,
+and ``rtl/top/io_shell.sv`` the lane clock buffer.
+
+=====================  ==============================  =========  ==========  =========
+Clock                  Source                          Frequency  Period      Network
+=====================  ==============================  =========  ==========  =========
+ref_clk                oscillator, ball A4             25 MHz     40 ns       primary
+lane_clk               lane_clk_p/n, PCLKT6_0          160 MHz    6.25 ns     primary
+core_clk               PLL 1 CLKOP                     112.5 MHz  8.889 ns    primary
+acc_clk                PLL 1 CLKOS                     75 MHz     13.333 ns   primary
+sram_clk               PLL 2 CLKOP                     125 MHz    8 ns        primary
+sram_a_capture_clk     PLL 2 CLKOS, 6.5 ns late        125 MHz    8 ns        primary
+sram_b_capture_clk     PLL 2 CLKOS2, 6.5 ns late       125 MHz    8 ns        primary
+qspi_sck               host, PCLKT7_1                  50 MHz     20 ns       primary
+=====================  ==============================  =========  ==========  =========
+
+The lane clock does not pass through a PLL, so its loss stops the lane domain
+instead of leaving a PLL running free. SCK runs only inside a transaction.
+
+PLL settings
+------------
+
+Both PLLs use CLKOP as feedback. The phase detector runs at
+``f_PFD = f_CLKI / CLKI_DIV``, which must lie between 3.125 and 400 MHz. The
+VCO runs at ``f_VCO = f_PFD * CLKFB_DIV * CLKOP_DIV``, between 400 and
+800 MHz, and each output at ``f_VCO / DIV``. An output lags CLKOP by
+``CPHASE - CLKOP_CPHASE + FPHASE / 8`` VCO periods, and ``CLKOP_CPHASE`` is
+``CLKOP_DIV - 1``.
+
+=======  ========  =====  =========  =========  =======  =================  ===  ======  ======
+PLL      CLKI_DIV  PFD    CLKFB_DIV  CLKOP_DIV  VCO      Output             DIV  CPHASE  FPHASE
+=======  ========  =====  =========  =========  =======  =================  ===  ======  ======
+PLL 1    2         12.5   9          4          450      CLKOP core_clk     4    3       0
+                                                         CLKOS acc_clk      6    5       0
+PLL 2    1         25     5          4          500      CLKOP sram_clk     4    3       0
+                                                         CLKOS capture A    4    6       2
+                                                         CLKOS2 capture B   4    6       2
+=======  ========  =====  =========  =========  =======  =================  ===  ======  ======
+
+PFD and VCO are in MHz. PLL 1 halves the reference, because 450 MHz from
+25 MHz with CLKOP_DIV 4 would need CLKFB_DIV 4.5. The Trellis PLL calculator
+(``ecppll``) picks a 562.5 MHz VCO for 112.5 MHz and then misses 75 MHz, so
+these settings are set by hand. A capture phase step is an eighth of the
+2 ns VCO period, 0.25 ns or 11.25 degrees. The parameters ``CAPTURE_A_STEPS``
+and ``CAPTURE_B_STEPS`` of ``clock_reset`` (26 each, 6.5 ns or 292.5 degrees)
+set the two capture phases, so each SRAM can be retimed alone once its board
+delays are measured.
+
+The loop filter attributes (``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8,
+``MFG_ENABLE_FILTEROPAMP`` 1, ``MFG_GMCREF_SEL`` 2) are the values that the
+Trellis calculator writes. nextpnr takes zero for any that is missing.
+
+PLL 1 is placed at ``EHXPLL_UL`` and PLL 2 at ``EHXPLL_UR``, between the two
+SRAM sides, by ``BEL`` attributes, so that the clock tree is the same from
+run to run. The reference clock also clocks the reset and lock logic, so
+nextpnr routes its pad through the fabric to a DCC and both PLLs take it from
+the primary network. The dedicated PLL input path of ball A4 is not used.
+nextpnr derives the PLL output constraints from the 25 MHz constraint on
+``ref_clk``.
+
+Lane capture
+------------
+
+The head forwards the 160 MHz clock centre-aligned, with each edge in the
+middle of a 3.125 ns line bit. The clock enters on PCLKT6_0 and reaches the
+IDDRX1F of each lane through a DCCA and the primary network. Each data input
+passes a DELAYG in ``SCLK_CENTERED`` mode, which nextpnr sets to 39 taps and
+which matches the insertion delay of the primary clock for a centre-aligned
+input (the generic DDR X1 receive interface on a primary clock of the ECP5
+high-speed I/O technical note). All seven pairs share the DQS group of bank 6
+rows 47 to 56, so the lanes see the same clock insertion.
+
+SRAM interface budget
+---------------------
+
+Both SRAMs are 2M x 18 pipelined no-bus-latency synchronous SRAMs. The budget
+below is derived once and holds for either SRAM. Times are in ns after the
+``sram_clk`` edge ``n`` at the I/O registers, the edge that launches an
+address. FPGA figures are speed grade 8 values from the Trellis timing
+database, as minimum to maximum. Figures marked assumed are not from a data
+sheet of a chosen part and must be replaced once the SRAM and the board are
+fixed.
+
+====================================================  ==============  ========
+Figure                                                Value           Source
+====================================================  ==============  ========
+ODDRX1F clock to output                               0.739 to 0.743  database
+PIO output register clock to output                   1.018           database
+PIO tristate register clock to output                 0.763           database
+LVCMOS18 output buffer                                1.441 to 1.734  database
+LVCMOS18 tristate to pad                              1.750 to 2.027  database
+LVCMOS18 input buffer                                 1.145 to 1.237  database
+PIO input register setup, hold                        0.317, 0.258    database
+PIO input register clock to output                    0.364           database
+skew between I/O registers on ``sram_clk``            0.15            assumed
+uncertainty, ``sram_clk`` to a capture clock          0.25            assumed
+board flight time, one way                            0.2 to 0.5      assumed
+flight time mismatch within one bus                   0.1             assumed
+SRAM clock to output tKQ, maximum                     2.6             assumed
+SRAM output hold tKQX, minimum                        1.0             assumed
+SRAM setup tS, hold tH (address, control, data)       1.2, 0.3        assumed
+SRAM output to high impedance tKQHZ, maximum          2.6             assumed
+====================================================  ==============  ========
+
+The SRAM figures are those of the 250 MHz speed class. The flight times stand
+for 30 to 75 mm of stripline.
+
+Write side
+~~~~~~~~~~
+
+The forwarded clock is ``sram_clk`` inverted. Its rising edge, SRAM edge
+``n``, leaves the pad at 4 + 0.739 + 1.441 = 6.18 to 6.48. The address and
+controls reach the pad at 2.46 to 2.75 and hold until the next
+edge launches new values at 10.46.
+
+The write data and drive enable of the data pins are registered on the
+capture clock at ``6.5``, because their PIO also holds the read capture
+register, and reach the pad at 8.96 to 9.25. They meet SRAM edge ``n + 1``
+at 14.18 to 14.48.
+
+Read side
+~~~~~~~~~
+
+A read command taken at SRAM edge ``n`` drives data after SRAM edge
+``n + 1``. At the FPGA pads they are valid from
+``8 + 6.48 + 0.5 + 2.6 + 0.5 = 18.08`` to ``8 + 6.18 + 8 + 0.2 + 1.0 + 0.2 =
+23.58``, and at the input registers from 19.31 to 24.72. With setup, hold and
+the 0.25 uncertainty the capture edge must fall between 19.88 and 24.22.
+
+Phase
+~~~~~
+
+With a capture phase of ``p`` after ``sram_clk``, the read capture takes the
+edge at ``16 + p``. The write hold at the SRAM needs ``p`` above 4.67, the
+read hold below 8.22, the read setup above 3.88 and the write setup below
+9.88. ``p = 6.5`` balances the two hold margins.
+
+====================================  ===========  ======
+Check                                 Time         Margin
+====================================  ===========  ======
+address and controls, setup at SRAM   6.18 edge    1.98
+address and controls, hold at SRAM    6.48 edge    3.43
+write data, setup at SRAM edge n + 1  14.18 edge   3.38
+write data, hold at SRAM edge n + 1   14.48 edge   1.83
+read capture, setup                   22.5 edge    2.62
+read capture, hold                    22.5 edge    1.72
+====================================  ===========  ======
+
+The drive enable turns the data pins on at 9.01 to 9.29 after the
+``sram_clk`` edge that presents it. After read data the SRAM lets go of the
+bus up to ``6.48 + 2.6 + 0.5 = 9.58`` after the ``sram_clk`` edge of the same
+cycle, so write data that directly follow read data can overlap the release
+by up to 0.57 ns. The controller leaves one deselect cycle between read data
+and write data.
+
+Transfer to ``sram_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read data are in the capture register 22.5 after edge ``n``. The next rising
+edge of ``sram_clk`` at 24 leaves too little time, so the controller takes
+them on the falling edge at 28 and then on the rising edge ``n + 4`` at 32.
+The capture register to falling edge path has ``28 - 22.5 - 0.25 = 5.25`` for
+clock to output, routing and setup. The next capture at 30.5 changes the data
+after the falling edge hold. Write data and enables cross the other way with
+``6.5 - 0.25 = 6.25`` from a ``sram_clk`` register to the PIO registers.
+
+Clock crossings
+---------------
+
+nextpnr relates two clocks only when they share a driver. It reports the
+delay of every path between two PLL outputs, or between a pin clock and a PLL
+output, and checks it against nothing. Each bound below is therefore held
+against the routed delay that nextpnr reports for the crossing (clock to
+output, routing and setup, the ``Max delay`` lines of its log) or against the
+SDF. Synchronizers use ``sync_bits`` (two stages) and ``reset_sync`` (three
+stages) from ``rtl/common``.
+
+==========================  =================================  =======================  ======  ==========================
+Crossing                    Signals                            Method                   Stages  Routed delay bound
+==========================  =================================  =======================  ======  ==========================
+lane to acc                 merged record FIFO                 Gray pointers            2       6.25 ns, the lane period
+lane to acc                 clock-present toggle               toggle                   2       13.3 ns, one acc period
+acc to lane                 lane enables and controls          quasi-static, toggle     2       13.3 ns, one acc period
+acc to core                 frame close request, acknowledge   toggle handshake         2       8.89 ns into core,
+                                                                                                13.3 ns into acc
+acc to core                 finished cell stream               FIFO, Gray pointers      2       8.89 ns, the core period
+acc to core                 frame record                       quasi-static, held       none    13.3 ns, one acc period
+                                                               until acknowledged
+core to acc                 pose tables                        dual-clock block RAM,    2       13.3 ns for the toggle
+                                                               commit toggle
+core to sram, sram to core  client requests and read data      FIFOs, Gray pointers     2       8 ns, the sram period
+sck to core                 register request                   quasi-static, toggle     2       20 ns for the request,
+                                                                                                8.89 ns for the toggle
+core to sck                 register answer                    quasi-static, toggle     2       8.89 ns
+sck to sram, sram to sck    memory bursts                      FIFOs, Gray pointers     2       8 ns, the sram period
+capture to sram             read data                          fixed phase, falling     1 + 1   5.25 ns
+                                                               then rising edge
+sram to capture             write data, drive enables          fixed phase              1       6.25 ns
+ref to all                  domain resets                      reset_sync               3       none
+ref to all                  PLL locks                          reset_sync, settle       3       none
+cs# to ref                  CS# state for the quad-SPI         sync_bits                2       none
+                            release
+ref to sck                  quad-SPI reset                     released while CS#       none    10 ns
+                                                               is high
+==========================  =================================  =======================  ======  ==========================
+
+For a Gray-coded pointer the bound is the smaller period of the two clocks,
+which keeps the skew between pointer bits below it. For a quasi-static bus
+the source launches the toggle one source clock after the bus, and the bus
+must settle within that clock. The quad-SPI reset is released only while CS#
+is high, when SCK gives no edges. Its bound is the CS# setup time of the host
+before the first SCK edge, assumed to be at least half an SCK period. Reset
+and lock synchronizers assert asynchronously and release inside their own
+domain, where nextpnr times the release.
+
+Resets
+------
+
+Every domain reset is asserted asynchronously and released synchronously by
+``reset_sync`` on the domain's own clock, three edges after the last source
+clears. The soft reset bits are CONTROL bits 8 to 13 of ``interface.rst``.
+They are levels, must come straight from flops and are reset by the board
+reset only, because a bit reset by its own domain would hold that domain in
+reset for ever.
+
+=======  ===========  ==========================================================
+Domain   Clock        Held in reset by
+=======  ===========  ==========================================================
+ref      ref_clk      board reset
+lane     lane_clk     board reset, bit 8, the clock monitor hold, PLL 1 not settled
+acc      acc_clk      board reset, bit 9, PLL 1 not settled
+core     core_clk     board reset, bit 10, PLL 1 not settled
+sram_a   sram_clk     board reset, bit 11, PLL 2 not settled
+sram_b   sram_clk     board reset, bit 12, PLL 2 not settled
+qspi     sck          board reset, bit 13, released on ref_clk (below)
+=======  ===========  ==========================================================
+
+A PLL is settled once its LOCK, synchronized to ``ref_clk``, has been high for
+256 reference cycles (10.24 us). It is unsettled at once when LOCK falls. The
+lane domain waits for PLL 1 too, because the clock monitor that holds it
+while the lane clock is absent runs on ``acc_clk``. The lane reset also needs
+lane clock edges to release, so the domain stays in reset while the clock is
+absent. ``core_pll_locked`` and ``sram_pll_locked`` give the settled state on
+``ref_clk``.
+
+Quad-SPI reset
+~~~~~~~~~~~~~~
+
+The quad-SPI domain has two outputs of ``clock_reset``.
+
+==============  ===================================================================
+Signal          Behaviour
+==============  ===================================================================
+qspi_reset      set at once by the board reset or bit 13, cleared on a ``ref_clk``
+                edge at which CS#, through two stages, reads high
+qspi_admit      cleared at once by ``qspi_reset``, set by the falling edge of CS#
+                while ``qspi_reset`` is low
+==============  ===================================================================
+
+The quad-SPI target clears its protocol logic asynchronously while CS# is
+high. It serves a transaction only when ``qspi_admit`` is high, and for any
+other it drives nothing, ignores the transaction whole and counts it refused.
+CS# reaches ``ref_clk`` two to three reference edges late, so the release can
+land just after CS# has fallen. The transaction that began first is then not
+admitted, because ``qspi_admit`` took the reset state at the falling edge.
+When the release and the falling edge coincide, the admit flop can go
+metastable and has until the first SCK edge to settle. State of the target
+that outlives a transaction is written only in admitted transactions,
+because a release that lands inside a transaction reaches its flops with SCK
+running. A reset in the middle of a transaction clears ``qspi_admit`` at
+once, which refuses the rest of it.
+
+The host reaches CONTROL through the quad-SPI port, so bit 13 must act as a
+pulse. A level would keep the port in reset until a board reset.
+
+Simulation
+----------
+
+``rtl/top/sim/pll_sim.sv`` replaces ``rtl/top/pll.sv`` in simulation. Its
+clocks run free from time zero at the nominal rates, with the capture clocks
+``CAPTURE_x_STEPS * 0.25 ns`` after ``sram_clk``, and each lock rises after
+64 reference edges. It needs a time precision of 1 ps.
+``rtl/top/sim/ecp5_io_sim.sv`` models the I/O primitives of the shell without
+delay. ``tests/pins`` simulates the shell and ``clock_reset`` with both files
+in Icarus Verilog and Verilator.
