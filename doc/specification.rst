@@ -198,8 +198,10 @@ At most two frames are decided and not yet closed, so the decision of frame
 (16 epochs), which keeps that wait out of normal operation.
 
 A commit for frame ``j`` is accepted only when ``j`` is one or two frames
-after the last decided frame. Any other commit is refused and shown in
-``POSE_STATUS``.
+after the last decided frame and at most two frames after the oldest open
+frame, so it never writes the slot of a decided frame. Any other commit is
+refused and shown in ``POSE_STATUS``. Before the first decision the last
+decided frame reads as 0xFFFF.
 
 Banks and drops
 ~~~~~~~~~~~~~~~
@@ -452,7 +454,12 @@ Frame result
 ------------
 
 When a frame's map, archive and fix record are in SRAM B, ``LAST_FRAME`` is
-updated and the ``frame_done`` interrupt is raised. The frame flags are:
+updated and the ``frame_done`` interrupt is raised. The record counts the
+returns accepted, which are those written to the grid, and the returns
+dropped for a reason that belongs to the frame: lane barred, no table, bank
+held, no return, outside the table and outside the grid. Late and
+out-of-range returns belong to no frame and are only counted globally. The
+frame flags are:
 
 =====  ==============  ===================================================
 Bit    Flag            Meaning
