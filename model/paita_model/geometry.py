@@ -1,0 +1,117 @@
+from dataclasses import dataclass
+
+import numpy as np
+
+GRID_SIZE = 128
+MASK30 = (1 << 30) - 1
+
+ACCEPTED = 0
+NO_RETURN = 1
+OUTSIDE_TABLE = 2
+OUTSIDE_GRID = 3
+
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return np.clip(value, low, high)
+
+
+def signed30(value):
+    value = np.asarray(value, dtype=np.int64) & MASK30
+    return np.where(value >= (1 << 29), value - (1 << 30), value)
+
+
+@dataclass
+class PoseTable:
+    t0: int
+    spacing_log2: int
+    count: int
+    position: np.ndarray
+    rotation: np.ndarray
+    tile: int = 0
+    window_x: int = 0
+    window_y: int = 0
+
+    def __post_init__(self):
+        self.position = np.asarray(self.position, dtype=np.int64).reshape(-1, 3)
+        self.rotation = np.asarray(self.rotation, dtype=np.int64).reshape(-1, 3, 3)
+        if not 14 <= self.spacing_log2 <= 24:
+            raise ValueError(f"spacing_log2 {self.spacing_log2} outside 14 to 24")
+        if not 2 <= self.count <= 8:
+            raise ValueError(f"sample count {self.count} outside 2 to 8")
+        if self.position.shape[0] < self.count or self.rotation.shape[0] < self.count:
+            raise ValueError("pose table holds fewer samples than its count")
+        if np.any(np.abs(self.rotation) >= (1 << 17)):
+            raise ValueError("rotation entry does not fit 18 bits")
+        if np.any(np.abs(self.position) >= (1 << 31)):
+            raise ValueError("position does not fit 32 bits")
+
+    @classmethod
+    def from_dict(cls, table):
+        return cls(t0=int(table["t0"]), spacing_log2=int(table["spacing_log2"]),
+                   count=int(table["count"]), position=table["T"], rotation=table["R"],
+                   tile=int(table.get("tile", 0)), window_x=int(table["window_x"]),
+                   window_y=int(table["window_y"]))
+
+    def to_dict(self):
+        return dict(t0=int(self.t0), spacing_log2=int(self.spacing_log2), count=int(self.count),
+                    tile=int(self.tile), window_x=int(self.window_x), window_y=int(self.window_y),
+                    T=self.position.tolist(), R=self.rotation.reshape(-1, 9).tolist())
+
+
+def beam_table(beams):
+    beams = np.asarray(beams, dtype=np.int64).reshape(1024, 3)
+    if np.any(np.abs(beams) >= (1 << 17)):
+        raise ValueError("beam component does not fit 18 bits")
+    return beams
+
+
+def transform(table, engine_time, distance, beam, beams):
+    """Pose interpolation and return transform.
+
+    Returns (reason, cell, elevation) with cell = cell_y * 128 + cell_x; cell and
+    elevation are valid where reason is ACCEPTED.
+    """
+    engine_time = np.asarray(engine_time, dtype=np.int64)
+    distance = np.asarray(distance, dtype=np.int64)
+    beam = np.asarray(beam, dtype=np.int64)
+    reason = np.full(engine_time.size, ACCEPTED, dtype=np.int64)
+    cell = np.zeros(engine_time.size, dtype=np.int64)
+    elevation = np.zeros(engine_time.size, dtype=np.int64)
+
+    reason[distance == 0] = NO_RETURN
+    shift = table.spacing_log2
+    delta = signed30(engine_time - table.t0)
+    inside = (delta >= 0) & (delta < (table.count - 1) << shift)
+    reason[(reason == ACCEPTED) & ~inside] = OUTSIDE_TABLE
+    work = np.flatnonzero(reason == ACCEPTED)
+    if work.size == 0:
+        return reason, cell, elevation
+
+    delta = delta[work]
+    index = delta >> shift
+    alpha = ((delta & ((1 << shift) - 1)) << 16) >> shift
+
+    # interpolated pose
+    r_low = table.rotation[index]
+    r_step = saturate(table.rotation[index + 1] - r_low, 18)
+    rotation = r_low + ((alpha[:, None, None] * r_step) >> 16)
+    t_low = table.position[index]
+    t_step = saturate(table.position[index + 1] - t_low, 18)
+    position = t_low + ((alpha[:, None] * t_step) >> 16)
+
+    # beam vector scaled by range
+    vector = saturate((distance[work, None] * beams[beam[work]]) >> 16, 18)
+
+    point = position + (np.einsum("nkj,nj->nk", rotation, vector) >> 16)
+    cell_x = point[:, 0] >> 5
+    cell_y = point[:, 1] >> 5
+    z = point[:, 2]
+    outside = (cell_x < 0) | (cell_x >= GRID_SIZE) | (cell_y < 0) | (cell_y >= GRID_SIZE) \
+        | (z < 0) | (z > 0xFFFF)
+    reason[work[outside]] = OUTSIDE_GRID
+    keep = work[~outside]
+    cell[keep] = cell_y[~outside] * GRID_SIZE + cell_x[~outside]
+    elevation[keep] = z[~outside]
+    return reason, cell, elevation
