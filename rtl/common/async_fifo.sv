@@ -27,24 +27,30 @@ module async_fifo #(
         return value ^ (value >> 1);
     endfunction
 
-    // write side
-    wire write_fire = write_valid && write_ready;
-    wire [DEPTH_LOG2:0] write_binary_next = write_binary + 1'b1;
+    // write side, full flag registered from the next pointer
+    logic write_full;
+    wire write_fire = write_valid && !write_full;
+    wire [DEPTH_LOG2:0] write_binary_next = write_binary + {{DEPTH_LOG2{1'b0}}, write_fire};
+    wire [DEPTH_LOG2:0] write_gray_next = to_gray(write_binary_next);
+    wire write_full_next = write_gray_next ==
+        {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_at_write[DEPTH_LOG2-2:0]};
 
-    assign write_ready = !write_reset &&
-        (write_gray != {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_at_write[DEPTH_LOG2-2:0]});
+    assign write_ready = !write_full;
 
     always_ff @(posedge write_clk) begin
         if (write_fire) storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
     end
 
+    // full while in reset, so nothing is written before the pointers are known
     always_ff @(posedge write_clk or posedge write_reset) begin
         if (write_reset) begin
             write_binary <= '0;
             write_gray <= '0;
-        end else if (write_fire) begin
+            write_full <= 1'b1;
+        end else begin
             write_binary <= write_binary_next;
-            write_gray <= to_gray(write_binary_next);
+            write_gray <= write_gray_next;
+            write_full <= write_full_next;
         end
     end
 
@@ -52,20 +58,25 @@ module async_fifo #(
         .clk(write_clk), .reset(write_reset), .data_in(read_gray), .data_out(read_gray_at_write)
     );
 
-    // read side
-    wire read_fire = read_valid && read_ready;
-    wire [DEPTH_LOG2:0] read_binary_next = read_binary + 1'b1;
+    // read side, empty flag registered from the next pointer
+    logic read_empty;
+    wire read_fire = read_ready && !read_empty;
+    wire [DEPTH_LOG2:0] read_binary_next = read_binary + {{DEPTH_LOG2{1'b0}}, read_fire};
+    wire [DEPTH_LOG2:0] read_gray_next = to_gray(read_binary_next);
+    wire read_empty_next = read_gray_next == write_gray_at_read;
 
-    assign read_valid = !read_reset && (read_gray != write_gray_at_read);
+    assign read_valid = !read_empty;
     assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
 
     always_ff @(posedge read_clk or posedge read_reset) begin
         if (read_reset) begin
             read_binary <= '0;
             read_gray <= '0;
-        end else if (read_fire) begin
+            read_empty <= 1'b1;
+        end else begin
             read_binary <= read_binary_next;
-            read_gray <= to_gray(read_binary_next);
+            read_gray <= read_gray_next;
+            read_empty <= read_empty_next;
         end
     end
 

@@ -1,0 +1,66 @@
+# lane_merge, out of context
+
+The merge was synthesized and placed alone with its lane side at 213 MHz and
+its acc side at 100 MHz, a third above the 160 MHz and 75 MHz clocks.
+
+```
+yosys -p "read_slang rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv rtl/lane/lane_merge.sv --top lane_merge; synth_ecp5 -nowidelut -top lane_merge -json build/lane/ooc/lane_merge/lane_merge.json"
+nextpnr-ecp5 --85k --package CABGA381 --json build/lane/ooc/lane_merge/lane_merge.json --out-of-context --placer static --pre-pack build/lane/ooc/lane_merge/clocks.py --report build/lane/ooc/lane_merge/report.json --timing-allow-fail
+```
+
+`clocks.py` holds `ctx.addClock("lane_clk", 213)` and
+`ctx.addClock("acc_clk", 100)`. No `--speed` was given, so nextpnr timed its
+default speed grade 6.
+
+| Figure | Value |
+|---|---|
+| Fmax, lane_clk | 159.08 MHz (target 213 MHz, missed) |
+| Fmax, acc_clk | 197.20 MHz (target 100 MHz) |
+| Fmax at `--speed 8` | 175.75 MHz lane, 268.17 MHz acc |
+| LUT4 (synthesis) | 497 |
+| CCU2C (synthesis) | 34 |
+| TRELLIS_DPR16X4 | 126 |
+| TRELLIS_COMB (placed) | 1,355 |
+| TRELLIS_FF | 635 |
+| DP16KD | 0 |
+| MULT18X18D | 0 |
+
+The distributed RAM holds the six lane queues (90 cells, four entries of 59
+bits each), the arrival-order queue (4) and the 32 by 64 bit record FIFO
+(32).
+
+The lane side misses because of the shared `async_fifo`. Its write enable is
+the full compare of the Gray pointers, taken in the same clock and fanned out
+to the write enable of all 32 RAM cells:
+
+```
+clk-to-q   0.52   0.52  record_fifo.write_gray
+routing    0.88   1.41
+logic      0.24 ... 0.24  three LUTs, write_ready
+routing    1.33   4.49
+logic      0.24   4.73  write_valid and write_ready
+routing    1.16   5.89
+setup      0.39   6.29  record_fifo.storage WRE
+```
+
+The merge cannot cut this path from outside. A trial with a local copy of
+the FIFO whose full flag is registered from the next write pointer reached
+176.80 MHz, and its worst path then was that pointer's increment and Gray
+conversion, also inside the FIFO. The unit needs a FIFO with a registered
+full flag and a precomputed next Gray pointer to reach 213 MHz. The lane
+clock itself is 160 MHz, which the speed 8 run clears.
+
+## Fixes
+
+| Run | Worst path | Change | Fmax, lane |
+|---|---|---|---|
+| 1 | lowest-lane grant by carry, lane queue read, into the FIFO write | server in two phases, one event every second clock | 117.98 MHz |
+| 2 | order queue level and lane grant, into the server | grant and remainder by LUT, queue levels as thermometer codes, drops counted in stages | 166.92 MHz |
+| 3 | FIFO write enable, above | drop check of the FIFO write registered | 155.45 MHz |
+| 4 | FIFO write enable | lane queue heads copied to registers every clock | 159.08 MHz |
+
+Runs 3 and 4 differ only in placement on the FIFO path. With the trial FIFO,
+run 3 showed the lane queue read as the worst path (185 MHz), which run 4
+removed.
+
+Hold timing was not checked in these runs.
