@@ -39,6 +39,7 @@ seeds: $(BUILD)/synth/paita_top.json constraints/paita.lpf
 
 model:
 	protocol/run.sh
+	$(PYTHON) -m pytest -q tests/protocol
 
 accuracy:
 	$(PYTHON) -m paita_model.accuracy --scenes 200 --out runs/accuracy

@@ -1,9 +1,5 @@
--- grid accumulator read-modify-write pipeline, one rule per acc clock edge
---
--- Widths are narrowed so that saturation is reached: the count has 2 bits
--- instead of 12 and the elevation 2 bits instead of 16, and the sum keeps
--- their total width (4 bits instead of 28), so all ones is never a real sum.
-
+-- widths are narrowed so that saturation is reached. The sum keeps the width
+-- of count plus elevation, as in the design, so all ones is never a real sum
 const
   CELL_COUNT: 2;
   COUNT_MAX: 3;
@@ -35,7 +31,7 @@ type
     word: Word;
   end;
 
-  -- exact total of the returns to one cell, COUNT_MAX + 1 meaning saturated
+  -- exact total of the returns to the tracked cell, COUNT_MAX + 1 once saturated
   Total: record
     count: 0..COUNT_MAX+1;
     sum: 0..TOTAL_SUM_MAX;
@@ -43,9 +39,14 @@ type
 
   BankState: enum { OPEN, CLOSED, FINISHING };
 
+-- data are kept for the one cell that the start state picks, and every other
+-- cell carries its address only
 var
-  ram: array [Bank] of array [Cell] of Word;
+  tracked_bank: Bank;
+  tracked_cell: Cell;
+  reference: Total;
 
+  ram: array [Bank] of array [Cell] of Word;
   stage_a: LidarReturn;
   stage_b: LidarReturn;
   read_data: Word;
@@ -57,35 +58,20 @@ var
   finish_bank: Bank;
   finish_cell: Cell;
 
-  reference: array [Bank] of array [Cell] of Total;
-
-function Accumulate(old: Word; elevation: Elevation): Word;
-var result: Word;
+function Tracked(bank: Bank; cell: Cell): boolean;
 begin
-  if old.count = 0 & old.sum = SUM_ONES then
-    result := old;
-  elsif old.count = COUNT_MAX then
-    result.count := 0;
-    result.sum := SUM_ONES;
-  else
-    result.count := old.count + 1;
-    result.sum := old.sum + elevation;
-  endif;
-  return result;
+  return bank = tracked_bank & cell = tracked_cell;
 end;
 
 function Agrees(word: Word; total: Total): boolean;
 begin
-  if total.count > COUNT_MAX then
+  if isundefined(word.count) then
+    return false;
+  elsif total.count > COUNT_MAX then
     return word.count = 0 & word.sum = SUM_ONES;
   else
     return word.count = total.count & word.sum = total.sum;
   endif;
-end;
-
-function Matches(write: Write; item: LidarReturn): boolean;
-begin
-  return !isundefined(write.bank) & write.bank = item.bank & write.cell = item.cell;
 end;
 
 function Holds(item: LidarReturn; bank: Bank): boolean;
@@ -93,26 +79,32 @@ begin
   return !isundefined(item.bank) & item.bank = bank;
 end;
 
-procedure ClearWord(var word: Word);
+function Matches(write: Write; item: LidarReturn): boolean;
 begin
-  word.count := 0;
-  word.sum := 0;
+  return !isundefined(write.bank) & write.bank = item.bank & write.cell = item.cell;
 end;
 
-procedure ClearTotal(var total: Total);
+procedure Accumulate(var word: Word; elevation: Elevation);
 begin
-  total.count := 0;
-  total.sum := 0;
+  if word.count = 0 & word.sum = SUM_ONES then
+    -- saturated cells stay saturated
+  elsif word.count = COUNT_MAX then
+    word.count := 0;
+    word.sum := SUM_ONES;
+  else
+    word.count := word.count + 1;
+    word.sum := word.sum + elevation;
+  endif;
 end;
 
-procedure AddReturn(var total: Total; elevation: Elevation);
+procedure AddToReference(elevation: Elevation);
 begin
-  if total.count = COUNT_MAX then
-    total.count := COUNT_MAX + 1;
-    undefine total.sum;
-  elsif total.count < COUNT_MAX then
-    total.count := total.count + 1;
-    total.sum := total.sum + elevation;
+  if reference.count = COUNT_MAX then
+    reference.count := COUNT_MAX + 1;
+    undefine reference.sum;
+  elsif reference.count < COUNT_MAX then
+    reference.count := reference.count + 1;
+    reference.sum := reference.sum + elevation;
   endif;
 end;
 
@@ -120,16 +112,16 @@ procedure Edge(stall: boolean; close: boolean);
 var
   old: Word;
   result: Write;
-  before: array [Bank] of array [Cell] of Word;
-  finishing: boolean;
   handoff: array [Bank] of boolean;
+  finishing: boolean;
+  finished: Word;
 begin
-  -- hand-off once no return of the bank is left ahead of stage c
+  -- hand-off decision on the registered state
   for bank: Bank do
     handoff[bank] := bank_state[bank] = CLOSED & !Holds(stage_a, bank) & !Holds(stage_b, bank);
   endfor;
 
-  -- stage b, merge with writes still in flight
+  -- stage b merge, newest write first
   if !isundefined(stage_b.bank) then
     if Matches(stage_c, stage_b) then
       old := stage_c.word;
@@ -140,39 +132,48 @@ begin
     endif;
     result.bank := stage_b.bank;
     result.cell := stage_b.cell;
-    result.word := Accumulate(old, stage_b.elevation);
+    if Tracked(stage_b.bank, stage_b.cell) then
+      if isundefined(old.count) then
+        error "merge took the data of another cell";
+      endif;
+      Accumulate(old, stage_b.elevation);
+      result.word := old;
+    endif;
   endif;
 
-  -- port b write
-  before := ram;
-  if !isundefined(stage_c.bank) then
-    if bank_state[stage_c.bank] = FINISHING then
-      error "accumulator write to a bank the finisher holds";
-    endif;
-    ram[stage_c.bank][stage_c.cell] := stage_c.word;
-  endif;
-
-  -- finisher, one cell per clock on both ports of the closed bank
-  finishing := !isundefined(finish_cell) & !stall;
-  if finishing then
-    if !isundefined(stage_c.bank) & stage_c.bank = finish_bank then
-      error "two writers on port b";
-    endif;
-    if Holds(stage_a, finish_bank) then
-      error "two readers on port a";
-    endif;
-    if !Agrees(before[finish_bank][finish_cell], reference[finish_bank][finish_cell]) then
-      error "finisher read differs from the reference";
-    endif;
-    ClearWord(ram[finish_bank][finish_cell]);
-    ClearTotal(reference[finish_bank][finish_cell]);
-  endif;
-
-  -- port a read, old data when port b writes the same word this edge
+  -- port a samples stage a and returns the word as it was before this edge
   if !isundefined(stage_a.bank) then
-    read_data := before[stage_a.bank][stage_a.cell];
+    read_data := ram[stage_a.bank][stage_a.cell];
   else
     undefine read_data;
+  endif;
+
+  -- finisher reads and clears one cell per clock on both ports of its bank
+  finishing := !isundefined(finish_bank) & !stall;
+  if finishing then
+    if Holds(stage_a, finish_bank) then
+      error "port a of a held bank used by the accumulator";
+    endif;
+    if !isundefined(stage_c.bank) & stage_c.bank = finish_bank then
+      error "port b of a held bank used by the accumulator";
+    endif;
+    if Tracked(finish_bank, finish_cell) then
+      finished := ram[finish_bank][finish_cell];
+      ram[finish_bank][finish_cell].count := 0;
+      ram[finish_bank][finish_cell].sum := 0;
+      if !Agrees(finished, reference) then
+        error "finisher read differs from the reference";
+      endif;
+      reference.count := 0;
+      reference.sum := 0;
+    endif;
+  endif;
+
+  -- port b write of stage c
+  if !isundefined(stage_c.bank) then
+    if Tracked(stage_c.bank, stage_c.cell) then
+      ram[stage_c.bank][stage_c.cell] := stage_c.word;
+    endif;
   endif;
 
   -- pipeline registers
@@ -181,7 +182,7 @@ begin
   stage_b := stage_a;
   undefine stage_a;
 
-  -- bank hand-off
+  -- bank release, hand-off and close
   if finishing then
     if finish_cell = CELL_COUNT - 1 then
       bank_state[finish_bank] := OPEN;
@@ -192,7 +193,7 @@ begin
     endif;
   endif;
   for bank: Bank do
-    if isundefined(finish_cell) & handoff[bank] then
+    if isundefined(finish_bank) & handoff[bank] then
       bank_state[bank] := FINISHING;
       finish_bank := bank;
       finish_cell := 0;
@@ -204,28 +205,34 @@ begin
   endif;
 end;
 
-startstate "empty grid"
-begin
-  for bank: Bank do
-    for cell: Cell do
-      ClearWord(ram[bank][cell]);
-      ClearTotal(reference[bank][cell]);
+ruleset bank: Bank; cell: Cell do
+  startstate "empty grid"
+  begin
+    tracked_bank := bank;
+    tracked_cell := cell;
+    reference.count := 0;
+    reference.sum := 0;
+    undefine ram;
+    ram[bank][cell].count := 0;
+    ram[bank][cell].sum := 0;
+    undefine stage_a;
+    undefine stage_b;
+    undefine read_data;
+    undefine stage_c;
+    undefine stage_d;
+    for other: Bank do
+      bank_state[other] := OPEN;
     endfor;
-    bank_state[bank] := OPEN;
-  endfor;
-  oldest := 0;
-  undefine stage_a;
-  undefine stage_b;
-  undefine read_data;
-  undefine stage_c;
-  undefine stage_d;
-  undefine finish_bank;
-  undefine finish_cell;
+    oldest := 0;
+    undefine finish_bank;
+    undefine finish_cell;
+  end;
 end;
 
+-- inputs of one clock: an optional return, a frame close and a finisher stall
 ruleset stall: boolean; close: boolean do
-  rule "no return"
-    (!stall | !isundefined(finish_cell)) & (!close | bank_state[oldest] = OPEN)
+  rule "idle"
+    (!stall | !isundefined(finish_bank)) & (!close | bank_state[oldest] = OPEN)
   ==>
   begin
     Edge(stall, close);
@@ -234,23 +241,23 @@ ruleset stall: boolean; close: boolean do
   ruleset bank: Bank; cell: Cell; elevation: Elevation do
     rule "return"
       bank_state[bank] = OPEN &
-      (!stall | !isundefined(finish_cell)) & (!close | bank_state[oldest] = OPEN)
+      (!stall | !isundefined(finish_bank)) & (!close | bank_state[oldest] = OPEN)
     ==>
     begin
       Edge(stall, close);
       stage_a.bank := bank;
       stage_a.cell := cell;
       stage_a.elevation := elevation;
-      AddReturn(reference[bank][cell], elevation);
+      if Tracked(bank, cell) then
+        AddToReference(elevation);
+      endif;
     end;
   end;
 end;
 
 invariant "idle grid equals the reference"
-  (!isundefined(stage_a.bank) | !isundefined(stage_b.bank) | !isundefined(stage_c.bank)) |
-  forall bank: Bank do forall cell: Cell do
-    Agrees(ram[bank][cell], reference[bank][cell])
-  end end;
+  !isundefined(stage_a.bank) | !isundefined(stage_b.bank) | !isundefined(stage_c.bank) |
+  Agrees(ram[tracked_bank][tracked_cell], reference);
 
 liveness "every closed bank is released"
   bank_state[0] = OPEN & bank_state[1] = OPEN;
