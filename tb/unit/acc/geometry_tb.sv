@@ -1,0 +1,451 @@
+module geometry_tb;
+
+    logic             clk = 1'b0;
+    logic             reset = 1'b1;
+
+    logic             return_valid = 1'b0;
+    logic             return_ready;
+    logic [29:0]      return_time = '0;
+    logic [16:0]      return_range = '0;
+    logic [9:0]       return_beam = '0;
+    logic [2:0]       return_lane = '0;
+    logic             return_bank = 1'b0;
+    logic [1:0]       return_slot = '0;
+
+    logic [2:0][29:0] slot_t0 = '0;
+    logic [2:0][4:0]  slot_spacing_log2 = '0;
+    logic [2:0][3:0]  slot_count = '0;
+
+    logic             pose_read_enable;
+    logic [4:0]       pose_read_address;
+    logic [257:0]     pose_read_data = '0;
+    logic             beam_read_enable;
+    logic [9:0]       beam_read_address;
+    logic [53:0]      beam_read_data = '0;
+
+    logic             write_valid;
+    logic             write_bank;
+    logic [13:0]      write_cell;
+    logic [15:0]      write_elevation;
+    logic [1:0]       busy;
+    logic [5:0]       count_accepted;
+    logic             count_no_return;
+    logic             count_outside_table;
+    logic             count_outside_grid;
+    logic             drop_bank;
+
+    return_geometry dut (.*);
+
+    always #5 clk = !clk;
+
+    // table memories, one registered read each
+    logic [257:0] pose_memory [32];
+    logic [53:0]  beam_memory [1024];
+
+    always_ff @(posedge clk) begin
+        if (pose_read_enable) pose_read_data <= pose_memory[pose_read_address];
+        if (beam_read_enable) beam_read_data <= beam_memory[beam_read_address];
+    end
+
+    // reference transform
+    localparam int WRITE = 0;
+    localparam int NO_RETURN = 1;
+    localparam int OUTSIDE_TABLE = 2;
+    localparam int OUTSIDE_GRID = 3;
+
+    typedef struct {
+        int          outcome;
+        logic        bank;
+        logic [2:0]  lane;
+        logic [13:0] cell_index;
+        logic [15:0] elevation;
+    } result_t;
+
+    function automatic longint floor_shift(longint value, int shift);
+        return value >>> shift;
+    endfunction
+
+    function automatic longint saturate(longint value, int bits);
+        longint high = (64'sd1 <<< (bits - 1)) - 1;
+        longint low = -(64'sd1 <<< (bits - 1));
+        if (value > high) return high;
+        if (value < low) return low;
+        return value;
+    endfunction
+
+    function automatic longint entry_of(logic [257:0] sample, int entry);
+        if (entry < 9) return longint'(signed'(sample[96 + 18*entry +: 18]));
+        return longint'(signed'(sample[32*(entry-9) +: 32]));
+    endfunction
+
+    function automatic result_t reference(logic [29:0] time_value, logic [16:0] range_value,
+                                          logic [9:0] beam, logic bank, logic [1:0] slot);
+        result_t result;
+        longint t0 = longint'(slot_t0[slot]);
+        longint spacing = longint'(slot_spacing_log2[slot]);
+        longint count = longint'(slot_count[slot]);
+        longint offset;
+        longint sample;
+        longint alpha;
+        longint interpolated [12];
+        longint vector [3];
+        longint position [3];
+        result.bank = bank;
+        result.cell_index = '0;
+        result.elevation = '0;
+
+        offset = longint'(time_value) - t0;
+        offset = offset & 64'h3FFF_FFFF;
+        if (offset >= 64'sh2000_0000) offset = offset - 64'sh4000_0000;
+
+        if (range_value == 17'd0) begin
+            result.outcome = NO_RETURN;
+            return result;
+        end
+        if (count < 2 || count > 8 || spacing < 14 || spacing > 24 ||
+            offset < 0 || offset >= (count - 1) * (64'sd1 <<< spacing)) begin
+            result.outcome = OUTSIDE_TABLE;
+            return result;
+        end
+
+        sample = offset >>> spacing;
+        alpha = ((offset & ((64'sd1 <<< spacing) - 1)) * 65536) >>> spacing;
+        for (int e = 0; e < 12; e++) begin
+            longint low = entry_of(pose_memory[{slot, 3'(sample)}], e);
+            longint high = entry_of(pose_memory[{slot, 3'(sample + 1)}], e);
+            longint delta = saturate(high - low, 18);
+            interpolated[e] = low + floor_shift(alpha * delta, 16);
+        end
+        for (int j = 0; j < 3; j++) begin
+            vector[j] = saturate(floor_shift(longint'(range_value) * longint'(signed'(beam_memory[beam][18*j +: 18])), 16), 18);
+        end
+        for (int k = 0; k < 3; k++) begin
+            longint sum = 0;
+            for (int j = 0; j < 3; j++) sum += interpolated[3*k + j] * vector[j];
+            position[k] = interpolated[9 + k] + floor_shift(sum, 16);
+        end
+
+        if (floor_shift(position[0], 5) < 0 || floor_shift(position[0], 5) > 127 ||
+            floor_shift(position[1], 5) < 0 || floor_shift(position[1], 5) > 127 ||
+            position[2] < 0 || position[2] > 65535) begin
+            result.outcome = OUTSIDE_GRID;
+            return result;
+        end
+        result.outcome = WRITE;
+        result.cell_index = 14'(floor_shift(position[1], 5) * 128 + floor_shift(position[0], 5));
+        result.elevation = 16'(position[2]);
+        return result;
+    endfunction
+
+    // table generation
+    function automatic logic [17:0] random_18(int magnitude);
+        return 18'($urandom_range(0, 2 * magnitude) - magnitude);
+    endfunction
+
+    task automatic fill_slot(int slot, bit wild);
+        slot_t0[slot] = 30'($urandom);
+        slot_spacing_log2[slot] = 5'($urandom_range(14, 24));
+        slot_count[slot] = 4'($urandom_range(2, 8));
+        for (int i = 0; i < 8; i++) begin
+            logic [257:0] sample = '0;
+            for (int e = 0; e < 9; e++) begin
+                sample[96 + 18*e +: 18] = wild ? 18'($urandom) : random_18(65536);
+            end
+            if (wild) begin
+                sample[95:0] = {$urandom, $urandom, $urandom};
+            end else begin
+                sample[31:0] = 32'($urandom_range(0, 4095));
+                sample[63:32] = 32'($urandom_range(0, 4095));
+                sample[95:64] = 32'($urandom_range(0, 65535));
+            end
+            pose_memory[{2'(slot), 3'(i)}] = sample;
+        end
+    endtask
+
+    // stimulus and scoreboard
+    result_t expected [$];
+    int      errors = 0;
+    int      checked = 0;
+    int      outcomes [4] = '{0, 0, 0, 0};
+
+    int model_mismatches = 0;
+
+    task automatic send(logic [29:0] time_value, logic [16:0] range_value, logic [9:0] beam,
+                        logic bank, logic [1:0] slot, int model_outcome = -1,
+                        logic [13:0] model_cell = '0, logic [15:0] model_elevation = '0);
+        return_valid = 1'b1;
+        return_time = time_value;
+        return_range = range_value;
+        return_beam = beam;
+        return_bank = bank;
+        return_slot = slot;
+        return_lane = 3'($urandom_range(0, 5));
+        while (!return_ready) @(negedge clk);
+        expected.push_back(reference(time_value, range_value, beam, bank, slot));
+        expected[$].lane = return_lane;
+        if (model_outcome >= 0) begin
+            if (expected[$].outcome != model_outcome ||
+                (model_outcome == WRITE && (expected[$].cell_index != model_cell ||
+                                            expected[$].elevation != model_elevation))) begin
+                $display("error: testbench reference and model differ at time %0d", time_value);
+                model_mismatches++;
+            end
+            expected[$].outcome = model_outcome;
+            expected[$].cell_index = model_cell;
+            expected[$].elevation = model_elevation;
+        end
+        @(negedge clk);
+        return_valid = 1'b0;
+    endtask
+
+    task automatic send_random(bit inside_table);
+        logic [1:0]  slot = 2'($urandom_range(0, 2));
+        logic [29:0] time_value;
+        longint      span = longint'(slot_count[slot] - 1) <<< slot_spacing_log2[slot];
+        if (inside_table) time_value = 30'(longint'(slot_t0[slot]) + longint'($urandom_range(0, 32'(span - 1))));
+        else              time_value = 30'($urandom);
+        send(time_value, ($urandom_range(0, 30) == 0) ? 17'd0 : 17'($urandom_range(0, 8000)),
+             10'($urandom), 1'($urandom), slot);
+    endtask
+
+    // outputs are sampled between edges
+    always @(negedge clk) begin
+        int drops;
+        drops = int'(count_no_return) + int'(count_outside_table) + int'(count_outside_grid);
+        if (!reset && (write_valid || drops != 0)) begin
+            result_t want;
+            int      outcome;
+            outcome = write_valid ? WRITE : count_no_return ? NO_RETURN : count_outside_table ? OUTSIDE_TABLE : OUTSIDE_GRID;
+            if (int'(write_valid) + drops != 1) begin
+                $display("error: %0d results in one clock", int'(write_valid) + drops);
+                errors++;
+            end
+            if (expected.size() == 0) begin
+                $display("error: result with nothing expected");
+                errors++;
+            end else begin
+                want = expected.pop_front();
+                checked++;
+                outcomes[outcome]++;
+                if (outcome != want.outcome) begin
+                    $display("error: return %0d outcome %0d, expected %0d", checked, outcome, want.outcome);
+                    errors++;
+                end else if (outcome == WRITE && (write_bank != want.bank || write_cell != want.cell_index ||
+                                                  write_elevation != want.elevation)) begin
+                    $display("error: return %0d wrote bank %0d cell %0d elevation %0d, expected %0d %0d %0d",
+                             checked, write_bank, write_cell, write_elevation, want.bank, want.cell_index, want.elevation);
+                    errors++;
+                end else if (outcome != WRITE && drop_bank != want.bank) begin
+                    $display("error: return %0d dropped with bank %0d", checked, drop_bank);
+                    errors++;
+                end
+                if (count_accepted != (write_valid ? 6'(1) << want.lane : 6'd0)) begin
+                    $display("error: return %0d lane pulses %b, lane %0d", checked, count_accepted, want.lane);
+                    errors++;
+                end
+                if (write_valid && !busy[write_bank]) begin
+                    $display("error: write to bank %0d while busy is low", write_bank);
+                    errors++;
+                end
+            end
+        end
+    end
+
+    // directed tables: saturated differences and the edges of the grid
+    task automatic directed_tables();
+        logic [257:0] sample;
+        slot_t0[0] = 30'h3FFF_F000;
+        slot_spacing_log2[0] = 5'd14;
+        slot_count[0] = 4'd8;
+        for (int i = 0; i < 8; i++) begin
+            sample = '0;
+            for (int e = 0; e < 9; e++) sample[96 + 18*e +: 18] = (i % 2 == 0) ? 18'h1FFFF : 18'h20000;
+            sample[31:0] = (i % 2 == 0) ? 32'h7FFF_FFFF : 32'h8000_0000;
+            sample[63:32] = (i % 2 == 0) ? 32'd0 : 32'd4095;
+            sample[95:64] = (i % 2 == 0) ? 32'd65535 : 32'd0;
+            pose_memory[{2'd0, 3'(i)}] = sample;
+        end
+        slot_t0[1] = 30'd1000;
+        slot_spacing_log2[1] = 5'd24;
+        slot_count[1] = 4'd2;
+        for (int i = 0; i < 8; i++) begin
+            sample = '0;
+            sample[96 +: 18] = 18'h10000;
+            sample[96 + 18*4 +: 18] = 18'h10000;
+            sample[96 + 18*8 +: 18] = 18'h10000;
+            sample[31:0] = 32'd4064;
+            sample[63:32] = 32'd0;
+            sample[95:64] = 32'd65500;
+            pose_memory[{2'd1, 3'(i)}] = sample;
+        end
+        // differences one past the 18-bit range in both directions
+        slot_t0[2] = 30'h100;
+        slot_spacing_log2[2] = 5'd14;
+        slot_count[2] = 4'd3;
+        for (int i = 0; i < 8; i++) begin
+            sample = '0;
+            for (int e = 0; e < 9; e++) begin
+                if (i == 1) sample[96 + 18*e +: 18] = (e % 2 == 0) ? 18'h1FFFF : 18'h20000;
+                else        sample[96 + 18*e +: 18] = (e % 2 == 0) ? 18'h3FFFF : 18'h00000;
+            end
+            sample[31:0] = (i == 1) ? 32'd131072 + 32'd2000 : 32'd2000;
+            sample[63:32] = (i == 1) ? 32'd2000 - 32'd131073 : 32'd2000;
+            sample[95:64] = (i == 1) ? 32'd30000 + 32'd131071 : 32'd30000;
+            pose_memory[{2'd2, 3'(i)}] = sample;
+        end
+    endtask
+
+    // vectors from the model, one item per line
+    int model_returns = 0;
+
+    task automatic run_vectors(string path);
+        int    file;
+        string text;
+        string word;
+        longint values [10];
+        logic [257:0] wide;
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            $display("error: cannot open %s", path);
+            errors++;
+            return;
+        end
+        while ($fgets(text, file) != 0) begin
+            void'($sscanf(text, "%s", word));
+            if (word == "beam") begin
+                void'($sscanf(text, "%s %d %h", word, values[0], wide));
+                beam_memory[values[0]] = wide[53:0];
+            end else if (word == "slot") begin
+                void'($sscanf(text, "%s %d %d %d %d", word, values[0], values[1], values[2], values[3]));
+                slot_t0[values[0]] = 30'(values[1]);
+                slot_spacing_log2[values[0]] = 5'(values[2]);
+                slot_count[values[0]] = 4'(values[3]);
+            end else if (word == "sample") begin
+                void'($sscanf(text, "%s %d %d %h", word, values[0], values[1], wide));
+                pose_memory[{2'(values[0]), 3'(values[1])}] = wide;
+            end else if (word == "return") begin
+                if ($sscanf(text, "%s %d %d %d %d %d %d %d %d %d", word, values[0], values[1], values[2],
+                            values[3], values[4], values[5], values[6], values[7], values[8]) != 10) begin
+                    $display("error: unparsed line %s", text);
+                    errors++;
+                end
+                send(30'(values[0]), 17'(values[1]), 10'(values[2]), 1'(values[3]), 2'(values[4]),
+                     int'(values[6]), 14'(values[7]), 16'(values[8]));
+                model_returns++;
+            end else if (word == "sync") begin
+                repeat (30) @(negedge clk);
+            end else begin
+                $display("error: unparsed line %s", text);
+                errors++;
+            end
+        end
+        $fclose(file);
+    endtask
+
+    initial begin
+        string vectors;
+        for (int b = 0; b < 1024; b++) begin
+            beam_memory[b] = {random_18(65536), random_18(65536), random_18(65536)};
+        end
+        beam_memory[0] = {18'h1FFFF, 18'h20000, 18'h1FFFF};
+        beam_memory[1] = {18'd0, 18'd0, 18'd65536};
+        beam_memory[2] = {18'd65536, 18'd0, 18'd0};
+        beam_memory[3] = {18'd65537, -18'sd65537, 18'd65536};
+        beam_memory[4] = {18'd1, -18'sd1, 18'd65537};
+        directed_tables();
+
+        repeat (4) @(negedge clk);
+        reset = 1'b0;
+        repeat (3) @(negedge clk);
+
+        // table edges: first tick, last tick, one past, before t0
+        send(30'h3FFF_F000, 17'd100, 10'd1, 1'b0, 2'd0);
+        send(30'h3FFF_F000 + 30'd114687, 17'd100, 10'd1, 1'b1, 2'd0);
+        send(30'h3FFF_F000 + 30'd114688, 17'd100, 10'd1, 1'b0, 2'd0);
+        send(30'h3FFF_EFFF, 17'd100, 10'd1, 1'b0, 2'd0);
+
+        // saturated differences and beam products, then a table with a bad count and one with a bad spacing
+        send(30'h3FFF_F000 + 30'd16383, 17'h1FFFF, 10'd0, 1'b0, 2'd0);
+        send(30'h3FFF_F000 + 30'd8192, 17'h1FFFF, 10'd0, 1'b1, 2'd0);
+        for (int n = 0; n < 16; n++) begin
+            send(30'h100 + 30'(n * 8), 17'(1000 + 50 * n), 10'(3 + n % 2), 1'(n), 2'd2);
+            send(30'h100 + 30'(16384 + n * 2048 + 5), 17'd131071, 10'(3 + n % 2), 1'(n), 2'd2);
+        end
+        repeat (20) @(negedge clk);
+        slot_count[2] = 4'd9;
+        send(30'h200, 17'd10, 10'd1, 1'b0, 2'd2);
+        repeat (20) @(negedge clk);
+        slot_count[2] = 4'd3;
+        slot_spacing_log2[2] = 5'd25;
+        send(30'h200, 17'd10, 10'd1, 1'b0, 2'd2);
+        repeat (20) @(negedge clk);
+        slot_spacing_log2[2] = 5'd14;
+
+        // grid edges: cell 127 and one past, elevation 65535 and one past
+        send(30'd1000, 17'd31, 10'd2, 1'b0, 2'd1);
+        send(30'd1000, 17'd32, 10'd2, 1'b0, 2'd1);
+        send(30'd1000, 17'd35, 10'd1, 1'b1, 2'd1);
+        send(30'd1000, 17'd36, 10'd1, 1'b1, 2'd1);
+        send(30'd999, 17'd36, 10'd1, 1'b1, 2'd1);
+        send(30'd1000, 17'd0, 10'd1, 1'b1, 2'd1);
+
+        repeat (20) @(negedge clk);
+        if (busy != 2'b00) begin
+            $display("error: busy %b after the pipeline drained", busy);
+            errors++;
+        end
+
+        // random tables, returns back to back and with gaps
+        for (int round = 0; round < 40; round++) begin
+            for (int s = 0; s < 3; s++) fill_slot(s, round % 4 == 3);
+            for (int n = 0; n < 500; n++) begin
+                send_random($urandom_range(0, 9) != 0);
+                if ($urandom_range(0, 7) == 0) repeat ($urandom_range(1, 5)) @(negedge clk);
+            end
+            repeat (30) @(negedge clk);
+            directed_tables();
+        end
+
+        // a reset with returns in flight, then returns again from the first clock out of reset
+        for (int n = 0; n < 5; n++) send_random(1'b1);
+        reset = 1'b1;
+        expected.delete();
+        repeat (2) @(negedge clk);
+        if (write_valid || busy != 2'b00 || return_ready) begin
+            $display("error: outputs active in reset");
+            errors++;
+        end
+        reset = 1'b0;
+        for (int n = 0; n < 200; n++) send_random(1'b1);
+        repeat (30) @(negedge clk);
+
+        repeat (30) @(negedge clk);
+        if (!$value$plusargs("vectors=%s", vectors)) begin
+            $display("error: no +vectors file given");
+            errors++;
+        end else begin
+            run_vectors(vectors);
+            repeat (30) @(negedge clk);
+        end
+        $display("geometry: %0d model returns, %0d differ from the testbench reference", model_returns, model_mismatches);
+        if (model_returns < 1000 || model_mismatches != 0) errors++;
+
+        if (expected.size() != 0) begin
+            $display("error: %0d returns produced no result", expected.size());
+            errors++;
+        end
+        $display("geometry: %0d returns, %0d written, %0d no return, %0d outside the table, %0d outside the grid",
+                 checked, outcomes[WRITE], outcomes[NO_RETURN], outcomes[OUTSIDE_TABLE], outcomes[OUTSIDE_GRID]);
+        if (outcomes[WRITE] < 1000 || outcomes[OUTSIDE_GRID] < 100 || outcomes[OUTSIDE_TABLE] < 100) begin
+            $display("error: the random mix missed an outcome");
+            errors++;
+        end
+        if (errors != 0) begin
+            $display("FAIL: geometry, %0d errors", errors);
+            $fatal(1);
+        end
+        $display("PASS: geometry");
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,851 @@
+#!/usr/bin/env python3
+"""Vectors for the acc-clock unit testbenches, computed by the bit-exact model."""
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from paita_model import gate as gate_model  # noqa: E402
+from paita_model import geometry, grid  # noqa: E402
+from paita_model import lanes as lanes_model  # noqa: E402
+
+MASK30 = (1 << 30) - 1
+
+
+def twos(value, bits):
+    return int(value) & ((1 << bits) - 1)
+
+
+def pack_sample(position, rotation):
+    """Pose sample as read by the geometry unit: T x, y, z in 95:0, R row-major from bit 96."""
+    word = 0
+    for k in range(3):
+        word |= twos(position[k], 32) << (32 * k)
+    for e in range(9):
+        word |= twos(rotation.reshape(9)[e], 18) << (96 + 18 * e)
+    return word
+
+
+def pack_beam(vector):
+    return twos(vector[0], 18) | (twos(vector[1], 18) << 18) | (twos(vector[2], 18) << 36)
+
+
+# geometry
+
+def random_table(rng, near_grid):
+    spacing = int(rng.integers(14, 25))
+    count = int(rng.integers(2, 9))
+    if near_grid:
+        position = np.stack([rng.integers(0, 4096, 8), rng.integers(0, 4096, 8),
+                             rng.integers(0, 65536, 8)], axis=1)
+        rotation = rng.integers(-65536, 65537, (8, 3, 3))
+    else:
+        position = rng.integers(-(1 << 31) + 1, 1 << 31, (8, 3))
+        rotation = rng.integers(-(1 << 17) + 1, 1 << 17, (8, 3, 3))
+    return geometry.PoseTable(t0=int(rng.integers(0, 1 << 30)), spacing_log2=spacing, count=count,
+                              position=position, rotation=rotation)
+
+
+def geometry_vectors(out, seed, groups, per_group):
+    rng = np.random.default_rng(seed)
+    beams = rng.integers(-65536, 65537, (1024, 3))
+    beams[0] = [131071, -131071, 131071]
+    beams = geometry.beam_table(beams)
+    lines = [f"beam {b} {pack_beam(beams[b]):014x}" for b in range(1024)]
+    totals = np.zeros(4, dtype=np.int64)
+    for group in range(groups):
+        tables = [random_table(rng, near_grid=(group % 4 != 3)) for _ in range(3)]
+        for slot, table in enumerate(tables):
+            lines.append(f"slot {slot} {table.t0} {table.spacing_log2} {table.count}")
+            for i in range(8):
+                lines.append(f"sample {slot} {i} {pack_sample(table.position[i], table.rotation[i]):065x}")
+        slot = rng.integers(0, 3, per_group)
+        distance = rng.integers(0, 8000, per_group)
+        distance[rng.random(per_group) < 0.03] = 0
+        beam = rng.integers(0, 1024, per_group)
+        bank = rng.integers(0, 2, per_group)
+        lane = rng.integers(0, 6, per_group)
+        engine = np.zeros(per_group, dtype=np.int64)
+        for s in range(3):
+            mine = slot == s
+            span = (tables[s].count - 1) << tables[s].spacing_log2
+            inside = rng.integers(0, span, per_group)
+            wild = rng.integers(0, 1 << 30, per_group)
+            engine[mine] = np.where(rng.random(per_group) < 0.9, (tables[s].t0 + inside) & MASK30, wild)[mine]
+        reason = np.zeros(per_group, dtype=np.int64)
+        cell = np.zeros(per_group, dtype=np.int64)
+        elevation = np.zeros(per_group, dtype=np.int64)
+        for s in range(3):
+            mine = np.flatnonzero(slot == s)
+            r, c, z = geometry.transform(tables[s], engine[mine], distance[mine], beam[mine], beams)
+            reason[mine], cell[mine], elevation[mine] = r, c, z
+        totals += np.bincount(reason, minlength=4)
+        for n in range(per_group):
+            lines.append(f"return {engine[n]} {distance[n]} {beam[n]} {bank[n]} {slot[n]} {lane[n]} "
+                         f"{reason[n]} {cell[n]} {elevation[n]}")
+        lines.append("sync")
+    (out / "geometry.txt").write_text("\n".join(lines) + "\n")
+    print(f"geometry: {totals.sum()} returns, accepted {totals[0]}, no return {totals[1]}, "
+          f"outside the table {totals[2]}, outside the grid {totals[3]}")
+
+
+# frame gate
+
+EPOCH = 1 << 14
+RELEASE_CLOCKS = 8192
+SENSITIVE_MARGIN_NS = 400.0
+LANES = 6
+
+
+class GateScenario:
+    """Lane event streams built directly in lane clocks, with host actions and clock losses.
+
+    Lane l uses only clocks that are l modulo 8, so no two events share a clock and
+    the merge order is the clock order.
+    """
+
+    def __init__(self, name, seed, frames=10, period=1 << 18, lane_enable=0x3F, finisher_ns=400_000.0,
+                 return_interval=320):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.period = period
+        self.frames = frames
+        self.lane_enable = lane_enable
+        self.finisher_ns = finisher_ns
+        self.return_interval = return_interval
+        self.head_start = int(self.rng.integers(0, 1 << 30))
+        self.origin = (self.head_start + 8 * EPOCH + int(self.rng.integers(0, EPOCH))) & MASK30
+        self.clocks = 16 * EPOCH + (frames + 1) * period
+        self.losses = []
+        self.silences = []
+        self.commit_plan = {frame: ("normal", None) for frame in range(frames + 2)}
+        self.writes = []
+        self.skew = [int(self.rng.integers(0, 40)) for _ in range(LANES)]
+        self.overflows = []
+        self.lane_reset = False
+
+    def loss(self, frame, fraction, duration_ticks, restart=None, shift=0):
+        clock = self.lane_clock_at(frame, fraction)
+        clock -= clock % 5
+        self.losses.append(dict(clock=clock, ticks=duration_ticks, restart=restart, shift=shift))
+
+    def silence(self, lane, frame, fraction, frames):
+        start = self.lane_clock_at(frame, fraction)
+        self.silences.append((lane, start, start + int(frames * self.period)))
+
+    def frame_clock(self, frame, fraction=0.0):
+        """Lane clock at which head time reaches the given point of a frame, before any loss."""
+        target = self.origin + int((frame + fraction) * self.period)
+        return (target - self.head_start) & MASK30
+
+    # head clock
+
+    def segments(self):
+        segments = [(0, self.head_start)]
+        for loss in sorted(self.losses, key=lambda l: l["clock"]):
+            clock = loss["clock"]
+            head = (segments[-1][1] + clock - segments[-1][0] + loss["ticks"]) & MASK30
+            if loss.get("shift"):
+                head = (head + loss["shift"] * EPOCH) & MASK30
+            if loss["restart"] is not None:
+                head = loss["restart"] & MASK30
+            segments.append((clock, head))
+        return segments
+
+    def lane_events(self, lane):
+        rng = self.rng
+        segments = self.segments()
+        markers = []
+        records = []
+        for n, (start, head) in enumerate(segments):
+            stop = segments[n + 1][0] - 64 if n + 1 < len(segments) else self.clocks
+            first_clock = start + (RELEASE_CLOCKS if n > 0 else 0)
+            # real markers at the epoch boundaries of head time
+            offset = (-head) % EPOCH
+            boundary = start + offset
+            lane_markers = []
+            while boundary < stop:
+                clock = boundary + self.skew[lane]
+                clock += (lane - clock) % 8
+                epoch = ((head + boundary - start) >> 14) & 0xFFFF
+                if clock >= first_clock and clock < stop and not self.silent(lane, clock):
+                    lane_markers.append([clock, 1, epoch, bool(rng.random() < 0.03), False])
+                boundary += EPOCH
+            if lane_markers:
+                lane_markers[0][4] = True
+                lane_markers[0][3] = False
+            # synthetic markers inside the silent windows
+            synthetic = []
+            for silent_lane, begin, end in self.silences:
+                if silent_lane != lane:
+                    continue
+                before = [m for m in lane_markers if m[0] < begin]
+                if not before:
+                    continue
+                last_clock, epoch = before[-1][0], before[-1][2]
+                due = last_clock + lanes_model.FIRST_SYNTHETIC
+                while due < min(end, stop):
+                    epoch = (epoch + 1) & 0xFFFF
+                    clock = due + (lane - due) % 8
+                    synthetic.append([clock, 2, epoch, True, False])
+                    due += lanes_model.SYNTHETIC_PERIOD
+            markers += lane_markers + synthetic
+            if not lane_markers:
+                continue
+            # returns after the lane has its first marker
+            begin = lane_markers[0][0] + 8
+            clocks = np.arange(begin + (lane - begin) % 8, stop, 8)
+            clocks = clocks[rng.random(clocks.size) < 8.0 / self.return_interval]
+            taken = {m[0] for m in markers}
+            clocks = np.array([c for c in clocks if c not in taken and not self.silent(lane, c)], dtype=np.int64)
+            delay = rng.integers(100, 2000, clocks.size)
+            slow = rng.random(clocks.size) < 0.03
+            delay[slow] = rng.integers(20000, 60000, int(np.count_nonzero(slow)))
+            head_time = (head + clocks - start - delay) & MASK30
+            corrupt = rng.random(clocks.size) < 0.01
+            head_time[corrupt] = rng.integers(0, 1 << 30, int(np.count_nonzero(corrupt)))
+            records.append((clocks, head_time))
+        return markers, records
+
+    def silent(self, lane, clock):
+        return any(l == lane and begin <= clock < end for l, begin, end in self.silences)
+
+    def lane_results(self, drop=frozenset()):
+        results = []
+        for lane in range(LANES):
+            markers, records = self.lane_events(lane) if lane not in self.cache else self.cache[lane]
+            self.cache[lane] = (markers, records)
+            markers = sorted(markers)
+            clock = np.concatenate([r[0] for r in records]) if records else np.zeros(0, dtype=np.int64)
+            head = np.concatenate([r[1] for r in records]) if records else np.zeros(0, dtype=np.int64)
+            keep = np.array([(lane, int(c)) not in drop for c in clock], dtype=bool)
+            clock, head = clock[keep], head[keep]
+            rng = np.random.default_rng(int(lane) + 100)
+            results.append(lanes_model.LaneResult(
+                lane=lane, record_clock=clock, record_head_time=head,
+                record_range=rng.integers(1, 1 << 17, clock.size), record_beam=rng.integers(0, 1024, clock.size),
+                record_word=np.zeros(clock.size, dtype=np.uint64),
+                marker_clock=np.array([m[0] for m in markers], dtype=np.int64),
+                marker_kind=np.array([m[1] for m in markers], dtype=np.int64),
+                marker_epoch=np.array([m[2] for m in markers], dtype=np.int64),
+                marker_predicted=np.array([m[3] for m in markers], dtype=bool),
+                marker_first=np.array([m[4] for m in markers], dtype=bool)))
+        return results
+
+    # host actions
+
+    def table(self, frame):
+        rng = self.rng
+        return geometry.PoseTable(t0=int(self.origin + frame * self.period - EPOCH) & MASK30, spacing_log2=16,
+                                  count=int(rng.integers(2, 9)), position=np.zeros((8, 3), dtype=np.int64),
+                                  rotation=np.zeros((8, 3, 3), dtype=np.int64), tile=int(rng.integers(0, 2)),
+                                  window_x=int(rng.integers(0, 769)), window_y=int(rng.integers(0, 769)))
+
+    @staticmethod
+    def symbol_of_clock(clock):
+        """Symbol index of a lane clock; lane clocks do not count while the clock is lost."""
+        return max(0, clock // 5)
+
+    def case(self):
+        setup = [dict(action="write", register="FRAME_PERIOD", value=self.period),
+                 dict(action="write", register="FRAME_ORIGIN", value=self.origin),
+                 dict(action="write", register="LANE_ENABLE", value=self.lane_enable)]
+        actions = []
+        for frame, (mode, where) in sorted(self.commit_plan.items()):
+            if mode == "missing":
+                continue
+            if mode == "normal":
+                at = None if frame < 2 else (frame - 1, 0.5)
+            else:
+                at = where
+            action = dict(action="pose_commit", frame=frame, table=self.table(frame).to_dict())
+            if at is None:
+                setup.append(action)
+            else:
+                actions.append(dict(action, symbol=self.symbol_of_clock(self.lane_clock_at(*at))))
+        for frame, fraction, value in self.writes:
+            actions.append(dict(action="write", register="LANE_ENABLE", value=value,
+                                symbol=self.symbol_of_clock(self.lane_clock_at(frame, fraction))))
+        actions.sort(key=lambda a: a["symbol"])
+        losses = [dict(symbol=self.symbol_of_clock(l["clock"]), duration_ns=l["ticks"] * 6.25) for l in self.losses]
+        return dict(name=self.name, timing=dict(finisher_pass_ns=self.finisher_ns, lane_release_ns=20_000.0),
+                    setup=setup, actions=actions, faults=dict(clock_loss=losses), lane_clock_ppm=0.0)
+
+    def lane_clock_at(self, frame, fraction):
+        """Lane clock (counted, so without the lost gaps) at which the head reaches a frame point."""
+        target = (self.origin + int((frame + fraction) * self.period)) & MASK30
+        segments = self.segments()
+        for n in range(len(segments) - 1, -1, -1):
+            start, head = segments[n]
+            clock = start + ((target - head) & MASK30)
+            if clock >= start and (n + 1 == len(segments) or clock < segments[n + 1][0]) and clock < self.clocks:
+                return clock
+        return self.frame_clock(frame, fraction)
+
+    def run_model(self, drop=frozenset()):
+        case = self.case()
+        timeline = gate_model.timeline_of(case)
+        results = self.lane_results(drop)
+        end_ns = float(timeline.ns(self.clocks - 1))
+        return case, results, timeline, gate_model.run(case, results, timeline, end_ns)
+
+    def timebase_windows(self, timeline):
+        """Spans in which frames may be decided or closed on the timebase rather than by a marker."""
+        return [(start, stop + 20_000.0 + 4 * EPOCH * 6.25) for start, stop in timeline.loss_windows()]
+
+    def add_close_returns(self, results, timeline, result):
+        """A return on the lane whose marker closes a frame, eight lane clocks before that marker.
+
+        It is accepted into the closing frame and is still in the geometry pipeline when the
+        close reaches the accumulator.
+        """
+        windows = self.timebase_windows(timeline)
+        first_change = min([c["ns"] for c in result.offset_changes], default=float("inf"))
+        for number in result.closed:
+            close_ns = result.frames[number].close_ns
+            if close_ns >= first_change or any(a <= close_ns <= b for a, b in windows):
+                continue
+            for r in results:
+                ns = timeline.ns(r.marker_clock)
+                hit = np.flatnonzero(np.abs(ns - close_ns) < 1e-3)
+                if hit.size == 0:
+                    continue
+                clock = int(r.marker_clock[hit[0]]) - 8
+                markers, records = self.cache[r.lane]
+                taken = {m[0] for m in markers} | {int(c) for part in records for c in part[0]}
+                if clock in taken:
+                    break
+                end = (self.origin + (number + 1) * self.period) & MASK30
+                records.append((np.array([clock], dtype=np.int64), np.array([(end - 3000) & MASK30], dtype=np.int64)))
+                break
+
+    def build(self):
+        self.cache = {}
+        case, results, timeline, result = self.run_model()
+        self.add_close_returns(results, timeline, result)
+        case, results, timeline, result = self.run_model()
+        # returns too close to a timed action are dropped, because their order against it is loose
+        for _ in range(3):
+            sensitive = [c["ns"] for c in result.commits if c["ns"] >= 0]
+            windows = self.timebase_windows(timeline)
+            for frame in result.frames.values():
+                sensitive += [t for t in (frame.decided_ns, frame.close_ns)
+                              if t is not None and any(a <= t <= b for a, b in windows)]
+                if frame.release_ns is not None:
+                    sensitive.append(frame.release_ns)
+            for start, stop in timeline.loss_windows():
+                sensitive += [start, stop, stop + 20_000.0]
+            sensitive = np.sort(np.array(sensitive))
+            drop = set()
+            for r in results:
+                ns = timeline.ns(r.record_clock)
+                where = np.searchsorted(sensitive, ns)
+                near = np.zeros(ns.size, dtype=bool)
+                for shift in (-1, 0):
+                    index = np.clip(where + shift, 0, max(sensitive.size - 1, 0))
+                    if sensitive.size:
+                        near |= np.abs(sensitive[index] - ns) < SENSITIVE_MARGIN_NS
+                drop |= {(r.lane, int(c)) for c in r.record_clock[near]}
+            if not drop:
+                break
+            case, results, timeline, result = self.run_model(frozenset(drop) | getattr(self, "dropped", frozenset()))
+            self.dropped = frozenset(drop) | getattr(self, "dropped", frozenset())
+        self.model = (case, results, timeline, result)
+        return result
+
+    def lines(self):
+        case, results, timeline, result = self.model
+        out = [f"scenario {self.name}", f"config {self.period} {self.origin} {self.lane_enable}"]
+        stimulus = []
+        # merged events in clock order, returns numbered as the model numbers them
+        events = []
+        for r in results:
+            clock, word = r.event_words()
+            for c, w in zip(clock, word):
+                events.append((int(c), r.lane, int(w)))
+        events.sort()
+        index = 0
+        for clock, lane, word in events:
+            is_return = (word >> 62) == 0
+            ns = float(timeline.ns(clock))
+            stimulus.append((ns, 3, f"event {{}} {word:016x} {index if is_return else -1}"))
+            index += int(is_return)
+        for action in case["setup"]:
+            if action["action"] == "pose_commit":
+                stimulus.append((-1.0, 0, self.commit_line(action)))
+        for action in case["actions"]:
+            ns = timeline.symbol_ns(action["symbol"])
+            if action["action"] == "pose_commit":
+                stimulus.append((ns, 1, self.commit_line(action)))
+            else:
+                stimulus.append((ns, 1, f"lane_enable {{}} {action['value']}"))
+        for start, stop in timeline.loss_windows():
+            # a lane domain reset is a loss of no length, seen on lane_in_reset
+            stimulus.append((start, 2, "lane_reset {}" if self.lane_reset else "lost {}"))
+            stimulus.append((stop + 20_000.0, 2, "lane_release {}" if self.lane_reset else "released {}"))
+        for number in result.closed:
+            frame = result.frames[number]
+            stimulus.append((frame.release_ns, 2, f"release {{}} {number & 1}"))
+        # a merge FIFO overflow marks every frame decided and not closed at that time
+        overflow_ns = []
+        for frame_number, fraction in self.overflows:
+            start = result.frames[frame_number].decided_ns
+            ns = start + fraction * (result.frames[frame_number].close_ns - start)
+            overflow_ns.append(ns)
+            stimulus.append((ns, 2, "overflow {}"))
+        stimulus.sort(key=lambda item: (item[0], item[1]))
+        for ns, _, text in stimulus:
+            out.append(text.format(max(0, int(round(ns * 1000)))))
+        out.append(f"end {int(round(result.end_ns * 1000))}")
+
+        accepted = []
+        for number, frame in result.frames.items():
+            for i in frame.accepted:
+                accepted.append((int(i), number))
+        for i, number in sorted(accepted):
+            out.append(f"expect_accept {i} {number} {int(result.record_engine_time[i])}")
+        for number in result.closed:
+            frame = result.frames[number]
+            table = frame.table
+            gate_drops = frame.drops["barred"] + frame.drops["no_table"] + frame.drops["bank_held"]
+            flags = frame.flags()
+            if any(frame.decided_ns < ns < frame.close_ns for ns in overflow_ns):
+                flags |= gate_model.FLAG_OVERFLOW
+            out.append(f"expect_close {number} {flags} {int(frame.present)} "
+                       f"{table.tile if table else 0} {table.window_x if table else 0} "
+                       f"{table.window_y if table else 0} {len(frame.accepted)} {gate_drops}")
+        for commit in result.commits:
+            out.append(f"expect_commit {int(commit['accepted'])} {commit['last_decided']}")
+        d = result.drops
+        out.append(f"expect_counters {d['late']} {d['out_of_range']} {d['no_table']} {d['bank_held']} "
+                   f"{d['barred']} {result.frames_closed} {len(result.offset_changes)}")
+        out.append(f"expect_offset {result.offset}")
+        flags = [result.frames[n].flags() for n in result.closed]
+        summary = dict(frames=len(result.closed), returns=index, accepted=len(accepted),
+                       commits=len(result.commits), refused=sum(1 for c in result.commits if not c["accepted"]),
+                       incomplete=sum(1 for f in flags if f & gate_model.FLAG_INCOMPLETE),
+                       no_table=sum(1 for f in flags if f & gate_model.FLAG_NO_TABLE),
+                       bank_held=sum(1 for f in flags if f & gate_model.FLAG_BANK_HELD),
+                       synthetic=sum(1 for f in flags if f >> 8), offset_changes=len(result.offset_changes),
+                       drops={k: v for k, v in d.items() if v})
+        return out, summary
+
+    @staticmethod
+    def commit_line(action):
+        t = action["table"]
+        return (f"commit {{}} {action['frame']} {t['t0']} {t['spacing_log2']} {t['count']} {t['tile']} "
+                f"{t['window_x']} {t['window_y']}")
+
+
+def gate_scenarios(seed):
+    scenarios = []
+
+    normal = GateScenario("normal", seed, frames=8)
+    normal.overflows.append((3, 0.5))
+    scenarios.append(normal)
+
+    commits = GateScenario("commits", seed + 1, frames=10)
+    commits.commit_plan[2] = ("missing", None)
+    commits.commit_plan[3] = ("late", (3, -2.0 / 16))
+    commits.commit_plan[4] = ("early", (2, 0.5))
+    commits.commit_plan[5] = ("open", (5, 0.3))
+    commits.commit_plan[6] = ("race", (4, 1.0 - 5.0 / 16))
+    commits.commit_plan[9] = ("ahead", (6, 1.0 - 3.0 / 16))
+    scenarios.append(commits)
+
+    loss = GateScenario("clock_loss", seed + 2, frames=10)
+    loss.loss(3, 0.4, int(1.7 * loss.period))
+    loss.loss(6, 0.7, 3 * EPOCH, restart=int(loss.rng.integers(0, 1 << 30)))
+    scenarios.append(loss)
+
+    lane_reset = GateScenario("lane_reset", seed + 6, frames=8)
+    lane_reset.lane_reset = True
+    lane_reset.loss(3, 0.6, 1)
+    scenarios.append(lane_reset)
+
+    # the head counter moves by exactly the relock limit, then by one epoch more
+    relock = GateScenario("relock_limit", seed + 5, frames=8)
+    relock.loss(2, 0.5, 2 * EPOCH, shift=64)
+    relock.loss(5, 0.5, 2 * EPOCH, shift=-65)
+    scenarios.append(relock)
+
+    lanes = GateScenario("silent_lane", seed + 3, frames=8, lane_enable=0x1F)
+    lanes.silence(2, 2, 0.3, 2.0)
+    lanes.writes.append((5, 0.5, 0x3F))
+    scenarios.append(lanes)
+
+    held = GateScenario("bank_held", seed + 4, frames=8, finisher_ns=1.2 * (1 << 18) * 6.25)
+    held.origin -= held.origin % EPOCH
+    scenarios.append(held)
+    return scenarios
+
+
+def gate_vectors(out, seed):
+    lines = []
+    for scenario in gate_scenarios(seed):
+        scenario.build()
+        text, summary = scenario.lines()
+        lines += text
+        print(f"gate {scenario.name}: {summary}")
+    (out / "gate.txt").write_text("\n".join(lines) + "\n")
+
+
+# the three units together, gate to finished cells
+
+class ChainScenario(GateScenario):
+    """Gate scenario whose pose tables and beams put the returns on the grid."""
+
+    def __init__(self, name, seed, **options):
+        super().__init__(name, seed, **options)
+        beam_rng = np.random.default_rng(seed + 1000)
+        self.beams = geometry.beam_table(beam_rng.integers(-1500, 1501, (1024, 3)))
+        self.tables = {}
+
+    def table(self, frame):
+        if frame not in self.tables:
+            rng = np.random.default_rng(frame + 7919 * (self.origin & 0xFFFF))
+            position = np.stack([rng.integers(800, 3300, 8), rng.integers(800, 3300, 8),
+                                 rng.integers(20000, 40000, 8)], axis=1)
+            rotation = np.tile(np.eye(3, dtype=np.int64) * 65536, (8, 1, 1)) + rng.integers(-3000, 3001, (8, 3, 3))
+            self.tables[frame] = geometry.PoseTable(
+                t0=int(self.origin + frame * self.period - EPOCH) & MASK30, spacing_log2=16, count=8,
+                position=position, rotation=rotation, tile=int(rng.integers(0, 2)),
+                window_x=int(rng.integers(0, 769)), window_y=int(rng.integers(0, 769)))
+        return self.tables[frame]
+
+    def chain_lines(self):
+        case, results, timeline, result = self.model
+        text, summary = self.lines()
+        # keep the stimulus, replace the gate's expectations with the finished frames
+        lines = [line for line in text if not line.startswith("expect_")]
+        extra = [f"beam {b} {pack_beam(self.beams[b]):014x}" for b in range(1024)]
+        for frame, table in sorted(self.tables.items()):
+            for i in range(8):
+                extra.append(f"sample {frame} {i} {pack_sample(table.position[i], table.rotation[i]):065x}")
+        frames = []
+        for number in result.closed:
+            frame = result.frames[number]
+            index = frame.accepted
+            gate_drops = frame.drops["barred"] + frame.drops["no_table"] + frame.drops["bank_held"]
+            if frame.present and index.size:
+                reason, cell, elevation = geometry.transform(frame.table, result.record_engine_time[index],
+                                                             result.record_range[index],
+                                                             result.record_beam[index], self.beams)
+            else:
+                reason = np.zeros(index.size, dtype=np.int64)
+                cell = np.zeros(index.size, dtype=np.int64)
+                elevation = np.zeros(index.size, dtype=np.int64)
+            kept = reason == geometry.ACCEPTED
+            count, total = grid.accumulate(cell[kept], elevation[kept])
+            valid, saturated, finished = grid.finish(count, total)
+            flags = frame.flags() | (gate_model.FLAG_SATURATED if np.any(saturated) else 0)
+            table = frame.table
+            frames.append(f"expect_frame {number} {flags} {int(frame.present)} {table.tile if table else 0} "
+                          f"{table.window_x if table else 0} {table.window_y if table else 0} "
+                          f"{int(np.count_nonzero(kept))} {gate_drops + int(np.count_nonzero(~kept))} 0")
+            frames += [f"{int(w):05x}" for w in grid.cell_words(valid, saturated, finished)]
+            summary.setdefault("written", []).append(int(np.count_nonzero(kept)))
+        return lines[:2] + extra + frames + lines[2:], summary
+
+
+def chain_vectors(out, seed):
+    lines = []
+    normal = ChainScenario("chain_normal", seed + 10, frames=6)
+    loss = ChainScenario("chain_clock_loss", seed + 11, frames=8)
+    loss.loss(3, 0.4, int(1.2 * loss.period))
+    commits = ChainScenario("chain_commits", seed + 12, frames=7)
+    commits.commit_plan[2] = ("missing", None)
+    commits.commit_plan[4] = ("early", (2, 0.5))
+    for scenario in (normal, loss, commits):
+        scenario.build()
+        text, summary = scenario.chain_lines()
+        lines += text
+        print(f"chain {scenario.name}: frames {summary['frames']}, returns {summary['returns']}, "
+              f"written per frame {summary.get('written')}")
+    (out / "chain.txt").write_text("\n".join(lines) + "\n")
+
+
+# grid accumulator
+
+class GridStream:
+    """Grid writes, geometry drops and frame closes, with the finished cells that the model makes."""
+
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+        self.output = []
+        self.lines = []
+        self.summary = []
+
+    def frame(self, number, returns, hot=(), saturate=(), patterns=0, drops=0, gap=0, wait=True, close=True):
+        rng = self.rng
+        bank = number & 1
+        cell = rng.integers(0, grid.CELLS, returns)
+        # a sloped surface with noise, so the finished elevations vary over the grid
+        elevation = (20000 + (cell % 128) * 37 + (cell // 128) * 11 + rng.integers(-400, 400, returns)) & 0xFFFF
+        elevation[rng.random(returns) < 0.01] = rng.choice([0, 0xFFFF], int(np.count_nonzero(rng.random(returns) < 0.01)) or 1)[0]
+        order = [(int(c), int(z)) for c, z in zip(cell, elevation)]
+        # one cell hit on consecutive clocks, one apart and two apart
+        for _ in range(patterns):
+            target = int(rng.integers(0, grid.CELLS))
+            other = int(rng.integers(0, grid.CELLS))
+            where = int(rng.integers(0, len(order) + 1))
+            run = [(target, int(rng.integers(0, 65536))) for _ in range(int(rng.integers(2, 6)))]
+            run += [(target, 65535), (other, 1), (target, 65535), (other, 2), (other, 3), (target, 7)]
+            order[where:where] = run
+        for target, count in list(hot) + [(c, 4096 + int(rng.integers(0, 200))) for c in saturate]:
+            where = int(rng.integers(0, len(order) + 1))
+            order[where:where] = [(int(target), int(rng.integers(60000, 65536))) for _ in range(count)]
+        if wait:
+            self.lines.append(f"wait_bank {bank}")
+        drop_at = set(rng.integers(0, len(order) + 1, drops).tolist())
+        geometry_drops = 0
+        for n, (c, z) in enumerate(order):
+            if n in drop_at:
+                self.lines.append(f"drop {bank}")
+                geometry_drops += 1
+            self.lines.append(f"write {bank} {c} {z}")
+            if gap and rng.random() < 0.05:
+                self.lines.append(f"gap {int(rng.integers(1, gap + 1))}")
+        cells = np.array([c for c, _ in order], dtype=np.int64)
+        values = np.array([z for _, z in order], dtype=np.int64)
+        count, total = grid.accumulate(cells, values)
+        valid, saturated, finished = grid.finish(count, total)
+        words = grid.cell_words(valid, saturated, finished)
+        flags = int(rng.integers(0, 1 << 14)) & ~(1 << 4)
+        gate_accepted = len(order) + geometry_drops + int(rng.integers(0, 100))
+        gate_dropped = int(rng.integers(0, 1000))
+        table = int(rng.integers(0, 2))
+        tile = int(rng.integers(0, 2))
+        window = (int(rng.integers(0, 769)), int(rng.integers(0, 769)))
+        if not close:
+            return
+        self.lines.append(f"close {number} {flags} {table} {tile} {window[0]} {window[1]} {gate_accepted} {gate_dropped}")
+        flags_out = flags | ((1 << 4) if np.any(saturated) else 0)
+        self.expect.append([number, flags_out, table, tile, window, gate_accepted - geometry_drops,
+                            gate_dropped + geometry_drops, words, 0])
+        self.summary.append(dict(frame=number, writes=len(order), valid=int(np.count_nonzero(valid)),
+                                 saturated=int(np.count_nonzero(saturated)), max_count=int(count.max())))
+
+    def start(self, name):
+        self.name = name
+        self.expect = []
+        self.lines = []
+
+    def finish(self):
+        self.output.append(f"scenario {self.name}")
+        for number, flags, table, tile, window, accepted, dropped, words, aborted in self.expect:
+            self.output.append(f"expect_frame {number} {flags} {table} {tile} {window[0]} {window[1]} {accepted} "
+                               f"{dropped} {aborted}")
+            self.output += [f"{int(w):05x}" for w in words]
+        self.output += self.lines
+        self.output.append("end")
+
+
+# counterexamples of the pipeline and bank models, replayed clock by clock
+
+PROTOCOL_DOC = ROOT / "doc" / "protocol_models.rst"
+CASE_CELLS = (4660, 4661)
+CASE_ELEVATIONS = (0, 1000, 2000)
+
+
+def protocol_cases(path=PROTOCOL_DOC):
+    """Cases of the Pipeline cases and Grid bank cases sections, as lists of clock steps."""
+    import re
+    text = path.read_text().splitlines()
+    cases = []
+    section = None
+    name = None
+    for line in text:
+        if line in ("Pipeline cases", "Grid bank cases", "SRAM cases"):
+            section = line
+            continue
+        match = re.match(r"^Case ``(\w+)``", line)
+        if match:
+            name = match.group(1)
+            if section in ("Pipeline cases", "Grid bank cases"):
+                cases.append(dict(name=name, section=section, steps=[], text=[]))
+            continue
+        if not cases or cases[-1]["name"] != name or section not in ("Pipeline cases", "Grid bank cases"):
+            continue
+        case = cases[-1]
+        if not line.startswith("   "):
+            case["text"].append(line)
+            continue
+        row = line.strip()
+        if not row or row.startswith("=") or row.startswith("Clock") or row.startswith("Step"):
+            continue
+        if section == "Pipeline cases":
+            match = re.match(r"^(\d+)\s+(none|\d+, \d+, \d+)\s+(yes|no)\s+(yes|no)$", row)
+            if not match:
+                raise ValueError(f"case {name}: unparsed row {row!r}")
+            ret = None if match.group(2) == "none" else tuple(int(v) for v in match.group(2).split(", "))
+            if match.group(4) == "yes":
+                raise ValueError(f"case {name}: a finisher stall at one given clock is not replayed")
+            case["steps"].append(dict(write=("bank", ret) if ret else None, close=match.group(3) == "yes"))
+        else:
+            match = re.match(r"^(\d+)(?:-(\d+))?\s+(.*)$", row)
+            if not match:
+                raise ValueError(f"case {name}: unparsed row {row!r}")
+            first, last = int(match.group(1)), int(match.group(2) or match.group(1))
+            event = match.group(3)
+            reset = re.match(r"^reset with cells (\d) (\d) (\d) (\d), oldest frame (\d+)$", event)
+            if reset:
+                case["reset"] = [int(v) for v in reset.groups()[:4]]
+                case["oldest"] = int(reset.group(5))
+                continue
+            parts = [p.strip() for p in event.split(",")]
+            if parts[0] != "acc clock":
+                raise ValueError(f"case {name}: unparsed event {event!r}")
+            write = None
+            close = False
+            rest = parts[1:]
+            while rest:
+                item = rest.pop(0)
+                if item in ("return to the oldest frame", "return to the next frame"):
+                    cell = re.match(r"^cell (\d)$", rest.pop(0))
+                    write = ("oldest" if "oldest" in item else "next", (None, int(cell.group(1)), 1))
+                elif item == "close":
+                    close = True
+                else:
+                    raise ValueError(f"case {name}: unparsed event {event!r}")
+            for _ in range(first, last + 1):
+                case["steps"].append(dict(write=write, close=close))
+    if len(cases) < 10:
+        raise ValueError(f"only {len(cases)} cases found in {path}")
+    return cases
+
+
+def case_lines(case):
+    """Replay one case; returns the stimulus lines and the expected frames."""
+    lines = []
+    expect = []
+    oldest = case.get("oldest", 0)
+    held = set()
+    frames = {}
+    if "reset" in case:
+        # the returns left in the banks when the acc domain resets
+        for index, count in enumerate(case["reset"]):
+            for _ in range(count):
+                lines.append(f"clock 1 {index // 2} {CASE_CELLS[index % 2]} 1000 0 0 0 0")
+        lines.append("reset")
+    steps = case["steps"]
+    if "4096 returns" in " ".join(case["text"]):
+        # narrowed to four returns in the model, 4096 at full width
+        writes = [step for step in steps if step["write"]]
+        steps = [dict(write=writes[0]["write"], close=False) for _ in range(4096)] + \
+                [step for step in steps if not step["write"]]
+
+    def close_line(number):
+        returns = frames.get(number, [])
+        held.add(number & 1)
+        return f"1 {number} {len(returns)}"
+
+    serial = 0
+    for step in steps:
+        write = "0 0 0 0 0"
+        if step["write"]:
+            kind, (bank, cell, elevation) = step["write"]
+            if kind == "bank":
+                frame = oldest if (oldest & 1) == bank else oldest + 1
+            else:
+                frame = oldest if kind == "oldest" else oldest + 1
+            bank = frame & 1
+            dropped = bank in held
+            # every return gets its own value, so a merge with the wrong word changes the mean
+            value = CASE_ELEVATIONS[elevation] + 7 * serial
+            serial += 1
+            if not dropped:
+                frames.setdefault(frame, []).append((CASE_CELLS[cell], value))
+            write = f"1 {bank} {CASE_CELLS[cell]} {value} {int(dropped)}"
+        close = "0 0 0"
+        if step["close"]:
+            close = close_line(oldest)
+            expect.append(oldest)
+            oldest += 1
+        lines.append(f"clock {write} {close}")
+    # close what is still open, so that every return is read back
+    while frames and oldest <= max(frames):
+        lines.append(f"clock 0 0 0 0 0 {close_line(oldest)}")
+        expect.append(oldest)
+        oldest += 1
+    return lines, [(number, frames.get(number, [])) for number in expect]
+
+
+def grid_vectors(out, seed):
+    stream = GridStream(seed)
+    stream.start("frames")
+    stream.frame(0, 30000, patterns=200, drops=50)
+    stream.frame(1, 30000, saturate=[5, 16383, 8000], patterns=100, drops=20, gap=4)
+    stream.frame(2, 60000, patterns=100)
+    # every cell once, one cell at the count limit and one past it, then an empty frame
+    stream.frame(3, 0, hot=[(c, 1) for c in range(0, grid.CELLS, 1)])
+    stream.frame(4, 0, hot=[(77, 4095), (78, 4096)])
+    stream.frame(5, 0)
+    stream.frame(6, 20000, saturate=[100], patterns=50, gap=20)
+    stream.finish()
+
+    # a reset in the middle of a frame, and one during a pass, each followed by two frames
+    stream.start("reset")
+    stream.frame(6, 20000, patterns=20, close=False)
+    stream.lines.append("reset")
+    stream.frame(7, 20000, patterns=20, wait=False)
+    stream.frame(8, 20000, saturate=[9], patterns=20)
+    stream.frame(9, 10000)
+    stream.lines.append("reset_in_pass")
+    stream.expect[-1][-1] = 1
+    stream.frame(10, 20000, patterns=20, wait=False)
+    stream.frame(11, 20000, patterns=20)
+    stream.finish()
+
+    stream.start("core_reset")
+    stream.frame(12, 20000, patterns=20)
+    stream.lines.append("core_reset_in_pass")
+    stream.expect[-1][-1] = 1
+    stream.frame(13, 20000, patterns=20)
+    stream.frame(14, 20000, patterns=20)
+    stream.finish()
+
+    for case in protocol_cases():
+        lines, frames = case_lines(case)
+        stream.output.append(f"scenario case_{case['name']}")
+        for number, returns in frames:
+            cells = np.array([c for c, _ in returns], dtype=np.int64)
+            values = np.array([z for _, z in returns], dtype=np.int64)
+            count, total = grid.accumulate(cells, values)
+            valid, saturated, finished = grid.finish(count, total)
+            flags = (1 << 4) if np.any(saturated) else 0
+            stream.output.append(f"expect_frame {number} {flags} 0 0 0 0 {len(returns)} 0 0")
+            stream.output += [f"{int(w):05x}" for w in grid.cell_words(valid, saturated, finished)]
+        stream.output += lines
+        stream.output.append("end")
+        print(f"grid case {case['name']}: {len(lines)} clocks, frames {[n for n, _ in frames]}")
+    (out / "grid.txt").write_text("\n".join(stream.output) + "\n")
+    for item in stream.summary:
+        print(f"grid frame {item}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("unit", choices=("geometry", "gate", "grid", "chain"))
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args(argv)
+    args.out.mkdir(parents=True, exist_ok=True)
+    if args.unit == "geometry":
+        geometry_vectors(args.out, args.seed, groups=24, per_group=800)
+    elif args.unit == "gate":
+        gate_vectors(args.out, args.seed)
+    elif args.unit == "grid":
+        grid_vectors(args.out, args.seed)
+    else:
+        chain_vectors(args.out, args.seed)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
