@@ -42,9 +42,9 @@ class PoseTable:
             raise ValueError(f"sample count {self.count} outside 2 to 8")
         if self.position.shape[0] < self.count or self.rotation.shape[0] < self.count:
             raise ValueError("pose table holds fewer samples than its count")
-        if np.any(np.abs(self.rotation) >= (1 << 17)):
+        if np.any((self.rotation < -(1 << 17)) | (self.rotation >= (1 << 17))):
             raise ValueError("rotation entry does not fit 18 bits")
-        if np.any(np.abs(self.position) >= (1 << 31)):
+        if np.any((self.position < -(1 << 31)) | (self.position >= (1 << 31))):
             raise ValueError("position does not fit 32 bits")
 
     @classmethod
@@ -62,7 +62,7 @@ class PoseTable:
 
 def beam_table(beams):
     beams = np.asarray(beams, dtype=np.int64).reshape(1024, 3)
-    if np.any(np.abs(beams) >= (1 << 17)):
+    if np.any((beams < -(1 << 17)) | (beams >= (1 << 17))):
         raise ValueError("beam component does not fit 18 bits")
     return beams
 
