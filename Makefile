@@ -3,13 +3,12 @@ PYTHON ?= python3
 SEED ?= $(shell cat flow/seed)
 export PYTHONPATH := $(CURDIR)/model
 
-RTL_FILES := $(shell grep -v '^\s*\#' flow/rtl_files.txt)
-
-.PHONY: all ci lint test-model test-pins test-units tb synth pack pnr seeds model accuracy release clean
+.PHONY: all ci lint test-model test-pins test-units tb mutants synth pack pnr seeds model accuracy release clean
 
 all: ci
 
-ci: lint test-model tb synth pack
+ci:
+	flow/ci.sh
 
 lint:
 	flow/lint.sh
@@ -23,18 +22,20 @@ test-units:
 tb:
 	$(MAKE) -C tb
 
-synth: $(BUILD)/synth/paita_top.json
+mutants:
+	$(PYTHON) flow/mutants.py run
 
-$(BUILD)/synth/paita_top.json: $(RTL_FILES) flow/synth.ys flow/rtl_files.txt
+# each stage compares the content of its inputs with its last run itself
+synth:
 	flow/synth.sh
 
-pack: $(BUILD)/synth/paita_top.json constraints/paita.lpf
+pack: synth
 	flow/pack.sh
 
-pnr: $(BUILD)/synth/paita_top.json constraints/paita.lpf
+pnr: synth
 	flow/pnr.sh $(SEED)
 
-seeds: $(BUILD)/synth/paita_top.json constraints/paita.lpf
+seeds: synth
 	flow/seeds.sh
 
 model:

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "mutants.csv"
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
+
+# fixed operator list: name, pattern, replacement
+RTL_OPERATORS = [
+    ("equal_to_unequal", r"(?<![=!<>])==(?!=)", "!="),
+    ("unequal_to_equal", r"!=(?!=)", "=="),
+    ("less_to_less_equal", r"(?<![<=])<(?![<=])", "<="),
+    ("and_to_or", r"&&", "||"),
+    ("or_to_and", r"\|\|", "&&"),
+    ("plus_to_minus", r"(?<=\w|\)|\]) \+ (?=[\w(])", " - "),
+    ("constant_plus_one", r"(?<![\w'])(\d+)'d(\d+)", None),
+    ("invert_condition", r"\bif \((.+)\)\s*(begin)?\s*$", None),
+]
+LPF_OPERATORS = [
+    ("io_type_swap", r"IO_TYPE=LVCMOS18", "IO_TYPE=LVCMOS25"),
+    ("frequency_halved", r'FREQUENCY PORT "(\w+)" (\d+) MHZ', None),
+]
+
+
+def apply_operator(operator, text):
+    for name, pattern, replacement in RTL_OPERATORS + LPF_OPERATORS:
+        if name != operator:
+            continue
+        if name == "constant_plus_one":
+            match = re.search(pattern, text)
+            return None if not match else text[:match.start()] + f"{match.group(1)}'d{int(match.group(2)) + 1}" + text[match.end():]
+        if name == "invert_condition":
+            match = re.search(pattern, text)
+            return None if not match else text[:match.start(1)] + f"!({match.group(1)})" + text[match.end(1):]
+        if name == "frequency_halved":
+            match = re.search(pattern, text)
+            return None if not match else text[:match.start(2)] + str(int(match.group(2)) // 2) + text[match.end(2):]
+        match = re.search(pattern, text)
+        return None if not match else text[:match.start()] + replacement + text[match.end():]
+    raise SystemExit(f"mutants: unknown operator {operator}")
+
+
+def candidate_lines(path):
+    lines = path.read_text().splitlines()
+    for number, text in enumerate(lines, 1):
+        stripped = text.strip()
+        if not stripped or stripped.startswith("//") or stripped.startswith("/*") or "lint_" in stripped:
+            continue
+        yield number, text
+
+
+def draw(args):
+    rows = read_table() if TABLE.exists() else []
+    rng = random.Random(args.seed)
+    rtl = [ROOT / line.strip() for line in (ROOT / "flow" / "rtl_files.txt").read_text().splitlines()
+           if line.strip() and not line.startswith("#") and "/top/" not in line and "/common/" not in line]
+    next_id = max((int(row["id"]) for row in rows), default=0) + 1
+    drawn = 0
+    while drawn < args.rtl:
+        path = rng.choice(rtl)
+        operator = rng.choice([name for name, _, _ in RTL_OPERATORS])
+        choices = [(number, text) for number, text in candidate_lines(path) if apply_operator(operator, text)]
+        if not choices:
+            continue
+        number, text = rng.choice(choices)
+        rows.append(dict(id=next_id, file=str(path.relative_to(ROOT)), line=number, operator=operator,
+                         original=text, mutated=apply_operator(operator, text), check=args.rtl_check))
+        next_id += 1
+        drawn += 1
+    lpf = ROOT / "constraints" / "paita.lpf"
+    for _ in range(args.constraints):
+        operator = rng.choice([name for name, _, _ in LPF_OPERATORS])
+        choices = [(number, text) for number, text in candidate_lines(lpf) if apply_operator(operator, text)]
+        number, text = rng.choice(choices)
+        check = "pins"
+        rows.append(dict(id=next_id, file="constraints/paita.lpf", line=number, operator=operator,
+                         original=text, mutated=apply_operator(operator, text), check=check))
+        next_id += 1
+    write_table(rows)
+    print(f"mutants: table holds {len(rows)} rows")
+
+
+def read_table():
+    with TABLE.open() as handle:
+        return list(csv.DictReader(handle))
+
+
+def write_table(rows):
+    with TABLE.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def locate(row, lines):
+    # the fault follows its line when the line moves, so match on text first
+    matches = [index for index, text in enumerate(lines) if text == row["original"]]
+    if not matches:
+        return None
+    return min(matches, key=lambda index: abs(index + 1 - int(row["line"])))
+
+
+def run_check(check, tree, log):
+    commands = {
+        "pins": ["python3", "flow/pins_check.py"],
+        "tb": ["make", "-C", "tb", "mutant", f"BUILD_ROOT={tree}/build"],
+        "unit": ["flow/unit_tests.sh"],
+    }
+    kind, _, scenario = check.partition(":")
+    command = commands.get(kind)
+    if command is None:
+        raise SystemExit(f"mutants: unknown check {check}")
+    if scenario:
+        command = command + [f"SCENARIO={scenario}"]
+    with log.open("w") as handle:
+        result = subprocess.run(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
+    return result.returncode
+
+
+def run(args):
+    rows = read_table()
+    if not rows:
+        raise SystemExit("mutants: the table is empty")
+    survivors = []
+    for row in rows:
+        if args.only and row["id"] not in args.only:
+            continue
+        tree = ROOT / "build" / "mutants" / f"m{row['id']}"
+        if tree.exists():
+            shutil.rmtree(tree)
+        tree.mkdir(parents=True)
+        for item in ("rtl", "constraints", "flow", "tb", "model", "tests", "doc", "Makefile"):
+            source = ROOT / item
+            if source.is_dir():
+                shutil.copytree(source, tree / item)
+            elif source.exists():
+                shutil.copy2(source, tree / item)
+        target = tree / row["file"]
+        lines = target.read_text().splitlines()
+        index = locate(row, lines)
+        if index is None:
+            raise SystemExit(f"mutants: row {row['id']} line not found in {row['file']}")
+        lines[index] = row["mutated"]
+        target.write_text("\n".join(lines) + "\n")
+        start = time.time()
+        status = run_check(row["check"], tree, tree / "check.log")
+        verdict = "caught" if status != 0 else "SURVIVED"
+        print(f"mutant {row['id']} {row['operator']} {row['file']}:{index + 1} check {row['check']}: "
+              f"{verdict} in {time.time() - start:.0f} s")
+        if status == 0:
+            survivors.append(row["id"])
+    print(f"mutants: {len(rows) - len(survivors)} caught, {len(survivors)} survived")
+    sys.exit(1 if survivors else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    draw_parser = commands.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--rtl", type=int, default=2)
+    draw_parser.add_argument("--constraints", type=int, default=1)
+    draw_parser.add_argument("--rtl-check", default="tb:clean")
+    run_parser = commands.add_parser("run")
+    run_parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    draw(args) if args.command == "draw" else run(args)
+
+
+if __name__ == "__main__":
+    main()
