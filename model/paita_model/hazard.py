@@ -16,10 +16,10 @@ GRADIENT_MIN = -(1 << 17)
 GRADIENT_MAX = (1 << 17) - 1
 
 # datapath widths of the fit for the default footprint
-SPEC_FOOTPRINT = 9
-SPEC_D_BITS = 25
-SPEC_DA_BITS = 42
-SPEC_DSZZ_BITS = 63
+DEFAULT_FOOTPRINT = 9
+D_BITS = 25
+DA_BITS = 42
+D_SZZ_BITS = 63
 
 
 def _check_inputs(valid, elevation, footprint):
@@ -27,8 +27,8 @@ def _check_inputs(valid, elevation, footprint):
     elevation = np.asarray(elevation)
     if valid.shape != (GRID, GRID) or elevation.shape != (GRID, GRID):
         raise ValueError("valid and elevation must be 128 x 128")
-    if footprint % 2 == 0 or not 3 <= footprint <= GRID:
-        raise ValueError(f"footprint {footprint} must be odd, 3 to {GRID}")
+    if footprint % 2 == 0 or not 3 <= footprint < GRID:
+        raise ValueError(f"footprint {footprint} must be odd, 3 to {GRID - 1}")
     elevation = elevation.astype(np.int64)
     if elevation.min() < 0 or elevation.max() > ELEVATION_MAX:
         raise ValueError("elevation outside 0 to 65535")
@@ -84,8 +84,8 @@ def hazard_terms(valid, elevation, footprint=9):
             sums["Szz"] += zz[dy:dy + size, dx:dx + size]
 
     # cofactor solve on python integers
-    # D * Szz reaches 2^62.8 for F = 9 and the correction terms can pass
-    # 2^63 on their own, so the products are not formed in int64.
+    # D * Szz reaches 2^62.8 for F = 9 and leaves no headroom for the terms
+    # subtracted from it, so no product of the solve is formed in int64.
     terms = {name: _to_object(value) for name, value in sums.items()}
     n, sx, sy = terms["N"], terms["Sx"], terms["Sy"]
     sxx, syy, sxy = terms["Sxx"], terms["Syy"], terms["Sxy"]
@@ -107,11 +107,11 @@ def hazard_terms(valid, elevation, footprint=9):
 
     if min(d.flat) < 0 or min(ssr_num.flat) < 0:
         raise ArithmeticError("negative determinant or residual")
-    if footprint == SPEC_FOOTPRINT:
-        _require_width("D", d, SPEC_D_BITS, signed=False)
-        _require_width("Da", da, SPEC_DA_BITS, signed=True)
-        _require_width("Db", db, SPEC_DA_BITS, signed=True)
-        _require_width("D*Szz", d_szz, SPEC_DSZZ_BITS, signed=False)
+    if footprint == DEFAULT_FOOTPRINT:
+        _require_width("D", d, D_BITS, signed=False)
+        _require_width("Da", da, DA_BITS, signed=True)
+        _require_width("Db", db, DA_BITS, signed=True)
+        _require_width("D*Szz", d_szz, D_SZZ_BITS, signed=False)
 
     terms.update(D=d, Da=da, Db=db, Dc=dc, DSzz=d_szz, SSR_num=ssr_num)
     return terms
