@@ -22,7 +22,7 @@ each axis, and all 193 vertical offsets are searched.
 PYTHONPATH=model python3 -m paita_model.accuracy --scenes 200 --out runs/accuracy
 ```
 
-Commit: (filled at landing)
+Commit: 7300c60 (the run used the model files of this commit; geometry.py differed only in a range check that changes no result)
 
 The command writes `results.csv` (one row per scene, seeds 1 to 200) and
 `summary.rst`. It exits with status 1 when the criterion is missed. The run
