@@ -189,7 +189,7 @@ Offset          Field
 ==============  =====================================================
 0x00            29:0 t0
 0x01            4:0 spacing_log2, 11:8 count
-0x02            0 tile, 25:16 window_y, 9:0 window_x
+0x02            31 tile, 25:16 window_y, 9:0 window_x
 0x10 + 16 i     sample i: T x, T y, T z (32 bits), then R row-major in
                 nine words (17:0), i from 0 to 7
 ==============  =====================================================

@@ -19,21 +19,27 @@ module async_fifo #(
 
     logic [WIDTH-1:0] storage [DEPTH];
 
-    logic [DEPTH_LOG2:0] write_binary, write_gray;
-    logic [DEPTH_LOG2:0] read_binary, read_gray;
+    // the top bit of each binary pointer is carried only to form its gray code
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [DEPTH_LOG2:0] write_binary, read_binary;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [DEPTH_LOG2:0] write_gray, read_gray;
     logic [DEPTH_LOG2:0] read_gray_at_write, write_gray_at_read;
 
     function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
         return value ^ (value >> 1);
     endfunction
 
-    // write side, full flag registered from the next pointer
+    // write side. the pointer one ahead is kept in a register, so the full
+    // flag for either outcome is a plain compare and the increment stays out
+    // of the flag loop
     logic write_full;
+    logic [DEPTH_LOG2:0] write_binary_ahead, write_gray_ahead;
     wire write_fire = write_valid && !write_full;
-    wire [DEPTH_LOG2:0] write_binary_next = write_binary + {{DEPTH_LOG2{1'b0}}, write_fire};
-    wire [DEPTH_LOG2:0] write_gray_next = to_gray(write_binary_next);
-    wire write_full_next = write_gray_next ==
+    wire [DEPTH_LOG2:0] read_gray_inverted =
         {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_at_write[DEPTH_LOG2-2:0]};
+    wire write_full_next = write_fire ? write_gray_ahead == read_gray_inverted
+                                      : write_gray == read_gray_inverted;
 
     assign write_ready = !write_full;
 
@@ -46,10 +52,16 @@ module async_fifo #(
         if (write_reset) begin
             write_binary <= '0;
             write_gray <= '0;
+            write_binary_ahead <= (DEPTH_LOG2 + 1)'(1);
+            write_gray_ahead <= to_gray((DEPTH_LOG2 + 1)'(1));
             write_full <= 1'b1;
         end else begin
-            write_binary <= write_binary_next;
-            write_gray <= write_gray_next;
+            if (write_fire) begin
+                write_binary <= write_binary_ahead;
+                write_gray <= write_gray_ahead;
+                write_binary_ahead <= write_binary_ahead + 1'b1;
+                write_gray_ahead <= to_gray(write_binary_ahead + 1'b1);
+            end
             write_full <= write_full_next;
         end
     end
@@ -58,12 +70,12 @@ module async_fifo #(
         .clk(write_clk), .reset(write_reset), .data_in(read_gray), .data_out(read_gray_at_write)
     );
 
-    // read side, empty flag registered from the next pointer
+    // read side, the same arrangement for the empty flag
     logic read_empty;
+    logic [DEPTH_LOG2:0] read_binary_ahead, read_gray_ahead;
     wire read_fire = read_ready && !read_empty;
-    wire [DEPTH_LOG2:0] read_binary_next = read_binary + {{DEPTH_LOG2{1'b0}}, read_fire};
-    wire [DEPTH_LOG2:0] read_gray_next = to_gray(read_binary_next);
-    wire read_empty_next = read_gray_next == write_gray_at_read;
+    wire read_empty_next = read_fire ? read_gray_ahead == write_gray_at_read
+                                     : read_gray == write_gray_at_read;
 
     assign read_valid = !read_empty;
     assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
@@ -72,10 +84,16 @@ module async_fifo #(
         if (read_reset) begin
             read_binary <= '0;
             read_gray <= '0;
+            read_binary_ahead <= (DEPTH_LOG2 + 1)'(1);
+            read_gray_ahead <= to_gray((DEPTH_LOG2 + 1)'(1));
             read_empty <= 1'b1;
         end else begin
-            read_binary <= read_binary_next;
-            read_gray <= read_gray_next;
+            if (read_fire) begin
+                read_binary <= read_binary_ahead;
+                read_gray <= read_gray_ahead;
+                read_binary_ahead <= read_binary_ahead + 1'b1;
+                read_gray_ahead <= to_gray(read_binary_ahead + 1'b1);
+            end
             read_empty <= read_empty_next;
         end
     end

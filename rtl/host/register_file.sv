@@ -1,0 +1,749 @@
+module register_file (
+    input  logic              core_clk,
+    input  logic              register_reset,
+
+    // register port from qspi_target
+    input  logic              register_request,
+    input  logic              register_write,
+    input  logic [23:0]       register_address,
+    input  logic [31:0]       register_write_data,
+    output logic              register_acknowledge,
+    output logic              register_refused,
+    output logic [31:0]       register_read_data,
+    input  logic              status_read_done,
+
+    // core domain outputs
+    output logic              soft_reset_lane,
+    output logic              soft_reset_acc,
+    output logic              soft_reset_core,
+    output logic              soft_reset_sram_a,
+    output logic              soft_reset_sram_b,
+    output logic              soft_reset_qspi,
+    output logic [6:0]        hazard_min_valid,
+    output logic [11:0]       slope_limit,
+    output logic [11:0]       rough_limit,
+    output logic [12:0]       fix_min_valid,
+    output logic [7:0]        search_extent,
+    output logic              irq,
+    output logic              irq_pending,
+
+    // acc domain configuration
+    input  logic              acc_clk,
+    input  logic              acc_board_reset,
+    output logic              acc_run,
+    output logic [5:0]        acc_lane_enable,
+    output logic [29:0]       acc_frame_period,
+    output logic [29:0]       acc_frame_origin,
+
+    // status from the acc and lane domains
+    input  logic              lane_clock_present,
+    input  logic              lanes_relocking,
+    input  logic [5:0]        lane_framed,
+    input  logic [5:0]        lane_barred,
+    input  logic [29:0]       engine_time,
+    input  logic [15:0]       time_offset,
+    input  logic [15:0]       last_decided,
+
+    // counter events, acc domain
+    input  logic [5:0]        accepted_event,
+    input  logic [7:0]        drop_event,
+    input  logic              frame_closed_event,
+    input  logic              offset_changed_event,
+
+    // counter events, lane domain
+    input  logic              lane_clk,
+    input  logic              lane_board_reset,
+    input  logic [5:0]        slot_error_event,
+    input  logic [5:0]        marker_failure_event,
+    input  logic [5:0]        synthetic_marker_event,
+    input  logic              merge_overflow_event,
+
+    // pose commit to the frame gate
+    output logic              commit_request,
+    output logic [15:0]       commit_frame,
+    output logic [29:0]       commit_t0,
+    output logic [4:0]        commit_spacing_log2,
+    output logic [3:0]        commit_count,
+    output logic              commit_tile,
+    output logic [9:0]        commit_window_x,
+    output logic [9:0]        commit_window_y,
+    input  logic              commit_acknowledge,
+    input  logic              commit_accepted,
+    input  logic [1:0]        commit_slot,
+
+    // pose and beam tables, acc domain
+    input  logic              pose_read_enable,
+    input  logic [4:0]        pose_read_address,
+    output logic [257:0]      pose_read_data,
+    input  logic              beam_read_enable,
+    input  logic [9:0]        beam_read_address,
+    output logic [53:0]       beam_read_data,
+
+    // frame results
+    input  logic              frame_done,
+    input  logic [15:0]       done_frame,
+    input  logic [15:0]       done_flags,
+    // the sign extensions and the window and tile words serve the frame record alone
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [255:0]      done_fix
+    /* verilator lint_on UNUSEDSIGNAL */
+);
+
+    localparam int CounterCount = 35;
+    localparam int GrayWidth = 6;
+
+    localparam logic [31:0] IdValue      = 32'h5054524E;
+    localparam logic [31:0] VersionValue = 32'h00010000;
+
+    localparam logic [29:0] PeriodReset  = 30'd16_000_000;
+    localparam logic [29:0] PeriodLeast  = 30'd262_144;
+
+    // counters 6 to 23 and 32 come from the lane domain, the rest from acc
+    localparam logic [CounterCount-1:0] LaneCounters = 35'h1_00FF_FFC0;
+
+    function automatic logic [GrayWidth-1:0] gray_to_binary(input logic [GrayWidth-1:0] gray);
+        logic [GrayWidth-1:0] binary;
+        binary[GrayWidth-1] = gray[GrayWidth-1];
+        for (int i = GrayWidth - 2; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
+        return binary;
+    endfunction
+
+    function automatic logic staging_used(input logic [7:0] offset);
+        if (offset[7:4] == 4'd0) return offset[3:0] < 4'd3;
+        return offset[7:4] < 4'd9 && offset[3:0] < 4'd12;
+    endfunction
+
+    // header words at 0 to 2, then sample i word k at 3 + 12 i + k
+    function automatic logic [6:0] staging_word(input logic [7:0] offset);
+        logic [2:0] sample;
+        sample = 3'(offset[7:4] - 4'd1);
+        if (offset[7:4] == 4'd0) return {5'd0, offset[1:0]};
+        return 7'd3 + {1'b0, sample, 3'd0} + {2'b0, sample, 2'd0} + {3'd0, offset[3:0]};
+    endfunction
+
+    // The tile bit is placed in bit 31, because bits 9:0 hold window_x.
+    function automatic logic [31:0] staging_mask(input logic [7:0] offset);
+        if (offset[7:4] != 4'd0) return (offset[3:0] < 4'd3) ? 32'hFFFF_FFFF : 32'h0003_FFFF;
+        unique case (offset[3:0])
+            4'h0:    return 32'h3FFF_FFFF;
+            4'h1:    return 32'h0000_0F1F;
+            4'h2:    return 32'h83FF_03FF;
+            default: return 32'h0;
+        endcase
+    endfunction
+
+    // request handshake
+    logic request_synced, request_seen, access;
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) request_sync (
+        .clk(core_clk), .reset(register_reset), .data_in(register_request), .data_out(request_synced)
+    );
+
+    assign access = request_synced != request_seen;
+
+    // The SCK side holds the request bus from its toggle until the
+    // acknowledge. The bus and its decode are taken into flops on every clock
+    // without synchronizers, and they are used only in the access clock,
+    // which comes two clocks after the toggle moved, when the bus has settled.
+    logic [11:0] address;
+    logic [31:0] data;
+    logic        write;
+    logic        select_low, select_counter, select_staging, select_beam;
+    logic        hit_control, hit_status, hit_lane_enable, hit_frame_period, hit_frame_origin;
+    logic        hit_hazard_min_valid, hit_slope_limit, hit_rough_limit, hit_fix_min_valid, hit_search_extent;
+    logic        hit_irq_status, hit_irq_enable, hit_pose_commit;
+    logic [6:0]  staging_index;
+    logic        staging_present;
+    logic [31:0] staging_field;
+
+    always_ff @(posedge core_clk) begin
+        staging_index   <= staging_word(register_address[7:0]);
+        staging_present <= staging_used(register_address[7:0]);
+        staging_field   <= staging_mask(register_address[7:0]);
+        address        <= register_address[11:0];
+        data           <= register_write_data;
+        write          <= register_write;
+        select_low     <= register_address[23:6] == 18'd0;
+        hit_control          <= register_address == 24'h000002;
+        hit_status           <= register_address == 24'h000003;
+        hit_lane_enable      <= register_address == 24'h000004;
+        hit_frame_period     <= register_address == 24'h000005;
+        hit_frame_origin     <= register_address == 24'h000006;
+        hit_hazard_min_valid <= register_address == 24'h000009;
+        hit_slope_limit      <= register_address == 24'h00000A;
+        hit_rough_limit      <= register_address == 24'h00000B;
+        hit_fix_min_valid    <= register_address == 24'h00000C;
+        hit_search_extent    <= register_address == 24'h00000D;
+        hit_irq_status       <= register_address == 24'h00000E;
+        hit_irq_enable       <= register_address == 24'h00000F;
+        hit_pose_commit      <= register_address == 24'h000011;
+        select_counter <= register_address[23:6] == 18'd1 && register_address[5:0] < 6'(CounterCount);
+        select_staging <= register_address[23:8] == 16'h0001;
+        select_beam    <= register_address[23:12] == 12'h001 && register_address[1:0] != 2'b11;
+    end
+
+    logic access_write, access_read;
+    assign access_write = access && write;
+    assign access_read  = access && !write;
+
+    // registers
+    logic        control_run;
+    logic [4:0]  control_resets;
+    logic [3:0]  qspi_reset_hold;
+    logic [5:0]  lane_enable;
+    logic [29:0] frame_period;
+    logic [29:0] frame_origin;
+    logic [2:0]  irq_status;
+    logic [2:0]  irq_enable;
+    logic [15:0] last_frame;
+    logic [15:0] frame_flags;
+    logic [15:0] fix_frame;
+    logic [15:0] fix_reason_flags;
+    logic [15:0] fix_position;
+    logic [8:0]  fix_delta_u;
+    logic [8:0]  fix_delta_v;
+    logic [31:0] fix_x;
+    logic [31:0] fix_y;
+    logic [55:0] fix_score;
+    logic [12:0] fix_valid_cells;
+    logic        acc_config_toggle;
+
+    // offset change, seen by the counter scan
+    logic offset_changed;
+    logic offset_flag, offset_reported, offset_new;
+
+    // pose commit
+    typedef enum logic [2:0] {CommitIdle, CommitHeader, CommitWait, CommitCopy, CommitRelease} commit_t;
+    commit_t     commit_state;
+    logic [7:0]  copy_index;
+    logic [6:0]  copy_word;
+    logic        copy_read, copy_write, copy_load;
+    logic [7:0]  copy_read_index, copy_write_index;
+    logic [2:0]  copy_load_sample;
+    logic [11:0] copy_load_word;
+    logic [31:0] copy_data;
+    logic [1:0]  copy_slot;
+    logic [1:0]  pose_status_result;
+    logic        acknowledge_synced;
+    logic        commit_busy;
+
+    assign commit_busy = commit_state != CommitIdle;
+
+    // write decode
+    logic staging_refused, commit_refused;
+    assign staging_refused = access && select_staging && commit_busy;
+    assign commit_refused        = access_write && hit_pose_commit && commit_busy;
+
+    // status snapshot for STATUS bit 14
+    logic done_toggle_synced, done_toggle_seen;
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) status_read_sync (
+        .clk(core_clk), .reset(register_reset), .data_in(status_read_done), .data_out(done_toggle_synced)
+    );
+
+    // status inputs
+    logic        lane_clock_present_s, lanes_relocking_s;
+    logic [5:0]  lane_framed_s, lane_barred_s;
+
+    sync_bits #(.WIDTH(14), .STAGES(2)) status_sync (
+        .clk     (core_clk),
+        .reset   (register_reset),
+        .data_in ({lane_clock_present, lanes_relocking, lane_framed, lane_barred}),
+        .data_out({lane_clock_present_s, lanes_relocking_s, lane_framed_s, lane_barred_s})
+    );
+
+    // Engine time, offset and the last decided frame change at most once per
+    // epoch, so a value is taken once two successive synchronized samples agree.
+    logic [61:0] time_synced, time_previous;
+    logic        time_stable;
+    logic [29:0] engine_time_value;
+    logic [15:0] time_offset_value;
+    logic [15:0] last_decided_value;
+
+    sync_bits #(.WIDTH(62), .STAGES(2)) time_sync (
+        .clk(core_clk), .reset(register_reset), .data_in({engine_time, time_offset, last_decided}),
+        .data_out(time_synced)
+    );
+
+    always_ff @(posedge core_clk or posedge register_reset) begin
+        if (register_reset) begin
+            time_previous      <= '0;
+            time_stable        <= 1'b0;
+            engine_time_value  <= '0;
+            time_offset_value  <= '0;
+            last_decided_value <= '0;
+        end else begin
+            time_previous <= time_synced;
+            time_stable   <= time_synced == time_previous;
+            if (time_stable) {engine_time_value, time_offset_value, last_decided_value} <= time_previous;
+        end
+    end
+
+    // counter sources
+    logic [CounterCount-1:0] counter_events;
+    logic [CounterCount-1:0][GrayWidth-1:0] counter_gray_synced;
+
+    assign counter_events = {offset_changed_event, frame_closed_event, merge_overflow_event, drop_event,
+                             synthetic_marker_event, marker_failure_event, slot_error_event, accepted_event};
+
+    // Each event source keeps a Gray count in its own domain, reset by the
+    // board reset alone, so a lane or acc soft reset never moves a counter.
+    for (genvar n = 0; n < CounterCount; n++) begin : counter_source
+        logic [GrayWidth-1:0] binary, gray;
+
+        if (LaneCounters[n]) begin : lane_source
+            always_ff @(posedge lane_clk or posedge lane_board_reset) begin
+                if (lane_board_reset) begin
+                    binary <= '0;
+                    gray   <= '0;
+                end else if (counter_events[n]) begin
+                    binary <= binary + 1'b1;
+                    gray   <= (binary + 1'b1) ^ ((binary + 1'b1) >> 1);
+                end
+            end
+        end else begin : acc_source
+            always_ff @(posedge acc_clk or posedge acc_board_reset) begin
+                if (acc_board_reset) begin
+                    binary <= '0;
+                    gray   <= '0;
+                end else if (counter_events[n]) begin
+                    binary <= binary + 1'b1;
+                    gray   <= (binary + 1'b1) ^ ((binary + 1'b1) >> 1);
+                end
+            end
+        end
+
+        sync_bits #(.WIDTH(GrayWidth), .STAGES(2)) gray_sync (
+            .clk(core_clk), .reset(register_reset), .data_in(gray), .data_out(counter_gray_synced[n])
+        );
+    end
+
+    // counter scan
+    // One counter is brought up to date per clock, in stages: pick within a
+    // group of four, pick the group, convert and add. A round of 35 clocks
+    // stays under 64 events of the fastest source.
+    localparam int Groups = (CounterCount + 3) / 4;
+
+    logic [31:0]          counter_value [CounterCount];
+    logic [GrayWidth-1:0] counter_last [CounterCount];
+    logic [5:0]           scan_index;
+    logic                 scan_clearing;
+    logic [Groups-1:0][GrayWidth-1:0] group_gray;
+    logic [5:0]           group_index, select_index, convert_index;
+    logic [GrayWidth-1:0] select_gray, select_last;
+    logic [31:0]          select_value, convert_value;
+    logic [GrayWidth-1:0] convert_binary, convert_delta;
+    logic [32:0]          counter_sum;
+    logic [31:0]          host_counter_value;
+
+    assign convert_binary = gray_to_binary(select_gray);
+    assign counter_sum    = {1'b0, convert_value} + {27'd0, convert_delta};
+
+    always_ff @(posedge core_clk) begin
+        for (int group = 0; group < Groups; group++) begin
+            group_gray[group] <= '0;
+            for (int member = 0; member < 4; member++)
+                if (4 * group + member < CounterCount && scan_index[1:0] == 2'(member))
+                    group_gray[group] <= counter_gray_synced[4 * group + member];
+        end
+        select_gray   <= group_gray[group_index[5:2]];
+        select_last   <= counter_last[group_index];
+        select_value  <= counter_value[group_index];
+        convert_value <= select_value;
+        convert_delta <= convert_binary - select_last;
+        counter_last[select_index] <= convert_binary;
+        counter_value[convert_index] <= scan_clearing ? 32'd0 :
+                                        counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
+        if (access) host_counter_value <= counter_value[address[5:0]];
+    end
+
+    always_ff @(posedge core_clk or posedge register_reset) begin
+        if (register_reset) begin
+            scan_index     <= '0;
+            scan_clearing  <= 1'b1;
+            group_index    <= '0;
+            select_index   <= '0;
+            convert_index  <= '0;
+            offset_changed <= 1'b0;
+        end else begin
+            scan_index    <= (scan_index == 6'(CounterCount - 1)) ? 6'd0 : scan_index + 1'b1;
+            group_index   <= scan_index;
+            select_index  <= group_index;
+            convert_index <= select_index;
+
+            // the first round after reset writes zeros, because the counters are not reset flops
+            offset_changed <= !scan_clearing && convert_index == 6'd34 && convert_delta != '0;
+            if (convert_index == 6'(CounterCount - 1)) scan_clearing <= 1'b0;
+        end
+    end
+
+    // pose staging
+    // The staging offsets that hold a field (the header and twelve words of
+    // each sample) are packed into 128 words of distributed RAM. Host writes
+    // and the copy never meet on one word, because staging writes are
+    // refused while a commit runs.
+    (* ram_style = "distributed", no_rw_check *) logic [31:0] staging [128];
+    logic [31:0] staging_read;
+    logic        staging_write;
+    logic [6:0]  staging_read_word;
+    logic        staging_read_zero;
+
+    // the staging registers are the copy's alone while a commit runs
+    logic copy_step;
+    assign copy_step = (commit_state == CommitHeader && copy_index < 8'd3) || commit_state == CommitCopy;
+
+    // the read address is registered, then the distributed RAM is read into a flop
+
+    always_ff @(posedge core_clk) begin
+        // written a clock after the access, while the bus is still held
+        staging_write <= access_write && select_staging && !staging_refused && staging_present;
+        if (staging_write) staging[staging_index] <= data & staging_field;
+        staging_read_word <= copy_step ? copy_word : staging_index;
+        staging_read_zero <= !copy_step && !staging_present;
+        staging_read      <= staging_read_zero ? 32'd0 : staging[staging_read_word];
+    end
+
+    // pose tables, written by the commit copy
+    pose_table_ram pose_table (
+        .core_clk    (core_clk),
+        .write_enable(copy_load_word),
+        .write_slot  (copy_slot),
+        .write_sample(copy_load_sample),
+        .write_data  (copy_data),
+        .acc_clk     (acc_clk),
+        .read_enable (pose_read_enable),
+        .read_address(pose_read_address),
+        .read_data   (pose_read_data)
+    );
+
+    // beam table
+    logic [2:0] beam_write_enable;
+
+    always_comb begin
+        beam_write_enable = '0;
+        if (access_write && select_beam) beam_write_enable[address[1:0]] = 1'b1;
+    end
+
+    beam_table_ram beam_table (
+        .core_clk     (core_clk),
+        .write_enable (beam_write_enable),
+        .write_address(address[11:2]),
+        .write_data   (data[17:0]),
+        .acc_clk      (acc_clk),
+        .read_enable  (beam_read_enable),
+        .read_address (beam_read_address),
+        .read_data    (beam_read_data)
+    );
+
+    // Pose commit, a four-phase handshake with the gate. The header words go
+    // with the request and the gate keeps them. The gate marks the slot as
+    // committed when it accepts, and the samples are copied after that, about
+    // 100 clocks, while the frame's first return is at least 4 epochs away.
+    sync_bits #(.WIDTH(1), .STAGES(2)) commit_acknowledge_sync (
+        .clk(core_clk), .reset(register_reset), .data_in(commit_acknowledge), .data_out(acknowledge_synced)
+    );
+
+    always_ff @(posedge core_clk or posedge register_reset) begin
+        if (register_reset) begin
+            commit_state        <= CommitIdle;
+            copy_index          <= '0;
+            copy_word           <= '0;
+            copy_read           <= 1'b0;
+            copy_read_index     <= '0;
+            copy_write          <= 1'b0;
+            copy_write_index    <= '0;
+            copy_load           <= 1'b0;
+            copy_load_sample    <= '0;
+            copy_load_word      <= '0;
+            copy_data           <= '0;
+            copy_slot           <= '0;
+            commit_request      <= 1'b0;
+            commit_frame        <= '0;
+            commit_t0           <= '0;
+            commit_spacing_log2 <= '0;
+            commit_count        <= '0;
+            commit_tile         <= 1'b0;
+            commit_window_x     <= '0;
+            commit_window_y     <= '0;
+            pose_status_result  <= '0;
+        end else begin
+            // copy pipeline: address, read, data, write
+            copy_read        <= copy_step;
+            copy_read_index  <= copy_index;
+            copy_write       <= copy_read;
+            copy_write_index <= copy_read_index;
+            copy_load        <= copy_write;
+            copy_load_sample <= 3'(copy_write_index[7:4] - 4'd1);
+            copy_load_word   <= (copy_write && copy_write_index[7:4] != 4'd0) ? 12'(1) << copy_write_index[3:0] : 12'd0;
+            copy_data        <= staging_read;
+
+            // header words arrive one clock after their read
+            if (copy_write && commit_state == CommitHeader) begin
+                unique case (copy_write_index[1:0])
+                    2'd0: commit_t0 <= staging_read[29:0];
+                    2'd1: begin
+                        commit_spacing_log2 <= staging_read[4:0];
+                        commit_count        <= staging_read[11:8];
+                    end
+                    default: begin
+                        commit_tile     <= staging_read[31];
+                        commit_window_y <= staging_read[25:16];
+                        commit_window_x <= staging_read[9:0];
+                    end
+                endcase
+            end
+
+            unique case (commit_state)
+                CommitIdle: begin
+                    if (access_write && hit_pose_commit) begin
+                        commit_state       <= CommitHeader;
+                        commit_frame       <= data[15:0];
+                        copy_index         <= '0;
+                        copy_word          <= '0;
+                        pose_status_result <= '0;
+                    end
+                end
+
+                CommitHeader: begin
+                    if (copy_step) begin
+                        copy_index <= copy_index + 1'b1;
+                        copy_word  <= copy_word + 1'b1;
+                    end
+                    if (copy_write && copy_write_index == 8'd2) commit_state <= CommitWait;
+                end
+
+                CommitWait: begin
+                    commit_request <= !acknowledge_synced;
+                    // commit_accepted and commit_slot are held by the gate while
+                    // its acknowledge is high
+                    if (acknowledge_synced && commit_request) begin
+                        copy_slot          <= commit_slot;
+                        copy_index         <= 8'h10;
+                        copy_word          <= 7'd3;
+                        pose_status_result <= commit_accepted ? 2'b01 : 2'b10;
+                        if (commit_accepted) commit_state <= CommitCopy;
+                        else                 commit_state <= CommitRelease;
+                    end
+                end
+
+                // samples at staging offsets 0x10 + 16 i + k, k from 0 to 11
+                CommitCopy: begin
+                    if (copy_step) begin
+                        copy_word  <= copy_word + 1'b1;
+                        copy_index <= (copy_index[3:0] == 4'd11) ? copy_index + 8'd5 : copy_index + 1'b1;
+                        if (copy_index == 8'h8B) commit_state <= CommitRelease;
+                    end
+                end
+
+                CommitRelease: begin
+                    if (!acknowledge_synced && !copy_read && !copy_write && !copy_load) commit_state <= CommitIdle;
+                end
+
+                default: commit_state <= CommitIdle;
+            endcase
+        end
+    end
+
+    // register writes and events
+    logic frame_incomplete;
+    assign frame_incomplete = done_flags[1];
+
+    always_ff @(posedge core_clk or posedge register_reset) begin
+        if (register_reset) begin
+            control_run       <= 1'b0;
+            control_resets    <= '0;
+            qspi_reset_hold   <= '0;
+            soft_reset_qspi   <= 1'b0;
+            lane_enable       <= 6'h3F;
+            frame_period      <= PeriodReset;
+            frame_origin      <= '0;
+            hazard_min_valid  <= 7'd41;
+            slope_limit       <= 12'd80;
+            rough_limit       <= 12'd16;
+            fix_min_valid     <= 13'd2048;
+            search_extent     <= 8'd193;
+            irq_status        <= '0;
+            irq_enable        <= '0;
+            irq               <= 1'b0;
+            last_frame        <= 16'hFFFF;
+            frame_flags       <= '0;
+            fix_frame         <= '0;
+            fix_reason_flags  <= '0;
+            fix_position      <= '0;
+            fix_delta_u       <= '0;
+            fix_delta_v       <= '0;
+            fix_x             <= '0;
+            fix_y             <= '0;
+            fix_score         <= '0;
+            fix_valid_cells   <= '0;
+            acc_config_toggle <= 1'b0;
+            offset_flag       <= 1'b0;
+            offset_reported   <= 1'b0;
+            offset_new        <= 1'b0;
+            done_toggle_seen  <= 1'b0;
+        end else begin
+            // quad-spi reset is a pulse, because the target cannot take the write that would clear it
+            if (qspi_reset_hold != '0) qspi_reset_hold <= qspi_reset_hold - 1'b1;
+            soft_reset_qspi <= qspi_reset_hold != '0;
+
+            if (access_write) begin
+                if (hit_control) begin
+                    control_run     <= data[0];
+                    control_resets  <= data[12:8];
+                    if (data[13]) qspi_reset_hold <= 4'hF;
+                end
+                if (hit_lane_enable) lane_enable  <= data[5:0];
+                if (hit_frame_period) frame_period <= (data[29:0] < PeriodLeast) ? PeriodLeast : data[29:0];
+                if (hit_frame_origin) frame_origin <= data[29:0];
+                if (hit_control || hit_lane_enable || hit_frame_period || hit_frame_origin)
+                    acc_config_toggle <= !acc_config_toggle;
+                if (hit_hazard_min_valid) hazard_min_valid <= data[6:0];
+                if (hit_slope_limit) slope_limit      <= data[11:0];
+                if (hit_rough_limit) rough_limit      <= data[11:0];
+                if (hit_fix_min_valid) fix_min_valid    <= data[12:0];
+                if (hit_search_extent) search_extent    <= (data[7:0] == 8'd0) ? 8'd1 :
+                                                            (data[7:0] > 8'd193) ? 8'd193 : data[7:0];
+                if (hit_irq_enable) irq_enable       <= data[2:0];
+            end
+
+            // interrupt status, a new event wins over a clear in the same clock
+            irq_status <= (irq_status & ~((access_write && hit_irq_status) ? data[2:0] : 3'b000)) |
+                          {offset_changed, frame_done && frame_incomplete, frame_done};
+            irq <= |(irq_status & irq_enable);
+
+            // frame results
+            if (frame_done) begin
+                last_frame       <= done_frame;
+                frame_flags      <= done_flags;
+                fix_frame        <= done_frame;
+                fix_reason_flags <= done_fix[15:0];
+                fix_position     <= done_fix[31:16];
+                fix_delta_u      <= done_fix[40:32];
+                fix_delta_v      <= done_fix[56:48];
+                fix_x            <= done_fix[95:64];
+                fix_y            <= done_fix[127:96];
+                fix_score        <= done_fix[183:128];
+                fix_valid_cells  <= done_fix[204:192];
+            end
+
+            // STATUS bit 14 is cleared once a value showing it has been sent
+            // to the host, unless another change came after that value was read
+            done_toggle_seen <= done_toggle_synced;
+            if (access_read && hit_status) begin
+                offset_reported <= offset_flag;
+                offset_new      <= offset_changed;
+            end else if (offset_changed) begin
+                offset_new <= 1'b1;
+            end
+            if (offset_changed) begin
+                offset_flag <= 1'b1;
+            end else if (done_toggle_synced != done_toggle_seen) begin
+                if (offset_reported && !offset_new) offset_flag <= 1'b0;
+                offset_reported <= 1'b0;
+            end
+        end
+    end
+
+    assign {soft_reset_sram_b, soft_reset_sram_a, soft_reset_core, soft_reset_acc, soft_reset_lane} = control_resets;
+    assign irq_pending = irq_status[0];
+
+    // read data, low registers in eight groups of eight
+    logic [63:0][31:0] low_value;
+    logic [7:0][31:0]  low_group;
+    logic              read_staging, read_counter;
+
+    always_comb begin
+        low_value = '0;
+        low_value['h00] = IdValue;
+        low_value['h01] = VersionValue;
+        low_value['h02] = {18'd0, soft_reset_qspi, control_resets, 7'd0, control_run};
+        low_value['h03] = {17'd0, offset_flag, lane_barred_s, lane_framed_s, lanes_relocking_s, lane_clock_present_s};
+        low_value['h04] = {26'd0, lane_enable};
+        low_value['h05] = {2'd0, frame_period};
+        low_value['h06] = {2'd0, frame_origin};
+        low_value['h07] = {2'd0, engine_time_value};
+        low_value['h08] = {16'd0, time_offset_value};
+        low_value['h09] = {25'd0, hazard_min_valid};
+        low_value['h0A] = {20'd0, slope_limit};
+        low_value['h0B] = {20'd0, rough_limit};
+        low_value['h0C] = {19'd0, fix_min_valid};
+        low_value['h0D] = {24'd0, search_extent};
+        low_value['h0E] = {29'd0, irq_status};
+        low_value['h0F] = {29'd0, irq_enable};
+        low_value['h10] = {16'd0, last_frame};
+        low_value['h12] = {last_decided_value, 14'd0, pose_status_result};
+        low_value['h20] = {fix_reason_flags[15:8], fix_reason_flags[7:0], fix_frame};
+        low_value['h21] = {7'd0, fix_delta_u, fix_position};
+        low_value['h22] = {23'd0, fix_delta_v};
+        low_value['h23] = fix_x;
+        low_value['h24] = fix_y;
+        low_value['h25] = fix_score[31:0];
+        low_value['h26] = {8'd0, fix_score[55:32]};
+        low_value['h27] = {19'd0, fix_valid_cells};
+        low_value['h28] = {16'd0, frame_flags};
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int group = 0; group < 8; group++) low_group[group] <= low_value[{3'(group), address[2:0]}];
+    end
+
+    // answer two clocks after the access
+    logic [31:0] low_read;
+    logic        answer_pending, answer_ready;
+
+    always_ff @(posedge core_clk or posedge register_reset) begin
+        if (register_reset) begin
+            request_seen         <= 1'b0;
+            register_acknowledge <= 1'b0;
+            register_refused     <= 1'b0;
+            register_read_data   <= '0;
+            low_read             <= '0;
+            read_staging         <= 1'b0;
+            read_counter         <= 1'b0;
+            answer_pending       <= 1'b0;
+            answer_ready         <= 1'b0;
+        end else begin
+            request_seen   <= request_synced;
+            answer_pending <= access;
+            answer_ready   <= answer_pending;
+            if (access) begin
+                read_staging     <= select_staging;
+                read_counter     <= select_counter;
+                register_refused <= staging_refused || commit_refused;
+            end
+            if (answer_pending) low_read <= select_low ? low_group[address[5:3]] : 32'd0;
+            if (answer_ready) begin
+                register_acknowledge <= request_seen;
+                register_read_data   <= register_refused ? 32'hFFFF_FFFF :
+                                        read_staging ? staging_read :
+                                        read_counter ? host_counter_value : low_read;
+            end
+        end
+    end
+
+    // acc domain copy of the frame configuration
+    logic acc_toggle_synced, acc_toggle_seen;
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) acc_config_sync (
+        .clk(acc_clk), .reset(acc_board_reset), .data_in(acc_config_toggle), .data_out(acc_toggle_synced)
+    );
+
+    always_ff @(posedge acc_clk or posedge acc_board_reset) begin
+        if (acc_board_reset) begin
+            acc_toggle_seen  <= 1'b0;
+            acc_run          <= 1'b0;
+            acc_lane_enable  <= 6'h3F;
+            acc_frame_period <= PeriodReset;
+            acc_frame_origin <= '0;
+        end else begin
+            acc_toggle_seen <= acc_toggle_synced;
+            if (acc_toggle_synced != acc_toggle_seen) begin
+                acc_run          <= control_run;
+                acc_lane_enable  <= lane_enable;
+                acc_frame_period <= frame_period;
+                acc_frame_origin <= frame_origin;
+            end
+        end
+    end
+
+endmodule

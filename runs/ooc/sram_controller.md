@@ -1,0 +1,74 @@
+# sram_controller out of context
+
+The controller was run in both client sets, each with its return and head
+buffers, the SRAM clock at 167 MHz and the core clock at 150 MHz, a third above
+125 and 112.5 MHz. The core clock meets its target in both. The SRAM clock
+misses it in both after ten rounds: SRAM A by 1.73 ns and SRAM B by 0.22 ns.
+SRAM A meets the real 125 MHz by 0.28 ns and SRAM B by 1.79 ns.
+
+```
+yosys -p "read_slang -DSYNTHESIS -G CLIENT_SET=0 rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+    rtl/common/pulse_sync.sv rtl/common/async_fifo.sv rtl/sram/return_buffer.sv rtl/sram/head_buffer.sv \
+    rtl/sram/sram_controller.sv --top sram_controller; synth_ecp5 -nowidelut -top sram_controller \
+    -json build/host/sram_controller_a/sram_controller.json; tee -o build/host/sram_controller_a/stat.txt stat"
+nextpnr-ecp5 --85k --package CABGA381 --json build/host/sram_controller_a/sram_controller.json \
+    --out-of-context --placer static --pre-pack build/host/sram_controller_a/clocks.py \
+    --report build/host/sram_controller_a/report.json --timing-allow-fail
+```
+
+SRAM B is run the same way with `-G CLIENT_SET=1` into `build/host/sram_controller_b`.
+`clocks.py` holds `ctx.addClock("sram_clk", 167)` and `ctx.addClock("core_clk", 150)`.
+
+| Figure | SRAM A | SRAM B |
+|---|---|---|
+| LUT4 | 406 | 324 |
+| CCU2C | 83 | 63 |
+| TRELLIS_DPR16X4 | 32 | 20 |
+| TRELLIS_FF | 542 | 498 |
+| DP16KD | 0 | 0 |
+| MULT18X18D | 0 | 0 |
+| sram_clk, routed | 129.60 MHz, missed | 160.95 MHz, missed |
+| core_clk, routed | 153.92 MHz | 164.15 MHz |
+
+SRAM A's path is the grant: from the host room count through the strip grant
+and the issue into the staged read flag, seven LUTs with 5.54 ns of routing.
+
+```
+Info:   clk-to-q  0.52  0.52 Source host_after_pop_CCU2C_S1_A1_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_DI.Q
+Info:      logic  0.24  1.66 Source issue_host_LUT4_Z_D_LUT4_Z.F
+Info:      logic  0.24  5.55 Source issue_LUT4_Z.F
+Info:      logic  0.24  6.57 Source issue_LUT4_D.F
+Info: 2.18 ns logic, 5.54 ns routing
+```
+
+SRAM B's path lies wholly inside the shared `async_fifo`, from its registered
+empty flag through the pop, the pointer increment and the Gray compare back
+into the flag (2.36 ns logic, 3.85 ns routing). The same loop limits the SRAM
+side of `qspi_target`.
+
+## Closure of the SRAM clock
+
+| Round | Change | A | B | Worst path after the change |
+|---|---|---|---|---|
+| 1 | first version | 104.04 | 110.10 | FIFO head through the grant into the FIFO's empty flag |
+| 2 | two-entry head buffer behind each request FIFO | 100.80 | 110.62 | grant, address select and the burst address adder |
+| 3 | adders ahead of the select, room flags registered, a strip grant blocks the next clock | 121.74 | 144.55 | A: return buffer into the FIFO's full flag. B: head count, grant, pop |
+| 4 | head buffer with registered outputs, return buffer valid registered | 137.46 | 128.12 | A: grant into the strip room adder. B: grant into the result pop |
+| 5 | both counter outcomes formed ahead of the grant, grant as flat terms | 152.95 | 169.15 | A: grant, address select, output flops |
+| 6 | address, data and write selects taken from flops | 135.04 | 153.40 | A: synthesis merged the two counter adders back behind the grant. B: tag test into the return buffer |
+| 7 | candidate adders kept apart, arriving words registered | 133.60 | 143.31 | A: grant into the tags. B: read start into the buffer clear |
+| 8 | host buffer cleared a clock after the read start | 134.83 | 153.47 | A: grant into the tags. B: FIFO empty flag alone |
+| 9 | issue registered once before the pins and tags | 124.50 | 148.43 | A: grant into the staged flags |
+| 10 | one ready flag per client, read bit made on the core side | 129.60 | 160.95 | A and B as above |
+
+Placement moves these figures by up to 15% from run to run, so single rounds
+are not strictly better or worse (rounds 5 and 6). The grant of SRAM A has
+about fifteen flop inputs and needs at least three LUT levels, and in every
+placement of rounds 7 to 10 the routing was more than twice the logic. A
+further step would be to decide each grant a clock ahead on predicted state,
+which was not tried. The shared FIFO would need a next-flag compare that does
+not wait for its own increment.
+
+Round 7 also fixed a fault found in review and not by the testbench: the
+strip epoch turned on every clock of a client reset instead of once, so after
+a reset of even length a late word of the old client could have passed.
