@@ -49,6 +49,7 @@ module register_file (
     input  logic [7:0]        drop_event,
     input  logic              frame_closed_event,
     input  logic              offset_changed_event,
+    input  logic              merge_overflow_event,
 
     // counter events, lane domain
     input  logic              lane_clk,
@@ -56,7 +57,6 @@ module register_file (
     input  logic [5:0]        slot_error_event,
     input  logic [5:0]        marker_failure_event,
     input  logic [5:0]        synthetic_marker_event,
-    input  logic              merge_overflow_event,
 
     // pose commit to the frame gate
     output logic              commit_request,
@@ -99,7 +99,7 @@ module register_file (
     localparam logic [29:0] PeriodLeast  = 30'd262_144;
 
     // counters 6 to 23 and 32 come from the lane domain, the rest from acc
-    localparam logic [CounterCount-1:0] LaneCounters = 35'h1_00FF_FFC0;
+    localparam logic [CounterCount-1:0] LaneCounters = 35'h0_00FF_FFC0;
 
     function automatic logic [GrayWidth-1:0] gray_to_binary(input logic [GrayWidth-1:0] gray);
         logic [GrayWidth-1:0] binary;

@@ -244,11 +244,13 @@ module qspi_register_tb;
             @(posedge acc_clk);
             if (counter < 6)       accepted_event[counter] <= 1'b1;
             else if (counter < 32) drop_event[counter - 24] <= 1'b1;
+            else if (counter == 32) merge_overflow_event <= 1'b1;
             else if (counter == 33) frame_closed_event <= 1'b1;
             else                    offset_changed_event <= 1'b1;
             @(posedge acc_clk);
             accepted_event <= '0;
             drop_event <= '0;
+            merge_overflow_event <= 1'b0;
             frame_closed_event <= 1'b0;
             offset_changed_event <= 1'b0;
         end
@@ -259,18 +261,16 @@ module qspi_register_tb;
             @(posedge lane_clk);
             if (counter < 12)      slot_error_event[counter - 6] <= 1'b1;
             else if (counter < 18) marker_failure_event[counter - 12] <= 1'b1;
-            else if (counter < 24) synthetic_marker_event[counter - 18] <= 1'b1;
-            else                   merge_overflow_event <= 1'b1;
+            else                   synthetic_marker_event[counter - 18] <= 1'b1;
         end
         @(posedge lane_clk);
         slot_error_event <= '0;
         marker_failure_event <= '0;
         synthetic_marker_event <= '0;
-        merge_overflow_event <= 1'b0;
     endtask
 
     function automatic bit is_lane_counter(input int counter);
-        return (counter >= 6 && counter <= 23) || counter == 32;
+        return counter >= 6 && counter <= 23;
     endfunction
 
     // expected register contents after reset
