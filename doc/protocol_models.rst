@@ -45,13 +45,13 @@ Results
 =========================  ==========  ===========  ========
 Model                      States      Rules fired  Time
 =========================  ==========  ===========  ========
-``memory_order``           6,255,144   24,839,298   149 s
-``accumulator_pipeline``   620,832     7,226,748    37 s
+``memory_order``           6,255,144   24,839,298   141 s
+``accumulator_pipeline``   1,418,288   11,475,296   98 s
 =========================  ==========  ===========  ========
 
-Both verifiers ran with two threads. ``protocol/run.sh`` took 3 min 23 s for
-both, compiles included, and ``pytest tests/protocol`` took 6 min 22 s for its
-63 tests. The machine was shared with other builds during these runs.
+Both verifiers ran with two threads. ``protocol/run.sh`` took 4 min 16 s for
+both, compiles included, and ``pytest tests/protocol`` took 7 min 27 s for its
+69 tests. The machine was shared with other builds during these runs.
 
 The seeded-bad copies run with one thread, and rumur then explores breadth
 first, so every counterexample below is a shortest one.
@@ -142,7 +142,8 @@ Grid bank hand-off
 The banks part has two banks of two cells. A cell holds the number of returns
 written to it, modulo 3. The accumulator pipeline is three stages deep and the
 read-modify-write is one step in its last stage, because the pipeline model
-covers the merge. Every acc clock may bring a return to the oldest open frame
+covers the merge. The design writes in its fourth stage, and the pipeline
+model checks the hand-off at that depth. Every acc clock may bring a return to the oldest open frame
 or to the next one, a frame close, and a finisher stall from SRAM B's
 backpressure. A return for a bank that is not open to its frame is dropped.
 Late and out-of-range returns are dropped at the gate and look like an idle
@@ -202,32 +203,45 @@ Pipeline model
 
 ``accumulator_pipeline.m`` has one rule per acc clock edge. Its inputs at each
 edge are an optional return (bank, cell, elevation), a close of the oldest
-frame and a finisher stall. Each bank is a block RAM whose port A reads with
-the data one clock after the address and no output register, and whose port B
-writes. A read issued at the edge where the other port writes the same word
-returns the old word.
+frame and a finisher stall. Each bank is a block RAM whose port A reads, with
+the data one clock after the address and no output register, and whose port
+B writes. The read word is registered in the fabric before the merge uses it.
+A read issued at the edge where port B writes the same word returns an
+unknown word, and neither the merge nor the finisher may use it.
 
 =====  ====================================================================
 Stage  At the edge that ends it
 =====  ====================================================================
 A      the return's address is sampled by port A
-B      the read word arrives. The old value is taken from stage C if C holds
-       the same bank and cell, else from stage D if D does, else from the
-       RAM. The new value is registered into C.
-C      the word is written through port B
-D      holds the word written at the previous edge, for one clock only
+B      the read word arrives and is registered into C
+C      the merge. The old value is taken from stage D if D holds the same
+       bank and cell, else from stage E, else from stage F, else from the
+       registered read. The new value is registered into D.
+D      the word is written through port B
+E      holds the word written at the previous edge
+F      holds the word written two edges before, for one clock only
 =====  ====================================================================
+
+A return that follows another to the same cell by one, two or three clocks
+reads the RAM before that write, or at the edge of it, so it takes the word
+from stage D, E or F. From four clocks on the read is current. The design
+compares stage B with stages C, D and E and registers the choice. One clock
+later that choice names the same word as the model's comparison of stage C
+with stages D, E and F.
 
 A cell is empty (count 0, sum 0), valid, or saturated (count 0, sum all ones).
 A return to a valid cell at the highest count saturates it, and a saturated
 cell stays saturated until cleared.
 
-The finisher takes a closed bank once stages A and B hold no return of it. The
-write in stage C at that edge is the last one, and the finisher's first access
-comes one clock later. It then reads each cell on port A and clears it on port
-B at the same edge, so the read returns the word before the clear. The bank is
-opened again at the edge of the last clear, and a return for it can enter
-stage A from the next clock on.
+The finisher takes the first closed bank once stages A, B and C hold no return
+of it. The write in stage D at that edge is the last one to the bank. From the
+next clock on, at every edge where it is not stalled, the finisher reads the
+next cell on port A and clears on port B the cell that it read at the
+previous such edge, taking that cell's word as it clears it. A stall holds the
+port A output. The bank is opened again at the edge of the last clear, and a
+return for it can enter stage A from the next clock on. The design makes its
+first read eight clocks later than the model, once the frame record has
+settled, so the model's first read is the earliest one.
 
 =====================  ==================  ==================================
 Item                   Model               Design
@@ -244,19 +258,23 @@ The sum keeps the width of the count plus the elevation, as in the design, so
 all ones is never a real sum. Data are kept for one cell, chosen by the start
 state, and every other cell carries its address only. The start states cover
 every cell, so every cell is checked in some run. A merge that takes another
-cell's data into the tracked cell is an error. A variant that kept data in all
-four cells with two elevations had explored 23 million states when its
-five-minute limit stopped it.
+cell's data into the tracked cell is an error. The returns of the other cells
+carry no elevation, and their writes leave the pipeline after stage D,
+because only a write of the tracked cell can be merged into it. Without the
+last cut the model has 7,873,740 states, and its run with the liveness check
+was stopped at the five-minute limit.
 
 Checks:
 
 ====================================================  ==============================================
 Check                                                 Property
 ====================================================  ==============================================
-idle grid equals the reference                        with stages A, B and C empty, the tracked cell
+idle grid equals the reference                        with stages A to D empty, the tracked cell
                                                       equals the exact total of the returns sent to
                                                       it, saturation applied to the total
 merge took the data of another cell                   the merge uses only the tracked cell's own word
+merge took a word read while port b wrote it          the merge never uses a read that met a write
+                                                      of the same word
 finisher read differs from the reference              the finisher reads the exact total
 port a of a held bank used by the accumulator         the finisher has port A of its bank alone
 port b of a held bank used by the accumulator         the finisher has port B of its bank alone
@@ -269,8 +287,12 @@ What the pipeline model leaves out
 * Widths: saturation comes at the fourth return instead of the 4096th.
 * The frame gate. Any open bank can receive a return, and a close always
   closes the oldest frame's bank.
-* Resets, which the message model covers.
-* Data of the cells other than the tracked one, as described above.
+* Resets and the bank clear after them, which the message model covers.
+* Data of the cells other than the tracked one, and their writes after stage
+  D, as described above.
+* The finisher's wait for the frame record after the hand-off, and the divider
+  and FIFO behind its read. A stall stands for every clock on which the pass
+  waits.
 
 Decisions for the specification
 -------------------------------
@@ -312,13 +334,17 @@ them.
    finisher passes the cleared bank for it in its turn, so frames leave the
    finisher in close order and the bank returns to writing only after that.
 #. A return accepted in the clock of its frame's close belongs to that frame.
-   The finisher takes the bank once stages A and B hold no return of it, and
-   its first access is one clock after the hand-off.
-#. The finisher reads and clears a cell at the same edge, relying on the old
-   word that port A returns when port B writes the same word.
-#. The merge takes the old value from stage C first, then stage D, then the
-   RAM, and compares both bank and cell. Stage D is valid only in the clock
-   after its write.
+   The finisher takes the bank once stages A, B and C hold no return of it,
+   and its first access can come one clock after the hand-off.
+#. The read of port A is registered before the merge, so the merge is in the
+   third stage and the write in the fourth.
+#. A block RAM read at the edge where the other port writes the same word is
+   taken to return an unknown word. The finisher therefore clears a cell one
+   advancing edge after its read, and the merge never uses such a read.
+#. The merge takes the old value from stage D first, then stage E, then stage
+   F, then the registered read, and compares both bank and cell. Stage F
+   holds a word only in the second clock after its write, and covers a return
+   that is read at the edge of that write.
 #. Saturation is decided on the merged old value, so a cell saturates on its
    4096th return however closely the returns follow each other.
 
@@ -392,14 +418,20 @@ appears in the last column at least once.
    * - ``finisher_does_not_clear``
      - the finisher leaves the cell as it was
      - bank holds exactly its frame's accepted returns
-   * - ``no_c_bypass``
-     - no bypass from stage C
-     - idle grid equals the reference
    * - ``no_d_bypass``
      - no bypass from stage D
      - idle grid equals the reference
-   * - ``d_before_c``
-     - stage D is tried before stage C
+   * - ``no_e_bypass``
+     - no bypass from stage E
+     - idle grid equals the reference
+   * - ``no_f_bypass``
+     - no bypass from stage F
+     - merge took a word read while port b wrote it
+   * - ``e_before_d``
+     - stage E is tried before stage D
+     - idle grid equals the reference
+   * - ``f_before_e``
+     - stage F is tried before stage E
      - idle grid equals the reference
    * - ``bank_not_compared``
      - the bypass compares the cell only
@@ -410,11 +442,15 @@ appears in the last column at least once.
    * - ``handoff_ignores_stage_b``
      - the hand-off ignores stage B
      - port b of a held bank used by the accumulator
+   * - ``handoff_ignores_stage_c``
+     - the hand-off ignores stage C
+     - port b of a held bank used by the accumulator
    * - ``return_accepted_for_held_bank``
      - returns are accepted for a finishing bank
      - port a of a held bank used by the accumulator
-   * - ``finisher_clears_before_read``
-     - the finisher clears a cell before it reads it
+   * - ``finisher_clears_read_address``
+     - port B of the finisher clears the cell that port A reads at the same
+       edge
      - finisher read differs from the reference
    * - ``bank_never_released``
      - the finisher closes the bank again instead of releasing it
@@ -442,7 +478,7 @@ and the given oldest frame.
 Pipeline cases
 ~~~~~~~~~~~~~~
 
-Case ``no_c_bypass``
+Case ``no_d_bypass``
 ^^^^^^^^^^^^^^^^^^^^
 
 Two returns to one cell on consecutive clocks. The cell ends with count 2 and
@@ -456,12 +492,13 @@ the sum of both elevations. The counterexample tracked cell 0, 0.
    3      none     no     no
    4      none     no     no
    5      none     no     no
+   6      none     no     no
    =====  =======  =====  =====
 
-Case ``no_d_bypass``
+Case ``no_e_bypass``
 ^^^^^^^^^^^^^^^^^^^^
 
-Two returns to one cell one clock apart. The cell ends with count 2 and the
+Two returns to one cell on clocks 1 and 3. The cell ends with count 2 and the
 sum of both elevations. The counterexample tracked cell 0, 0.
 
    =====  =======  =====  =====
@@ -473,14 +510,34 @@ sum of both elevations. The counterexample tracked cell 0, 0.
    4      none     no     no
    5      none     no     no
    6      none     no     no
+   7      none     no     no
    =====  =======  =====  =====
 
-Case ``d_before_c``
+Case ``no_f_bypass``
+^^^^^^^^^^^^^^^^^^^^
+
+Two returns to one cell on clocks 1 and 4, so the second is read at the edge
+that writes the first. The cell ends with count 2 and the sum of both
+elevations. The counterexample tracked cell 0, 0.
+
+   =====  =======  =====  =====
+   Clock  Return   Close  Stall
+   =====  =======  =====  =====
+   1      0, 0, 1  no     no
+   2      none     no     no
+   3      none     no     no
+   4      0, 0, 1  no     no
+   5      none     no     no
+   6      none     no     no
+   7      none     no     no
+   =====  =======  =====  =====
+
+Case ``e_before_d``
 ^^^^^^^^^^^^^^^^^^^
 
-Three returns to one cell on consecutive clocks, so stages C and D hold the
-cell together. The cell ends with count 3. The counterexample tracked cell 0,
-0.
+Three returns to one cell on consecutive clocks, so stages D and E hold the
+cell together. The cell ends with count 3. The counterexample tracked cell
+0, 0.
 
    =====  =======  =====  =====
    Clock  Return   Close  Stall
@@ -491,6 +548,26 @@ cell together. The cell ends with count 3. The counterexample tracked cell 0,
    4      none     no     no
    5      none     no     no
    6      none     no     no
+   7      none     no     no
+   =====  =======  =====  =====
+
+Case ``f_before_e``
+^^^^^^^^^^^^^^^^^^^
+
+Returns to one cell on clocks 1, 2 and 4, so stages E and F hold the cell
+together. The cell ends with count 3. The counterexample tracked cell 0, 0.
+
+   =====  =======  =====  =====
+   Clock  Return   Close  Stall
+   =====  =======  =====  =====
+   1      0, 0, 1  no     no
+   2      0, 0, 1  no     no
+   3      none     no     no
+   4      0, 0, 1  no     no
+   5      none     no     no
+   6      none     no     no
+   7      none     no     no
+   8      none     no     no
    =====  =======  =====  =====
 
 Case ``bank_not_compared``
@@ -506,6 +583,7 @@ cell ends with count 1. The counterexample tracked cell 0, 0.
    2      0, 0, 1  no     no
    3      none     no     no
    4      none     no     no
+   5      none     no     no
    =====  =======  =====  =====
 
 Case ``saturation_stored_as_empty``
@@ -525,14 +603,15 @@ tracked cell 0, 0.
    5      none     no     no
    6      none     no     no
    7      none     no     no
+   8      none     no     no
    =====  =======  =====  =====
 
 Case ``handoff_ignores_stage_b``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A close one clock after the frame's last return. The write of that return
-completes before the finisher uses the bank's ports. The counterexample
-tracked cell 0, 0.
+completes before the finisher uses the bank's ports. The counterexample tracked
+cell 0, 0.
 
    =====  =======  =====  =====
    Clock  Return   Close  Stall
@@ -541,6 +620,24 @@ tracked cell 0, 0.
    2      none     yes    no
    3      none     no     no
    4      none     no     no
+   5      none     no     no
+   =====  =======  =====  =====
+
+Case ``handoff_ignores_stage_c``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A close two clocks after the frame's last return. The write of that return
+completes before the finisher uses the bank's ports. The counterexample tracked
+cell 0, 0.
+
+   =====  =======  =====  =====
+   Clock  Return   Close  Stall
+   =====  =======  =====  =====
+   1      0, 0, 1  no     no
+   2      none     no     no
+   3      none     yes    no
+   4      none     no     no
+   5      none     no     no
    =====  =======  =====  =====
 
 Case ``return_accepted_for_held_bank``
@@ -558,18 +655,18 @@ The counterexample tracked cell 0, 0.
    4      none     no     no
    =====  =======  =====  =====
 
-Case ``finisher_clears_before_read``
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Case ``finisher_clears_read_address``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A pass over a bank with one return in it. The finisher reads count 1 before it
-clears the cell. The counterexample tracked cell 0, 0.
+A pass over an empty bank. The finisher reads every cell as empty. The
+counterexample tracked cell 0, 1.
 
    =====  =======  =====  =====
    Clock  Return   Close  Stall
    =====  =======  =====  =====
-   1      0, 0, 1  no     no
+   1      none     yes    no
    2      none     no     no
-   3      none     yes    no
+   3      none     no     no
    4      none     no     no
    5      none     no     no
    =====  =======  =====  =====
@@ -578,16 +675,18 @@ Case ``bank_never_released``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A close followed by the finisher's pass. The bank is open again after its last
-cell is cleared. The counterexample tracked cell 0, 1.
+cell is cleared. The counterexample tracked cell 1, 0.
 
    =====  =======  =====  =====
    Clock  Return   Close  Stall
    =====  =======  =====  =====
-   1      0, 1, 2  no     no
-   2      0, 1, 2  no     no
-   3      none     no     no
-   4      1, 1, 2  yes    no
-   5      1, 0, 2  no     no
+   1      1, 0, 2  no     no
+   2      1, 0, 2  no     no
+   3      1, 0, 1  no     no
+   4      1, 0, 1  no     no
+   5      1, 0, 1  yes    no
+   6      none     no     no
+   7      none     yes    no
    =====  =======  =====  =====
 
 SRAM cases

@@ -39,8 +39,9 @@ type
 
   BankState: enum { OPEN, CLOSED, FINISHING };
 
--- data are kept for the one cell that the start state picks, and every other
--- cell carries its address only
+-- Data are kept for the one cell that the start state picks. Every other cell
+-- carries its address only, its returns carry no elevation, and its writes
+-- are dropped after stage d because no later merge can use them.
 var
   tracked_bank: Bank;
   tracked_cell: Cell;
@@ -49,14 +50,21 @@ var
   ram: array [Bank] of array [Cell] of Word;
   stage_a: LidarReturn;
   stage_b: LidarReturn;
+  port_data: Word;
+  port_collided: boolean;
+  stage_c: LidarReturn;
   read_data: Word;
-  stage_c: Write;
+  read_collided: boolean;
   stage_d: Write;
+  stage_e: Write;
+  stage_f: Write;
 
   bank_state: array [Bank] of BankState;
   oldest: Bank;
   finish_bank: Bank;
-  finish_cell: Cell;
+  finish_cell: 0..CELL_COUNT;
+  fetched_cell: Cell;
+  fetched_data: Word;
 
 function Tracked(bank: Bank; cell: Cell): boolean;
 begin
@@ -110,95 +118,142 @@ end;
 
 procedure Edge(stall: boolean; close: boolean);
 var
+  head: Bank;
+  handoff: boolean;
   old: Word;
+  collided: boolean;
   result: Write;
-  handoff: array [Bank] of boolean;
-  finishing: boolean;
-  finished: Word;
+  advancing: boolean;
+  clearing: boolean;
+  clear_cell: Cell;
+  release: boolean;
 begin
-  -- hand-off decision on the registered state
-  for bank: Bank do
-    handoff[bank] := bank_state[bank] = CLOSED & !Holds(stage_a, bank) & !Holds(stage_b, bank);
-  endfor;
+  -- hand-off of the first closed bank, decided on the registered state
+  if bank_state[oldest] != OPEN then
+    head := oldest;
+  else
+    head := 1 - oldest;
+  endif;
+  handoff := isundefined(finish_bank) & bank_state[head] = CLOSED &
+             !Holds(stage_a, head) & !Holds(stage_b, head) & !Holds(stage_c, head);
 
-  -- stage b merge, newest write first
-  if !isundefined(stage_b.bank) then
-    if Matches(stage_c, stage_b) then
-      old := stage_c.word;
-    elsif Matches(stage_d, stage_b) then
+  -- the finisher owns both ports of its bank
+  if !isundefined(finish_bank) then
+    if Holds(stage_a, finish_bank) then
+      error "port a of a held bank used by the accumulator";
+    endif;
+    if !isundefined(stage_d.bank) & stage_d.bank = finish_bank then
+      error "port b of a held bank used by the accumulator";
+    endif;
+  endif;
+  advancing := !isundefined(finish_bank) & !stall;
+  clearing := advancing & !isundefined(fetched_cell);
+
+  -- stage c merge, newest write first
+  if !isundefined(stage_c.bank) then
+    collided := false;
+    if Matches(stage_d, stage_c) then
       old := stage_d.word;
+    elsif Matches(stage_e, stage_c) then
+      old := stage_e.word;
+    elsif Matches(stage_f, stage_c) then
+      old := stage_f.word;
     else
       old := read_data;
+      collided := !isundefined(read_collided);
     endif;
-    result.bank := stage_b.bank;
-    result.cell := stage_b.cell;
-    if Tracked(stage_b.bank, stage_b.cell) then
+    result.bank := stage_c.bank;
+    result.cell := stage_c.cell;
+    if Tracked(stage_c.bank, stage_c.cell) then
+      if collided then
+        error "merge took a word read while port b wrote it";
+      endif;
       if isundefined(old.count) then
         error "merge took the data of another cell";
       endif;
-      Accumulate(old, stage_b.elevation);
+      Accumulate(old, stage_c.elevation);
       result.word := old;
     endif;
   endif;
 
-  -- port a samples stage a and returns the word as it was before this edge
-  if !isundefined(stage_a.bank) then
-    read_data := ram[stage_a.bank][stage_a.cell];
-  else
-    undefine read_data;
+  -- output register of port a
+  read_data := port_data;
+  undefine read_collided;
+  if !isundefined(port_collided) then
+    read_collided := true;
   endif;
 
-  -- finisher reads and clears one cell per clock on both ports of its bank
-  finishing := !isundefined(finish_bank) & !stall;
-  if finishing then
-    if Holds(stage_a, finish_bank) then
-      error "port a of a held bank used by the accumulator";
+  -- A read at the edge where port b writes the same word returns an unknown
+  -- word. It is marked here, and the finisher's read below is left undefined,
+  -- so that a merge or a finisher check that uses it fails.
+  undefine port_data;
+  undefine port_collided;
+  if !isundefined(stage_a.bank) & Tracked(stage_a.bank, stage_a.cell) then
+    if Matches(stage_d, stage_a) then
+      port_collided := true;
+    else
+      port_data := ram[stage_a.bank][stage_a.cell];
     endif;
-    if !isundefined(stage_c.bank) & stage_c.bank = finish_bank then
-      error "port b of a held bank used by the accumulator";
-    endif;
-    if Tracked(finish_bank, finish_cell) then
-      finished := ram[finish_bank][finish_cell];
-      ram[finish_bank][finish_cell].count := 0;
-      ram[finish_bank][finish_cell].sum := 0;
-      if !Agrees(finished, reference) then
+  endif;
+
+  -- finisher, each cell read on port a and cleared on port b an advancing edge later
+  release := false;
+  if clearing then
+    clear_cell := fetched_cell;
+    if Tracked(finish_bank, fetched_cell) then
+      if !Agrees(fetched_data, reference) then
         error "finisher read differs from the reference";
       endif;
       reference.count := 0;
       reference.sum := 0;
     endif;
+    release := fetched_cell = CELL_COUNT - 1;
+  endif;
+  if advancing then
+    undefine fetched_data;
+    undefine fetched_cell;
+    if finish_cell < CELL_COUNT then
+      if Tracked(finish_bank, finish_cell) & !(clearing & clear_cell = finish_cell) then
+        fetched_data := ram[finish_bank][finish_cell];
+      endif;
+      fetched_cell := finish_cell;
+      finish_cell := finish_cell + 1;
+    endif;
+    if clearing & Tracked(finish_bank, clear_cell) then
+      ram[finish_bank][clear_cell].count := 0;
+      ram[finish_bank][clear_cell].sum := 0;
+    endif;
   endif;
 
-  -- port b write of stage c
-  if !isundefined(stage_c.bank) then
-    if Tracked(stage_c.bank, stage_c.cell) then
-      ram[stage_c.bank][stage_c.cell] := stage_c.word;
+  -- port b write of stage d
+  if !isundefined(stage_d.bank) then
+    if Tracked(stage_d.bank, stage_d.cell) then
+      ram[stage_d.bank][stage_d.cell] := stage_d.word;
     endif;
   endif;
 
   -- pipeline registers
-  stage_d := stage_c;
-  stage_c := result;
+  stage_f := stage_e;
+  stage_e := stage_d;
+  if !isundefined(stage_d.bank) & !Tracked(stage_d.bank, stage_d.cell) then
+    undefine stage_e;
+  endif;
+  stage_d := result;
+  stage_c := stage_b;
   stage_b := stage_a;
   undefine stage_a;
 
-  -- bank release, hand-off and close
-  if finishing then
-    if finish_cell = CELL_COUNT - 1 then
-      bank_state[finish_bank] := OPEN;
-      undefine finish_bank;
-      undefine finish_cell;
-    else
-      finish_cell := finish_cell + 1;
-    endif;
+  -- release, hand-off and close
+  if release then
+    bank_state[finish_bank] := OPEN;
+    undefine finish_bank;
+    undefine finish_cell;
   endif;
-  for bank: Bank do
-    if isundefined(finish_bank) & handoff[bank] then
-      bank_state[bank] := FINISHING;
-      finish_bank := bank;
-      finish_cell := 0;
-    endif;
-  endfor;
+  if handoff then
+    bank_state[head] := FINISHING;
+    finish_bank := head;
+    finish_cell := 0;
+  endif;
   if close then
     bank_state[oldest] := CLOSED;
     oldest := 1 - oldest;
@@ -217,15 +272,22 @@ ruleset bank: Bank; cell: Cell do
     ram[bank][cell].sum := 0;
     undefine stage_a;
     undefine stage_b;
-    undefine read_data;
+    undefine port_data;
+    undefine port_collided;
     undefine stage_c;
+    undefine read_data;
+    undefine read_collided;
     undefine stage_d;
+    undefine stage_e;
+    undefine stage_f;
     for other: Bank do
       bank_state[other] := OPEN;
     endfor;
     oldest := 0;
     undefine finish_bank;
     undefine finish_cell;
+    undefine fetched_cell;
+    undefine fetched_data;
   end;
 end;
 
@@ -240,15 +302,15 @@ ruleset stall: boolean; close: boolean do
 
   ruleset bank: Bank; cell: Cell; elevation: Elevation do
     rule "return"
-      bank_state[bank] = OPEN &
+      bank_state[bank] = OPEN & (Tracked(bank, cell) | elevation = 1) &
       (!stall | !isundefined(finish_bank)) & (!close | bank_state[oldest] = OPEN)
     ==>
     begin
       Edge(stall, close);
       stage_a.bank := bank;
       stage_a.cell := cell;
-      stage_a.elevation := elevation;
       if Tracked(bank, cell) then
+        stage_a.elevation := elevation;
         AddToReference(elevation);
       endif;
     end;
@@ -257,7 +319,7 @@ end;
 
 invariant "idle grid equals the reference"
   !isundefined(stage_a.bank) | !isundefined(stage_b.bank) | !isundefined(stage_c.bank) |
-  Agrees(ram[tracked_bank][tracked_cell], reference);
+  !isundefined(stage_d.bank) | Agrees(ram[tracked_bank][tracked_cell], reference);
 
 liveness "every closed bank is released"
   bank_state[0] = OPEN & bank_state[1] = OPEN;

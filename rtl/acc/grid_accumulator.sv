@@ -78,31 +78,45 @@ module grid_accumulator (
     logic        stage_b_bank;
     logic [13:0] stage_b_cell;
     logic [15:0] stage_b_elevation;
-    logic [3:0]  stage_b_source;
     logic        stage_c_valid;
     logic        stage_c_bank;
     logic [13:0] stage_c_cell;
-    logic [39:0] stage_c_word;
+    logic [15:0] stage_c_elevation;
+    logic [39:0] stage_c_read;
+    logic [3:0]  stage_c_source;
+    logic        stage_d_valid;
+    logic        stage_d_bank;
+    logic [13:0] stage_d_cell;
     logic [39:0] stage_d_word;
+    logic        stage_e_valid;
+    logic        stage_e_bank;
+    logic [13:0] stage_e_cell;
+    logic [39:0] stage_e_word;
+    logic [39:0] stage_f_word;
 
     logic [1:0][39:0] port_a_data;
 
-    // old word from stage c, else stage d, else the bank read at the edge before
+    // old word from stage d, e or f, else the registered read
     logic [39:0] merge_old;
 
     always_comb begin
         for (int i = 0; i < 40; i++) begin
-            merge_old[i] = (stage_b_source[0] && stage_c_word[i]) || (stage_b_source[1] && stage_d_word[i]) ||
-                           (stage_b_source[2] && port_a_data[0][i]) || (stage_b_source[3] && port_a_data[1][i]);
+            merge_old[i] = (stage_c_source[0] && stage_d_word[i]) || (stage_c_source[1] && stage_e_word[i]) ||
+                           (stage_c_source[2] && stage_f_word[i]) || (stage_c_source[3] && stage_c_read[i]);
         end
     end
 
-    wire [39:0] merge_new = accumulate(merge_old, stage_b_elevation);
-    wire        merge_saturates = stage_b_valid && merge_old[39:28] == COUNT_FULL;
-    wire        a_meets_b = stage_a_valid && stage_b_valid && stage_a_bank == stage_b_bank &&
-                            stage_a_cell == stage_b_cell;
-    wire        a_meets_c = stage_a_valid && stage_c_valid && stage_a_bank == stage_c_bank &&
-                            stage_a_cell == stage_c_cell;
+    wire [39:0] merge_new = accumulate(merge_old, stage_c_elevation);
+    wire        merge_saturates = stage_c_valid && merge_old[39:28] == COUNT_FULL;
+
+    function automatic logic same_cell(input logic valid_a, input logic bank_a, input logic [13:0] cell_a,
+                                       input logic valid_b, input logic bank_b, input logic [13:0] cell_b);
+        return valid_a && valid_b && bank_a == bank_b && cell_a == cell_b;
+    endfunction
+
+    wire b_meets_c = same_cell(stage_b_valid, stage_b_bank, stage_b_cell, stage_c_valid, stage_c_bank, stage_c_cell);
+    wire b_meets_d = same_cell(stage_b_valid, stage_b_bank, stage_b_cell, stage_d_valid, stage_d_bank, stage_d_cell);
+    wire b_meets_e = same_cell(stage_b_valid, stage_b_bank, stage_b_cell, stage_e_valid, stage_e_bank, stage_e_cell);
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -114,32 +128,54 @@ module grid_accumulator (
             stage_b_bank <= 1'b0;
             stage_b_cell <= '0;
             stage_b_elevation <= '0;
-            stage_b_source <= '0;
             stage_c_valid <= 1'b0;
             stage_c_bank <= 1'b0;
             stage_c_cell <= '0;
-            stage_c_word <= '0;
+            stage_c_elevation <= '0;
+            stage_c_read <= '0;
+            stage_c_source <= '0;
+            stage_d_valid <= 1'b0;
+            stage_d_bank <= 1'b0;
+            stage_d_cell <= '0;
             stage_d_word <= '0;
+            stage_e_valid <= 1'b0;
+            stage_e_bank <= 1'b0;
+            stage_e_cell <= '0;
+            stage_e_word <= '0;
+            stage_f_word <= '0;
         end else begin
             stage_a_valid <= write_valid && !clearing;
             stage_a_bank <= write_bank;
             stage_a_cell <= write_cell;
             stage_a_elevation <= write_elevation;
 
-            // the source of the merge is chosen a clock early, so the merge is one mux and the add
             stage_b_valid <= stage_a_valid;
             stage_b_bank <= stage_a_bank;
             stage_b_cell <= stage_a_cell;
             stage_b_elevation <= stage_a_elevation;
-            stage_b_source <= {!a_meets_b && !a_meets_c && stage_a_bank, !a_meets_b && !a_meets_c && !stage_a_bank,
-                               !a_meets_b && a_meets_c, a_meets_b};
 
             stage_c_valid <= stage_b_valid;
             stage_c_bank <= stage_b_bank;
             stage_c_cell <= stage_b_cell;
-            stage_c_word <= merge_new;
+            stage_c_elevation <= stage_b_elevation;
 
-            stage_d_word <= stage_c_word;
+            // The block RAM output is registered before the merge and the source is
+            // chosen here, a clock early, so the merge loop is one mux and the add.
+            stage_c_read <= port_a_data[stage_b_bank];
+            stage_c_source <= {!b_meets_c && !b_meets_d && !b_meets_e, !b_meets_c && !b_meets_d && b_meets_e,
+                               !b_meets_c && b_meets_d, b_meets_c};
+
+            stage_d_valid <= stage_c_valid;
+            stage_d_bank <= stage_c_bank;
+            stage_d_cell <= stage_c_cell;
+            stage_d_word <= merge_new;
+
+            stage_e_valid <= stage_d_valid;
+            stage_e_bank <= stage_d_bank;
+            stage_e_cell <= stage_d_cell;
+            stage_e_word <= stage_d_word;
+
+            stage_f_word <= stage_e_word;
         end
     end
 
@@ -200,7 +236,7 @@ module grid_accumulator (
     logic [1:0][31:0] geometry_drops;
     logic [1:0]       saturated_seen;
 
-    // hand-off once stages a and b and the geometry hold no return of the bank
+    // hand-off once stages a, b and c and the geometry hold no return of the bank
     logic        passing;
     logic        pass_bank;
     logic        request;
@@ -213,7 +249,8 @@ module grid_accumulator (
     wire head_bank = queue[0].frame[0];
     wire handoff = (queue_count != 3'd0) && !passing && !clearing && !stream_reset && !request &&
                    !record_written && !acknowledge_seen && !geometry_busy[head_bank] &&
-                   !(stage_a_valid && stage_a_bank == head_bank) && !(stage_b_valid && stage_b_bank == head_bank);
+                   !(stage_a_valid && stage_a_bank == head_bank) && !(stage_b_valid && stage_b_bank == head_bank) &&
+                   !(stage_c_valid && stage_c_bank == head_bank);
 
     sync_bits #(.WIDTH(1), .STAGES(2)) acknowledge_sync (
         .clk(clk), .reset(stream_reset), .data_in(frame_acknowledge), .data_out(acknowledge_seen)
@@ -234,7 +271,7 @@ module grid_accumulator (
                     saturated_seen[b] <= 1'b0;
                 end else begin
                     if (geometry_drop && geometry_drop_bank == b[0]) geometry_drops[b] <= geometry_drops[b] + 32'd1;
-                    if (merge_saturates && stage_b_bank == b[0]) saturated_seen[b] <= 1'b1;
+                    if (merge_saturates && stage_c_bank == b[0]) saturated_seen[b] <= 1'b1;
                 end
             end
         end
@@ -399,17 +436,17 @@ module grid_accumulator (
 
     // two banks of 16,384 x 40, port a writing only in the clear after reset
     for (genvar b = 0; b < 2; b++) begin : banks
-        // no_rw_check lets the memory map to block RAM. The two ports never
-        // meet on one word whose read is used: the merge bypasses a word that
-        // port b writes, and the finisher clears a cell a clock after its read.
+        // no_rw_check lets the memory map to block RAM. A read at the edge of a
+        // port b write to the same word is never used, because stage f bypasses
+        // it and the finisher clears a cell a clock after its read.
         (* no_rw_check *) logic [39:0] memory [16384];
 
         wire        finishing = passing && pass_bank == b[0];
         wire        a_enable = clearing || (finishing ? issue : (stage_a_valid && stage_a_bank == b[0]));
         wire [13:0] a_address = clearing ? {1'b0, clear_cell} : finishing ? read_cell[13:0] : stage_a_cell;
-        wire        b_enable = clearing || (finishing ? (advance && fetched_valid) : (stage_c_valid && stage_c_bank == b[0]));
-        wire [13:0] b_address = clearing ? {1'b1, clear_cell} : finishing ? fetched_cell : stage_c_cell;
-        wire [39:0] b_data = (clearing || finishing) ? 40'd0 : stage_c_word;
+        wire        b_enable = clearing || (finishing ? (advance && fetched_valid) : (stage_d_valid && stage_d_bank == b[0]));
+        wire [13:0] b_address = clearing ? {1'b1, clear_cell} : finishing ? fetched_cell : stage_d_cell;
+        wire [39:0] b_data = (clearing || finishing) ? 40'd0 : stage_d_word;
 
         always_ff @(posedge clk) begin
             if (a_enable) begin

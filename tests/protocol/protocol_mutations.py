@@ -124,21 +124,33 @@ MUTATIONS = [
 
     # accumulator pipeline
     Mutation(
-        "no_c_bypass", "accumulator_pipeline",
-        "if Matches(stage_c, stage_b) then",
+        "no_d_bypass", "accumulator_pipeline",
+        "if Matches(stage_d, stage_c) then",
         "if false then",
         'invariant "idle grid equals the reference" failed'),
     Mutation(
-        "no_d_bypass", "accumulator_pipeline",
-        "elsif Matches(stage_d, stage_b) then",
+        "no_e_bypass", "accumulator_pipeline",
+        "elsif Matches(stage_e, stage_c) then",
         "elsif false then",
         'invariant "idle grid equals the reference" failed'),
     Mutation(
-        "d_before_c", "accumulator_pipeline",
-        "    if Matches(stage_c, stage_b) then\n      old := stage_c.word;\n"
-        "    elsif Matches(stage_d, stage_b) then\n      old := stage_d.word;",
-        "    if Matches(stage_d, stage_b) then\n      old := stage_d.word;\n"
-        "    elsif Matches(stage_c, stage_b) then\n      old := stage_c.word;",
+        "no_f_bypass", "accumulator_pipeline",
+        "elsif Matches(stage_f, stage_c) then",
+        "elsif false then",
+        "merge took a word read while port b wrote it"),
+    Mutation(
+        "e_before_d", "accumulator_pipeline",
+        "    if Matches(stage_d, stage_c) then\n      old := stage_d.word;\n"
+        "    elsif Matches(stage_e, stage_c) then\n      old := stage_e.word;",
+        "    if Matches(stage_e, stage_c) then\n      old := stage_e.word;\n"
+        "    elsif Matches(stage_d, stage_c) then\n      old := stage_d.word;",
+        'invariant "idle grid equals the reference" failed'),
+    Mutation(
+        "f_before_e", "accumulator_pipeline",
+        "    elsif Matches(stage_e, stage_c) then\n      old := stage_e.word;\n"
+        "    elsif Matches(stage_f, stage_c) then\n      old := stage_f.word;",
+        "    elsif Matches(stage_f, stage_c) then\n      old := stage_f.word;\n"
+        "    elsif Matches(stage_e, stage_c) then\n      old := stage_e.word;",
         'invariant "idle grid equals the reference" failed'),
     Mutation(
         "bank_not_compared", "accumulator_pipeline",
@@ -152,26 +164,27 @@ MUTATIONS = [
         'invariant "idle grid equals the reference" failed'),
     Mutation(
         "handoff_ignores_stage_b", "accumulator_pipeline",
-        "& !Holds(stage_a, bank) & !Holds(stage_b, bank);",
-        "& !Holds(stage_a, bank);",
+        "!Holds(stage_a, head) & !Holds(stage_b, head) & !Holds(stage_c, head);",
+        "!Holds(stage_a, head) & !Holds(stage_c, head);",
+        "port b of a held bank used by the accumulator"),
+    Mutation(
+        "handoff_ignores_stage_c", "accumulator_pipeline",
+        "!Holds(stage_a, head) & !Holds(stage_b, head) & !Holds(stage_c, head);",
+        "!Holds(stage_a, head) & !Holds(stage_b, head);",
         "port b of a held bank used by the accumulator"),
     Mutation(
         "return_accepted_for_held_bank", "accumulator_pipeline",
-        "      bank_state[bank] = OPEN &\n",
-        "      bank_state[bank] != CLOSED &\n",
+        "      bank_state[bank] = OPEN & (Tracked(bank, cell) | elevation = 1) &\n",
+        "      bank_state[bank] != CLOSED & (Tracked(bank, cell) | elevation = 1) &\n",
         "port a of a held bank used by the accumulator"),
     Mutation(
-        "finisher_clears_before_read", "accumulator_pipeline",
-        "      finished := ram[finish_bank][finish_cell];\n"
-        "      ram[finish_bank][finish_cell].count := 0;\n"
-        "      ram[finish_bank][finish_cell].sum := 0;\n",
-        "      ram[finish_bank][finish_cell].count := 0;\n"
-        "      ram[finish_bank][finish_cell].sum := 0;\n"
-        "      finished := ram[finish_bank][finish_cell];\n",
+        "finisher_clears_read_address", "accumulator_pipeline",
+        "    clear_cell := fetched_cell;",
+        "    clear_cell := finish_cell % CELL_COUNT;",
         "finisher read differs from the reference"),
     Mutation(
         "bank_never_released", "accumulator_pipeline",
-        "      bank_state[finish_bank] := OPEN;",
-        "      bank_state[finish_bank] := CLOSED;",
+        "    bank_state[finish_bank] := OPEN;",
+        "    bank_state[finish_bank] := CLOSED;",
         'liveness property "every closed bank is released" violated'),
 ]

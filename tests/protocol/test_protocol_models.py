@@ -113,7 +113,7 @@ def test_documented_case_is_the_counterexample(mutation, seeded_runs):
 
 
 def test_runner_fails_on_a_seeded_error(tmp_path):
-    mutation = next(m for m in MUTATIONS if m.name == "no_c_bypass")
+    mutation = next(m for m in MUTATIONS if m.name == "no_d_bypass")
     model = tmp_path / "seeded.m"
     model.write_text(seeded_text(mutation))
     env = dict(os.environ, PROTOCOL_BUILD=str(tmp_path / "build"))
