@@ -208,9 +208,17 @@ module paita_top (
         logic dropped_unlocked;
         /* verilator lint_on UNUSEDSIGNAL */
 
+        // a reset copy per receiver keeps the reset net local, because the
+        // receivers also read it synchronously
+        logic receiver_reset;
+
+        reset_sync receiver_reset_sync (
+            .clk(lane_clk), .reset_in(lane_reset), .reset_out(receiver_reset)
+        );
+
         lane_receiver receiver (
             .lane_clk        (lane_clk),
-            .lane_reset      (lane_reset),
+            .lane_reset      (receiver_reset),
             .lane_bits       (lane_bits[lane]),
             .event_valid     (event_valid[lane]),
             .event_data      (event_data[lane]),
@@ -425,6 +433,10 @@ module paita_top (
     logic [31:0] close_accepted;
     logic [31:0] close_dropped;
 
+    logic        gate_return_valid;
+    logic        gate_return_ready;
+    logic [62:0] gate_return_data;
+
     frame_gate gate (
         .clk                 (acc_clk),
         .reset               (acc_reset),
@@ -451,14 +463,14 @@ module paita_top (
         .commit_acknowledge  (commit_acknowledge),
         .commit_accepted     (commit_accepted),
         .commit_slot         (commit_slot),
-        .return_valid        (return_valid),
-        .return_ready        (return_ready),
-        .return_time         (return_time),
-        .return_range        (return_range),
-        .return_beam         (return_beam),
-        .return_lane         (return_lane),
-        .return_bank         (return_bank),
-        .return_slot         (return_slot),
+        .return_valid        (gate_return_valid),
+        .return_ready        (gate_return_ready),
+        .return_time         (gate_return_data[62:33]),
+        .return_range        (gate_return_data[32:16]),
+        .return_beam         (gate_return_data[15:6]),
+        .return_lane         (gate_return_data[5:3]),
+        .return_bank         (gate_return_data[2]),
+        .return_slot         (gate_return_data[1:0]),
         .slot_t0             (slot_t0),
         .slot_spacing_log2   (slot_spacing_log2),
         .slot_count          (slot_count),
@@ -488,11 +500,39 @@ module paita_top (
         .count_offset_change (count_offset_change)
     );
 
+    // the slice cuts the ready path from the geometry's two-clock cadence back
+    // into the gate's event loop. returns held in it count as in flight for
+    // the bank hand-off.
+    logic        slice_skid_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [62:0] slice_skid_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0]  geometry_pipeline_busy;
+    logic [1:0]  geometry_busy;
+
+    register_slice #(.WIDTH(63)) return_slice (
+        .clk       (acc_clk),
+        .reset     (acc_reset),
+        .in_valid  (gate_return_valid),
+        .in_ready  (gate_return_ready),
+        .in_data   (gate_return_data),
+        .out_valid (return_valid),
+        .out_ready (return_ready),
+        .out_data  ({return_time, return_range, return_beam, return_lane, return_bank, return_slot}),
+        .skid_valid(slice_skid_valid),
+        .skid_data (slice_skid_data)
+    );
+
+    for (genvar bank = 0; bank < 2; bank++) begin : slice_busy
+        assign geometry_busy[bank] = geometry_pipeline_busy[bank] ||
+                                     (return_valid && return_bank == bank[0]) ||
+                                     (slice_skid_valid && slice_skid_data[2] == bank[0]);
+    end
+
     logic        grid_write_valid;
     logic        grid_write_bank;
     logic [13:0] grid_write_cell;
     logic [15:0] grid_write_elevation;
-    logic [1:0]  geometry_busy;
     logic        geometry_drop_bank;
 
     return_geometry geometry (
@@ -519,7 +559,7 @@ module paita_top (
         .write_bank         (grid_write_bank),
         .write_cell         (grid_write_cell),
         .write_elevation    (grid_write_elevation),
-        .busy               (geometry_busy),
+        .busy               (geometry_pipeline_busy),
         .count_accepted     (count_accepted),
         .count_no_return    (count_no_return),
         .count_outside_table(count_outside_table),

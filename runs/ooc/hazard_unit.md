@@ -1,0 +1,78 @@
+# hazard_unit, out of context
+
+The unit was synthesized and placed alone at 150 MHz, a third above the
+112.5 MHz core clock, with F = 9. `make -C tb/unit/hazard ooc` runs:
+
+```
+yosys -p "read_slang rtl/hazard/hazard_pkg.sv rtl/hazard/hazard_delay.sv rtl/hazard/hazard_sum.sv rtl/hazard/hazard_operand.sv rtl/hazard/hazard_product.sv rtl/hazard/hazard_multiply.sv rtl/hazard/hazard_divide.sv rtl/hazard/hazard_root.sv rtl/hazard/hazard_moment.sv rtl/hazard/hazard_window.sv rtl/hazard/hazard_fit.sv rtl/hazard/hazard_unit.sv --top hazard_unit; synth_ecp5 -nowidelut -top hazard_unit -json build/hazard/ooc/hazard_unit.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/hazard/ooc/hazard_unit.json --out-of-context --placer static --pre-pack build/hazard/ooc/clocks.py --report build/hazard/ooc/report.json --timing-allow-fail
+```
+
+`clocks.py` holds `ctx.addClock("core_clk", 150)`. The part is speed grade 8,
+so `--speed 8` is given. The same netlist was also placed without `--speed`,
+which times nextpnr's default grade 6.
+
+| Figure | Value |
+|---|---|
+| Fmax, core_clk, grade 8 | 152.60 MHz (target 150 MHz) |
+| Fmax, core_clk, grade 6 | 133.10 MHz (target missed, core clock 112.5 MHz met) |
+| LUT4 (synthesis) | 2,704 |
+| CCU2C (synthesis) | 2,283 |
+| LUT4 equivalent | 7,270 |
+| TRELLIS_COMB (placed) | 8,136 |
+| TRELLIS_FF | 16,414 |
+| DP16KD | 6 |
+| MULT18X18D | 29 |
+
+The worst path at grade 8 is a multiplier with its own registers on both
+sides, and the slack histogram starts at +113 ps:
+
+```
+clk-to-q  0.40  0.40 Source fit.y1.row[1].column[0].used.multiplier.a_near_TRELLIS_FF_Q_14.Q
+routing   1.13  1.53 Net fit.y1.row[1].column[0].used.multiplier.a_near[6] (50,36) -> (50,34)
+logic     3.07  4.60 Source ...multiplier.b_near_MULT18X18D_B9.P31
+routing   1.96  6.55 Net ...MULT18X18D_B9_P9[31] (50,34) -> (50,57)
+setup     0.00  6.55 Source ...multiplier.product_near_TRELLIS_FF_Q_31.M
+```
+
+At grade 6 the same kind of path takes 7.51 ns, of which the MULT18X18D
+alone is 3.93 ns. Neither yosys nor nextpnr packs fabric registers into the
+multiplier's own input and output registers, so a multiplier path at grade 6
+cannot come much under 7 ns.
+
+## Fixes
+
+The estimate of 24 multipliers assumed products of about 18 by 18 bits. The
+residual products are Da Sxz and Db Syz (40 by 24 bits), Dc Sz (41 by 23)
+and Szz D (38 by 26), and the numerator products up to 20 by 24, so the unit
+takes 29 MULT18X18D even with the symmetric product terms (six numerator
+products instead of nine) and with the top chunks of two or three bits added
+in the fabric.
+
+| Run | Worst path | Change after the run | Fmax, grade 8 | Fmax, grade 6 |
+|---|---|---|---|---|
+| 1 | line-buffer DP16KD clock-to-output (4.26 ns) into the centring logic | line-buffer output registered once more | 142.69 MHz | |
+| 2 | three-bit top chunk of a numerator product, two carry chains in series | three times the other operand formed beside the operand register | 150.90 MHz | |
+| 3 | shared operand register, MULT18X18D, partial register (6.26 ns) | divider and root rewritten for the four-state simulator, same logic | 159.64 MHz | |
+| 4 | shared operand register routed 2.25 ns to a distant multiplier | per-multiplier operand registers (a `keep_hierarchy` module first, which `read_slang` flattens away) | 149.88 MHz | 120.11 MHz |
+| 5 | a fabric-term register merged with a multiplier's operand register, product routed 1.61 ns | products registered twice, fabric registers kept apart | 147.97 MHz | 125.63 MHz |
+| 6 | credit count add and subtract into `cell_ready` (6.45 ns) | `room` registered a clock early, with two entries spare | 155.04 MHz | 113.40 MHz |
+| 7 | per-multiplier operand register placed 30 columns from its multiplier (2.60 ns) | second operand register per multiplier, so the long route ends in a register | 144.01 MHz | 110.75 MHz |
+| 8 | multiplier between its own registers (5.74 ns) | none for grade 8 | 174.16 MHz | 130.98 MHz |
+| 9 | same at grade 8; at grade 6 the count release routed 3.73 ns into the credit count | release of a result from the count registered | 170.74 MHz | 133.44 MHz |
+| 10 | multiplier between its own registers (6.05 ns) | operand select written as a case on FORM, for lint | 165.43 MHz | 132.01 MHz |
+| 11 | product register placed 23 rows from its multiplier (6.55 ns) | none | 152.60 MHz | 133.10 MHz |
+
+Runs 4 to 7 show that the static placer leaves a register that feeds a
+multiplier anywhere between its sources and the MULT18X18D site. Copies of one
+operand chunk are merged by synthesis unless they differ, so each copy selects
+the footprint's first and second operand in one of four equivalent ways
+(`hazard_operand`). The second register in series gave the placer a register
+with one input and one output, which it puts beside the multiplier. This
+costs 1,250 registers and one clock per multiplier stage.
+
+Runs 8 to 11 differ by one register and by names, and their grade-8 figures
+still spread from 152.60 to 174.16 MHz. The placement, not the logic, sets
+the last few percent, and the margin on the recorded run is 1.7%. The run 3 log was
+overwritten by run 4. Its figures are those printed at the end of the run.
+Hold timing was not checked.
