@@ -16,7 +16,7 @@ rm -f $out/inputs.sha
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json build/synth/paita_top.json --lpf constraints/paita.lpf \
-    --placer static --seed $seed \
+    --placer static --router router2 --seed $seed \
     --report $out/report.json --detailed-timing-report \
     --sdf $out/paita_top.sdf --write $out/routed.json \
     --textcfg $out/paita_top.config -l $out/nextpnr.log > /dev/null 2>&1

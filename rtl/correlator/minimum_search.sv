@@ -1,0 +1,127 @@
+module minimum_search (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        flush,
+
+    input  logic        start,
+    input  logic [7:0]  extent,
+
+    input  logic        score_valid,
+    input  logic [55:0] score,
+    input  logic [7:0]  score_column,
+    input  logic [7:0]  score_line,
+
+    output logic        done,
+    output logic [55:0] best,
+    output logic [7:0]  best_column,
+    output logic [7:0]  best_line,
+    output logic [55:0] left,
+    output logic [55:0] right,
+    output logic [55:0] above,
+    output logic [55:0] below
+);
+
+    // scores arrive in raster order. the previous line's scores are kept so
+    // that the one above a new minimum is at hand, and the ones to its right
+    // and below are taken as they pass.
+
+    localparam logic [7:0] LastColumn = 8'd192;
+
+    // a read in the clock of a write to the same score is never used
+    (* no_rw_check *) logic [55:0] previous_line [256];
+
+    // stage 1, the score and the one above it
+    logic        held_valid;
+    logic [55:0] held_score;
+    logic [7:0]  held_column, held_line;
+    logic [55:0] above_read;
+    logic [55:0] held_above;
+    logic [7:0]  last_line;
+
+    // the block ram is read every clock, and its output goes straight into
+    // a register, because its clock to output takes most of a cycle
+    always_ff @(posedge clk) begin
+        last_line  <= extent - 8'd1;
+        above_read <= previous_line[score_column];
+        if (score_valid) begin
+            held_score  <= score;
+            held_column <= score_column;
+            held_line   <= score_line;
+        end
+        if (held_valid) begin
+            held_above                 <= above_read;
+            previous_line[held_column] <= held_score;
+        end
+    end
+
+    // stage 2, comparisons. scores come at least seven clocks apart, so the
+    // held score and the best one are both settled here.
+    logic decide_valid;
+    logic better;
+    logic right_match, below_match;
+    logic final_score;
+    logic has_right, has_below;
+
+    always_ff @(posedge clk) begin
+        better      <= (held_column == 8'd0 && held_line == 8'd0) || held_score < best;
+        right_match <= held_line == best_line && held_column == best_column + 8'd1;
+        below_match <= held_line == best_line + 8'd1 && held_column == best_column;
+        final_score <= held_column == LastColumn && held_line == last_line;
+        has_right   <= held_column != LastColumn;
+        has_below   <= held_line != last_line;
+    end
+
+    // stage 3, updates
+    logic [55:0] last_score;
+    logic        right_pending, below_pending;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            held_valid    <= 1'b0;
+            decide_valid  <= 1'b0;
+            done          <= 1'b0;
+            right_pending <= 1'b0;
+            below_pending <= 1'b0;
+            best          <= '0;
+            best_column   <= '0;
+            best_line     <= '0;
+            left          <= '0;
+            right         <= '0;
+            above         <= '0;
+            below         <= '0;
+            last_score    <= '0;
+        end else if (flush || start) begin
+            held_valid    <= 1'b0;
+            decide_valid  <= 1'b0;
+            done          <= 1'b0;
+            right_pending <= 1'b0;
+            below_pending <= 1'b0;
+        end else begin
+            held_valid   <= score_valid;
+            decide_valid <= held_valid;
+            if (decide_valid) begin
+                last_score <= held_score;
+                if (better) begin
+                    best          <= held_score;
+                    best_column   <= held_column;
+                    best_line     <= held_line;
+                    left          <= last_score;
+                    above         <= held_above;
+                    right_pending <= has_right;
+                    below_pending <= has_below;
+                end else begin
+                    if (right_pending && right_match) begin
+                        right         <= held_score;
+                        right_pending <= 1'b0;
+                    end
+                    if (below_pending && below_match) begin
+                        below         <= held_score;
+                        below_pending <= 1'b0;
+                    end
+                end
+                if (final_score) done <= 1'b1;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,238 @@
+module peak_fit (
+    input  logic         clk,
+    input  logic         reset,
+
+    input  logic         request_valid,
+    output logic         request_ready,
+    input  logic [15:0]  request_frame,
+    input  logic [2:0]   request_reason,
+    input  logic         request_incomplete,
+    input  logic [12:0]  request_valid_cells,
+    input  logic         request_tile,
+    input  logic [9:0]   request_window_x,
+    input  logic [9:0]   request_window_y,
+    input  logic [7:0]   request_first_line,
+    input  logic [7:0]   request_last_line,
+    input  logic [7:0]   request_column,
+    input  logic [7:0]   request_line,
+    input  logic [55:0]  request_score,
+    input  logic [55:0]  request_left,
+    input  logic [55:0]  request_right,
+    input  logic [55:0]  request_above,
+    input  logic [55:0]  request_below,
+
+    output logic         fix_valid,
+    input  logic         fix_ready,
+    output logic [15:0]  fix_frame,
+    output logic [255:0] fix_words,
+    output logic         fix_done
+);
+
+    // delta = trunc(128 (S- - S+) / (S- - 2 S0 + S+)). because S0 is the
+    // smallest score, |S- - S+| never exceeds the denominator and the
+    // quotient fits in eight bits, one per clock.
+
+    localparam logic [2:0] ReasonNoTable = 3'd1;
+    localparam logic [7:0] LastColumn    = 8'd192;
+
+    typedef enum logic [2:0] {Idle, Prepare, Order, Settle, Divide, Next, Form, Emit} state_t;
+
+    state_t      state;
+    logic        axis;
+    logic [15:0] frame;
+    logic [2:0]  reason;
+    logic        incomplete;
+    logic [12:0] valid_cells;
+    logic        tile;
+    logic [9:0]  window_x, window_y;
+    logic [7:0]  column, line;
+    logic [55:0] centre, minus_u, plus_u, minus_v, plus_v;
+    logic        border;
+
+    // axis operands
+    logic [55:0] below_centre, above_centre;
+    logic [56:0] sum, below_minus_above, above_minus_below;
+    logic [56:0] denominator;
+    logic        zero;
+    logic [57:0] remainder;
+    logic        negative;
+    logic [7:0]  quotient;
+    logic [3:0]  bit_count;
+    logic        flat_u, flat_v;
+    logic signed [8:0] delta_u, delta_v;
+
+    logic [57:0]       trial;
+    logic              fits;
+    logic signed [8:0] signed_quotient;
+
+    assign signed_quotient = negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
+
+    assign trial = remainder - {1'b0, denominator};
+    assign fits  = !trial[57];
+
+    assign request_ready = state == Idle;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state     <= Idle;
+            fix_valid <= 1'b0;
+            fix_done  <= 1'b0;
+            axis      <= 1'b0;
+            flat_u    <= 1'b0;
+            flat_v    <= 1'b0;
+            delta_u   <= '0;
+            delta_v   <= '0;
+            bit_count <= '0;
+        end else begin
+            fix_done <= fix_valid && fix_ready;
+            unique case (state)
+                Idle: begin
+                    if (request_valid) begin
+                        axis    <= 1'b0;
+                        flat_u  <= 1'b0;
+                        flat_v  <= 1'b0;
+                        delta_u <= '0;
+                        delta_v <= '0;
+                        if (request_reason != '0) state <= Form;
+                        else if (request_column == 8'd0 || request_column == LastColumn ||
+                                 request_line == request_first_line ||
+                                 request_line == request_last_line) state <= Form;
+                        else state <= Prepare;
+                    end
+                end
+
+                // S- - S0 and S+ - S0, both never negative
+                Prepare: state <= Order;
+
+                Order: state <= Settle;
+
+                Settle: begin
+                    bit_count <= 4'd8;
+                    state     <= Divide;
+                end
+
+                Divide: begin
+                    if (zero) begin
+                        if (axis) flat_v <= 1'b1;
+                        else      flat_u <= 1'b1;
+                        state <= Next;
+                    end else begin
+                        bit_count <= bit_count - 4'd1;
+                        if (bit_count == 4'd1) state <= Next;
+                    end
+                end
+
+                Next: begin
+                    if (axis) delta_v <= flat_v ? 9'sd0 : signed_quotient;
+                    else      delta_u <= flat_u ? 9'sd0 : signed_quotient;
+                    axis  <= 1'b1;
+                    state <= axis ? Form : Prepare;
+                end
+
+                Form: state <= Emit;
+
+                Emit: begin
+                    fix_valid <= 1'b1;
+                    if (fix_valid && fix_ready) begin
+                        fix_valid <= 1'b0;
+                        state     <= Idle;
+                    end
+                end
+
+                default: state <= Idle;
+            endcase
+        end
+    end
+
+    // request capture
+    always_ff @(posedge clk) begin
+        if (state == Idle && request_valid) begin
+            frame       <= request_frame;
+            reason      <= request_reason;
+            incomplete  <= request_incomplete;
+            valid_cells <= request_valid_cells;
+            tile        <= request_tile;
+            window_x    <= request_window_x;
+            window_y    <= request_window_y;
+            column      <= request_column;
+            line        <= request_line;
+            centre      <= request_score;
+            minus_u     <= request_left;
+            plus_u      <= request_right;
+            minus_v     <= request_above;
+            plus_v      <= request_below;
+            border      <= request_column == 8'd0 || request_column == LastColumn ||
+                           request_line == request_first_line || request_line == request_last_line;
+        end
+    end
+
+    // divider datapath
+    always_ff @(posedge clk) begin
+        if (state == Prepare) begin
+            below_centre <= (axis ? minus_v : minus_u) - centre;
+            above_centre <= (axis ? plus_v : plus_u) - centre;
+        end
+        if (state == Order) begin
+            sum               <= {1'b0, below_centre} + {1'b0, above_centre};
+            below_minus_above <= {1'b0, below_centre} - {1'b0, above_centre};
+            above_minus_below <= {1'b0, above_centre} - {1'b0, below_centre};
+        end
+        if (state == Settle) begin
+            denominator <= sum;
+            zero        <= sum == '0;
+            negative    <= below_minus_above[56];
+            remainder   <= 58'(below_minus_above[56] ? above_minus_below : below_minus_above);
+            quotient    <= '0;
+        end
+        if (state == Divide) begin
+            quotient  <= {quotient[6:0], fits};
+            remainder <= fits ? {trial[56:0], 1'b0} : {remainder[56:0], 1'b0};
+        end
+    end
+
+    // record, frame record words 8 to 23
+    logic signed [31:0] fix_x, fix_y;
+    logic [15:0]        words [16];
+    logic               valid_fix;
+
+    assign valid_fix = reason == '0;
+
+    always_ff @(posedge clk) begin
+        if (state == Form) begin
+            fix_x <= valid_fix ? ($signed(32'(window_x) + 32'(column) - 32'sd32) <<< 8) + 32'(delta_u) : '0;
+            fix_y <= valid_fix ? ($signed(32'(window_y) + 32'(line) - 32'sd32) <<< 8) + 32'(delta_v) : '0;
+        end
+    end
+
+    always_comb begin
+        logic [7:0] flags;
+        logic       table_known;
+
+        flags       = {4'd0, incomplete, valid_fix && flat_v, valid_fix && flat_u, valid_fix && border};
+        table_known = reason != ReasonNoTable;
+
+        words[0]  = {flags, 5'd0, reason};
+        words[1]  = valid_fix ? {line, column} : 16'd0;
+        words[2]  = 16'(delta_u);
+        words[3]  = 16'(delta_v);
+        words[4]  = fix_x[15:0];
+        words[5]  = fix_x[31:16];
+        words[6]  = fix_y[15:0];
+        words[7]  = fix_y[31:16];
+        words[8]  = valid_fix ? centre[15:0] : 16'd0;
+        words[9]  = valid_fix ? centre[31:16] : 16'd0;
+        words[10] = valid_fix ? centre[47:32] : 16'd0;
+        words[11] = valid_fix ? {8'd0, centre[55:48]} : 16'd0;
+        words[12] = 16'(valid_cells);
+        words[13] = table_known ? 16'(window_x) : 16'd0;
+        words[14] = table_known ? 16'(window_y) : 16'd0;
+        words[15] = table_known ? 16'(tile) : 16'd0;
+    end
+
+    always_comb begin
+        for (int w = 0; w < 16; w++) fix_words[16 * w +: 16] = words[w];
+    end
+
+    assign fix_frame = frame;
+
+endmodule

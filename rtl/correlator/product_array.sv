@@ -1,0 +1,132 @@
+module product_array #(
+    parameter int TAPS   = 64,
+    parameter int GROUPS = 8
+) (
+    input  logic        clk,
+
+    input  logic [15:0] sample,
+    input  logic [31:0] sample_square,
+    input  logic        pass_start,
+    input  logic        load_shift,
+    input  logic [16:0] load_word,
+
+    output logic [37:0] cross_sum,
+    output logic [21:0] mask_sum,
+    output logic [37:0] square_sum
+);
+
+    // the output of a clock holds the sums over the sample given five clocks
+    // earlier at tap 0 and the 63 samples before it. tap k holds template
+    // column TAPS - 1 - k, so the first word loaded ends at the far tap.
+
+    localparam int TapsPerGroup = TAPS / GROUPS;
+
+    // sample fan-out, two clocks with equal delay to every tap
+    logic [1:0][15:0]        sample_fan;
+    logic [1:0][31:0]        square_fan;
+    logic [GROUPS-1:0][15:0] sample_group;
+    logic [GROUPS-1:0][31:0] square_group;
+    logic [GROUPS-1:0]       swap_group;
+    logic [GROUPS-1:0]       shift_group;
+    logic [16:0]             word_entry;
+
+    // Every copy is stored XOR a key of its own and unkeyed at its loads.
+    // Synthesis merges registers with equal inputs, which had put all 64 taps
+    // back on one register and cost 16 ns of routing in the full design.
+    function automatic logic [15:0] sample_key(input logic [3:0] copy);
+        return {copy, copy, copy, copy};
+    endfunction
+
+    function automatic logic [31:0] square_key(input logic [3:0] copy);
+        return {8{copy}};
+    endfunction
+
+    always_ff @(posedge clk) begin
+        for (int f = 0; f < 2; f++) begin
+            sample_fan[f] <= sample ^ sample_key(4'(GROUPS + f));
+            square_fan[f] <= sample_square ^ square_key(4'(GROUPS + f));
+        end
+        for (int g = 0; g < GROUPS; g++) begin
+            sample_group[g] <= sample_fan[g / (GROUPS / 2)] ^ sample_key(4'(GROUPS + g / (GROUPS / 2))) ^ sample_key(4'(g));
+            square_group[g] <= square_fan[g / (GROUPS / 2)] ^ square_key(4'(GROUPS + g / (GROUPS / 2))) ^ square_key(4'(g));
+            swap_group[g]   <= pass_start;
+            shift_group[g]  <= load_shift;
+        end
+        word_entry <= load_word;
+    end
+
+    for (genvar k = 0; k < TAPS; k++) begin : tap
+        localparam int Group       = k / TapsPerGroup;
+        localparam int Growth      = $clog2(TAPS - k);
+        localparam int CrossWidth  = 32 + Growth;
+        localparam int MaskWidth   = 16 + Growth;
+        localparam int SquareWidth = 32 + Growth;
+
+        logic [16:0] shadow;
+        logic [16:0] shadow_source;
+        logic [15:0] elevation;
+        logic        valid;
+
+        // coefficient chain and pass swap
+        if (k == 0) begin : entry
+            assign shadow_source = word_entry;
+        end else begin : chained
+            assign shadow_source = tap[k - 1].shadow;
+        end
+
+        always_ff @(posedge clk) begin
+            if (shift_group[Group]) shadow <= shadow_source;
+            if (swap_group[Group])  {valid, elevation} <= shadow;
+        end
+
+        // t * d in the multiplier, whose top four bits stay clear for
+        // unsigned 16-bit operands
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic signed [35:0] product;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        product_multiplier multiplier (
+            .clk     (clk),
+            .a       ({2'b00, elevation}),
+            .b       ({2'b00, sample_group[Group] ^ sample_key(4'(Group))}),
+            .product (product)
+        );
+
+        // mask gate, a synchronous clear of the tap's own register
+        logic [15:0] gated;
+        logic [31:0] gated_square;
+
+        always_ff @(posedge clk) begin
+            gated        <= valid ? sample_group[Group] ^ sample_key(4'(Group)) : '0;
+            gated_square <= valid ? square_group[Group] ^ square_key(4'(Group)) : '0;
+        end
+
+        // transposed adder chains
+        logic [CrossWidth-1:0]  cross_partial;
+        logic [MaskWidth-1:0]   mask_partial;
+        logic [SquareWidth-1:0] square_partial;
+
+        if (k == TAPS - 1) begin : last
+            always_ff @(posedge clk) begin
+                cross_partial  <= CrossWidth'(product[31:0]);
+                mask_partial   <= MaskWidth'(gated);
+                square_partial <= SquareWidth'(gated_square);
+            end
+        end else begin : inner
+            always_ff @(posedge clk) begin
+                cross_partial  <= CrossWidth'(tap[k + 1].cross_partial) + CrossWidth'(product[31:0]);
+                mask_partial   <= MaskWidth'(tap[k + 1].mask_partial) + MaskWidth'(gated);
+                square_partial <= SquareWidth'(tap[k + 1].square_partial) + SquareWidth'(gated_square);
+            end
+        end
+    end
+
+    // the gated chains are one clock shorter than the multiplier chain
+    always_ff @(posedge clk) begin
+        mask_sum   <= tap[0].mask_partial;
+        square_sum <= tap[0].square_partial;
+    end
+
+    assign cross_sum = tap[0].cross_partial;
+
+endmodule

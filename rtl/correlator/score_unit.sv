@@ -1,0 +1,305 @@
+module score_unit (
+    input  logic         clk,
+    input  logic         reset,
+    input  logic         flush,
+
+    input  logic         start,
+    input  logic [12:0]  valid_cells,
+    input  logic [27:0]  elevation_sum,
+    input  logic [43:0]  square_sum,
+
+    input  logic         line_done,
+    output logic [8:0]   line_address,
+    input  logic [115:0] line_word,
+    output logic [7:0]   lines_scored,
+
+    output logic         score_valid,
+    output logic [55:0]  score,
+    output logic [7:0]   score_column,
+    output logic [7:0]   score_line
+);
+
+    // score = A + N X - Smd Y with A = N St2 - St^2, X = Smd2 - 2 Std and
+    // Y = Smd - 2 St. each product is split into 17-bit limbs for the one
+    // 18 x 18 multiplier, seven per offset, and the sum is kept modulo 2^60
+    // because only the final score is known to fit.
+
+    localparam int Width = 60;
+
+    logic [12:0] n_held;
+    logic [27:0] st_held;
+    logic [43:0] st2_held;
+    logic [Width-1:0] template_part;
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            n_held   <= valid_cells;
+            st_held  <= elevation_sum;
+            st2_held <= square_sum;
+        end
+    end
+
+    // line fetch
+    logic [7:0] lines_written;
+    logic [7:0] fetch_line;
+    logic [7:0] fetch_column;
+    logic       fetch_busy;
+    logic [2:0] fetch_stage;
+    logic       operand_ready;
+    logic       operand_taken;
+    logic       template_pending;
+
+    logic [115:0] word_held;
+    logic [7:0]   word_column, word_line;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            lines_written <= '0;
+            lines_scored  <= '0;
+            fetch_line    <= '0;
+            fetch_column  <= '0;
+            fetch_busy    <= 1'b0;
+            fetch_stage   <= '0;
+            operand_ready <= 1'b0;
+            line_address  <= '0;
+            word_column   <= '0;
+            word_line     <= '0;
+        end else if (flush || start) begin
+            lines_written <= '0;
+            lines_scored  <= '0;
+            fetch_line    <= '0;
+            fetch_column  <= '0;
+            fetch_busy    <= 1'b0;
+            fetch_stage   <= '0;
+            operand_ready <= 1'b0;
+        end else begin
+            if (line_done) lines_written <= lines_written + 8'd1;
+            fetch_stage <= {fetch_stage[1:0], 1'b0};
+            if (operand_taken) operand_ready <= 1'b0;
+
+            if (!fetch_busy && !operand_ready && fetch_line != lines_written) begin
+                fetch_busy     <= 1'b1;
+                fetch_stage[0] <= 1'b1;
+                line_address   <= {fetch_line[0], fetch_column};
+                word_column    <= fetch_column;
+                word_line      <= fetch_line;
+                if (fetch_column == 8'd192) begin
+                    fetch_column <= '0;
+                    fetch_line   <= fetch_line + 8'd1;
+                end else begin
+                    fetch_column <= fetch_column + 8'd1;
+                end
+            end
+            if (fetch_stage[0] && word_column == 8'd192) lines_scored <= lines_scored + 8'd1;
+            if (fetch_stage[2]) begin
+                fetch_busy    <= 1'b0;
+                operand_ready <= 1'b1;
+            end
+        end
+    end
+
+    // X and Y from the fetched word
+    logic signed [45:0] x_next;
+    logic signed [29:0] y_next;
+    logic [27:0]        smd_next;
+    logic [7:0]         column_next, line_next;
+
+    always_ff @(posedge clk) begin
+        if (fetch_stage[1]) word_held <= line_word;
+        if (fetch_stage[2]) begin
+            x_next      <= $signed({2'b00, word_held[115:72]}) - $signed({1'b0, word_held[43:0], 1'b0});
+            y_next      <= $signed({2'b00, word_held[71:44]}) - $signed({1'b0, st_held, 1'b0});
+            smd_next    <= word_held[71:44];
+            column_next <= word_column;
+            line_next   <= word_line;
+        end
+    end
+
+    // product steps
+    logic               issuing;
+    logic               issue_template;
+    logic [2:0]         step;
+    logic signed [45:0] x_now;
+    logic signed [29:0] y_now;
+    logic [27:0]        smd_now;
+    logic [7:0]         column_now, line_now;
+
+    logic issue_free;
+
+    assign issue_free    = !issuing || step == 3'd6;
+    assign operand_taken = issue_free && !template_pending && !start && operand_ready;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            issuing          <= 1'b0;
+            issue_template   <= 1'b0;
+            template_pending <= 1'b0;
+            step             <= '0;
+        end else if (flush) begin
+            issuing          <= 1'b0;
+            template_pending <= 1'b0;
+        end else if (start) begin
+            issuing          <= 1'b0;
+            template_pending <= 1'b1;
+        end else if (template_pending && issue_free) begin
+            issuing          <= 1'b1;
+            issue_template   <= 1'b1;
+            template_pending <= 1'b0;
+            step             <= '0;
+        end else if (operand_taken) begin
+            issuing        <= 1'b1;
+            issue_template <= 1'b0;
+            step           <= '0;
+        end else if (issuing) begin
+            step <= step + 3'd1;
+            if (step == 3'd6) issuing <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (operand_taken) begin
+            x_now      <= x_next;
+            y_now      <= y_next;
+            smd_now    <= smd_next;
+            column_now <= column_next;
+            line_now   <= line_next;
+        end
+    end
+
+    // operands of each step
+    // shift codes: 0, 17, 18 and 34 bits
+    logic signed [17:0] operand_a, operand_b;
+    logic [1:0]         shift;
+    logic               subtract;
+
+    always_comb begin
+        operand_a = '0;
+        operand_b = '0;
+        shift     = '0;
+        subtract  = 1'b0;
+        if (issue_template) begin
+            unique case (step)
+                3'd0: begin operand_a = 18'(n_held); operand_b = 18'(st2_held[16:0]); end
+                3'd1: begin operand_a = 18'(n_held); operand_b = 18'(st2_held[33:17]); shift = 2'd1; end
+                3'd2: begin operand_a = 18'(n_held); operand_b = 18'(st2_held[43:34]); shift = 2'd3; end
+                3'd3: begin operand_a = 18'(st_held[16:0]);  operand_b = 18'(st_held[16:0]);  subtract = 1'b1; end
+                3'd4: begin operand_a = 18'(st_held[16:0]);  operand_b = 18'(st_held[27:17]); subtract = 1'b1; shift = 2'd2; end
+                3'd5: begin operand_a = 18'(st_held[27:17]); operand_b = 18'(st_held[27:17]); subtract = 1'b1; shift = 2'd3; end
+                default: ;
+            endcase
+        end else begin
+            unique case (step)
+                3'd0: begin operand_a = 18'(n_held); operand_b = 18'(x_now[16:0]); end
+                3'd1: begin operand_a = 18'(n_held); operand_b = 18'(x_now[33:17]); shift = 2'd1; end
+                3'd2: begin operand_a = 18'(n_held); operand_b = 18'(signed'(x_now[45:34])); shift = 2'd3; end
+                3'd3: begin operand_a = 18'(smd_now[16:0]);  operand_b = 18'(y_now[16:0]);  subtract = 1'b1; end
+                3'd4: begin operand_a = 18'(smd_now[16:0]);  operand_b = 18'(signed'(y_now[29:17])); subtract = 1'b1; shift = 2'd1; end
+                3'd5: begin operand_a = 18'(smd_now[27:17]); operand_b = 18'(y_now[16:0]);  subtract = 1'b1; shift = 2'd1; end
+                default: begin operand_a = 18'(smd_now[27:17]); operand_b = 18'(signed'(y_now[29:17])); subtract = 1'b1; shift = 2'd3; end
+            endcase
+        end
+    end
+
+    // step pipeline: operands, multiplier (2), shift, sign, sum
+    typedef struct packed {
+        logic       valid;
+        logic       first;
+        logic       last;
+        logic       template_step;
+        logic [7:0] column;
+        logic [7:0] line;
+    } slot_t;
+
+    typedef struct packed {
+        slot_t      slot;
+        logic       subtract;
+        logic [1:0] shift;
+    } tag_t;
+
+    tag_t               tag_operand, tag_delay, tag_product;
+    slot_t              tag_shifted, tag_term;
+    logic               shifted_subtract;
+    logic signed [17:0] a_held, b_held;
+    logic signed [35:0] product;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            tag_operand <= '0;
+            tag_delay   <= '0;
+            tag_product <= '0;
+            tag_shifted <= '0;
+            tag_term    <= '0;
+        end else if (flush) begin
+            tag_operand <= '0;
+            tag_delay   <= '0;
+            tag_product <= '0;
+            tag_shifted <= '0;
+            tag_term    <= '0;
+        end else begin
+            tag_operand <= '{slot: '{valid: issuing, first: step == 3'd0, last: step == 3'd6,
+                                     template_step: issue_template, column: column_now,
+                                     line: line_now},
+                             subtract: subtract, shift: shift};
+            tag_delay   <= tag_operand;
+            tag_product <= tag_delay;
+            tag_shifted <= tag_product.slot;
+            tag_term    <= tag_shifted;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        a_held <= operand_a;
+        b_held <= operand_b;
+    end
+
+    product_multiplier multiplier (
+        .clk     (clk),
+        .a       (a_held),
+        .b       (b_held),
+        .product (product)
+    );
+
+    logic [Width-1:0] term, shifted, shifted_held;
+    logic [Width-1:0] total, total_next;
+
+    always_comb begin
+        logic [Width-1:0] extended;
+        extended = Width'(signed'(product));
+        unique case (tag_product.shift)
+            2'd0:    shifted = extended;
+            2'd1:    shifted = extended << 17;
+            2'd2:    shifted = extended << 18;
+            default: shifted = extended << 34;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        shifted_held     <= shifted;
+        shifted_subtract <= tag_product.subtract;
+        term             <= shifted_subtract ? -shifted_held : shifted_held;
+    end
+
+    assign total_next = (tag_term.first ? (tag_term.template_step ? '0 : template_part) : total) + term;
+
+    always_ff @(posedge clk) begin
+        if (tag_term.valid) total <= total_next;
+        if (tag_term.valid && tag_term.last && tag_term.template_step) template_part <= total_next;
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            score_valid  <= 1'b0;
+            score        <= '0;
+            score_column <= '0;
+            score_line   <= '0;
+        end else begin
+            score_valid <= !flush && tag_term.valid && tag_term.last && !tag_term.template_step;
+            if (tag_term.valid && tag_term.last) begin
+                score        <= total_next[55:0];
+                score_column <= tag_term.column;
+                score_line   <= tag_term.line;
+            end
+        end
+    end
+
+endmodule

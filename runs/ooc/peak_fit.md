@@ -1,0 +1,58 @@
+# peak_fit out of context
+
+The peak fit is placed alone at a 150 MHz constraint on the core clock port
+(`clk`), a third above the 112.5 MHz core clock. It is also part of every
+`ssd_correlator` run.
+
+Command, from `tb/unit/correlator` (`make ooc`):
+
+```
+yosys -p "read_slang rtl/correlator/peak_fit.sv --top peak_fit; \
+    synth_ecp5 -nowidelut -top peak_fit -json build/correlator/peak_fit/peak_fit.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    --timing-allow-fail --detailed-timing-report \
+    --json build/correlator/peak_fit/peak_fit.json \
+    --pre-pack build/correlator/peak_fit/clocks.py --report build/correlator/peak_fit/report.json
+```
+
+`clocks.py` holds `ctx.addClock("clk", 150)`. The device is speed grade 8,
+so `--speed 8` is given.
+
+## Figures
+
+| Figure | Value |
+|---|---|
+| Fmax, clk | 195.12 MHz (constraint 150.01 MHz) |
+| LUT4 | 904 (502 LUT4, 201 CCU2C) |
+| TRELLIS_COMB placed | 950 |
+| FF | 836 |
+| DP16KD | 0 |
+| MULT18X18D | 0 |
+
+The fit needs no multiplier. The factor 128 is a shift, and the divider
+produces the eight quotient bits one per clock with a 58-bit subtract.
+
+Worst path, from `pnr.log`:
+
+```
+clk-to-q  0.40  0.40 Source remainder_TRELLIS_FF_Q_56.Q
+routing   0.82  1.22 Net remainder[0] (59,27)
+...       (58-bit carry chain of the trial subtract)
+Info: Max frequency for clock 'clk': 195.12 MHz (PASS at 150.01 MHz)
+Info: 2.97 ns logic, 2.15 ns routing   (5.13 ns, remainder -> remainder)
+```
+
+## Runs
+
+| Run | Change | Fmax | Worst path |
+|---|---|---|---|
+| a | first version | 173.43 MHz | `below_centre` to `remainder`, 5.77 ns: compare, subtract and select of the axis operands in one clock |
+| b | the operands are formed in two clocks (sum and both differences, then select), the zero test of the denominator is registered | 190.15 MHz | `remainder` to `remainder`, divider step |
+| c | done strobe added | 195.12 MHz | `remainder` to `remainder`, 5.13 ns |
+
+Run b was made after the first whole-unit runs showed the zero test of the
+57-bit denominator feeding the state register directly (6.86 ns inside
+`ssd_correlator`).
+
+Not checked here: hold timing, and the paths into and out of the unit's
+ports, which an out-of-context run leaves unconstrained.
