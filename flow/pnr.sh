@@ -25,6 +25,7 @@ echo $rc > $out/nextpnr.rc
 echo "pnr: seed $seed nextpnr exit $rc after $(( $(date +%s) - start )) s"
 
 python3 flow/timing_summary.py $out | tee $out/summary.txt
+python3 flow/cdc_report.py $out > $out/crossings.txt
 [ -s $out/routed.json ] && python3 flow/placement_png.py $out/routed.json $out/placement.png
 echo "$hash" > $out/inputs.sha
 exit $rc

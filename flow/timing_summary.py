@@ -25,9 +25,11 @@ def main():
         failed |= achieved < target
         print(f"{clock:40} {target:10.2f} {achieved:10.2f} {slack:9.3f} {verdict}")
 
-    hold = re.findall(r"^.*hold.*$", log, re.M | re.I)
+    hold = re.findall(r"^.*hold (?:time|violation|slack|check).*$", log, re.M | re.I)
     for line in hold[:10]:
         print("log:", line.strip())
+    if not hold:
+        print("hold: the log holds no hold analysis, so hold is unchecked")
 
     used = report.get("utilization", {})
     for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"):
