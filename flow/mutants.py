@@ -11,6 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants.csv"
+UNIT_TARGETS = {"lane": "test", "acc": "all", "host": "test"}
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
 
 # fixed operator list: name, pattern, replacement
@@ -60,8 +61,9 @@ def candidate_lines(path):
 def draw(args):
     rows = read_table() if TABLE.exists() else []
     rng = random.Random(args.seed)
+    # faults go into the units whose unit testbenches run in CI time
     rtl = [ROOT / line.strip() for line in (ROOT / "flow" / "rtl_files.txt").read_text().splitlines()
-           if line.strip() and not line.startswith("#") and "/top/" not in line and "/common/" not in line]
+           if line.strip() and not line.startswith("#") and line.split("/")[1] in UNIT_TARGETS]
     next_id = max((int(row["id"]) for row in rows), default=0) + 1
     drawn = 0
     while drawn < args.rtl:
@@ -71,8 +73,9 @@ def draw(args):
         if not choices:
             continue
         number, text = rng.choice(choices)
+        unit = path.relative_to(ROOT).parts[1]
         rows.append(dict(id=next_id, file=str(path.relative_to(ROOT)), line=number, operator=operator,
-                         original=text, mutated=apply_operator(operator, text), check=args.rtl_check))
+                         original=text, mutated=apply_operator(operator, text), check=f"unit:{unit}"))
         next_id += 1
         drawn += 1
     lpf = ROOT / "constraints" / "paita.lpf"
@@ -109,17 +112,13 @@ def locate(row, lines):
 
 
 def run_check(check, tree, log):
-    commands = {
-        "pins": ["python3", "flow/pins_check.py"],
-        "tb": ["make", "-C", "tb", "mutant", f"BUILD_ROOT={tree}/build"],
-        "unit": ["flow/unit_tests.sh"],
-    }
-    kind, _, scenario = check.partition(":")
-    command = commands.get(kind)
-    if command is None:
+    kind, _, unit = check.partition(":")
+    if kind == "pins":
+        command = ["python3", "flow/pins_check.py"]
+    elif kind == "unit" and unit in UNIT_TARGETS:
+        command = ["make", "--no-print-directory", "-C", f"tb/unit/{unit}", UNIT_TARGETS[unit]]
+    else:
         raise SystemExit(f"mutants: unknown check {check}")
-    if scenario:
-        command = command + [f"SCENARIO={scenario}"]
     with log.open("w") as handle:
         result = subprocess.run(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
     return result.returncode
@@ -168,7 +167,6 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--rtl", type=int, default=2)
     draw_parser.add_argument("--constraints", type=int, default=1)
-    draw_parser.add_argument("--rtl-check", default="tb:clean")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
