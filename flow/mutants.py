@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants.csv"
 UNIT_TARGETS = {"lane": "test", "acc": "all", "host": "test"}
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status"]
 
 # fixed operator list: name, pattern, replacement
 RTL_OPERATORS = [
@@ -75,7 +75,8 @@ def draw(args):
         number, text = rng.choice(choices)
         unit = path.relative_to(ROOT).parts[1]
         rows.append(dict(id=next_id, file=str(path.relative_to(ROOT)), line=number, operator=operator,
-                         original=text, mutated=apply_operator(operator, text), check=f"unit:{unit}"))
+                         original=text, mutated=apply_operator(operator, text), check=f"unit:{unit}",
+                         status="active"))
         next_id += 1
         drawn += 1
     lpf = ROOT / "constraints" / "paita.lpf"
@@ -85,7 +86,7 @@ def draw(args):
         number, text = rng.choice(choices)
         check = "pins"
         rows.append(dict(id=next_id, file="constraints/paita.lpf", line=number, operator=operator,
-                         original=text, mutated=apply_operator(operator, text), check=check))
+                         original=text, mutated=apply_operator(operator, text), check=check, status="active"))
         next_id += 1
     write_table(rows)
     print(f"mutants: table holds {len(rows)} rows")
@@ -93,7 +94,12 @@ def draw(args):
 
 def read_table():
     with TABLE.open() as handle:
-        return list(csv.DictReader(handle))
+        rows = list(csv.DictReader(handle))
+    for row in rows:
+        row.setdefault("status", "active")
+        if not row["status"]:
+            row["status"] = "active"
+    return rows
 
 
 def write_table(rows):
@@ -124,24 +130,43 @@ def run_check(check, tree, log):
     return result.returncode
 
 
+def copy_tree(tree):
+    if tree.exists():
+        shutil.rmtree(tree)
+    tree.mkdir(parents=True)
+    for item in ("rtl", "constraints", "flow", "tb", "model", "tests", "doc", "protocol", "Makefile"):
+        source = ROOT / item
+        if source.is_dir():
+            shutil.copytree(source, tree / item)
+        elif source.exists():
+            shutil.copy2(source, tree / item)
+    for unit in UNIT_TARGETS:
+        (tree / "build" / unit).mkdir(parents=True, exist_ok=True)
+
+
 def run(args):
     rows = read_table()
-    if not rows:
-        raise SystemExit("mutants: the table is empty")
-    survivors = []
+    active = [row for row in rows if row["status"] == "active" and (not args.only or row["id"] in args.only)]
     for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
+        if row["status"] != "active":
+            print(f"mutant {row['id']} {row['operator']} {row['file']}: not run, {row['status']}")
+    if not active:
+        raise SystemExit("mutants: no active row in the table")
+
+    # each check must pass on a clean copy first, so that a check that cannot
+    # run is never taken for a caught fault
+    for check in sorted({row["check"] for row in active}):
+        tree = ROOT / "build" / "mutants" / ("clean_" + check.replace(":", "_"))
+        copy_tree(tree)
+        status = run_check(check, tree, tree / "check.log")
+        if status != 0:
+            raise SystemExit(f"mutants: check {check} fails on the clean design, see {tree / 'check.log'}")
+        print(f"clean design passes check {check}")
+
+    survivors = []
+    for row in active:
         tree = ROOT / "build" / "mutants" / f"m{row['id']}"
-        if tree.exists():
-            shutil.rmtree(tree)
-        tree.mkdir(parents=True)
-        for item in ("rtl", "constraints", "flow", "tb", "model", "tests", "doc", "Makefile"):
-            source = ROOT / item
-            if source.is_dir():
-                shutil.copytree(source, tree / item)
-            elif source.exists():
-                shutil.copy2(source, tree / item)
+        copy_tree(tree)
         target = tree / row["file"]
         lines = target.read_text().splitlines()
         index = locate(row, lines)
@@ -156,7 +181,7 @@ def run(args):
               f"{verdict} in {time.time() - start:.0f} s")
         if status == 0:
             survivors.append(row["id"])
-    print(f"mutants: {len(rows) - len(survivors)} caught, {len(survivors)} survived")
+    print(f"mutants: {len(active) - len(survivors)} caught, {len(survivors)} survived")
     sys.exit(1 if survivors else 0)
 
 
