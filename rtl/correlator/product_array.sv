@@ -15,13 +15,15 @@ module product_array #(
     output logic [37:0] square_sum
 );
 
-    // the output of a clock holds the sums over the sample given five clocks
+    // the output of a clock holds the sums over the sample given six clocks
     // earlier at tap 0 and the 63 samples before it. tap k holds template
     // column TAPS - 1 - k, so the first word loaded ends at the far tap.
 
     localparam int TapsPerGroup = TAPS / GROUPS;
 
-    // sample fan-out, two clocks with equal delay to every tap
+    // sample fan-out, two clocks with equal delay to every tap. synthesis
+    // merges registers with equal inputs, which would put all 64 taps back
+    // on one register, so every copy is kept
     logic [1:0][15:0]        sample_fan;
     logic [1:0][31:0]        square_fan;
     logic [GROUPS-1:0][15:0] sample_group;
@@ -30,30 +32,19 @@ module product_array #(
     logic [GROUPS-1:0]       shift_group;
     logic [16:0]             word_entry;
 
-    // Every copy is stored XOR a key of its own and unkeyed at its loads.
-    // Synthesis merges registers with equal inputs, which had put all 64 taps
-    // back on one register and cost 16 ns of routing in the full design.
-    function automatic logic [15:0] sample_key(input logic [3:0] copy);
-        return {copy, copy, copy, copy};
-    endfunction
-
-    function automatic logic [31:0] square_key(input logic [3:0] copy);
-        return {8{copy}};
-    endfunction
-
-    always_ff @(posedge clk) begin
-        for (int f = 0; f < 2; f++) begin
-            sample_fan[f] <= sample ^ sample_key(4'(GROUPS + f));
-            square_fan[f] <= sample_square ^ square_key(4'(GROUPS + f));
-        end
-        for (int g = 0; g < GROUPS; g++) begin
-            sample_group[g] <= sample_fan[g / (GROUPS / 2)] ^ sample_key(4'(GROUPS + g / (GROUPS / 2))) ^ sample_key(4'(g));
-            square_group[g] <= square_fan[g / (GROUPS / 2)] ^ square_key(4'(GROUPS + g / (GROUPS / 2))) ^ square_key(4'(g));
-            swap_group[g]   <= pass_start;
-            shift_group[g]  <= load_shift;
-        end
-        word_entry <= load_word;
+    for (genvar f = 0; f < 2; f++) begin : fan
+        (* keep *) always_ff @(posedge clk) sample_fan[f] <= sample;
+        (* keep *) always_ff @(posedge clk) square_fan[f] <= sample_square;
     end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : group
+        (* keep *) always_ff @(posedge clk) sample_group[g] <= sample_fan[g / (GROUPS / 2)];
+        (* keep *) always_ff @(posedge clk) square_group[g] <= square_fan[g / (GROUPS / 2)];
+        (* keep *) always_ff @(posedge clk) swap_group[g]   <= pass_start;
+        (* keep *) always_ff @(posedge clk) shift_group[g]  <= load_shift;
+    end
+
+    always_ff @(posedge clk) word_entry <= load_word;
 
     for (genvar k = 0; k < TAPS; k++) begin : tap
         localparam int Group       = k / TapsPerGroup;
@@ -88,17 +79,23 @@ module product_array #(
         product_multiplier multiplier (
             .clk     (clk),
             .a       ({2'b00, elevation}),
-            .b       ({2'b00, sample_group[Group] ^ sample_key(4'(Group))}),
+            .b       ({2'b00, sample_group[Group]}),
             .product (product)
         );
+
+        // the multiplier rows are crowded, so the product is registered
+        // beside its adder and the route from the block gets a clock of its own
+        logic [31:0] product_held;
+
+        always_ff @(posedge clk) product_held <= product[31:0];
 
         // mask gate, a synchronous clear of the tap's own register
         logic [15:0] gated;
         logic [31:0] gated_square;
 
         always_ff @(posedge clk) begin
-            gated        <= valid ? sample_group[Group] ^ sample_key(4'(Group)) : '0;
-            gated_square <= valid ? square_group[Group] ^ square_key(4'(Group)) : '0;
+            gated        <= valid ? sample_group[Group] : '0;
+            gated_square <= valid ? square_group[Group] : '0;
         end
 
         // transposed adder chains
@@ -108,23 +105,28 @@ module product_array #(
 
         if (k == TAPS - 1) begin : last
             always_ff @(posedge clk) begin
-                cross_partial  <= CrossWidth'(product[31:0]);
+                cross_partial  <= CrossWidth'(product_held);
                 mask_partial   <= MaskWidth'(gated);
                 square_partial <= SquareWidth'(gated_square);
             end
         end else begin : inner
             always_ff @(posedge clk) begin
-                cross_partial  <= CrossWidth'(tap[k + 1].cross_partial) + CrossWidth'(product[31:0]);
+                cross_partial  <= CrossWidth'(tap[k + 1].cross_partial) + CrossWidth'(product_held);
                 mask_partial   <= MaskWidth'(tap[k + 1].mask_partial) + MaskWidth'(gated);
                 square_partial <= SquareWidth'(tap[k + 1].square_partial) + SquareWidth'(gated_square);
             end
         end
     end
 
-    // the gated chains are one clock shorter than the multiplier chain
+    // the gated chains are two clocks shorter than the multiplier chain
+    logic [21:0] mask_delayed;
+    logic [37:0] square_delayed;
+
     always_ff @(posedge clk) begin
-        mask_sum   <= tap[0].mask_partial;
-        square_sum <= tap[0].square_partial;
+        mask_delayed   <= tap[0].mask_partial;
+        square_delayed <= tap[0].square_partial;
+        mask_sum       <= mask_delayed;
+        square_sum     <= square_delayed;
     end
 
     assign cross_sum = tap[0].cross_partial;
