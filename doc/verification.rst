@@ -56,3 +56,257 @@ at the completion clock of the slot's eighth symbol. A synthetic marker is due
 24,576 clocks after the last marker slot and every 16,384 clocks after that. If
 it falls due on the clock of a record event it is emitted one clock later, and
 a marker slot completing on the due clock takes its place.
+
+
+Top-level testbench
+-------------------
+
+The testbench in ``tb/top`` drives ``paita_top`` at its pins. Verilator builds
+the RTL with the behavioural PLLs (``rtl/top/sim/pll_sim.sv``) and the I/O
+primitive models (``rtl/top/sim/ecp5_io_sim.sv``), and a C++ harness plays the
+board around it: the lidar head, both SRAMs, the reference oscillator and the
+guidance processor. Top-level inouts are split into input, output and enable
+(``--pins-inout-enables``), so the harness sees exactly when the design drives
+a data line and resolves every bus itself. An undriven quad-SPI line reads
+one, as the pull-up does, and an undriven SRAM data line reads a pattern that
+changes every clock.
+
+The build uses ``--x-initial unique`` with ``--x-initial-edge``. Without the
+edge option a reset synchronizer whose random initial value is already one
+never gives its flops the edge that resets them, and counters start from
+random values, which the device's global set and reset would not allow.
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+sim.h               event queue in picoseconds, coroutine tasks
+bench.cpp           the design, pin resolution, bus contention checks, main loop
+lane_driver.cpp     six lanes and the forwarded lane clock
+sram_device.cpp     SRAM model with backdoor access
+qspi_host.cpp       quad-SPI controller
+scenario.cpp        scene run and every comparison with the model
+directed.cpp        reset tests
+plan.cpp            reader of the scene plan
+case_plan.py        writes the plan from ``case.json`` and ``expected.json``
+run_tests.py        runs tests in parallel, one verdict line each and a total
+four_state_tb.sv    Icarus run for unknown outputs after reset
+==================  ==========================================================
+
+Lane driver
+~~~~~~~~~~~
+
+Each lane sends its ``lane<n>.sym`` bit by bit, code bit ``a`` first, with the
+lane clock centre-aligned: a line bit changes a quarter period before the clock
+edge that samples it. The lane period is ``6.25 ns / (1 + ppm 1e-6)`` with the
+ppm of ``case.json``, and every edge time is computed from the clock count, so
+the drift does not accumulate rounding. A lost clock stops low after the last
+symbol before the loss and restarts ``duration_ns`` later, as the model's
+timeline places it. ``lane_n`` and ``lane_clk_n`` are the complements.
+
+The lane clock starts with the board and sends K28.5 until the status byte
+shows the lane domain out of reset. Symbol 0 then follows at the next symbol
+boundary, and lane clock 0 of the scene is its first clock. The model starts
+the lanes live at symbol 0, while the clock monitor holds the lane domain
+until the clock has been steady for 64 rate windows, so a stream started with
+the clock would lose its first frame. After the last symbol the lanes send
+K28.5 again and the clock keeps running.
+
+SRAM models
+~~~~~~~~~~~
+
+Each SRAM is a 2M x 18 pipelined no-bus-latency device clocked by its
+``sram_x_clk`` pin. Because the primitives and the board have no delay, the
+model's output timing includes the round trip of the interface budget in
+``clocks.rst``.
+
+=========================  =========  ==========================================
+Figure                     Value      Check
+=========================  =========  ==========================================
+clock to output            7.3 ns     read data of edge ``n`` from then on
+output hold                4.7 ns     after edge ``n + 1``, then the complement
+                                      of the next word until clock to output
+setup, address and data    1.2 ns     error when violated
+hold, address and data     0.3 ns     error when violated
+=========================  =========  ==========================================
+
+A command on edge ``n`` takes write data on edge ``n + 2`` and drives read data
+after edge ``n + 1``. The model fails the test when CKE#, ZZ or ADV/LD# leave
+their held level, when a write's data are not driven on its data edge, and
+when the design and the SRAM drive the data bus at once. With a clock to
+output of 2.6 ns and a hold of 1.0 ns, or of 10.8 and 4.7 ns, or of 7.3 and
+2.2 ns, the first MEM_READ of every scene reads wrong data, so the capture
+window is checked at both ends. SRAM A is filled with a pattern and DEM tile
+slot 0 is loaded by backdoor. SRAM B is filled with another pattern, so a word
+that the design should not write is recognised.
+
+Quad-SPI host
+~~~~~~~~~~~~~
+
+The host runs SCK at 50 MHz in mode 0, changes its data on the falling edge
+and samples on the rising edge, with 50 ns of CS# high between transactions.
+Every read checks that the target drove all four lines while the host sampled
+them and that status bit 0 is set. The target may never drive while CS# is
+high or while the host drives. Bytes of a register or a memory word go most
+significant first.
+
+Scene run
+~~~~~~~~~
+
+A scene runs in this order:
+
+#. Board reset for 1 us, then READ_STATUS every microsecond until the core,
+   acc and SRAM domains are out of reset.
+#. Every register, fix register and counter is read and compared with its
+   reset value. POSE_STATUS must read 0xFFFF0000, because the last decided
+   frame reads as 0xFFFF before any decision.
+#. The setup actions of ``case.json``: register writes, the beam table in one
+   REG_WRITE burst, the tile by backdoor and the pose tables with their
+   commits. IRQ_ENABLE is set to frame_done, and the RW registers are read
+   back.
+#. A 16-word MEM_WRITE to tile slot 1, checked by backdoor and read back with
+   MEM_READ, and a MEM_READ of tile slot 0 against the backdoor.
+#. CONTROL is written with the run bit, and the stream starts as the lane
+   driver describes.
+#. Host actions start when the lane clock reaches their symbol. Every commit
+   is followed 2 us later by a read of POSE_STATUS, compared with the model's
+   outcome and last decided frame.
+#. On every interrupt the host reads IRQ_STATUS, LAST_FRAME, the fix
+   registers, FRAME_FLAGS and the counters, clears IRQ_STATUS and reads the
+   frame record from SRAM B over quad-SPI. A frame that completed just before
+   the one in LAST_FRAME is found by its record in SRAM B and checked there.
+#. 10 us after the last symbol the counters are read and compared with the
+   model. No synthetic marker can fall due before then.
+#. When every frame that the model closes has reported, TIME_OFFSET and the
+   offset-changed interrupt bit are checked, and the archived grid, the map
+   and the record of every frame are compared with the model by backdoor.
+
+Reading every grid and map over quad-SPI takes 7.1 ms of simulated time per
+frame, more than a short frame lasts. One frame per scene, the one whose
+results are due first, is therefore read in full over quad-SPI in 128-word
+MEM_READ bursts between the other host work, and every frame is compared by
+backdoor.
+
+==========================  ========================  ===============================
+Result                      Read                      Compared with
+==========================  ========================  ===============================
+POSE_STATUS after a commit  quad-SPI                  ``commits`` of expected.json
+fix registers, FRAME_FLAGS  quad-SPI, each interrupt  the frame's fix and flags
+LAST_FRAME                  quad-SPI, each interrupt  the frame number
+frame record, words 0-23    quad-SPI and backdoor     the frame's ``record``
+archived grid               backdoor, one over        ``grid<k>.u32``
+                            quad-SPI
+hazard map, words 0 and 1   backdoor, one over        ``map<k>.u32``
+                            quad-SPI
+hazard map, word 2          backdoor, one over        the fill pattern (never written)
+                            quad-SPI
+counters                    quad-SPI, end of stream   ``counter_words``
+TIME_OFFSET                 quad-SPI, end             ``time_offset``
+close to interrupt          time of the interrupt     40 ms
+==========================  ========================  ===============================
+
+Results may be completed in frame order, so a frame fails when it has not
+reported by the latest close of itself or an earlier frame, plus the stream to
+the template, the correlation of that frame's extent and 2 ms. An interrupt
+for a frame that the model does not close fails the scene before the last
+symbol. Frames closed by the idle tail after it are ignored.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+The reset tests run on the ``overlap`` scene. Frames that a reset cannot
+touch are compared bit for bit, and the frames that it hits must carry the
+flags given and their record must agree with the fix registers. A test ends
+once its last exact frame has reported, and counters are compared only in
+``reset_qspi``.
+
+=============  ============================  ========================  ===================
+Test           Reset                         Exact frames              Frames hit
+=============  ============================  ========================  ===================
+reset_lane     CONTROL bit 8, frame 2 open   0, 1, 4                   2, 3 incomplete
+reset_acc      CONTROL bit 9, frame 1 open   0, 4                      1, 2 lost, 3 may
+                                                                       lack its table
+reset_core     CONTROL bit 10, in frame      0, 2                      1 fix_aborted, or
+               1's fix                                                 no report
+reset_sram_a   CONTROL bit 11, in frame      0, 3                      1, 2
+               1's fix
+reset_sram_b   CONTROL bit 12, in frame      0, 2                      1 fix_aborted
+               1's archive pass
+reset_qspi     CONTROL bit 13, 48 times      all, and the counters     none
+reset_board    board_reset_n 32 times,       0, 4                      1, 2 lost, 3 may
+               frame 1 open                                            lack its table
+burst_cut      SRAM PLL lock lost in a       none                      none
+               512-word MEM_WRITE
+=============  ============================  ========================  ===================
+
+A domain reset is held through CONTROL while the status byte must show it and
+one transfer is made: a register access must be served, an SRAM access must
+be refused. After the release the next transfer follows after the shortest
+CS# high time the host allows, 10 ns in the first round and 13 ns more in each
+later one. It must be served, or refused while its own status byte still shows
+the reset. A refused transfer must show the refused bit in its own status byte
+or in the next one, and the bit must be clear in the status byte after that.
+The quad-SPI port cannot reach a domain earlier than about 170 ns after the
+CONTROL write that releases it, so the first cycle after a soft reset is only
+reached by the engine's own clients.
+
+The board and quad-SPI resets do not depend on the port, so their tests sweep
+the first transaction across the release. ``reset_board`` pulses the board
+reset for 1 us 32 times and starts a register read 0 to 620 ns after each
+release, in 20 ns steps. Each read must be ignored whole, or refused with the
+core, acc and SRAM reset bits set, until the engine is back. ``reset_qspi``
+writes CONTROL bit 13 48 times and starts the next transaction 10 to 433 ns
+later, in 9 ns steps. Each must be served, or ignored whole and then shown as
+refused in the next status byte. The quad-SPI reset is released only while
+CS# reads high on the reference clock, so a host that leaves CS# high for
+less than three reference periods between transactions can hold the port in
+reset.
+
+``burst_cut`` drops the lock of the SRAM PLL model 6 us before the end of a
+512-word MEM_WRITE, which holds both SRAM domains in reset for about 13 us.
+The words before the cut must be written, every word after it refused, and
+the status byte must show SRAM A in reset and the refused bit. The harness
+reaches the lock counter of ``pll_sim.sv`` through ``tb/top/public.vlt``.
+
+Targets
+~~~~~~~
+
+=======================  =====================================================
+Command                  Runs
+=======================  =====================================================
+``make -C tb``           the eleven scenes and eight directed tests, six
+                         processes at a time
+``make -C tb release``   line coverage of that set, then the full-length scene
+``make -C tb netlist``   the ``accuracy_base`` scene on the synthesized netlist
+``make -C tb icarus``    the four-state run
+``make -C tb trace``     a build that writes FST waveforms with ``--trace``
+``make -C tb probe``     a build whose ``PROBE_MODULES`` keep their variables
+                         readable, printed by ``--probe`` with ``--monitor-us``
+=======================  =====================================================
+
+Each test prints one ``PASS`` or ``FAIL`` line with its first failure, and
+the run ends with ``N passed, N failed``. A test that cannot run, finds a file
+missing or exceeds its time limit fails. The simulated time of a scene is
+limited to 200 ms and its wall time to 25 minutes. Logs are in
+``build/tb/logs``.
+
+The netlist run simulates ``build/synth/paita_top.json`` written out by yosys,
+flattened, with the yosys ECP5 cell models, the lane and clock primitives of
+``ecp5_io_sim.sv`` and the models in ``tb/primitives`` for the cells that the
+yosys library leaves as black boxes or models with a procedural tristate
+(EHXPLLL, DP16KD, MULT18X18D, TRELLIS_IO). It runs ``accuracy_base``, one
+clean frame, without the quad-SPI readout of the grid and map. The DP16KD
+model covers ports of one width (1, 2, 4, 9 or 18 bits), a 9-bit port beside
+an 18-bit one and the 36-bit mode with a write and a read port, and the
+multiplier model the registered modes. Small memories and a registered
+multiplier synthesized by yosys gave the same outputs through these models as
+their RTL on 40,000 clocks of random stimulus.
+
+Icarus Verilog does not accept the named struct assignment patterns of the
+RTL, so for the four-state run yosys elaborates the RTL without synthesis
+(``proc`` only) and writes it as plain Verilog, with the PLLs and I/O
+primitives left to their simulation models. Its multiplexers turn an unknown
+select into an unknown result where the RTL's ``if`` would take a branch, so
+the run is, if anything, pessimistic. It resets the design with idle lanes,
+makes a few quad-SPI transfers and fails if any output pin is unknown, or a
+data pin is driven unknown, once the status byte shows the engine out of
+reset.
