@@ -35,7 +35,7 @@ module peak_fit (
     localparam logic [2:0] ReasonNoTable = 3'd1;
     localparam logic [7:0] LastColumn    = 8'd192;
 
-    typedef enum logic [2:0] {Idle, Prepare, Order, Settle, Divide, Next, Form, Emit} state_t;
+    typedef enum logic [3:0] {Idle, Check, Prepare, Order, Settle, Divide, Next, Form, Emit} state_t;
 
     state_t      state;
     logic        axis;
@@ -46,8 +46,11 @@ module peak_fit (
     logic        tile;
     logic [9:0]  window_x, window_y;
     logic [7:0]  column, line;
+    logic [7:0]  first_line, last_line;
     logic [55:0] centre, minus_u, plus_u, minus_v, plus_v;
     logic        border;
+
+    assign border = column == 8'd0 || column == LastColumn || line == first_line || line == last_line;
 
     // axis operands
     logic [55:0] below_centre, above_centre;
@@ -93,13 +96,11 @@ module peak_fit (
                         flat_v  <= 1'b0;
                         delta_u <= '0;
                         delta_v <= '0;
-                        if (request_reason != '0) state <= Form;
-                        else if (request_column == 8'd0 || request_column == LastColumn ||
-                                 request_line == request_first_line ||
-                                 request_line == request_last_line) state <= Form;
-                        else state <= Prepare;
+                        state   <= Check;
                     end
                 end
+
+                Check: state <= reason != '0 || border ? Form : Prepare;
 
                 // S- - S0 and S+ - S0, both never negative
                 Prepare: state <= Order;
@@ -156,13 +157,13 @@ module peak_fit (
             window_y    <= request_window_y;
             column      <= request_column;
             line        <= request_line;
+            first_line  <= request_first_line;
+            last_line   <= request_last_line;
             centre      <= request_score;
             minus_u     <= request_left;
             plus_u      <= request_right;
             minus_v     <= request_above;
             plus_v      <= request_below;
-            border      <= request_column == 8'd0 || request_column == LastColumn ||
-                           request_line == request_first_line || request_line == request_last_line;
         end
     end
 
