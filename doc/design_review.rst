@@ -8,7 +8,7 @@ fix now in the specification, and the test or run that covers it. Test names
 are scene descriptions in ``tests/cases/`` run by the top-level testbench,
 unit testbenches in ``tb/unit/``, and run records in ``runs/``. A row whose
 test is not yet in place says so, and the known-issues list in the README
-carries it.
+carries it, together with the scenes that still fail.
 
 First round
 -----------
@@ -190,7 +190,9 @@ Second round
      - major
      - Returns never open a frame. A frame is decided at a fixed lane time,
        4 epochs before it starts, which is the host's commit deadline.
-     - scene ``pose_commits`` with a corrupted timestamp
+     - gate unit test (commit and decision cases) and scene
+       ``pose_commits``; a scene with a timestamp corrupted across a frame
+       boundary is not in the set yet
    * - S6
      - A CS# falling edge just after the reset release was sampled let a
        transaction start with its first SCK edges lost, so a read could decode

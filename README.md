@@ -142,5 +142,8 @@ Each entry gives its reason. None of them eases a target.
     case for a block RAM read in the clock of a write to the same word, the
     lane capture window is not checked against the device data sheet, and
     the SRAM and board figures of the interface budget are assumed.
-15. **make model takes about 11 minutes**, most of it the seeded protocol
+15. **No scene corrupts a timestamp across a frame boundary.** The rule that
+    a return never opens a frame is in the gate and its unit tests, but the
+    directed scene of that case is not written yet.
+16. **make model takes about 11 minutes**, most of it the seeded protocol
     copies, so it stays outside CI.
