@@ -55,11 +55,13 @@ plans: $(foreach scene,$(SCENES),$(BUILD)/plans/$(scene).plan)
 $(BUILD)/obj/paita_tb: Makefile $(HARNESS) $(HEADERS) top/public.vlt $(DUT_FILES) $(SIM_MODELS) $(wildcard $(RTL_LIST))
 	rm -f $@
 	@test -n "$(strip $(DUT_FILES))" || { echo "tb: no design files, flow/rtl_files.txt missing or empty"; exit 1; }
+	mkdir -p $(BUILD)/obj
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj -o paita_tb \
 	    $(SIM_MODELS) $(DUT_FILES) $(abspath $(HARNESS))
 
 $(BUILD)/coverage/paita_tb: Makefile $(HARNESS) $(HEADERS) top/public.vlt $(DUT_FILES) $(SIM_MODELS) $(wildcard $(RTL_LIST))
 	rm -f $@
+	mkdir -p $(BUILD)/coverage
 	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(BUILD)/coverage -o paita_tb \
 	    $(SIM_MODELS) $(DUT_FILES) $(abspath $(HARNESS))
 
@@ -67,6 +69,7 @@ build: $(BUILD)/obj/paita_tb
 
 # waveform build for debugging, --trace FILE on the command line
 $(BUILD)/trace/paita_tb: Makefile $(HARNESS) $(HEADERS) top/public.vlt $(DUT_FILES) $(SIM_MODELS) $(wildcard $(RTL_LIST))
+	mkdir -p $(BUILD)/trace
 	verilator $(VERILATOR_FLAGS) --trace-fst --Mdir $(BUILD)/trace -o paita_tb \
 	    $(SIM_MODELS) $(DUT_FILES) $(abspath $(HARNESS))
 
@@ -80,6 +83,7 @@ $(BUILD)/probe/public.vlt: Makefile
 	for module in $(PROBE_MODULES); do printf 'public_flat_rd -module "%s" -var "*"\n' $$module >> $@; done
 
 $(BUILD)/probe/paita_tb: $(BUILD)/probe/public.vlt $(HARNESS) $(HEADERS) top/public.vlt $(DUT_FILES) $(SIM_MODELS)
+	mkdir -p $(BUILD)/probe
 	verilator $(VERILATOR_FLAGS) $(BUILD)/probe/public.vlt --Mdir $(BUILD)/probe -o paita_tb \
 	    $(SIM_MODELS) $(DUT_FILES) $(abspath $(HARNESS))
 
@@ -134,6 +138,7 @@ NETLIST_MODELS := primitives/yosys_cells.sv primitives/ecp5_netlist_cells.sv $(B
 $(BUILD)/netlist/obj/paita_tb: Makefile $(BUILD)/netlist/paita_top.v $(HARNESS) $(HEADERS) $(NETLIST_MODELS) \
                                $(BUILD)/netlist/common_sim.vh
 	rm -f $@
+	mkdir -p $(BUILD)/netlist/obj
 	verilator $(filter-out top/public.vlt,$(VERILATOR_FLAGS)) -CFLAGS -DNETLIST -I$(BUILD)/netlist -I$(YOSYS_SHARE)/ecp5 \
 	    -Wno-PINMISSING -Wno-IMPLICIT -Wno-MODDUP --flatten --output-split 4000 --output-split-cfuncs 400 \
 	    --Mdir $(BUILD)/netlist/obj -o paita_tb \
