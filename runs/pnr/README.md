@@ -20,7 +20,7 @@ Router1 stalled on the congestion of a design spread over the whole die by
 the static placer. Its overuse fell from 248,000 to 3,200 wires in 2,000 s and
 then rose again to 3,600 while each thousand iterations took over two
 minutes. Router2 routed the same placement in about six minutes, so the flow
-uses router2.
+uses router2. The placement of run 2 is `placement-run2.png`.
 
 | Clock | Target MHz | Run 2 MHz | Worst path |
 |---|---|---|---|
