@@ -22,10 +22,10 @@ so `--speed 8` is given.
 
 | Figure | Value |
 |---|---|
-| Fmax, clk | 195.12 MHz (constraint 150.01 MHz) |
-| LUT4 | 904 (502 LUT4, 201 CCU2C) |
-| TRELLIS_COMB placed | 950 |
-| FF | 836 |
+| Fmax, clk | 185.98 MHz (constraint 150.01 MHz) |
+| LUT4 | 901 (499 LUT4, 201 CCU2C) |
+| TRELLIS_COMB placed | 947 |
+| FF | 852 |
 | DP16KD | 0 |
 | MULT18X18D | 0 |
 
@@ -35,11 +35,11 @@ produces the eight quotient bits one per clock with a 58-bit subtract.
 Worst path, from `pnr.log`:
 
 ```
-clk-to-q  0.40  0.40 Source remainder_TRELLIS_FF_Q_56.Q
-routing   0.82  1.22 Net remainder[0] (59,27)
+clk-to-q  0.40  0.40 Source remainder_TRELLIS_FF_Q_57.Q
 ...       (58-bit carry chain of the trial subtract)
-Info: Max frequency for clock 'clk': 195.12 MHz (PASS at 150.01 MHz)
-Info: 2.97 ns logic, 2.15 ns routing   (5.13 ns, remainder -> remainder)
+setup     0.00  5.38 Source remainder_TRELLIS_FF_Q_7.DI
+Info: Max frequency for clock 'clk': 185.98 MHz (PASS at 150.01 MHz)
+Info: 2.97 ns logic, 2.41 ns routing
 ```
 
 ## Runs
@@ -49,10 +49,12 @@ Info: 2.97 ns logic, 2.15 ns routing   (5.13 ns, remainder -> remainder)
 | a | first version | 173.43 MHz | `below_centre` to `remainder`, 5.77 ns: compare, subtract and select of the axis operands in one clock |
 | b | the operands are formed in two clocks (sum and both differences, then select), the zero test of the denominator is registered | 190.15 MHz | `remainder` to `remainder`, divider step |
 | c | done strobe added | 195.12 MHz | `remainder` to `remainder`, 5.13 ns |
+| d | the request is captured before the border test, one clock more | 185.98 MHz | `remainder` to `remainder`, 5.38 ns |
 
-Run b was made after the first whole-unit runs showed the zero test of the
-57-bit denominator feeding the state register directly (6.86 ns inside
-`ssd_correlator`).
+Runs b and d followed whole-unit runs in which the zero test of the 57-bit
+denominator (6.86 ns) and then the border test on the request inputs (7.83
+ns) fed the state register directly. The divider step is the same logic in
+runs c and d, so the difference between them is placement.
 
 Not checked here: hold timing, and the paths into and out of the unit's
 ports, which an out-of-context run leaves unconstrained.

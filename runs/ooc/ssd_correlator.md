@@ -19,17 +19,18 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
 `clocks.py` holds `ctx.addClock("core_clk", 150)`. The device is speed
 grade 8, so `--speed 8` is given. `correlator_blackbox.sv` declares the
 MULT18X18D for `read_slang`, which does not see the parameters of the
-primitives that yosys loads itself.
+primitives that yosys loads itself. The seed runs below use the same netlist
+with `--seed 2`.
 
 ## Figures
 
 | Figure | Value |
 |---|---|
-| Fmax, core_clk, default seed | 163.43 MHz (constraint 150.01 MHz) |
-| Fmax, core_clk, `--seed 2` | 172.74 MHz |
-| LUT4 | 10,597 (3,349 LUT4, 3,624 CCU2C) |
-| TRELLIS_COMB placed | 11,595 |
-| FF | 16,614 |
+| Fmax, core_clk, default seed | 175.53 MHz (constraint 150.01 MHz) |
+| Fmax, core_clk, `--seed 2` | 154.66 MHz |
+| LUT4 | 9,902 (2,654 LUT4, 3,624 CCU2C) |
+| TRELLIS_COMB placed | 10,900 |
+| FF | 18,451 |
 | DP16KD | 31 |
 | MULT18X18D | 67, all with input and output registers in the block |
 
@@ -40,21 +41,23 @@ d², t² and the score multiplier. The synthesis report maps every memory as
 intended, and the netlist has `REG_INPUTA_CLK`, `REG_INPUTB_CLK` and
 `REG_OUTPUT_CLK` set to `CLK0` on all 67 MULT18X18D. Yosys does not pack
 fabric registers into the ECP5 multiplier, so `product_multiplier`
-instantiates it.
+instantiates it. The fan-out copies of the sample, d², swap and shift
+signals (2 + 8 of each) survive synthesis as separate registers.
 
 Worst path, default seed, from `pnr.log`:
 
 ```
-clk-to-q  0.40  0.40 Source dem_request_ready_..._TRELLIS_FF_DI.Q      (fetch word accounting)
-logic     0.18  0.97 Source fetch.dropped_any_next_..._LUT4_Z.F
-logic     0.33  3.76 Source dem_request_ready_LUT4_D_Z_CCU2C_B1$CCU2_COMB0.F
-logic     0.18  6.00 Source dem_request_ready_..._LUT4_C.F
-setup     0.00  6.12 Source dem_request_ready_..._TRELLIS_FF_DI.DI
-Info: 2.03 ns logic, 4.09 ns routing
+clk-to-q  0.40  0.40 Source fit.remainder_TRELLIS_FF_Q_57.Q
+...       (58-bit carry chain of the divider's trial subtract)
+logic     0.18  5.58 Source fit.remainder_..._LUT4_D_...F
+setup     0.00  5.70 Source fit.remainder_TRELLIS_FF_Q_36.DI
+Info: 2.97 ns logic, 2.73 ns routing
 ```
 
-With `--seed 2` the worst path (5.79 ns) is the request issue in the strip
-fetch, from the row compare to the request register enables.
+With `--seed 2` the worst path (6.47 ns, 4.99 ns of it routing) is the
+request issue in the strip fetch, from the credit register through the row
+tests to the enables of the request register. It is the first candidate for
+another register stage if the whole design needs margin there.
 
 ## Runs
 
@@ -68,17 +71,27 @@ fetch, from the row compare to the request register enables.
 | 5 | template RAM banked by hand, each bank output registered before the mux | 151.15 MHz | fetch word accounting into the row-complete enable, 6.62 ns |
 | 6 | zero tests of the fetch counters registered, done strobe added | 132.24 MHz | N compare against the minimum, close decision, queue entry, 7.56 ns |
 | 7 | minimum-N test registered, queue entries closed a clock after the decision | 147.51 MHz | request handshake, owed count, dropped count, zero test, 6.78 ns |
-| 8 | dropped count on a stop formed with one adder, its zero and one tests by cases | 153.02 MHz | score multiplier output, shift select and negate, 6.54 ns |
-| 9 | score shift and negate in separate stages | 163.43 MHz | fetch word accounting, 6.12 ns |
+| 8 | dropped count on a stop formed with one adder | 153.02 MHz | score multiplier output, shift select and negate, 6.54 ns |
+| 9 | score shift and negate in separate stages | 163.43 MHz (seed 2: 172.74 MHz) | fetch word accounting, 6.12 ns |
+| 10 | a busy frame's template end no longer blocked by an abort of the running fix (a functional fix) | 139.12 MHz | request handshake, dropped count, equality test, 7.19 ns |
+| 11 | zero tests of both fetch counters derived by cases from registers | 159.92 MHz (seed 2: 170.53, seed 3: 165.59 MHz) | strip address, bank read enable, bank register, 6.25 ns |
+| 12 | strip banks read every clock; the previous-line RAM output registered before its enable | 160.46 MHz | strip bank output through a read-during-write bypass LUT, 6.23 ns |
+| 13 | `no_rw_check` on the five memories, which never need the bypass | 144.34 MHz (seed 2: 162.58 MHz) | tap 17 multiplier output into its chain adder, 6.93 ns of which 5.14 ns routing, in a placement that also took 45 minutes to route |
+| 14 | product registered beside its adder; fan-out copies kept, which synthesis had merged back into one register each | 127.67 MHz (seed 2: 163.83 MHz) | peak fit request, border test and state, 7.83 ns with a 2.94 ns route across the device |
+| 15 | peak fit captures the request before it tests the border | 175.53 MHz (seed 2: 154.66 MHz) | peak fit divider step, 5.70 ns; with seed 2 the strip fetch request issue, 6.47 ns |
 
-Run 6 lost 19 MHz although the change was small. The N compare had been in
-the unit since run 1, and the new placement put the queue far from the
-template capture. Every control decision now starts from registers and goes
-through at most a few LUTs, because placement varies from run to run.
+Runs 6, 10, 13 and 14 lost speed through changes that did not touch their
+worst path. Each placement of the unit differs, and a path of a carry chain
+and a few LUTs can end up with 3 ns of routing. Every control decision now
+starts from registers and passes at most a carry chain and two LUTs.
 
-The DP16KD clock-to-output of 4.26 ns at speed grade 8 leaves about 2.4 ns
-for routing, so every block RAM output in the unit goes straight into a
-register.
+The DP16KD clock-to-output is 4.26 ns at speed grade 8, which leaves about
+2.4 ns for routing, so every block RAM output goes straight into a register.
 
-Not checked here: hold timing, the other two seeds, and paths into and out of
-the unit's ports, which an out-of-context run leaves unconstrained.
+Up to run 13 the netlist held one register for each of the sample, d², swap
+and shift fan-outs instead of the 2 + 8 copies in the source, because
+synthesis merges registers with equal inputs. Every copy is now kept.
+
+Not checked here: hold timing, the paths into and out of the unit's ports,
+which an out-of-context run leaves unconstrained, and seeds other than the
+two in the table.
