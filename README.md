@@ -60,7 +60,7 @@ names the record in `runs/` that holds it.
 | Murphi models | pass, under five minutes each | memory_order 6,255,144 states in 141 s, accumulator_pipeline 1,418,288 states in 98 s | doc/protocol_models.rst |
 | Model accuracy | at least 190 of 200 fixes within 0.25 cell | 190 of 200, met with no margin | runs/accuracy (commit 7300c60) |
 | Model unit tests | pass | 174 passed | tests/model |
-| Top-level testbench, CI set | every scenario bit-exact with the model | 2 of 19 pass (full_extent, burst_cut); in most failing scenes only the fix's vertical subpixel delta differs, and every grid, map, flag and counter read back matches | tb/known_misses.txt, doc/verification.rst |
+| Top-level testbench, CI set | every scenario bit-exact with the model | 2 of 19 pass (full_extent, burst_cut), and reset_core in some runs; in most failing scenes only the fix's vertical subpixel delta differs, and every grid, map, flag and counter read back matches | tb/known_misses.txt, doc/verification.rst |
 | Line coverage of the RTL by the testbench | 90% | 98.7% (3,465 of 3,509 lines), an earlier testbench run on commit 0871782's RTL | build/tb coverage report, doc/verification.rst |
 | Planted bugs | each caught | rows 1, 2, 4 and 6 caught; rows 3 and 5 equivalent | tests/mutants.csv |
 | Utilization | fits | 39,959 TRELLIS_COMB of 83,640, 48,478 FF, 120 of 208 DP16KD, 109 of 156 MULT18X18D (run 3) | runs/pnr |
@@ -94,7 +94,7 @@ Each entry gives its reason. None of them eases a target.
    of each clock pair, which `flow/cdc_report.py` holds in each run record. No
    script yet checks every crossing path of the SDF against the bounds of
    `doc/clocks.rst`.
-5. **Seventeen of nineteen top-level scenarios fail** against the model and
+5. **Sixteen or seventeen of nineteen top-level scenarios fail** against the model and
    are listed, each with its reason, in `tb/known_misses.txt`. They still run
    in CI and print their failure, and CI fails on any failure not listed
    there. In nine scenes the only difference is the vertical subpixel delta
@@ -102,8 +102,8 @@ Each entry gives its reason. None of them eases a target.
    full-extent scene matches. In five the correlator picks another minimum at
    a short extent. The unit testbench of the correlator passes on the same
    RTL, so the cause is a case that it does not cover, not yet found. The
-   core-reset case stalls the cell stream because the top level does not
-   discard the rest of an interrupted frame, the SRAM B reset case leaves
+   core-reset case sometimes stalls the cell stream because the top level
+   does not discard the rest of an interrupted frame, the SRAM B reset case leaves
    write data undriven after the reset, and the quad-SPI reset sweep does not
    show a refused transaction in a later status byte.
 6. **The step height is not built.** The hazard map keeps word 2 of each
