@@ -100,9 +100,14 @@ Each entry gives its reason. None of them eases a target.
    in CI and print their failure, and CI fails on any failure not listed
    there. In nine scenes the only difference is the vertical subpixel delta
    of the fix (FIX_DELTA_V and FIX_Y) at short search extents, while the
-   full-extent scene matches. In five the correlator picks another minimum at
-   a short extent. The unit testbench of the correlator passes on the same
-   RTL, so the cause is a case that it does not cover, not yet found. The
+   full-extent scene matches. In five the correlator picks another minimum.
+   The first fix after a core reset is exact in every scene and later fixes
+   differ, so correlator state probably carries over between fixes, a case
+   that the correlator's unit testbench does not cover. The lane clock
+   monitor holds the lane domain 65,536 acc clocks (874 us) after the clock
+   returns while the model assumes 20 us, so head_restart frame 4 and the
+   accepted and barred counters of clock_loss also differ; the contract must
+   fix one release time. The
    core-reset case sometimes stalls the cell stream because the top level
    does not discard the rest of an interrupted frame, the SRAM B reset case leaves
    write data undriven after the reset, and the quad-SPI reset sweep does not
@@ -132,10 +137,13 @@ Each entry gives its reason. None of them eases a target.
 11. **Planted faults 3 and 5 are equivalent**, by the reasons in
     `tests/mutants.csv`, and the host unit testbench never offers a map word
     for a frame whose slot is free.
-12. **Full-length runs are not done:** the 24 M returns/s Verilator run of
-    `make -C tb release`, the netlist smoke test and the four-state Icarus run
-    of the whole top have not been completed in a recorded run, and the
-    bitstream has not been packed from a run that meets timing.
+12. **Release runs in part.** The full-length scene passed in the testbench
+    (2,353,775 returns accepted in 100 ms, fix bit-exact, 28.53 ms from close
+    to interrupt) and the netlist smoke scene passed on the synthesized
+    netlist, both run once in the working tree and not kept in a run record.
+    The four-state Icarus run fails: the SRAM address outputs are X from
+    13.3 us after reset until the first access, because their registers have
+    no reset. No bitstream has been packed from a run that meets timing.
 13. **The flat flag of the peak fit can never be set**, because the first
     smallest score in raster order makes both neighbours strictly larger. It
     is kept for a future tie rule and is untested.
