@@ -164,7 +164,9 @@ A scene runs in this order:
    commits. IRQ_ENABLE is set to frame_done, and the RW registers are read
    back.
 #. A 16-word MEM_WRITE to tile slot 1, checked by backdoor and read back with
-   MEM_READ, and a MEM_READ of tile slot 0 against the backdoor.
+   MEM_READ, and a MEM_READ of tile slot 0 against the backdoor. Then a
+   transaction with an unknown command, which the target must not answer and
+   must show once in the refused bit.
 #. CONTROL is written with the run bit, and the stream starts as the lane
    driver describes.
 #. Host actions start when the lane clock reaches their symbol. Every commit

@@ -118,6 +118,9 @@ coverage: $(BUILD)/coverage/paita_tb plans $(BUILD)/plans/$(DIRECTED_SCENE).plan
 
 NETLIST_JSON := $(ROOT)/build/synth/paita_top.json
 
+$(NETLIST_JSON):
+	@echo "tb: $@ missing, run make synth first"; exit 1
+
 $(BUILD)/netlist/paita_top.v: $(NETLIST_JSON)
 	mkdir -p $(BUILD)/netlist
 	yosys -q -l $(BUILD)/netlist/yosys.log -p "read_json $<; write_verilog -noattr -norename $@"

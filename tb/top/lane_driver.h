@@ -37,14 +37,10 @@ public:
     void begin_stream(Time stream);
     bool started() const { return started_ && streaming_; }
 
-    // stops the clock after the falling edge of `clock` for `span`
-    void add_pause(int64_t clock, Time span) { losses_.push_back({clock + 1, double(span)}); }
-
     // times of stream clocks and symbols
     Time clock_time(int64_t clock) const;
     Time symbol_time(int64_t symbol) const { return clock_time(5 * symbol); }
     Time end_time() const { return clock_time(5 * symbols_ - 1); }
-    int64_t symbols() const { return symbols_; }
     int64_t clock() const { return clock_ - offset_; }
     double period_ps() const { return period_; }
 

@@ -63,10 +63,8 @@ class QspiHost {
 public:
     QspiHost(Scheduler& scheduler, Report& report, QspiPins pins) : scheduler_(scheduler), report_(report), pins_(pins) {}
 
-    void set_half_period(Time half) { half_ = half; }
     void set_deselect(Time span) { deselect_ = span; }
     Time deselect() const { return deselect_; }
-    Time last_deselect() const { return last_rise_; }
 
     // lines that the host drives, for the bench to resolve
     bool driving() const { return drive_enable_; }
@@ -87,7 +85,6 @@ public:
     void hold_until(Time when) { hold_ = when; }
 
     uint64_t transactions() const { return transactions_; }
-    uint64_t contentions() const { return contentions_; }
 
 private:
     static void push_byte(std::vector<uint8_t>& nibbles, uint32_t value);

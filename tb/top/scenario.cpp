@@ -101,7 +101,6 @@ bool Scenario::exact(uint32_t frame, uint32_t flags) const {
 
 Task<ReadResult> Scenario::read_registers(uint32_t address, int count, bool must_serve) {
     auto result = co_await bench.host->read_registers(address, count);
-    if (result.status & qspi::Refused) refused_seen++;
     if (must_serve) {
         if (!result.driven || !(result.status & qspi::One))
             bench.report.failf("register read at %03x not driven (status %02x)", address, result.status);
@@ -119,10 +118,8 @@ Task<uint8_t> Scenario::status_now() {
     auto result = co_await bench.host->read_status();
     if (!result.driven || !(result.status & qspi::One))
         bench.report.failf("status byte not driven (read %02x)", result.status);
-    if (result.status & qspi::Refused) {
-        refused_seen++;
-        if (!options.refusals_expected) bench.report.failf("status byte shows a refused transfer (%02x)", result.status);
-    }
+    if ((result.status & qspi::Refused) && !options.refusals_expected)
+        bench.report.failf("status byte shows a refused transfer (%02x)", result.status);
     co_return result.status;
 }
 
@@ -226,6 +223,19 @@ Task<void> Scenario::memory_check() {
                                bench.sram_a->peek(tile + n));
     auto status = co_await status_now();
     if (status & qspi::Refused) bench.report.failf("memory check left the refused bit set (%02x)", status);
+
+    // an unknown command is ignored to its end and shown once as refused
+    Transfer unknown;
+    unknown.send = {0xA, 0x5, 0x0, 0x0, 0x0, 0x0, 0x0, 0x3, 0x1, 0x2, 0x3, 0x4};
+    unknown.receive = 4;
+    co_await bench.host->transfer(unknown);
+    if (unknown.driven_any) bench.report.fail("the target drove the lines in a transaction with an unknown command");
+    auto shown = co_await bench.host->read_status();
+    auto cleared = co_await bench.host->read_status();
+    if (!(shown.status & qspi::Refused))
+        bench.report.failf("status byte %02x after an unknown command lacks the refused bit", shown.status);
+    if (cleared.status & qspi::Refused)
+        bench.report.failf("refused bit still set after it was shown (%02x)", cleared.status);
 }
 
 Task<void> Scenario::start_lanes() {
@@ -591,7 +601,7 @@ Task<void> Scenario::host_loop() {
             co_await print_monitor();
             continue;
         }
-        if (bench.irq() && engine_running) {
+        if (bench.irq()) {
             co_await service_interrupt();
             continue;
         }

@@ -58,16 +58,13 @@ public:
 
     void forget_counters() { last_counters_.clear(); }
     Time lane_time(double ns) const { return lane_start_ + Time(ns * 1000.0); }
-    Time lane_start() const { return lane_start_; }
     double frame_period_ns() const;
 
     ScenarioOptions options;
     std::vector<Intervention> interventions;
     std::map<uint32_t, FramePolicy> policies;
     std::set<uint32_t> expect_commit_skip;   // commits whose outcome a directed test changes
-    bool engine_running = true;              // frames may be checked for their register values
     uint32_t control = 0;                    // value the host keeps in CONTROL
-    uint32_t refused_seen = 0;
 
     Bench& bench;
     const Plan& plan;

@@ -56,7 +56,6 @@ public:
 
     uint64_t reads() const { return reads_; }
     uint64_t writes() const { return writes_; }
-    uint64_t violations() const { return violations_; }
 
 private:
     struct Access {
