@@ -5,6 +5,7 @@ module pass_sequencer #(
     input  logic        reset,
     input  logic        flush,
 
+    input  logic        restart,
     input  logic        go,
     input  logic [7:0]  extent,
     input  logic [8:0]  rows_received,
@@ -82,11 +83,16 @@ module pass_sequencer #(
             sample_valid   <= 1'b0;
             template_shift <= 1'b0;
             release_delay  <= '0;
+            if (restart) offsets_done <= '0;
         end else begin
             sample_valid   <= 1'b0;
             template_shift <= 1'b0;
             release_delay  <= {release_delay[1:0], 1'b0};
             if (release_delay[2]) offsets_done <= offsets_done + 8'd1;
+
+            // the fetch of the next fix starts long before its go, and
+            // offsets_done sets how far it may write into the strip
+            if (restart) offsets_done <= '0;
 
             unique case (state)
                 Idle: begin

@@ -445,6 +445,7 @@ module ssd_correlator (
         .clk              (core_clk),
         .reset            (core_reset),
         .flush            (flush),
+        .restart          (fetch_start),
         .go               (go),
         .extent           (engine_extent),
         .rows_received    (rows_received),
