@@ -15,21 +15,24 @@ module product_array #(
     output logic [37:0] square_sum
 );
 
-    // the output of a clock holds the sums over the sample given six clocks
+    // the output of a clock holds the sums over the sample given seven clocks
     // earlier at tap 0 and the 63 samples before it. tap k holds template
     // column TAPS - 1 - k, so the first word loaded ends at the far tap.
 
     localparam int TapsPerGroup = TAPS / GROUPS;
 
-    // sample fan-out, two clocks with equal delay to every tap. synthesis
-    // merges registers with equal inputs, which would put all 64 taps back
-    // on one register, so every copy is kept
+    // sample fan-out, three clocks with equal delay to every tap, the last
+    // register beside its tap. synthesis merges registers with equal inputs,
+    // which would put all 64 taps back on one register, so every copy is kept
     logic [1:0][15:0]        sample_fan;
     logic [1:0][31:0]        square_fan;
     logic [GROUPS-1:0][15:0] sample_group;
     logic [GROUPS-1:0][31:0] square_group;
+    logic                    swap_entry;
+    logic                    shift_entry;
     logic [GROUPS-1:0]       swap_group;
     logic [GROUPS-1:0]       shift_group;
+    logic [16:0]             word_early;
     logic [16:0]             word_entry;
 
     for (genvar f = 0; f < 2; f++) begin : fan
@@ -37,14 +40,20 @@ module product_array #(
         (* keep *) always_ff @(posedge clk) square_fan[f] <= sample_square;
     end
 
+    // the coefficient controls take the same extra clock as the samples
+    always_ff @(posedge clk) begin
+        swap_entry  <= pass_start;
+        shift_entry <= load_shift;
+        word_early  <= load_word;
+        word_entry  <= word_early;
+    end
+
     for (genvar g = 0; g < GROUPS; g++) begin : group
         (* keep *) always_ff @(posedge clk) sample_group[g] <= sample_fan[g / (GROUPS / 2)];
         (* keep *) always_ff @(posedge clk) square_group[g] <= square_fan[g / (GROUPS / 2)];
-        (* keep *) always_ff @(posedge clk) swap_group[g]   <= pass_start;
-        (* keep *) always_ff @(posedge clk) shift_group[g]  <= load_shift;
+        (* keep *) always_ff @(posedge clk) swap_group[g]   <= swap_entry;
+        (* keep *) always_ff @(posedge clk) shift_group[g]  <= shift_entry;
     end
-
-    always_ff @(posedge clk) word_entry <= load_word;
 
     for (genvar k = 0; k < TAPS; k++) begin : tap
         localparam int Group       = k / TapsPerGroup;
@@ -57,6 +66,11 @@ module product_array #(
         logic [16:0] shadow_source;
         logic [15:0] elevation;
         logic        valid;
+        logic [15:0] sample_tap;
+        logic [31:0] square_tap;
+
+        (* keep *) always_ff @(posedge clk) sample_tap <= sample_group[Group];
+        (* keep *) always_ff @(posedge clk) square_tap <= square_group[Group];
 
         // coefficient chain and pass swap
         if (k == 0) begin : entry
@@ -79,7 +93,7 @@ module product_array #(
         product_multiplier multiplier (
             .clk     (clk),
             .a       ({2'b00, elevation}),
-            .b       ({2'b00, sample_group[Group]}),
+            .b       ({2'b00, sample_tap}),
             .product (product)
         );
 
@@ -94,8 +108,8 @@ module product_array #(
         logic [31:0] gated_square;
 
         always_ff @(posedge clk) begin
-            gated        <= valid ? sample_group[Group] : '0;
-            gated_square <= valid ? square_group[Group] : '0;
+            gated        <= valid ? sample_tap : '0;
+            gated_square <= valid ? square_tap : '0;
         end
 
         // transposed adder chains

@@ -537,7 +537,7 @@ module ssd_correlator (
         .square_sum    (square_row_sum)
     );
 
-    delay_line #(.WIDTH($bits(tag_t)), .DEPTH(6)) sum_tag_delay (
+    delay_line #(.WIDTH($bits(tag_t)), .DEPTH(7)) sum_tag_delay (
         .clk      (core_clk),
         .reset    (core_reset),
         .clear    (flush),
