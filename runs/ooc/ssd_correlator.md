@@ -26,11 +26,11 @@ with `--seed 2`.
 
 | Figure | Value |
 |---|---|
-| Fmax, core_clk, default seed | 175.53 MHz (constraint 150.01 MHz) |
-| Fmax, core_clk, `--seed 2` | 154.66 MHz |
-| LUT4 | 9,902 (2,654 LUT4, 3,624 CCU2C) |
-| TRELLIS_COMB placed | 10,900 |
-| FF | 18,451 |
+| Fmax, core_clk, default seed | 156.74 MHz (constraint 150.01 MHz), run 16 |
+| Fmax, core_clk, `--seed 2` | 154.66 MHz, run 15, not rerun |
+| LUT4 | 9,914 (2,666 LUT4, 3,624 CCU2C) |
+| TRELLIS_COMB placed | 10,912 |
+| FF | 21,554 |
 | DP16KD | 31 |
 | MULT18X18D | 67, all with input and output registers in the block |
 
@@ -41,8 +41,10 @@ d², t² and the score multiplier. The synthesis report maps every memory as
 intended, and the netlist has `REG_INPUTA_CLK`, `REG_INPUTB_CLK` and
 `REG_OUTPUT_CLK` set to `CLK0` on all 67 MULT18X18D. Yosys does not pack
 fabric registers into the ECP5 multiplier, so `product_multiplier`
-instantiates it. The fan-out copies of the sample, d², swap and shift
-signals (2 + 8 of each) survive synthesis as separate registers.
+instantiates it. The fan-out copies of the sample and d² (2 + 8 + 64 of
+each) and of the swap and shift signals (1 + 8) are kept. In run 16 the
+flip-flop count rose by 3,103 over run 15, of which the 64 tap copies of 48
+bits account for 3,072, so synthesis did not merge them.
 
 Worst path, default seed, from `pnr.log`:
 
@@ -79,6 +81,7 @@ another register stage if the whole design needs margin there.
 | 13 | `no_rw_check` on the five memories, which never need the bypass | 144.34 MHz (seed 2: 162.58 MHz) | tap 17 multiplier output into its chain adder, 6.93 ns of which 5.14 ns routing, in a placement that also took 45 minutes to route |
 | 14 | product registered beside its adder; fan-out copies kept, which synthesis had merged back into one register each | 127.67 MHz (seed 2: 163.83 MHz) | peak fit request, border test and state, 7.83 ns with a 2.94 ns route across the device |
 | 15 | peak fit captures the request before it tests the border | 175.53 MHz (seed 2: 154.66 MHz) | peak fit divider step, 5.70 ns; with seed 2 the strip fetch request issue, 6.47 ns |
+| 16 | a sample and squared-sample register beside each of the 64 taps, one more clock on the coefficient controls; offsets_done cleared at the fetch start (a functional fix) | 156.74 MHz | strip fetch request issue, credit register to the request enable, 6.38 ns of which 4.47 ns routing |
 
 Runs 6, 10, 13 and 14 lost speed through changes that did not touch their
 worst path. Each placement of the unit differs, and a path of a carry chain
