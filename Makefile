@@ -14,7 +14,7 @@ lint:
 	flow/lint.sh
 
 test-model:
-	$(PYTHON) -m pytest -q tests/model tests/pins
+	$(PYTHON) -m pytest -q tests/model tests/pins tests/flow
 
 test-units:
 	flow/unit_tests.sh

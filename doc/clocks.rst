@@ -219,6 +219,71 @@ before the first SCK edge, assumed to be at least half an SCK period. Reset
 and lock synchronizers assert asynchronously and release inside their own
 domain, where nextpnr times the release.
 
+Hold
+----
+
+nextpnr-ecp5 0.11 prints no hold analysis, so ``flow/hold_check.py`` reads the
+SDF that nextpnr writes of the routed design and finds the earliest arrival
+at every register input. ``routed.json`` supplies the PLL settings and the
+clock edge of each register, and ``paita.lpf`` the frequency of each pin
+clock. ``flow/pnr.sh`` writes the result to ``hold.txt`` of the run and adds
+its last line to ``summary.txt``. The script exits non-zero unless the check
+exits 0.
+
+The arrival is the launch clock insertion, the clock to output and the
+fastest chain of interconnect and cell arcs, each at its minimum and taking
+the faster of rise and fall. The requirement is the capture edge, the
+capture clock insertion at its maximum and the largest hold figure of the
+input. A clock segment that both registers share has a single delay, so its
+minimum to maximum spread is credited back. This matters for ``ref_clk``,
+whose pad reaches its DCC through the fabric.
+
+Two registers are timed against each other when they share a clock, or when
+their clocks are outputs of one PLL at the same frequency. The edges then
+follow from the phase formula of the PLL settings above.
+
+=======================================  ========================
+Launch and capture                       Edge that must be missed
+=======================================  ========================
+same clock, same edge                    0
+``sram_clk`` to a capture clock          -1.5 ns
+capture clock to ``sram_clk`` falling    -2.5 ns
+``sram_clk`` falling to rising           -4 ns
+``qspi_sck`` rising to falling           -10 ns
+=======================================  ========================
+
+``core_clk`` and ``acc_clk`` come from PLL 1 at different frequencies, and
+every path between them is a crossing of the table above. They are set aside
+with the other crossings and counted by clock pair in ``hold.txt``.
+
+=====  ===============================================================
+Exit   Meaning
+=====  ===============================================================
+0      every register input and every checkable pin budget meets hold
+1      a register input or a pin budget misses hold
+2      the check could not run (missing file, unparsed SDF line, unknown
+       cell type, register without a clock, combinational loop)
+3      every register input meets hold, but a pin budget is unchecked
+=====  ===============================================================
+
+The check does not cover the following, so its margin must:
+
+* Skew inside a primary clock. The SDF gives every primary clock net zero
+  delay.
+* The I/O registers. nextpnr gives IOLOGIC fixed figures (0.5 ns clock to
+  output, 0.1 ns setup, zero hold), and the pad to input register path, the
+  DELAYG and the output buffer have no arc. For the SRAM pins the check holds
+  the routed skew between I/O registers on ``sram_clk`` and the routed shift
+  between ``sram_clk`` and a capture clock, pad wires included, against the
+  0.15 ns and 0.25 ns of the budget. The lane and quad-SPI pins have no hold
+  figure in a budget and are reported as unchecked.
+* Write to read paths through LUT RAM, which have no arc, and the control
+  inputs of the PLLs and DCCs.
+* Corners other than the minimum of nextpnr's speed grade 8 figures. No
+  derate is applied.
+* A path between opposite edges of ``qspi_cs_n``, which has no frequency
+  constraint. It is listed as not timed.
+
 Resets
 ------
 

@@ -26,6 +26,8 @@ echo "pnr: seed $seed nextpnr exit $rc after $(( $(date +%s) - start )) s"
 
 python3 flow/timing_summary.py $out | tee $out/summary.txt
 python3 flow/cdc_report.py $out > $out/crossings.txt
+python3 flow/hold_check.py $out > $out/hold.txt 2>&1 || [ $rc -ne 0 ] || rc=1
+tail -n 1 $out/hold.txt | tee -a $out/summary.txt
 [ -s $out/routed.json ] && python3 flow/placement_png.py $out/routed.json $out/placement.png
 echo "$hash" > $out/inputs.sha
 exit $rc

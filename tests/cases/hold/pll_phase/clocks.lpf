@@ -1,0 +1,1 @@
+FREQUENCY PORT "ref" 25 MHZ;
