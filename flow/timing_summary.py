@@ -29,7 +29,7 @@ def main():
     for line in hold[:10]:
         print("log:", line.strip())
     if not hold:
-        print("hold: the log holds no hold analysis, so hold is unchecked")
+        print("hold: nextpnr's log holds no hold analysis, see hold.txt")
 
     used = report.get("utilization", {})
     for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"):
