@@ -93,8 +93,8 @@ Bit    Meaning
 =====  ===========================================================
 
 Bit 2 is sticky. It is cleared once a status byte that shows it set has been
-sent in full. Bit 0 lets the host tell a driven status byte from an idle bus
-that reads zero.
+sent in full, and no reset but the board reset clears it. Bit 0 lets the host
+tell a driven status byte from an idle bus that reads zero.
 
 Refused transfers
 ~~~~~~~~~~~~~~~~~
@@ -104,8 +104,9 @@ A transfer is refused, and bit 2 set, when:
 * its target domain is in reset (the register file behind the core domain,
   or the SRAM behind its controller);
 * it writes to the DEM tile slot that a running fix is reading;
-* the quad-SPI reset was released after CS# fell, in which case the whole
-  transaction is ignored and the target does not drive the data lines;
+* the quad-SPI domain was in reset when CS# fell, or its reset asserted
+  before CS# rose, in which case the transaction is ignored from then on and
+  the target does not drive the data lines;
 * a domain reset cuts a burst, in which case the rest of the burst is refused.
 
 A refused read returns the status byte and then all ones.

@@ -490,17 +490,30 @@ lane        Receivers lose alignment and framing and the merge FIFO is emptied.
             every lane is barred until its first real marker.
 acc         Gate, geometry, accumulator and finisher restart. Pose slots are
             emptied and both banks cleared. A finisher pass in progress is
-            abandoned and its frame's fix is aborted. After the clear the gate
-            waits for a marker and resumes at the first frame that can still
-            be decided in time. Counters and the beam table are kept.
-core        Hazard unit, template capture, correlator and peak fit restart.
-            A frame in progress gets no map and its fix is aborted. Registers
-            are kept, because they are reset by the board reset only.
+            abandoned. If the core has started its frame, the cells that did
+            not arrive reach the hazard unit and the archive as empty cells,
+            and the frame is reported with its fix aborted (reason 5, or 1
+            without a pose table). After the clear the gate waits for a
+            marker and resumes at the first frame that can still be decided
+            in time. Counters and the beam table are kept.
+core        Hazard unit, template capture, correlator, peak fit and result
+            writer restart, and the finisher drops the rest of its pass.
+            Every frame that the core had started and not yet reported is
+            lost. It gets no map, no frame record and no interrupt, and
+            LAST_FRAME never shows it. Fix reason 5 and the fix_aborted flag
+            are therefore only seen on frames that the core finishes after a
+            reset of another domain. Registers are kept, because they are
+            reset by the board reset only.
 sram_a/b    Controller and arbiter restart. Queued requests are dropped,
             host writes are refused, a fix reading SRAM A is aborted, and a
-            frame whose archive is lost is flagged fix_aborted.
-qspi        The protocol logic is idle. A transaction that began before the
-            release is ignored whole and counted as refused.
+            frame whose archive is lost is flagged fix_aborted. A write that
+            is already on the SRAM pins when the reset asserts still gets its
+            data.
+qspi        The protocol logic is idle and the refused bit is kept. A
+            transaction that began before the release, or during which the
+            reset asserted, is ignored from then on and counted as refused.
+            A CONTROL write that sets bit 13 is counted too if CS# is still
+            low when its reset asserts.
 ==========  ====================================================================
 
 Unit boundaries

@@ -6,6 +6,7 @@ module qspi_target #(
     input  logic              qspi_sck,
     input  logic              qspi_cs_n,
     input  logic              qspi_reset,
+    input  logic              qspi_board_reset,
     input  logic              qspi_admit,
     input  logic [3:0]        io_in,
     output logic [3:0]        io_out,
@@ -56,8 +57,10 @@ module qspi_target #(
     typedef enum logic [1:0] {UnitNone, UnitStatus, UnitRegister, UnitWord} unit_t;
 
     // The protocol state is cleared whenever CS# is high. Everything that has
-    // to outlive a transaction (handshakes, the sticky bit, FIFO pointers) is
-    // reset by qspi_reset alone.
+    // to outlive a transaction (handshakes, FIFO pointers) is reset by
+    // qspi_reset. The refusal record must also outlive a quad-SPI reset, so
+    // it takes qspi_board_reset, the same reset when it comes from the board,
+    // released with it while CS# is high.
     logic protocol_reset;
     assign protocol_reset = qspi_reset || qspi_cs_n;
 
@@ -372,14 +375,17 @@ module qspi_target #(
 
     assign io_oe = drive && !qspi_cs_n;
 
-    // transactions that were not admitted
-    // qspi_admit is taken on the falling edge of CS# and holds for the whole
-    // transaction, so it is still valid on the rising edge that ends it.
+    // Transactions that were not admitted, or were cut by a quad-SPI reset.
+    // qspi_admit is taken on the falling edge of CS# and cleared by the reset,
+    // so on the rising edge that ends the transaction it is low for both. The
+    // toggle turns only while no earlier one is waiting, because a second
+    // turn would hide the first. ignored_seen changes on SCK edges of an
+    // admitted transaction alone, never near a rising edge of CS#.
     logic ignored_toggle, ignored_seen;
 
-    always_ff @(posedge qspi_cs_n or posedge qspi_reset) begin
-        if (qspi_reset)       ignored_toggle <= 1'b0;
-        else if (!qspi_admit) ignored_toggle <= !ignored_toggle;
+    always_ff @(posedge qspi_cs_n or posedge qspi_board_reset) begin
+        if (qspi_board_reset)                                    ignored_toggle <= 1'b0;
+        else if (!qspi_admit && ignored_toggle == ignored_seen) ignored_toggle <= !ignored_toggle;
     end
 
     // Refusals from the sram side are counted there in Gray code. Only host
@@ -389,7 +395,7 @@ module qspi_target #(
     logic [1:0]      sram_refusal_event;
 
     sync_bits #(.WIDTH(12), .STAGES(2)) refusal_sync (
-        .clk(qspi_sck), .reset(qspi_reset), .data_in(refusal_count), .data_out(refusal_count_synced)
+        .clk(qspi_sck), .reset(qspi_board_reset), .data_in(refusal_count), .data_out(refusal_count_synced)
     );
 
     assign sram_refusal_event[0] = refusal_count_synced[0] != refusal_count_seen[0];
@@ -405,8 +411,8 @@ module qspi_target #(
                            (acknowledge_event && register_refused) ||
                            (ignored_toggle != ignored_seen) || (|sram_refusal_event);
 
-    always_ff @(posedge qspi_sck or posedge qspi_reset) begin
-        if (qspi_reset) begin
+    always_ff @(posedge qspi_sck or posedge qspi_board_reset) begin
+        if (qspi_board_reset) begin
             refused             <= 1'b0;
             refused_shown       <= 1'b0;
             ignored_seen        <= 1'b0;
@@ -452,7 +458,7 @@ module qspi_target #(
     logic crossing_reset;
 
     reset_sync crossing_reset_sync (
-        .clk(sram_clk), .reset_in(qspi_reset), .reset_out(crossing_reset)
+        .clk(sram_clk), .reset_in(qspi_board_reset), .reset_out(crossing_reset)
     );
 
     for (genvar s = 0; s < 2; s++) begin : sram_side

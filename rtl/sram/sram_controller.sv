@@ -364,7 +364,9 @@ module sram_controller #(
         stage_data    <= issue_data;
     end
 
-    // address and controls, registered here and again in the pio
+    // Address and controls, registered here and again in the pio. The
+    // address is loaded only with an access, because the staged address has
+    // no reset and would otherwise show as unknown on the pins after one.
     always_ff @(posedge sram_clk or posedge sram_reset) begin
         if (sram_reset) begin
             out_addr <= '0;
@@ -372,7 +374,7 @@ module sram_controller #(
             out_we_n <= 1'b1;
             out_bw_n <= 2'b11;
         end else begin
-            out_addr <= stage_address;
+            if (stage_issue) out_addr <= stage_address;
             out_ce_n <= !stage_issue;
             out_we_n <= !stage_write;
             out_bw_n <= stage_write ? 2'b00 : 2'b11;
@@ -383,26 +385,30 @@ module sram_controller #(
     assign out_adv_ld_n = 1'b0;
     assign out_zz       = 1'b0;
 
-    // write data two clocks after the address, output enable over read data
+    // Write data two clocks after the address. The data flops take no reset
+    // and the drive follows out_we_n as the pio takes it, so a write already
+    // on the pins when the reset asserts still gets its data, and a write
+    // cancelled in out_we_n gets none. The drive ends at most two clocks
+    // into the reset.
     logic [1:0][17:0] write_pipe;
-    logic [1:0]       write_valid_pipe;
+    logic             write_sent;
     logic [1:0]       read_pipe;
 
+    always_ff @(posedge sram_clk) begin
+        write_pipe <= {write_pipe[0], stage_data};
+        write_sent <= !out_we_n;
+        out_dq     <= write_pipe[1];
+        dq_oe      <= write_sent;
+    end
+
+    // output enable over read data
     always_ff @(posedge sram_clk or posedge sram_reset) begin
         if (sram_reset) begin
-            write_pipe       <= '0;
-            write_valid_pipe <= '0;
-            read_pipe        <= '0;
-            out_dq           <= '0;
-            dq_oe            <= 1'b0;
-            out_oe_n         <= 1'b1;
+            read_pipe <= '0;
+            out_oe_n  <= 1'b1;
         end else begin
-            write_pipe       <= {write_pipe[0], stage_data};
-            write_valid_pipe <= {write_valid_pipe[0], stage_write};
-            read_pipe        <= {read_pipe[0], stage_issue && !stage_write};
-            out_dq           <= write_pipe[1];
-            dq_oe            <= write_valid_pipe[1];
-            out_oe_n         <= !(read_pipe[0] || read_pipe[1]);
+            read_pipe <= {read_pipe[0], stage_issue && !stage_write};
+            out_oe_n  <= !(read_pipe[0] || read_pipe[1]);
         end
     end
 

@@ -106,6 +106,19 @@ module paita_top (
         .clk(lane_clk), .reset_in(!board_reset_n), .reset_out(lane_board_reset)
     );
 
+    // The quad-SPI reset as far as it comes from the board reset. It is set
+    // with the board reset and falls with qspi_reset, which is released on
+    // ref_clk while CS# is high, and a soft reset alone never raises it.
+    logic qspi_board_hold;
+    logic qspi_board_reset;
+
+    always_ff @(posedge ref_clk or negedge board_reset_n) begin
+        if (!board_reset_n)   qspi_board_hold <= 1'b1;
+        else if (!qspi_reset) qspi_board_hold <= 1'b0;
+    end
+
+    assign qspi_board_reset = qspi_reset && qspi_board_hold;
+
     // pins
     logic [5:0][1:0] lane_bits;
     logic            host_sck;
@@ -621,34 +634,104 @@ module paita_top (
         .frame_dropped      (frame_dropped)
     );
 
-    // frame start and cell fan-out on the core clock
-    logic frame_started;
+    // frame start and cell junction on the core clock
     logic frame_start;
     logic frame_taken;
+    logic stream_open;
 
-    // the record hand-over is four-phase, so the acknowledge is held until the
-    // accumulator withdraws the record
+    // The record is copied at the frame start, where the hazard unit and the
+    // correlator also take their fields, so it is acknowledged there. The
+    // hand-over is four-phase, so the acknowledge is held until the
+    // accumulator withdraws the record. A frame starts only once every cell
+    // of the one before it has moved.
+    assign frame_start = frame_valid && !frame_acknowledge && !stream_open;
+
     always_ff @(posedge core_clk or posedge core_reset) begin
         if (core_reset)        frame_acknowledge <= 1'b0;
-        else if (frame_taken)  frame_acknowledge <= 1'b1;
+        else if (frame_start)  frame_acknowledge <= 1'b1;
         else if (!frame_valid) frame_acknowledge <= 1'b0;
     end
 
-    assign frame_start = frame_valid && !frame_started;
+    logic        record_held;
+    logic [15:0] held_number;
+    logic [13:0] held_flags;
+    logic [31:0] held_accepted;
+    logic [31:0] held_dropped;
 
     always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) frame_started <= 1'b0;
-        else            frame_started <= frame_valid && (frame_started || frame_start);
+        if (core_reset)       record_held <= 1'b0;
+        else if (frame_start) record_held <= 1'b1;
+        else if (frame_taken) record_held <= 1'b0;
     end
+
+    always_ff @(posedge core_clk) begin
+        if (frame_start) begin
+            held_number   <= frame_number;
+            held_flags    <= frame_flags;
+            held_accepted <= frame_accepted;
+            held_dropped  <= frame_dropped;
+        end
+    end
+
+    // An acc reset drops the rest of the pass in progress and the cells in
+    // the crossing FIFO. The junction then aborts the frame's fix and
+    // supplies its missing cells as empty ones, a clock after the abort so
+    // that the correlator has let go of the stream, and the hazard unit and
+    // the result writer finish the frame as usual. After a core reset, cells
+    // that come before the next frame record are dropped.
+    localparam logic [13:0] LastCell = 14'h3FFF;
+
+    logic        acc_reset_at_core;
+    logic        stream_cut;
+    logic        stream_abort;
+    logic        stream_fill;
+    logic        stream_discard;
+    logic        cut_now;
+    logic [13:0] stream_count;
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) acc_reset_core_sync (
+        .clk(core_clk), .reset(core_reset), .data_in(acc_reset), .data_out(acc_reset_at_core)
+    );
 
     // a cell moves when the hazard unit and the archive both take it, and the
     // template capture copies every cell that moves
-    logic hazard_cell_ready;
-    logic writer_cell_ready;
-    logic cell_move;
+    logic        hazard_cell_ready;
+    logic        writer_cell_ready;
+    logic        cell_move;
+    logic        junction_valid;
+    logic [17:0] junction_data;
 
-    assign cell_move  = cell_valid && hazard_cell_ready && writer_cell_ready;
-    assign cell_ready = cell_move;
+    assign stream_fill    = stream_cut && !stream_abort;
+    assign junction_valid = stream_fill || (cell_valid && !stream_discard);
+    assign junction_data  = stream_fill ? 18'd0 : cell_data;
+    assign cell_move      = junction_valid && hazard_cell_ready && writer_cell_ready;
+    assign cell_ready     = (cell_move && !stream_fill) || (cell_valid && stream_discard);
+    assign cut_now        = stream_open && !stream_cut && acc_reset_at_core;
+
+    always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) begin
+            stream_open    <= 1'b0;
+            stream_count   <= '0;
+            stream_cut     <= 1'b0;
+            stream_abort   <= 1'b0;
+            stream_discard <= 1'b1;
+        end else begin
+            stream_abort <= cut_now && !(cell_move && stream_count == LastCell);
+            if (cut_now) stream_cut <= 1'b1;
+
+            if (frame_start) begin
+                stream_open    <= 1'b1;
+                stream_count   <= '0;
+                stream_discard <= 1'b0;
+            end else if (cell_move) begin
+                stream_count <= stream_count + 1'b1;
+                if (stream_count == LastCell) begin
+                    stream_open <= 1'b0;
+                    stream_cut  <= 1'b0;
+                end
+            end
+        end
+    end
 
     logic        map_valid;
     logic        map_ready;
@@ -664,9 +747,9 @@ module paita_top (
         .min_valid  (hazard_min_valid),
         .slope_limit(slope_limit),
         .rough_limit(rough_limit),
-        .cell_valid (cell_valid && writer_cell_ready),
+        .cell_valid (junction_valid && writer_cell_ready),
         .cell_ready (hazard_cell_ready),
-        .cell_data  (cell_data),
+        .cell_data  (junction_data),
         .map_valid  (map_valid),
         .map_ready  (map_ready),
         .map_data   (map_data),
@@ -706,9 +789,9 @@ module paita_top (
         .start_window_y     (frame_window_y),
         .start_extent       (search_extent),
         .start_min_valid    (fix_min_valid),
-        .stream_abort       (1'b0),
+        .stream_abort       (stream_abort),
         .cell_valid         (cell_move),
-        .cell_word          (cell_data),
+        .cell_word          (junction_data),
         .dem_request_valid  (dem_request_valid),
         .dem_request_ready  (dem_request_ready),
         .dem_request_write  (dem_request_write),
@@ -738,15 +821,15 @@ module paita_top (
     result_writer writer (
         .core_clk                (core_clk),
         .core_reset              (core_reset),
-        .cell_valid              (cell_valid && hazard_cell_ready),
+        .cell_valid              (junction_valid && hazard_cell_ready),
         .cell_ready              (writer_cell_ready),
-        .cell_data               (cell_data),
-        .frame_valid             (frame_valid && !frame_acknowledge),
+        .cell_data               (junction_data),
+        .frame_valid             (record_held),
         .frame_taken             (frame_taken),
-        .frame_number            (frame_number),
-        .frame_flags             ({2'b0, frame_flags}),
-        .frame_accepted          (frame_accepted),
-        .frame_dropped           (frame_dropped),
+        .frame_number            (held_number),
+        .frame_flags             ({2'b0, held_flags}),
+        .frame_accepted          (held_accepted),
+        .frame_dropped           (held_dropped),
         .map_valid               (map_valid),
         .map_ready               (map_ready),
         .map_data                (map_data),
@@ -805,6 +888,7 @@ module paita_top (
         .qspi_sck            (host_sck),
         .qspi_cs_n           (host_cs_n),
         .qspi_reset          (qspi_reset),
+        .qspi_board_reset    (qspi_board_reset),
         .qspi_admit          (qspi_admit),
         .io_in               (host_io_in),
         .io_out              (host_io_out),

@@ -28,7 +28,7 @@ module four_state_tb;
     logic [1:0][17:0] host_request_data;
 
     qspi_target target (
-        .qspi_sck, .qspi_cs_n, .qspi_reset(reset), .qspi_admit(1'b0), .io_in(4'hF), .io_out, .io_oe,
+        .qspi_sck, .qspi_cs_n, .qspi_reset(reset), .qspi_board_reset(reset), .qspi_admit(1'b0), .io_in(4'hF), .io_out, .io_oe,
         .core_reset(reset), .acc_reset(reset), .lane_down(reset), .register_reset(reset), .irq_pending(1'b0),
         .register_request, .register_write, .register_address, .register_write_data,
         .register_acknowledge, .register_refused, .register_read_data, .status_read_done,

@@ -14,6 +14,7 @@ module qspi_register_tb;
     // resets
     logic board_reset = 1'b1;
     logic qspi_reset  = 1'b1;
+    logic qspi_board_reset = 1'b1;
     logic [1:0] sram_reset = 2'b11;
     logic register_reset, acc_board_reset, lane_board_reset;
 
@@ -73,7 +74,7 @@ module qspi_register_tb;
     logic [1:0][17:0] host_request_data, host_read_data;
 
     qspi_target target (
-        .qspi_sck, .qspi_cs_n, .qspi_reset, .qspi_admit,
+        .qspi_sck, .qspi_cs_n, .qspi_reset, .qspi_board_reset, .qspi_admit,
         .io_in(io_bus), .io_out(dut_io_out), .io_oe(dut_io_oe),
         .core_reset, .acc_reset, .lane_down, .register_reset, .irq_pending,
         .register_request, .register_write, .register_address, .register_write_data,
@@ -349,6 +350,7 @@ module qspi_register_tb;
         sram_reset  = 2'b00;
         #200;
         qspi_reset = 1'b0;
+        qspi_board_reset = 1'b0;
 
         // first transaction right after the release
         $display("test: first access after reset");
@@ -696,8 +698,56 @@ module qspi_register_tb;
         end
         qspi_reset = 1'b0;
         #20;
+        expect_status(8'h05, "transaction during the reset shown as refused");
         read_one(24'h000002, value);
         check(value == 32'h0, $sformatf("CONTROL after the pulse %08x", value));
+        expect_status(8'h01, "cleared after the soft reset");
+
+        $display("test: refusals across a quad-spi reset");
+        begin
+            logic [3:0] out[$];
+            logic [3:0] in[$];
+            push_byte(out, 8'h9F);
+            qspi_cycle_transaction(out, 0, 0, in);
+        end
+        release_qspi_reset();
+        expect_status(8'h05, "refusal made before the reset kept by it");
+        expect_status(8'h01, "cleared once shown");
+
+        // two transactions in one reset, which must not cancel each other
+        qspi_reset = 1'b1;
+        #50;
+        for (int n = 0; n < 2; n++) begin
+            logic [3:0] out[$];
+            logic [3:0] in[$];
+            push_byte(out, 8'h05);
+            qspi_cycle_transaction(out, 2, 2, in);
+            check(!dut_drove, $sformatf("transaction %0d in reset not driven", n));
+        end
+        qspi_reset = 1'b0;
+        #20;
+        expect_status(8'h05, "two transactions ignored in one reset");
+        expect_status(8'h01, "cleared after two ignored transactions");
+
+        // the reset asserts while CS# is low and is released after CS# rises
+        for (int cycles = 3; cycles <= 15; cycles += 4) begin
+            logic [3:0] out[$];
+            logic [3:0] in[$];
+            push_byte(out, 8'h0B);
+            push_address(out, 24'h000000);
+            fork
+                qspi_cycle_transaction(out, 8, 2 + 8, in);
+                begin
+                    #(CsSetup + 2 * SckHalf * cycles + 5.0);
+                    qspi_reset = 1'b1;
+                end
+            join
+            #30;
+            qspi_reset = 1'b0;
+            #20;
+            expect_status(8'h05, $sformatf("transaction cut after %0d cycles shown as refused", cycles));
+            expect_status(8'h01, $sformatf("cleared after the cut at %0d cycles", cycles));
+        end
 
         $display("test: CS# falling against the reset release");
         sweep_admitted = 0;

@@ -78,7 +78,7 @@ module sram_controller_tb;
     logic [31:0]      register_write_data;
 
     qspi_target target (
-        .qspi_sck, .qspi_cs_n, .qspi_reset, .qspi_admit,
+        .qspi_sck, .qspi_cs_n, .qspi_reset, .qspi_board_reset(qspi_reset), .qspi_admit,
         .io_in(io_bus), .io_out(dut_io_out), .io_oe(dut_io_oe),
         .core_reset(1'b0), .acc_reset(1'b0), .lane_down(1'b0), .register_reset(1'b0), .irq_pending(1'b0),
         .register_request, .register_write, .register_address, .register_write_data,
@@ -147,6 +147,7 @@ module sram_controller_tb;
     logic [1:0][20:0] pin_addr;
     wire  [17:0]      pin_dq_a, pin_dq_b;
     logic [1:0]       part_driving;
+    logic [1:0]       fpga_driving;
 
     sram_io sram_a_io (
         .sram_clk, .capture_clk,
@@ -173,19 +174,18 @@ module sram_controller_tb;
     sram_model #(.INPUT_DELAY(2.6), .OUTPUT_DELAY(1.6)) sram_a (
         .clk(part_clk[0]), .cke_n(pin_cke_n[0]), .ce_n(pin_ce_n[0]), .we_n(pin_we_n[0]),
         .adv_ld_n(pin_adv_ld_n[0]), .oe_n(pin_oe_n[0]), .zz(pin_zz[0]), .bw_n(pin_bw_n[0]),
-        .addr(pin_addr[0]), .dq(pin_dq_a), .driving(part_driving[0])
+        .addr(pin_addr[0]), .dq(pin_dq_a), .dq_driven(fpga_driving[0]), .driving(part_driving[0])
     );
 
     sram_model #(.INPUT_DELAY(2.6), .OUTPUT_DELAY(1.6)) sram_b (
         .clk(part_clk[1]), .cke_n(pin_cke_n[1]), .ce_n(pin_ce_n[1]), .we_n(pin_we_n[1]),
         .adv_ld_n(pin_adv_ld_n[1]), .oe_n(pin_oe_n[1]), .zz(pin_zz[1]), .bw_n(pin_bw_n[1]),
-        .addr(pin_addr[1]), .dq(pin_dq_b), .driving(part_driving[1])
+        .addr(pin_addr[1]), .dq(pin_dq_b), .dq_driven(fpga_driving[1]), .driving(part_driving[1])
     );
 
     // Bus contention at the pads: the FPGA drives from its tristate register
     // plus the output delay of the budget, the part as it reports.
-    logic [1:0] fpga_driving;
-    int         contention[2] = '{0, 0};
+    int contention[2] = '{0, 0};
 
     assign #(2.6) fpga_driving = {!sram_b_io.dq_tristate[0], !sram_a_io.dq_tristate[0]};
 
@@ -439,6 +439,30 @@ module sram_controller_tb;
         strip_run = 1'b0;
         wait (!strip_locked);
         #3000;
+
+        $display("test: sram b reset in the middle of result writes");
+        result_run = 1'b1;
+        #3000;
+        for (int round = 0; round < 6; round++) begin
+            #(1000.0 + round * 1.3);
+            sram_reset_request[1] = 1'b1;
+            #(60.0 + round * 8.0);
+            sram_reset_request[1] = 1'b0;
+            #1000;
+        end
+        host_write_words(1, 21'h000C00, 16, 6200);
+        host_check_words(1, 21'h000C00, 16, 6200, "first host access after the sram b resets");
+        // every result word is written again after the resets, so the shadow holds
+        #40000;
+        result_run = 1'b0;
+        #3000;
+        qspi_memory_read({1'b1, 23'h100000}, 100, words, status);
+        for (int i = 0; i < 100; i++)
+            check(words[i] == {6'd0, result_shadow[32'h100000 + i]},
+                  $sformatf("result word %0d after the resets reads %06x, expected %05x", i, words[i],
+                            result_shadow[32'h100000 + i]));
+        expect_status(8'h01, "after the sram b resets");
+        check(sram_b.violations == 0, $sformatf("%0d sram b violations across its resets", sram_b.violations));
 
         $display("test: core reset in the middle of strip reads");
         strip_run = 1'b1;

@@ -55,6 +55,7 @@ module sram_four_state_tb;
             expect_known("client_write_acknowledge", client_write_acknowledge);
             expect_known("client_in_reset", client_in_reset);
             expect_known("sram controls", {out_cke_n, out_ce_n, out_we_n, out_adv_ld_n, out_oe_n, out_zz, out_bw_n, dq_oe});
+            expect_known("sram address", 32'(out_addr));
         end
     end
 

@@ -13,8 +13,9 @@
 // flight), and dq is driven OUTPUT_DELAY late (flight and FPGA input), so
 // that dq is the bus as the FPGA pads see it. driving is high while the
 // part drives dq, from OUTPUT_ON after an edge to OUTPUT_OFF after the
-// edge that ends the data. Burst advance, sleep and clock enable are not
-// modelled and are reported when used.
+// edge that ends the data. dq_driven tells the model whether the FPGA drives
+// dq, because a two-state simulator reads an undriven bus as a value. Burst
+// advance, sleep and clock enable are not modelled and are reported when used.
 module sram_model #(
     parameter realtime CLOCK_TO_OUTPUT = 2.6,
     parameter realtime OUTPUT_HOLD     = 1.0,
@@ -35,6 +36,7 @@ module sram_model #(
     input  logic [1:0]  bw_n,
     input  logic [20:0] addr,
     inout  wire  [17:0] dq,
+    input  logic        dq_driven,
     output logic        driving
 );
 
@@ -125,6 +127,10 @@ module sram_model #(
             if ($realtime - data_changed < SETUP) begin
                 violations++;
                 $display("%0t sram_model: write data setup violated at %06x", $realtime, previous.address);
+            end
+            if (!dq_driven) begin
+                violations++;
+                $display("%0t sram_model: write data to %06x not driven", $realtime, previous.address);
             end
             write_taken = $realtime;
             if (!previous.byte_write[0]) storage[previous.address][8:0]  = dq_pin[8:0];

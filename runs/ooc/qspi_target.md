@@ -57,3 +57,42 @@ showed that placement alone moves this path by 20 MHz. The SCK path (8.25 ns,
 The crossings reported without a constraint are Gray pointers, synchronizer inputs and the
 quasi-static request bus, and are held against the bounds of the clock plan
 at the top level, not here.
+
+## Refusal record across a quad-SPI reset
+
+A transaction cut by a quad-SPI soft reset, or started while the domain was
+in reset, was not shown by the refused bit of any later status byte, because
+the reset cleared the sticky bit and the count of ignored transactions with
+everything else. The refusal record (the sticky bit, the CS# toggle of
+ignored transactions and its SCK-side copy, and the SRAM-side refusal count)
+now takes `qspi_board_reset`, which the top level raises only with the board
+reset and releases with `qspi_reset` while CS# is high. The toggle turns only
+while no earlier turn is waiting, so two ignored transactions in a row no
+longer cancel.
+
+The CS# flop now reads `ignored_seen` from the SCK domain. That flop changes
+only on SCK edges of an admitted transaction, and CS# rises at least half an
+SCK period after the last falling edge (20 ns after the last rising edge at
+50 MHz). The routed path is 1.65 ns:
+
+```
+Info: Critical path report for cross-domain path 'posedge qspi_sck' -> 'posedge qspi_cs_n':
+Info:      setup  0.00  1.65 Source ignored_toggle_TRELLIS_FF_Q.CE
+Info: 0.57 ns logic, 1.08 ns routing
+```
+
+Both runs below use the commands above with `--speed 8` added, on the same
+files apart from `qspi_target.sv`. The earlier figures in this record were
+taken at nextpnr's default grade and are not comparable with these.
+
+| Figure | Before (commit 651815d) | After |
+|---|---|---|
+| LUT4 | 487 | 494 |
+| CCU2C | 68 | 68 |
+| TRELLIS_DPR16X4 | 30 | 30 |
+| TRELLIS_FF | 541 | 541 |
+| qspi_sck, routed | 191.64 MHz | 194.67 MHz |
+| sram_clk, routed | 294.03 MHz | 296.82 MHz |
+| qspi_cs_n, routed | 1154.73 MHz | 789.89 MHz |
+
+Both runs meet every target. Hold was not checked out of context.

@@ -72,3 +72,42 @@ not wait for its own increment.
 Round 7 also fixed a fault found in review and not by the testbench: the
 strip epoch turned on every clock of a client reset instead of once, so after
 a reset of even length a late word of the old client could have passed.
+
+## Reset of the pin pipeline
+
+A reset of one SRAM domain cleared the write-data pipeline and the drive
+enable asynchronously, while up to two writes were already in the pio
+registers or on the pins. Those writes reached the SRAM with no data driven,
+which the top-level testbench reported after every SRAM B reset:
+
+```
+error: 5161.832 us SRAM B: write data to 0259de not driven (enables 00000)
+error: 5161.840 us SRAM B: write data to 0259e0 not driven (enables 00000)
+```
+
+The data flops and the drive enable now take no reset, and the drive follows
+`out_we_n` as the pio takes it. A write on the pins keeps its data, a write
+still in `out_we_n` is cancelled by the reset with its data, and the drive is
+low at most two clocks into the reset. The address register loads only with
+an access. Its input has no reset, so after a reset the address pins were
+unknown in the four-state run until the first access.
+
+Both runs use the commands above with `--speed 8` added, on the same files
+apart from `sram_controller.sv`. The earlier figures in this record were taken
+at nextpnr's default grade and are not comparable with these.
+
+| Figure | A before (commit 651815d) | A after | B before | B after |
+|---|---|---|---|---|
+| LUT4 | 431 | 438 | 336 | 336 |
+| CCU2C | 83 | 83 | 63 | 63 |
+| TRELLIS_DPR16X4 | 32 | 32 | 20 | 20 |
+| TRELLIS_FF | 578 | 577 | 516 | 515 |
+| sram_clk, routed | 200.64 MHz | 215.38 MHz | 211.37 MHz | 231.59 MHz |
+| core_clk, routed | 296.38 MHz | 328.08 MHz | 251.07 MHz | 339.90 MHz |
+
+Every run meets its target. After the change the worst SRAM clock path of A
+runs from the full flag of the strip return FIFO through the pop into the
+strip room count (1.67 ns logic, 2.97 ns routing), and that of B from the
+host request head into the staged issue (1.29 ns logic, 3.02 ns routing).
+Neither passes through the flops changed here. Hold was not checked out of
+context.
