@@ -176,11 +176,14 @@ A scene runs in this order:
    registers, FRAME_FLAGS and the counters, clears IRQ_STATUS and reads the
    frame record from SRAM B over quad-SPI. A frame that completed just before
    the one in LAST_FRAME is found by its record in SRAM B and checked there.
+   The archived grid, the map and the record of the frame's slot are then
+   compared with the model by backdoor. This is done at once because the
+   engine goes on closing frames after the scene's last one and reuses a slot
+   16 frames later.
 #. 10 us after the last symbol the counters are read and compared with the
    model. No synthetic marker can fall due before then.
 #. When every frame that the model closes has reported, TIME_OFFSET and the
-   offset-changed interrupt bit are checked, and the archived grid, the map
-   and the record of every frame are compared with the model by backdoor.
+   offset-changed interrupt bit are checked.
 
 Reading every grid and map over quad-SPI takes 7.1 ms of simulated time per
 frame, more than a short frame lasts. One frame per scene, the one whose

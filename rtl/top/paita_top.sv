@@ -693,10 +693,12 @@ module paita_top (
         .clk(core_clk), .reset(core_reset), .data_in(acc_reset), .data_out(acc_reset_at_core)
     );
 
-    // a cell moves when the hazard unit and the archive both take it, and the
-    // template capture copies every cell that moves
-    logic        hazard_cell_ready;
-    logic        writer_cell_ready;
+    // A cell moves when the skid registers in front of the hazard unit and
+    // the archive both have room, and the template capture copies every cell
+    // that moves. The skid registers keep the consumers' ready logic off the
+    // junction, which the routed design showed as the core clock's worst path.
+    logic        hazard_slot;
+    logic        writer_slot;
     logic        cell_move;
     logic        junction_valid;
     logic [17:0] junction_data;
@@ -704,7 +706,7 @@ module paita_top (
     assign stream_fill    = stream_cut && !stream_abort;
     assign junction_valid = stream_fill || (cell_valid && !stream_discard);
     assign junction_data  = stream_fill ? 18'd0 : cell_data;
-    assign cell_move      = junction_valid && hazard_cell_ready && writer_cell_ready;
+    assign cell_move      = junction_valid && hazard_slot && writer_slot;
     assign cell_ready     = (cell_move && !stream_fill) || (cell_valid && stream_discard);
     assign cut_now        = stream_open && !stream_cut && acc_reset_at_core;
 
@@ -733,6 +735,41 @@ module paita_top (
         end
     end
 
+    logic        hazard_cell_valid;
+    logic        hazard_cell_ready;
+    logic [17:0] hazard_cell_data;
+    logic        writer_cell_valid;
+    logic        writer_cell_ready;
+    logic [17:0] writer_cell_data;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    register_slice #(.WIDTH(18)) hazard_cells (
+        .clk        (core_clk),
+        .reset      (core_reset),
+        .in_valid   (cell_move),
+        .in_ready   (hazard_slot),
+        .in_data    (junction_data),
+        .out_valid  (hazard_cell_valid),
+        .out_ready  (hazard_cell_ready),
+        .out_data   (hazard_cell_data),
+        .skid_valid (),
+        .skid_data  ()
+    );
+
+    register_slice #(.WIDTH(18)) writer_cells (
+        .clk        (core_clk),
+        .reset      (core_reset),
+        .in_valid   (cell_move),
+        .in_ready   (writer_slot),
+        .in_data    (junction_data),
+        .out_valid  (writer_cell_valid),
+        .out_ready  (writer_cell_ready),
+        .out_data   (writer_cell_data),
+        .skid_valid (),
+        .skid_data  ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     logic        map_valid;
     logic        map_ready;
     logic [17:0] map_data;
@@ -747,9 +784,9 @@ module paita_top (
         .min_valid  (hazard_min_valid),
         .slope_limit(slope_limit),
         .rough_limit(rough_limit),
-        .cell_valid (junction_valid && writer_cell_ready),
+        .cell_valid (hazard_cell_valid),
         .cell_ready (hazard_cell_ready),
-        .cell_data  (junction_data),
+        .cell_data  (hazard_cell_data),
         .map_valid  (map_valid),
         .map_ready  (map_ready),
         .map_data   (map_data),
@@ -821,9 +858,9 @@ module paita_top (
     result_writer writer (
         .core_clk                (core_clk),
         .core_reset              (core_reset),
-        .cell_valid              (junction_valid && hazard_cell_ready),
+        .cell_valid              (writer_cell_valid),
         .cell_ready              (writer_cell_ready),
-        .cell_data               (junction_data),
+        .cell_data               (writer_cell_data),
         .frame_valid             (record_held),
         .frame_taken             (frame_taken),
         .frame_number            (held_number),

@@ -395,6 +395,7 @@ Task<void> Scenario::service_interrupt() {
     if (!record.driven || (record.status & qspi::Refused))
         bench.report.failf("frame %u record read refused (status %02x)", last, record.status);
     check_record("quad-SPI", last, record.values, fix.values[8]);
+    compare_backdoor(last);
     check_registers(last, fix.values, when);
     if (!exact(last, fix.values[8]) && record.values.size() >= 2 && (record.values[1] & 0xFFFF) != (fix.values[8] & 0xFFFF))
         bench.report.failf("frame %u: record flags %04x differ from FRAME_FLAGS %04x", last, record.values[1],
@@ -418,6 +419,7 @@ Task<void> Scenario::catch_up(uint32_t last, Time when) {
         seen_frames_.insert(frame.frame);
         done_time_[frame.frame] = when;
         check_record("quad-SPI", frame.frame, words.values, bench.sram_b->peek(record + 1));
+        compare_backdoor(frame.frame);
         if (int(frame.frame) == readout_frame_ && exact(frame.frame, bench.sram_b->peek(record + 1)))
             arm_readout(frame.frame);
     }
@@ -489,11 +491,15 @@ Task<void> Scenario::read_counters_at_end() {
                                plan.counters[n]);
 }
 
-void Scenario::compare_backdoor() {
+// A slot is compared when its frame is reported, because the engine goes on
+// closing frames after the scene's last one and reuses the slot 16 frames
+// later.
+void Scenario::compare_backdoor(uint32_t frame) {
     for (const auto& expected : plan.frames) {
+        if (expected.frame != frame) continue;
         uint32_t base = reg::slot_base(expected.frame);
         uint32_t flags = bench.sram_b->peek(base + reg::RecordOffset + 1);
-        if (!seen_frames_.count(expected.frame) || !exact(expected.frame, flags)) continue;
+        if (!exact(expected.frame, flags)) continue;
         std::string name = "frame " + std::to_string(expected.frame);
 
         auto grid = read_words(expected.grid_path, reg::GridWords);
@@ -651,7 +657,6 @@ Task<void> Scenario::main() {
             bench.report.failf("offset-changed interrupt bit %s, model has %d offset changes",
                                offset_irq_seen_ ? "seen" : "never seen", plan.offset_changes);
     }
-    compare_backdoor();
 
     Time worst = 0;
     for (const auto& [frame, when] : done_time_)

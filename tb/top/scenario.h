@@ -83,7 +83,7 @@ private:
     Task<void> print_monitor();
     void check_record(const char* source, uint32_t frame, const std::vector<uint32_t>& words, uint32_t flags);
     void check_registers(uint32_t frame, const std::vector<uint32_t>& fix, Time when);
-    void compare_backdoor();
+    void compare_backdoor(uint32_t frame);
     void report_words(const std::string& what, const std::vector<std::array<uint32_t, 3>>& differences,
                       size_t count);
 
