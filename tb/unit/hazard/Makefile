@@ -31,6 +31,7 @@ $(BUILD)/tb/vectors%-seed$(SEED)/frames.txt: $(TB)/make_vectors.py
 
 $(BUILD)/tb/obj%/Vhazard_tb: $(TB)/hazard_tb.sv $(SOURCES)
 	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
 	$(VERILATOR_TB) -GFOOTPRINT=$* --top-module hazard_tb -Mdir $(dir $@) -o Vhazard_tb $(SOURCES) $< >/dev/null
 
 footprint9 footprint5 footprint13: footprint%: $(BUILD)/tb/obj%/Vhazard_tb $(BUILD)/tb/vectors%-seed$(SEED)/frames.txt
