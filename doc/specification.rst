@@ -146,6 +146,17 @@ The gate also runs a reference timebase on the acc clock, which advances by
 timebase is set to the latest real marker's engine time. While the lane clock
 is absent it runs free, and frames close on it.
 
+The clock monitor watches the lane clock divided by 16 on the acc clock. The
+lane clock is lost when 64 acc clocks pass without an edge of the divided
+clock, and the lane domain and the merge FIFO are then held in reset. The
+monitor judges the rate in windows of 1024 acc clocks that run freely from
+the acc reset. A window is good when it holds no loss and 246 to 300 edges
+(273 nominal). The lane clock has returned, and the lane domain is released,
+at the end of the 64th good window in a row. The window that holds the first
+edge after a loss is never good, so the release follows that edge by 65,536 to
+66,560 acc clocks (873.8 to 887.5 us), plus a few clocks in synchronizers.
+The lane clock is absent from the loss until the release.
+
 At the first real marker taken after the lane clock returns, the gate compares
 the marker's engine epoch with the timebase's epoch. If they differ by at most
 64 epochs the offset is kept and the timebase is set to the marker's time. If

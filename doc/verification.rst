@@ -47,6 +47,26 @@ clock phase. A lost lane clock is an event with a start symbol and a duration
 in nanoseconds; no symbols are sent during it, and the symbol stream resumes
 at the next index after it.
 
+A timestamp fault (``timestamps`` in the description) changes the 16
+timestamp bits of chosen records before they are coded, by an XOR mask or by
+an added number of ticks. The slot stays a valid record, so the receiver
+extends the wrong time and the model and the RTL both see it. ``case.json``
+lists every changed record with its slot symbol, true timestamp and the value
+sent. The two overlap bits place the extended time within two epochs of the
+lane's epoch either way. A frame is decided four epochs before it starts, a
+lane closes a frame two epochs after its end, and a frame lasts at least 16
+epochs, so a corrupted return can only land in a decided frame that its lane
+still has open, or before the first frame, where it is late. It can never
+reach a frame two ahead or a closed one.
+
+The scene ``corrupt_timestamp`` moves returns before frame 0, across a
+boundary in both directions (once as far back as the guard allows), within a
+frame, and past the last frame into a frame without a pose table, where they
+are counted as dropped for no table. ``tests/model/test_timestamp_faults.py``
+checks that the line carries exactly the changed bits, that each changed
+return is moved or dropped and counted as the specification's frame rules
+give, and that no other return changes its frame.
+
 Lane clock convention
 ---------------------
 
@@ -102,6 +122,16 @@ ppm of ``case.json``, and every edge time is computed from the clock count, so
 the drift does not accumulate rounding. A lost clock stops low after the last
 symbol before the loss and restarts ``duration_ns`` later, as the model's
 timeline places it. ``lane_n`` and ``lane_clk_n`` are the complements.
+
+The phase of the clock monitor's rate windows against the returned clock is
+free, so the lane domain is released 873.8 to 887.5 us after the clock
+returns. The model releases it at the earlier bound. The scene generator
+keeps every lane idle for nine epochs of lane clocks (921.6 us at the nominal
+rate) after the return, so the first marker that a lane can frame on comes
+after the latest release. The model refuses a scene in which that marker
+comes less than 10 us after the span in which the release can fall, or a
+frame decision or close lies within 10 us of that span, because the frame
+flags would then depend on the window phase.
 
 The lane clock starts with the board and sends K28.5 until the status byte
 shows the lane domain out of reset. Symbol 0 then follows at the next symbol
@@ -278,7 +308,7 @@ Targets
 =======================  =====================================================
 Command                  Runs
 =======================  =====================================================
-``make -C tb``           the eleven scenes and eight directed tests, six
+``make -C tb``           the twelve scenes and eight directed tests, six
                          processes at a time
 ``make -C tb release``   line coverage of that set, then the full-length scene
 ``make -C tb netlist``   the ``accuracy_base`` scene on the synthesized netlist
@@ -315,3 +345,25 @@ the run is, if anything, pessimistic. It resets the design with idle lanes,
 makes a few quad-SPI transfers and fails if any output pin is unknown, or a
 data pin is driven unknown, once the status byte shows the engine out of
 reset.
+
+Correlator unit testbench
+-------------------------
+
+The testbench in ``tb/unit/correlator`` drives ``ssd_correlator`` with cell
+streams, frame starts and a DEM SRAM client whose latency and stalls are
+random. ``make_cases.py`` writes frame scripts with the expected score map of
+every fix and the fix record words from ``paita_model``. Each record word is
+compared, and a miss names the frame, the word and its field.
+
+The ``sequence`` case runs 16 frames after one reset with no reset between
+them, as the engine does. Cells arrive at 37% of core clocks, about the rate
+that SRAM B's backpressure gives the stream, and most frames start 200,000
+clocks after the previous record, so the next fix's DEM fetch runs long before
+its correlation starts. The windows move along one tile from frame to frame.
+The case covers interior minima with fits in both axes at search extents 3
+and 5, minima on and next to the border of the search area, a fix after a
+frame with too few valid cells, after a fix aborted by an SRAM A reset and
+after a frame without a pose table, an extent of 41, a fix straight after it,
+and the inputs of the first fix repeated as the last. It is the last step of
+the Makefile's default target, and ``negative`` shows that a changed record
+word of it is reported.

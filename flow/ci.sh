@@ -13,7 +13,7 @@ implementation=$!
 passed=0
 failed=0
 failures=()
-for stage in lint test-model tb mutants; do
+for stage in lint test-model test-units tb mutants; do
     stage_start=$(date +%s)
     if make --no-print-directory $stage; then
         passed=$((passed + 1))

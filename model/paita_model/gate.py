@@ -16,6 +16,14 @@ LANES = 6
 TIMEBASE_TICKS_PER_NS = 0.16
 LANE_PERIOD_NS = 6.25
 
+# The lane domain is released after 64 good rate windows of 1024 acc clocks.
+# The windows run freely on the acc clock, so the release is placed at the
+# nominal 65,536 clocks after the clock returns and may come up to one window
+# later.
+ACC_PERIOD_NS = 1000.0 / 75.0
+RATE_WINDOW_NS = 1024 * ACC_PERIOD_NS
+LANE_RELEASE_NS = 64 * RATE_WINDOW_NS
+
 FLAG_NO_TABLE = 1 << 0
 FLAG_INCOMPLETE = 1 << 1
 FLAG_BANK_HELD = 1 << 2
@@ -124,7 +132,7 @@ class Gate:
         self.timeline = timeline
         timing = case.get("timing", {})
         self.finisher_ns = float(timing.get("finisher_pass_ns", 400_000.0))
-        self.release_ns = float(timing.get("lane_release_ns", 20_000.0))
+        self.release_ns = float(timing.get("lane_release_ns", LANE_RELEASE_NS))
         self.registers = dict(REGISTER_DEFAULTS)
         self.lane_results = lane_results
 
@@ -534,13 +542,14 @@ def check_margins(result, timeline):
                             f"from the {nearest[1]}")
     for start, stop in timeline.loss_windows():
         release = stop + result.release_ns
+        latest = release + RATE_WINDOW_NS
         for when, what in events:
             if abs(when - start) < LOSS_MARGIN_NS:
                 problems.append(f"{what} at {when:.0f} ns lies within {LOSS_MARGIN_NS:.0f} ns of the clock loss")
-            if stop - LOSS_MARGIN_NS <= when <= release + LOSS_MARGIN_NS:
-                problems.append(f"{what} at {when:.0f} ns falls between the clock return and the lane release")
+            if release - LOSS_MARGIN_NS <= when <= latest + LOSS_MARGIN_NS:
+                problems.append(f"{what} at {when:.0f} ns falls in the rate window that ends the lane hold")
         after = [m for m in result.first_markers if m > stop]
-        if after and min(after) < release + LOSS_MARGIN_NS:
+        if after and min(after) < latest + LOSS_MARGIN_NS:
             problems.append(f"first marker after the clock returns at {min(after):.0f} ns comes before "
                             "the lane release has settled")
     return problems

@@ -27,8 +27,10 @@ SLOT_RECORD = 2
 
 # idle before a lost clock, so that no event is still in the receiver when it stops
 IDLE_BEFORE_LOSS = 16 * SLOT_CLOCKS
-# idle after the clock returns, so that the receiver is released and aligned before a marker
-IDLE_AFTER_LOSS = 8192
+# Idle after the clock returns, nine epochs of lane clocks. The lane domain is
+# held for 873.8 to 887.5 us after the return, so the first marker after the
+# idle must come later than that, with the margin that the model checks.
+IDLE_AFTER_LOSS = 9 * 16384
 
 DEFAULTS = dict(
     seed=1,
@@ -41,7 +43,7 @@ DEFAULTS = dict(
     latency_ticks=[160, 1600],
     range_noise_m=0.0,
     registers={},
-    timing=dict(finisher_pass_ns=400_000.0, lane_release_ns=20_000.0,
+    timing=dict(finisher_pass_ns=400_000.0, lane_release_ns=65_536 * 1000.0 / 75.0,
                 stream_to_template_ns=294_912.0, core_clock_mhz=112.5, peak_fit_clocks=2000),
 )
 
@@ -577,6 +579,35 @@ class Scene:
                                               copies=copies, crc=int(crc)))
         return out
 
+    def timestamp_faults(self):
+        """XOR a mask into, or add ticks to, the timestamp bits of `count` records sent from `at` plus
+        `epochs` on, before coding, so that each stays a valid record with a wrong time."""
+        self.resolved_timestamps = []
+        for entry in self.faults.get("timestamps", []):
+            lane = int(entry["lane"])
+            info = self.lanes[lane]
+            info.setdefault("timestamp", info["record_head"] & 0xFFFF)
+            tau = self.at(entry["at"]) + int(round(float(entry.get("epochs", 0.0)) * EPOCH))
+            slot_tau = info["tau"][info["records"]]
+            first = int(np.searchsorted(slot_tau, tau))
+            count = int(entry.get("count", 1))
+            if first + count > slot_tau.size:
+                raise ValueError(f"no record on lane {lane} for a timestamp fault at {entry['at']}")
+            for n in range(first, first + count):
+                sent = int(info["timestamp"][n])
+                if "xor" in entry:
+                    mask = int(entry["xor"], 0) if isinstance(entry["xor"], str) else int(entry["xor"])
+                    sent ^= mask & 0xFFFF
+                else:
+                    sent = (sent + int(entry["add"])) & 0xFFFF
+                if sent == int(info["timestamp"][n]):
+                    raise ValueError(f"timestamp fault on lane {lane} leaves the timestamp unchanged")
+                info["timestamp"][n] = sent
+                self.resolved_timestamps.append(dict(
+                    lane=lane, symbol=int(info["start_symbol"][info["records"][n]]), record=n,
+                    head_time=int(info["record_head"][n]) & MASK30,
+                    timestamp=int(info["record_head"][n]) & 0xFFFF, sent=sent))
+
     # line symbols
 
     def encode(self):
@@ -598,8 +629,8 @@ class Scene:
             control[where] = slot_control
 
             records = info["records"]
-            words = line.record_word(info["record_head"] & 0xFFFF, info["range"], info["beam"],
-                                     info["intensity"], info["status"])
+            timestamp = info.get("timestamp", info["record_head"] & 0xFFFF)
+            words = line.record_word(timestamp, info["range"], info["beam"], info["intensity"], info["status"])
             info["words"] = words
             slot_values, slot_control = line.record_slots(words)
             where = info["start_symbol"][records][:, None] + offsets[None, :]
@@ -794,6 +825,7 @@ class Scene:
             self.hot_beam(entry)
         self.cast()
         self.no_return()
+        self.timestamp_faults()
         self.encode()
         self.code_faults()
         offsets = self.engine_offsets()
@@ -805,7 +837,8 @@ class Scene:
                                   for l in self.losses],
                       silent=getattr(self, "resolved_silent", []),
                       bit_errors=getattr(self, "resolved_bit_errors", []),
-                      marker_faults=self.resolved_markers)
+                      marker_faults=self.resolved_markers,
+                      timestamps=getattr(self, "resolved_timestamps", []))
         case = dict(name=self.description.get("name"), seed=int(self.settings["seed"]),
                     frames=self.frames, frame_period=self.period, frame_origin=self.origin & MASK30,
                     lane_clock_ppm=float(self.settings["lane_clock_ppm"]),

@@ -6,9 +6,11 @@ module reset_sync #(
     output logic reset_out
 );
 
-    (* keep *) logic [STAGES-1:0] chain;
+    logic [STAGES-1:0] chain;
 
-    always_ff @(posedge clk or posedge reset_in) begin
+    // keep on the process, because synthesis merges synchronizers with equal
+    // inputs, and each copy is meant to serve its own unit
+    (* keep *) always_ff @(posedge clk or posedge reset_in) begin
         if (reset_in) chain <= '1;
         else          chain <= {chain[STAGES-2:0], 1'b0};
     end

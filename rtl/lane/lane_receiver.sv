@@ -19,9 +19,12 @@ module lane_receiver (
     // The silence counter runs down to -1, and its sign bit marks the clock
     // in which a synthetic marker is decided. Loads are the interval minus
     // two. A marker slot restarts the counter one clock ahead of its own
-    // decision, so the first load is one larger.
+    // decision, so the first load is one larger. The reset value is one
+    // lower again, because the decision stage leaves reset a clock after the
+    // line bits.
     localparam logic [15:0] FIRST_SYNTHETIC_LOAD  = 16'd24575;
     localparam logic [15:0] SYNTHETIC_PERIOD_LOAD = 16'd16382;
+    localparam logic [15:0] RESET_SYNTHETIC_LOAD  = 16'd24574;
 
     localparam logic [1:0] KIND_RECORD    = 2'd0;
     localparam logic [1:0] KIND_MARKER    = 2'd1;
@@ -54,6 +57,32 @@ module lane_receiver (
         same = code[8:0] ^ {9{code[9]}};
         return {same[8:6] == 3'b011, same[5:3] == 3'b111, same[2] == 1'b0 && same[1] != same[0]};
     endfunction
+
+    // local resets
+    // The line bits take lane_reset itself, and every later stage a
+    // registered copy of its own, so that no reset net spans the receiver.
+    // The copies leave reset a clock later. In that clock the later stages
+    // would only reload their reset values or data that no valid bit marks,
+    // so behaviour is unchanged. Keep stops yosys merging the copies.
+    logic align_reset;
+    logic decode_reset;
+    logic frame_reset;
+    logic resolve_reset;
+    logic decide_reset;
+    logic event_reset;
+
+    (* keep *) always_ff @(posedge lane_clk or posedge lane_reset)
+        if (lane_reset) align_reset <= 1'b1; else align_reset <= 1'b0;
+    (* keep *) always_ff @(posedge lane_clk or posedge lane_reset)
+        if (lane_reset) decode_reset <= 1'b1; else decode_reset <= 1'b0;
+    (* keep *) always_ff @(posedge lane_clk or posedge lane_reset)
+        if (lane_reset) frame_reset <= 1'b1; else frame_reset <= 1'b0;
+    (* keep *) always_ff @(posedge lane_clk or posedge lane_reset)
+        if (lane_reset) resolve_reset <= 1'b1; else resolve_reset <= 1'b0;
+    (* keep *) always_ff @(posedge lane_clk or posedge lane_reset)
+        if (lane_reset) decide_reset <= 1'b1; else decide_reset <= 1'b0;
+    (* keep *) always_ff @(posedge lane_clk or posedge lane_reset)
+        if (lane_reset) event_reset <= 1'b1; else event_reset <= 1'b0;
 
     // line bits
     // Bit 1 of lane_bits is the earlier line bit. Two codes end in every
@@ -126,8 +155,8 @@ module lane_receiver (
         candidate_now[0] = any_comma ? keep_late : candidate[0];
     end
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge align_reset) begin
+        if (align_reset) begin
             aligned <= 1'b0;
             boundary <= '0;
             candidate <= '0;
@@ -153,8 +182,8 @@ module lane_receiver (
     logic       symbol_valid;
     logic       symbol_realigned;
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge decode_reset) begin
+        if (decode_reset) begin
             symbol <= '0;
             symbol_valid <= 1'b0;
             symbol_realigned <= 1'b0;
@@ -180,8 +209,8 @@ module lane_receiver (
     logic [3:0] decode_valid;
     logic [3:0] decode_realigned;
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge decode_reset) begin
+        if (decode_reset) begin
             decode_valid <= '0;
             decode_realigned <= '0;
         end else begin
@@ -200,8 +229,8 @@ module lane_receiver (
     logic       class_k28_1;
     slot_kind_t class_kind;
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge decode_reset) begin
+        if (decode_reset) begin
             class_present <= 1'b0;
             class_realign <= 1'b0;
             class_valid <= 1'b0;
@@ -257,8 +286,8 @@ module lane_receiver (
     wire in_slot = class_present && framed;
     wire cut     = class_k28_1 && phase_valid && phase_ring[0];
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge frame_reset) begin
+        if (frame_reset) begin
             frame_valid <= 1'b0;
             frame_data <= '0;
             frame_bad <= 1'b0;
@@ -287,8 +316,8 @@ module lane_receiver (
         end
     end
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge frame_reset) begin
+        if (frame_reset) begin
             framed <= 1'b0;
             position <= 8'd1;
             slot_kind <= SLOT_IDLE;
@@ -377,8 +406,8 @@ module lane_receiver (
     logic        pending_valid;
     logic [15:0] pending_next;
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge resolve_reset) begin
+        if (resolve_reset) begin
             resolve_valid <= '0;
             resolve_lose_lock <= '0;
             resolve_kind <= SLOT_IDLE;
@@ -470,8 +499,8 @@ module lane_receiver (
     logic        synthetic_held;
     logic [3:0]  synthetic_recent;
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge decide_reset) begin
+        if (decide_reset) begin
             decide_lock <= 1'b0;
             marker_slot <= 1'b0;
             record_clean <= 1'b0;
@@ -501,10 +530,10 @@ module lane_receiver (
     logic out_marker_failure;
     logic out_dropped_unlocked;
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge decide_reset) begin
+        if (decide_reset) begin
             locked <= 1'b0;
-            silent_count <= FIRST_SYNTHETIC_LOAD;
+            silent_count <= RESET_SYNTHETIC_LOAD;
             synthetic_held <= 1'b0;
             synthetic_recent <= '0;
             apply_update <= 1'b0;
@@ -561,8 +590,8 @@ module lane_receiver (
     logic event_marker_failure;
     logic event_dropped_unlocked;
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge event_reset) begin
+        if (event_reset) begin
             epoch <= '0;
             prediction <= 16'd1;
             prediction_next <= 16'd2;
@@ -608,8 +637,8 @@ module lane_receiver (
     // between the clock that takes the difference and this one.
     wire [15:0] record_epoch = epoch + {{14{event_overlap[1]}}, event_overlap};
 
-    always_ff @(posedge lane_clk or posedge lane_reset) begin
-        if (lane_reset) begin
+    always_ff @(posedge lane_clk or posedge event_reset) begin
+        if (event_reset) begin
             event_valid <= 1'b0;
             event_data <= '0;
             slot_error <= 1'b0;

@@ -13,9 +13,10 @@ VERILATOR := verilator --binary --timing --timescale 1ns/1ps -O3 -j 4 -Wno-fatal
 MODEL     := PYTHONPATH=$(ROOT)/model
 REFERENCE := $(TB)/make_cases.py $(ROOT)/model/paita_model/correlator.py $(ROOT)/model/paita_model/chain.py
 
-.PHONY: all test full lint peak_fit correlator negative ooc clean
+.PHONY: all test full sequence lint peak_fit correlator negative ooc clean
 
-all: lint peak_fit correlator full negative
+# sequence comes last, so that a miss there leaves the other checks run
+all: lint peak_fit correlator full negative sequence
 
 test: all
 
@@ -27,10 +28,12 @@ lint:
 
 $(BUILD)/correlator_tb/Vtb: $(SOURCES) $(TB)/correlator_tb.sv
 	rm -rf $(BUILD)/correlator_tb
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module correlator_tb -Mdir $(BUILD)/correlator_tb -o Vtb $(SOURCES) $(TB)/correlator_tb.sv
 
 $(BUILD)/peak_fit_tb/Vtb: $(RTL)/peak_fit.sv $(TB)/peak_fit_tb.sv
 	rm -rf $(BUILD)/peak_fit_tb
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module peak_fit_tb -Mdir $(BUILD)/peak_fit_tb -o Vtb $^
 
 $(BUILD)/cases_%/script.txt: $(REFERENCE)
@@ -48,12 +51,15 @@ correlator: $(BUILD)/correlator_tb/Vtb $(BUILD)/cases_short/script.txt
 full: $(BUILD)/correlator_tb/Vtb $(BUILD)/cases_full/script.txt
 	$< +verilator+seed+$(SEED) +cases=$(BUILD)/cases_full
 
+sequence: $(BUILD)/correlator_tb/Vtb $(BUILD)/cases_sequence/script.txt
+	$< +verilator+seed+$(SEED) +cases=$(BUILD)/cases_sequence
+
 # each check must fail on a corrupted expectation
 FLIP := python3 $(TB)/flip_expectation.py
 
 negative: $(BUILD)/correlator_tb/Vtb $(BUILD)/peak_fit_tb/Vtb $(BUILD)/cases_short/script.txt \
-          $(BUILD)/cases_peak/peak_fit.txt
-	rm -rf $(BUILD)/cases_bad_score $(BUILD)/cases_bad_record $(BUILD)/cases_bad_fit
+          $(BUILD)/cases_peak/peak_fit.txt $(BUILD)/cases_sequence/script.txt
+	rm -rf $(BUILD)/cases_bad_score $(BUILD)/cases_bad_record $(BUILD)/cases_bad_fit $(BUILD)/cases_bad_sequence
 	cp -r $(BUILD)/cases_short $(BUILD)/cases_bad_score
 	cp -r $(BUILD)/cases_short $(BUILD)/cases_bad_record
 	cp -r $(BUILD)/cases_peak $(BUILD)/cases_bad_fit
@@ -66,6 +72,11 @@ negative: $(BUILD)/correlator_tb/Vtb $(BUILD)/peak_fit_tb/Vtb $(BUILD)/cases_sho
 	grep -q "frame 3 record word" $(BUILD)/bad_record.log
 	! $(BUILD)/peak_fit_tb/Vtb +verilator+seed+$(SEED) +cases=$(BUILD)/cases_bad_fit > $(BUILD)/bad_fit.log 2>&1
 	grep -q "case 1 word" $(BUILD)/bad_fit.log
+	cp -r $(BUILD)/cases_sequence $(BUILD)/cases_bad_sequence
+	sed -i '1s/.*/frames 1/' $(BUILD)/cases_bad_sequence/script.txt
+	$(FLIP) record $(BUILD)/cases_bad_sequence/script.txt 0
+	! $(BUILD)/correlator_tb/Vtb +verilator+seed+$(SEED) +cases=$(BUILD)/cases_bad_sequence > $(BUILD)/bad_sequence.log 2>&1
+	grep -q "frame 0 record word 12 (fix_x)" $(BUILD)/bad_sequence.log
 	@echo "negative checks: every corrupted expectation was caught"
 
 # out-of-context place and route, with the recorded figures taken from report.json

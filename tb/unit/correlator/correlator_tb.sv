@@ -93,6 +93,28 @@ module correlator_tb;
         if (errors <= 20) $display("ERROR at cycle %0d: %s", cycle, message);
     endtask
 
+    // record mismatches are always shown, whatever came before them
+    task automatic fail_record(input string message);
+        errors++;
+        $display("ERROR at cycle %0d: %s", cycle, message);
+    endtask
+
+    function automatic string word_name(input int word);
+        case (word)
+            8:       return "reason and flags";
+            9:       return "u0 and v0";
+            10:      return "delta_u";
+            11:      return "delta_v";
+            12, 13:  return "fix_x";
+            14, 15:  return "fix_y";
+            16, 17, 18, 19: return "score";
+            20:      return "valid cells";
+            21:      return "window_x";
+            22:      return "window_y";
+            default: return "tile";
+        endcase
+    endfunction
+
     // sram a, in order with a random latency and random stalls. a core
     // reset empties the client's read path along with the unit
     logic [15:0] dem [1 << 21];
@@ -148,6 +170,8 @@ module correlator_tb;
     int          frame_abort   [MaxFrames];
     int          frame_abort_at [MaxFrames];
     int          frame_scores  [MaxFrames];
+    int          frame_gap     [MaxFrames];
+    int          frame_pace    [MaxFrames];
     logic [15:0] record_words  [MaxFrames][16];
     int          record_frame  [MaxFrames];
     int          records_before [MaxFrames];
@@ -165,11 +189,13 @@ module correlator_tb;
         count = $fscanf(file, "%s %d", keyword, frames);
         if (count != 2 || keyword != "frames" || frames > MaxFrames) $fatal(1, "bad script header");
         for (int f = 0; f < frames; f++) begin
-            count = $fscanf(file, "%s %d %h %d %d %d %d %d %d %d %d %d %d %d", keyword, index,
+            count = $fscanf(file, "%s %d %h %d %d %d %d %d %d %d %d %d %d %d %d %d", keyword, index,
                             frame_number[f], frame_table[f], frame_incomplete[f], frame_tile[f],
                             frame_window_x[f], frame_window_y[f], frame_extent[f], frame_min[f],
-                            frame_start[f], frame_abort[f], frame_abort_at[f], frame_scores[f]);
-            if (count != 14 || keyword != "frame" || index != f) $fatal(1, "bad frame line %0d", f);
+                            frame_start[f], frame_abort[f], frame_abort_at[f], frame_scores[f],
+                            frame_gap[f], frame_pace[f]);
+            if (count != 16 || keyword != "frame" || index != f) $fatal(1, "bad frame line %0d", f);
+            if (frame_pace[f] < 1 || frame_pace[f] > 100) $fatal(1, "frame %0d paces cells at %0d%%", f, frame_pace[f]);
             count = $fscanf(file, "%s", keyword);
             if (count != 1 || keyword != "record") $fatal(1, "bad record line %0d", f);
             records_before[f] = records;
@@ -220,14 +246,16 @@ module correlator_tb;
             if (records_seen >= records) begin
                 fail("record beyond the last frame");
             end else begin
+                automatic int f = record_frame[records_seen];
                 checks++;
-                if (fix_frame != 16'(frame_number[record_frame[records_seen]]))
-                    fail($sformatf("record %0d is for frame %04x, expected %04x", records_seen, fix_frame,
-                                   frame_number[record_frame[records_seen]]));
+                if (fix_frame != 16'(frame_number[f]))
+                    fail_record($sformatf("record %0d is for frame number %04x, expected %04x (frame %0d)",
+                                          records_seen, fix_frame, frame_number[f], f));
                 for (int w = 0; w < 16; w++) begin
                     if (fix_words[16 * w +: 16] != record_words[records_seen][w])
-                        fail($sformatf("frame %0d record word %0d is %04x, expected %04x", records_seen,
-                                       w + 8, fix_words[16 * w +: 16], record_words[records_seen][w]));
+                        fail_record($sformatf("frame %0d record word %0d (%s) is %04x, expected %04x", f, w + 8,
+                                              word_name(w + 8), fix_words[16 * w +: 16],
+                                              record_words[records_seen][w]));
                 end
                 $display("record %0d: reason %0d flags %02x u0 %0d v0 %0d delta %0d %0d at cycle %0d",
                          records_seen, fix_words[7:0], fix_words[15:8], fix_words[23:16], fix_words[31:24],
@@ -243,6 +271,7 @@ module correlator_tb;
     // scores of the frame that the engine runs
     int engine_frame = -1;
     int scores_seen = 0;
+    int score_errors [MaxFrames];
     int scores_compared = 0;
     int scores_expected = 0;
 
@@ -258,10 +287,14 @@ module correlator_tb;
             if (index < frame_scores[engine_frame]) begin
                 checks++;
                 scores_compared++;
-                if (dut.scorer.score != expected_scores[index])
-                    fail($sformatf("frame %0d score (%0d, %0d) is %0h, expected %0h", engine_frame,
-                                   dut.scorer.score_column, dut.scorer.score_line, dut.scorer.score,
-                                   expected_scores[index]));
+                if (dut.scorer.score != expected_scores[index]) begin
+                    errors++;
+                    score_errors[engine_frame]++;
+                    if (score_errors[engine_frame] <= 3)
+                        $display("ERROR at cycle %0d: frame %0d score (%0d, %0d) is %0h, expected %0h", cycle,
+                                 engine_frame, dut.scorer.score_column, dut.scorer.score_line, dut.scorer.score,
+                                 expected_scores[index]);
+                end
             end
             scores_seen++;
         end
@@ -338,7 +371,7 @@ module correlator_tb;
 
         if (frame_start[f] == AfterRecords) begin
             while (records_seen < records_before[f]) @(posedge clk);
-            repeat (1 + $urandom % 40) @(posedge clk);
+            repeat (frame_gap[f] + 1 + $urandom % 40) @(posedge clk);
         end else if (frame_start[f] == AfterCoreReset) begin
             @(reset_released);
         end else begin
@@ -411,7 +444,7 @@ module correlator_tb;
             if (frame_abort[f] == DemResetInStream && sent == frame_abort_at[f]) begin
                 fork dem_reset_pulse(); join_none
             end
-            if (($urandom % 10) < 7) begin
+            if (($urandom % 100) < frame_pace[f]) begin
                 cell_valid <= 1'b1;
                 cell_word  <= grid[sent];
                 sent++;
@@ -441,7 +474,9 @@ module correlator_tb;
         repeat (5) @(posedge clk);
 
         limit = 0;
-        for (int f = 0; f < frames; f++) limit += 64'(frame_extent[f] == 0 ? 1 : frame_extent[f]) * 16384 + 40000;
+        for (int f = 0; f < frames; f++)
+            limit += 64'(frame_extent[f] == 0 ? 1 : frame_extent[f]) * 16384 + 64'(frame_gap[f]) +
+                     64'(16384 * 100 / frame_pace[f]) + 40000;
         fork
             begin
                 for (int f = 0; f < frames; f++) begin
@@ -468,6 +503,9 @@ module correlator_tb;
                                scores_expected, scripted));
         end
         if (requests_seen == 0) fail("no sram a request");
+        for (int f = 0; f < frames; f++)
+            if (score_errors[f] != 0)
+                $display("frame %0d: %0d of %0d scores differ", f, score_errors[f], frame_scores[f]);
         $display("%0d records, %0d scores compared, %0d sram bursts, %0d words dropped, %0d cycles",
                  records_seen, scores_compared, requests_seen, words_dropped, cycle);
         if (errors != 0) begin

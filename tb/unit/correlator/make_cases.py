@@ -42,7 +42,7 @@ class Script:
 
     def frame(self, cells, *, table=True, incomplete=False, tile=0, window=(384, 384), extent=3,
               min_valid=2048, start=AFTER_RECORDS, abort=NO_ABORT, abort_at=0, busy=False,
-              check_scores=True, cut_later=False, note=""):
+              check_scores=True, cut_later=False, gap=0, pace=70, note="", expect=None):
         index = self.frames
         self.frames += 1
         number = (0x1234 + 7 * index) & 0xFFFF
@@ -92,7 +92,7 @@ class Script:
                 handle.write(f"{int(value):05x}\n")
 
         self.lines.append(f"frame {index} {number:04x} {int(table)} {int(incomplete)} {tile} {window_x} "
-                          f"{window_y} {extent} {min_valid} {start} {abort} {abort_at} {scores}")
+                          f"{window_y} {extent} {min_valid} {start} {abort} {abort_at} {scores} {gap} {pace}")
         if abort == CORE_RESET_AFTER_GO:
             # the unit restarts and the frame leaves no record
             self.lines.append("record none")
@@ -102,6 +102,10 @@ class Script:
         print(f"frame {index}: {note or 'frame'}, reason {reason}, flags {fix['flags']:#x}, "
               f"u0 {fix['u0']} v0 {fix['v0']} delta ({fix['delta_u']}, {fix['delta_v']}) "
               f"N {fix['valid_cells']}")
+        if expect is not None:
+            wrong = {key: fix[key] for key, value in expect.items() if fix[key] != value}
+            if wrong:
+                raise SystemExit(f"frame {index} ({note}) does not test what it should: {wrong}")
         return fix
 
     def write(self):
@@ -235,6 +239,67 @@ def full_set(script, rng):
     script.frame(random_grid(rng), extent=250, window=(700, 10), note="extent 250 taken as 193")
 
 
+def sequence_set(script, rng):
+    """Fixes back to back with no reset between them, paced as in the engine:
+    cells at about one per three clocks from SRAM B, and long idle gaps
+    between frames. Windows move along one tile as a descent would."""
+    script.tiles[1] = smooth(rng, 1024, 30000)
+    script.tiles[0] = smooth(rng, 1024, 12000)
+    idle = 200000
+    slow = 37
+    first = planted(script, rng, 1, (300, 200), 100, 96, sub=(0.4, 0.3))
+    interior = dict(reason=correlator.FIX_VALID, flags=0)
+
+    script.frame(first, tile=1, window=(300, 200), extent=5, pace=slow, expect=dict(interior, u0=100, v0=96),
+                 note="first fix after reset, interior minimum")
+    script.frame(planted(script, rng, 1, (316, 208), 100, 95, sub=(0.7, 0.8)), tile=1, window=(316, 208),
+                 extent=5, gap=idle, pace=slow, expect=dict(interior, u0=101, v0=96),
+                 note="second fix, window moved by (16, 8)")
+    script.frame(planted(script, rng, 1, (332, 216), 99, 97, sub=(0.2, 0.4)), tile=1, window=(332, 216),
+                 extent=5, gap=idle, pace=slow, expect=dict(interior, u0=99, v0=97),
+                 note="third fix, window moved again")
+    script.frame(planted(script, rng, 1, (348, 224), 101, 96, sub=(0.6, 0.1)), tile=1, window=(348, 224),
+                 extent=3, gap=idle // 2, pace=slow, expect=dict(interior, u0=102, v0=96),
+                 note="extent 3, minimum in the middle row")
+    script.frame(planted(script, rng, 1, (364, 232), 95, 98), tile=1, window=(364, 232), extent=5,
+                 gap=idle, pace=slow, expect=dict(u0=95, v0=98, flags=correlator.BORDER),
+                 note="minimum on the last searched row")
+    script.frame(planted(script, rng, 1, (380, 240), 90, 95, sub=(0.3, 0.3)), tile=1, window=(380, 240),
+                 extent=5, gap=idle, pace=slow, expect=dict(interior, u0=90, v0=95),
+                 note="minimum next to the first searched row")
+    script.frame(planted(script, rng, 1, (396, 248), 1, 96, sub=(0.3, 0.4)), tile=1, window=(396, 248),
+                 extent=5, gap=idle, pace=slow, expect=dict(interior, u0=1, v0=96),
+                 note="minimum next to u = 0")
+    script.frame(planted(script, rng, 1, (412, 256), 192, 97), tile=1, window=(412, 256), extent=5,
+                 gap=idle, pace=slow, expect=dict(u0=192, v0=97, flags=correlator.BORDER),
+                 note="minimum at u = 192")
+
+    # fixes after frames that make none
+    script.frame(random_grid(rng, 0.3), tile=1, window=(428, 264), extent=5, gap=idle, pace=slow,
+                 expect=dict(reason=correlator.TOO_FEW_VALID), note="too few valid cells")
+    script.frame(planted(script, rng, 1, (444, 272), 96, 96, sub=(0.3, 0.9)), tile=1, window=(444, 272),
+                 extent=5, gap=idle, pace=slow, expect=dict(interior, u0=96, v0=97),
+                 note="fix after a frame with too few cells")
+    script.frame(random_grid(rng), tile=1, window=(460, 280), extent=5, gap=idle, pace=slow,
+                 abort=DEM_RESET_AFTER_GO, abort_at=20000, check_scores=False,
+                 expect=dict(reason=correlator.ABORTED), note="fix aborted by an sram a reset")
+    script.frame(planted(script, rng, 1, (476, 288), 97, 96, sub=(0.8, 0.6)), tile=1, window=(476, 288),
+                 extent=5, gap=idle, pace=slow, expect=dict(interior, u0=98, v0=97),
+                 note="fix after the aborted fix")
+    script.frame(random_grid(rng), table=False, tile=1, window=(492, 296), extent=5, gap=idle, pace=slow,
+                 expect=dict(reason=correlator.NO_TABLE), note="no pose table")
+
+    # other tile, larger extent, and back to back without a gap
+    script.frame(planted(script, rng, 0, (200, 600), 110, 85, sub=(0.4, 0.7)), tile=0, window=(200, 600),
+                 extent=41, gap=idle, pace=slow, expect=dict(interior, u0=110, v0=86),
+                 note="extent 41 in tile 0 after a frame without table")
+    script.frame(planted(script, rng, 0, (216, 608), 60, 96, sub=(0.1, 0.2)), tile=0, window=(216, 608),
+                 extent=5, pace=70, expect=dict(interior, u0=60, v0=96),
+                 note="extent 5 straight after the extent 41 fix")
+    script.frame(first, tile=1, window=(300, 200), extent=5, gap=idle, pace=slow,
+                 expect=dict(interior, u0=100, v0=96), note="the inputs of the first fix again")
+
+
 def peak_fit_set(out, rng):
     """Requests for the peak fit alone, with the flat case that a score map
     searched for its first smallest value cannot produce."""
@@ -299,7 +364,7 @@ def peak_fit_set(out, rng):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("set", choices=("short", "full", "peak_fit"))
+    parser.add_argument("set", choices=("short", "full", "sequence", "peak_fit"))
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -309,7 +374,7 @@ def main():
         peak_fit_set(args.out, rng)
         return
     script = Script(args.out, rng)
-    (short_set if args.set == "short" else full_set)(script, rng)
+    dict(short=short_set, full=full_set, sequence=sequence_set)[args.set](script, rng)
     script.write()
     print(f"{script.frames} frames, {script.score_words} scores to compare")
 

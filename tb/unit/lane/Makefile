@@ -38,15 +38,19 @@ $(CASES)/stamp: make_cases.py $(ROOT)/model/paita_model/line.py $(ROOT)/model/pa
 	touch $@
 
 $(BUILD)/obj_decoder/decoder_tb: decoder_tb.sv $(RTL)/lane/decoder_8b10b.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR_TB) $^ --top-module decoder_tb -Mdir $(BUILD)/obj_decoder -o decoder_tb >/dev/null
 
 $(BUILD)/obj_receiver/receiver_tb: receiver_tb.sv $(RTL)/lane/decoder_8b10b.sv $(RTL)/lane/lane_receiver.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR_TB) $^ --top-module receiver_tb -Mdir $(BUILD)/obj_receiver -o receiver_tb >/dev/null
 
 $(BUILD)/obj_merge/merge_tb: merge_tb.sv $(COMMON) $(RTL)/lane/lane_merge.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR_TB) $^ --top-module merge_tb -Mdir $(BUILD)/obj_merge -o merge_tb >/dev/null
 
 $(BUILD)/obj_monitor/clock_monitor_tb: clock_monitor_tb.sv $(COMMON) $(RTL)/lane/clock_monitor.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR_TB) $^ --top-module clock_monitor_tb -Mdir $(BUILD)/obj_monitor -o clock_monitor_tb >/dev/null
 
 decoder: $(BUILD)/obj_decoder/decoder_tb $(CASES)/stamp

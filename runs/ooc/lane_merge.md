@@ -64,3 +64,35 @@ run 3 showed the lane queue read as the worst path (185 MHz), which run 4
 removed.
 
 Hold timing was not checked in these runs.
+
+## Rerun with the registered FIFO flags
+
+The shared `async_fifo` now registers its full flag and keeps the write
+pointer one ahead in a register, as the trial above proposed. The merge was synthesized again from the working tree
+with the command above and placed with `--speed 8`, `lane_clk` at 213 MHz and
+`acc_clk` at 100 MHz.
+
+| Figure | Before the FIFO change | After |
+|---|---|---|
+| Fmax, lane_clk | 175.75 MHz | 269.47 MHz (target 213 MHz) |
+| Fmax, acc_clk | 268.17 MHz | 305.06 MHz (target 100 MHz) |
+| LUT4 (synthesis) | 497 | 504 |
+| TRELLIS_DPR16X4 | 126 | 126 |
+| TRELLIS_COMB (placed) | 1,355 | 1,362 |
+| TRELLIS_FF | 635 | 659 |
+
+The lane side still ends at the record FIFO's write enable, now one LUT level
+shorter:
+
+```
+clk-to-q   0.40   0.40  granted_valid
+routing    0.50   0.89
+logic      0.18   1.07  record_fifo.write_fire
+routing    1.06   2.13
+logic      0.18   2.31  write enable of the storage
+routing    1.13   3.44
+setup      0.27   3.71  record_fifo.storage WRE
+1.02 ns logic, 2.69 ns routing
+```
+
+The merge needed no change of its own. Hold timing was not checked.
