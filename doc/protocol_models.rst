@@ -45,13 +45,15 @@ Results
 =========================  ==========  ===========  ========
 Model                      States      Rules fired  Time
 =========================  ==========  ===========  ========
-``memory_order``           6,255,144   24,839,298   141 s
-``accumulator_pipeline``   1,418,288   11,475,296   98 s
+``memory_order``           6,255,144   24,839,298   138 s
+``accumulator_pipeline``   2,276,896   17,061,856   168 s
 =========================  ==========  ===========  ========
 
-Both verifiers ran with two threads. ``protocol/run.sh`` took 4 min 16 s for
-both, compiles included, and ``pytest tests/protocol`` took 7 min 27 s for its
-69 tests. The machine was shared with other builds during these runs.
+Both verifiers ran with two threads. ``protocol/run.sh`` took 5 min 21 s for
+both, compiles included, and ``pytest tests/protocol`` took 11 min 44 s for
+its 75 tests, all of which passed. The machine was shared with other builds
+during these runs, and the pipeline model's time is over half of its
+five-minute limit.
 
 The seeded-bad copies run with one thread, and rumur then explores breadth
 first, so every counterexample below is a shortest one.
@@ -142,7 +144,7 @@ Grid bank hand-off
 The banks part has two banks of two cells. A cell holds the number of returns
 written to it, modulo 3. The accumulator pipeline is three stages deep and the
 read-modify-write is one step in its last stage, because the pipeline model
-covers the merge. The design writes in its fourth stage, and the pipeline
+covers the merge. The design writes in its fifth stage, and the pipeline
 model checks the hand-off at that depth. Every acc clock may bring a return to the oldest open frame
 or to the next one, a frame close, and a finisher stall from SRAM B's
 backpressure. A return for a bank that is not open to its frame is dropped.
@@ -205,9 +207,11 @@ Pipeline model
 edge are an optional return (bank, cell, elevation), a close of the oldest
 frame and a finisher stall. Each bank is a block RAM whose port A reads, with
 the data one clock after the address and no output register, and whose port
-B writes. The read word is registered in the fabric before the merge uses it.
-A read issued at the edge where port B writes the same word returns an
-unknown word, and neither the merge nor the finisher may use it.
+B writes from a register. The read word is registered in the fabric before
+the merge uses it. Every write, of the accumulator or of the finisher, is
+loaded into the port B register of its bank at one edge and reaches the RAM
+at the next. A read issued at the edge where port B writes the same word
+returns an unknown word, and neither the merge nor the finisher may use it.
 
 =====  ====================================================================
 Stage  At the edge that ends it
@@ -215,33 +219,47 @@ Stage  At the edge that ends it
 A      the return's address is sampled by port A
 B      the read word arrives and is registered into C
 C      the merge. The old value is taken from stage D if D holds the same
-       bank and cell, else from stage E, else from stage F, else from the
-       registered read. The new value is registered into D.
-D      the word is written through port B
-E      holds the word written at the previous edge
-F      holds the word written two edges before, for one clock only
+       bank and cell, else from stage E, else from stage F, else from stage
+       G, else from the registered read. The new value is registered into D.
+D      the word is loaded into the port B register of its bank
+E      the port B register. The word is written through port B.
+F      holds the word written at the previous edge
+G      holds the word written two edges before, for one clock only
 =====  ====================================================================
 
-A return that follows another to the same cell by one, two or three clocks
-reads the RAM before that write, or at the edge of it, so it takes the word
-from stage D, E or F. From four clocks on the read is current. The design
-compares stage B with stages C, D and E and registers the choice. One clock
-later that choice names the same word as the model's comparison of stage C
-with stages D, E and F.
+A return that follows another to the same cell by one to four clocks reads
+the RAM before that write, or at the edge of it, so it takes the word from
+stage D, E, F or G. From five clocks on the read is current. The design
+compares stage B with stages C, D, E and F and registers the choice. One
+clock later that choice names the same word as the model's comparison of
+stage C with stages D, E, F and G.
 
 A cell is empty (count 0, sum 0), valid, or saturated (count 0, sum all ones).
 A return to a valid cell at the highest count saturates it, and a saturated
 cell stays saturated until cleared.
 
-The finisher takes the first closed bank once stages A, B and C hold no return
-of it. The write in stage D at that edge is the last one to the bank. From the
+The finisher takes the first closed bank once stages A to D hold no return of
+it. The write in stage E at that edge is the last one to the bank. From the
 next clock on, at every edge where it is not stalled, the finisher reads the
-next cell on port A and clears on port B the cell that it read at the
-previous such edge, taking that cell's word as it clears it. A stall holds the
-port A output. The bank is opened again at the edge of the last clear, and a
-return for it can enter stage A from the next clock on. The design makes its
+next cell on port A and loads into the port B register the clear of the cell
+that it read at the previous such edge, taking that cell's word as it does
+so. The clear reaches the RAM at the next edge, stalled or not. A stall holds
+the port A output. The bank is opened again at the edge that loads the last
+clear, and a return for it can enter stage A from the next clock on, so its
+read comes one clock after the last clear is written. The design makes its
 first read eight clocks later than the model, once the frame record has
 settled, so the model's first read is the earliest one.
+
+In the design port A reads on every clock, and the finisher keeps the word of
+its last read in a fabric register over a stall, which is what the model's
+held port A output stands for. Each of the five block columns of a bank has
+its own port A select register, which follows the finisher's ownership of the
+bank one clock late. The finisher's first read comes eight clocks after the
+hand-off and a return reaches port A two clocks after the release, so the
+delay is never seen. The model does not contain the select. The unit
+testbench checks on every clock that no return is read while a column
+selects the finisher, that no finisher read is made while a column selects
+stage A, and that the clear select of every column equals the clear.
 
 =====================  ==================  ==================================
 Item                   Model               Design
@@ -260,24 +278,32 @@ state, and every other cell carries its address only. The start states cover
 every cell, so every cell is checked in some run. A merge that takes another
 cell's data into the tracked cell is an error. The returns of the other cells
 carry no elevation, and their writes leave the pipeline after stage D,
-because only a write of the tracked cell can be merged into it. Without the
-last cut the model has 7,873,740 states, and its run with the liveness check
-was stopped at the five-minute limit.
+because only a write of the tracked cell can be merged into it and port
+ownership is checked in stage D. A return to the other bank is offered only
+at the tracked cell's address. A return to another address of that bank
+takes the same steps and can never meet the tracked cell in a merge, while
+the one at the tracked address is the return that a bank compare must tell
+apart. Without this last cut the model has 3,771,760 states and took 297 s,
+at the five-minute limit. Keeping the other cells' writes up to stage E as
+well gave about 7.7 million states, and that run was stopped in its liveness
+check after 4 min 43 s.
 
 Checks:
 
 ====================================================  ==============================================
 Check                                                 Property
 ====================================================  ==============================================
-idle grid equals the reference                        with stages A to D empty, the tracked cell
-                                                      equals the exact total of the returns sent to
-                                                      it, saturation applied to the total
+idle grid equals the reference                        with stages A to E and the finisher's clear
+                                                      register empty, the tracked cell equals the
+                                                      exact total of the returns sent to it,
+                                                      saturation applied to the total
 merge took the data of another cell                   the merge uses only the tracked cell's own word
 merge took a word read while port b wrote it          the merge never uses a read that met a write
                                                       of the same word
 finisher read differs from the reference              the finisher reads the exact total
 port a of a held bank used by the accumulator         the finisher has port A of its bank alone
-port b of a held bank used by the accumulator         the finisher has port B of its bank alone
+port b of a held bank used by the accumulator         no write of the accumulator is loaded into the
+                                                      port B register of the finisher's bank
 every closed bank is released (liveness)              from every state both banks can be open again
 ====================================================  ==============================================
 
@@ -288,8 +314,12 @@ What the pipeline model leaves out
 * The frame gate. Any open bank can receive a return, and a close always
   closes the oldest frame's bank.
 * Resets and the bank clear after them, which the message model covers.
-* Data of the cells other than the tracked one, and their writes after stage
-  D, as described above.
+* Data of the cells other than the tracked one, their writes after stage D,
+  and returns to the other bank at another address than the tracked one, as
+  described above.
+* The port A select registers of the block columns, which follow the
+  finisher's ownership of a bank one clock late. The unit testbench checks
+  them on every clock.
 * The finisher's wait for the frame record after the hand-off, and the divider
   and FIFO behind its read. A stall stands for every clock on which the pass
   waits.
@@ -334,17 +364,23 @@ them.
    finisher passes the cleared bank for it in its turn, so frames leave the
    finisher in close order and the bank returns to writing only after that.
 #. A return accepted in the clock of its frame's close belongs to that frame.
-   The finisher takes the bank once stages A, B and C hold no return of it,
-   and its first access can come one clock after the hand-off.
+   The finisher takes the bank once stages A to D hold no return of it, and
+   its first access can come one clock after the hand-off.
 #. The read of port A is registered before the merge, so the merge is in the
-   third stage and the write in the fourth.
+   third stage. Port B is driven only from registers, one set per block
+   column, so the merged word is loaded into them in the fourth stage and
+   written in the fifth.
 #. A block RAM read at the edge where the other port writes the same word is
-   taken to return an unknown word. The finisher therefore clears a cell one
-   advancing edge after its read, and the merge never uses such a read.
+   taken to return an unknown word. The finisher therefore loads the clear of
+   a cell one advancing edge after its read, and the merge never uses such a
+   read.
 #. The merge takes the old value from stage D first, then stage E, then stage
-   F, then the registered read, and compares both bank and cell. Stage F
-   holds a word only in the second clock after its write, and covers a return
-   that is read at the edge of that write.
+   F, then stage G, then the registered read, and compares both bank and
+   cell. Stage G holds a word only in the second clock after its write, and
+   covers a return that is read at the edge of that write.
+#. The bank is released at the edge that loads its last clear into the port B
+   register. That clear is written at the next edge, one clock before a
+   return of the next frame can be read.
 #. Saturation is decided on the merged old value, so a cell saturates on its
    4096th return however closely the returns follow each other.
 
@@ -426,12 +462,18 @@ appears in the last column at least once.
      - idle grid equals the reference
    * - ``no_f_bypass``
      - no bypass from stage F
+     - idle grid equals the reference
+   * - ``no_g_bypass``
+     - no bypass from stage G
      - merge took a word read while port b wrote it
    * - ``e_before_d``
      - stage E is tried before stage D
      - idle grid equals the reference
    * - ``f_before_e``
      - stage F is tried before stage E
+     - idle grid equals the reference
+   * - ``g_before_f``
+     - stage G is tried before stage F
      - idle grid equals the reference
    * - ``bank_not_compared``
      - the bypass compares the cell only
@@ -445,13 +487,16 @@ appears in the last column at least once.
    * - ``handoff_ignores_stage_c``
      - the hand-off ignores stage C
      - port b of a held bank used by the accumulator
+   * - ``handoff_ignores_stage_d``
+     - the hand-off ignores stage D
+     - finisher read differs from the reference
    * - ``return_accepted_for_held_bank``
      - returns are accepted for a finishing bank
      - port a of a held bank used by the accumulator
    * - ``finisher_clears_read_address``
-     - port B of the finisher clears the cell that port A reads at the same
+     - the finisher loads the clear of the cell that port A reads at the same
        edge
-     - finisher read differs from the reference
+     - idle grid equals the reference
    * - ``bank_never_released``
      - the finisher closes the bank again instead of releasing it
      - every closed bank is released (liveness)
@@ -467,6 +512,8 @@ In the pipeline cases a clock is an acc clock, and a return is a grid write
 (bank, cell, elevation) at the accumulator input. Cells 0 and 1 stand for any
 two cells of a bank, and elevations 1 and 2 for any two elevations. A close is
 the close of the oldest frame, and a stall holds the finisher for that clock.
+The design's finisher waits only on the cell FIFO, so the unit testbench
+replays a stall as an idle clock and stalls the cell stream at random instead.
 
 In the SRAM cases a ``sram clock`` step is one clock of the controller and the
 other steps are client actions that happen between two clocks. ``grant to``
@@ -493,6 +540,7 @@ the sum of both elevations. The counterexample tracked cell 0, 0.
    4      none     no     no
    5      none     no     no
    6      none     no     no
+   7      none     no     no
    =====  =======  =====  =====
 
 Case ``no_e_bypass``
@@ -511,14 +559,15 @@ sum of both elevations. The counterexample tracked cell 0, 0.
    5      none     no     no
    6      none     no     no
    7      none     no     no
+   8      none     no     no
    =====  =======  =====  =====
 
 Case ``no_f_bypass``
 ^^^^^^^^^^^^^^^^^^^^
 
-Two returns to one cell on clocks 1 and 4, so the second is read at the edge
-that writes the first. The cell ends with count 2 and the sum of both
-elevations. The counterexample tracked cell 0, 0.
+Two returns to one cell on clocks 1 and 4, so the second reads the RAM one
+clock before the first is written. The cell ends with count 2 and the sum of
+both elevations. The counterexample tracked cell 0, 0.
 
    =====  =======  =====  =====
    Clock  Return   Close  Stall
@@ -530,14 +579,36 @@ elevations. The counterexample tracked cell 0, 0.
    5      none     no     no
    6      none     no     no
    7      none     no     no
+   8      none     no     no
+   9      none     no     no
+   =====  =======  =====  =====
+
+Case ``no_g_bypass``
+^^^^^^^^^^^^^^^^^^^^
+
+Two returns to one cell on clocks 1 and 5, so the second is read at the edge
+that writes the first. The cell ends with count 2 and the sum of both
+elevations. The counterexample tracked cell 0, 0.
+
+   =====  =======  =====  =====
+   Clock  Return   Close  Stall
+   =====  =======  =====  =====
+   1      0, 0, 1  no     no
+   2      none     no     no
+   3      none     no     no
+   4      none     no     no
+   5      0, 0, 1  no     no
+   6      none     no     no
+   7      none     no     no
+   8      none     no     no
    =====  =======  =====  =====
 
 Case ``e_before_d``
 ^^^^^^^^^^^^^^^^^^^
 
 Three returns to one cell on consecutive clocks, so stages D and E hold the
-cell together. The cell ends with count 3. The counterexample tracked cell
-0, 0.
+cell together. The cell ends with count 3. The counterexample tracked cell 0,
+0.
 
    =====  =======  =====  =====
    Clock  Return   Close  Stall
@@ -549,6 +620,7 @@ cell together. The cell ends with count 3. The counterexample tracked cell
    5      none     no     no
    6      none     no     no
    7      none     no     no
+   8      none     no     no
    =====  =======  =====  =====
 
 Case ``f_before_e``
@@ -568,6 +640,28 @@ together. The cell ends with count 3. The counterexample tracked cell 0, 0.
    6      none     no     no
    7      none     no     no
    8      none     no     no
+   9      none     no     no
+   =====  =======  =====  =====
+
+Case ``g_before_f``
+^^^^^^^^^^^^^^^^^^^
+
+Returns to one cell on clocks 1, 2 and 5, so stages F and G hold the cell
+together. The cell ends with count 3. The counterexample tracked cell 0, 0.
+
+   =====  =======  =====  =====
+   Clock  Return   Close  Stall
+   =====  =======  =====  =====
+   1      0, 0, 1  no     no
+   2      0, 0, 1  no     no
+   3      none     no     no
+   4      none     no     no
+   5      0, 0, 1  no     no
+   6      none     no     no
+   7      none     no     no
+   8      none     no     no
+   9      none     no     no
+   10     none     no     no
    =====  =======  =====  =====
 
 Case ``bank_not_compared``
@@ -604,6 +698,7 @@ tracked cell 0, 0.
    6      none     no     no
    7      none     no     no
    8      none     no     no
+   9      none     no     no
    =====  =======  =====  =====
 
 Case ``handoff_ignores_stage_b``
@@ -640,6 +735,25 @@ cell 0, 0.
    5      none     no     no
    =====  =======  =====  =====
 
+Case ``handoff_ignores_stage_d``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A close three clocks after the frame's last return. The write of that return
+reaches the RAM before the finisher's first read. The counterexample tracked
+cell 0, 0.
+
+   =====  =======  =====  =====
+   Clock  Return   Close  Stall
+   =====  =======  =====  =====
+   1      0, 0, 1  no     no
+   2      none     no     no
+   3      none     no     no
+   4      none     yes    no
+   5      none     no     no
+   6      none     no     no
+   7      none     no     no
+   =====  =======  =====  =====
+
 Case ``return_accepted_for_held_bank``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -658,17 +772,22 @@ The counterexample tracked cell 0, 0.
 Case ``finisher_clears_read_address``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A pass over an empty bank. The finisher reads every cell as empty. The
-counterexample tracked cell 0, 1.
+A pass over a frame with one return, with the finisher stalled after the clear
+of the first cell is loaded. Each cell is cleared after its word is taken, and
+the bank is empty after the pass. The counterexample tracked cell 0, 0.
 
    =====  =======  =====  =====
    Clock  Return   Close  Stall
    =====  =======  =====  =====
-   1      none     yes    no
+   1      0, 0, 1  no     no
    2      none     no     no
    3      none     no     no
    4      none     no     no
-   5      none     no     no
+   5      none     yes    no
+   6      none     no     no
+   7      none     no     no
+   8      none     no     no
+   9      none     no     yes
    =====  =======  =====  =====
 
 Case ``bank_never_released``
@@ -682,11 +801,13 @@ cell is cleared. The counterexample tracked cell 1, 0.
    =====  =======  =====  =====
    1      1, 0, 2  no     no
    2      1, 0, 2  no     no
-   3      1, 0, 1  no     no
-   4      1, 0, 1  no     no
-   5      1, 0, 1  yes    no
-   6      none     no     no
-   7      none     yes    no
+   3      none     no     no
+   4      none     no     no
+   5      1, 0, 2  no     no
+   6      1, 1, 1  no     no
+   7      1, 1, 1  yes    no
+   8      none     no     no
+   9      1, 0, 1  yes    no
    =====  =======  =====  =====
 
 SRAM cases

@@ -329,7 +329,9 @@ elevation   ``(sum + (count >> 1)) / count`` (floor), zero if not valid
 
 The stream crosses to the core clock through a FIFO and feeds the hazard
 unit, the template capture and the grid archive in SRAM B. SRAM B's
-backpressure paces it. The bank is released when its last cell is cleared.
+backpressure paces it. The bank is released in the clock that issues the
+clear of its last cell. That clear is written one clock later, before a return
+of the next frame can reach the bank.
 
 Hazard map
 ----------

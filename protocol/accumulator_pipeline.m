@@ -41,7 +41,8 @@ type
 
 -- Data are kept for the one cell that the start state picks. Every other cell
 -- carries its address only, its returns carry no elevation, and its writes
--- are dropped after stage d because no later merge can use them.
+-- are dropped after stage d because no later merge can use them. The other
+-- bank gets returns at the tracked cell's address only.
 var
   tracked_bank: Bank;
   tracked_cell: Cell;
@@ -58,6 +59,7 @@ var
   stage_d: Write;
   stage_e: Write;
   stage_f: Write;
+  stage_g: Write;
 
   bank_state: array [Bank] of BankState;
   oldest: Bank;
@@ -65,6 +67,8 @@ var
   finish_cell: 0..CELL_COUNT;
   fetched_cell: Cell;
   fetched_data: Word;
+  clear_bank: Bank;
+  clear_cell: Cell;
 
 function Tracked(bank: Bank; cell: Cell): boolean;
 begin
@@ -87,9 +91,21 @@ begin
   return !isundefined(item.bank) & item.bank = bank;
 end;
 
+function Targets(write: Write; bank: Bank): boolean;
+begin
+  return !isundefined(write.bank) & write.bank = bank;
+end;
+
 function Matches(write: Write; item: LidarReturn): boolean;
 begin
   return !isundefined(write.bank) & write.bank = item.bank & write.cell = item.cell;
+end;
+
+-- port b registers of the banks, written at the coming edge
+function PortWrites(bank: Bank; cell: Cell): boolean;
+begin
+  return (!isundefined(stage_e.bank) & stage_e.bank = bank & stage_e.cell = cell) |
+         (!isundefined(clear_bank) & clear_bank = bank & clear_cell = cell);
 end;
 
 procedure Accumulate(var word: Word; elevation: Elevation);
@@ -125,7 +141,7 @@ var
   result: Write;
   advancing: boolean;
   clearing: boolean;
-  clear_cell: Cell;
+  clear_next: Cell;
   release: boolean;
 begin
   -- hand-off of the first closed bank, decided on the registered state
@@ -135,14 +151,15 @@ begin
     head := 1 - oldest;
   endif;
   handoff := isundefined(finish_bank) & bank_state[head] = CLOSED &
-             !Holds(stage_a, head) & !Holds(stage_b, head) & !Holds(stage_c, head);
+             !Holds(stage_a, head) & !Holds(stage_b, head) & !Holds(stage_c, head) &
+             !Targets(stage_d, head);
 
   -- the finisher owns both ports of its bank
   if !isundefined(finish_bank) then
     if Holds(stage_a, finish_bank) then
       error "port a of a held bank used by the accumulator";
     endif;
-    if !isundefined(stage_d.bank) & stage_d.bank = finish_bank then
+    if Targets(stage_d, finish_bank) then
       error "port b of a held bank used by the accumulator";
     endif;
   endif;
@@ -158,6 +175,8 @@ begin
       old := stage_e.word;
     elsif Matches(stage_f, stage_c) then
       old := stage_f.word;
+    elsif Matches(stage_g, stage_c) then
+      old := stage_g.word;
     else
       old := read_data;
       collided := !isundefined(read_collided);
@@ -189,17 +208,18 @@ begin
   undefine port_data;
   undefine port_collided;
   if !isundefined(stage_a.bank) & Tracked(stage_a.bank, stage_a.cell) then
-    if Matches(stage_d, stage_a) then
+    if PortWrites(stage_a.bank, stage_a.cell) then
       port_collided := true;
     else
       port_data := ram[stage_a.bank][stage_a.cell];
     endif;
   endif;
 
-  -- finisher, each cell read on port a and cleared on port b an advancing edge later
+  -- finisher, each cell read on port a and its clear loaded into the port b
+  -- register an advancing edge later, to be written at the edge after that
   release := false;
   if clearing then
-    clear_cell := fetched_cell;
+    clear_next := fetched_cell;
     if Tracked(finish_bank, fetched_cell) then
       if !Agrees(fetched_data, reference) then
         error "finisher read differs from the reference";
@@ -213,26 +233,35 @@ begin
     undefine fetched_data;
     undefine fetched_cell;
     if finish_cell < CELL_COUNT then
-      if Tracked(finish_bank, finish_cell) & !(clearing & clear_cell = finish_cell) then
+      if Tracked(finish_bank, finish_cell) & !PortWrites(finish_bank, finish_cell) then
         fetched_data := ram[finish_bank][finish_cell];
       endif;
       fetched_cell := finish_cell;
       finish_cell := finish_cell + 1;
     endif;
-    if clearing & Tracked(finish_bank, clear_cell) then
-      ram[finish_bank][clear_cell].count := 0;
-      ram[finish_bank][clear_cell].sum := 0;
-    endif;
   endif;
 
-  -- port b write of stage d
-  if !isundefined(stage_d.bank) then
-    if Tracked(stage_d.bank, stage_d.cell) then
-      ram[stage_d.bank][stage_d.cell] := stage_d.word;
+  -- port b writes of the registers loaded at the previous edge
+  if !isundefined(stage_e.bank) then
+    if Tracked(stage_e.bank, stage_e.cell) then
+      ram[stage_e.bank][stage_e.cell] := stage_e.word;
     endif;
+  endif;
+  if !isundefined(clear_bank) then
+    if Tracked(clear_bank, clear_cell) then
+      ram[clear_bank][clear_cell].count := 0;
+      ram[clear_bank][clear_cell].sum := 0;
+    endif;
+  endif;
+  undefine clear_bank;
+  undefine clear_cell;
+  if clearing then
+    clear_bank := finish_bank;
+    clear_cell := clear_next;
   endif;
 
   -- pipeline registers
+  stage_g := stage_f;
   stage_f := stage_e;
   stage_e := stage_d;
   if !isundefined(stage_d.bank) & !Tracked(stage_d.bank, stage_d.cell) then
@@ -280,6 +309,9 @@ ruleset bank: Bank; cell: Cell do
     undefine stage_d;
     undefine stage_e;
     undefine stage_f;
+    undefine stage_g;
+    undefine clear_bank;
+    undefine clear_cell;
     for other: Bank do
       bank_state[other] := OPEN;
     endfor;
@@ -303,6 +335,7 @@ ruleset stall: boolean; close: boolean do
   ruleset bank: Bank; cell: Cell; elevation: Elevation do
     rule "return"
       bank_state[bank] = OPEN & (Tracked(bank, cell) | elevation = 1) &
+      (bank = tracked_bank | cell = tracked_cell) &
       (!stall | !isundefined(finish_bank)) & (!close | bank_state[oldest] = OPEN)
     ==>
     begin
@@ -319,7 +352,8 @@ end;
 
 invariant "idle grid equals the reference"
   !isundefined(stage_a.bank) | !isundefined(stage_b.bank) | !isundefined(stage_c.bank) |
-  !isundefined(stage_d.bank) | Agrees(ram[tracked_bank][tracked_cell], reference);
+  !isundefined(stage_d.bank) | !isundefined(stage_e.bank) | !isundefined(clear_bank) |
+  Agrees(ram[tracked_bank][tracked_cell], reference);
 
 liveness "every closed bank is released"
   bank_state[0] = OPEN & bank_state[1] = OPEN;

@@ -45,6 +45,8 @@ module grid_accumulator (
     localparam logic [27:0] SUM_SATURATED = '1;
     localparam int RECORD_SETTLE = 8;
     localparam int QUOTIENT_BITS = 16;
+    localparam int COLUMNS = 5;
+    localparam int COLUMN_BITS = 40 / COLUMNS;
 
     // an empty cell has sum 0, so a zero count with any sum bit set is saturated
     function automatic logic [39:0] accumulate(input logic [39:0] word, input logic [15:0] elevation);
@@ -57,13 +59,15 @@ module grid_accumulator (
     logic        clearing;
     logic [12:0] clear_cell;
 
+    wire clearing_next = clearing && clear_cell != 13'h1FFF;
+
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             clearing <= 1'b1;
             clear_cell <= '0;
         end else if (clearing) begin
             clear_cell <= clear_cell + 13'd1;
-            if (clear_cell == 13'h1FFF) clearing <= 1'b0;
+            clearing <= clearing_next;
         end
     end
 
@@ -83,7 +87,7 @@ module grid_accumulator (
     logic [13:0] stage_c_cell;
     logic [15:0] stage_c_elevation;
     logic [39:0] stage_c_read;
-    logic [3:0]  stage_c_source;
+    logic [4:0]  stage_c_source;
     logic        stage_d_valid;
     logic        stage_d_bank;
     logic [13:0] stage_d_cell;
@@ -92,17 +96,22 @@ module grid_accumulator (
     logic        stage_e_bank;
     logic [13:0] stage_e_cell;
     logic [39:0] stage_e_word;
+    logic        stage_f_valid;
+    logic        stage_f_bank;
+    logic [13:0] stage_f_cell;
     logic [39:0] stage_f_word;
+    logic [39:0] stage_g_word;
 
     logic [1:0][39:0] port_a_data;
 
-    // old word from stage d, e or f, else the registered read
+    // old word from stage d, e, f or g, else the registered read
     logic [39:0] merge_old;
 
     always_comb begin
         for (int i = 0; i < 40; i++) begin
             merge_old[i] = (stage_c_source[0] && stage_d_word[i]) || (stage_c_source[1] && stage_e_word[i]) ||
-                           (stage_c_source[2] && stage_f_word[i]) || (stage_c_source[3] && stage_c_read[i]);
+                           (stage_c_source[2] && stage_f_word[i]) || (stage_c_source[3] && stage_g_word[i]) ||
+                           (stage_c_source[4] && stage_c_read[i]);
         end
     end
 
@@ -117,6 +126,7 @@ module grid_accumulator (
     wire b_meets_c = same_cell(stage_b_valid, stage_b_bank, stage_b_cell, stage_c_valid, stage_c_bank, stage_c_cell);
     wire b_meets_d = same_cell(stage_b_valid, stage_b_bank, stage_b_cell, stage_d_valid, stage_d_bank, stage_d_cell);
     wire b_meets_e = same_cell(stage_b_valid, stage_b_bank, stage_b_cell, stage_e_valid, stage_e_bank, stage_e_cell);
+    wire b_meets_f = same_cell(stage_b_valid, stage_b_bank, stage_b_cell, stage_f_valid, stage_f_bank, stage_f_cell);
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -142,7 +152,11 @@ module grid_accumulator (
             stage_e_bank <= 1'b0;
             stage_e_cell <= '0;
             stage_e_word <= '0;
+            stage_f_valid <= 1'b0;
+            stage_f_bank <= 1'b0;
+            stage_f_cell <= '0;
             stage_f_word <= '0;
+            stage_g_word <= '0;
         end else begin
             stage_a_valid <= write_valid && !clearing;
             stage_a_bank <= write_bank;
@@ -162,8 +176,9 @@ module grid_accumulator (
             // The block RAM output is registered before the merge and the source is
             // chosen here, a clock early, so the merge loop is one mux and the add.
             stage_c_read <= port_a_data[stage_b_bank];
-            stage_c_source <= {!b_meets_c && !b_meets_d && !b_meets_e, !b_meets_c && !b_meets_d && b_meets_e,
-                               !b_meets_c && b_meets_d, b_meets_c};
+            stage_c_source <= {!b_meets_c && !b_meets_d && !b_meets_e && !b_meets_f,
+                               !b_meets_c && !b_meets_d && !b_meets_e && b_meets_f,
+                               !b_meets_c && !b_meets_d && b_meets_e, !b_meets_c && b_meets_d, b_meets_c};
 
             stage_d_valid <= stage_c_valid;
             stage_d_bank <= stage_c_bank;
@@ -175,7 +190,12 @@ module grid_accumulator (
             stage_e_cell <= stage_d_cell;
             stage_e_word <= stage_d_word;
 
+            stage_f_valid <= stage_e_valid;
+            stage_f_bank <= stage_e_bank;
+            stage_f_cell <= stage_e_cell;
             stage_f_word <= stage_e_word;
+
+            stage_g_word <= stage_f_word;
         end
     end
 
@@ -236,7 +256,7 @@ module grid_accumulator (
     logic [1:0][31:0] geometry_drops;
     logic [1:0]       saturated_seen;
 
-    // hand-off once stages a, b and c and the geometry hold no return of the bank
+    // hand-off once stages a to d and the geometry hold no return of the bank
     logic        passing;
     logic        pass_bank;
     logic        request;
@@ -250,7 +270,7 @@ module grid_accumulator (
     wire handoff = (queue_count != 3'd0) && !passing && !clearing && !stream_reset && !request &&
                    !record_written && !acknowledge_seen && !geometry_busy[head_bank] &&
                    !(stage_a_valid && stage_a_bank == head_bank) && !(stage_b_valid && stage_b_bank == head_bank) &&
-                   !(stage_c_valid && stage_c_bank == head_bank);
+                   !(stage_c_valid && stage_c_bank == head_bank) && !(stage_d_valid && stage_d_bank == head_bank);
 
     sync_bits #(.WIDTH(1), .STAGES(2)) acknowledge_sync (
         .clk(clk), .reset(stream_reset), .data_in(frame_acknowledge), .data_out(acknowledge_seen)
@@ -313,12 +333,14 @@ module grid_accumulator (
         end
     end
 
-    // finisher pass, raster order on port a, each cell cleared on port b a clock after its read
+    // finisher pass, raster order on port a, each cell cleared on port b an advancing clock after its read
     logic        fifo_ready;
     logic        finished_valid;
     logic [17:0] finished_word;
     logic        fetched_valid;
     logic [13:0] fetched_cell;
+    logic        read_issued;
+    logic [39:0] read_held;
     logic        loaded_valid;
     logic [39:0] loaded_word;
 
@@ -333,6 +355,8 @@ module grid_accumulator (
             read_cell <= '0;
             fetched_valid <= 1'b0;
             fetched_cell <= '0;
+            read_issued <= 1'b0;
+            read_held <= '0;
             loaded_valid <= 1'b0;
             loaded_word <= '0;
         end else begin
@@ -345,11 +369,17 @@ module grid_accumulator (
                 settle <= settle - 4'd1;
             end
             if (issue) read_cell <= read_cell + 15'd1;
+
+            // Port A reads on every clock, so its output is good only in the clock
+            // after a read. The word is kept here for a stall that follows.
+            read_issued <= issue;
+            if (read_issued) read_held <= port_a_data[pass_bank];
+
             if (advance) begin
                 fetched_valid <= issue;
                 fetched_cell <= read_cell[13:0];
                 loaded_valid <= fetched_valid;
-                loaded_word <= port_a_data[pass_bank];
+                loaded_word <= read_issued ? port_a_data[pass_bank] : read_held;
             end
             if (release_bank) passing <= 1'b0;
         end
@@ -434,29 +464,68 @@ module grid_accumulator (
         .read_data(cell_data)
     );
 
-    // two banks of 16,384 x 40, port a writing only in the clear after reset
+    // Two banks of 16,384 x 40, each in five columns of eight blocks. Every
+    // column has its own select and port b registers, so no net into a block
+    // RAM reaches more than one column, and port b is driven from registers only.
+    logic [1:0] finishing;
+    logic       clear_advance;
+
+    assign clear_advance = advance && fetched_valid;
+
     for (genvar b = 0; b < 2; b++) begin : banks
-        // no_rw_check lets the memory map to block RAM. A read at the edge of a
-        // port b write to the same word is never used, because stage f bypasses
-        // it and the finisher clears a cell a clock after its read.
-        (* no_rw_check *) logic [39:0] memory [16384];
+        assign finishing[b] = passing && pass_bank == b[0];
 
-        wire        finishing = passing && pass_bank == b[0];
-        wire        a_enable = clearing || (finishing ? issue : (stage_a_valid && stage_a_bank == b[0]));
-        wire [13:0] a_address = clearing ? {1'b0, clear_cell} : finishing ? read_cell[13:0] : stage_a_cell;
-        wire        b_enable = clearing || (finishing ? (advance && fetched_valid) : (stage_d_valid && stage_d_bank == b[0]));
-        wire [13:0] b_address = clearing ? {1'b1, clear_cell} : finishing ? fetched_cell : stage_d_cell;
-        wire [39:0] b_data = (clearing || finishing) ? 40'd0 : stage_d_word;
+        for (genvar c = 0; c < COLUMNS; c++) begin : columns
+            // no_rw_check lets the memory map to block RAM. A port a read at the
+            // edge of a port b write to the same word is never used, because stage
+            // g bypasses it and the finisher clears a cell after its read.
+            (* no_rw_check *) logic [COLUMN_BITS-1:0] memory [16384];
 
-        always_ff @(posedge clk) begin
-            if (a_enable) begin
-                if (clearing) memory[a_address] <= '0;
-                port_a_data[b] <= memory[a_address];
+            // port a, the clear after reset, the finisher or stage a
+            logic        a_clearing;
+            logic        a_finishing;
+            logic [13:0] a_address;
+
+            // The finisher select follows the pass a clock late. Its first read
+            // comes RECORD_SETTLE clocks after the hand-off, and a return reaches
+            // port a no earlier than the second clock after the release.
+            (* keep *) always_ff @(posedge clk or posedge reset) begin
+                if (reset) begin
+                    a_clearing <= 1'b1;
+                    a_finishing <= 1'b0;
+                end else begin
+                    a_clearing <= clearing_next;
+                    a_finishing <= finishing[b];
+                end
             end
-        end
 
-        always_ff @(posedge clk) begin
-            if (b_enable) memory[b_address] <= b_data;
+            assign a_address = a_clearing ? {1'b0, clear_cell} : a_finishing ? read_cell[13:0] : stage_a_cell;
+
+            always_ff @(posedge clk) begin
+                if (a_clearing) memory[a_address] <= '0;
+                port_a_data[b][c * COLUMN_BITS +: COLUMN_BITS] <= memory[a_address];
+            end
+
+            // port b register, loaded from the clear, the finisher or stage d
+            logic                   b_enable;
+            logic [13:0]            b_address;
+            logic [COLUMN_BITS-1:0] b_data;
+
+            (* keep *) always_ff @(posedge clk or posedge reset) begin
+                if (reset) begin
+                    b_enable <= 1'b0;
+                    b_address <= '0;
+                    b_data <= '0;
+                end else begin
+                    b_enable <= clearing || (finishing[b] ? clear_advance : stage_d_valid && stage_d_bank == b[0]);
+                    b_address <= clearing ? {1'b1, clear_cell} : finishing[b] ? fetched_cell : stage_d_cell;
+                    b_data <= (clearing || finishing[b]) ? '0 : stage_d_word[c * COLUMN_BITS +: COLUMN_BITS];
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (b_enable) memory[b_address] <= b_data;
+            end
         end
     end
 

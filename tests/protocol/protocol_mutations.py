@@ -137,6 +137,11 @@ MUTATIONS = [
         "no_f_bypass", "accumulator_pipeline",
         "elsif Matches(stage_f, stage_c) then",
         "elsif false then",
+        'invariant "idle grid equals the reference" failed'),
+    Mutation(
+        "no_g_bypass", "accumulator_pipeline",
+        "elsif Matches(stage_g, stage_c) then",
+        "elsif false then",
         "merge took a word read while port b wrote it"),
     Mutation(
         "e_before_d", "accumulator_pipeline",
@@ -153,6 +158,13 @@ MUTATIONS = [
         "    elsif Matches(stage_e, stage_c) then\n      old := stage_e.word;",
         'invariant "idle grid equals the reference" failed'),
     Mutation(
+        "g_before_f", "accumulator_pipeline",
+        "    elsif Matches(stage_f, stage_c) then\n      old := stage_f.word;\n"
+        "    elsif Matches(stage_g, stage_c) then\n      old := stage_g.word;",
+        "    elsif Matches(stage_g, stage_c) then\n      old := stage_g.word;\n"
+        "    elsif Matches(stage_f, stage_c) then\n      old := stage_f.word;",
+        'invariant "idle grid equals the reference" failed'),
+    Mutation(
         "bank_not_compared", "accumulator_pipeline",
         "write.bank = item.bank & write.cell = item.cell;",
         "write.cell = item.cell;",
@@ -164,14 +176,19 @@ MUTATIONS = [
         'invariant "idle grid equals the reference" failed'),
     Mutation(
         "handoff_ignores_stage_b", "accumulator_pipeline",
-        "!Holds(stage_a, head) & !Holds(stage_b, head) & !Holds(stage_c, head);",
-        "!Holds(stage_a, head) & !Holds(stage_c, head);",
+        "!Holds(stage_a, head) & !Holds(stage_b, head) & !Holds(stage_c, head) &",
+        "!Holds(stage_a, head) & !Holds(stage_c, head) &",
         "port b of a held bank used by the accumulator"),
     Mutation(
         "handoff_ignores_stage_c", "accumulator_pipeline",
-        "!Holds(stage_a, head) & !Holds(stage_b, head) & !Holds(stage_c, head);",
-        "!Holds(stage_a, head) & !Holds(stage_b, head);",
+        "!Holds(stage_a, head) & !Holds(stage_b, head) & !Holds(stage_c, head) &",
+        "!Holds(stage_a, head) & !Holds(stage_b, head) &",
         "port b of a held bank used by the accumulator"),
+    Mutation(
+        "handoff_ignores_stage_d", "accumulator_pipeline",
+        "!Holds(stage_c, head) &\n             !Targets(stage_d, head);",
+        "!Holds(stage_c, head);",
+        "finisher read differs from the reference"),
     Mutation(
         "return_accepted_for_held_bank", "accumulator_pipeline",
         "      bank_state[bank] = OPEN & (Tracked(bank, cell) | elevation = 1) &\n",
@@ -179,9 +196,9 @@ MUTATIONS = [
         "port a of a held bank used by the accumulator"),
     Mutation(
         "finisher_clears_read_address", "accumulator_pipeline",
-        "    clear_cell := fetched_cell;",
-        "    clear_cell := finish_cell % CELL_COUNT;",
-        "finisher read differs from the reference"),
+        "    clear_next := fetched_cell;",
+        "    clear_next := finish_cell % CELL_COUNT;",
+        'invariant "idle grid equals the reference" failed'),
     Mutation(
         "bank_never_released", "accumulator_pipeline",
         "    bank_state[finish_bank] := OPEN;",

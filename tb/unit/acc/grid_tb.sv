@@ -54,6 +54,30 @@ module grid_tb;
     assign geometry_busy = {(write_valid && write_bank) || (geometry_drop && geometry_drop_bank),
                             (write_valid && !write_bank) || (geometry_drop && !geometry_drop_bank)};
 
+    // The port a select of each block column follows the finisher a clock
+    // late. A return must never find it on the finisher, and a finisher read
+    // must never find it on the accumulator.
+    int select_errors = 0;
+
+    for (genvar b = 0; b < 2; b++) begin : select_check
+        for (genvar c = 0; c < 5; c++) begin : column
+            always @(posedge clk) begin
+                if (!reset && dut.banks[b].columns[c].a_clearing != dut.clearing) begin
+                    if (select_errors < 10) $display("error: bank %0d column %0d clear select differs from the clear", b, c);
+                    select_errors++;
+                end
+                if (!reset && dut.stage_a_valid && dut.stage_a_bank == b[0] && dut.banks[b].columns[c].a_finishing) begin
+                    if (select_errors < 10) $display("error: return to bank %0d read while column %0d selects the finisher", b, c);
+                    select_errors++;
+                end
+                if (!reset && dut.issue && dut.pass_bank == b[0] && !dut.banks[b].columns[c].a_finishing) begin
+                    if (select_errors < 10) $display("error: finisher read of bank %0d while column %0d selects stage a", b, c);
+                    select_errors++;
+                end
+            end
+        end
+    end
+
     // expected frames
     typedef struct {
         longint header [9];
@@ -368,6 +392,7 @@ module grid_tb;
             $display("error: %0d scenarios and %0d frames checked", scenarios, frames_checked);
             errors++;
         end
+        errors += select_errors;
         if (errors != 0) begin
             $display("FAIL: grid, %0d errors", errors);
             $fatal(1);

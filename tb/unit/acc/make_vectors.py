@@ -589,13 +589,15 @@ class GridStream:
         elevation = (20000 + (cell % 128) * 37 + (cell // 128) * 11 + rng.integers(-400, 400, returns)) & 0xFFFF
         elevation[rng.random(returns) < 0.01] = rng.choice([0, 0xFFFF], int(np.count_nonzero(rng.random(returns) < 0.01)) or 1)[0]
         order = [(int(c), int(z)) for c, z in zip(cell, elevation)]
-        # one cell hit on consecutive clocks, one apart and two apart
+        # one cell hit on consecutive clocks, then two, three, four and five clocks apart
         for _ in range(patterns):
             target = int(rng.integers(0, grid.CELLS))
             other = int(rng.integers(0, grid.CELLS))
             where = int(rng.integers(0, len(order) + 1))
             run = [(target, int(rng.integers(0, 65536))) for _ in range(int(rng.integers(2, 6)))]
             run += [(target, 65535), (other, 1), (target, 65535), (other, 2), (other, 3), (target, 7)]
+            run += [(other, 4), (other, 5), (other, 6), (target, 9)]
+            run += [(other, 8), (other, 9), (other, 10), (other, 11), (target, 11)]
             order[where:where] = run
         for target, count in list(hot) + [(c, 4096 + int(rng.integers(0, 200))) for c in saturate]:
             where = int(rng.integers(0, len(order) + 1))
@@ -684,8 +686,11 @@ def protocol_cases(path=PROTOCOL_DOC):
             if not match:
                 raise ValueError(f"case {name}: unparsed row {row!r}")
             ret = None if match.group(2) == "none" else tuple(int(v) for v in match.group(2).split(", "))
+            # The finisher here waits only on the cell FIFO, so a stall at one
+            # given clock cannot be forced. It is replayed as an idle clock, and
+            # the core side stalls the stream at random instead.
             if match.group(4) == "yes":
-                raise ValueError(f"case {name}: a finisher stall at one given clock is not replayed")
+                case.setdefault("stalls", []).append(int(match.group(1)))
             case["steps"].append(dict(write=("bank", ret) if ret else None, close=match.group(3) == "yes"))
         else:
             match = re.match(r"^(\d+)(?:-(\d+))?\s+(.*)$", row)
@@ -824,6 +829,8 @@ def grid_vectors(out, seed):
         stream.output += lines
         stream.output.append("end")
         print(f"grid case {case['name']}: {len(lines)} clocks, frames {[n for n, _ in frames]}")
+        if case.get("stalls"):
+            print(f"grid case {case['name']}: finisher stall on clocks {case['stalls']} replayed as idle clocks")
     (out / "grid.txt").write_text("\n".join(stream.output) + "\n")
     for item in stream.summary:
         print(f"grid frame {item}")

@@ -64,3 +64,10 @@ accepted and dropped counts, the six lanes' close comparisons for two frames
 and the three pose slot headers take most of it.
 
 Hold timing was not checked in these runs.
+
+## Rerun at grade 8
+
+The source has not changed since these runs. It was synthesized again at
+commit 9e42db4 with the commands above and placed with `--speed 8`. Fmax
+was 151.63 MHz and every cell count matched the table, so the figures above
+still stand. Hold timing was not checked.

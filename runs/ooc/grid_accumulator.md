@@ -6,15 +6,104 @@ at 150 MHz. Placement is timed at speed grade 8, the grade of the part and of
 the top-level flow.
 
 ```
-yosys -p "read_slang rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/acc/grid_accumulator.sv --top grid_accumulator; synth_ecp5 -nowidelut -top grid_accumulator -json build/accpipe/ooc/after/grid_accumulator.json"
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/accpipe/ooc/after/grid_accumulator.json --out-of-context --placer static --pre-pack build/accpipe/ooc/clocks_grid.py --report build/accpipe/ooc/after/report_8.json --timing-allow-fail
+yosys -p "read_slang rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv rtl/acc/grid_accumulator.sv --top grid_accumulator; synth_ecp5 -nowidelut -top grid_accumulator -json $OUT/grid_accumulator.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $OUT/grid_accumulator.json --out-of-context --placer static --pre-pack $OUT/clocks_grid.py --report $OUT/report_8.json --timing-allow-fail
 ```
 
 `clocks_grid.py` holds `ctx.addClock("clk", 100)` and
-`ctx.addClock("core_clk", 150)`. Yosys 0.69 and nextpnr-0.11.1 were used. The
-same netlist was also placed without `--speed`, at nextpnr's default grade.
-The before column is the previous source of this unit, synthesized and placed
-with the same commands.
+`ctx.addClock("core_clk", 150)`. Yosys 0.69 and nextpnr-0.11.1 were used,
+and `$OUT` is a build folder outside the checkout.
+
+## Port B register stage
+
+Place and route of the whole design missed the acc clock on both seeds of
+run 4 (`runs/pnr/README.md`), with the same worst path each time:
+
+```
+acc   grid.pass_bank -> b_address mux -> banks[1].memory     15.33 ns, 9.33 ns on the last net
+```
+
+Each bank was one 16,384 x 40 memory, mapped to 40 DP16KD of 16,384 x 1. The
+port B address, enable and data were selected between the clear after reset,
+the finisher and stage D by LUTs, and each address LUT drove the same pin of
+all 40 blocks of its bank across the die. Port A had the same structure,
+with the finisher's read enable (which depends on the FIFO's ready) on every
+block's CEA.
+
+Every bank is now built from five columns of eight blocks (16,384 x 8 each).
+Port B of every column takes its address, enable and data from its own
+registers, loaded from the same select as before, so the accumulator's
+write and the finisher's clear reach the RAM one clock later. The merge
+therefore gained a fourth bypass (stage G), and the hand-off also waits for
+stage D. Port A of every column reads on every clock. Its address is chosen
+by a LUT beside the column from two select registers of its own, the clear
+select and a finisher select that follows the pass one clock late. The
+finisher keeps the word of its last read in a fabric register over a stall,
+because the block output no longer holds. The column registers are marked
+`keep`, so synthesis does not merge them. The pipeline model was changed and checked
+before the RTL (Pipeline model section of the protocol models document,
+2,276,896 states in 168 s), and the unit testbench checks the delayed port A
+select on every clock. That check failed as it should on a copy whose
+finisher select ignored the bank. `tb/unit/acc` (lint, geometry, gate, grid
+and chain) passed before the change and after it. After it, grid replayed 27
+scenarios with 45 frames, among them every pipeline and bank case of the
+protocol models document, on vector seeds 1 and 2.
+
+The nets into the block RAM pins, counted in the synthesized JSON netlist by
+driver type and number of DP16KD loads (a short Python count, not kept):
+
+| Pins | Before | After |
+|---|---|---|
+| port B address (ADB) | 28 nets from LUT4, 40 blocks each | 140 nets from TRELLIS_FF, 8 blocks each |
+| port B write enable (WEB) | 2 nets from LUT4, 40 blocks each | 10 nets from TRELLIS_FF, 8 blocks each |
+| port B data (DIB) | 80 nets from LUT4, 1 block each | 80 nets from TRELLIS_FF, 1 block each |
+| port A address (ADA) | 28 nets from LUT4, 40 blocks each | 140 nets from LUT4, 8 blocks each |
+| port A enable (CEA) | 2 nets from LUT4, 40 blocks each | tied high |
+| port A write enable (WEA) | 1 net from TRELLIS_FF, 80 blocks | 10 nets from TRELLIS_FF, 8 blocks each |
+
+| Figure | Before | After |
+|---|---|---|
+| Fmax, clk, `--speed 8` | 136.63 MHz | 121.82 MHz, passes 100 MHz |
+| Fmax, core_clk, `--speed 8` | 338.41 MHz | 318.57 MHz |
+| LUT4 (synthesis) | 1,652 | 1,916 |
+| CCU2C (synthesis) | 231 | 231 |
+| TRELLIS_COMB (placed) | 2,284 | 2,548 |
+| TRELLIS_FF | 1,840 | 2,188 |
+| DP16KD | 80, each 16,384 x 1 | 80, each 16,384 x 1 |
+| TRELLIS_DPR16X4 | 10, the FIFO storage | 10 |
+
+The before column is commit 9e42db4's source, placed again with the same
+commands, and it reproduced the earlier figure. Out of context the die is
+nearly empty and the 40 blocks of a bank sit close together, so the port B
+address was never the worst path here. What the change removes is the LUT
+between the finisher's select and a net that spans a bank. The worst path
+after the change is the finisher's read, which now passes the bank select and
+the hold select:
+
+```
+clk-to-q   4.10   4.10  banks[1].columns[2].memory.0.7.DOA0   (DP16KD)
+routing    3.04   7.14  port_a_data[63]
+logic      0.18   7.32  bank select
+routing    0.32   7.64
+logic      0.18   7.82  held word or block output
+routing    0.39   8.21
+setup      0.00   8.21  loaded_word
+4.46 ns logic, 3.75 ns routing
+```
+
+The whole design has no routed figure with this change, so its acc clock
+figure is still that of run 4. One place and route was started from commit
+651815d with this change, seed 1 and the options of `flow/pnr.sh`, on a
+machine shared with four other nextpnr jobs. Its placement estimate put the
+acc clock at 75.41 MHz against 75 MHz. Router2 still had 4,622 overused wires
+after 20 iterations and 46 minutes, rising again, and the run was stopped, so
+it gives no timing result. Hold timing was not checked.
+
+## Registered port A read
+
+The run before the port B change, with the same commands. Its before column
+is the source before the read register, and the same netlist was also placed
+without `--speed`, at nextpnr's default grade.
 
 | Figure | Before | After |
 |---|---|---|
@@ -34,7 +123,7 @@ A second placement of the after netlist at grade 8 gave the same 136.63 MHz.
 Earlier runs of the previous pipeline gave 70.67 MHz at the default grade and
 90.88 MHz at grade 8, from a netlist of 1,577 LUT4 and 1,690 flip-flops.
 
-## Cause
+### Cause
 
 The previous pipeline read port A with the data one clock after the address
 and no output register, and merged in the same clock. At grade 8 the block
@@ -51,7 +140,7 @@ logic      0.18  10.81
 setup      0.00  10.93  stage_c_word
 ```
 
-## Fix
+### Fix
 
 The port A word is now registered in the fabric (`stage_c_read`) and the merge
 moved to stage C, with the write in stage D. A registered read misses one
@@ -74,7 +163,7 @@ the same kind of bank select (5.61 ns clock to output, 3.98 ns routing,
 9.96 ns in all). A read register per bank would remove the select from both
 paths if more margin is needed.
 
-## What was tried
+### What was tried
 
 | Run | Change | clk | core_clk |
 |---|---|---|---|

@@ -59,3 +59,10 @@ runs from a register to a register.
 | 4 | multiplier operands registered | 120.88 MHz |
 
 Hold timing was not checked in these runs.
+
+## Rerun at grade 8
+
+The source has not changed since these runs. It was synthesized again at
+commit 9e42db4 with the commands above and placed with `--speed 8`. Fmax
+was 156.81 MHz and every cell count matched the table, so the figures above
+still stand. Hold timing was not checked.
