@@ -260,8 +260,8 @@ Test           Reset                         Exact frames              Frames hi
 reset_lane     CONTROL bit 8, frame 2 open   0, 1, 4                   2, 3 incomplete
 reset_acc      CONTROL bit 9, frame 1 open   0, 4                      1, 2 lost, 3 may
                                                                        lack its table
-reset_core     CONTROL bit 10, in frame      0, 2                      1 fix_aborted, or
-               1's fix                                                 no report
+reset_core     CONTROL bit 10, in frame      0, 2                      1 never reported
+               1's fix
 reset_sram_a   CONTROL bit 11, in frame      0, 3                      1, 2
                1's fix
 reset_sram_b   CONTROL bit 12, in frame      0, 2                      1 fix_aborted

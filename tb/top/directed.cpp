@@ -357,7 +357,7 @@ Task<void> run_directed(const std::string& name, Scenario& scene) {
     // so may never report
     if (name == "reset_core") {
         domain_test(scene, Core, close_ns(scene, 1) + 500e3, 4);
-        scene.policies[1] = FramePolicy{false, 0x20, true};
+        scene.policies[1] = FramePolicy{false, 0, true, false, true};
         after_last(scene, 2);
         co_await with_scene(scene);
         co_return;

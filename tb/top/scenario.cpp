@@ -383,6 +383,11 @@ Task<void> Scenario::service_interrupt() {
         bench.report.failf("frame %u reported twice", last);
         co_return;
     }
+    if (policy(last).must_be_missing) {
+        bench.report.failf("frame %u reported, but its reset must lose it", last);
+        seen_frames_.insert(last);
+        co_return;
+    }
     co_await catch_up(last, when);
     seen_frames_.insert(last);
     done_time_[last] = when;
@@ -411,8 +416,13 @@ Task<void> Scenario::catch_up(uint32_t last, Time when) {
     for (const auto& frame : plan.frames) {
         uint32_t behind = (last - frame.frame) & 0xFFFF;
         if (behind == 0 || behind >= reg::ResultSlots || seen_frames_.count(frame.frame)) continue;
-        if (policy(frame.frame).may_be_missing) continue;
         uint32_t record = reg::slot_base(frame.frame) + reg::RecordOffset;
+        if (policy(frame.frame).must_be_missing && bench.sram_b->peek(record) == frame.frame) {
+            bench.report.failf("frame %u has a record in SRAM B, but its reset must lose it", frame.frame);
+            seen_frames_.insert(frame.frame);
+            continue;
+        }
+        if (policy(frame.frame).may_be_missing) continue;
         if (bench.sram_b->peek(record) != frame.frame) continue;
         auto words = co_await bench.host->read_memory(qspi::SramB | record, reg::RecordWords);
         bench.report.note("frame %u completed before frame %u, checked by its record", frame.frame, last);

@@ -34,6 +34,7 @@ struct FramePolicy {
     uint32_t required_flags = 0;
     bool may_be_missing = false;
     bool exact_if_table = false;  // exact when the frame had a pose table after all
+    bool must_be_missing = false;
 };
 
 class Scenario {
