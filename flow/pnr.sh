@@ -4,19 +4,35 @@ cd "$(dirname "$0")/.."
 source flow/stage.sh
 
 seed=${1:-$(cat flow/seed)}
+floorplan=${FLOORPLAN:-0}
+inputs="flow/pnr.sh build/synth/paita_top.json constraints/paita.lpf"
 out=build/pnr/seed$seed
+if [ "$floorplan" = 1 ]; then
+    inputs="$inputs flow/floorplan.py"
+    out=build/pnr/seed$seed-floorplan
+fi
 mkdir -p $out
-hash=$(stage_hash flow/pnr.sh build/synth/paita_top.json constraints/paita.lpf; echo $seed)
+hash=$(stage_hash $inputs; echo $seed $floorplan)
 if stage_current $out/inputs.sha "$hash" $out/report.json $out/paita_top.config; then
     echo "pnr: seed $seed inputs unchanged, keeping $out"
     exit $(cat $out/nextpnr.rc)
 fi
 rm -f $out/inputs.sha
 
+# region constraints, checked against the netlist before nextpnr starts
+place_options=()
+if [ "$floorplan" = 1 ]; then
+    if ! python3 flow/floorplan.py build/synth/paita_top.json $out/floorplan_place.py > $out/floorplan.txt; then
+        echo "pnr: floorplan does not fit the netlist"
+        exit 1
+    fi
+    place_options=(--pre-place $out/floorplan_place.py)
+fi
+
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json build/synth/paita_top.json --lpf constraints/paita.lpf \
-    --placer static --router router2 --seed $seed \
+    --placer static --router router2 --seed $seed "${place_options[@]}" \
     --report $out/report.json --detailed-timing-report \
     --sdf $out/paita_top.sdf --write $out/routed.json \
     --textcfg $out/paita_top.config -l $out/nextpnr.log > /dev/null 2>&1
@@ -29,5 +45,10 @@ python3 flow/cdc_report.py $out > $out/crossings.txt
 python3 flow/hold_check.py $out > $out/hold.txt 2>&1 || [ $rc -ne 0 ] || rc=1
 tail -n 1 $out/hold.txt | tee -a $out/summary.txt
 [ -s $out/routed.json ] && python3 flow/placement_png.py $out/routed.json $out/placement.png
+if [ "$floorplan" = 1 ] && [ -s $out/routed.json ] &&
+        ! python3 flow/floorplan.py build/synth/paita_top.json --placed $out/routed.json > $out/floorplan_placed.txt; then
+    echo "pnr: cells placed outside their regions, see $out/floorplan_placed.txt"
+    rc=1
+fi
 echo "$hash" > $out/inputs.sha
 exit $rc
