@@ -339,6 +339,7 @@ module grid_accumulator (
     logic [17:0] finished_word;
     logic        fetched_valid;
     logic [13:0] fetched_cell;
+    logic        fetched_last;
     logic        read_issued;
     logic [39:0] read_held;
     logic        loaded_valid;
@@ -355,6 +356,7 @@ module grid_accumulator (
             read_cell <= '0;
             fetched_valid <= 1'b0;
             fetched_cell <= '0;
+            fetched_last <= 1'b0;
             read_issued <= 1'b0;
             read_held <= '0;
             loaded_valid <= 1'b0;
@@ -378,6 +380,7 @@ module grid_accumulator (
             if (advance) begin
                 fetched_valid <= issue;
                 fetched_cell <= read_cell[13:0];
+                fetched_last <= read_cell[13:0] == 14'h3FFF;
                 loaded_valid <= fetched_valid;
                 loaded_word <= read_issued ? port_a_data[pass_bank] : read_held;
             end
@@ -385,7 +388,7 @@ module grid_accumulator (
         end
     end
 
-    assign release_bank = advance && fetched_valid && fetched_cell == 14'h3FFF;
+    assign release_bank = advance && fetched_valid && fetched_last;
 
     // a reset of either side drops the rest of the pass in progress
     always_ff @(posedge clk or posedge stream_reset) begin
@@ -468,9 +471,6 @@ module grid_accumulator (
     // column has its own select and port b registers, so no net into a block
     // RAM reaches more than one column, and port b is driven from registers only.
     logic [1:0] finishing;
-    logic       clear_advance;
-
-    assign clear_advance = advance && fetched_valid;
 
     for (genvar b = 0; b < 2; b++) begin : banks
         assign finishing[b] = passing && pass_bank == b[0];
@@ -506,18 +506,23 @@ module grid_accumulator (
                 port_a_data[b][c * COLUMN_BITS +: COLUMN_BITS] <= memory[a_address];
             end
 
-            // port b register, loaded from the clear, the finisher or stage d
+            // port b register, loaded from the clear, the finisher or stage d.
+            // Each column keeps its own copy of fetched_valid, so that the clear
+            // enable is formed beside the column and not once for all ten.
             logic                   b_enable;
             logic [13:0]            b_address;
             logic [COLUMN_BITS-1:0] b_data;
+            logic                   fetched_copy;
 
             (* keep *) always_ff @(posedge clk or posedge reset) begin
                 if (reset) begin
+                    fetched_copy <= 1'b0;
                     b_enable <= 1'b0;
                     b_address <= '0;
                     b_data <= '0;
                 end else begin
-                    b_enable <= clearing || (finishing[b] ? clear_advance : stage_d_valid && stage_d_bank == b[0]);
+                    if (advance) fetched_copy <= issue;
+                    b_enable <= clearing || (finishing[b] ? advance && fetched_copy : stage_d_valid && stage_d_bank == b[0]);
                     b_address <= clearing ? {1'b1, clear_cell} : finishing[b] ? fetched_cell : stage_d_cell;
                     b_data <= (clearing || finishing[b]) ? '0 : stage_d_word[c * COLUMN_BITS +: COLUMN_BITS];
                 end

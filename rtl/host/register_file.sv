@@ -328,25 +328,27 @@ module register_file (
     logic [GrayWidth-1:0] counter_last [CounterCount];
     logic [5:0]           scan_index;
     logic                 scan_clearing;
-    logic [Groups-1:0][GrayWidth-1:0] group_gray;
+    logic [Groups-1:0][GrayWidth-1:0] group_binary;
     logic [5:0]           group_index, select_index, convert_index;
-    logic [GrayWidth-1:0] select_gray, select_last;
+    logic [GrayWidth-1:0] select_binary, select_last;
     logic [31:0]          select_value, convert_value;
     logic [GrayWidth-1:0] convert_binary, convert_delta;
     logic [32:0]          counter_sum;
     logic [31:0]          host_counter_value;
 
-    assign convert_binary = gray_to_binary(select_gray);
+    // the gray code is converted in the group stage, so that the subtract
+    // starts from registers
+    assign convert_binary = select_binary;
     assign counter_sum    = {1'b0, convert_value} + {27'd0, convert_delta};
 
     always_ff @(posedge core_clk) begin
         for (int group = 0; group < Groups; group++) begin
-            group_gray[group] <= '0;
+            group_binary[group] <= '0;
             for (int member = 0; member < 4; member++)
                 if (4 * group + member < CounterCount && scan_index[1:0] == 2'(member))
-                    group_gray[group] <= counter_gray_synced[4 * group + member];
+                    group_binary[group] <= gray_to_binary(counter_gray_synced[4 * group + member]);
         end
-        select_gray   <= group_gray[group_index[5:2]];
+        select_binary <= group_binary[group_index[5:2]];
         select_last   <= counter_last[group_index];
         select_value  <= counter_value[group_index];
         convert_value <= select_value;

@@ -77,8 +77,18 @@ module result_writer #(
     logic        free_slot_found;
     logic        free_slot;
 
-    assign free_slot_found = !slot_busy[oldest] || !slot_busy[!oldest];
-    assign free_slot       = slot_busy[oldest] ? !oldest : oldest;
+    // The free slot is found a clock ahead. A slot only becomes busy when a
+    // frame is taken, and the archive of that frame keeps the choice unused for
+    // its 16,384 cells, so the registered value is never stale when it counts.
+    always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) begin
+            free_slot_found <= 1'b1;
+            free_slot       <= 1'b0;
+        end else begin
+            free_slot_found <= !slot_busy[oldest] || !slot_busy[!oldest];
+            free_slot       <= slot_busy[oldest] ? !oldest : oldest;
+        end
+    end
 
     // map
     logic        map_slot;

@@ -55,8 +55,16 @@ module lane_merge #(
         .reset_out(acc_hold_at_lane)
     );
 
-    assign read_reset  = acc_reset || lane_hold || lane_reset_at_acc;
-    assign write_reset = lane_reset || acc_hold_at_lane;
+    // Each side's reset goes through a flop that sets at once and clears a
+    // clock later, so the gate that combines the sources drives one flop and
+    // not every flop of the side.
+    wire read_reset_any  = acc_reset || lane_hold || lane_reset_at_acc;
+    wire write_reset_any = lane_reset || acc_hold_at_lane;
+
+    (* keep *) always_ff @(posedge acc_clk or posedge read_reset_any)
+        if (read_reset_any) read_reset <= 1'b1; else read_reset <= 1'b0;
+    (* keep *) always_ff @(posedge lane_clk or posedge write_reset_any)
+        if (write_reset_any) write_reset <= 1'b1; else write_reset <= 1'b0;
 
     // per-lane queues
     // The level of each queue is a thermometer code, so full is one bit.

@@ -74,6 +74,10 @@ module grid_tb;
                     if (select_errors < 10) $display("error: finisher read of bank %0d while column %0d selects stage a", b, c);
                     select_errors++;
                 end
+                if (!reset && dut.banks[b].columns[c].fetched_copy != dut.fetched_valid) begin
+                    if (select_errors < 10) $display("error: bank %0d column %0d fetched copy differs from fetched_valid", b, c);
+                    select_errors++;
+                end
             end
         end
     end

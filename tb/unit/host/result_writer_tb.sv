@@ -38,6 +38,12 @@ module result_writer_tb;
         end
     endtask
 
+    // the registered free-slot choice must name a free slot whenever a frame is taken
+    always @(posedge core_clk)
+        if (!core_reset && writer.take_cell && !writer.archive_active)
+            check(writer.free_slot_found && !writer.slot_busy[writer.free_slot],
+                  "a frame was taken into a busy slot");
+
     // frame contents
     function automatic logic [17:0] cell_word(input int frame, input int cell_index);
         logic [31:0] mix = 32'(frame * 40503 + cell_index * 2654435761);
