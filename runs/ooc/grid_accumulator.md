@@ -173,3 +173,11 @@ paths if more margin is needed.
 | 4 | run 3 in the tree, grade 8 | 136.63 MHz | 338.41 MHz |
 
 Hold timing was not checked, and the unit was not rerun inside the top level.
+
+## Clear enable per column
+
+Commit 2a1a367 gives every block column its own copy of fetched_valid, so the
+finisher's clear enable is formed beside each column, and registers the test
+for the pass's last cell. Rerun at `--speed 8`: clk 125.53 MHz against
+100 MHz, core_clk 308.83 MHz against 150 MHz, with 2,559 TRELLIS_COMB, 2,198
+FF and 80 DP16KD placed.

@@ -96,3 +96,11 @@ setup      0.27   3.71  record_fifo.storage WRE
 ```
 
 The merge needed no change of its own. Hold timing was not checked.
+
+## Registered side resets
+
+Commit 2a1a367 passes each side's combined reset through one flop that sets
+at once and clears a clock later, because the combined write reset drove flop
+LSR pins across the die in run 5 seed 3. Rerun at `--speed 8`: lane_clk
+248.57 MHz against 213 MHz, acc_clk 291.29 MHz against 100 MHz, with 1,364
+TRELLIS_COMB and 661 FF placed.

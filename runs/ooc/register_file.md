@@ -79,3 +79,20 @@ The acc path is the copy of the frame configuration (4.10 ns), and the lane
 path the Gray counter increment (3.77 ns). The crossings (acc to core 1.75 ns,
 core to acc 1.90 ns, lane to core 1.79 ns) are synchronizer inputs and the
 quasi-static configuration copy.
+
+## Gray conversion in the group stage
+
+Commit 2a1a367 converts each counter's gray code in the group stage of the
+counter scan, so that the subtract starts from registers. The full design's
+run 5 seed 3 had its worst core path in the old ripple conversion. Rerun at
+`--speed 8` with the same clocks:
+
+| Clock | Fmax |
+|---|---|
+| core_clk | 199.48 MHz, target 150 |
+| acc_clk | 314.96 MHz, target 100 |
+| lane_clk | 335.91 MHz, target 213 |
+
+4,038 TRELLIS_COMB, 2,464 FF and 3 DP16KD were placed. The figures in the
+table above this section were taken at nextpnr's default speed grade, so they
+are not comparable.

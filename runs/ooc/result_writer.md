@@ -49,3 +49,10 @@ Info: 1.71 ns logic, 4.12 ns routing
 
 A record word now takes three clocks, 96 clocks per frame record, which is
 immaterial beside the 45,184 archive and map words of a frame.
+
+## Free slot registered
+
+Commit 2a1a367 registers the free-slot choice a clock ahead. Rerun at
+`--speed 8` with `core_clk` at 150 MHz: 190.91 MHz, with 846 TRELLIS_COMB and
+1,230 FF placed. Earlier figures in this record were taken at the default
+speed grade.
