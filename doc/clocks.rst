@@ -192,13 +192,18 @@ acc to core                 frame close request, acknowledge   toggle handshake 
 acc to core                 finished cell stream               FIFO, Gray pointers      2       8.89 ns, the core period
 acc to core                 frame record                       quasi-static, held       none    13.3 ns, one acc period
                                                                until acknowledged
-core to acc                 pose tables                        dual-clock block RAM,    2       13.3 ns for the toggle
+acc to core                 engine time, offset, last frame    two equal samples        2       8.89 ns, the core period
+lane and acc to core        event counters                     Gray count               2       the smaller period
+lane and acc to core        status levels                      sync_bits                2       8.89 ns, the core period
+core to acc                 pose tables                        dual-clock RAM,          2       13.3 ns for the toggle
                                                                commit toggle
 core to sram, sram to core  client requests and read data      FIFOs, Gray pointers     2       8 ns, the sram period
 sck to core                 register request                   quasi-static, toggle     2       20 ns for the request,
                                                                                                 8.89 ns for the toggle
 core to sck                 register answer                    quasi-static, toggle     2       8.89 ns
+all to sck                  status levels                      sync_bits                2       20 ns, the sck period
 sck to sram, sram to sck    memory bursts                      FIFOs, Gray pointers     2       8 ns, the sram period
+sram to sck                 refusal counts                     Gray count               2       8 ns, the sram period
 capture to sram             read data                          fixed phase, falling     1 + 1   5.25 ns
                                                                then rising edge
 sram to capture             write data, drive enables          fixed phase              1       6.25 ns
@@ -206,18 +211,128 @@ ref to all                  domain resets                      reset_sync       
 ref to all                  PLL locks                          reset_sync, settle       3       none
 cs# to ref                  CS# state for the quad-SPI         sync_bits                2       none
                             release
-ref to sck                  quad-SPI reset                     released while CS#       none    10 ns
+ref to sck and cs#          quad-SPI reset                     released while CS#       none    10 ns
                                                                is high
+cs# to sck                  admit flag, ignored toggle         settle before SCK        none    10 ns
+sck to cs#                  seen flag of ignored transactions  changes away from CS#    none    10 ns
 ==========================  =================================  =======================  ======  ==========================
 
-For a Gray-coded pointer the bound is the smaller period of the two clocks,
-which keeps the skew between pointer bits below it. For a quasi-static bus
-the source launches the toggle one source clock after the bus, and the bus
-must settle within that clock. The quad-SPI reset is released only while CS#
-is high, when SCK gives no edges. Its bound is the CS# setup time of the host
-before the first SCK edge, assumed to be at least half an SCK period. Reset
-and lock synchronizers assert asynchronously and release inside their own
-domain, where nextpnr times the release.
+For a Gray-coded pointer or count the bound is the smaller period of the two
+clocks, which keeps the skew between its bits below it. The same holds for
+the engine time record, which the core side takes only when two successive
+samples agree, so its bits must arrive within one core period of each other.
+A level through ``sync_bits`` is bounded by one period of its destination.
+For a quasi-static bus the source launches the toggle one source clock after
+the bus, and the bus must settle within that clock. The quad-SPI reset is
+released only while CS# is high, when SCK gives no edges, and the admit flag
+and the toggle of ignored transactions change only at the edges of CS#. The
+flag that answers the toggle changes only on SCK edges of an admitted
+transaction, away from the edges of CS#. Their bound is the CS# setup time
+of the host before the first SCK edge, assumed to be at least half an SCK
+period, and the CS# hold after the last SCK edge, assumed the same. Reset and
+lock synchronizers assert asynchronously and release inside their own domain,
+where nextpnr times the release.
+
+The data of an asynchronous FIFO are written on the same edge that advances
+the write pointer. The read side sees the new pointer after its two stages
+and one more edge for the empty flag, so the entry is read no earlier than the
+third read edge after the first stage took the pointer. The path from the
+storage to a read-side register is bounded by two read periods, which leaves
+one period for the write into the storage. The storage is LUT RAM, and its
+write to read path has no arc in the SDF, so the routed figure starts at the
+RAM output.
+
+The beam table has no handshake. It is written on ``core_clk`` into block RAM
+that the geometry reads on ``acc_clk``, so a write while returns arrive can
+mix the components of one beam.
+
+Crossing endpoints
+~~~~~~~~~~~~~~~~~~
+
+``flow/cdc_check.py`` reads the routed SDF and ``routed.json`` of a run,
+finds every register input whose fan-in cone holds a register or RAM of
+another clock, and names each by the first row of the table below that
+matches it and holds. Pins and PLL lock outputs are not registers, so the
+paths from them are left to the interface budgets and the lock
+synchronizers. Source and Endpoint are patterns on the names of the
+cells in ``routed.json`` (cell name, the nets on its output or the RTL file
+of its process, ``*`` for any text and ``?`` for one character). Clock names are those of the timing graph, so the lane clock is named
+after its pin. ``flow/pnr.sh`` writes the result to ``cdc.txt`` of the run
+and fails the run unless the check exits 0.
+
+==========  ==========  =========  ========================================  ========================================  =======================================  ======
+Launch      Capture     Class      Source                                    Endpoint                                  Qualifier                                Bound
+==========  ==========  =========  ========================================  ========================================  =======================================  ======
+\*          \*          reset      \*                                        \*                                        \-                                       none
+lane_clk_p  acc_clk     bus        merge.record_fifo.*                       merge.record_fifo.write_pointer_sync*     \-                                       6.25
+acc_clk     lane_clk_p  bus        merge.record_fifo.*                       merge.record_fifo.read_pointer_sync*      \-                                       6.25
+lane_clk_p  acc_clk     qualified  merge.record_fifo.storage*                \*                                        merge.record_fifo.write_pointer_sync     26.667
+lane_clk_p  acc_clk     bus        merge.*                                   merge.drop_sync*                          \-                                       6.25
+acc_clk     core_clk    bus        grid.finished_cells.*                     grid.finished_cells.write_pointer_sync*   \-                                       8.889
+core_clk    acc_clk     bus        grid.finished_cells.*                     grid.finished_cells.read_pointer_sync*    \-                                       8.889
+acc_clk     core_clk    qualified  grid.finished_cells.storage*              \*                                        grid.finished_cells.write_pointer_sync   17.778
+core_clk    sram_clk    bus        sram_?.*.requests.*                       sram_?.*.requests.write_pointer_sync*     \-                                       8
+sram_clk    core_clk    bus        sram_?.*.requests.*                       sram_?.*.requests.read_pointer_sync*      \-                                       8
+core_clk    sram_clk    qualified  sram_?.*.requests.storage*                \*                                        sram_?.*.requests.write_pointer_sync     16
+sram_clk    core_clk    bus        sram_a.strip_return.returns.*             sram_a.strip_return.returns.write_p*      \-                                       8
+core_clk    sram_clk    bus        sram_a.strip_return.returns.*             sram_a.strip_return.returns.read_p*       \-                                       8
+sram_clk    core_clk    qualified  sram_a.strip_return.returns.storage*      \*                                        sram_a.strip_return.returns.write_p      17.778
+qspi_sck    sram_clk    bus        host.sram_side*.request_fifo.*            host.sram_side*.request_fifo.write_p*     \-                                       8
+sram_clk    qspi_sck    bus        host.sram_side*.request_fifo.*            host.sram_side*.request_fifo.read_p*      \-                                       8
+qspi_sck    sram_clk    qualified  host.sram_side*.request_fifo.storage*     \*                                        host.sram_side*.request_fifo.write_p     16
+sram_clk    qspi_sck    bus        host.sram_side*.read_fifo.*               host.sram_side*.read_fifo.write_p*        \-                                       8
+qspi_sck    sram_clk    bus        host.sram_side*.read_fifo.*               host.sram_side*.read_fifo.read_p*         \-                                       8
+sram_clk    qspi_sck    qualified  host.sram_side*.read_fifo.storage*        \*                                        host.sram_side*.read_fifo.write_p        40
+sram_clk    qspi_sck    bus        host.*refusal*                            host.refusal_sync*                        \-                                       8
+acc_clk     core_clk    bus        registers.counter_source*                 registers.counter_source*.gray_sync*      \-                                       8.889
+lane_clk_p  core_clk    bus        registers.counter_source*                 registers.counter_source*.gray_sync*      \-                                       6.25
+acc_clk     core_clk    bus        gate.*                                    registers.time_sync*                      \-                                       8.889
+\*          core_clk    sync       \*                                        registers.status_sync*                    \-                                       8.889
+\*          qspi_sck    sync       \*                                        host.status_sync*                         \-                                       20
+\*          acc_clk     sync       \*                                        \*                                        \-                                       13.333
+\*          core_clk    sync       \*                                        \*                                        \-                                       8.889
+\*          qspi_sck    sync       \*                                        \*                                        \-                                       20
+acc_clk     core_clk    qualified  rtl/acc/grid_accumulator.sv               \*                                        grid.request_sync                        13.333
+acc_clk     core_clk    qualified  rtl/acc/frame_gate.sv                     rtl/host/register_file.sv                 registers.commit_acknowledge_sync        13.333
+core_clk    acc_clk     qualified  registers.commit_*                        \*                                        gate.commit_sync                         8.889
+core_clk    acc_clk     qualified  registers.pose_table.*                    \*                                        gate.commit_sync                         8.889
+core_clk    acc_clk     qualified  registers.frame_*                         \*                                        registers.acc_config_sync                8.889
+core_clk    acc_clk     qualified  registers.lane_enable*                    \*                                        registers.acc_config_sync                8.889
+core_clk    acc_clk     qualified  registers.control_run*                    \*                                        registers.acc_config_sync                8.889
+qspi_sck    core_clk    qualified  rtl/host/qspi_target.sv                   rtl/host/register_file.sv                 registers.request_sync                   20
+core_clk    qspi_sck    qualified  rtl/host/register_file.sv                 rtl/host/qspi_target.sv                   host.acknowledge_sync                    8.889
+ref_clk     qspi_sck    qualified  clocks.qspi_reset*                        \*                                        clocks.cs_sync                           10
+ref_clk     qspi_cs_n   qualified  clocks.qspi_reset*                        \*                                        clocks.cs_sync                           10
+ref_clk     qspi_sck    qualified  rtl/top/paita_top.sv                      \*                                        clocks.cs_sync                           10
+ref_clk     qspi_cs_n   qualified  rtl/top/paita_top.sv                      \*                                        clocks.cs_sync                           10
+qspi_cs_n   qspi_sck    qualified  clocks.qspi_admit*                        \*                                        \-                                       10
+qspi_cs_n   qspi_sck    qualified  host.ignored_toggle*                      \*                                        \-                                       10
+qspi_sck    qspi_cs_n   qualified  rtl/host/qspi_target.sv                   rtl/host/qspi_target.sv                   \-                                       10
+sram_clk    sram_?_*    phase      sram_?.*                                  pads.sram_?.*                             \-                                       6.25
+sram_?_*    sram_clk    phase      pads.sram_?.*                             sram_?.read_falling*                      \-                                       5.25
+==========  ==========  =========  ========================================  ========================================  =======================================  ======
+
+========== =================================================================
+Class      Meaning
+========== =================================================================
+reset      asynchronous set of a ``reset_sync`` flop, released in its own
+           domain, any logic before it
+sync       first stage of a ``sync_bits`` instance, driven by a register
+           with routing alone between. A ``sync_bits`` of several bits needs
+           a row that names it.
+bus        as ``sync``, and the bits of one instance must also arrive within
+           one destination period of each other
+qualified  a bus taken only after the synchronizer in Qualifier, which must
+           exist on the launch or capture clock (``-`` for a CS# rule)
+phase      outputs of one PLL at one frequency and a fixed phase
+========== =================================================================
+
+The check exits 0 when every endpoint is named by a row that holds and every
+routed delay and bus skew is within its bound, 1 for an unrecognised endpoint
+or a delay over its bound, and 2 when it cannot run (missing file, unparsed
+SDF line or table, unknown cell type, register without a clock). A crossing
+into block RAM has no path in the SDF and is listed by itself, so the beam
+table, which has no row, is reported as unrecognised.
 
 Hold
 ----

@@ -78,6 +78,7 @@ class Design:
         self.nets = []
         self.arcs = []
         self.checks = {}
+        self.setups = {}
         self.scale = None
 
     def pin(self, cell, port):
@@ -168,10 +169,12 @@ def read_sdf(path):
                 match = SETUPHOLD.match(line)
                 if not match or cell is None or not cell[1]:
                     fail(f"SDF line {line_number}: unparsed construct {line[:60]}")
-                _, data, edge, clock, _, hold = match.groups()
+                _, data, edge, clock, setup, hold = match.groups()
                 key = (cell[1], unescape(data), unescape(clock), edge)
                 value = delay(hold, design.scale, line_number)[1]
                 design.checks[key] = max(design.checks.get(key, value), value)
+                value = delay(setup, design.scale, line_number)[1]
+                design.setups[key] = max(design.setups.get(key, value), value)
                 continue
             fail(f"SDF line {line_number}: unparsed construct {line[:60]}")
     if stack:

@@ -45,6 +45,8 @@ python3 flow/setup_paths.py $out --paths 3 > $out/setup.txt 2>&1
 [ $? -ne 2 ] || { echo "pnr: setup listing could not run, see $out/setup.txt"; rc=1; }
 tail -n 1 $out/setup.txt | tee -a $out/summary.txt
 python3 flow/cdc_report.py $out > $out/crossings.txt
+python3 flow/cdc_check.py $out > $out/cdc.txt 2>&1 || [ $rc -ne 0 ] || rc=1
+tail -n 1 $out/cdc.txt | tee -a $out/summary.txt
 python3 flow/hold_check.py $out > $out/hold.txt 2>&1 || [ $rc -ne 0 ] || rc=1
 tail -n 1 $out/hold.txt | tee -a $out/summary.txt
 [ -s $out/routed.json ] && python3 flow/placement_png.py $out/routed.json $out/placement.png
