@@ -3,7 +3,10 @@
 Every run places and routes `paita_top` on the LFE5U-85F-8BG381 at speed
 grade 8 with `constraints/paita.lpf`, static placement and the committed seed
 unless the table says otherwise. Fmax is nextpnr's figure after routing.
-nextpnr-ecp5 0.11 prints no hold analysis, so hold is unchecked in every run.
+nextpnr-ecp5 0.11 prints no hold analysis. From run 5 on, `flow/hold_check.py`
+checks hold from the routed SDF (see `hold-run4.md` for the method and the
+run 4 figures), and `flow/setup_paths.py` lists every failing setup endpoint,
+where nextpnr reports one path per clock.
 
 ## Runs
 
@@ -13,6 +16,7 @@ nextpnr-ecp5 0.11 prints no hold analysis, so hold is unchecked in every run.
 | 2 | same netlist as run 1 | router2 | routed in 24 min in all, timing missed on four clocks |
 | 3 | commit 2850d26 | router2 | routed in 1,488 s, timing missed on three clocks |
 | 4 | commit 37b22e7 | router2, seeds 1 to 4 | seeds 1 and 2 routed, timing missed on three clocks; seeds 3 and 4 not finished |
+| 5 | commit 589e848 | router2, seeds 1 to 4 | seed 3 routed in 24 min, timing missed on three clocks; seeds 1, 2 and 4 stopped after 50 min of routing without converging |
 
 ## Runs 1 and 2
 
@@ -117,3 +121,74 @@ from a local register per sub-block.
 Cross-clock paths of both seeds are in `crossings-run4-seed1.txt` and
 `crossings-run4-seed2.txt`, with the same caveat as run 3: one path per clock
 pair. The placement of seed 1 is `placement-run4-seed1.png`.
+
+## Run 5
+
+```
+make seeds    (commit 589e848)
+```
+
+The netlist holds the per-tap sample registers of the product array, the
+grid's five block columns per bank with registered port B, the local
+receiver resets and the skid registers of the cell junction: 17,893 LUT4,
+8,291 CCU2C, 470 TRELLIS_DPR16X4 (36,355 LUT4 equivalents), 54,952
+flip-flops, 120 DP16KD and 109 MULT18X18D. Seed 3 placed and routed in 24
+minutes. Seeds 1, 2 and 4 placed with 20 to 28% more wire (HPWL 594k, 596k
+and 554k against 463k) and were stopped after 50 minutes of routing, at
+router2 iterations 23, 9 and 13 with 6,746, 8,426 and 10,203 overused wires
+and no downward trend, so they have no figures.
+
+| Clock | Target MHz | Run 4 seed 1 | Run 4 seed 2 | Run 5 seed 3 |
+|---|---|---|---|---|
+| lane_clk | 160 | 125.09 | 108.14 | 120.61 |
+| core_clk | 112.5 | 77.29 | 91.00 | 100.24 |
+| acc_clk | 75 | 65.23 | 73.51 | 71.09 |
+| sram_clk | 125 | 146.22, met | 152.35, met | 155.26, met |
+| qspi_sck | 50 | 126.94, met | 133.58, met | 131.27, met |
+| ref_clk | 25 | 344.71, met | 301.30, met | 303.31, met |
+
+```
+TRELLIS_COMB       40367 of 83640
+TRELLIS_FF         54786 of 83640
+DP16KD               120 of 208
+MULT18X18D           109 of 156
+```
+
+`flow/setup_paths.py` on seed 3 (its worst slack per clock equals
+nextpnr's figure):
+
+```
+acc_clk: period 13.333 ns, 21774 endpoints timed, 8 failing
+    -0.733 ns      6  grid.finished_cells -> gate
+    -0.633 ns      2  grid.finished_cells -> grid
+core_clk: period 8.888 ns, 65927 endpoints timed, 18 failing
+    -1.088 ns     12  registers -> registers
+    -0.643 ns      3  writer -> writer
+    -0.229 ns      1  writer -> correlator.fit
+    -0.119 ns      1  registers -> registers.counter_last
+    -0.076 ns      1  correlator.sequencer -> correlator.sequencer
+lane_clk: period 6.250 ns, 14592 endpoints timed, 239 failing
+    -2.041 ns    179  clocks -> merge
+    ...        (six lane queues and the record FIFO, all LSR pins)
+    -0.030 ns      1  merge -> merge
+```
+
+The product array, the grid's port B and the receivers' resets no longer
+appear. The lane misses are all but one the merge's write reset, the OR of
+the lane reset and the synchronized acc hold, which drove the LSR pins of
+the merge from one LUT across the die. The core misses are the counter
+scan's gray to binary ripple before its subtract and the result writer's
+free-slot choice. The acc misses are the finisher's clear enable, formed
+once for the ten block columns of both banks, and the release of the bank
+into the close queue. Commit 2a1a367 fixes each of them: a flop behind each
+combined reset in the merge, the gray conversion in the scan's group stage,
+the free slot found a clock ahead, a fetched_valid copy in every block column
+and a registered last-cell test.
+
+Hold (`hold.txt` of seed 3): all 106,818 timed register inputs meet hold,
+worst slack 0.317 ns. The lane capture and the quad-SPI pins had no hold
+budget in this run and are reported as unchecked. The crossing check
+(`flow/cdc_check.py`, see `cdc.md`) found no routed delay over its bound and
+11 unrecognised endpoints, which are fixed in the RTL after this run.
+
+The placement of seed 3 is `placement-run5-seed3.png`.
