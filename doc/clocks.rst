@@ -243,8 +243,11 @@ write to read path has no arc in the SDF, so the routed figure starts at the
 RAM output.
 
 The beam table has no handshake. It is written on ``core_clk`` into block RAM
-that the geometry reads on ``acc_clk``, so a write while returns arrive can
-mix the components of one beam.
+that the geometry reads on ``acc_clk``. The register file refuses a beam write
+while the run bit is set, and the geometry reads the table only for frames
+decided while the run bit, which reaches the acc clock through
+``registers.acc_config_sync``, was set. A frame still open after the run bit
+is cleared is left to the host rule of the interface document.
 
 Crossing endpoints
 ~~~~~~~~~~~~~~~~~~
@@ -299,6 +302,7 @@ core_clk    acc_clk     qualified  registers.pose_table.*                    \* 
 core_clk    acc_clk     qualified  registers.frame_*                         \*                                        registers.acc_config_sync                8.889
 core_clk    acc_clk     qualified  registers.lane_enable*                    \*                                        registers.acc_config_sync                8.889
 core_clk    acc_clk     qualified  registers.control_run*                    \*                                        registers.acc_config_sync                8.889
+core_clk    acc_clk     qualified  registers.beam_table.*                    registers.beam_table.*                    registers.acc_config_sync                8.889
 qspi_sck    core_clk    qualified  rtl/host/qspi_target.sv                   rtl/host/register_file.sv                 registers.request_sync                   20
 core_clk    qspi_sck    qualified  rtl/host/register_file.sv                 rtl/host/qspi_target.sv                   host.acknowledge_sync                    8.889
 ref_clk     qspi_sck    qualified  clocks.qspi_reset*                        \*                                        clocks.cs_sync                           10

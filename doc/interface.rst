@@ -104,6 +104,7 @@ A transfer is refused, and bit 2 set, when:
 * its target domain is in reset (the register file behind the core domain,
   or the SRAM behind its controller);
 * it writes to the DEM tile slot that a running fix is reading;
+* it writes to BEAM_TABLE while the run bit of CONTROL is set;
 * the quad-SPI domain was in reset when CS# fell, or its reset asserted
   before CS# rose, in which case the transaction is ignored from then on and
   the target does not drive the data lines;
@@ -160,6 +161,15 @@ Address  Name              Acc   Reset         Fields
 
 Fix flags (FIX_FRAME bits 31:24): 0 border, 1 flat in u, 2 flat in v, 3 frame
 incomplete.
+
+Each beam of BEAM_TABLE has three components at offsets 0 to 2. Offset 3
+holds nothing, and a write to it is ignored and never refused.
+
+The geometry reads the beam table on the acc clock without a handshake, so
+the table is loaded while the run bit is clear, and a write while it is set is
+refused. A frame that is still open when the run bit is cleared can read the
+table, which the hardware does not check, so a new table must not be loaded
+before that frame has reported.
 
 Counters saturate at 2^32 - 1 and are cleared by the board reset:
 

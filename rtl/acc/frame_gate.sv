@@ -808,10 +808,16 @@ module frame_gate (
     assign engine_time = {gate_time[29:14], 14'd0};
     assign time_offset = offset;
     assign last_decided = last_decided_frame;
-    assign lanes_relocking = relock_pending || (lane_barred != 6'd0);
-
-    always_comb begin
-        for (int l = 0; l < 6; l++) lane_barred[l] = (bar_state[l] != BAR_CLEAR);
+    // status for the register file, which takes it through a synchronizer,
+    // so it leaves from flops and never as a decode that can glitch
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            lane_barred     <= '1;
+            lanes_relocking <= 1'b1;
+        end else begin
+            for (int l = 0; l < 6; l++) lane_barred[l] <= bar_state[l] != BAR_CLEAR;
+            lanes_relocking <= relock_pending || bar_state != {6{BAR_CLEAR}};
+        end
     end
 
 endmodule

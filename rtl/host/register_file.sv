@@ -230,9 +230,13 @@ module register_file (
     assign commit_busy = commit_state != CommitIdle;
 
     // write decode
-    logic staging_refused, commit_refused;
+    logic staging_refused, commit_refused, beam_refused;
     assign staging_refused = access && select_staging && commit_busy;
     assign commit_refused        = access_write && hit_pose_commit && commit_busy;
+
+    // the geometry reads the beam table on acc_clk with no handshake, so it
+    // is written only while the run bit is clear
+    assign beam_refused = access_write && select_beam && control_run;
 
     // status snapshot for STATUS bit 14
     logic done_toggle_synced, done_toggle_seen;
@@ -423,7 +427,7 @@ module register_file (
 
     always_comb begin
         beam_write_enable = '0;
-        if (access_write && select_beam) beam_write_enable[address[1:0]] = 1'b1;
+        if (access_write && select_beam && !control_run) beam_write_enable[address[1:0]] = 1'b1;
     end
 
     beam_table_ram beam_table (
@@ -711,7 +715,7 @@ module register_file (
             if (access) begin
                 read_staging     <= select_staging;
                 read_counter     <= select_counter;
-                register_refused <= staging_refused || commit_refused;
+                register_refused <= staging_refused || commit_refused || beam_refused;
             end
             if (answer_pending) low_read <= select_low ? low_group[address[5:3]] : 32'd0;
             if (answer_ready) begin

@@ -921,6 +921,15 @@ module paita_top (
     logic [1:0][17:0]  host_read_data;
     logic [1:0]        host_refused;
 
+    // The lane state for the status byte is formed on the acc clock, so the
+    // synchronizer in the quad-SPI target sees one flop and not two domains.
+    logic lane_down;
+
+    always_ff @(posedge acc_clk or posedge acc_board_reset) begin
+        if (acc_board_reset) lane_down <= 1'b1;
+        else                 lane_down <= lane_reset_at_acc || !lane_clock_present;
+    end
+
     qspi_target host (
         .qspi_sck            (host_sck),
         .qspi_cs_n           (host_cs_n),
@@ -932,7 +941,7 @@ module paita_top (
         .io_oe               (host_io_oe),
         .core_reset          (core_reset),
         .acc_reset           (acc_reset),
-        .lane_down           (lane_reset || !lane_clock_present),
+        .lane_down           (lane_down),
         .register_reset      (register_reset),
         .irq_pending         (irq_pending),
         .register_request    (register_request),

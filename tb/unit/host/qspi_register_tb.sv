@@ -340,6 +340,62 @@ module qspi_register_tb;
 
     int sweep_admitted, sweep_ignored;
 
+    // beam table access
+    localparam logic [23:0] BeamTable = 24'h001000;
+    localparam logic [7:0]  StatusClean = 8'h01;
+    localparam logic [7:0]  StatusRefused = 8'h05;
+
+    logic [17:0] beam_expected[int];
+
+    // Bits 17:0 carry the pass, beam and component, so no two passes agree in
+    // any entry. Bits 31:18 are set because the table keeps only 17:0.
+    function automatic logic [31:0] beam_word(input int pass, input int beam, input int component);
+        return {14'h3FFF, 4'(pass), 10'(beam), 2'(component), 2'b01};
+    endfunction
+
+    task automatic write_beam(input int pass, input int first_beam, input int beams, input int per_beam,
+                              input bit accepted);
+        logic [31:0] values[$];
+        for (int b = first_beam; b < first_beam + beams; b++)
+            for (int c = 0; c < per_beam; c++) begin
+                logic [31:0] word;
+                word = beam_word(pass, b, c);
+                values.push_back(word);
+                if (accepted && c < 3) beam_expected[4 * b + c] = word[17:0];
+            end
+        qspi_register_write(BeamTable + 24'(4 * first_beam), values);
+    endtask
+
+    task automatic write_beam_component(input int pass, input int beam, input int component, input bit accepted);
+        logic [31:0] word;
+        word = beam_word(pass, beam, component);
+        write_one(BeamTable + 24'(4 * beam + component), word);
+        if (accepted) beam_expected[4 * beam + component] = word[17:0];
+    endtask
+
+    task automatic check_beam_table(input string where);
+        int beams_read = 0;
+        foreach (beam_expected[key]) begin
+            if (key % 4 == 0) begin
+                int beam;
+                beam = key / 4;
+                beams_read++;
+                @(posedge acc_clk);
+                #1;
+                beam_read_enable  = 1'b1;
+                beam_read_address = 10'(beam);
+                @(posedge acc_clk);
+                #1 beam_read_enable = 1'b0;
+                @(negedge acc_clk);
+                for (int c = 0; c < 3; c++)
+                    check(beam_read_data[18*c +: 18] === beam_expected[key + c],
+                          $sformatf("%s: beam %0d component %0d holds %05x, expected %05x", where, beam, c,
+                                    beam_read_data[18*c +: 18], beam_expected[key + c]));
+            end
+        end
+        check(beams_read == 6 && beam_expected.size() == 18, $sformatf("%s: %0d beams read", where, beams_read));
+    endtask
+
     initial begin
         int counts[35];
         logic [31:0] value;
@@ -566,6 +622,51 @@ module qspi_register_tb;
         end
         read_one(24'h001000 + 24'd400, value);
         check(value == 0, "beam table reads as zero");
+
+        $display("test: beam table writes against the run bit");
+        expect_status(StatusClean, "clean before the beam loads");
+
+        // run bit clear, writes accepted
+        write_beam(1, 0, 4, 4, 1'b1);
+        write_beam(1, 1023, 1, 3, 1'b1);
+        for (int c = 0; c < 3; c++) write_beam_component(1, 517, c, 1'b1);
+        expect_status(StatusClean, "beam writes with the run bit clear");
+        check_beam_table("loaded with the run bit clear");
+
+        // run bit set, writes refused and the table kept
+        write_one(24'h000002, 32'h1);
+        read_one(24'h000002, value);
+        check(value == 32'h1, $sformatf("CONTROL with the run bit set %08x", value));
+        #200;
+        check(acc_run, "run bit at the acc side");
+        write_beam_component(2, 517, 1, 1'b0);
+        expect_status(StatusRefused, "single beam write while running");
+        expect_status(StatusClean, "refusal cleared once shown");
+        write_one(24'h00000A, 32'd80);
+        expect_status(StatusClean, "other register writes accepted while running");
+        read_one(24'h00000A, value);
+        check(value == 32'd80, $sformatf("SLOPE_LIMIT written while running %08x", value));
+        for (int b = 0; b < 4; b++) write_beam(2, b, 1, 3, 1'b0);
+        qspi_register_read(24'h000002, 1, words, status);
+        check(status == StatusRefused, $sformatf("register read after beam bursts while running, status %02x", status));
+        expect_status(StatusClean, "refusal cleared by the register read's status byte");
+        write_beam(2, 1023, 1, 3, 1'b0);
+        write_beam_component(2, 517, 0, 1'b0);
+        write_beam_component(2, 517, 2, 1'b0);
+        expect_status(StatusRefused, "several refused beam writes");
+        expect_status(StatusClean, "cleared after several refusals");
+        check_beam_table("after the writes while running");
+
+        // run bit clear again, writes accepted
+        write_one(24'h000002, 32'h0);
+        expect_status(StatusClean, "run bit cleared");
+        #200;
+        check(!acc_run, "run bit cleared at the acc side");
+        write_beam(3, 0, 4, 4, 1'b1);
+        write_beam_component(3, 517, 1, 1'b1);
+        write_beam(3, 1023, 1, 3, 1'b1);
+        expect_status(StatusClean, "beam writes after the run bit is cleared");
+        check_beam_table("reloaded after the run bit is cleared");
 
         $display("test: unknown command and the sticky bit");
         expect_status(8'h01, "clean");
