@@ -76,6 +76,61 @@ input (the generic DDR X1 receive interface on a primary clock of the ECP5
 high-speed I/O technical note). All seven pairs share the DQS group of bank 6
 rows 47 to 56, so the lanes see the same clock insertion.
 
+Lane capture budget
+~~~~~~~~~~~~~~~~~~~
+
+Times are in ns from the lane clock edge at the FPGA pins. A line bit lasts
+3.125 ns and the head changes it a quarter clock period before the edge that
+samples it, so each bit is valid for 1.5625 ns on either side of its edge.
+Database figures are speed grade 8 values of the Trellis timing database and
+SDF figures are those of the routed design (run 4, seeds 1 and 2, equal on
+every lane). Figures marked assumed come from no data sheet of the head, the
+board or the device and must be replaced once these are fixed.
+
+==================================================  ==============  =============================
+Figure                                              Value           Source
+==================================================  ==============  =============================
+skew between the lane clock and any lane at the     0.20            assumed
+head, jitter included
+duty cycle error of the head clock (falling edge)   0.10            assumed
+skew between pairs on the board                     0.05            assumed
+skew between LVDS receivers of bank 6               0.05            assumed
+LVDS input buffer                                   0.437           database
+pad to IOLOGIC and INDD to DI wires                 0.150           SDF
+DELAYG setting in ``SCLK_CENTERED`` mode            39 taps         nextpnr, ``DELAY.DEL_VALUE``
+                                                                    in ``routed.json``
+DELAYG tap                                          0.022 to 0.028  assumed
+lane clock pad to DCCA                              0.250           SDF
+DCCA and primary network to the IDDRX1F clock       0.70 to 1.05    assumed, the SDF gives zero
+IDDRX1F setup, hold                                 0.305, 0.197    database
+==================================================  ==============  =============================
+
+nextpnr writes fixed figures for the I/O logic into the SDF (0.1 ns setup and
+zero hold at DI, 0.5 ns clock to output) and no arc through the input buffer
+or the DELAYG, so the budget takes the database figures for these. The
+database gives the IDDRX1F setup and hold for the rising edge only, and the
+budget assumes the same figures for the falling edge.
+
+The data reach the IDDRX1F ``0.437 + 0.150 + 39 x (0.022 to 0.028) = 1.445``
+to 1.679 after the pin, and the clock ``0.437 + 0.250 + (0.70 to 1.05) =
+1.387`` to 1.737. The skews add to 0.30 on the rising edge and 0.40 on the
+falling edge, which sets both margins.
+
+=======  ============================================  ======
+Check    Derivation                                    Margin
+=======  ============================================  ======
+setup    1.5625 - 0.40 - (1.679 - 1.387) - 0.305       0.566
+hold     1.5625 - 0.40 + (1.445 - 1.737) - 0.197       0.673
+=======  ============================================  ======
+
+One more tap takes 0.028 ns from the setup margin and gives 0.022 ns to the
+hold margin, so the 39 taps sit about two taps from the balance point of the
+assumed figures. The pin-referenced setup and hold of this receive interface
+in the device data sheet were not read for this budget, and must replace the
+DELAYG and primary network figures. ``flow/hold_check.py`` repeats the
+derivation for each lane with its own routed wires, DELAYG setting and clock
+path.
+
 SRAM interface budget
 ---------------------
 
@@ -170,15 +225,82 @@ clock to output, routing and setup. The next capture at 30.5 changes the data
 after the falling edge hold. Write data and enables cross the other way with
 ``6.5 - 0.25 = 6.25`` from a ``sram_clk`` register to the PIO registers.
 
+Quad-SPI interface budget
+-------------------------
+
+The host drives the data lines on the falling edge of SCK and samples them
+on the rising edge (mode 0). The target takes the data lines and CS# into
+fabric registers on ``qspi_sck`` and drives the lines and their enable from
+fabric registers on the falling edge, through the ``BB`` buffers of the shell.
+SCK enters on PCLKT7_1 and reaches the registers through a DCCA and the
+primary network. Times are in ns, and the figures marked assumed stand for a
+host and board that are not chosen yet.
+
+================================================  ==============  ==============================
+Figure                                            Value           Source
+================================================  ==============  ==============================
+SCK period                                        20              specification, 50 MHz
+SCK high time and low time                        9 to 11         assumed
+host data valid after its falling SCK edge        0 to 4.0        assumed
+host input setup, hold at its rising SCK edge     2.0, 1.0        assumed
+CS# to the nearest SCK edge of a transaction      at least 10     assumed
+board flight time of any line                     0.2 to 0.6      assumed
+LVCMOS25 input buffer                             0.826 to 0.876  database
+LVCMOS25 output buffer                            1.736 to 1.766  database
+LVCMOS25 tristate to pad                          1.747 to 1.940  database
+SCK pad to DCCA                                   0.250           SDF
+DCCA and primary network                          0.70 to 1.05    assumed, as for the lane clock
+pin to register (``R``), register to pin (``Q``)  per path        SDF
+register setup ``t_su`` and hold ``t_h``          per register    SDF
+================================================  ==============  ==============================
+
+``R`` runs from the pad buffer output to the register input. ``Q`` runs from
+the SCK pad buffer output to the pad buffer input and includes the clock
+insertion of the SDF and the clock to output of the register. With the SDF
+clock insertion of 0.250 each side reduces to one limit on the routed
+figures. Note that the SDF gives zero setup at the M and DI inputs of a slice
+register, so the data in setup side lacks the real setup figure of those
+inputs.
+
+================  ======================================================  =========================
+Side              Derivation                                              Margin
+================  ======================================================  =========================
+data in setup     (9 + 0.2 + 0.826 + 0.250 + 0.70) - (4.0 + 0.6 + 0.876)  ``5.500 - R_max - t_su``
+data in hold      (20 + 0.2 + 0.826) - (11 + 0.6 + 0.876 + 0.250 + 1.05)  ``7.250 + R_min - t_h``
+data out setup    (9 - 2.0) - (0.6 + 0.876 + 1.05 + 1.766 + 0.6)          ``2.108 - Q_max``
+data out hold     (20 + 0.2 + 0.826 + 0.70 + 1.736 + 0.2) - (11 + 1.0)    ``11.662 + Q_min``
+enable out setup  (9 - 2.0) - (0.6 + 0.876 + 1.05 + 1.940 + 0.6)          ``1.934 - Q_max``
+enable out hold   (20 + 0.2 + 0.826 + 0.70 + 1.747 + 0.2) - (11 + 1.0)    ``11.673 + Q_min``
+CS# setup         (10 + 0.2 + 0.826 + 0.250 + 0.70) - (0.6 + 0.876)       ``10.500 - R_max - t_su``
+CS# hold          (10 + 0.2 + 0.826) - (0.6 + 0.876 + 0.250 + 1.05)       ``8.250 + R_min - t_h``
+================  ======================================================  =========================
+
+The CS# sides apply to registers on either edge of SCK, because CS# changes
+at least half a period from every SCK edge. CS# into the ``ref_clk``
+synchronizer is the crossing from CS# to ``ref_clk`` and has no pin budget.
+The path from CS# to the drive enable releases the lines when CS# rises and
+has no setup or hold side.
+
+The hold sides leave more than 7 ns for any routing. The setup sides do not
+close in run 4, as ``runs/pnr/hold-run4.md`` records. The data lines pass up
+to 11.8 ns of routing and logic before their first register (``R_max``
+against 5.5), and the output and enable registers sit 4.2 to 6.1 ns from the
+pads (``Q_max`` against 2.1 and 1.9). Registers in the I/O cells would bring
+``R`` to the pad wire and ``Q`` to about 0.25 + 1.018 (output register) or
+0.25 + 0.763 (tristate register) by the database figures, which leaves
+about 5.1 ns on the input side and 0.8 and 0.9 ns on the two output sides.
+That needs a change of the target, since every decode then sees the data
+lines one SCK edge later.
+
 Clock crossings
 ---------------
 
 nextpnr relates two clocks only when they share a driver. It reports the
 delay of every path between two PLL outputs, or between a pin clock and a PLL
 output, and checks it against nothing. Each bound below is therefore held
-against the routed delay that nextpnr reports for the crossing (clock to
-output, routing and setup, the ``Max delay`` lines of its log) or against the
-SDF. Synchronizers use ``sync_bits`` (two stages) and ``reset_sync`` (three
+against the routed delay of the crossing path (clock to output, routing and
+setup) that ``flow/cdc_check.py`` reads from the SDF of the run.
+Synchronizers use ``sync_bits`` (two stages) and ``reset_sync`` (three
 stages) from ``rtl/common``.
 
 ==========================  =================================  =======================  ======  ==========================
@@ -274,9 +396,9 @@ lane_clk_p  acc_clk     bus        merge.*                                   mer
 acc_clk     core_clk    bus        grid.finished_cells.*                     grid.finished_cells.write_pointer_sync*   \-                                       8.889
 core_clk    acc_clk     bus        grid.finished_cells.*                     grid.finished_cells.read_pointer_sync*    \-                                       8.889
 acc_clk     core_clk    qualified  grid.finished_cells.storage*              \*                                        grid.finished_cells.write_pointer_sync   17.778
-core_clk    sram_clk    bus        sram_?.*.requests.*                       sram_?.*.requests.write_pointer_sync*     \-                                       8
-sram_clk    core_clk    bus        sram_?.*.requests.*                       sram_?.*.requests.read_pointer_sync*      \-                                       8
-core_clk    sram_clk    qualified  sram_?.*.requests.storage*                \*                                        sram_?.*.requests.write_pointer_sync     16
+core_clk    sram_clk    bus        sram\_?.*.requests.*                      sram\_?.*.requests.write_pointer_sync*    \-                                       8
+sram_clk    core_clk    bus        sram\_?.*.requests.*                      sram\_?.*.requests.read_pointer_sync*     \-                                       8
+core_clk    sram_clk    qualified  sram\_?.*.requests.storage*               \*                                        sram\_?.*.requests.write_pointer_sync    16
 sram_clk    core_clk    bus        sram_a.strip_return.returns.*             sram_a.strip_return.returns.write_p*      \-                                       8
 core_clk    sram_clk    bus        sram_a.strip_return.returns.*             sram_a.strip_return.returns.read_p*       \-                                       8
 sram_clk    core_clk    qualified  sram_a.strip_return.returns.storage*      \*                                        sram_a.strip_return.returns.write_p      17.778
@@ -312,8 +434,8 @@ ref_clk     qspi_cs_n   qualified  rtl/top/paita_top.sv                      \* 
 qspi_cs_n   qspi_sck    qualified  clocks.qspi_admit*                        \*                                        \-                                       10
 qspi_cs_n   qspi_sck    qualified  host.ignored_toggle*                      \*                                        \-                                       10
 qspi_sck    qspi_cs_n   qualified  rtl/host/qspi_target.sv                   rtl/host/qspi_target.sv                   \-                                       10
-sram_clk    sram_?_*    phase      sram_?.*                                  pads.sram_?.*                             \-                                       6.25
-sram_?_*    sram_clk    phase      pads.sram_?.*                             sram_?.read_falling*                      \-                                       5.25
+sram_clk    sram\_?_*   phase      sram\_?.*                                 pads.sram\_?.*                            \-                                       6.25
+sram\_?_*   sram_clk    phase      pads.sram\_?.*                            sram\_?.read_falling*                     \-                                       5.25
 ==========  ==========  =========  ========================================  ========================================  =======================================  ======
 
 ========== =================================================================
@@ -335,8 +457,7 @@ The check exits 0 when every endpoint is named by a row that holds and every
 routed delay and bus skew is within its bound, 1 for an unrecognised endpoint
 or a delay over its bound, and 2 when it cannot run (missing file, unparsed
 SDF line or table, unknown cell type, register without a clock). A crossing
-into block RAM has no path in the SDF and is listed by itself, so the beam
-table, which has no row, is reported as unrecognised.
+into block RAM has no path in the SDF and is listed by itself.
 
 Hold
 ----
@@ -375,31 +496,52 @@ capture clock to ``sram_clk`` falling    -2.5 ns
 every path between them is a crossing of the table above. They are set aside
 with the other crossings and counted by clock pair in ``hold.txt``.
 
+The pins are held against their budgets on both sides. For the SRAM pins the
+check compares the routed skew between I/O registers on ``sram_clk``, and the
+routed shift between ``sram_clk`` and a capture clock, pad wires included,
+with the 0.15 ns and 0.25 ns of the SRAM budget. For each lane it takes the
+routed pad wires, the clock path from ``lane_clk_p`` to the IDDRX1F and the
+DELAYG setting in ``routed.json``, and adds the database and assumed figures
+of the lane capture budget. For the quad-SPI pins it finds the earliest and
+the latest routed path from every pin to a register and from every falling
+edge register to a pin, so the latest arrival uses the maximum of each
+figure, and applies the margins of the quad-SPI budget. A pin path that no
+budget describes, such as a data line into a falling edge register or a
+quad-SPI output launched by another clock, is reported as unchecked. The
+budget figures are typed into the script beside the SRAM allowances and must
+change with this document. Its ``--interfaces`` option limits the pin section
+to some interfaces for hand-written test cases, and the final line then names
+the interfaces that were checked.
+
 =====  ===============================================================
 Exit   Meaning
 =====  ===============================================================
-0      every register input and every checkable pin budget meets hold
-1      a register input or a pin budget misses hold
+0      every register input meets hold and every pin budget is met on
+       both sides
+1      a register input misses hold, or a side of a pin budget is not
+       met (the final line starts with ``hold: MISSED`` when a hold side
+       misses, and with ``budget: NOT MET`` when only setup sides do)
 2      the check could not run (missing file, unparsed SDF line, unknown
-       cell type, register without a clock, combinational loop)
-3      every register input meets hold, but a pin budget is unchecked
+       cell type, register without a clock, combinational loop, a lane
+       without an IDDRX1F and a fixed DELAYG)
+3      everything checked is met, but a pin path of an interface has no
+       budget
 =====  ===============================================================
 
 The check does not cover the following, so its margin must:
 
 * Skew inside a primary clock. The SDF gives every primary clock net zero
   delay.
-* The I/O registers. nextpnr gives IOLOGIC fixed figures (0.5 ns clock to
-  output, 0.1 ns setup, zero hold), and the pad to input register path, the
-  DELAYG and the output buffer have no arc. For the SRAM pins the check holds
-  the routed skew between I/O registers on ``sram_clk`` and the routed shift
-  between ``sram_clk`` and a capture clock, pad wires included, against the
-  0.15 ns and 0.25 ns of the budget. The lane and quad-SPI pins have no hold
-  figure in a budget and are reported as unchecked.
+* The I/O cells beyond their budgets. nextpnr gives IOLOGIC fixed figures
+  (0.5 ns clock to output, 0.1 ns setup, zero hold), and the input buffer,
+  the DELAYG and the output buffer have no arc. The lane and quad-SPI
+  budgets replace these with database and assumed figures, and the SRAM
+  budget with its assumed allowances.
 * Write to read paths through LUT RAM, which have no arc, and the control
   inputs of the PLLs and DCCs.
-* Corners other than the minimum of nextpnr's speed grade 8 figures. No
-  derate is applied.
+* Corners other than the minimum of nextpnr's speed grade 8 figures, and
+  their maximum for the setup sides of the pin budgets. No derate is
+  applied.
 * A path between opposite edges of ``qspi_cs_n``, which has no frequency
   constraint. It is listed as not timed.
 

@@ -1,5 +1,5 @@
 Terrain navigation and hazard engine specification
-=================================================
+==================================================
 
 The engine takes lidar returns from six LVDS lanes, places each return in a
 128 by 128 elevation grid, and from every finished grid produces a hazard map

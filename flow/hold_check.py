@@ -41,6 +41,25 @@ INTERFACES = (("lane", "lane_"), ("sram_a", "sram_a_"), ("sram_b", "sram_b_"), (
 SRAM_REGISTER_SKEW = 150
 SRAM_CAPTURE_UNCERTAINTY = 250
 
+# lane and quad-spi budgets of doc/clocks.rst (ps, minimum and maximum). the
+# buffer and register figures are speed grade 8 values of the Trellis timing
+# database, every other figure is assumed there.
+LVDS_INPUT = 437
+LVCMOS25_INPUT = (826, 876)
+LVCMOS25_OUTPUT = (1736, 1766)
+LVCMOS25_ENABLE = (1747, 1940)
+IDDR_SETUP, IDDR_HOLD = 305, 197
+DELAY_TAP = (22, 28)
+PRIMARY_NETWORK = (700, 1050)
+HEAD_SKEW, HEAD_DUTY, BOARD_LANE_SKEW, RECEIVER_SKEW = 200, 100, 50, 50
+SCK_DUTY = Fraction(45, 100)
+HOST_OUTPUT = (0, 4000)
+HOST_SETUP, HOST_HOLD = 2000, 1000
+HOST_FLIGHT = (200, 600)
+
+# pin paths that are crossings of the clock plan, not pin budgets
+ASYNCHRONOUS_INPUTS = {("qspi_cs_n", "ref_clk")}
+
 TRIPLE = re.compile(r"\((-?\d+(?:\.\d*)?)(?::(-?\d*(?:\.\d*)?):(-?\d+(?:\.\d*)?))?\)")
 INTERCONNECT = re.compile(r"\(INTERCONNECT (\S+) (\S+) (\([^()]*\)) (\([^()]*\))\)$")
 IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) (\([^()]*\)) (\([^()]*\))\)$")
@@ -359,13 +378,13 @@ def analyse(run, lpf):
         elif kind in ("IOLOGIC", "SIOLOGIC") and sink == "INDD":
             # nextpnr gives INDD a clock-to-output arc, but INDD carries the pad
             # data through the input delay, so a pad path of unknown delay stands in
-            data_edges[design.pin(cell, "PADDI")].append((design.pin(cell, "INDD"), 0.0))
+            data_edges[design.pin(cell, "PADDI")].append((design.pin(cell, "INDD"), 0.0, 0.0))
             fan_in[design.pin(cell, "INDD")] += 1
             unmodelled += 1
         elif source in CLOCK_PORTS[kind]:
-            launches.append((cell, source, sink, low))
+            launches.append((cell, source, sink, low, high))
         else:
-            data_edges[design.pin(cell, source)].append((design.pin(cell, sink), low))
+            data_edges[design.pin(cell, source)].append((design.pin(cell, sink), low, high))
             fan_in[design.pin(cell, sink)] += 1
 
     # clock network, data nets and pad outputs
@@ -384,7 +403,7 @@ def analyse(run, lpf):
         elif kind in ("DCCA", "EHXPLLL"):
             control_sinks[f"{kind} {sink_port}"] += 1
         else:
-            data_edges[source].append((sink, low))
+            data_edges[source].append((sink, low, high))
             fan_in[sink] += 1
 
     edge_of = {}
@@ -406,7 +425,8 @@ def analyse(run, lpf):
     # start points; registers of one clock share a group when their own clock
     # segment has no spread, otherwise each register keeps its own group
     arrival = defaultdict(dict)
-    for cell, clock, output, low in launches:
+    latest_launch = defaultdict(dict)
+    for cell, clock, output, low, high in launches:
         clock_pin = design.pin(cell, clock)
         root, segments = clocks.trace(clock_pin)
         *shared, last = segments
@@ -416,6 +436,9 @@ def analyse(run, lpf):
         value = sum(segment[1] for segment in segments) + low
         if group not in arrival[pin] or arrival[pin][group][0] > value:
             arrival[pin][group] = (value, clock_pin)
+        late = sum(segment[2] for segment in segments) + high
+        source = ("clock", root, group[2])
+        latest_launch[pin][source] = max(latest_launch[pin].get(source, late), late)
     for pin in list(data_edges):
         if fan_in.get(pin) or pin in arrival:
             continue
@@ -439,7 +462,7 @@ def analyse(run, lpf):
     while ready:
         pin = ready.pop()
         here = arrival.get(pin, {})
-        for sink, step in data_edges.get(pin, ()):
+        for sink, step, _ in data_edges.get(pin, ()):
             there = arrival[sink]
             for group, (value, _) in here.items():
                 if group not in there or there[group][0] > value + step:
@@ -504,7 +527,7 @@ def analyse(run, lpf):
                     crossings[(group[1], capture_name)].add(pin)
                     continue
                 if group[0] == "pin":
-                    pin_paths.append((group[1], pin, value, capture_root, capture_high, hold))
+                    pin_paths.append((group[1], pin, value, capture_root, capture_high, hold, clock, capture_edge))
                     continue
                 _, launch_root, edge, shared, own = group
                 launch_name = clocks.name(launch_root)
@@ -539,6 +562,7 @@ def analyse(run, lpf):
         "design": design, "clocks": clocks, "netlist": netlist, "arrival": arrival, "results": results,
         "relations": relations, "crossings": crossings, "untimed": untimed, "pin_paths": pin_paths,
         "control_sinks": control_sinks, "unmodelled": unmodelled, "endpoints": len(checks_at),
+        "data_edges": data_edges, "latest_launch": latest_launch,
     }
 
 
@@ -555,7 +579,211 @@ def path_of(analysis, pin, group):
     return steps[::-1]
 
 
-def interfaces(analysis):
+def latest_from(analysis, starts):
+    """Latest arrival at every pin reached from the start pins, which carry their own start times."""
+    edges = analysis["data_edges"]
+    cone, stack = set(starts), list(starts)
+    while stack:
+        for sink, _, _ in edges.get(stack.pop(), ()):
+            if sink not in cone:
+                cone.add(sink)
+                stack.append(sink)
+    pending = defaultdict(int)
+    for pin in cone:
+        for sink, _, _ in edges.get(pin, ()):
+            pending[sink] += 1
+    latest = dict(starts)
+    ready = [pin for pin in starts if not pending[pin]]
+    while ready:
+        pin = ready.pop()
+        for sink, _, high in edges.get(pin, ()):
+            latest[sink] = max(latest.get(sink, latest[pin] + high), latest[pin] + high)
+            pending[sink] -= 1
+            if pending[sink] == 0:
+                ready.append(sink)
+    return latest
+
+
+def span(segments):
+    return sum(segment[1] for segment in segments), sum(segment[2] for segment in segments)
+
+
+def margin_text(value):
+    return f"{value / 1000:.3f}" + ("" if value >= 0 else " NOT MET")
+
+
+def side_verdict(name, rows):
+    """Worst margin of one budget side over its pins, rows of (margin, pin)."""
+    if not rows:
+        fail(f"{name}: no pin path found for this budget side")
+    worst, pin = min(rows)
+    verdict = "met" if worst >= 0 else "NOT MET"
+    return name, f"{verdict}, worst margin {worst / 1000:.3f} ns at {pin} over {len(rows)} paths"
+
+
+def lane_budget(analysis, pads, lines, verdicts):
+    design, clocks, netlist = analysis["design"], analysis["clocks"], analysis["netlist"]
+    clock_pads = [cell for cell, port in pads.items() if port == "lane_clk_p"]
+    if len(clock_pads) != 1:
+        fail("lane clock pad lane_clk_p not found")
+    period = clocks.period((clock_pads[0], "O"))
+    if period is None:
+        fail("lane_clk_p has no FREQUENCY constraint")
+    window = float(period) / 4
+    skew = HEAD_SKEW + BOARD_LANE_SKEW + RECEIVER_SKEW
+
+    lanes = sorted((port, cell) for cell, port in pads.items() if port.startswith("lane_p"))
+    if not lanes:
+        fail("no lane data pad found")
+    lane_cells = {cell for _, cell in lanes}
+    wire = {}
+    for source, sink, low, high in design.nets:
+        source, sink = design.pin_name[source], design.pin_name[sink]
+        if source[0] in lane_cells or source[1] == "INDD":
+            wire[(source, sink)] = (low, high)
+
+    lines.append(f"{'lane':9} {'taps':>4} {'data SDF ns':>15} {'clock SDF ns':>15} {'data ns':>15} {'clock ns':>15}"
+                 f" {'setup ns':>9} {'hold ns':>9}")
+    setups, holds = [], []
+    for port, cell in lanes:
+        behind = [key for key in wire if key[0] == (cell, "O")]
+        if len(behind) != 1 or behind[0][1][1] != "PADDI":
+            fail(f"{port}: the pad does not feed exactly one input register cell")
+        logic = behind[0][1][0]
+        parameters = netlist.cells.get(logic, {}).get("parameters", {})
+        taps = parameter(parameters.get("DELAY.DEL_VALUE", ""))
+        if "IDDRX1" not in str(parameters.get("MODE", "")) or not isinstance(taps, int) or not 0 <= taps < 128:
+            fail(f"{port}: {logic} is not an IDDRX1F with a fixed input delay in routed.json")
+        inner = wire.get(((logic, "INDD"), (logic, "DI")))
+        if inner is None:
+            fail(f"{port}: no INDD to DI wire in the SDF")
+        root, segments = clocks.trace(design.pin(logic, "CLK"))
+        if root != (clock_pads[0], "O"):
+            fail(f"{port}: the IDDR is clocked by {clocks.name(root)}, not by lane_clk_p")
+
+        data_sdf = (wire[behind[0]][0] + inner[0], wire[behind[0]][1] + inner[1])
+        clock_sdf = span(segments)
+        data = (LVDS_INPUT + data_sdf[0] + taps * DELAY_TAP[0], LVDS_INPUT + data_sdf[1] + taps * DELAY_TAP[1])
+        clock = (LVDS_INPUT + clock_sdf[0] + PRIMARY_NETWORK[0], LVDS_INPUT + clock_sdf[1] + PRIMARY_NETWORK[1])
+
+        # the falling edge also carries the duty cycle error of the head clock
+        setup = window - skew - HEAD_DUTY - (data[1] - clock[0]) - IDDR_SETUP
+        hold = window - skew - HEAD_DUTY + (data[0] - clock[1]) - IDDR_HOLD
+        setups.append((setup, port))
+        holds.append((hold, port))
+        lines.append(f"{port:9} {taps:4d} {data_sdf[0] / 1000:6.3f} to {data_sdf[1] / 1000:.3f}"
+                     f" {clock_sdf[0] / 1000:6.3f} to {clock_sdf[1] / 1000:.3f}"
+                     f" {data[0] / 1000:6.3f} to {data[1] / 1000:.3f} {clock[0] / 1000:6.3f} to {clock[1] / 1000:.3f}"
+                     f" {margin_text(setup):>9} {margin_text(hold):>9}")
+    lines.append("")
+    verdicts.append(side_verdict("lane capture setup", setups))
+    verdicts.append(side_verdict("lane capture hold", holds))
+    for port in sorted(port for port in pads.values() if port.startswith("lane_") and port != "lane_clk_p"
+                       and not port.startswith("lane_p")):
+        verdicts.append((f"lane {port}", "UNCHECKED, no budget covers this pin"))
+
+
+def quad_spi_budget(analysis, pads, lines, verdicts):
+    design, clocks, arrival = analysis["design"], analysis["clocks"], analysis["arrival"]
+    sck_pads = [cell for cell, port in pads.items() if port == "qspi_sck"]
+    if len(sck_pads) != 1:
+        fail("quad-SPI clock pad qspi_sck not found")
+    sck = (sck_pads[0], "O")
+    period = clocks.period(sck)
+    if period is None:
+        fail("qspi_sck has no FREQUENCY constraint")
+    period = float(period)
+    short_half, long_half = float(SCK_DUTY) * period, (1 - float(SCK_DUTY)) * period
+    gap = period / 2
+    sides = defaultdict(list)
+    worst = {}
+    unchecked = []
+    crossing = defaultdict(int)
+    cones = {}
+
+    def add(side, value, port, note):
+        sides[side].append((value, port))
+        if (port, side) not in worst or worst[(port, side)][0] > value:
+            worst[(port, side)] = (value, note)
+
+    # inputs, from the pin to every register that the pin reaches
+    for origin, pin, early, capture_root, _, hold, clock, edge in analysis["pin_paths"]:
+        port = pads.get(origin, "")
+        if not port.startswith("qspi_"):
+            continue
+        cell, data = design.pin_name[pin]
+        capture = clocks.name(capture_root)
+        if capture_root != sck:
+            if (port, capture) in ASYNCHRONOUS_INPUTS:
+                crossing[(port, capture)] += 1
+                continue
+            unchecked.append(f"{port} to {capture}")
+            continue
+        if origin not in cones:
+            cones[origin] = latest_from(analysis, {design.pin(origin, "O"): 0.0})
+        late = cones[origin][pin]
+        clock_low, clock_high = span(clocks.trace(design.pin(cell, clock))[1])
+        setup = design.setups[(cell, data, clock, edge)]
+        route = f"pad to {cell}/{data} {early / 1000:.3f} to {late / 1000:.3f}, clock {clock_low / 1000:.3f} to " \
+                f"{clock_high / 1000:.3f}"
+        if port == "qspi_cs_n":
+            earliest_edge = gap + HOST_FLIGHT[0] + LVCMOS25_INPUT[0] + clock_low + PRIMARY_NETWORK[0]
+            add("CS# setup", earliest_edge - (HOST_FLIGHT[1] + LVCMOS25_INPUT[1] + late) - setup, port, route)
+            latest_edge = HOST_FLIGHT[1] + LVCMOS25_INPUT[1] + clock_high + PRIMARY_NETWORK[1]
+            add("CS# hold", gap + HOST_FLIGHT[0] + LVCMOS25_INPUT[0] + early - latest_edge - hold, port, route)
+        elif port.startswith("qspi_io") and edge == "posedge":
+            earliest_edge = short_half + HOST_FLIGHT[0] + LVCMOS25_INPUT[0] + clock_low + PRIMARY_NETWORK[0]
+            arrive = HOST_OUTPUT[1] + HOST_FLIGHT[1] + LVCMOS25_INPUT[1] + late
+            add("data in setup", earliest_edge - arrive - setup, port, route)
+            latest_edge = long_half + HOST_FLIGHT[1] + LVCMOS25_INPUT[1] + clock_high + PRIMARY_NETWORK[1]
+            change = period + HOST_OUTPUT[0] + HOST_FLIGHT[0] + LVCMOS25_INPUT[0] + early
+            add("data in hold", change - latest_edge - hold, port, route)
+        else:
+            unchecked.append(f"{port} to {capture} {'falling' if edge == 'negedge' else 'rising'} edge")
+
+    # outputs, from the falling edge registers of qspi_sck to the pad buffer
+    launch_starts = {pin: sources[("clock", sck, "negedge")] for pin, sources in analysis["latest_launch"].items()
+                     if ("clock", sck, "negedge") in sources}
+    latest = latest_from(analysis, launch_starts) if launch_starts else {}
+    for cell, port in sorted(pads.items(), key=lambda item: item[1]):
+        if not port.startswith("qspi_"):
+            continue
+        for pad_port, buffer in (("I", LVCMOS25_OUTPUT), ("T", LVCMOS25_ENABLE)):
+            pin = design.pin_id.get((cell, pad_port))
+            groups = arrival.get(pin, {}) if pin is not None else {}
+            sources = {(group[1], group[2]) for group in groups if group[0] == "clock"}
+            if not sources:
+                continue
+            if sources != {(sck, "negedge")}:
+                unchecked.append(f"{port} {pad_port} from " +
+                                 ", ".join(sorted(f"{clocks.name(root)} {edge}" for root, edge in sources)))
+                continue
+            early = min(value for group, (value, _) in groups.items() if group[0] == "clock")
+            late = latest[pin]
+            name = "data out" if pad_port == "I" else "enable out"
+            route = f"clock pin to pad {pad_port} {early / 1000:.3f} to {late / 1000:.3f}"
+            arrive = HOST_FLIGHT[1] + LVCMOS25_INPUT[1] + PRIMARY_NETWORK[1] + late + buffer[1] + HOST_FLIGHT[1]
+            add(f"{name} setup", short_half - HOST_SETUP - arrive, port, route)
+            change = period + HOST_FLIGHT[0] + LVCMOS25_INPUT[0] + PRIMARY_NETWORK[0] + early + buffer[0] + \
+                HOST_FLIGHT[0]
+            add(f"{name} hold", change - long_half - HOST_HOLD, port, route)
+
+    lines.append(f"{'quad-SPI':12} {'budget side':18} {'paths':>5} {'margin ns':>14}  routed figures of the worst path")
+    for (port, side), (value, note) in sorted(worst.items()):
+        count = sum(1 for _, other in sides[side] if other == port)
+        lines.append(f"{port:12} {side:18} {count:5d} {margin_text(value):>14}  {note}")
+    for (port, capture), count in sorted(crossing.items()):
+        lines.append(f"{port:12} {'to ' + capture:18} {count:5d} {'':>14}  a crossing of the clock plan, no pin budget")
+    lines.append("")
+
+    for side in ("data in setup", "data in hold", "data out setup", "data out hold", "enable out setup",
+                 "enable out hold", "CS# setup", "CS# hold"):
+        verdicts.append(side_verdict(f"quad-SPI {side}", sides.get(side, [])))
+    for path in sorted(set(unchecked)):
+        verdicts.append((f"quad-SPI {path}", "UNCHECKED, no budget covers this pin path"))
+
+
+def interfaces(analysis, chosen):
     design, clocks, netlist, arrival = analysis["design"], analysis["clocks"], analysis["netlist"], analysis["arrival"]
     pads = {}
     for cell, kind in design.cell_type.items():
@@ -571,7 +799,7 @@ def interfaces(analysis):
 
     # pin to register, as the hold the pin must give after the clock pin edge
     needed = {}
-    for origin, _, value, capture_root, capture_high, hold in analysis["pin_paths"]:
+    for origin, _, value, capture_root, capture_high, hold, _, _ in analysis["pin_paths"]:
         requirement = capture_high + hold - value
         key = (origin, clocks.name(capture_root))
         if key not in needed or needed[key][1] < requirement:
@@ -596,6 +824,8 @@ def interfaces(analysis):
     lines = [f"{'interface':9} {'pin':22} {'dir':4} {'clock':20} {'min ns':>7} {'clock ns':>8}  SDF figure"]
     verdicts = []
     for title, prefix in INTERFACES:
+        if title not in chosen:
+            continue
         members = sorted((port, cell) for cell, port in pads.items() if port.startswith(prefix))
         if not members:
             fail(f"no pad of the {title} interface found")
@@ -646,12 +876,11 @@ def interfaces(analysis):
                 verdict = "met" if value <= allowance else "NOT MET"
                 verdicts.append((f"{title} {name}",
                                  f"{verdict}, routed {value / 1000:.3f} ns against {allowance / 1000:.3f} assumed"))
-        elif title == "lane":
-            verdicts.append(("lane capture", "UNCHECKED, the budget gives no hold figure and the SDF "
-                                             "has no DELAYG or buffer delay"))
-        else:
-            verdicts.append((f"{title} pins", "UNCHECKED, the clock plan has no budget for these pins"))
     lines.append("")
+    if "lane" in chosen:
+        lane_budget(analysis, pads, lines, verdicts)
+    if "quad-SPI" in chosen:
+        quad_spi_budget(analysis, pads, lines, verdicts)
     for name, verdict in verdicts:
         lines.append(f"budget, {name}: {verdict}")
     return lines, verdicts
@@ -720,9 +949,14 @@ def report(analysis, arguments):
     out.append("")
 
     verdicts = []
-    if not arguments.no_interfaces:
-        lines, verdicts = interfaces(analysis)
+    chosen = [] if arguments.no_interfaces else arguments.interfaces.split(",")
+    unknown = [name for name in chosen if name not in dict(INTERFACES)]
+    if unknown:
+        fail(f"unknown interface {unknown[0]}, expected one of {', '.join(dict(INTERFACES))}")
+    if chosen:
+        lines, verdicts = interfaces(analysis, chosen)
         out.extend(lines + [""])
+    scope = "pin budgets of " + ", ".join(chosen) if chosen else "no pin budget"
 
     timed = {pin for entry in analysis["relations"].values() for pin in entry}
     if not timed:
@@ -736,17 +970,25 @@ def report(analysis, arguments):
     missed = [name for name, verdict in verdicts if verdict.startswith("NOT MET")]
     unchecked = [name for name, verdict in verdicts if verdict.startswith("UNCHECKED")]
     print("\n".join(out))
-    if violating or missed:
+    hold_missed = [name for name in missed if not name.endswith("setup")]
+    if violating or hold_missed:
         parts = [f"{len(violating)} of {len(timed)} register endpoints violate, worst {worst / 1000:.3f} ns"]
         if missed:
-            parts.append("budget hold side not met: " + ", ".join(missed))
+            parts.append("pin budget not met: " + ", ".join(missed))
+        if unchecked:
+            parts.append("unchecked: " + ", ".join(unchecked))
         print("hold: MISSED, " + "; ".join(parts))
+        return 1
+    if missed:
+        print(f"budget: NOT MET, {', '.join(missed)}; hold met on {len(timed)} register endpoints "
+              f"(worst {worst / 1000:.3f} ns) and on every pin budget" +
+              (f"; unchecked: {', '.join(unchecked)}" if unchecked else ""))
         return 1
     if unchecked:
         print(f"hold: UNCHECKED, register paths met ({len(timed)} endpoints, worst {worst / 1000:.3f} ns), "
               f"unchecked: {', '.join(unchecked)}")
         return 3
-    print(f"hold: met, {len(timed)} register endpoints, worst slack {worst / 1000:.3f} ns")
+    print(f"hold: met, {len(timed)} register endpoints, worst slack {worst / 1000:.3f} ns, {scope} met")
     return 0
 
 
@@ -757,6 +999,8 @@ def main():
                         help="constraints with the FREQUENCY of every pin clock")
     parser.add_argument("--paths", type=int, default=8, help="worst paths to print")
     parser.add_argument("--no-interfaces", action="store_true", help="leave out the pin interface section")
+    parser.add_argument("--interfaces", default=",".join(dict(INTERFACES)),
+                        help="comma-separated pin groups to check, all by default")
     arguments = parser.parse_args()
     try:
         sys.exit(report(analyse(arguments.run, arguments.lpf), arguments))

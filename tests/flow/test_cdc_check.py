@@ -135,7 +135,10 @@ def test_clock_plan_table_parses():
     rules = module.read_rules(ROOT / "doc" / "clocks.rst")
     assert len(rules) > 40
     assert rules[0].kind == "reset" and rules[0].bound is None
-    assert not any("beam_table" in rule.source for rule in rules)
+    # the beam table is written only while the run bit is clear, so its row
+    # names the synchronizer of the run bit
+    beam = [rule for rule in rules if "beam_table" in rule.source]
+    assert [rule.qualifier for rule in beam] == ["registers.acc_config_sync"]
     gray = [rule for rule in rules if rule.source == "merge.record_fifo.*"]
     assert [rule.bound for rule in gray] == [6250, 6250]
 

@@ -122,3 +122,108 @@ def test_hold_edge():
     assert module.hold_edge(period, 0, period * 2, 0) == 0
     assert module.hold_edge(period * 2, 0, period, 0) == 0
     assert module.hold_edge(Fraction(8000, 9) * 4, 0, Fraction(8000, 9) * 6, 0) == 0
+
+
+def run_budgets(case):
+    return run_checker(case, "--interfaces", "lane,quad-SPI")
+
+
+LANE_0_DELAY = '"00000000000000000000000000100111"},\n          "connections": {"CLK": [11], "PADDI": [12]'
+LANE_1_DELAY = '"00000000000000000000000000100111"},\n          "connections": {"CLK": [11], "PADDI": [14]'
+
+
+def test_pin_budgets_met():
+    result = run_budgets(CASES / "pin_budgets")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "hold: met, 4 register endpoints, worst slack 1.200 ns, pin budgets of lane, quad-SPI met" in result.stdout
+    # lane 1: 0.437 + 0.400 + 39 x 0.028 = 1.929 late data against 0.437 + 0.250 + 0.700 = 1.387 early clock,
+    # 1.5625 - 0.400 - 0.542 - 0.305 = 0.3155 setup; 0.437 + 0.400 + 39 x 0.022 - 1.737 gives 0.9235 hold
+    assert "lane_p[1]   39  0.400 to 0.400  0.250 to 0.250  1.695 to 1.929  1.387 to 1.737     0.316     0.923" \
+        in result.stdout
+    assert "budget, lane capture hold: met, worst margin 0.673 ns at lane_p[0] over 2 paths" in result.stdout
+    # data in: edge 9 + 0.2 + 0.826 + 0.25 + 0.7 = 10.976, data 4 + 0.6 + 0.876 + 4.5 = 9.976, setup 0.1
+    assert "qspi_io      data in setup          1          0.900" in result.stdout
+    # data out: 9 - 2 host setup against 0.6 + 0.876 + 1.05 + 0.85 + 1.766 + 0.6
+    assert "qspi_io      data out setup         1          1.258" in result.stdout
+    # enable out hold: 20 + 0.2 + 0.826 + 0.7 + 0.9 + 1.747 + 0.2 - 11 - 1
+    assert "qspi_io      enable out hold        1         12.573" in result.stdout
+    assert "qspi_cs_n    CS# setup              2          4.300" in result.stdout
+
+
+def test_lane_hold_miss(tmp_path):
+    case = copied(tmp_path, "pin_budgets")
+    edit(case / "routed.json", LANE_0_DELAY, LANE_0_DELAY.replace("100111", "000000"))
+    result = run_budgets(case)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "lane_p[0]    0  0.150 to 0.150  0.250 to 0.250  0.587 to 0.587  1.387 to 1.737     1.657 -0.184 NOT MET" \
+        in result.stdout
+    assert "hold: MISSED, 0 of 4 register endpoints violate, worst 1.200 ns; pin budget not met: lane capture hold" \
+        in result.stdout
+
+
+def test_lane_setup_miss(tmp_path):
+    case = copied(tmp_path, "pin_budgets")
+    edit(case / "routed.json", LANE_1_DELAY, LANE_1_DELAY.replace("00100111", "01000110"))
+    result = run_budgets(case)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "budget, lane capture setup: NOT MET, worst margin -0.552 ns at lane_p[1] over 2 paths" in result.stdout
+    assert result.stdout.splitlines()[-1].startswith(
+        "budget: NOT MET, lane capture setup; hold met on 4 register endpoints (worst 1.200 ns)")
+
+
+def test_quad_spi_setup_miss(tmp_path):
+    case = copied(tmp_path, "pin_budgets")
+    edit(case / "paita_top.sdf", "host_io\\[0\\]/O shift/M (4000:4250:4500) (4000:4250:4500)",
+         "host_io\\[0\\]/O shift/M (4000:5000:6000) (4000:5000:6000)")
+    result = run_budgets(case)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "qspi_io      data in setup          1 -0.600 NOT MET  pad to shift/M 4.000 to 6.000" in result.stdout
+    assert "budget: NOT MET, quad-SPI data in setup; hold met" in result.stdout
+
+
+def test_quad_spi_hold_miss(tmp_path):
+    case = copied(tmp_path, "pin_budgets")
+    edit(case / "paita_top.sdf", "qspi_sck\\$tr_io/O \\$gbuf\\$sck/CLKI (250:250:250) (250:250:250)",
+         "qspi_sck\\$tr_io/O \\$gbuf\\$sck/CLKI (250:6000:12000) (250:6000:12000)")
+    result = run_budgets(case)
+    assert result.returncode == 1, result.stdout + result.stderr
+    # edge 11 + 0.6 + 0.876 + 12 + 1.05 against data 20 + 0.2 + 0.826 + 4, hold 0.2
+    assert "qspi_io      data in hold           1 -0.700 NOT MET  pad to shift/M 4.000 to 4.500, " \
+        "clock 0.250 to 12.000" in result.stdout
+    # the late clock also delays the data out and enable out launch past the host setup
+    assert "hold: MISSED, 0 of 4 register endpoints violate, worst 1.200 ns; pin budget not met: " \
+        "quad-SPI data in hold, quad-SPI data out setup, quad-SPI enable out setup" in result.stdout
+
+
+def test_pin_without_budget(tmp_path):
+    case = copied(tmp_path, "pin_budgets")
+    edit(case / "paita_top.sdf", "shift/Q out/DI (400:450:500) (400:450:500)",
+         "host_io\\[0\\]/O out/DI (400:450:500) (400:450:500)")
+    result = run_budgets(case)
+    assert result.returncode == 3, result.stdout + result.stderr
+    assert "budget, quad-SPI qspi_io to qspi_sck falling edge: UNCHECKED, no budget covers this pin path" \
+        in result.stdout
+    assert "hold: UNCHECKED" in result.stdout
+
+
+def test_lane_without_fixed_delay_fails(tmp_path):
+    case = copied(tmp_path, "pin_budgets")
+    edit(case / "routed.json", LANE_1_DELAY, LANE_1_DELAY.replace("00000000000000000000000000100111", "SCLK_CENTERED"))
+    result = run_budgets(case)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "lane_p[1]: lane_p[1]$tr_io$IOL is not an IDDRX1F with a fixed input delay" in result.stderr
+
+
+def test_unknown_interface_fails():
+    result = run_checker(CASES / "pin_budgets", "--interfaces", "lane,spi")
+    assert result.returncode == 2
+    assert "unknown interface spi" in result.stderr
+
+
+def test_lane_pin_without_budget(tmp_path):
+    case = copied(tmp_path, "pin_budgets")
+    edit(case / "routed.json", '"lane_p": {"direction": "input", "bits": [3, 4]},',
+         '"lane_p": {"direction": "input", "bits": [3]}, "lane_n": {"direction": "input", "bits": [4]},')
+    result = run_budgets(case)
+    assert result.returncode == 3, result.stdout + result.stderr
+    assert "budget, lane lane_n: UNCHECKED, no budget covers this pin" in result.stdout

@@ -128,12 +128,69 @@ the clock insertion, so that figure decides nothing. Because no budget gives
 a hold figure for the lane or quad-SPI pins, the script reports them as
 unchecked.
 
+## Pin budgets
+
+`doc/clocks.rst` now has a lane capture budget and a quad-SPI budget, and
+the script checks both sides of each. It was run again on the same routed
+files of seeds 1 and 2, outside `flow/pnr.sh`, with its output written to a
+separate folder. Each run took about 35 s and 1.1 GB. The register section
+of both reports is identical to the first run.
+
+The lane figures are equal on every lane and in both seeds, because nextpnr
+writes fixed figures for the I/O wires (pad to IOLOGIC 0.050 ns, INDD to DI
+0.100 ns, lane clock pad to DCCA 0.250 ns, primary network zero). Every
+lane reads a DELAYG setting of 39 taps from `routed.json`.
+
+```
+lane_p[0]   39  0.150 to 0.150  0.250 to 0.250  1.445 to 1.679  1.387 to 1.737     0.566     0.673
+budget, quad-SPI data in setup: NOT MET, worst margin -6.256 ns at qspi_io[2] over 170 paths
+budget, quad-SPI data out setup: NOT MET, worst margin -2.831 ns at qspi_io[3] over 4 paths
+budget, quad-SPI enable out setup: NOT MET, worst margin -4.165 ns at qspi_io[2] over 4 paths
+budget: NOT MET, quad-SPI data in setup, quad-SPI data out setup, quad-SPI enable out setup; hold met on 102423 register endpoints (worst 0.359 ns) and on every pin budget
+```
+
+| Check, margin in ns | Before, seeds 1 and 2 | After, seed 1 | After, seed 2 |
+|---|---|---|---|
+| exit code | 3 | 1 | 1 |
+| register endpoints, worst hold slack | 0.359 | 0.359 | 0.359 |
+| lane capture setup | no budget | 0.566 | 0.566 |
+| lane capture hold | no budget | 0.673 | 0.673 |
+| quad-SPI data in setup | no budget | -6.256 | -4.374 |
+| quad-SPI data in hold | no budget | 11.204 | 10.895 |
+| quad-SPI data out setup | no budget | -2.831 | -3.195 |
+| quad-SPI data out hold | no budget | 15.871 | 15.815 |
+| quad-SPI enable out setup | no budget | -4.165 | -3.774 |
+| quad-SPI enable out hold | no budget | 16.939 | 16.335 |
+| quad-SPI CS# setup | no budget | 1.427 | 3.679 |
+| quad-SPI CS# hold | no budget | 13.886 | 12.773 |
+
+Every hold side is met, so the pins no longer leave the verdict unchecked.
+The run still fails, on the setup side of the quad-SPI budget. The data
+lines reach their first registers through up to 11.8 ns of routing and
+logic (seed 1, `qspi_io[2]` into `host.address_edge`), where the budget
+allows 5.5 ns from the pad. The data and enable registers launch on the
+falling SCK edge from the fabric, 4.2 to 6.1 ns from the SCK pad buffer to
+the output pad, where the host setup allows 2.1 and 1.9 ns. The margins
+depend on assumed host and board figures, but the data in side would still
+miss by 2.3 ns with a host that drives its data at the falling edge itself.
+
+The fix belongs to the quad-SPI target and the I/O shell. The data lines
+would be taken into input registers of their I/O cells on the rising edge,
+and the data and the drive enable launched from output and tristate
+registers of the I/O cells on the falling edge. By the database figures this
+leaves about 5.1 ns
+on the input side and 0.8 and 0.9 ns on the output sides. The protocol logic
+then sees every nibble one SCK edge later. Neither change is made here.
+
 ## Open
 
 - The margin of 0.359 ns must cover the skew inside each primary clock,
   which the SDF gives as zero. No figure for that skew was looked up.
-- The lane and quad-SPI hold sides stay unchecked until their budgets give
-  hold figures.
+- The quad-SPI setup sides miss, as above, so every run fails the check
+  until the target registers its pins in the I/O cells.
+- The lane budget rests on assumed figures for the DELAYG tap and the
+  primary network insertion, which the SDF does not give. The device data
+  sheet's window for this receive interface was not read.
 - By the phase formula of the clock plan, `acc_clk` (CPHASE 5 against
   CLKOP_CPHASE 3) lags `core_clk` by 4.444 ns. This does not change any
   figure here, because every core to acc path is a crossing, but the PLL
