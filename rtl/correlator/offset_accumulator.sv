@@ -103,11 +103,15 @@ module offset_accumulator (
 
     // stage 4, write back or finish
     (* no_rw_check *) logic [115:0] finished_line [512];
+    logic [115:0] line_read;
 
+    // the block ram output is registered beside the ram before it travels
+    // to the score unit, because its clock to output takes half a cycle
     always_ff @(posedge clk) begin
         if (stage3_valid && !stage3_last) running_line[stage3_column] <= stage3_sum;
         if (stage3_valid && stage3_last)  finished_line[{stage3_half, stage3_column}] <= stage3_sum;
-        line_word <= finished_line[line_address];
+        line_read <= finished_line[line_address];
+        line_word <= line_read;
     end
 
     always_ff @(posedge clk or posedge reset) begin

@@ -44,7 +44,7 @@ module score_unit (
     logic [7:0] fetch_line;
     logic [7:0] fetch_column;
     logic       fetch_busy;
-    logic [2:0] fetch_stage;
+    logic [3:0] fetch_stage;
     logic       operand_ready;
     logic       operand_taken;
     logic       template_pending;
@@ -74,7 +74,7 @@ module score_unit (
             operand_ready <= 1'b0;
         end else begin
             if (line_done) lines_written <= lines_written + 8'd1;
-            fetch_stage <= {fetch_stage[1:0], 1'b0};
+            fetch_stage <= {fetch_stage[2:0], 1'b0};
             if (operand_taken) operand_ready <= 1'b0;
 
             if (!fetch_busy && !operand_ready && fetch_line != lines_written) begin
@@ -91,7 +91,7 @@ module score_unit (
                 end
             end
             if (fetch_stage[0] && word_column == 8'd192) lines_scored <= lines_scored + 8'd1;
-            if (fetch_stage[2]) begin
+            if (fetch_stage[3]) begin
                 fetch_busy    <= 1'b0;
                 operand_ready <= 1'b1;
             end
@@ -105,8 +105,8 @@ module score_unit (
     logic [7:0]         column_next, line_next;
 
     always_ff @(posedge clk) begin
-        if (fetch_stage[1]) word_held <= line_word;
-        if (fetch_stage[2]) begin
+        if (fetch_stage[2]) word_held <= line_word;
+        if (fetch_stage[3]) begin
             x_next      <= $signed({2'b00, word_held[115:72]}) - $signed({1'b0, word_held[43:0], 1'b0});
             y_next      <= $signed({2'b00, word_held[71:44]}) - $signed({1'b0, st_held, 1'b0});
             smd_next    <= word_held[71:44];
