@@ -1,7 +1,7 @@
 # Place and route of the whole design
 
 Every run places and routes `paita_top` on the LFE5U-85F-8BG381 at speed
-grade 8 with `constraints/paita.lpf`, static placement and the committed seed
+grade 8 with `constraints/paita.lpf`, the placer of the table and the committed seed
 unless the table says otherwise. Fmax is nextpnr's figure after routing.
 nextpnr-ecp5 0.11 prints no hold analysis. From run 5 on, `flow/hold_check.py`
 checks hold from the routed SDF (see `hold-run4.md` for the method and the
