@@ -346,6 +346,13 @@ makes a few quad-SPI transfers and fails if any output pin is unknown, or a
 data pin is driven unknown, once the status byte shows the engine out of
 reset.
 
+The release runs of commit e587f86 are recorded in ``runs/tb/README.md``,
+with those of two earlier commits. The CI set covered 99.0% of the RTL's
+lines (3,563 of 3,600), and all 20 of its tests passed in the coverage build.
+The full-length scene passed with 23.94 M returns/s into the frame gate and
+28.50 ms from close to interrupt. The netlist smoke scene and the four-state
+run passed.
+
 Correlator unit testbench
 -------------------------
 
