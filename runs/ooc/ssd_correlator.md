@@ -82,6 +82,7 @@ another register stage if the whole design needs margin there.
 | 14 | product registered beside its adder; fan-out copies kept, which synthesis had merged back into one register each | 127.67 MHz (seed 2: 163.83 MHz) | peak fit request, border test and state, 7.83 ns with a 2.94 ns route across the device |
 | 15 | peak fit captures the request before it tests the border | 175.53 MHz (seed 2: 154.66 MHz) | peak fit divider step, 5.70 ns; with seed 2 the strip fetch request issue, 6.47 ns |
 | 16 | a sample and squared-sample register beside each of the 64 taps, one more clock on the coefficient controls; offsets_done cleared at the fetch start (a functional fix) | 156.74 MHz | strip fetch request issue, credit register to the request enable, 6.38 ns of which 4.47 ns routing |
+| 17 | the finished-line RAM output registered beside the RAM, one more fetch stage in the score unit (commit 8b9d2c2) | 132.19 MHz, missed | peak fit line register into its state register, 7.56 ns of which 5.91 ns routing, a path the change did not touch |
 
 Runs 6, 10, 13 and 14 lost speed through changes that did not touch their
 worst path. Each placement of the unit differs, and a path of a carry chain
