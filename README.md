@@ -25,9 +25,10 @@ position fix, which the guidance processor reads over a quad-SPI target port.
 flow/ci.sh
 ```
 
-It runs lint (Verilator and read_slang), the model and pin-plan tests, the
-top-level testbench on short frames, the planted-bug check, and synthesis of
-the whole design with packing for the device, the last two beside the others.
+It runs lint (Verilator and read_slang), the model, pin-plan and flow-script
+tests, the six unit testbenches, the top-level testbench on short frames, the
+planted-bug check, and synthesis of the whole design with packing for the
+device, the last beside the others.
 `.ci/run` installs pytest and calls it. It ends with a line of passed and
 failed stages.
 
@@ -35,8 +36,8 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make model` | Murphi protocol models and their seeded faults (needs the rumur package, about 11 minutes) |
-| `make pnr` | place and route on the committed seed (flow/seed), with reports and a placement picture |
+| `make model` | Murphi protocol models and their seeded faults (needs the rumur package, about 17 minutes) |
+| `make pnr` | place and route on the committed seed (flow/seed), with the timing summary, every failing setup endpoint, the hold and crossing checks and a placement picture; `FLOORPLAN=1` adds the region constraints of `doc/floorplan.rst` |
 | `make seeds` | place and route on the committed seed and three others, side by side |
 | `make accuracy` | 200-scene accuracy run of the model (about 40 minutes on three cores) |
 | `make test-units` | every unit testbench |
@@ -49,110 +50,152 @@ Verilator 5.046, Icarus Verilog 13 and, for `make model`, rumur.
 
 ## Status
 
-Figures below come from commit 37b22e7 unless a row names another run. Each
-names the record in `runs/` that holds it.
+Figures below come from commit 2a1a367 (run 6) unless a row names another
+commit or run. Each names the record in `runs/` that holds it.
 
 | Item | Target | Result | Record |
 |---|---|---|---|
 | Specification, interface, pins, clocks, review table | written | doc/ | |
-| Every unit of the requirements' table at full size | built | all built except the step height (see known issues) | |
+| Every unit of the requirements' table at full size | built | all built, the step height is a later change (see known issues) | |
 | Pins and banks | every port on its pin and I/O standard | 119 port bits on 119 balls, checked by flow/pins_check.py | doc/pins.rst |
-| Murphi models | pass, under five minutes each | memory_order 6,255,144 states in 141 s, accumulator_pipeline 1,418,288 states in 98 s | doc/protocol_models.rst |
-| Model accuracy | at least 190 of 200 fixes within 0.25 cell | 190 of 200, met with no margin | runs/accuracy (commit 7300c60) |
-| Model unit tests | pass | 174 passed | tests/model |
-| Top-level testbench, CI set | every scenario bit-exact with the model | 2 of 19 pass (full_extent, burst_cut), and reset_core in some runs; in most failing scenes only the fix's vertical subpixel delta differs, and every grid, map, flag and counter read back matches | tb/known_misses.txt, doc/verification.rst |
-| Line coverage of the RTL by the testbench | 90% | 98.7% (3,465 of 3,509 lines), an earlier testbench run on commit 0871782's RTL | build/tb coverage report, doc/verification.rst |
+| Murphi models | pass, under five minutes each | memory_order 6,255,144 states in 138 s, accumulator_pipeline 2,276,896 states in 168 s (commit 589e848) | doc/protocol_models.rst |
+| Model accuracy | at least 190 of 200 fixes within 0.25 cell | 190 of 200, met with no margin (commit 7300c60) | runs/accuracy |
+| Model, pin and flow tests | pass | 249 passed | tests/model, tests/pins, tests/flow |
+| Unit testbenches | pass | all six pass, in CI | tb/unit |
+| Top-level testbench, CI set | every scenario bit-exact with the model | 20 of 20 scenes pass, no listed misses (commit 8b9d2c2) | tb/known_misses.txt, doc/verification.rst |
+| Line coverage of the RTL by the testbench | 90% | 99.0% (3,563 of 3,600 lines) on commit e587f86, met | runs/tb |
+| Full-length scene | stated rates | 23.94 M returns/s into the gate, fix bit-exact, 28.50 ms from close to interrupt, on commit e587f86 | runs/tb |
+| Netlist smoke scene, four-state run | pass | both pass on commit e587f86 | runs/tb |
 | Planted bugs | each caught | rows 1, 2, 4 and 6 caught; rows 3 and 5 equivalent | tests/mutants.csv |
-| Utilization | fits | 39,959 TRELLIS_COMB of 83,640, 48,478 FF, 120 of 208 DP16KD, 109 of 156 MULT18X18D (run 3) | runs/pnr |
-| lane_clk 160 MHz | met | 125.09 MHz, missed (run 4, seed 1) | runs/pnr |
-| core_clk 112.5 MHz | met | 77.29 MHz seed 1, 91.00 MHz seed 2, missed | runs/pnr |
-| acc_clk 75 MHz | met | 65.23 MHz seed 1, 73.51 MHz seed 2, missed | runs/pnr |
-| sram_clk 125 MHz | met | 146.22 MHz, met | runs/pnr |
-| qspi_sck 50 MHz, ref_clk 25 MHz | met | 126.94 and 344.71 MHz, met | runs/pnr |
-| Hold on every clock | met | unchecked, nextpnr-ecp5 0.11 prints no hold analysis | runs/pnr |
-| Fix latency | within 40 ms of the frame close | 28.43 ms by derivation (specification), not measured | doc/specification.rst |
+| Utilization | fits | 40,445 TRELLIS_COMB of 83,640, 54,800 FF, 120 of 208 DP16KD, 109 of 156 MULT18X18D (run 6, heap seed 1) | runs/pnr |
+| lane_clk 160 MHz | met | 187.34, 178.13 and 196.77 MHz on run 6 heap seeds 1 to 3, 186.92 MHz on run 7 seed 2 (commit 10a31fe), met | runs/pnr |
+| core_clk 112.5 MHz | met | 109.46, 99.06 and 101.13 MHz; 91.56 MHz on run 7 seed 2; missed | runs/pnr |
+| acc_clk 75 MHz | met | 78.39, 82.63 and 78.96 MHz; 80.13 MHz on run 7 seed 2; met | runs/pnr |
+| sram_clk 125 MHz | met | 133.32, 116.88 and 141.24 MHz; 117.23 MHz on run 7 seed 2; missed on two of four | runs/pnr |
+| qspi_sck 50 MHz, ref_clk 25 MHz | met | met on every seed | runs/pnr |
+| Hold on every clock | met | every register path met on heap seeds 1 to 3 (worst 0.317 ns) and the lane capture met (0.566 ns setup, 0.673 ns hold); the quad-SPI pins meet hold and miss the setup side of their budget by 4.0 to 5.4 ns | runs/pnr/hold-run5.md, runs/pnr |
+| Clock crossings | listed, synchronized, bounded | run 7 seed 2: all 2,242 crossing endpoints recognised and within their bounds; run 6 heap seed 3 had one crossing over its bound | runs/pnr/cdc.md, runs/pnr |
+| Fix latency | within 40 ms of the frame close | 28.43 ms by derivation (specification), 28.50 ms in the full-length scene (commit e587f86) | doc/specification.rst |
 
 Out-of-context figures of every unit are in `runs/ooc/`. `.ci/run` in a fresh
-clone of commit 42f9ca2 took 623 s and passed every stage, with the
-testbench's listed misses.
+clone of commit e587f86, with an empty HOME, passed every stage in 970 s on a
+machine shared with five place-and-route runs.
 
 ## Known issues
 
 Each entry gives its reason. None of them eases a target.
 
-1. **Timing is not closed on three clocks** (run 4). The core clock is held by
-   the product array's sample fan-out, whose group registers sit far from some
-   of their taps on a die that the static placer fills evenly. The acc clock
-   is held by the finisher's port B address, which fans out to the 40 block
-   RAMs of a bank. The lane clock is held by each receiver's reset, which its
-   framing logic reads synchronously. The fixes are named in
-   `runs/pnr/README.md`; the grid change needs the pipeline model rerun first.
-2. **Place and route on seeds 3 and 4 did not finish** in the session, so only
-   two of the four seeds that a release needs have figures.
-3. **Hold is unchecked.** nextpnr-ecp5 0.11 prints no hold analysis, and no
-   other tool here reads the routed design's hold.
-4. **Crossing paths are bounded only in part.** nextpnr lists the worst path
-   of each clock pair, which `flow/cdc_report.py` holds in each run record. No
-   script yet checks every crossing path of the SDF against the bounds of
-   `doc/clocks.rst`.
-5. **Sixteen or seventeen of nineteen top-level scenarios fail** against the model and
-   are listed, each with its reason, in `tb/known_misses.txt`. They still run
-   in CI and print their failure, and CI fails on any failure not listed
-   there. In nine scenes the only difference is the vertical subpixel delta
-   of the fix (FIX_DELTA_V and FIX_Y) at short search extents, while the
-   full-extent scene matches. In five the correlator picks another minimum.
-   The first fix after a core reset is exact in every scene and later fixes
-   differ, so correlator state probably carries over between fixes, a case
-   that the correlator's unit testbench does not cover. The lane clock
-   monitor holds the lane domain 65,536 acc clocks (874 us) after the clock
-   returns while the model assumes 20 us, so head_restart frame 4 and the
-   accepted and barred counters of clock_loss also differ; the contract must
-   fix one release time. The
-   core-reset case sometimes stalls the cell stream because the top level
-   does not discard the rest of an interrupted frame, the SRAM B reset case leaves
-   write data undriven after the reset, and the quad-SPI reset sweep does not
-   show a refused transaction in a later status byte.
-6. **The step height is not built.** The hazard map keeps word 2 of each
-   footprint free for it, and the map entry's step flag reads zero.
-7. **Beam coverage depends on lander motion.** With 1024 fixed beam directions,
+1. **Timing is not closed.** Every routed seed of run 6 misses the core clock
+   (99.06 to 109.46 MHz against 112.5 MHz), and heap seed 2 misses the SRAM
+   clock by 0.556 ns. The core misses move from seed to seed (the
+   correlator's strip buffer, the result writer's free slot, a pose table
+   write, the finished-line RAM output, the hazard fit's operands), each a
+   route of 4 to 6 ns between parts that the placer spreads over the die.
+   The lane and acc clocks, missed up to run 5, are met on every heap seed.
+   In run 7 (commit 10a31fe, seed 2) most core misses, 2.0 ns at worst, and
+   the SRAM misses are the domain resets themselves, each driven from one
+   synchronizer flop to the LSR pins of a whole unit. The next steps are a
+   registered reset copy per unit, as the lane receivers have, registers on
+   the other routes that `runs/pnr/README.md`
+   names and the floorplan of `doc/floorplan.rst` for the core units, which
+   the static placer could not legalise and which has not been tried with
+   the heap placer.
+2. **Place and route does not converge on every seed.** In run 5 three of
+   four seeds were stopped after 50 minutes of routing with 6,700 to 10,200
+   overused wires and no downward trend; their placements had 20 to 28% more
+   wire than the seed that routed. In run 6 it failed on all four seeds.
+   The flow places with the heap placer since commit 10a31fe. With it, three
+   seeds of run 6 routed in one pass and the fourth was stopped with its
+   overuse rising, and in run 7 seed 2 routed and seed 1 stalled at about
+   860 overused wires. No cause has been found yet,
+   and the router's congestion heat maps (`--router2-heatmap`) have not been
+   looked at.
+3. **Hold is checked only in part.** `flow/hold_check.py` times every
+   register path from the routed SDF, but the SDF gives every primary clock
+   net zero delay, so the margin must cover clock skew, and the I/O registers
+   have fixed figures in nextpnr. The quad-SPI pins miss the setup side of
+   their budget by 4.0 to 5.4 ns, because data into the target passes up to
+   11.8 ns of logic before its first register and the outputs leave from
+   fabric registers 4 to 6 ns from the pads. Registers in the I/O cells are
+   the fix. A version with all twelve data registers packed into the I/O
+   cells and the target on the falling edge passed lint, the host unit
+   testbenches and all 20 top-level scenes, but its place and route did not
+   finish, its post-placement estimate for qspi_sck was 47.93 MHz on one
+   seed (the new half-period path from the input registers into the
+   decode), and `flow/hold_check.py` cannot yet time pins whose registers
+   sit in the I/O cells. It is therefore not in the design.
+4. **Crossings are not all bounded, and rest in part on the clock plan's
+   word.** On heap seed 3 of run 6 the pose commit record crossing into the
+   gate is routed at 9.725 ns against its bound of 8.889 ns, because nextpnr
+   does not constrain paths between clocks. `flow/cdc_check.py`
+   confirms that the synchronizer named for a qualified bus exists, not that
+   the capture is gated by it, and it matches crossings by cell names, which
+   synthesis can change. The beam table may still be read by a frame that is
+   open when the run bit is cleared; this is a host rule that the hardware
+   does not check.
+5. **The step height is not built.** It is a later change of the
+   requirements. The hazard map keeps word 2 of each footprint free for it,
+   and the map entry's step flag reads zero.
+6. **Beam coverage depends on lander motion.** With 1024 fixed beam directions,
    a frame fills at most 1024 cells without motion, so at a ground speed under
    about 80 m/s a 100 ms frame fills less than half of the grid, below the
    default HAZARD_MIN_VALID and FIX_MIN_VALID. The scenes sweep the ground by
    8 m per frame. A record that carries the scan position, with the
    extension of timestamps moved into the gate to free the bits, is the
    proposed change, and it needs a review of the line format first.
-8. **The accuracy criterion is met with no margin** (190 of 200). The ten
+7. **The accuracy criterion is met with no margin** (190 of 200). The ten
    misses are along y and follow from the scene generator's scan rows, which
    place a cell's returns on a thin strip. The specification's floor shifts in
    the return transform also bias the fix by about +0.03 cell.
-9. **Out-of-context margins.** lane_merge reaches 175.75 MHz at speed grade 8
-   against 213 MHz (before the FIFO flag change, not rerun since), the SRAM
-   controllers 129.60 and 160.95 MHz against 167 MHz, and several units were
-   timed at nextpnr's default grade 6 instead of 8, as their records say.
-10. **Resources against the requirements' estimates.** The hazard unit uses 29
-    multipliers against about 24, because its residual products reach 41 by 26
-    bits. The frame gate is about 3,400 LUT4 equivalents against 1,500 for the
-    concentrator and gate together. The lane receivers use no block RAM
-    against 6 planned. The design is neither padded nor cut to match.
-11. **Planted faults 3 and 5 are equivalent**, by the reasons in
-    `tests/mutants.csv`, and the host unit testbench never offers a map word
-    for a frame whose slot is free.
-12. **Release runs in part.** The full-length scene passed in the testbench
-    (2,353,775 returns accepted in 100 ms, fix bit-exact, 28.53 ms from close
-    to interrupt) and the netlist smoke scene passed on the synthesized
-    netlist, both run once in the working tree and not kept in a run record.
-    The four-state Icarus run fails: the SRAM address outputs are X from
-    13.3 us after reset until the first access, because their registers have
-    no reset. No bitstream has been packed from a run that meets timing.
-13. **The flat flag of the peak fit can never be set**, because the first
+8. **Resources against the requirements' estimates.** The hazard unit uses 29
+   multipliers against about 24, because its residual products reach 41 by 26
+   bits. The frame gate is about 3,400 LUT4 equivalents against 1,500 for the
+   concentrator and gate together. The lane receivers use no block RAM
+   against 6 planned. The design is neither padded nor cut to match.
+9. **Planted faults 3 and 5 are equivalent**, by the reasons in
+   `tests/mutants.csv`, and the host unit testbench never offers a map word
+   for a frame whose slot is free.
+10. **No bitstream has been packed from a run that meets timing.** The release runs of the testbench
+    (coverage, full length, netlist smoke, four-state) pass on commit
+    e587f86 (`runs/tb`). The later RTL commits 0a827a7 and 8b9d2c2 have been
+    through CI only.
+11. **The flat flag of the peak fit can never be set**, because the first
     smallest score in raster order makes both neighbours strictly larger. It
     is kept for a future tie rule and is untested.
-14. **Unconfirmed device behaviour.** The grid pipeline assumes the worst
-    case for a block RAM read in the clock of a write to the same word, the
-    lane capture window is not checked against the device data sheet, and
-    the SRAM and board figures of the interface budget are assumed.
-15. **No scene corrupts a timestamp across a frame boundary.** The rule that
-    a return never opens a frame is in the gate and its unit tests, but the
-    directed scene of that case is not written yet.
-16. **make model takes about 11 minutes**, most of it the seeded protocol
-    copies, so it stays outside CI.
+12. **Unconfirmed device behaviour.** The grid pipeline assumes the worst
+    case for a block RAM read in the clock of a write to the same word, and
+    the lane, SRAM and quad-SPI budgets of `doc/clocks.rst` rest on assumed
+    board, head and host figures, marked there. The phase formula of the PLL
+    table assumes that an output's phase counts from CLKOP's CPHASE, which
+    gives acc_clk a lag of two VCO periods; if the phase counts from each
+    output's own divider, the lag is zero. Nothing that is timed depends on
+    it, because core_clk and acc_clk only meet through crossings.
+13. **A corrupted timestamp can move a return by at most two epochs**, so no
+    scene can put a return in a frame two ahead or in one already closed;
+    `corrupt_timestamp` covers the reachable cases, and the arithmetic is in
+    `doc/verification.rst`.
+14. **No directed scene resets the acc domain in the middle of a finisher
+    pass.** The junction then fills the missing cells with empty ones; this
+    was seen only in probe runs outside the repository. reset_acc resets it
+    while a frame is open.
+15. **The lane receiver's silence counter starts one count lower** after a
+    reset, to make up for the clock by which its stage leaves reset later.
+    No test can see the difference, because the counter is not read before
+    the first marker.
+16. **make model takes about 17 minutes**, most of it the seeded protocol
+    copies, so it stays outside CI. The accumulator model takes 168 to 180 s,
+    more than half of its five-minute limit.
+17. **Some behaviour that the interface defines has no top-level test.** Of
+    the 37 lines that the CI set leaves uncovered, 14 are real behaviour: in
+    the frame gate (4), the correlator (6), the strip fetch (2) and the
+    quad-SPI refusal counter (2). The most notable is the refusal of a host
+    tile write to the slot that a running fix reads (`runs/tb/README.md`).
+18. **The correlator alone misses its out-of-context margin in its last run**
+    (132.19 MHz against 150 MHz, run 17 of `runs/ooc/ssd_correlator.md`). The
+    worst path is in the peak fit, which the change before that run did not
+    touch, and runs of near-identical netlists have ranged from 127 to
+    175 MHz with the static placer.
+19. **A quad-SPI soft reset after an odd number of register requests** may
+    cause one extra ID read, because the request handshake is reset by the
+    quad-SPI reset while the register file keeps its side. The reset_qspi
+    sweep showed no error from it.

@@ -17,6 +17,8 @@ where nextpnr reports one path per clock.
 | 3 | commit 2850d26 | router2 | routed in 1,488 s, timing missed on three clocks |
 | 4 | commit 37b22e7 | router2, seeds 1 to 4 | seeds 1 and 2 routed, timing missed on three clocks; seeds 3 and 4 not finished |
 | 5 | commit 589e848 | router2, seeds 1 to 4 | seed 3 routed in 24 min, timing missed on three clocks; seeds 1, 2 and 4 stopped after 50 min of routing without converging |
+| 6 | commit 2a1a367 | router2, static placer seeds 1 to 4, heap placer seeds 1 to 4 | no static seed converged; heap seed 1 routed and met every clock but the core clock (109.46 MHz); heap seeds 2 and 3 routed, missing core and on seed 2 SRAM; heap seed 4 stopped unconverged |
+| 7 | commit 10a31fe | heap placer, router2, seeds 1 and 2 | seed 2 met the lane and acc clocks and missed core (91.56 MHz) and SRAM (117.23 MHz); seed 1 stopped unconverged |
 
 ## Runs 1 and 2
 
@@ -192,3 +194,136 @@ budget in this run and are reported as unchecked. The crossing check
 11 unrecognised endpoints, which are fixed in the RTL after this run.
 
 The placement of seed 3 is `placement-run5-seed3.png`.
+
+## Run 6
+
+```
+make seeds    (commit 2a1a367, static placer, seeds 1 to 4)
+nextpnr-ecp5 ... --placer heap --seed N    (same netlist and options, seeds 1 to 4)
+```
+
+The netlist adds the fixes of commit 2a1a367 to run 5: 18,037 LUT4, 8,264
+CCU2C, 470 TRELLIS_DPR16X4 (36,445 LUT4 equivalents), 54,966 flip-flops, 120
+DP16KD and 109 MULT18X18D. The static placer left 597k to 633k of wire on
+all four seeds (run 5's routed seed had 463k). Router2 then went on for 50 to
+70 minutes on each without converging: seeds 2 and 3 climbed back to 1,136
+and 7,767 overused wires and were stopped, and seeds 1 and 4 swung between
+about 140 and 930 overused wires for 40 iterations before they were stopped
+too.
+
+With the heap placer and seed 1, the same netlist routed in one pass (the
+whole run took 38 minutes on a loaded machine) and met every clock but the
+core clock:
+
+| Clock | Target MHz | Run 5 static seed 3 | Run 6 heap seed 1 |
+|---|---|---|---|
+| lane_clk | 160 | 120.61 | 187.34, met |
+| core_clk | 112.5 | 100.24 | 109.46 |
+| acc_clk | 75 | 71.09 | 78.39, met |
+| sram_clk | 125 | 155.26, met | 133.32, met |
+| qspi_sck | 50 | 131.27, met | 156.81, met |
+| ref_clk | 25 | 303.31, met | 334.11, met |
+
+The other three heap seeds on the same netlist:
+
+| Clock | Target MHz | Heap seed 1 | Heap seed 2 | Heap seed 3 | Heap seed 4 |
+|---|---|---|---|---|---|
+| lane_clk | 160 | 187.34, met | 178.13, met | 196.77, met | not routed |
+| core_clk | 112.5 | 109.46 | 99.06 | 101.13 | not routed |
+| acc_clk | 75 | 78.39, met | 82.63, met | 78.96, met | not routed |
+| sram_clk | 125 | 133.32, met | 116.88 | 141.24, met | not routed |
+| qspi_sck | 50 | 156.81, met | 139.61, met | 126.15, met | not routed |
+| ref_clk | 25 | 334.11, met | 322.58, met | 352.49, met | not routed |
+
+Heap seed 4 was stopped after about 25 minutes of routing at iteration 22
+with 3,752 overused wires and rising, so the heap placer also leaves some
+seeds unrouted.
+
+Every heap seed that finished met the lane and acc clocks, and none met the
+core clock. The core misses differ from seed to seed: in seed 2 the
+correlator's strip buffer bank select (-1.207 ns) and the strip write address
+into its block RAMs, in seed 3 the result writer's free-slot register input
+(-1.000 ns), a pose table write and the finished-line RAM output again, and
+the hazard fit's multiplier operands by up to 0.25 ns in both. Seed 2 also
+misses the SRAM clock by 0.556 ns. These are placement-dependent routes of
+4 to 6 ns between units that the placer spreads over the die.
+
+```
+core_clk: period 8.888 ns, 65931 endpoints timed, 4 failing
+    -0.248 ns      3  correlator.accumulator -> correlator.scorer
+    -0.003 ns      1  correlator -> correlator.search
+acc_clk: 0 failing, lane_clk: 0 failing, sram_clk: 0 failing
+```
+
+The three core misses run from the output of the correlator's finished-line
+block RAM (4.26 ns clock to output) over 4.9 ns of routing to the score
+unit's word register. Commit 8b9d2c2 registers the word beside the RAM and
+gives the score unit's fetch one more stage. The fourth miss, 3 ps, goes
+from the correlator's flush register into the minimum search's column
+enable and is left for now.
+
+Hold (`flow/hold_check.py`): all 106,854 timed register inputs meet hold,
+worst slack 0.317 ns, and the lane capture meets setup and hold (0.566 and
+0.673 ns). The quad-SPI pins miss the setup side of their budget by 4.0 to
+5.4 ns, with over 11 ns of hold margin. The crossing check finds the same
+eight unrecognised status endpoints as in run 5, which commit 0a827a7 fixes
+after this netlist.
+
+Because the static placer failed to converge on seven of eight seed runs of
+runs 5 and 6, `flow/pnr.sh` places with the heap placer from commit
+10a31fe on. The placement of heap seed 1 is `placement-run6-heap-seed1.png`.
+
+## Run 7
+
+```
+flow/pnr.sh 1 & flow/pnr.sh 2    (commit 10a31fe, heap placer)
+```
+
+The netlist adds the crossing fixes of commit 0a827a7 and the registered
+finished-line RAM output of commit 8b9d2c2 to run 6: 17,918 LUT4, 8,264
+CCU2C, 470 TRELLIS_DPR16X4 (36,326 LUT4 equivalents), 120 DP16KD and 109
+MULT18X18D, with 40,326 TRELLIS_COMB and 54,925 flip-flops placed.
+
+Seed 2 took about 42 minutes from start to the end of routing, on a loaded machine. Seed 1 was stopped
+after 55 minutes at router2 iteration 32 with 862 overused wires, flat since
+iteration 23, and has no figures.
+
+| Clock | Target MHz | Seed 2 |
+|---|---|---|
+| lane_clk | 160 | 186.92, met |
+| core_clk | 112.5 | 91.56 |
+| acc_clk | 75 | 80.13, met |
+| sram_clk | 125 | 117.23 |
+| qspi_sck | 50 | 139.08, met |
+| ref_clk | 25 | 241.78, met |
+
+`setup.txt` of seed 2:
+
+```
+core_clk: period 8.888 ns, 66049 endpoints timed, 153 failing
+    -2.034 ns     41  acc_reset_core_sync -> correlator.sequencer
+    -2.034 ns     39  acc_reset_core_sync -> correlator.array
+    -1.456 ns      9  acc_reset_core_sync -> correlator.sample_delay
+    -0.779 ns     22  acc_reset_core_sync -> correlator.fetch
+    -0.701 ns      5  writer -> writer
+    -0.698 ns      6  registers.request_sync -> registers.beam_table
+    -0.574 ns      7  registers.request_sync -> registers
+    -0.538 ns     10  hazard.fit -> hazard.fit
+sram_clk: period 8.000 ns, 3229 endpoints timed, 4 failing
+    -0.416 ns      4  clocks -> sram_a.strip_return
+```
+
+Most core misses are now the core reset itself. The flop that
+`acc_reset_core_sync` names is the output of the core domain's reset
+synchronizer, and it drives the LSR pins of the whole correlator from one
+place. The SRAM misses are the same pattern for the SRAM A reset. Each unit
+needs a registered reset copy of its own, as the lane receivers have since
+commit 80daec1. The remaining core misses are the result writer's free-slot
+register, a register-file request into the beam table's address and the
+hazard fit's multiplier operands.
+
+The crossing check passes for the first time: all 2,242 crossing endpoints
+are recognised and within their bounds. Hold is met on 106,988 register
+inputs (worst 0.359 ns) and on every pin budget. The quad-SPI pins still miss
+the setup side of their budget. The placement of seed 2 is
+`placement-run7-seed2.png`.
