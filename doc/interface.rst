@@ -2,7 +2,7 @@ Host and board interface
 ========================
 
 The guidance processor is the quad-SPI controller. It loads DEM tiles into
-SRAM A, writes the beam table, pose tables and control registers, and reads
+SRAM A, writes pose tables and control registers, and reads
 the archived grids, hazard maps and fix records from SRAM B. The lidar head
 drives the six lanes, and two synchronous SRAMs hold tiles and results.
 
@@ -104,7 +104,6 @@ A transfer is refused, and bit 2 set, when:
 * its target domain is in reset (the register file behind the core domain,
   or the SRAM behind its controller);
 * it writes to the DEM tile slot that a running fix is reading;
-* it writes to BEAM_TABLE while the run bit of CONTROL is set;
 * the quad-SPI domain was in reset when CS# fell, or its reset asserted
   before CS# rose, in which case the transaction is ignored from then on and
   the target does not drive the data lines;
@@ -156,20 +155,10 @@ Address  Name              Acc   Reset         Fields
 0x028    FRAME_FLAGS       RO    0             flags of the last frame
 0x040    COUNTERS          RO    0             0x040 + n, see below
 0x100    POSE_STAGING      RW    0             0x100 + n, see below
-0x1000   BEAM_TABLE        WO    ..            0x1000 + 4 beam + component, 17:0
 =======  ================  ====  ============  ==========================================
 
-Fix flags (FIX_FRAME bits 31:24): 0 border, 1 flat in u, 2 flat in v, 3 frame
-incomplete.
-
-Each beam of BEAM_TABLE has three components at offsets 0 to 2. Offset 3
-holds nothing, and a write to it is ignored and never refused.
-
-The geometry reads the beam table on the acc clock without a handshake, so
-the table is loaded while the run bit is clear, and a write while it is set is
-refused. A frame that is still open when the run bit is cleared can read the
-table, which the hardware does not check, so a new table must not be loaded
-before that frame has reported.
+Fix flags (FIX_FRAME bits 31:24): 0 border, 3 frame incomplete. Bits 1, 2
+and 4 to 7 read as zero.
 
 Counters saturate at 2^32 - 1 and are cleared by the board reset:
 

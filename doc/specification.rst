@@ -11,7 +11,9 @@ bit-exact model share. Ports, registers, commands and memory maps are in
 All arithmetic below is on integers. ``>>>`` is an arithmetic right shift
 (floor division by a power of two), ``trunc(a / b)`` rounds toward zero,
 ``isqrt(x)`` is the integer square root (floor), and ``sat_n(x)`` clamps
-``x`` to the range of an n-bit two's complement number. Times are in ticks of
+``x`` to the range of an n-bit two's complement number. ``rnd_n(x)`` is
+``(x + 2^(n-1)) >>> n``, which rounds ``x / 2^n`` to nearest with ties toward
+plus infinity. It is the only rounding rule of the return transform. Times are in ticks of
 the head clock (6.25 ns). Where this document departs from the architecture
 document of record, the section says so and gives the reason.
 
@@ -23,11 +25,11 @@ Quantity                  Unit
 ========================  ===========================================
 time                      tick, 6.25 ns (one lane clock)
 epoch                     2^14 ticks, 102.4 us
-range, position           1/64 m
+depth, position           1/64 m
 elevation                 1/64 m above the grid datum, 16 bits unsigned
 grid cell, DEM sample     0.5 m (32 position units)
 rotation entry            signed, 2^16 = 1.0
-beam vector component     signed, 2^16 = 1.0
+scan tangent              signed, 2^13 = 1.0
 ========================  ===========================================
 
 Lane line format
@@ -53,11 +55,19 @@ Record fields:
 Bits     Field       Meaning
 =======  ==========  =========================================================
 63:48    timestamp   low 16 bits of the head time of the return
-47:31    range       range to the return, 1/64 m; zero means no return
-30:21    beam        beam index into the beam table
-20:9     intensity   carried, not used by the engine
-8:0      status      head status, not used by the engine
+47:31    depth       distance along the head boresight, 1/64 m, zero means
+                     no return
+30:17    tangent_x   signed scan tangent about the head y axis, 2^13 = 1.0
+16:3     tangent_y   signed scan tangent about the head x axis, 2^13 = 1.0
+2:0      status      head status, not used by the engine
 =======  ==========  =========================================================
+
+The head frame has z along the boresight. A return at depth ``D`` with
+tangents ``(a, b)`` lies at ``(D a, D b, D)`` in that frame, so the record
+places it without a table or a square root. A tangent of -8192 or 8191 is
+about 45 degrees off the boresight. The head's mounting and boresight
+calibration are part of the rotation that the host writes with each pose
+sample, so the engine holds no head calibration.
 
 The marker CRC is CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial
 value zero, no reflection and no final inversion, computed over the epoch's
@@ -266,26 +276,38 @@ origin at the corner of cell (0, 0) on the elevation datum.
 Return transform
 ~~~~~~~~~~~~~~~~
 
-For a return with engine time ``t``, range ``r`` and beam ``b`` in a frame
-whose table is ``(t0, S, n, T, R)``:
+For a return with engine time ``t``, depth ``D`` and tangents ``a`` and
+``b`` in a frame whose table is ``(t0, S, n, T, R)``:
 
 #. ``d = t - t0`` (signed 30 bits). The return is dropped as outside the table
    if ``d < 0`` or ``d >= (n - 1) * 2^S``.
-#. ``i = d >> S`` and ``alpha = ((d mod 2^S) * 2^16) >> S`` (16 bits).
+#. ``i = d >> S`` and ``alpha = ((d mod 2^S) * 2^17 + 2^S) >> (S + 1)``,
+   which is the time fraction in units of 2^-16, exact for ``S <= 16`` and
+   rounded by ``rnd`` above. It lies in 0 to 65,536 (17 bits).
 #. For every entry, ``dR = sat_18(R[i+1] - R[i])`` and
-   ``Ri = R[i] + ((alpha * dR) >>> 16)``; ``dT = sat_18(T[i+1] - T[i])`` and
-   ``Ti = T[i] + ((alpha * dT) >>> 16)``.
-#. ``v[j] = sat_18((r * u[b][j]) >>> 16)`` with ``u`` the beam table.
-#. ``p[k] = Ti[k] + ((Ri[k][0] v[0] + Ri[k][1] v[1] + Ri[k][2] v[2]) >>> 16)``.
-#. ``cell_x = p[x] >>> 5``, ``cell_y = p[y] >>> 5``, ``elevation = p[z]``.
+   ``Ri = R[i] + rnd_16(alpha * dR)``, and ``dT = sat_18(T[i+1] - T[i])``
+   and ``Ti = T[i] + rnd_16(alpha * dT)``.
+#. ``h = (rnd_13(D * a), rnd_13(D * b), D)``, the head-frame point. Each
+   component fits 18 bits signed.
+#. ``s[k] = Ti[k] * 2^16 + Ri[k][0] h[0] + Ri[k][1] h[1] + Ri[k][2] h[2]``,
+   exact (49 bits signed).
+#. ``cell_x = s[x] >>> 21`` and ``cell_y = s[y] >>> 21``, by floor, and
+   ``elevation = rnd_16(s[z])``.
 
-A return with range 0 is dropped as no return. A return whose cell is outside
+Cell ``c`` therefore holds every point from ``32 c`` up to but not including
+``32 (c + 1)`` position units, and only the stored elevation is rounded.
+Every shortened product or sum is rounded to nearest, so the transform adds
+no mean offset to the grid.
+
+A return with depth 0 is dropped as no return. A return whose cell is outside
 0 to 127 in either axis, or whose elevation is outside 0 to 65,535, is dropped
-as outside the grid. All products and sums are exact, so the RTL must carry
-enough bits (a 36-bit product, a 38-bit sum, and 34 bits for ``p``).
+as outside the grid. The RTL carries a 36-bit product, a 38-bit sum of three
+products and the 49-bit ``s``.
 
-The beam table holds 1024 vectors of three 18-bit signed components. The
-geometry unit accepts one return every two acc clocks (37.5 M/s).
+The geometry unit accepts one return every two acc clocks (37.5 M/s). With
+the boresight vertical, tangents of plus and minus 45 degrees cover a ground
+square twice the altitude wide, so the whole 64 m grid is in view from about 32 m
+above its centre and higher.
 
 Grid accumulator
 ----------------
@@ -422,8 +444,10 @@ With ``S0`` the minimum at ``(u0, v0)`` and ``S-``, ``S+`` its neighbours in
 one axis, ``den = S- - 2 S0 + S+`` and
 ``delta = trunc(128 (S- - S+) / den)``, in 1/256 cell, between -128 and 128.
 A minimum with ``u0`` at 0 or 192, or ``v0`` at ``v_first`` or the last row,
-is flagged ``border`` and both deltas are zero. An axis with ``den = 0`` gets
-delta zero and the ``flat`` flag.
+is flagged ``border`` and both deltas are zero. Away from the border ``den``
+is always positive, because ``S-`` comes before the minimum in raster order
+(or in the row before it), so it is strictly larger than ``S0``, and ``S+``
+is not smaller.
 
 The fix is the DEM position of grid cell (0, 0), in 1/256 sample:
 
@@ -508,7 +532,7 @@ acc         Gate, geometry, accumulator and finisher restart. Pose slots are
             and the frame is reported with its fix aborted (reason 5, or 1
             without a pose table). After the clear the gate waits for a
             marker and resumes at the first frame that can still be decided
-            in time. Counters and the beam table are kept.
+            in time. Counters are kept.
 core        Hazard unit, template capture, correlator, peak fit and result
             writer restart, and the finisher drops the rest of its pass.
             Every frame that the core had started and not yet reported is
@@ -555,25 +579,26 @@ register_file           core        registers, counters, pose staging
 ======================  ==========  ===========================================
 
 Lane event (lane_receiver to lane_merge, and through the merge FIFO with the
-lane number added), 64 bits:
+lane number added), 80 bits:
 
 =======  ==========================================================
 Bits     Field
 =======  ==========================================================
-63:62    kind: 0 record, 1 marker, 2 synthetic marker
-61:59    lane
-58:29    record: head time (30)
-28:12    record: range (17)
-11:2     record: beam (10)
-58:43    marker: epoch (16)
-42       marker: predicted (the epoch came from the prediction)
+79:78    kind: 0 record, 1 marker, 2 synthetic marker
+77:75    lane
+74:45    record: head time (30)
+44:28    record: depth (17)
+27:14    record: tangent_x (14 s)
+13:0     record: tangent_y (14 s)
+74:59    marker: epoch (16)
+58       marker: predicted (the epoch came from the prediction)
 =======  ==========================================================
 
 Unused bits are zero. A lane emits at most one event per slot, so the six
 lanes together offer at most 6 events per 40 lane clocks.
 
-Accepted return (frame_gate to return_geometry): engine time (30), range (17),
-beam (10), bank (1), pose slot (2).
+Accepted return (frame_gate to return_geometry): engine time (30), depth (17),
+tangent_x (14 s), tangent_y (14 s), bank (1), pose slot (2).
 
 Grid write (return_geometry to grid_accumulator): bank (1), cell (14),
 elevation (16). No ready; the accumulator takes one per clock.
