@@ -11,9 +11,12 @@ bit-exact model share. Ports, registers, commands and memory maps are in
 All arithmetic below is on integers. ``>>>`` is an arithmetic right shift
 (floor division by a power of two), ``trunc(a / b)`` rounds toward zero,
 ``isqrt(x)`` is the integer square root (floor), and ``sat_n(x)`` clamps
-``x`` to the range of an n-bit two's complement number. ``rnd_n(x)`` is
-``(x + 2^(n-1)) >>> n``, which rounds ``x / 2^n`` to nearest with ties toward
-plus infinity. It is the only rounding rule of the return transform. Times are in ticks of
+``x`` to the range of an n-bit two's complement number. ``rnd_n(x)`` rounds
+``x / 2^n`` to the nearest integer, and a value exactly halfway to the even
+neighbour (``rnd_13(4096) = 0``, ``rnd_13(12288) = 2``, ``rnd_13(-4096) = 0``,
+``rnd_13(-12288) = -2``). It is the only rounding rule of the return
+transform, and because ties go both ways it adds no mean offset even where
+many values tie. Times are in ticks of
 the head clock (6.25 ns). Where this document departs from the architecture
 document of record, the section says so and gives the reason.
 
@@ -57,8 +60,10 @@ Bits     Field       Meaning
 63:48    timestamp   low 16 bits of the head time of the return
 47:31    depth       distance along the head boresight, 1/64 m, zero means
                      no return
-30:17    tangent_x   signed scan tangent about the head y axis, 2^13 = 1.0
-16:3     tangent_y   signed scan tangent about the head x axis, 2^13 = 1.0
+30:17    tangent_x   signed direction ratio x / z in the head frame,
+                     2^13 = 1.0
+16:3     tangent_y   signed direction ratio y / z in the head frame,
+                     2^13 = 1.0
 2:0      status      head status, not used by the engine
 =======  ==========  =========================================================
 
@@ -281,28 +286,35 @@ For a return with engine time ``t``, depth ``D`` and tangents ``a`` and
 
 #. ``d = t - t0`` (signed 30 bits). The return is dropped as outside the table
    if ``d < 0`` or ``d >= (n - 1) * 2^S``.
-#. ``i = d >> S`` and ``alpha = ((d mod 2^S) * 2^17 + 2^S) >> (S + 1)``,
-   which is the time fraction in units of 2^-16, exact for ``S <= 16`` and
-   rounded by ``rnd`` above. It lies in 0 to 65,536 (17 bits).
+#. ``i = d >> S`` and ``alpha``, the time fraction ``f = d mod 2^S`` in units
+   of 2^-16: ``alpha = f * 2^(16 - S)`` for ``S <= 16`` (exact) and
+   ``alpha = rnd_(S-16)(f)`` for ``S > 16``. It lies in 0 to 65,536 (17 bits).
 #. For every entry, ``dR = sat_18(R[i+1] - R[i])`` and
    ``Ri = R[i] + rnd_16(alpha * dR)``, and ``dT = sat_18(T[i+1] - T[i])``
    and ``Ti = T[i] + rnd_16(alpha * dT)``.
-#. ``h = (rnd_13(D * a), rnd_13(D * b), D)``, the head-frame point. Each
-   component fits 18 bits signed.
-#. ``s[k] = Ti[k] * 2^16 + Ri[k][0] h[0] + Ri[k][1] h[1] + Ri[k][2] h[2]``,
-   exact (49 bits signed).
+#. ``u[k] = sat_18(rnd_13(Ri[k][0] a + Ri[k][1] b + Ri[k][2] * 2^13))``, the
+   return's direction turned into the grid frame, 2^16 = 1.0 per unit of
+   depth. A proper rotation keeps ``|u[k]|`` at or below 113,512, so the clamp only
+   guards against a table that is not one.
+#. ``s[k] = Ti[k] * 2^16 + D * u[k]``, exact (49 bits signed).
 #. ``cell_x = s[x] >>> 21`` and ``cell_y = s[y] >>> 21``, by floor, and
    ``elevation = rnd_16(s[z])``.
 
-Cell ``c`` therefore holds every point from ``32 c`` up to but not including
-``32 (c + 1)`` position units, and only the stored elevation is rounded.
-Every shortened product or sum is rounded to nearest, so the transform adds
-no mean offset to the grid.
+The direction is turned before it is scaled by the depth, so the point
+``(D a, D b, D)`` of the head frame is never shortened. The cell floor is
+taken of the exact product of the depth and the rounded direction, and cell
+``c`` holds every such point from ``32 c`` up to but not including
+``32 (c + 1)`` position units. Rounding the direction moves a point by at
+most ``D / 2^17`` units (0.05 units at 100 m) with zero mean, and where a
+row of the rotation holds only 0 and plus or minus 2^16 it moves nothing.
+Only the stored elevation is shortened after the sum.
 
 A return with depth 0 is dropped as no return. A return whose cell is outside
 0 to 127 in either axis, or whose elevation is outside 0 to 65,535, is dropped
-as outside the grid. The RTL carries a 36-bit product, a 38-bit sum of three
-products and the 49-bit ``s``.
+as outside the grid. The RTL carries 32-bit products ``Ri a`` and ``Ri b``, a
+33-bit sum before rounding, a 35-bit product ``D u`` and the 49-bit ``s``:
+six products for the direction and three for the depth, nine in all beside
+the twelve of the interpolation.
 
 The geometry unit accepts one return every two acc clocks (37.5 M/s). With
 the boresight vertical, tangents of plus and minus 45 degrees cover a ground
@@ -598,7 +610,9 @@ Unused bits are zero. A lane emits at most one event per slot, so the six
 lanes together offer at most 6 events per 40 lane clocks.
 
 Accepted return (frame_gate to return_geometry): engine time (30), depth (17),
-tangent_x (14 s), tangent_y (14 s), bank (1), pose slot (2).
+tangent_x (14 s), tangent_y (14 s), lane (3), bank (1), pose slot (2). The
+lane goes with the return because the per-lane counters of accepted returns
+count returns written to the grid, after the geometry's drops.
 
 Grid write (return_geometry to grid_accumulator): bank (1), cell (14),
 elevation (16). No ready; the accumulator takes one per clock.
