@@ -202,3 +202,127 @@ Second round
        transaction that began before the release is ignored whole and
        reported refused.
      - quad-SPI unit test sweeping CS# against the release
+
+Record direction
+----------------
+
+The record was changed from a beam-table index to depth and two scan
+tangents, because 1024 fixed directions fill at most 1024 cells from a
+hovering head. The change was worked through in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The lane event needs 2 + 3 + 30 + 17 + 14 + 14 = 80 bits against its
+       64, and moving the timestamp extension into the gate would still need
+       66.
+     - major
+     - The lane event, the per-lane queues and the merge FIFO are 80 bits
+       wide, in LUT RAM, with no block RAM added.
+     - event word fields in ``tests/model/test_records.py``; the lane and
+       merge unit testbenches and the top-level scenes are not yet run on
+       the 80-bit RTL
+   * - D2
+     - Rounding the position before the cell floor puts a point at 31.72
+       units into cell 1, so cell c holds [32c - 0.5, 32c + 31.5) and the
+       grid keeps a bias of about 0.016 cell.
+     - minor
+     - The cell is the floor of the unshortened 49-bit sum, and only the
+       elevation is rounded after it (see V1 and V2 for the final form).
+     - cell edges and ties in ``tests/model/test_geometry.py``; the accuracy
+       run reports the mean error in each axis (checked on three scenes, the
+       200-scene run not yet made)
+   * - D3
+     - A rosette scan from a hovering head puts about 4,722 returns in each
+       cell under its centre (radius 45.25 m), over the 4095 limit, so every
+       hover frame is flagged saturated.
+     - minor
+     - The scene generator drives a raster, and refuses any scene whose
+       expected returns exceed 2,047 in a cell of a frame.
+     - scene ``hover``; the generator's own rosette refused at hover in
+       ``tests/model/test_scene.py``
+   * - D4
+     - The saturation scene reached 4,095 and 4,096 returns in a cell by
+       relabelling records as hot beams. Without a beam field it cannot be
+       written, and R2 loses its test.
+     - minor
+     - Extra records are placed by cell, with one tangent pair from the
+       hovering head. The beam table and its refusal rule are removed from
+       the specification, the interface and the model.
+     - scene ``saturation``, checked in the model by
+       ``tests/model/test_scene.py``; the top-level testbench not yet run on
+       it
+
+Detailed design
+~~~~~~~~~~~~~~~
+
+The return transform, the rounding rule and the event layout of the
+specification were then worked through with numbers before any RTL was
+written: every intermediate against its width and the 18 by 18 multipliers,
+ties at negative values, the peak fit's denominator, and the 32 m coverage.
+The widths, the multiplier operands, ``den > 0`` away from the border and the
+coverage figure held. Five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With the head point rounded before the rotation, an axis-aligned
+       rotation (a level hover with the grid along the head axes) floors a
+       rounded position. Depth 2048 and tangent 127 put the exact point at
+       31.75 units, in cell 0, but ``rnd_13(2048 * 127) = 32`` lands it in
+       cell 1. In a sweep 1.56% of points changed cell and the bias of D2
+       came back (-0.50 units in each axis).
+     - minor
+     - The direction is turned into the grid frame and rounded once,
+       ``u = sat_18(rnd_13(R (a, b, 2^13)))``, and then scaled by the
+       depth, so the depth product is exact and the floor acts on it. An
+       axis-aligned row gives an exact ``u``. It takes nine products
+       instead of eleven.
+     - ``test_cell_edges``, ``test_direction_ties`` and
+       ``test_return_by_hand`` in ``tests/model/test_geometry.py``; the
+       geometry unit testbench; the accuracy run's mean error per axis
+   * - V2
+     - Ties toward plus infinity bias ``rnd_13(D a)`` by a quarter unit in
+       each axis at every depth that is an odd multiple of 4096 (64 m), where
+       every odd tangent ties.
+     - minor
+     - One rounding rule for the whole transform, to nearest with ties to
+       even.
+     - tie cases at plus and minus 0.5, 1.5 and 2.5 in
+       ``tests/model/test_geometry.py`` and the geometry unit testbench
+   * - V3
+     - A tangent described as a turn about a head axis has the opposite
+       sign for y (a right-handed turn about x sends the boresight to
+       negative y), so a head built to that text mirrors the grid in y.
+     - minor
+     - The fields are the direction ratios x / z and y / z of the head
+       frame.
+     - record fields in ``tests/model/test_records.py``; every scene
+   * - V4
+     - The accepted return carried no lane, but the per-lane counters count
+       returns written to the grid, which is known only after the
+       geometry's drops.
+     - minor
+     - The accepted return carries its lane (3 bits).
+     - per-lane counters compared with the model in every top-level scene
+   * - V5
+     - The beam table's crossing row, its paragraph in the clock plan, the
+       beam file of the case directory and two known issues still named the
+       beam table or the flat flag after the change.
+     - minor
+     - Removed with the change.
+     - ``git grep -i beam`` on the landing

@@ -26,15 +26,14 @@ lane<n>.sym         lane n symbols, one little-endian uint16 per symbol, bits 9:
                     the 10-bit code with bit 9 (code bit a) sent first, starting
                     at lane time 0 (symbol i occupies ticks 5i to 5i + 4)
 tile<q>.u16         DEM tile slot q, 1024 x 1024 little-endian uint16, row-major
-beams.json          the beam table
 expected.json       per frame: flags, counters, fix record, and the names of the
                     grid and map files
 grid<k>.u32         frame k archived grid, 16,384 little-endian uint32 words
 map<k>.u32          frame k hazard map, 2 x 14,400 little-endian uint32 words,
                     word 0 and word 1 of each footprint in turn, raster order
-lane<n>.evt         lane n events as the receiver emits them, pairs of
-                    little-endian uint64 (lane clock, 64-bit event word), for
-                    the lane unit test
+lane<n>.evt         lane n events as the receiver emits them, triples of
+                    little-endian uint64 (lane clock, event bits 63:0, event
+                    bits 79:64), for the lane unit test
 ==================  ============================================================
 
 Host actions and fault events carry the symbol index at which they happen,
@@ -77,6 +76,141 @@ at the completion clock of the slot's eighth symbol. A synthetic marker is due
 it falls due on the clock of a record event it is emitted one clock later, and
 a marker slot completing on the due clock takes its place.
 
+
+Scenes
+------
+
+Every scene flies the head at 300 m over its own terrain unless the table
+says otherwise, at 30 m/s along x and -10 m/s along y with a descent of
+2 m/s, and
+every lane fills every slot that is not a marker.
+
+=================  ======================================================================
+Scene              Purpose
+=================  ======================================================================
+clean              three frames of 2^19 ticks with every table on time
+hover              no ground speed, three frames of 2^18 ticks, each with a full map
+                   and a fix
+slow               5 m/s over the ground, three frames of 2^18 ticks, each with a full
+                   map and a fix
+overlap            latencies up to 1.5 epochs, so two banks fill at once, across the
+                   30-bit time wrap
+pose_commits       late, early, racing, missing, short and repeated commits
+kflip              single-bit errors into K28.5, K28.1, other data and code violations,
+                   and a pair of misplaced K28.1 that moves the framing
+shadows            150 m, tilted 20 degrees, large rocks in the template, and a frame
+                   with no returns
+marker_faults      corrupted copies and CRCs, a wrong copy that passes, a confirmed jump
+silent_lane        lane 3 sends code violations for two and a half frames
+clock_loss         10 ms without the lane clock, lane clock 1% slow, a fix in the
+                   incomplete frame before the loss
+head_restart       3 ms loss in which the head restarts its counter
+full_extent        one frame searched over all 193 rows, one that finds the correlator
+                   busy
+saturation         hovering head, cells with exactly 4095, 4096 and more returns
+corrupt_timestamp  returns moved across frame boundaries by timestamp faults
+accuracy_base      one clean frame, the netlist smoke scene
+full_length        one 100 ms frame at 150 m, outside CI
+=================  ======================================================================
+
+The testbench's CI list is in ``tb/Makefile``. ``hover`` and ``slow`` are run
+end to end in the model by ``tests/model/test_scene.py``, which requires all
+16,384 cells of every frame to be valid, no footprint to be unknown and every
+fix to be valid. They are not yet in the testbench's list.
+
+Head scan
+~~~~~~~~~
+
+The head frame has z along the boresight. The generator mounts the head
+looking down, with a mounting error of 0.4, -0.3 and 0.7 degrees in roll,
+pitch and yaw, and folds the mounting into the rotation of every pose sample,
+as the host would.
+
+The head scans its tangents in a continuous raster. Each axis is a sawtooth
+with a linear retrace. The slow axis moves tangent_y and the fast axis
+tangent_x, and the six lanes are six detector rows, one fast line apart
+divided by six across the slow axis. The head fires in every record slot,
+and its scan clock stops for the marker slot of each epoch, so a marker never
+leaves a hole in the pattern. A return's tangents are those of its firing
+slot, and its depth is that of the ray cast from the pose at its own
+timestamp.
+
+===========================  ===============  ==============================
+Quantity                     Value            Note
+===========================  ===============  ==============================
+slow period                  245,763.7 ticks  1.536 ms, 5% retrace
+fast period                  7,853.9 ticks    49.1 us, 10% retrace
+returns per slow period      36,775           six lanes
+field at hover               136 cells        grid and 4 cells on every side
+sample spacing along a line  0.77 cell        176.7 per lane and trace
+row pitch                    0.76 cell        4.58 cells per fast period
+===========================  ===============  ==============================
+
+The field is the tangent box that sees the grid and its margin from the head
+at mid-scene, so a stationary head covers the grid at any altitude in range.
+The slow period is shorter than the shortest CI frame (2^18 ticks), so every
+frame holds one whole raster, and neither period is a whole number of slot
+times, so a long frame lays later rasters between the earlier ones. The
+spacing of both axes is under one cell, which puts at least one return in
+every cell at hover and at low speed. Over terrain the spacing stretches by
+at most the product of the tangent and the local slope.
+
+A tangent of plus or minus 1 is 45 degrees. The grid, centred on the
+boresight, fits that range from 32.8 m above the ground with the scenes'
+mounting error and a vertical boresight, and from 34.8 m with the 4-cell
+margin. With the boresight tilted by 20 degrees the figures are 40.6 and
+43.2 m, and at 30 degrees 41.8 and 44.4 m. The generator refuses a scene
+whose field would need more than 45 degrees.
+
+Peak count per cell
+~~~~~~~~~~~~~~~~~~~
+
+A cell saturates above 4095 returns. Before any ray is cast the generator
+counts, for every frame, the returns that each grid cell receives on level
+ground at the height of the boresight's ground point, and refuses the scene
+if any cell gets more than 2,047, half the limit. The 100 ms frame at hover
+peaks at 165 returns in a cell with the raster. The generator also has a
+rosette pattern (two counter-rotating circles, six lanes turned by 60
+degrees), which at hover puts 8,730 returns in the cells under its centre
+and is refused. ``tests/model/test_scene.py`` shows both.
+
+The records that ``saturation`` adds are placed after the count, because
+they are meant to exceed it. For each chosen cell the generator takes one
+tangent pair that points the hovering head at the cell's centre, counts with
+the model's own transform the returns that the scan already puts there, and
+gives the pair to as many free records in the middle of the frame as the
+total still needs. It refuses the scene unless the head hovers with no
+attitude motion and every placed record lands in its cell.
+
+=====  ==========  ======  ============================
+Frame  Cell        Total   Outcome
+=====  ==========  ======  ============================
+0      (40, 50)    4096    saturated
+0      (70, 60)    4095    valid, count 4095
+0      (90, 30)    6000    saturated
+1      (40, 50)    4095    valid, count 4095
+1      (20, 100)   4200    saturated
+=====  ==========  ======  ============================
+
+Accuracy set
+------------
+
+The 200 scenes of the accuracy run are listed in ``runs/accuracy/set.csv``
+with their seeds, drawn by ``python3 -m paita_model.accuracy --write-set``
+from a fixed master seed. Ground speeds are spread evenly from hover to
+80 m/s, headings and boresight tilts (0 to 30 degrees) are drawn, and every
+scene descends at 1 m/s. The runner reads the set and refuses a file that is
+not the one the master seed gives, so the set cannot change after a run. Each
+scene is one 100 ms frame at 300 m, searched over all 193 rows from a window
+placed within 20 cells of the truth. The criterion is at least 190 of 200
+fixes within a quarter cell, and ``summary.rst`` lists every miss with the
+mean and the standard deviation of the signed error in each axis, for all
+scenes and by speed.
+
+``make accuracy`` runs the set. The runner has been checked on the first
+three scenes only (``--scenes 3``), whose fixes were within 0.021, 0.055 and
+0.058 cell. The 200-scene run has not been made with this model, and the
+figures in ``runs/accuracy`` are those of the earlier beam-table model.
 
 Top-level testbench
 -------------------
@@ -189,9 +323,8 @@ A scene runs in this order:
 #. Every register, fix register and counter is read and compared with its
    reset value. POSE_STATUS must read 0xFFFF0000, because the last decided
    frame reads as 0xFFFF before any decision.
-#. The setup actions of ``case.json``: register writes, the beam table in one
-   REG_WRITE burst, the tile by backdoor and the pose tables with their
-   commits. IRQ_ENABLE is set to frame_done, and the RW registers are read
+#. The setup actions of ``case.json``: register writes, the tile by backdoor
+   and the pose tables with their commits. IRQ_ENABLE is set to frame_done, and the RW registers are read
    back.
 #. A 16-word MEM_WRITE to tile slot 1, checked by backdoor and read back with
    MEM_READ, and a MEM_READ of tile slot 0 against the backdoor. Then a

@@ -270,8 +270,9 @@ def make_scene(seed):
         sensor_elevation_deg=math.degrees(elevation_angle))
 
 
-def analytic_scene(seed, options):
+def analytic_scene(entry, options):
     start = time.perf_counter()
+    seed = entry["seed"]
     scene = make_scene(seed)
     built = time.perf_counter()
     fix = correlator.position_fix(scene["valid"], scene["elevation"], scene["tile"],
@@ -300,15 +301,56 @@ CHAIN_SCENE = dict(
 TILT_MAX_DEG = 30.0
 FRAME_PERIOD = 16_000_000
 
+# the scene set, drawn once from its master seed and committed before any run
+MASTER_SEED = 20_261_221
+SET_SCENES = 200
+SPEED_MAX_MPS = 80.0
+DESCENT_MPS = 1.0
+SET_COLUMNS = ("scene", "seed", "speed_mps", "heading_deg", "tilt_deg")
+SET_FILE = "runs/accuracy/set.csv"
 
-def chain_description(seed, frame_period):
+
+def draw_set(scenes=SET_SCENES):
+    """Scene seeds and flight conditions, speeds evenly from hover to the top speed."""
+    rng = np.random.default_rng(MASTER_SEED)
+    speeds = np.linspace(0.0, SPEED_MAX_MPS, scenes)
+    rng.shuffle(speeds)
+    seeds = rng.choice(np.arange(1, 1 << 20), scenes, replace=False)
+    headings = rng.uniform(0.0, 360.0, scenes)
+    tilts = rng.uniform(0.0, TILT_MAX_DEG, scenes)
+    return [dict(scene=n, seed=int(seeds[n]), speed_mps=round(float(speeds[n]), 3),
+                 heading_deg=round(float(headings[n]), 2), tilt_deg=round(float(tilts[n]), 2))
+            for n in range(scenes)]
+
+
+def write_set(path, entries):
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(SET_COLUMNS)
+        for entry in entries:
+            writer.writerow([entry[name] for name in SET_COLUMNS])
+
+
+def read_set(path):
+    """The committed set, refused when it is not the one that the master seed gives."""
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    entries = [dict(scene=int(r["scene"]), seed=int(r["seed"]), speed_mps=float(r["speed_mps"]),
+                    heading_deg=float(r["heading_deg"]), tilt_deg=float(r["tilt_deg"])) for r in rows]
+    if entries != draw_set(len(entries)) or len(entries) != SET_SCENES:
+        raise ValueError(f"{path} is not the set drawn from master seed {MASTER_SEED}")
+    return entries
+
+
+def chain_description(entry, frame_period):
     description = json.loads(json.dumps(CHAIN_SCENE))
+    seed = entry["seed"]
     description.update(seed=seed, name=f"accuracy{seed}", frame_period=frame_period)
-
-    # An oblique view in most scenes, so that rocks cast shadows. The tilt
-    # has its own random stream to leave the scene's draws unchanged.
-    draw = np.random.default_rng([seed, 1])
-    description["trajectory"]["tilt_deg"] = [float(draw.uniform(0.0, TILT_MAX_DEG)), 0.0]
+    heading = math.radians(entry["heading_deg"])
+    speed = entry["speed_mps"]
+    description["trajectory"].update(
+        velocity_mps=[speed * math.cos(heading), speed * math.sin(heading)], descent_mps=DESCENT_MPS,
+        tilt_deg=[entry["tilt_deg"], 0.0])
     return description
 
 
@@ -382,11 +424,9 @@ def reference_fixes(world, origin, window, valid):
     for lane in world.lanes:
         tau = lane["record_tau"]
         inside = (tau >= world.tau_origin) & (tau < world.tau_origin + world.period)
-        frames = world.frames_of(tau[inside])
-        turn = world.trajectory.rotation(frames)
-        direction = np.einsum("nij,nj->ni", turn, world.beam_direction[lane["beam"][inside]])
-        hit = (world.trajectory.position(frames)
-               + (lane["range"][inside] / UNITS_PER_M)[:, None] * direction)
+        position, direction, scale = world.trajectory.rays(
+            world.frames_of(tau[inside]), lane["tangent_x"][inside], lane["tangent_y"][inside])
+        hit = position + (lane["depth"][inside] / UNITS_PER_M / scale)[:, None] * direction
         cell_x = np.floor(hit[:, 0] / CELL_M - origin[0]).astype(np.int64)
         cell_y = np.floor(hit[:, 1] / CELL_M - origin[1]).astype(np.int64)
         elevation = np.floor(hit[:, 2] * UNITS_PER_M + world.datum + world.datum_bias)
@@ -412,9 +452,10 @@ def reference_fixes(world, origin, window, valid):
     return exact_fix, filled_fix, spread_x, spread_y
 
 
-def chain_scene(seed, options):
+def chain_scene(entry, options):
     start = time.perf_counter()
-    description = chain_description(seed, options["frame_period"])
+    seed = entry["seed"]
+    description = chain_description(entry, options["frame_period"])
     world = scene_model.Scene(description)
     world.build()
     if not options["unmapped_rocks"]:
@@ -458,8 +499,9 @@ def chain_scene(seed, options):
 SOURCES = dict(chain=chain_scene, analytic=analytic_scene)
 
 
-def run_scene(seed, options):
-    row = SOURCES[options["source"]](seed, options)
+def run_scene(entry, options):
+    row = SOURCES[options["source"]](entry, options)
+    row.update(scene=entry["scene"], speed_mps=entry["speed_mps"], heading_deg=entry["heading_deg"])
     row["error_x"] = row["fix_x"] / 256 - row["true_x"]
     row["error_y"] = row["fix_y"] / 256 - row["true_y"]
     row["error"] = math.hypot(row["error_x"], row["error_y"])
@@ -470,7 +512,7 @@ def run_scene(seed, options):
 
 
 COLUMNS = (
-    ("seed", "d"), ("window_x", "d"), ("window_y", "d"), ("true_x", ".4f"),
+    ("scene", "d"), ("seed", "d"), ("speed_mps", ".3f"), ("heading_deg", ".2f"), ("window_x", "d"), ("window_y", "d"), ("true_x", ".4f"),
     ("true_y", ".4f"), ("fix_x", "d"), ("fix_y", "d"), ("error_x", ".4f"),
     ("error_y", ".4f"), ("error", ".4f"), ("passed", "d"), ("reason", "d"),
     ("flags", "d"), ("u0", "d"), ("v0", "d"), ("delta_u", "d"),
@@ -500,7 +542,9 @@ def figures(rows):
         p95=float(np.percentile(errors, 95)) if errors.size else math.nan,
         worst=float(errors.max()) if errors.size else math.nan,
         bias_x=float(np.mean([row["error_x"] for row in rows if row["reason"] == 0])),
-        bias_y=float(np.mean([row["error_y"] for row in rows if row["reason"] == 0])))
+        bias_y=float(np.mean([row["error_y"] for row in rows if row["reason"] == 0])),
+        spread_x=float(np.std([row["error_x"] for row in rows if row["reason"] == 0])),
+        spread_y=float(np.std([row["error_y"] for row in rows if row["reason"] == 0])))
 
 
 def source_text(source, unmapped_rocks):
@@ -510,6 +554,9 @@ def source_text(source, unmapped_rocks):
     rocks = "lacks the planted rocks" if unmapped_rocks else "has the planted rocks raised into it"
     return ("Scenes come from paita_model.scene and their fixes from paita_model.chain, "
             f"one frame each. The DEM {rocks}.")
+
+
+RULE = "=====================  ======  =====  ======  ======  =======  ======  ======  ======  ======  ======"
 
 
 def write_summary(rows, path, command, wall_s, jobs, source, unmapped_rocks):
@@ -524,22 +571,29 @@ def write_summary(rows, path, command, wall_s, jobs, source, unmapped_rocks):
         f"Written with results.csv by ``{command}``.",
         source_text(source, unmapped_rocks),
         "",
-        "=====================  ======  =====  ======  ======  =======  ======  ======  ======",
-        "Scenes                 count   fixes  within  median  95th     worst   bias x  bias y",
-        "=====================  ======  =====  ======  ======  =======  ======  ======  ======",
+        RULE,
+        "Scenes                 count   fixes  within  median  95th     worst   mean x  mean y  "
+        "sd x    sd y",
+        RULE,
     ]
+    slow = [row for row in rows if row["speed_mps"] < SPEED_MAX_MPS / 2]
+    fast = [row for row in rows if row["speed_mps"] >= SPEED_MAX_MPS / 2]
     for name, group in (("all", rows), ("shadowed template", shadowed),
-                        ("no shadowed cell", clear)):
-        if not group:
-            lines.append(f"{name:<21}  {0:>6}")
+                        ("no shadowed cell", clear), (f"below {SPEED_MAX_MPS / 2:g} m/s", slow),
+                        (f"{SPEED_MAX_MPS / 2:g} m/s and above", fast)):
+        f = figures(group) if group else None
+        if not f or not f["fixes"]:
+            lines.append(f"{name:<21}  {len(group):>6}  {0:>5}")
             continue
-        f = figures(group)
         lines.append(
             f"{name:<21}  {f['scenes']:>6}  {f['fixes']:>5}  {f['within']:>6}  "
             f"{f['median']:>6.3f}  {f['p95']:>7.3f}  {f['worst']:>6.3f}  "
-            f"{f['bias_x']:>6.3f}  {f['bias_y']:>6.3f}")
+            f"{f['bias_x']:>+6.3f}  {f['bias_y']:>+6.3f}  {f['spread_x']:>6.3f}  {f['spread_y']:>6.3f}")
     lines += [
-        "=====================  ======  =====  ======  ======  =======  ======  ======  ======",
+        RULE,
+        "",
+        "Mean and sd are the mean and the standard deviation of the signed error in each",
+        "axis over the scenes with a fix.",
         "",
     ]
     if "exact_error" in rows[0]:
@@ -587,7 +641,8 @@ def write_summary(rows, path, command, wall_s, jobs, source, unmapped_rocks):
     misses = [row for row in rows if not row["passed"]]
     for row in misses:
         lines.append(
-            f"* seed {row['seed']}: error {row['error']:.4f} cell "
+            f"* scene {row['scene']}, seed {row['seed']}, {row['speed_mps']:.1f} m/s: "
+            f"error {row['error']:.4f} cell "
             f"({row['error_x']:+.4f}, {row['error_y']:+.4f}), reason {row['reason']}, "
             f"flags {row['flags']}, {row['shadowed_template_cells']} shadowed template cells")
     if not misses:
@@ -599,9 +654,12 @@ def write_summary(rows, path, command, wall_s, jobs, source, unmapped_rocks):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m paita_model.accuracy")
-    parser.add_argument("--scenes", type=int, default=200)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--first-seed", type=int, default=1)
+    parser.add_argument("--scenes", type=int, default=SET_SCENES,
+                        help="run the first N scenes of the set")
+    parser.add_argument("--out", help="folder for results.csv and summary.rst")
+    parser.add_argument("--set", default=SET_FILE, help="committed scene set")
+    parser.add_argument("--write-set", metavar="PATH",
+                        help="draw the scene set from the master seed into PATH and stop")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--source", choices=sorted(SOURCES), default="chain")
     parser.add_argument("--unmapped-rocks", action="store_true",
@@ -610,12 +668,17 @@ def main(argv=None):
                         help="frame period of chain scenes, in ticks")
     parser.add_argument("--work", default="build/accuracy/cases")
     args = parser.parse_args(argv)
-    if args.scenes < 1:
-        parser.error("--scenes must be at least 1")
+    if args.write_set:
+        write_set(args.write_set, draw_set())
+        return 0
+    if args.out is None:
+        parser.error("--out is needed for a run")
+    if not 1 <= args.scenes <= SET_SCENES:
+        parser.error(f"--scenes must be 1 to {SET_SCENES}")
+    entries = read_set(args.set)[:args.scenes]
 
     command = "python3 -m paita_model.accuracy " + " ".join(
         sys.argv[1:] if argv is None else argv)
-    seeds = range(args.first_seed, args.first_seed + args.scenes)
     # one BLAS thread per worker, the worker processes give the parallelism
     for name in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
         os.environ[name] = "1"
@@ -624,7 +687,7 @@ def main(argv=None):
     with ProcessPoolExecutor(max_workers=args.jobs, mp_context=context) as pool:
         options = dict(source=args.source, unmapped_rocks=args.unmapped_rocks,
                        frame_period=args.frame_period, work=args.work)
-        rows = list(pool.map(functools.partial(run_scene, options=options), seeds))
+        rows = list(pool.map(functools.partial(run_scene, options=options), entries))
     wall_s = time.perf_counter() - start
 
     os.makedirs(args.out, exist_ok=True)

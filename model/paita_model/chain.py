@@ -33,8 +33,7 @@ def load(case_dir):
         path = case_dir / f"tile{q}.u16"
         if path.exists():
             tiles[q] = np.fromfile(path, dtype="<u2").reshape(1024, 1024)
-    beams = geometry.beam_table(json.loads((case_dir / "beams.json").read_text())["beams"])
-    return case, codes, tiles, beams
+    return case, codes, tiles
 
 
 def frame_record(number, flags, accepted, dropped, valid_cells, saturated_cells, fix, table):
@@ -55,7 +54,7 @@ def frame_record(number, flags, accepted, dropped, valid_cells, saturated_cells,
 
 def run(case_dir, write=True):
     case_dir = Path(case_dir)
-    case, codes, tiles, beams = load(case_dir)
+    case, codes, tiles = load(case_dir)
 
     # lane receivers
     resets = [loss["symbol"] for loss in case["faults"].get("clock_loss", [])]
@@ -63,7 +62,9 @@ def run(case_dir, write=True):
     if write:
         for result in lane_results:
             clock, word = result.event_words()
-            np.stack([clock.astype(np.uint64), word], axis=1).astype("<u8").tofile(
+            low = np.array([w & ((1 << 64) - 1) for w in word], dtype=np.uint64)
+            high = np.array([w >> 64 for w in word], dtype=np.uint64)
+            np.stack([clock.astype(np.uint64), low, high], axis=1).astype("<u8").tofile(
                 case_dir / f"lane{result.lane}.evt")
 
     # frame gate
@@ -82,8 +83,9 @@ def run(case_dir, write=True):
         index = frame.accepted
         if frame.present and index.size:
             reason, cell, elevation = geometry.transform(frame.table, result.record_engine_time[index],
-                                                         result.record_range[index],
-                                                         result.record_beam[index], beams)
+                                                         result.record_depth[index],
+                                                         result.record_tangent_x[index],
+                                                         result.record_tangent_y[index])
         else:
             reason = np.zeros(index.size, dtype=np.int64)
             cell = np.zeros(index.size, dtype=np.int64)

@@ -22,8 +22,6 @@ ABORTED = 5
 
 # fix flags
 BORDER = 1 << 0
-FLAT_U = 1 << 1
-FLAT_V = 1 << 2
 INCOMPLETE = 1 << 3
 
 
@@ -113,12 +111,13 @@ def score_map(valid, elevation, tile, window_x, window_y, v_first=0,
 
 
 def _fit(minus, centre, plus):
+    # the first smallest score leaves minus strictly above centre and plus not below it
     denominator = minus - 2 * centre + plus
-    if denominator == 0:
-        return 0, True
+    if minus <= centre or plus < centre:
+        raise AssertionError(f"neighbours {minus} and {plus} of the minimum {centre}")
     numerator = 128 * (minus - plus)
     delta = abs(numerator) // denominator
-    return (-delta if numerator < 0 else delta), False
+    return -delta if numerator < 0 else delta
 
 
 def position_fix(valid, elevation, tile, window_x, window_y, extent=193,
@@ -156,12 +155,8 @@ def position_fix(valid, elevation, tile, window_x, window_y, extent=193,
     if u0 in (0, OFFSETS - 1) or v0 in (v_first, v_last):
         flags |= BORDER
     else:
-        delta_u, flat = _fit(int(scores[row, u0 - 1]), best,
-                             int(scores[row, u0 + 1]))
-        flags |= FLAT_U if flat else 0
-        delta_v, flat = _fit(int(scores[row - 1, u0]), best,
-                             int(scores[row + 1, u0]))
-        flags |= FLAT_V if flat else 0
+        delta_u = _fit(int(scores[row, u0 - 1]), best, int(scores[row, u0 + 1]))
+        delta_v = _fit(int(scores[row - 1, u0]), best, int(scores[row + 1, u0]))
 
     record.update(flags=flags, u0=u0, v0=v0, delta_u=delta_u,
                   delta_v=delta_v, score=best,

@@ -112,8 +112,9 @@ class GateResult:
     closed: list
     record_lane: np.ndarray
     record_engine_time: np.ndarray
-    record_range: np.ndarray
-    record_beam: np.ndarray
+    record_depth: np.ndarray
+    record_tangent_x: np.ndarray
+    record_tangent_y: np.ndarray
     record_ns: np.ndarray
     drops: dict
     frames_closed: int
@@ -427,13 +428,15 @@ class Gate:
         lane_of = np.concatenate([np.full(r.record_clock.size, r.lane) for r in results])
         self.all_lane = lane_of.astype(np.int64)
         self.all_head = np.concatenate([r.record_head_time for r in results]).astype(np.int64)
-        self.all_range = np.concatenate([r.record_range for r in results]).astype(np.int64)
-        self.all_beam = np.concatenate([r.record_beam for r in results]).astype(np.int64)
+        self.all_depth = np.concatenate([r.record_depth for r in results]).astype(np.int64)
+        self.all_tangent_x = np.concatenate([r.record_tangent_x for r in results]).astype(np.int64)
+        self.all_tangent_y = np.concatenate([r.record_tangent_y for r in results]).astype(np.int64)
         record_clock = np.concatenate([r.record_clock for r in results]).astype(np.int64)
         self.all_ns = self.timeline.ns(record_clock)
         order = np.lexsort((self.all_lane, record_clock))
         self.all_lane, self.all_head = self.all_lane[order], self.all_head[order]
-        self.all_range, self.all_beam = self.all_range[order], self.all_beam[order]
+        self.all_depth = self.all_depth[order]
+        self.all_tangent_x, self.all_tangent_y = self.all_tangent_x[order], self.all_tangent_y[order]
         self.all_ns, record_clock = self.all_ns[order], record_clock[order]
         self.record_engine = np.zeros(self.all_lane.size, dtype=np.int64)
 
@@ -502,8 +505,9 @@ class Gate:
             record.accepted = np.concatenate(record.accepted) if record.accepted \
                 else np.zeros(0, dtype=np.int64)
         return GateResult(frames=self.frames, closed=list(self.closed), record_lane=self.all_lane,
-                          record_engine_time=self.record_engine, record_range=self.all_range,
-                          record_beam=self.all_beam, record_ns=self.all_ns, drops=self.drops,
+                          record_engine_time=self.record_engine, record_depth=self.all_depth,
+                          record_tangent_x=self.all_tangent_x, record_tangent_y=self.all_tangent_y,
+                          record_ns=self.all_ns, drops=self.drops,
                           frames_closed=self.frames_closed, offset_changes=self.offset_changes,
                           offset=self.offset, commits=self.commits, registers=dict(self.registers),
                           end_ns=end_ns, host_times=self.host_times, first_markers=self.first_markers,

@@ -60,27 +60,35 @@ class PoseTable:
                     T=self.position.tolist(), R=self.rotation.reshape(-1, 9).tolist())
 
 
-def beam_table(beams):
-    beams = np.asarray(beams, dtype=np.int64).reshape(1024, 3)
-    if np.any((beams < -(1 << 17)) | (beams >= (1 << 17))):
-        raise ValueError("beam component does not fit 18 bits")
-    return beams
+def rnd(value, bits):
+    """value / 2^bits to nearest, ties to even."""
+    value = np.asarray(value, dtype=np.int64)
+    low = value & ((1 << bits) - 1)
+    high = value >> bits
+    half = 1 << (bits - 1)
+    return high + ((low > half) | ((low == half) & (high & 1 == 1)))
 
 
-def transform(table, engine_time, distance, beam, beams):
+def transform(table, engine_time, depth, tangent_x, tangent_y):
     """Pose interpolation and return transform.
 
     Returns (reason, cell, elevation) with cell = cell_y * 128 + cell_x; cell and
     elevation are valid where reason is ACCEPTED.
     """
     engine_time = np.asarray(engine_time, dtype=np.int64)
-    distance = np.asarray(distance, dtype=np.int64)
-    beam = np.asarray(beam, dtype=np.int64)
+    depth = np.asarray(depth, dtype=np.int64)
+    tangent_x = np.asarray(tangent_x, dtype=np.int64)
+    tangent_y = np.asarray(tangent_y, dtype=np.int64)
     reason = np.full(engine_time.size, ACCEPTED, dtype=np.int64)
     cell = np.zeros(engine_time.size, dtype=np.int64)
     elevation = np.zeros(engine_time.size, dtype=np.int64)
+    if np.any((depth < 0) | (depth >= 1 << 17)):
+        raise ValueError("depth does not fit 17 bits")
+    if np.any((tangent_x < -(1 << 13)) | (tangent_x >= 1 << 13)
+              | (tangent_y < -(1 << 13)) | (tangent_y >= 1 << 13)):
+        raise ValueError("tangent does not fit 14 bits")
 
-    reason[distance == 0] = NO_RETURN
+    reason[depth == 0] = NO_RETURN
     shift = table.spacing_log2
     delta = signed30(engine_time - table.t0)
     inside = (delta >= 0) & (delta < (table.count - 1) << shift)
@@ -91,23 +99,27 @@ def transform(table, engine_time, distance, beam, beams):
 
     delta = delta[work]
     index = delta >> shift
-    alpha = ((delta & ((1 << shift) - 1)) << 16) >> shift
+    fraction = delta & ((1 << shift) - 1)
+    alpha = fraction << (16 - shift) if shift <= 16 else rnd(fraction, shift - 16)
 
     # interpolated pose
     r_low = table.rotation[index]
     r_step = saturate(table.rotation[index + 1] - r_low, 18)
-    rotation = r_low + ((alpha[:, None, None] * r_step) >> 16)
+    rotation = r_low + rnd(alpha[:, None, None] * r_step, 16)
     t_low = table.position[index]
     t_step = saturate(table.position[index + 1] - t_low, 18)
-    position = t_low + ((alpha[:, None] * t_step) >> 16)
+    position = t_low + rnd(alpha[:, None] * t_step, 16)
 
-    # beam vector scaled by range
-    vector = saturate((distance[work, None] * beams[beam[work]]) >> 16, 18)
+    # direction turned into the grid frame, then scaled by depth
+    ratio = np.stack([tangent_x[work], tangent_y[work], np.full(work.size, 1 << 13)], axis=1)
+    direction = saturate(rnd(np.einsum("nkj,nj->nk", rotation, ratio), 13), 18)
 
-    point = position + (np.einsum("nkj,nj->nk", rotation, vector) >> 16)
-    cell_x = point[:, 0] >> 5
-    cell_y = point[:, 1] >> 5
-    z = point[:, 2]
+    # The depth product is exact, so the cell floor acts on the point itself
+    # and only the elevation is shortened after the sum.
+    total = (position << 16) + depth[work, None] * direction
+    cell_x = total[:, 0] >> 21
+    cell_y = total[:, 1] >> 21
+    z = rnd(total[:, 2], 16)
     outside = (cell_x < 0) | (cell_x >= GRID_SIZE) | (cell_y < 0) | (cell_y >= GRID_SIZE) \
         | (z < 0) | (z > 0xFFFF)
     reason[work[outside]] = OUTSIDE_GRID

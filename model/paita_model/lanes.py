@@ -31,8 +31,9 @@ class LaneResult:
     lane: int
     record_clock: np.ndarray
     record_head_time: np.ndarray
-    record_range: np.ndarray
-    record_beam: np.ndarray
+    record_depth: np.ndarray
+    record_tangent_x: np.ndarray
+    record_tangent_y: np.ndarray
     record_word: np.ndarray
     marker_clock: np.ndarray
     marker_kind: np.ndarray
@@ -42,18 +43,15 @@ class LaneResult:
     stats: dict = field(default_factory=dict)
 
     def event_words(self):
-        """Lane events in clock order as (clock, 64-bit event word)."""
-        lane = np.uint64(self.lane) << np.uint64(59)
-        records = lane \
-            | (self.record_head_time.astype(np.uint64) << np.uint64(29)) \
-            | (self.record_range.astype(np.uint64) << np.uint64(12)) \
-            | (self.record_beam.astype(np.uint64) << np.uint64(2))
-        markers = lane \
-            | (self.marker_kind.astype(np.uint64) << np.uint64(62)) \
-            | (self.marker_epoch.astype(np.uint64) << np.uint64(43)) \
-            | (self.marker_predicted.astype(np.uint64) << np.uint64(42))
+        """Lane events in clock order as (clock, 80-bit event word as a python int)."""
+        lane = self.lane << 75
+        records = [lane | (int(t) << 45) | (int(d) << 28) | ((int(x) & 0x3FFF) << 14) | (int(y) & 0x3FFF)
+                   for t, d, x, y in zip(self.record_head_time, self.record_depth,
+                                         self.record_tangent_x, self.record_tangent_y)]
+        markers = [lane | (int(k) << 78) | (int(e) << 59) | (int(p) << 58)
+                   for k, e, p in zip(self.marker_kind, self.marker_epoch, self.marker_predicted)]
         clocks = np.concatenate([self.record_clock, self.marker_clock])
-        words = np.concatenate([records, markers])
+        words = np.array(records + markers, dtype=object)
         order = np.argsort(clocks, kind="stable")
         return clocks[order], words[order]
 
@@ -260,8 +258,9 @@ def _segment(values, classes, start, stop):
     result = dict(
         record_clock=record_clock,
         record_head_time=head_time,
-        record_range=((words >> np.uint64(31)) & np.uint64(0x1FFFF)).astype(np.int64),
-        record_beam=((words >> np.uint64(21)) & np.uint64(0x3FF)).astype(np.int64),
+        record_depth=((words >> np.uint64(31)) & np.uint64(0x1FFFF)).astype(np.int64),
+        record_tangent_x=line.signed14((words >> np.uint64(17)).astype(np.int64)),
+        record_tangent_y=line.signed14((words >> np.uint64(3)).astype(np.int64)),
         record_word=words,
         marker_clock=event_clock,
         marker_kind=np.array([e[1] for e in events], dtype=np.int64),
@@ -308,7 +307,8 @@ def receive(codes, lane, resets=(), release=0):
             stats[key] += part_stats[key]
         if part is not None:
             parts.append(part)
-    keys = ["record_clock", "record_head_time", "record_range", "record_beam", "record_word",
+    keys = ["record_clock", "record_head_time", "record_depth", "record_tangent_x", "record_tangent_y",
+            "record_word",
             "marker_clock", "marker_kind", "marker_epoch", "marker_predicted", "marker_first"]
     merged = {}
     for key in keys:

@@ -192,12 +192,17 @@ def single_bit_errors(target):
 
 # slot payloads, eight (value, control) symbols per slot
 
-def record_word(timestamp, distance, beam, intensity=0, status=0):
+def record_word(timestamp, depth, tangent_x, tangent_y, status=0):
     return ((np.asarray(timestamp, dtype=np.uint64) & np.uint64(0xFFFF)) << np.uint64(48)) \
-        | ((np.asarray(distance, dtype=np.uint64) & np.uint64(0x1FFFF)) << np.uint64(31)) \
-        | ((np.asarray(beam, dtype=np.uint64) & np.uint64(0x3FF)) << np.uint64(21)) \
-        | ((np.asarray(intensity, dtype=np.uint64) & np.uint64(0xFFF)) << np.uint64(9)) \
-        | (np.asarray(status, dtype=np.uint64) & np.uint64(0x1FF))
+        | ((np.asarray(depth, dtype=np.uint64) & np.uint64(0x1FFFF)) << np.uint64(31)) \
+        | ((np.asarray(tangent_x, dtype=np.int64).astype(np.uint64) & np.uint64(0x3FFF)) << np.uint64(17)) \
+        | ((np.asarray(tangent_y, dtype=np.int64).astype(np.uint64) & np.uint64(0x3FFF)) << np.uint64(3)) \
+        | (np.asarray(status, dtype=np.uint64) & np.uint64(0x7))
+
+
+def signed14(field):
+    field = np.asarray(field, dtype=np.int64) & 0x3FFF
+    return np.where(field >= 1 << 13, field - (1 << 14), field)
 
 
 def record_slots(words):

@@ -7,6 +7,7 @@ from pathlib import Path
 import numpy as np
 
 from . import gate as gate_model
+from . import geometry
 from . import lanes as lanes_model
 from . import line
 from .geometry import MASK30
@@ -16,10 +17,17 @@ TILE_SIZE = 1024
 POSTING = 0.5
 UNITS_PER_METRE = 64
 GRID_METRES = 64.0
+GRID_CELLS = 128
 LANES = 6
 SLOT_CLOCKS = 40
 SLOT_SYMBOLS = 8
 LANE_PHASE = (0, 3, 6, 1, 4, 7)
+TICK_S = 6.25e-9
+TANGENT_ONE = 8192
+TANGENT_LIMIT = 8191
+CELL_LIMIT = 4095
+PEAK_LIMIT = CELL_LIMIT // 2
+FAULTS = {"clock_loss", "silent", "bit_errors", "no_return", "marker_faults", "timestamps", "hot_cells"}
 
 SLOT_IDLE = 0
 SLOT_MARKER = 1
@@ -42,6 +50,7 @@ DEFAULTS = dict(
     lane_clock_ppm=0.0,
     latency_ticks=[160, 1600],
     range_noise_m=0.0,
+    scan={},
     registers={},
     timing=dict(finisher_pass_ns=400_000.0, lane_release_ns=65_536 * 1000.0 / 75.0,
                 stream_to_template_ns=294_912.0, core_clock_mhz=112.5, peak_fit_clocks=2000),
@@ -51,15 +60,29 @@ TERRAIN_DEFAULTS = dict(datum=20000, slope_deg=[2.0, -1.0], relief_m=0.8, spectr
                         craters=40, crater_radius_m=[2.0, 30.0], rocks=20, rock_height_m=[0.3, 2.0],
                         template_rocks=0)
 
-TRAJECTORY_DEFAULTS = dict(altitude_m=300.0, descent_m=1.0, sweep_m=[8.0, 0.5], attitude_deg=0.05,
+TRAJECTORY_DEFAULTS = dict(altitude_m=300.0, descent_mps=2.0, velocity_mps=[30.0, -10.0], attitude_deg=0.05,
                            attitude_period_frames=6.0, tilt_deg=[0.0, 0.0], yaw_deg=0.0,
-                           nav_error_cells=[6.0, None], datum_bias_m=2.0, beam_columns=8)
+                           mounting_deg=[0.4, -0.3, 0.7], nav_error_cells=[6.0, None], datum_bias_m=2.0)
+
+# The head's raster: a sawtooth on each axis with a linear retrace, six
+# detector rows stacked across the slow axis, one per lane. One slow period
+# fits the shortest CI frame (2^18 ticks), and neither period is a whole
+# number of slot times, so successive sweeps fall between the earlier ones.
+SCAN_DEFAULTS = dict(pattern="raster", margin_cells=4.0, slow_ticks=245_763.7, fast_ticks=7_853.9,
+                     slow_retrace=0.05, fast_retrace=0.1, rosette_ticks=[9_973.0, 13_331.0])
 
 
 def merged(defaults, given):
     out = json.loads(json.dumps(defaults))
     out.update(given or {})
     return out
+
+
+def sawtooth(phase, retrace):
+    """-1 to 1 over the trace, back to -1 over the retrace fraction of each period."""
+    phase = np.mod(phase, 1.0)
+    trace = 1.0 - retrace
+    return np.where(phase < trace, -1.0 + 2.0 * phase / trace, 1.0 - 2.0 * (phase - trace) / retrace)
 
 
 # terrain
@@ -198,17 +221,30 @@ def rotation(roll, pitch, yaw):
     return out
 
 
-class Trajectory:
-    """Head pose in tile metres as a function of frames elapsed since frame 0 starts."""
+def velocity(settings):
+    vx, vy = settings["velocity_mps"]
+    return np.array([vx, vy, -settings["descent_mps"]], dtype=float)
 
-    def __init__(self, settings, start_xy, ground_z, rng):
+
+class Trajectory:
+    """Head pose in tile metres as a function of frames elapsed since frame 0 starts.
+
+    The rotation takes the head frame (z along the boresight) to the tile
+    frame, with the head's mounting folded in.
+    """
+
+    def __init__(self, settings, start_xy, ground_z, frame_s, rng):
         self.start = np.array([start_xy[0], start_xy[1], ground_z + settings["altitude_m"]])
-        self.sweep = np.array([settings["sweep_m"][0], settings["sweep_m"][1], -settings["descent_m"]])
+        self.sweep = velocity(settings) * frame_s
         self.amplitude = math.radians(settings["attitude_deg"])
         self.period = settings["attitude_period_frames"]
         self.tilt = [math.radians(a) for a in settings["tilt_deg"]]
         self.yaw = math.radians(settings["yaw_deg"])
         self.phase = rng.uniform(0, 2 * np.pi, 3)
+
+        # boresight down, then the mounting error
+        down = np.diag([1.0, -1.0, -1.0])
+        self.mounting = down @ rotation(*(math.radians(a) for a in settings["mounting_deg"]))
 
     def position(self, frames):
         frames = np.asarray(frames, dtype=float)
@@ -220,7 +256,16 @@ class Trajectory:
         roll = self.tilt[1] + self.amplitude * np.sin(wave + self.phase[0])
         pitch = self.tilt[0] + self.amplitude * np.sin(wave + self.phase[1])
         yaw = self.yaw + self.amplitude * np.sin(wave + self.phase[2])
-        return rotation(roll, pitch, yaw)
+        return rotation(roll, pitch, yaw) @ self.mounting
+
+    def rays(self, frames, tangent_x, tangent_y):
+        """Origins, unit directions in the tile frame, and depth per unit of distance."""
+        head = np.stack([np.asarray(tangent_x, dtype=float) / TANGENT_ONE,
+                         np.asarray(tangent_y, dtype=float) / TANGENT_ONE,
+                         np.ones(np.shape(tangent_x))], axis=-1)
+        length = np.linalg.norm(head, axis=-1)
+        direction = np.einsum("nij,nj->ni", self.rotation(frames), head / length[:, None])
+        return self.position(frames), direction, 1.0 / length
 
 
 # time
@@ -287,11 +332,15 @@ class Scene:
         self.description = description
         self.settings = merged(DEFAULTS, {k: v for k, v in description.items()
                                           if k not in ("terrain", "trajectory", "faults", "commits",
-                                                       "writes", "timing")})
+                                                       "writes", "timing", "scan")})
         self.settings["timing"] = merged(DEFAULTS["timing"], description.get("timing"))
+        self.scan_settings = merged(SCAN_DEFAULTS, description.get("scan"))
         self.terrain_settings = merged(TERRAIN_DEFAULTS, description.get("terrain"))
         self.trajectory_settings = merged(TRAJECTORY_DEFAULTS, description.get("trajectory"))
         self.faults = description.get("faults", {})
+        unknown = set(self.faults) - FAULTS
+        if unknown:
+            raise ValueError(f"unknown fault kinds {sorted(unknown)}")
         self.rng = np.random.default_rng(int(self.settings["seed"]))
         self.period = int(self.settings["frame_period"])
         if self.period < (1 << 18) or self.period >= (1 << 29):
@@ -386,17 +435,15 @@ class Scene:
                                    epoch=epoch, kind=kind, latency=latency))
 
     def returns(self):
-        """Per record: scene tick, beam, and the raw fields."""
+        """Per record: scene tick of the return and the raw fields."""
         for lane, info in enumerate(self.lanes):
             records = np.flatnonzero(info["kind"] == SLOT_RECORD)
             tau = info["tau"][records] - info["latency"][records]
             info["records"] = records
             info["record_tau"] = tau
             info["record_head"] = self.clock.head(tau)
-            info["beam"] = (np.arange(records.size) + 171 * lane) % 1024
-            info["intensity"] = self.rng.integers(0, 1 << 12, records.size)
-            info["status"] = self.rng.integers(0, 1 << 9, records.size)
-            info["range"] = np.zeros(records.size, dtype=np.int64)
+            info["status"] = self.rng.integers(0, 1 << 3, records.size)
+            info["depth"] = np.zeros(records.size, dtype=np.int64)
 
     def frames_of(self, tau):
         return (np.asarray(tau, dtype=float) - self.tau_origin) / self.period
@@ -412,29 +459,12 @@ class Scene:
         trajectory = self.trajectory_settings
 
         # start so that the whole track stays inside the tile
-        span = np.array(trajectory["sweep_m"], dtype=float) * (self.frames + 2)
+        frame_s = self.period * TICK_S
+        span = velocity(trajectory)[:2] * frame_s * (self.frames + 2)
         centre = TILE_SIZE * POSTING / 2
         start_xy = np.array([centre, centre]) - span / 2 + self.rng.uniform(-20, 20, 2)
         ground = float(self.surface.at(start_xy[0], start_xy[1]))
-        self.trajectory = Trajectory(trajectory, start_xy, ground, self.rng)
-
-        # beam raster of lines along y around the boresight ground point, so that the sweep along x
-        # fills the gap between columns
-        position = self.trajectory.position(0.5)
-        turn = self.trajectory.rotation(0.5)
-        ground_point = self.boresight_ground(0.5)
-        columns = int(trajectory["beam_columns"])
-        rows = 1024 // columns
-        across = (np.arange(columns) - (columns - 1) / 2) * (GRID_METRES / columns)
-        along = (np.arange(rows) - (rows - 1) / 2) * (GRID_METRES / rows)
-        gx, gy = np.meshgrid(across, along)
-        target = np.stack([ground_point[0] + gx.ravel(), ground_point[1] + gy.ravel(),
-                           np.full(gx.size, ground_point[2])], axis=1)
-        world_direction = target - position
-        world_direction /= np.linalg.norm(world_direction, axis=1)[:, None]
-        head_direction = world_direction @ turn
-        self.beams = np.round(head_direction * 65536).astype(np.int64)
-        self.beam_direction = self.beams / np.linalg.norm(self.beams, axis=1)[:, None]
+        self.trajectory = Trajectory(trajectory, start_xy, ground, frame_s, self.rng)
 
         # rocks along the track, and larger ones inside the template of every frame
         rocks = []
@@ -480,40 +510,133 @@ class Scene:
 
     def boresight_ground(self, frames):
         position = self.trajectory.position(frames)
-        direction = self.trajectory.rotation(frames) @ np.array([0.0, 0.0, -1.0])
+        direction = self.trajectory.rotation(frames) @ np.array([0.0, 0.0, 1.0])
         ground = position[:2] + direction[:2] * (self.trajectory_settings["altitude_m"] / -direction[2])
         for _ in range(4):
             z = float(self.surface.at(ground[0], ground[1]))
             ground = position[:2] + direction[:2] * ((position[2] - z) / -direction[2])
         return np.array([ground[0], ground[1], float(self.surface.at(ground[0], ground[1]))])
 
+
+    # head scan
+
+    def scan_field(self):
+        """Tangent box that sees the grid and its margin from the head at mid-scene."""
+        middle = self.frames / 2.0
+        position = self.trajectory.position(middle)
+        turn = self.trajectory.rotation(middle)
+        ground = self.boresight_ground(middle)
+        half = (GRID_METRES / 2 + float(self.scan_settings["margin_cells"]) * POSTING)
+        corners = np.array([[ground[0] + sx * half, ground[1] + sy * half, ground[2]]
+                            for sx in (-1, 1) for sy in (-1, 1)])
+        head = (corners - position) @ turn
+        if np.any(head[:, 2] <= 0):
+            raise ValueError("grid corner behind the head")
+        tangent = head[:, :2] / head[:, 2:3] * TANGENT_ONE
+        low = tangent.min(axis=0)
+        high = tangent.max(axis=0)
+        if np.any(low < -TANGENT_ONE) or np.any(high > TANGENT_LIMIT):
+            raise ValueError(f"the grid needs tangents from {low.round().tolist()} to {high.round().tolist()}, "
+                             "beyond the head's 45 degrees")
+        return low, high
+
+    def scan(self):
+        """Tangents of every record from the head's scan, a continuous function of head time."""
+        settings = self.scan_settings
+        low, high = self.scan_field()
+        self.field = (low, high)
+        centre = (low + high) / 2
+        half = (high - low) / 2
+        for lane, info in enumerate(self.lanes):
+            # The head fires on the slot clock and its scan clock stops for the
+            # marker slot of each epoch, so the positions stay a lattice without
+            # holes whatever the latency of each record.
+            markers = np.cumsum(info["kind"] == SLOT_MARKER)[info["records"]]
+            tau = (info["tau"][info["records"]] - SLOT_CLOCKS * markers).astype(float)
+            if settings["pattern"] == "raster":
+                fast = sawtooth(tau / settings["fast_ticks"], settings["fast_retrace"])
+                slow = sawtooth(tau / settings["slow_ticks"], settings["slow_retrace"])
+
+                # detector rows share each fast line between them
+                advance = 2 * half[1] * settings["fast_ticks"] / (
+                    settings["slow_ticks"] * (1.0 - settings["slow_retrace"]))
+                row = (lane - (LANES - 1) / 2) * advance / LANES
+                tangent_x = centre[0] + half[0] * fast
+                tangent_y = centre[1] + half[1] * slow + row
+            elif settings["pattern"] == "rosette":
+                first, second = (2 * np.pi * tau / t for t in settings["rosette_ticks"])
+                turn = 2 * np.pi * lane / LANES
+                u = (np.cos(first) + np.cos(second)) / 2
+                v = (np.sin(first) - np.sin(second)) / 2
+                radius = float(np.max(half))
+                tangent_x = centre[0] + radius * (u * math.cos(turn) - v * math.sin(turn))
+                tangent_y = centre[1] + radius * (u * math.sin(turn) + v * math.cos(turn))
+            else:
+                raise ValueError(f"unknown scan pattern {settings['pattern']}")
+            info["tangent_x"] = np.clip(np.round(tangent_x), -TANGENT_ONE, TANGENT_LIMIT).astype(np.int64)
+            info["tangent_y"] = np.clip(np.round(tangent_y), -TANGENT_ONE, TANGENT_LIMIT).astype(np.int64)
+
+    def expected_counts(self):
+        """Returns per grid cell of every frame, on level ground at the boresight's height."""
+        counts = []
+        for frame in range(self.frames):
+            low = self.tau_origin + frame * self.period
+            origin = self.grids[frame]["origin"] * POSTING
+            level = self.boresight_ground(frame + 0.5)[2]
+            count = np.zeros(GRID_CELLS * GRID_CELLS, dtype=np.int64)
+            for info in self.lanes:
+                inside = np.flatnonzero((info["record_tau"] >= low) & (info["record_tau"] < low + self.period))
+                for start in range(0, inside.size, 1 << 18):
+                    part = inside[start:start + (1 << 18)]
+                    position, direction, _ = self.trajectory.rays(
+                        self.frames_of(info["record_tau"][part]), info["tangent_x"][part],
+                        info["tangent_y"][part])
+                    distance = (level - position[:, 2]) / direction[:, 2]
+                    hit = position + distance[:, None] * direction
+                    cell = np.floor((hit[:, :2] - origin) / POSTING).astype(np.int64)
+                    on = ((cell >= 0) & (cell < GRID_CELLS)).all(axis=1)
+                    count += np.bincount(cell[on, 1] * GRID_CELLS + cell[on, 0], minlength=count.size)
+            counts.append(count)
+        return counts
+
+    def check_peak(self):
+        """Refuse a scan that puts more than half the cell limit in a cell."""
+        self.peak_counts = [int(count.max()) for count in self.expected_counts()]
+        worst = max(self.peak_counts)
+        if worst > PEAK_LIMIT:
+            frame = self.peak_counts.index(worst)
+            raise ValueError(f"scan puts {worst} returns in a cell of frame {frame}, above {PEAK_LIMIT}, "
+                             f"half the count limit of {CELL_LIMIT}")
+
     def cast(self):
         # the bisection finds the first hit only while no slope along a ray is steeper than the ray
         steepest = max(float(np.max(np.abs(np.diff(self.surface.height, axis=a)))) / POSTING for a in (0, 1))
         widest = 0.0
         for info in self.lanes:
-            frames = self.frames_of(info["record_tau"][::997])
-            direction = np.einsum("nij,nj->ni", self.trajectory.rotation(frames),
-                                  self.beam_direction[info["beam"][::997]])
+            sample = slice(None, None, 997)
+            _, direction, _ = self.trajectory.rays(self.frames_of(info["record_tau"][sample]),
+                                                   info["tangent_x"][sample], info["tangent_y"][sample])
             widest = max(widest, float(np.max(np.hypot(direction[:, 0], direction[:, 1]) / -direction[:, 2])))
         if steepest * widest >= 0.9:
             raise ValueError(f"terrain slope {steepest:.2f} too steep for rays {widest:.2f} off vertical")
 
-        noise = float(self.settings["range_noise_m"])
         for info in self.lanes:
-            tau = info["record_tau"]
-            distance = np.zeros(tau.size)
-            chunk = 1 << 18
-            for low in range(0, tau.size, chunk):
-                part = slice(low, low + chunk)
-                frames = self.frames_of(tau[part])
-                origin = self.trajectory.position(frames)
-                turn = self.trajectory.rotation(frames)
-                direction = np.einsum("nij,nj->ni", turn, self.beam_direction[info["beam"][part]])
-                distance[part] = self.surface.cast(origin, direction, self.low, self.high)
+            info["depth"] = self.depths(info, np.arange(info["record_tau"].size))
+
+    def depths(self, info, records):
+        """Depth along the boresight of the first hit, with range noise along the ray."""
+        noise = float(self.settings["range_noise_m"])
+        depth = np.zeros(records.size)
+        chunk = 1 << 18
+        for low in range(0, records.size, chunk):
+            part = records[low:low + chunk]
+            origin, direction, scale = self.trajectory.rays(
+                self.frames_of(info["record_tau"][part]), info["tangent_x"][part], info["tangent_y"][part])
+            distance = self.surface.cast(origin, direction, self.low, self.high)
             if noise > 0:
                 distance += self.rng.normal(0.0, noise, distance.size)
-            info["range"] = np.clip(np.round(distance * UNITS_PER_METRE), 1, (1 << 17) - 1).astype(np.int64)
+            depth[low:low + chunk] = distance * scale
+        return np.clip(np.round(depth * UNITS_PER_METRE), 1, (1 << 17) - 1).astype(np.int64)
 
     # faults at byte level
 
@@ -523,32 +646,84 @@ class Scene:
             high = self.at([entry["frame"], 1.0])
             for info in self.lanes:
                 inside = (info["record_tau"] >= low) & (info["record_tau"] < high)
-                info["range"][inside] = 0
+                info["depth"][inside] = 0
 
-    def hot_beam(self, entry):
-        """Give one beam exactly `total` returns with timestamps inside a frame."""
-        beam = int(entry["beam"])
-        low = self.at([entry["frame"], 0.1])
-        high = self.at([entry["frame"], 0.9])
-        whole_low = self.at([entry["frame"], 0.0])
-        whole_high = self.at([entry["frame"], 1.0])
-        regular = sum(int(np.count_nonzero((info["beam"] == beam) & (info["record_tau"] >= whole_low)
-                                           & (info["record_tau"] < whole_high))) for info in self.lanes)
-        needed = int(entry["total"]) - regular
-        if needed < 0:
-            raise ValueError(f"beam {beam} already has {regular} returns in frame {entry['frame']}")
-        hot = [int(e["beam"]) for e in self.faults.get("hot_beams", []) if e["frame"] == entry["frame"]]
-        candidates = []
-        for lane, info in enumerate(self.lanes):
-            inside = np.flatnonzero((info["record_tau"] >= low) & (info["record_tau"] < high)
-                                    & ~np.isin(info["beam"], hot))
-            candidates += [(lane, n) for n in inside]
-        if needed > len(candidates):
-            raise ValueError("frame too short for the hot beam")
-        pick = self.rng.choice(len(candidates), needed, replace=False)
-        for index in pick:
-            lane, n = candidates[index]
-            self.lanes[lane]["beam"][n] = beam
+    def hot_cells(self):
+        """Extra records aimed at chosen cells, so that each holds exactly `total` returns in its frame.
+
+        The head must hover without attitude motion, so one tangent pair stays
+        on one ground point for the whole frame.
+        """
+        entries = self.faults.get("hot_cells", [])
+        if not entries:
+            return
+        trajectory = self.trajectory_settings
+        if np.any(velocity(trajectory) != 0) or trajectory["attitude_deg"] != 0:
+            raise ValueError("hot cells need a hovering head without attitude motion")
+        if self.losses:
+            raise ValueError("hot cells need an engine time offset of zero")
+        self.resolved_hot = []
+        for frame in sorted({int(e["frame"]) for e in entries}):
+            mine = [e for e in entries if int(e["frame"]) == frame]
+            table = geometry.PoseTable.from_dict(self.pose_table(frame, 0))
+            low = self.at([frame, 0.0])
+            high = self.at([frame, 1.0])
+            position = self.trajectory.position(frame + 0.5)
+            turn = self.trajectory.rotation(frame + 0.5)
+            origin = self.grids[frame]["origin"] * POSTING
+
+            # model cell of every record of the frame
+            cells = []
+            for info in self.lanes:
+                reason, cell, _ = geometry.transform(table, info["record_head"] & MASK30, info["depth"],
+                                                     info["tangent_x"], info["tangent_y"])
+                inside = (info["record_tau"] >= low) & (info["record_tau"] < high)
+                cells.append(np.where(inside & (reason == geometry.ACCEPTED), cell, -1))
+            targets = [int(e["cell"][1]) * GRID_CELLS + int(e["cell"][0]) for e in mine]
+
+            # free records in the middle of the frame
+            candidates = []
+            for lane, info in enumerate(self.lanes):
+                middle = (info["record_tau"] >= self.at([frame, 0.1])) & (info["record_tau"] < self.at([frame, 0.9]))
+                free = np.flatnonzero(middle & ~np.isin(cells[lane], targets) & (info["depth"] > 0))
+                candidates += [(lane, n) for n in free]
+            order = self.rng.permutation(len(candidates))
+            taken = 0
+
+            for entry, target in zip(mine, targets):
+                regular = sum(int(np.count_nonzero(c == target)) for c in cells)
+                needed = int(entry["total"]) - regular
+                if needed < 0:
+                    raise ValueError(f"cell {entry['cell']} already has {regular} returns in frame {frame}")
+                if taken + needed > len(candidates):
+                    raise ValueError(f"frame {frame} too short for its hot cells")
+
+                # one tangent pair on the cell centre
+                point = np.array([origin[0] + (int(entry["cell"][0]) + 0.5) * POSTING,
+                                  origin[1] + (int(entry["cell"][1]) + 0.5) * POSTING, 0.0])
+                point[2] = float(self.surface.at(point[0], point[1]))
+                head = (point - position) @ turn
+                pair = np.round(head[:2] / head[2] * TANGENT_ONE).astype(np.int64)
+
+                picked = [candidates[k] for k in order[taken:taken + needed]]
+                taken += needed
+                for lane in range(LANES):
+                    records = np.array([n for l, n in picked if l == lane], dtype=np.int64)
+                    if records.size == 0:
+                        continue
+                    info = self.lanes[lane]
+                    info["tangent_x"][records] = pair[0]
+                    info["tangent_y"][records] = pair[1]
+                    info["depth"][records] = self.depths(info, records)
+                    reason, cell, _ = geometry.transform(table, info["record_head"][records] & MASK30,
+                                                         info["depth"][records], info["tangent_x"][records],
+                                                         info["tangent_y"][records])
+                    if np.any((reason != geometry.ACCEPTED) | (cell != target)):
+                        raise ValueError(f"tangents {pair.tolist()} miss cell {entry['cell']} in frame {frame}")
+                    cells[lane][records] = target
+                self.resolved_hot.append(dict(frame=frame, cell=[int(c) for c in entry["cell"]],
+                                              total=int(entry["total"]), regular=regular, added=needed,
+                                              tangent_x=int(pair[0]), tangent_y=int(pair[1])))
 
     def marker_corruptions(self, lane):
         """Corrupted copies and CRCs, as {slot index: (copy A, copy B, copy C, CRC)}."""
@@ -630,7 +805,8 @@ class Scene:
 
             records = info["records"]
             timestamp = info.get("timestamp", info["record_head"] & 0xFFFF)
-            words = line.record_word(timestamp, info["range"], info["beam"], info["intensity"], info["status"])
+            words = line.record_word(timestamp, info["depth"], info["tangent_x"], info["tangent_y"],
+                                     info["status"])
             info["words"] = words
             slot_values, slot_control = line.record_slots(words)
             where = info["start_symbol"][records][:, None] + offsets[None, :]
@@ -770,8 +946,7 @@ class Scene:
                          FIX_MIN_VALID=2048)
         registers.update(self.settings["registers"])
         setup = [dict(action="write", register=name, value=int(value)) for name, value in registers.items()]
-        setup += [dict(action="beam_table", file="beams.json"),
-                  dict(action="tile", slot=0, file="tile0.u16")]
+        setup.append(dict(action="tile", slot=0, file="tile0.u16"))
         actions = []
         modes = {int(c["frame"]): c["mode"] for c in self.description.get("commits", [])}
 
@@ -821,10 +996,11 @@ class Scene:
         self.slots()
         self.returns()
         self.world()
-        for entry in self.faults.get("hot_beams", []):
-            self.hot_beam(entry)
+        self.scan()
+        self.check_peak()
         self.cast()
         self.no_return()
+        self.hot_cells()
         self.timestamp_faults()
         self.encode()
         self.code_faults()
@@ -881,7 +1057,6 @@ class Scene:
         for lane in range(LANES):
             self.codes[lane].astype("<u2").tofile(out / f"lane{lane}.sym")
         self.tile.astype("<u2").tofile(out / "tile0.u16")
-        (out / "beams.json").write_text(json.dumps(dict(beams=self.beams.tolist())) + "\n")
         case = self.case()
         returns = sum(int(info["records"].size) for info in self.lanes)
         case["truth"] = dict(
@@ -894,6 +1069,11 @@ class Scene:
                             lane_time_ms=5 * self.symbols * self.period_ns * 1e-6,
                             returns=returns,
                             returns_per_lane=[int(info["records"].size) for info in self.lanes])
+        low, high = self.field
+        case["scan"] = dict(pattern=self.scan_settings["pattern"],
+                            field=[[int(round(v)) for v in low], [int(round(v)) for v in high]],
+                            peak_expected=self.peak_counts, limit=PEAK_LIMIT,
+                            hot_cells=getattr(self, "resolved_hot", []))
         case["description"] = self.description
         (out / "case.json").write_text(json.dumps(case, indent=1) + "\n")
         return case

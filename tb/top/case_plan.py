@@ -12,7 +12,6 @@ REGISTERS = dict(
     IRQ_STATUS=0x00E, IRQ_ENABLE=0x00F, LAST_FRAME=0x010, POSE_COMMIT=0x011, POSE_STATUS=0x012)
 
 POSE_STAGING = 0x100
-BEAM_TABLE = 0x1000
 LANES = 6
 RECORD_WORDS = 24
 
@@ -50,14 +49,6 @@ def action_lines(action, case_dir, commit_index):
         lines = [write_line(a, w) for a, w in pose_lines(action["table"])]
         lines.append(f"commit {int(action['frame']) & 0xFFFF} {commit_index}")
         return lines, commit_index + 1
-    if kind == "beam_table":
-        beams = json.loads((case_dir / action["file"]).read_text())["beams"]
-        if len(beams) != 1024:
-            raise ValueError(f"beam table holds {len(beams)} beams")
-        words = []
-        for beam in beams:
-            words += [mask(c, 18) for c in beam] + [0]
-        return [write_line(BEAM_TABLE, words)], commit_index
     if kind == "tile":
         path = case_dir / action["file"]
         if not path.exists():

@@ -27,7 +27,6 @@ constexpr uint32_t FixFrame = 0x020;
 constexpr uint32_t FrameFlags = 0x028;
 constexpr uint32_t Counters = 0x040;
 constexpr uint32_t PoseStaging = 0x100;
-constexpr uint32_t BeamTable = 0x1000;
 
 constexpr int FixRegisters = 9;
 constexpr int CounterCount = 35;

@@ -141,9 +141,9 @@ class LaneStream:
         return positive
 
 
-def record_word(timestamp, distance, beam, intensity=0, status=0):
-    return ((timestamp & 0xFFFF) << 48) | ((distance & 0x1FFFF) << 31) | ((beam & 0x3FF) << 21) \
-        | ((intensity & 0xFFF) << 9) | (status & 0x1FF)
+def record_word(timestamp, depth, tangent_x=0, tangent_y=0, status=0):
+    return ((timestamp & 0xFFFF) << 48) | ((depth & 0x1FFFF) << 31) | ((tangent_x & 0x3FFF) << 17) \
+        | ((tangent_y & 0x3FFF) << 3) | (status & 0x7)
 
 
 def flip_to(code, target_value):

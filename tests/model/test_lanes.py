@@ -27,8 +27,8 @@ def events(result):
 
 
 def records(result):
-    return [(int(c), int(t), int(r), int(b)) for c, t, r, b in zip(
-        result.record_clock, result.record_head_time, result.record_range, result.record_beam)]
+    return [(int(c), int(t), int(d), int(x)) for c, t, d, x in zip(
+        result.record_clock, result.record_head_time, result.record_depth, result.record_tangent_x)]
 
 
 # reception of a clean lane
@@ -39,7 +39,7 @@ def test_clean_lane():
     stream.idle(2)
     first = stream.marker(0x1234)
     one = stream.record(record_word(stamp(0x1234, 100), 5000, 7))
-    two = stream.record(record_word(stamp(0x1234, 9000), 131071, 1023))
+    two = stream.record(record_word(stamp(0x1234, 9000), 131071, -8192, 8191))
     second = stream.marker(0x1235)
     three = stream.record(record_word(stamp(0x1235, 16383), 1, 0))
     stream.idle()
@@ -49,7 +49,7 @@ def test_clean_lane():
                            (stream.clock(second), MARKER, 0x1235, False)], "marker events")
     check(records(result), [
         (stream.clock(one), head_time(0x1234, 100), 5000, 7),
-        (stream.clock(two), head_time(0x1234, 9000), 131071, 1023),
+        (stream.clock(two), head_time(0x1234, 9000), 131071, -8192),
         (stream.clock(three), head_time(0x1235, 16383), 1, 0),
     ], "records")
     check(result.stats["slot_errors"], 0, "slot errors")
