@@ -11,7 +11,7 @@ module chain_tb;
     // gate inputs
     logic        event_valid = 1'b0;
     logic        event_ready;
-    logic [63:0] event_data = '0;
+    logic [79:0] event_data = '0;
     logic        lane_clock_present = 1'b1;
     logic        lane_clock_lost = 1'b0;
     logic        lane_clock_returned = 1'b0;
@@ -34,8 +34,9 @@ module chain_tb;
     logic             return_valid;
     logic             return_ready;
     logic [29:0]      return_time;
-    logic [16:0]      return_range;
-    logic [9:0]       return_beam;
+    logic [16:0]      return_depth;
+    logic [13:0]      return_tangent_x;
+    logic [13:0]      return_tangent_y;
     logic [2:0]       return_lane;
     logic             return_bank;
     logic [1:0]       return_slot;
@@ -57,9 +58,6 @@ module chain_tb;
     logic             pose_read_enable;
     logic [4:0]       pose_read_address;
     logic [257:0]     pose_read_data = '0;
-    logic             beam_read_enable;
-    logic [9:0]       beam_read_address;
-    logic [53:0]      beam_read_data = '0;
     logic             write_valid;
     logic             write_bank;
     logic [13:0]      write_cell;
@@ -98,7 +96,8 @@ module chain_tb;
         .commit_window_x(commit_window_x), .commit_window_y(commit_window_y),
         .commit_acknowledge(commit_acknowledge), .commit_accepted(commit_accepted), .commit_slot(commit_slot),
         .return_valid(return_valid), .return_ready(return_ready), .return_time(return_time),
-        .return_range(return_range), .return_beam(return_beam), .return_lane(return_lane),
+        .return_depth(return_depth), .return_tangent_x(return_tangent_x), .return_tangent_y(return_tangent_y),
+        .return_lane(return_lane),
         .return_bank(return_bank), .return_slot(return_slot),
         .slot_t0(slot_t0), .slot_spacing_log2(slot_spacing_log2), .slot_count(slot_count),
         .banks_clear(banks_clear), .bank_busy(bank_busy),
@@ -115,13 +114,12 @@ module chain_tb;
     return_geometry geometry (
         .clk(clk), .reset(reset),
         .return_valid(return_valid), .return_ready(return_ready), .return_time(return_time),
-        .return_range(return_range), .return_beam(return_beam), .return_lane(return_lane),
+        .return_depth(return_depth), .return_tangent_x(return_tangent_x), .return_tangent_y(return_tangent_y),
+        .return_lane(return_lane),
         .return_bank(return_bank), .return_slot(return_slot),
         .slot_t0(slot_t0), .slot_spacing_log2(slot_spacing_log2), .slot_count(slot_count),
         .pose_read_enable(pose_read_enable), .pose_read_address(pose_read_address),
         .pose_read_data(pose_read_data),
-        .beam_read_enable(beam_read_enable), .beam_read_address(beam_read_address),
-        .beam_read_data(beam_read_data),
         .write_valid(write_valid), .write_bank(write_bank), .write_cell(write_cell),
         .write_elevation(write_elevation), .busy(geometry_busy), .count_accepted(count_accepted),
         .count_no_return(count_no_return), .count_outside_table(count_outside_table),
@@ -146,13 +144,11 @@ module chain_tb;
         .frame_accepted(frame_accepted), .frame_dropped(frame_dropped)
     );
 
-    // pose and beam tables, written by the testbench as the register file would
+    // pose tables, written by the testbench as the register file would
     logic [257:0] pose_memory [32];
-    logic [53:0]  beam_memory [1024];
 
     always_ff @(posedge clk) begin
         if (pose_read_enable) pose_read_data <= pose_memory[pose_read_address];
-        if (beam_read_enable) beam_read_data <= beam_memory[beam_read_address];
     end
 
     int errors = 0;
@@ -253,7 +249,7 @@ module chain_tb;
         int     position;
         longint v [9];
         logic [257:0] wide;
-        logic [63:0]  hex;
+        logic [79:0]  hex;
 
         if (!$value$plusargs("vectors=%s", path)) begin
             $display("error: no +vectors file given");
@@ -302,9 +298,6 @@ module chain_tb;
                 frame_period = 30'(v[0]);
                 frame_origin = 30'(v[1]);
                 lane_enable = 6'(v[2]);
-            end else if (word == "beam") begin
-                void'($sscanf(text, "%s %d %h", word, v[0], wide));
-                beam_memory[v[0]] = wide[53:0];
             end else if (word == "sample") begin
                 void'($sscanf(text, "%s %d %d %h", word, v[0], v[1], wide));
                 table_samples[v[0] * 8 + v[1]] = wide;

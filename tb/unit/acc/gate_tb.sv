@@ -5,7 +5,7 @@ module gate_tb;
 
     logic             event_valid = 1'b0;
     logic             event_ready;
-    logic [63:0]      event_data = '0;
+    logic [79:0]      event_data = '0;
     logic             merge_overflow = 1'b0;
 
     logic             lane_clock_present = 1'b1;
@@ -33,8 +33,9 @@ module gate_tb;
     logic             return_valid;
     logic             return_ready = 1'b0;
     logic [29:0]      return_time;
-    logic [16:0]      return_range;
-    logic [9:0]       return_beam;
+    logic [16:0]      return_depth;
+    logic [13:0]      return_tangent_x;
+    logic [13:0]      return_tangent_y;
     logic [2:0]       return_lane;
     logic             return_bank;
     logic [1:0]       return_slot;
@@ -106,7 +107,7 @@ module gate_tb;
         bit     scenario;
         longint at;
         longint values [8];
-        logic [63:0] word;
+        logic [79:0] word;
     } item_t;
 
     item_t  items [$];
@@ -114,7 +115,7 @@ module gate_tb;
     string  scenario_name;
 
     // returns sent, by index, for the output check
-    logic [63:0] sent_returns [longint];
+    logic [79:0] sent_returns [longint];
     longint table_t0 [longint];
     longint table_spacing [longint];
     longint table_count [longint];
@@ -149,14 +150,16 @@ module gate_tb;
                 $display("error: %s: return at %0d accepted with nothing expected", scenario_name, return_time);
                 errors++;
             end else begin
-                logic [63:0] word;
+                logic [79:0] word;
                 want = accepts.pop_front();
                 word = sent_returns[want.index];
                 accepts_seen++;
-                if (return_time != 30'(want.engine_time) || return_range != word[28:12] ||
-                    return_beam != word[11:2] || return_lane != word[61:59]) begin
-                    $display("error: %s: accepted return time %0d range %0d, expected index %0d time %0d",
-                             scenario_name, return_time, return_range, want.index, want.engine_time);
+                if (return_time != 30'(want.engine_time) || return_depth != word[44:28] ||
+                    return_tangent_x != word[27:14] || return_tangent_y != word[13:0] ||
+                    return_lane != word[77:75]) begin
+                    $display("error: %s: accepted return time %0d depth %0d tangents %0d %0d lane %0d, expected index %0d time %0d event %020x",
+                             scenario_name, return_time, return_depth, signed'(return_tangent_x),
+                             signed'(return_tangent_y), return_lane, want.index, want.engine_time, word);
                     errors++;
                 end
                 if (return_bank != 1'(want.frame) || return_slot != modulo_3(16'(want.frame))) begin
@@ -210,7 +213,7 @@ module gate_tb;
         longint v [9];
         item_t  item;
         int     fields;
-        logic [63:0] hex;
+        logic [79:0] hex;
         file = $fopen(path, "r");
         if (file == 0) begin
             $display("error: cannot open %s", path);

@@ -6,8 +6,9 @@ module geometry_tb;
     logic             return_valid = 1'b0;
     logic             return_ready;
     logic [29:0]      return_time = '0;
-    logic [16:0]      return_range = '0;
-    logic [9:0]       return_beam = '0;
+    logic [16:0]      return_depth = '0;
+    logic [13:0]      return_tangent_x = '0;
+    logic [13:0]      return_tangent_y = '0;
     logic [2:0]       return_lane = '0;
     logic             return_bank = 1'b0;
     logic [1:0]       return_slot = '0;
@@ -19,9 +20,6 @@ module geometry_tb;
     logic             pose_read_enable;
     logic [4:0]       pose_read_address;
     logic [257:0]     pose_read_data = '0;
-    logic             beam_read_enable;
-    logic [9:0]       beam_read_address;
-    logic [53:0]      beam_read_data = '0;
 
     logic             write_valid;
     logic             write_bank;
@@ -38,13 +36,11 @@ module geometry_tb;
 
     always #5 clk = !clk;
 
-    // table memories, one registered read each
+    // pose table memory, one registered read
     logic [257:0] pose_memory [32];
-    logic [53:0]  beam_memory [1024];
 
     always_ff @(posedge clk) begin
         if (pose_read_enable) pose_read_data <= pose_memory[pose_read_address];
-        if (beam_read_enable) beam_read_data <= beam_memory[beam_read_address];
     end
 
     // reference transform
@@ -65,6 +61,11 @@ module geometry_tb;
         return value >>> shift;
     endfunction
 
+    // round to nearest, ties toward plus infinity
+    function automatic longint round_shift(longint value, int shift);
+        return (value + (64'sd1 <<< (shift - 1))) >>> shift;
+    endfunction
+
     function automatic longint saturate(longint value, int bits);
         longint high = (64'sd1 <<< (bits - 1)) - 1;
         longint low = -(64'sd1 <<< (bits - 1));
@@ -78,8 +79,9 @@ module geometry_tb;
         return longint'(signed'(sample[32*(entry-9) +: 32]));
     endfunction
 
-    function automatic result_t reference(logic [29:0] time_value, logic [16:0] range_value,
-                                          logic [9:0] beam, logic bank, logic [1:0] slot);
+    function automatic result_t reference(logic [29:0] time_value, logic [16:0] depth,
+                                          logic [13:0] tangent_x, logic [13:0] tangent_y,
+                                          logic bank, logic [1:0] slot);
         result_t result;
         longint t0 = longint'(slot_t0[slot]);
         longint spacing = longint'(slot_spacing_log2[slot]);
@@ -88,7 +90,7 @@ module geometry_tb;
         longint sample;
         longint alpha;
         longint interpolated [12];
-        longint vector [3];
+        longint head [3];
         longint position [3];
         result.bank = bank;
         result.cell_index = '0;
@@ -98,7 +100,7 @@ module geometry_tb;
         offset = offset & 64'h3FFF_FFFF;
         if (offset >= 64'sh2000_0000) offset = offset - 64'sh4000_0000;
 
-        if (range_value == 17'd0) begin
+        if (depth == 17'd0) begin
             result.outcome = NO_RETURN;
             return result;
         end
@@ -109,31 +111,30 @@ module geometry_tb;
         end
 
         sample = offset >>> spacing;
-        alpha = ((offset & ((64'sd1 <<< spacing) - 1)) * 65536) >>> spacing;
+        alpha = (((offset & ((64'sd1 <<< spacing) - 1)) <<< 17) + (64'sd1 <<< spacing)) >>> (spacing + 1);
         for (int e = 0; e < 12; e++) begin
             longint low = entry_of(pose_memory[{slot, 3'(sample)}], e);
             longint high = entry_of(pose_memory[{slot, 3'(sample + 1)}], e);
             longint delta = saturate(high - low, 18);
-            interpolated[e] = low + floor_shift(alpha * delta, 16);
+            interpolated[e] = low + round_shift(alpha * delta, 16);
         end
-        for (int j = 0; j < 3; j++) begin
-            vector[j] = saturate(floor_shift(longint'(range_value) * longint'(signed'(beam_memory[beam][18*j +: 18])), 16), 18);
-        end
+        head[0] = round_shift(longint'(depth) * longint'(signed'(tangent_x)), 13);
+        head[1] = round_shift(longint'(depth) * longint'(signed'(tangent_y)), 13);
+        head[2] = longint'(depth);
         for (int k = 0; k < 3; k++) begin
-            longint sum = 0;
-            for (int j = 0; j < 3; j++) sum += interpolated[3*k + j] * vector[j];
-            position[k] = interpolated[9 + k] + floor_shift(sum, 16);
+            position[k] = interpolated[9 + k] <<< 16;
+            for (int j = 0; j < 3; j++) position[k] += interpolated[3*k + j] * head[j];
         end
 
-        if (floor_shift(position[0], 5) < 0 || floor_shift(position[0], 5) > 127 ||
-            floor_shift(position[1], 5) < 0 || floor_shift(position[1], 5) > 127 ||
-            position[2] < 0 || position[2] > 65535) begin
+        if (floor_shift(position[0], 21) < 0 || floor_shift(position[0], 21) > 127 ||
+            floor_shift(position[1], 21) < 0 || floor_shift(position[1], 21) > 127 ||
+            round_shift(position[2], 16) < 0 || round_shift(position[2], 16) > 65535) begin
             result.outcome = OUTSIDE_GRID;
             return result;
         end
         result.outcome = WRITE;
-        result.cell_index = 14'(floor_shift(position[1], 5) * 128 + floor_shift(position[0], 5));
-        result.elevation = 16'(position[2]);
+        result.cell_index = 14'(floor_shift(position[1], 21) * 128 + floor_shift(position[0], 21));
+        result.elevation = 16'(round_shift(position[2], 16));
         return result;
     endfunction
 
@@ -168,31 +169,33 @@ module geometry_tb;
     int      checked = 0;
     int      outcomes [4] = '{0, 0, 0, 0};
 
-    int model_mismatches = 0;
+    int vector_mismatches = 0;
 
-    task automatic send(logic [29:0] time_value, logic [16:0] range_value, logic [9:0] beam,
-                        logic bank, logic [1:0] slot, int model_outcome = -1,
-                        logic [13:0] model_cell = '0, logic [15:0] model_elevation = '0);
+    task automatic send(logic [29:0] time_value, logic [16:0] depth, logic [13:0] tangent_x,
+                        logic [13:0] tangent_y, logic bank, logic [1:0] slot, int vector_outcome = -1,
+                        logic [13:0] vector_cell = '0, logic [15:0] vector_elevation = '0);
         return_valid = 1'b1;
         return_time = time_value;
-        return_range = range_value;
-        return_beam = beam;
+        return_depth = depth;
+        return_tangent_x = tangent_x;
+        return_tangent_y = tangent_y;
         return_bank = bank;
         return_slot = slot;
         return_lane = 3'($urandom_range(0, 5));
         while (!return_ready) @(negedge clk);
-        expected.push_back(reference(time_value, range_value, beam, bank, slot));
+        expected.push_back(reference(time_value, depth, tangent_x, tangent_y, bank, slot));
         expected[$].lane = return_lane;
-        if (model_outcome >= 0) begin
-            if (expected[$].outcome != model_outcome ||
-                (model_outcome == WRITE && (expected[$].cell_index != model_cell ||
-                                            expected[$].elevation != model_elevation))) begin
-                $display("error: testbench reference and model differ at time %0d", time_value);
-                model_mismatches++;
+        if (vector_outcome >= 0) begin
+            if (expected[$].outcome != vector_outcome ||
+                (vector_outcome == WRITE && (expected[$].cell_index != vector_cell ||
+                                             expected[$].elevation != vector_elevation))) begin
+                $display("error: testbench reference and vector file differ at time %0d depth %0d tangents %0d %0d",
+                         time_value, depth, signed'(tangent_x), signed'(tangent_y));
+                vector_mismatches++;
             end
-            expected[$].outcome = model_outcome;
-            expected[$].cell_index = model_cell;
-            expected[$].elevation = model_elevation;
+            expected[$].outcome = vector_outcome;
+            expected[$].cell_index = vector_cell;
+            expected[$].elevation = vector_elevation;
         end
         @(negedge clk);
         return_valid = 1'b0;
@@ -204,8 +207,9 @@ module geometry_tb;
         longint      span = longint'(slot_count[slot] - 1) <<< slot_spacing_log2[slot];
         if (inside_table) time_value = 30'(longint'(slot_t0[slot]) + longint'($urandom_range(0, 32'(span - 1))));
         else              time_value = 30'($urandom);
-        send(time_value, ($urandom_range(0, 30) == 0) ? 17'd0 : 17'($urandom_range(0, 8000)),
-             10'($urandom), 1'($urandom), slot);
+        send(time_value, ($urandom_range(0, 30) == 0) ? 17'd0 :
+                         ($urandom_range(0, 3) == 0) ? 17'($urandom) : 17'($urandom_range(0, 8000)),
+             14'($urandom), 14'($urandom), 1'($urandom), slot);
     endtask
 
     // outputs are sampled between edges
@@ -295,8 +299,8 @@ module geometry_tb;
         end
     endtask
 
-    // vectors from the model, one item per line
-    int model_returns = 0;
+    // vectors with the expected results of make_vectors.py, one item per line
+    int vector_returns = 0;
 
     task automatic run_vectors(string path);
         int    file;
@@ -312,10 +316,7 @@ module geometry_tb;
         end
         while ($fgets(text, file) != 0) begin
             void'($sscanf(text, "%s", word));
-            if (word == "beam") begin
-                void'($sscanf(text, "%s %d %h", word, values[0], wide));
-                beam_memory[values[0]] = wide[53:0];
-            end else if (word == "slot") begin
+            if (word == "slot") begin
                 void'($sscanf(text, "%s %d %d %d %d", word, values[0], values[1], values[2], values[3]));
                 slot_t0[values[0]] = 30'(values[1]);
                 slot_spacing_log2[values[0]] = 5'(values[2]);
@@ -324,14 +325,14 @@ module geometry_tb;
                 void'($sscanf(text, "%s %d %d %h", word, values[0], values[1], wide));
                 pose_memory[{2'(values[0]), 3'(values[1])}] = wide;
             end else if (word == "return") begin
-                if ($sscanf(text, "%s %d %d %d %d %d %d %d %d %d", word, values[0], values[1], values[2],
-                            values[3], values[4], values[5], values[6], values[7], values[8]) != 10) begin
+                if ($sscanf(text, "%s %d %d %d %d %d %d %d %d %d %d", word, values[0], values[1], values[2],
+                            values[3], values[4], values[5], values[6], values[7], values[8], values[9]) != 11) begin
                     $display("error: unparsed line %s", text);
                     errors++;
                 end
-                send(30'(values[0]), 17'(values[1]), 10'(values[2]), 1'(values[3]), 2'(values[4]),
-                     int'(values[6]), 14'(values[7]), 16'(values[8]));
-                model_returns++;
+                send(30'(values[0]), 17'(values[1]), 14'(values[2]), 14'(values[3]), 1'(values[4]), 2'(values[5]),
+                     int'(values[7]), 14'(values[8]), 16'(values[9]));
+                vector_returns++;
             end else if (word == "sync") begin
                 repeat (30) @(negedge clk);
             end else begin
@@ -344,14 +345,6 @@ module geometry_tb;
 
     initial begin
         string vectors;
-        for (int b = 0; b < 1024; b++) begin
-            beam_memory[b] = {random_18(65536), random_18(65536), random_18(65536)};
-        end
-        beam_memory[0] = {18'h1FFFF, 18'h20000, 18'h1FFFF};
-        beam_memory[1] = {18'd0, 18'd0, 18'd65536};
-        beam_memory[2] = {18'd65536, 18'd0, 18'd0};
-        beam_memory[3] = {18'd65537, -18'sd65537, 18'd65536};
-        beam_memory[4] = {18'd1, -18'sd1, 18'd65537};
         directed_tables();
 
         repeat (4) @(negedge clk);
@@ -359,35 +352,39 @@ module geometry_tb;
         repeat (3) @(negedge clk);
 
         // table edges: first tick, last tick, one past, before t0
-        send(30'h3FFF_F000, 17'd100, 10'd1, 1'b0, 2'd0);
-        send(30'h3FFF_F000 + 30'd114687, 17'd100, 10'd1, 1'b1, 2'd0);
-        send(30'h3FFF_F000 + 30'd114688, 17'd100, 10'd1, 1'b0, 2'd0);
-        send(30'h3FFF_EFFF, 17'd100, 10'd1, 1'b0, 2'd0);
+        send(30'h3FFF_F000, 17'd100, 14'd0, 14'd0, 1'b0, 2'd0);
+        send(30'h3FFF_F000 + 30'd114687, 17'd100, 14'd0, 14'd0, 1'b1, 2'd0);
+        send(30'h3FFF_F000 + 30'd114688, 17'd100, 14'd0, 14'd0, 1'b0, 2'd0);
+        send(30'h3FFF_EFFF, 17'd100, 14'd0, 14'd0, 1'b0, 2'd0);
 
-        // saturated differences and beam products, then a table with a bad count and one with a bad spacing
-        send(30'h3FFF_F000 + 30'd16383, 17'h1FFFF, 10'd0, 1'b0, 2'd0);
-        send(30'h3FFF_F000 + 30'd8192, 17'h1FFFF, 10'd0, 1'b1, 2'd0);
+        // saturated differences and the widest head points, then a table with a bad count and one with a bad spacing
+        send(30'h3FFF_F000 + 30'd16383, 17'h1FFFF, 14'h2000, 14'h1FFF, 1'b0, 2'd0);
+        send(30'h3FFF_F000 + 30'd8192, 17'h1FFFF, 14'h1FFF, 14'h2000, 1'b1, 2'd0);
         for (int n = 0; n < 16; n++) begin
-            send(30'h100 + 30'(n * 8), 17'(1000 + 50 * n), 10'(3 + n % 2), 1'(n), 2'd2);
-            send(30'h100 + 30'(16384 + n * 2048 + 5), 17'd131071, 10'(3 + n % 2), 1'(n), 2'd2);
+            send(30'h100 + 30'(n * 8), 17'(1000 + 50 * n), (n % 2) ? 14'h1FFF : 14'd1, (n % 2) ? 14'h2000 : 14'h3FFF,
+                 1'(n), 2'd2);
+            send(30'h100 + 30'(16384 + n * 2048 + 5), 17'd131071, (n % 2) ? 14'h1FFF : 14'h2000,
+                 (n % 2) ? 14'h2000 : 14'h1FFF, 1'(n), 2'd2);
         end
         repeat (20) @(negedge clk);
         slot_count[2] = 4'd9;
-        send(30'h200, 17'd10, 10'd1, 1'b0, 2'd2);
+        send(30'h200, 17'd10, 14'd0, 14'd0, 1'b0, 2'd2);
         repeat (20) @(negedge clk);
         slot_count[2] = 4'd3;
         slot_spacing_log2[2] = 5'd25;
-        send(30'h200, 17'd10, 10'd1, 1'b0, 2'd2);
+        send(30'h200, 17'd10, 14'd0, 14'd0, 1'b0, 2'd2);
         repeat (20) @(negedge clk);
         slot_spacing_log2[2] = 5'd14;
 
-        // grid edges: cell 127 and one past, elevation 65535 and one past
-        send(30'd1000, 17'd31, 10'd2, 1'b0, 2'd1);
-        send(30'd1000, 17'd32, 10'd2, 1'b0, 2'd1);
-        send(30'd1000, 17'd35, 10'd1, 1'b1, 2'd1);
-        send(30'd1000, 17'd36, 10'd1, 1'b1, 2'd1);
-        send(30'd999, 17'd36, 10'd1, 1'b1, 2'd1);
-        send(30'd1000, 17'd0, 10'd1, 1'b1, 2'd1);
+        // grid edges: cell 127 and one past, row 0 and one before, elevation 65535 and one past
+        send(30'd1000, 17'd31, 14'd8191, 14'd0, 1'b0, 2'd1);
+        send(30'd1000, 17'd32, 14'd8191, 14'd0, 1'b0, 2'd1);
+        send(30'd1000, 17'd35, 14'd0, -14'sd117, 1'b0, 2'd1);
+        send(30'd1000, 17'd35, 14'd0, -14'sd118, 1'b0, 2'd1);
+        send(30'd1000, 17'd35, 14'd0, 14'd0, 1'b1, 2'd1);
+        send(30'd1000, 17'd36, 14'd0, 14'd0, 1'b1, 2'd1);
+        send(30'd999, 17'd36, 14'd0, 14'd0, 1'b1, 2'd1);
+        send(30'd1000, 17'd0, 14'd0, 14'd0, 1'b1, 2'd1);
 
         repeat (20) @(negedge clk);
         if (busy != 2'b00) begin
@@ -427,8 +424,9 @@ module geometry_tb;
             run_vectors(vectors);
             repeat (30) @(negedge clk);
         end
-        $display("geometry: %0d model returns, %0d differ from the testbench reference", model_returns, model_mismatches);
-        if (model_returns < 1000 || model_mismatches != 0) errors++;
+        $display("geometry: %0d returns from the vector file, %0d differ from the testbench reference",
+                 vector_returns, vector_mismatches);
+        if (vector_returns < 1000 || vector_mismatches != 0) errors++;
 
         if (expected.size() != 0) begin
             $display("error: %0d returns produced no result", expected.size());
@@ -436,7 +434,8 @@ module geometry_tb;
         end
         $display("geometry: %0d returns, %0d written, %0d no return, %0d outside the table, %0d outside the grid",
                  checked, outcomes[WRITE], outcomes[NO_RETURN], outcomes[OUTSIDE_TABLE], outcomes[OUTSIDE_GRID]);
-        if (outcomes[WRITE] < 1000 || outcomes[OUTSIDE_GRID] < 100 || outcomes[OUTSIDE_TABLE] < 100) begin
+        if (outcomes[WRITE] < 1000 || outcomes[OUTSIDE_GRID] < 100 || outcomes[OUTSIDE_TABLE] < 100 ||
+            outcomes[NO_RETURN] < 100) begin
             $display("error: the random mix missed an outcome");
             errors++;
         end

@@ -1,8 +1,16 @@
 #!/usr/bin/env python3
-"""Vectors for the acc-clock unit testbenches, computed by the bit-exact model."""
+"""Vectors for the acc-clock unit testbenches.
+
+The return transform and the record fields are computed here from the
+specification's formulas, apart from the project's model, so that these
+vectors check the RTL and the model independently. The model is used for
+frame assignment in the gate and for the grid's finished cells.
+"""
 
 import argparse
+import math
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
@@ -11,31 +19,142 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 from paita_model import gate as gate_model  # noqa: E402
-from paita_model import geometry, grid  # noqa: E402
-from paita_model import lanes as lanes_model  # noqa: E402
+from paita_model import grid  # noqa: E402
 
 MASK30 = (1 << 30) - 1
+GRID = 128
+
+WRITE = 0
+NO_RETURN = 1
+OUTSIDE_TABLE = 2
+OUTSIDE_GRID = 3
 
 
 def twos(value, bits):
     return int(value) & ((1 << bits) - 1)
 
 
-def pack_sample(position, rotation):
-    """Pose sample as read by the geometry unit: T x, y, z in 95:0, R row-major from bit 96."""
-    word = 0
-    for k in range(3):
-        word |= twos(position[k], 32) << (32 * k)
-    for e in range(9):
-        word |= twos(rotation.reshape(9)[e], 18) << (96 + 18 * e)
-    return word
+def rnd(value, bits):
+    return (value + (1 << (bits - 1))) >> bits
 
 
-def pack_beam(vector):
-    return twos(vector[0], 18) | (twos(vector[1], 18) << 18) | (twos(vector[2], 18) << 36)
+def saturate(value, bits):
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
+
+
+@dataclass
+class Table:
+    t0: int
+    spacing_log2: int
+    count: int
+    position: list
+    rotation: list
+    tile: int = 0
+    window_x: int = 0
+    window_y: int = 0
+
+    def __post_init__(self):
+        self.position = [[int(v) for v in row] for row in np.asarray(self.position).reshape(-1, 3)]
+        self.rotation = [[int(v) for v in row] for row in np.asarray(self.rotation).reshape(-1, 9)]
+        while len(self.position) < 8:
+            self.position.append(list(self.position[-1]))
+            self.rotation.append(list(self.rotation[-1]))
+        for row in self.position:
+            assert all(-(1 << 31) <= v < (1 << 31) for v in row), "position does not fit 32 bits"
+        for row in self.rotation:
+            assert all(-(1 << 17) <= v < (1 << 17) for v in row), "rotation entry does not fit 18 bits"
+
+    def to_dict(self):
+        return dict(t0=int(self.t0), spacing_log2=int(self.spacing_log2), count=int(self.count),
+                    tile=int(self.tile), window_x=int(self.window_x), window_y=int(self.window_y),
+                    T=[list(row) for row in self.position], R=[list(row) for row in self.rotation])
+
+    def sample_word(self, i):
+        """Pose sample as read by the geometry unit: T x, y, z in 95:0, R row-major from bit 96."""
+        word = 0
+        for k in range(3):
+            word |= twos(self.position[i][k], 32) << (32 * k)
+        for e in range(9):
+            word |= twos(self.rotation[i][e], 18) << (96 + 18 * e)
+        return word
+
+
+def transform(table, engine_time, depth, tangent_x, tangent_y, detail=None):
+    """Return transform of one return: (outcome, cell, elevation)."""
+    if depth == 0:
+        return NO_RETURN, 0, 0
+    shift = table.spacing_log2
+    offset = (engine_time - table.t0) & MASK30
+    if offset >= 1 << 29:
+        offset -= 1 << 30
+    if not (2 <= table.count <= 8 and 14 <= shift <= 24) or offset < 0 or offset >= (table.count - 1) << shift:
+        return OUTSIDE_TABLE, 0, 0
+
+    i = offset >> shift
+    alpha = (((offset & ((1 << shift) - 1)) << 17) + (1 << shift)) >> (shift + 1)
+    rotation = [table.rotation[i][e] + rnd(alpha * saturate(table.rotation[i + 1][e] - table.rotation[i][e], 18), 16)
+                for e in range(9)]
+    position = [table.position[i][k] + rnd(alpha * saturate(table.position[i + 1][k] - table.position[i][k], 18), 16)
+                for k in range(3)]
+
+    head = (rnd(depth * tangent_x, 13), rnd(depth * tangent_y, 13), depth)
+    total = [(position[k] << 16) + sum(rotation[3 * k + j] * head[j] for j in range(3)) for k in range(3)]
+    cell_x = total[0] >> 21
+    cell_y = total[1] >> 21
+    elevation = rnd(total[2], 16)
+    if detail is not None:
+        detail.update(alpha=alpha, index=i, rotation=rotation, position=position, head=head, total=total)
+    if not (0 <= cell_x < GRID and 0 <= cell_y < GRID and 0 <= elevation <= 0xFFFF):
+        return OUTSIDE_GRID, 0, 0
+    return WRITE, cell_y * GRID + cell_x, elevation
 
 
 # geometry
+
+def attitude(rng, tilt_limit_degrees):
+    """Head-to-grid rotation for a boresight near nadir, as floats."""
+    nadir = np.diag([1.0, -1.0, -1.0])
+    tilt = math.radians(rng.uniform(0.0, tilt_limit_degrees))
+    direction = rng.uniform(0.0, 2 * math.pi)
+    axis = np.array([math.cos(direction), math.sin(direction), 0.0])
+    cross = np.array([[0, -axis[2], axis[1]], [axis[2], 0, -axis[0]], [-axis[1], axis[0], 0]])
+    tilted = np.eye(3) + math.sin(tilt) * cross + (1 - math.cos(tilt)) * (cross @ cross)
+    heading = rng.uniform(0.0, 2 * math.pi)
+    turn = np.array([[math.cos(heading), -math.sin(heading), 0], [math.sin(heading), math.cos(heading), 0], [0, 0, 1]])
+    return turn @ tilted @ nadir
+
+
+def quantize_rotation(matrix):
+    return np.clip(np.rint(matrix * 65536.0), -(1 << 17), (1 << 17) - 1).astype(np.int64)
+
+
+def realistic_table(rng):
+    """A lander above the grid: boresight near vertical at 40 to 300 m, attitude up to 30 degrees."""
+    spacing = int(rng.integers(14, 25))
+    count = int(rng.integers(2, 9))
+    ground = float(rng.uniform(5000, 30000))
+    altitude = float(rng.uniform(40.0, 300.0)) * 64.0
+    start = np.array([2048.0 + rng.uniform(-640, 640), 2048.0 + rng.uniform(-640, 640), ground + altitude])
+    velocity = np.array([rng.uniform(-80, 80), rng.uniform(-80, 80), rng.uniform(-10, 10)]) * 64.0
+    step = (1 << spacing) * 6.25e-9
+    base = attitude(rng, 26.0)
+    rates = rng.uniform(-0.005, 0.005, 3)
+    positions, rotations, floats = [], [], []
+    for i in range(8):
+        angle = rates * i
+        wobble = np.array([[1, -angle[2], angle[1]], [angle[2], 1, -angle[0]], [-angle[1], angle[0], 1]])
+        matrix = wobble @ base
+        u, _, vt = np.linalg.svd(matrix)
+        matrix = u @ vt
+        floats.append((start + velocity * step * i, matrix))
+        positions.append(np.rint(start + velocity * step * i).astype(np.int64))
+        rotations.append(quantize_rotation(matrix))
+    table = Table(t0=int(rng.integers(0, 1 << 30)), spacing_log2=spacing, count=count,
+                  position=np.array(positions), rotation=np.array(rotations))
+    table.ground = ground
+    table.floats = floats
+    return table
+
 
 def random_table(rng, near_grid):
     spacing = int(rng.integers(14, 25))
@@ -47,59 +166,311 @@ def random_table(rng, near_grid):
     else:
         position = rng.integers(-(1 << 31) + 1, 1 << 31, (8, 3))
         rotation = rng.integers(-(1 << 17) + 1, 1 << 17, (8, 3, 3))
-    return geometry.PoseTable(t0=int(rng.integers(0, 1 << 30)), spacing_log2=spacing, count=count,
-                              position=position, rotation=rotation)
+    return Table(t0=int(rng.integers(0, 1 << 30)), spacing_log2=spacing, count=count,
+                 position=position, rotation=rotation)
+
+
+def aimed_return(rng, table, engine_time):
+    """Depth and tangents of a return from the table's pose to a point on or near the grid."""
+    offset = (engine_time - table.t0) & MASK30
+    i = min(max(offset >> table.spacing_log2, 0), 7)
+    position, matrix = table.floats[i]
+    target = np.array([rng.uniform(-64, 4160), rng.uniform(-64, 4160), table.ground + rng.uniform(-128, 128)])
+    head = matrix.T @ (target - position)
+    if head[2] <= 1.0:
+        return None
+    a, b = head[0] / head[2], head[1] / head[2]
+    if abs(a) >= 1.0 or abs(b) >= 1.0 or head[2] >= 131071:
+        return None
+    return int(round(head[2])), int(round(a * 8192)), int(round(b * 8192))
+
+
+def random_group(rng, kind, per_group):
+    if kind == "realistic":
+        tables = [realistic_table(rng) for _ in range(3)]
+    else:
+        tables = [random_table(rng, near_grid=(kind == "near")) for _ in range(3)]
+    returns = []
+    for _ in range(per_group):
+        slot = int(rng.integers(0, 3))
+        table = tables[slot]
+        span = (table.count - 1) << table.spacing_log2
+        if rng.random() < 0.9:
+            engine = (table.t0 + int(rng.integers(0, span))) & MASK30
+        else:
+            engine = int(rng.integers(0, 1 << 30))
+        fields = None
+        if kind == "realistic" and rng.random() < 0.8:
+            fields = aimed_return(rng, table, engine)
+        if fields is None:
+            depth = int(rng.integers(1, 1 << 17)) if rng.random() < 0.3 else int(rng.integers(0, 8000))
+            fields = (depth, int(rng.integers(-8192, 8192)), int(rng.integers(-8192, 8192)))
+        if rng.random() < 0.03:
+            fields = (0,) + fields[1:]
+        returns.append((engine,) + fields + (int(rng.integers(0, 2)), slot))
+    return tables, returns
+
+
+IDENTITY = [65536, 0, 0, 0, 65536, 0, 0, 0, 65536]
+NADIR = [65536, 0, 0, 0, -65536, 0, 0, 0, -65536]
+
+
+def still(position, rotation, spacing=16, count=2, t0=0):
+    return Table(t0=t0, spacing_log2=spacing, count=count, position=[position] * 8, rotation=[rotation] * 8)
+
+
+def moving(first, second, rotation_first, rotation_second, spacing, t0=0):
+    return Table(t0=t0, spacing_log2=spacing, count=2, position=[first, second] + [second] * 6,
+                 rotation=[rotation_first, rotation_second] + [rotation_second] * 6)
+
+
+def directed_groups():
+    """Directed groups: (name, three tables, returns as (engine, depth, a, b, slot), corner check)."""
+    groups = []
+
+    # cell edges: s = 64 * 2^21 exactly and one unit below, in x then in y
+    edge_x = still([2047, 2040, 100000], [0, 0, 1, 0, 0, 1, 0, 0, -65536])
+    edge_y = still([2040, 2047, 100000], [0, 0, 1, 0, 0, 1, 0, 0, -65536])
+    # grid sides: cell -1 and 0, 127 and 128, in each axis
+    low = still([-1, -1, 100000], [0, 0, 1, 0, 0, 1, 0, 0, -65536])
+    high = still([4095, 4095, 100000], [0, 0, 1, 0, 0, 1, 0, 0, -65536])
+    low_y = still([1000, -1, 100000], [0, 0, 0, 0, 0, 1, 0, 0, -65536])
+    high_x = still([4095, 1000, 100000], [0, 0, 1, 0, 0, 0, 0, 0, -65536])
+    groups.append(("cell edges", [edge_x, edge_y, low], [
+        (0, 65536, 0, 0, 0, lambda d: d["total"][0] == 64 << 21),
+        (0, 65535, 0, 0, 0, lambda d: d["total"][0] == (64 << 21) - 1),
+        (0, 65536, 0, 0, 1, lambda d: d["total"][1] == 64 << 21),
+        (0, 65535, 0, 0, 1, lambda d: d["total"][1] == (64 << 21) - 1),
+        (0, 65535, 0, 0, 2, lambda d: d["total"][0] == -1 and d["total"][1] == -1),
+        (0, 65536, 0, 0, 2, lambda d: d["total"][0] == 0 and d["total"][1] == 0),
+    ]))
+    groups.append(("grid sides", [high, low_y, high_x], [
+        (0, 65535, 0, 0, 0, lambda d: d["total"][0] == (128 << 21) - 1),
+        (0, 65536, 0, 0, 0, lambda d: d["total"][0] == 128 << 21),
+        (0, 65535, 0, 0, 1, lambda d: d["total"][1] == -1),
+        (0, 65536, 0, 0, 1, lambda d: d["total"][1] == 0),
+        (0, 65535, 0, 0, 2, lambda d: d["total"][0] == (128 << 21) - 1),
+        (0, 65536, 0, 0, 2, lambda d: d["total"][0] == 128 << 21),
+    ]))
+
+    # rnd_13 ties: D a = 1.5 and -1.5 steps of 2^13, and the values beside them
+    tangent = still([1000, 1000, 30000], [65536, 0, 0, 0, 65536, 0, 65536, 65536, -65536])
+    groups.append(("rnd_13 ties", [tangent, tangent, tangent], [
+        (0, 4096, 3, 0, 0, lambda d: d["head"][0] == 2),
+        (0, 4096, -3, 0, 0, lambda d: d["head"][0] == -1),
+        (0, 4096, 1, 0, 1, lambda d: d["head"][0] == 1),
+        (0, 4096, -1, 0, 1, lambda d: d["head"][0] == 0),
+        (0, 4096, 0, 3, 2, lambda d: d["head"][1] == 2),
+        (0, 4096, 0, -3, 2, lambda d: d["head"][1] == -1),
+        (0, 4095, 0, -3, 2, lambda d: d["head"][1] == -1),
+        (0, 4097, 0, -3, 2, lambda d: d["head"][1] == -2),
+    ]))
+
+    # rnd_16 ties in the interpolation: alpha one half, position steps of +-1 and +-3
+    def step_z(delta):
+        return moving([1000, 1000, 30000], [1000, 1000, 30000 + delta], NADIR, NADIR, 16)
+    groups.append(("rnd_16 ties, interpolation", [step_z(1), step_z(-1), step_z(3)], [
+        (32768, 1000, 0, 0, 0, lambda d: d["alpha"] == 32768 and d["position"][2] == 30001),
+        (32768, 1000, 0, 0, 1, lambda d: d["alpha"] == 32768 and d["position"][2] == 30000),
+        (32768, 1000, 0, 0, 2, lambda d: d["position"][2] == 30002),
+    ]))
+    rotation_step = moving([1000, 1000, 100000], [1000, 1000, 100000], NADIR,
+                           [65536, 0, 0, 0, -65536, 0, 0, 0, -65539], 16)
+    rotation_up = moving([1000, 1000, 100000], [1000, 1000, 100000], NADIR,
+                         [65536, 0, 0, 0, -65536, 0, 0, 0, -65535], 16)
+    groups.append(("rnd_16 ties, rotation", [step_z(-3), rotation_step, rotation_up], [
+        (32768, 1000, 0, 0, 0, lambda d: d["position"][2] == 29999),
+        (32768, 65536, 0, 0, 1, lambda d: d["rotation"][8] == -65537),
+        (32767, 65536, 0, 0, 1, lambda d: d["rotation"][8] == -65537),
+        (32768, 65536, 0, 0, 2, lambda d: d["rotation"][8] == -65535),
+        (32767, 65536, 0, 0, 2, lambda d: d["rotation"][8] == -65536),
+    ]))
+
+    # rnd_16 ties in the elevation, and the elevation limits
+    # s[z] = Tz 2^16 + h0 - 2^16 D with the z row (1, 0, -65536)
+    limit = still([1000, 1000, 0], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
+    tie = still([1000, 1000, 40000], [0, 0, 0, 0, 0, 0, 0, 0, -65535])
+    limit_low = still([1000, 1000, 32768], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
+    limit_next = still([1000, 1000, 32769], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
+    groups.append(("elevation ties, below zero", [tie, limit_low, limit_next], [
+        (0, 32768, 0, 0, 0, lambda d: d["total"][2] == (7232 << 16) + 32768),
+        (0, 32768, -8192, 0, 1, lambda d: d["total"][2] == -32768),
+        (0, 32769, -8192, 0, 2, lambda d: d["total"][2] == -32769),
+        (0, 32768, -8191, 0, 1, lambda d: d["total"][2] == -32764),
+    ]))
+    top_a = still([1000, 1000, 32771 + 65535], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
+    top_b = still([1000, 1000, 32772 + 65535], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
+    groups.append(("elevation above 65535", [top_a, top_b, limit], [
+        (0, 32771, 8191, 0, 0, lambda d: d["total"][2] == (65535 << 16) + 32767),
+        (0, 32772, 8191, 0, 1, lambda d: d["total"][2] == (65535 << 16) + 32768),
+        (0, 1, 0, 0, 2, lambda d: d["total"][2] == -65536),
+    ]))
+
+    # alpha: zero at each sample, 65,536 from a rounded-up fraction, and the four spacings
+    def ramp(spacing):
+        return Table(t0=5000, spacing_log2=spacing, count=8,
+                     position=[[1000 + 3 * i, 1000, 90000 + 20000 * (i % 2)] for i in range(8)],
+                     rotation=[[0, 0, 0, 0, 0, 0, 40000 * (i % 2) - 20000, 0, -65536] for i in range(8)])
+    for spacings in ((14, 16, 17), (24, 20, 17)):
+        tables = [ramp(s) for s in spacings]
+        returns = []
+        for slot, spacing in enumerate(spacings):
+            for sample in range(7):
+                returns.append((5000 + (sample << spacing), 65536, 8191, 0, slot,
+                                lambda d, sample=sample: d["alpha"] == 0 and d["index"] == sample))
+            returns.append((5000 + (1 << spacing) - 1, 65536, 8191, 0, slot,
+                            lambda d, spacing=spacing: d["alpha"] == (65536 if spacing > 16 else
+                                                                      ((1 << spacing) - 1) << (16 - spacing))))
+            fractions = {14: (1, 5, 8191, 16383), 16: (1, 32767, 32768, 65535),
+                         17: (1, 3, 65535, 65536, 131069), 20: (7, 8, 9, 24, 1048567),
+                         24: (127, 128, 129, 383, 384, 8388608, 16777087, 16777088)}[spacing]
+            for fraction in fractions:
+                returns.append((5000 + (3 << spacing) + fraction, 65536, 8191, 0, slot, None))
+            returns.append((5000 + (7 << spacing), 65536, 8191, 0, slot, None))
+            returns.append((4999, 65536, 8191, 0, slot, None))
+        groups.append((f"alpha, spacings {spacings}", tables, returns))
+
+    # extreme tangents with depth 131071, rows that cancel so the point stays on the grid
+    def cancel(sign_x, sign_y, height):
+        return still([2000, 2000, height], [65536, 0, sign_x * 65536, 0, 65536, sign_y * 65536,
+                                            65536, 65536, 0])
+    groups.append(("extreme tangents", [cancel(1, 1, 20000 + 262142), cancel(-1, -1, 20000 - 262110),
+                                        cancel(1, -1, 20016)], [
+        (0, 131071, -8192, -8192, 0, lambda d: d["head"][:2] == (-131071, -131071)),
+        (0, 131071, 8191, 8191, 1, lambda d: d["head"][:2] == (131055, 131055)),
+        (0, 131071, -8192, 8191, 2, lambda d: d["head"][:2] == (-131071, 131055)),
+        (0, 131071, 8191, -8192, 0, None),
+        (0, 131071, 0, 0, 0, None),
+    ]))
+    # 36-bit products of the widest rotation entries, and a 38-bit sum of three
+    widest = still([2000, 2000, 30000 + 131071], [-131072, 0, -131072, 0, -131072, -131072, 0, 0, -65536])
+    big = 131071 * (131055 + 131055 + 131071)
+    wide_sum = still([1500, 1500, -(big >> 16) + 30000], [0, 0, 0, 0, 0, 0, 131071, 131071, 131071])
+    vertical = still([2048, 2048, 20000 + 131071], NADIR)
+    groups.append(("wide products", [widest, wide_sum, vertical], [
+        (0, 131071, -8192, -8192, 0, lambda d: d["total"][0] == 2000 << 16),
+        (0, 131071, 8191, 8191, 1, lambda d: abs(d["total"][2] - (30000 << 16)) < (1 << 16)),
+        (0, 131071, -8192, 8191, 2, None),
+        (0, 131071, 8191, -8192, 2, None),
+        (0, 131071, 0, 0, 2, None),
+    ]))
+
+    # no return, with the time inside and outside the table
+    groups.append(("no return", [vertical, edge_x, tangent], [
+        (0, 0, 0, 0, 0, None),
+        (1 << 20, 0, 8191, -8192, 0, None),
+        ((-1) & MASK30, 0, 0, 0, 1, None),
+        ((-1) & MASK30, 1, 0, 0, 1, None),
+    ]))
+    return groups
+
+
+# hand-worked results of the specification's formulas
+HAND_WORKED = (
+    ("cell edges", 0, WRITE, 63 * 128 + 64, 34464),
+    ("cell edges", 1, WRITE, 63 * 128 + 63, 34465),
+    ("rnd_13 ties", 0, WRITE, 31 * 128 + 31, 25906),
+    ("rnd_13 ties", 1, WRITE, 31 * 128 + 31, 25903),
+    ("rnd_16 ties, interpolation", 0, WRITE, 31 * 128 + 31, 29001),
+    ("rnd_16 ties, interpolation", 1, WRITE, 31 * 128 + 31, 29000),
+    ("elevation ties, below zero", 1, WRITE, 31 * 128 + 31, 0),
+    ("elevation ties, below zero", 2, OUTSIDE_GRID, 0, 0),
+)
 
 
 def geometry_vectors(out, seed, groups, per_group):
     rng = np.random.default_rng(seed)
-    beams = rng.integers(-65536, 65537, (1024, 3))
-    beams[0] = [131071, -131071, 131071]
-    beams = geometry.beam_table(beams)
-    lines = [f"beam {b} {pack_beam(beams[b]):014x}" for b in range(1024)]
+    lines = []
     totals = np.zeros(4, dtype=np.int64)
-    for group in range(groups):
-        tables = [random_table(rng, near_grid=(group % 4 != 3)) for _ in range(3)]
+    problems = []
+
+    def emit(tables, returns):
         for slot, table in enumerate(tables):
             lines.append(f"slot {slot} {table.t0} {table.spacing_log2} {table.count}")
             for i in range(8):
-                lines.append(f"sample {slot} {i} {pack_sample(table.position[i], table.rotation[i]):065x}")
-        slot = rng.integers(0, 3, per_group)
-        distance = rng.integers(0, 8000, per_group)
-        distance[rng.random(per_group) < 0.03] = 0
-        beam = rng.integers(0, 1024, per_group)
-        bank = rng.integers(0, 2, per_group)
-        lane = rng.integers(0, 6, per_group)
-        engine = np.zeros(per_group, dtype=np.int64)
-        for s in range(3):
-            mine = slot == s
-            span = (tables[s].count - 1) << tables[s].spacing_log2
-            inside = rng.integers(0, span, per_group)
-            wild = rng.integers(0, 1 << 30, per_group)
-            engine[mine] = np.where(rng.random(per_group) < 0.9, (tables[s].t0 + inside) & MASK30, wild)[mine]
-        reason = np.zeros(per_group, dtype=np.int64)
-        cell = np.zeros(per_group, dtype=np.int64)
-        elevation = np.zeros(per_group, dtype=np.int64)
-        for s in range(3):
-            mine = np.flatnonzero(slot == s)
-            r, c, z = geometry.transform(tables[s], engine[mine], distance[mine], beam[mine], beams)
-            reason[mine], cell[mine], elevation[mine] = r, c, z
-        totals += np.bincount(reason, minlength=4)
-        for n in range(per_group):
-            lines.append(f"return {engine[n]} {distance[n]} {beam[n]} {bank[n]} {slot[n]} {lane[n]} "
-                         f"{reason[n]} {cell[n]} {elevation[n]}")
+                lines.append(f"sample {slot} {i} {table.sample_word(i):065x}")
+        results = []
+        for engine, depth, a, b, bank, slot in returns:
+            outcome, cell, elevation = transform(tables[slot], engine, depth, a, b)
+            totals[outcome] += 1
+            results.append((outcome, cell, elevation))
+            lines.append(f"return {engine} {depth} {a} {b} {bank} {slot} {int(rng.integers(0, 6))} "
+                         f"{outcome} {cell} {elevation}")
         lines.append("sync")
+        return results
+
+    directed = 0
+    for name, tables, returns in directed_groups():
+        for n, (engine, depth, a, b, slot, corner) in enumerate(returns):
+            detail = {}
+            transform(tables[slot], engine, depth, a, b, detail)
+            if corner is not None and not corner(detail):
+                problems.append(f"{name}: return {n} misses its corner, {detail}")
+        results = emit(tables, [(e, d, a, b, n & 1, s) for n, (e, d, a, b, s, _) in enumerate(returns)])
+        for hand_name, n, outcome, cell, elevation in HAND_WORKED:
+            if hand_name == name and results[n] != (outcome, cell, elevation):
+                problems.append(f"{name}: return {n} gives {results[n]}, worked by hand {(outcome, cell, elevation)}")
+        directed += len(returns)
+    for group in range(groups):
+        kind = ("realistic", "realistic", "near", "wild")[group % 4]
+        tables, returns = random_group(rng, kind, per_group)
+        emit(tables, returns)
     (out / "geometry.txt").write_text("\n".join(lines) + "\n")
-    print(f"geometry: {totals.sum()} returns, accepted {totals[0]}, no return {totals[1]}, "
+    print(f"geometry: {totals.sum()} returns ({directed} directed), accepted {totals[0]}, no return {totals[1]}, "
           f"outside the table {totals[2]}, outside the grid {totals[3]}")
+    for problem in problems:
+        print(f"error: {problem}")
+    if problems:
+        sys.exit(1)
 
 
 # frame gate
 
 EPOCH = 1 << 14
+FIRST_SYNTHETIC = 24576
+SYNTHETIC_PERIOD = 16384
 RELEASE_CLOCKS = 8192
 SENSITIVE_MARGIN_NS = 400.0
 LANES = 6
+
+
+class LaneEvents:
+    """One lane's events as the gate model reads them.
+
+    The model takes the timing of records and markers from here. Any other
+    record field that it asks for reads as zero, because the depth and
+    tangents that the testbench checks are carried in record_fields.
+    """
+
+    def __init__(self, lane, record_clock, record_head_time, record_fields, marker_clock, marker_kind,
+                 marker_epoch, marker_predicted, marker_first):
+        self.lane = lane
+        self.record_clock = record_clock
+        self.record_head_time = record_head_time
+        self.record_fields = record_fields
+        self.marker_clock = marker_clock
+        self.marker_kind = marker_kind
+        self.marker_epoch = marker_epoch
+        self.marker_predicted = marker_predicted
+        self.marker_first = marker_first
+        self.stats = {}
+
+    def __getattr__(self, name):
+        if name.startswith("record_") and "record_clock" in self.__dict__:
+            return np.zeros(self.record_clock.size, dtype=np.int64)
+        raise AttributeError(name)
+
+    def events(self):
+        """(clock, 80-bit lane event) of every record and marker, in clock order."""
+        lane = self.lane << 75
+        events = []
+        for clock, head, (depth, a, b) in zip(self.record_clock, self.record_head_time, self.record_fields):
+            word = lane | (int(head) << 45) | (int(depth) << 28) | (twos(a, 14) << 14) | twos(b, 14)
+            events.append((int(clock), word))
+        for clock, kind, epoch, predicted in zip(self.marker_clock, self.marker_kind, self.marker_epoch,
+                                                 self.marker_predicted):
+            events.append((int(clock), (int(kind) << 78) | lane | (int(epoch) << 59) | (int(predicted) << 58)))
+        return sorted(events, key=lambda item: item[0])
 
 
 class GateScenario:
@@ -188,12 +559,12 @@ class GateScenario:
                 if not before:
                     continue
                 last_clock, epoch = before[-1][0], before[-1][2]
-                due = last_clock + lanes_model.FIRST_SYNTHETIC
+                due = last_clock + FIRST_SYNTHETIC
                 while due < min(end, stop):
                     epoch = (epoch + 1) & 0xFFFF
                     clock = due + (lane - due) % 8
                     synthetic.append([clock, 2, epoch, True, False])
-                    due += lanes_model.SYNTHETIC_PERIOD
+                    due += SYNTHETIC_PERIOD
             markers += lane_markers + synthetic
             if not lane_markers:
                 continue
@@ -226,10 +597,9 @@ class GateScenario:
             keep = np.array([(lane, int(c)) not in drop for c in clock], dtype=bool)
             clock, head = clock[keep], head[keep]
             rng = np.random.default_rng(int(lane) + 100)
-            results.append(lanes_model.LaneResult(
+            results.append(LaneEvents(
                 lane=lane, record_clock=clock, record_head_time=head,
-                record_range=rng.integers(1, 1 << 17, clock.size), record_beam=rng.integers(0, 1024, clock.size),
-                record_word=np.zeros(clock.size, dtype=np.uint64),
+                record_fields=self.record_fields(rng, clock.size),
                 marker_clock=np.array([m[0] for m in markers], dtype=np.int64),
                 marker_kind=np.array([m[1] for m in markers], dtype=np.int64),
                 marker_epoch=np.array([m[2] for m in markers], dtype=np.int64),
@@ -237,14 +607,25 @@ class GateScenario:
                 marker_first=np.array([m[4] for m in markers], dtype=bool)))
         return results
 
+    @staticmethod
+    def record_fields(rng, count):
+        """Depth and tangents of a lane's records, with the extreme values placed every 37th record."""
+        fields = np.stack([rng.integers(1, 1 << 17, count), rng.integers(-8192, 8192, count),
+                           rng.integers(-8192, 8192, count)], axis=1)
+        extremes = np.array([[131071, -8192, 8191], [131071, 8191, -8192], [1, -8192, -8192],
+                             [131071, 8191, 8191], [1, 0, -1], [65536, -1, 0]])
+        for n in range(0, count, 37):
+            fields[n] = extremes[(n // 37) % len(extremes)]
+        return fields
+
     # host actions
 
     def table(self, frame):
         rng = self.rng
-        return geometry.PoseTable(t0=int(self.origin + frame * self.period - EPOCH) & MASK30, spacing_log2=16,
-                                  count=int(rng.integers(2, 9)), position=np.zeros((8, 3), dtype=np.int64),
-                                  rotation=np.zeros((8, 3, 3), dtype=np.int64), tile=int(rng.integers(0, 2)),
-                                  window_x=int(rng.integers(0, 769)), window_y=int(rng.integers(0, 769)))
+        return Table(t0=int(self.origin + frame * self.period - EPOCH) & MASK30, spacing_log2=16,
+                     count=int(rng.integers(2, 9)), position=np.zeros((8, 3), dtype=np.int64),
+                     rotation=np.zeros((8, 9), dtype=np.int64), tile=int(rng.integers(0, 2)),
+                     window_x=int(rng.integers(0, 769)), window_y=int(rng.integers(0, 769)))
 
     @staticmethod
     def symbol_of_clock(clock):
@@ -365,15 +746,14 @@ class GateScenario:
         # merged events in clock order, returns numbered as the model numbers them
         events = []
         for r in results:
-            clock, word = r.event_words()
-            for c, w in zip(clock, word):
-                events.append((int(c), r.lane, int(w)))
+            for c, w in r.events():
+                events.append((c, r.lane, w))
         events.sort()
         index = 0
         for clock, lane, word in events:
-            is_return = (word >> 62) == 0
+            is_return = (word >> 78) == 0
             ns = float(timeline.ns(clock))
-            stimulus.append((ns, 3, f"event {{}} {word:016x} {index if is_return else -1}"))
+            stimulus.append((ns, 3, f"event {{}} {word:020x} {index if is_return else -1}"))
             index += int(is_return)
         for action in case["setup"]:
             if action["action"] == "pose_commit":
@@ -497,24 +877,36 @@ def gate_vectors(out, seed):
 
 # the three units together, gate to finished cells
 
+CHAIN_GROUND = 20000
+CHAIN_ALTITUDE = 45 * 64
+
+
 class ChainScenario(GateScenario):
-    """Gate scenario whose pose tables and beams put the returns on the grid."""
+    """Gate scenario of a head hovering 45 m over the grid centre, so that the returns fill the grid."""
 
     def __init__(self, name, seed, **options):
         super().__init__(name, seed, **options)
-        beam_rng = np.random.default_rng(seed + 1000)
-        self.beams = geometry.beam_table(beam_rng.integers(-1500, 1501, (1024, 3)))
         self.tables = {}
+
+    @staticmethod
+    def record_fields(rng, count):
+        depth = CHAIN_ALTITUDE + rng.integers(-150, 151, count)
+        depth[rng.random(count) < 0.01] = 0
+        fields = np.stack([depth, rng.integers(-6200, 6201, count), rng.integers(-6200, 6201, count)], axis=1)
+        fields[5::97] = [131071, -8192, 8191]
+        return fields
 
     def table(self, frame):
         if frame not in self.tables:
             rng = np.random.default_rng(frame + 7919 * (self.origin & 0xFFFF))
-            position = np.stack([rng.integers(800, 3300, 8), rng.integers(800, 3300, 8),
-                                 rng.integers(20000, 40000, 8)], axis=1)
-            rotation = np.tile(np.eye(3, dtype=np.int64) * 65536, (8, 1, 1)) + rng.integers(-3000, 3001, (8, 3, 3))
-            self.tables[frame] = geometry.PoseTable(
+            start = np.array([2048 + rng.integers(-50, 51), 2048 + rng.integers(-50, 51),
+                              CHAIN_GROUND + CHAIN_ALTITUDE + rng.integers(-30, 31)])
+            drift = rng.integers(-20, 21, 3)
+            matrix = attitude(rng, 3.0)
+            rotation = [quantize_rotation(matrix).reshape(9) + rng.integers(-40, 41, 9) for _ in range(8)]
+            self.tables[frame] = Table(
                 t0=int(self.origin + frame * self.period - EPOCH) & MASK30, spacing_log2=16, count=8,
-                position=position, rotation=rotation, tile=int(rng.integers(0, 2)),
+                position=[start + drift * i for i in range(8)], rotation=rotation, tile=int(rng.integers(0, 2)),
                 window_x=int(rng.integers(0, 769)), window_y=int(rng.integers(0, 769)))
         return self.tables[frame]
 
@@ -523,33 +915,47 @@ class ChainScenario(GateScenario):
         text, summary = self.lines()
         # keep the stimulus, replace the gate's expectations with the finished frames
         lines = [line for line in text if not line.startswith("expect_")]
-        extra = [f"beam {b} {pack_beam(self.beams[b]):014x}" for b in range(1024)]
+        extra = []
         for frame, table in sorted(self.tables.items()):
             for i in range(8):
-                extra.append(f"sample {frame} {i} {pack_sample(table.position[i], table.rotation[i]):065x}")
+                extra.append(f"sample {frame} {i} {table.sample_word(i):065x}")
+
+        # record fields in the model's record order, which is by clock and then lane
+        lane = np.concatenate([np.full(r.record_clock.size, r.lane) for r in results])
+        clock = np.concatenate([r.record_clock for r in results])
+        fields = np.concatenate([r.record_fields for r in results]).reshape(-1, 3)
+        order = np.lexsort((lane, clock))
+        lane, fields = lane[order], fields[order]
+        if lane.size != result.record_engine_time.size or not np.array_equal(lane, result.record_lane):
+            raise RuntimeError(f"{self.name}: the gate model numbers its records in another order")
+
         frames = []
+        outcomes = np.zeros(4, dtype=np.int64)
         for number in result.closed:
             frame = result.frames[number]
-            index = frame.accepted
+            index = np.asarray(frame.accepted, dtype=np.int64)
             gate_drops = frame.drops["barred"] + frame.drops["no_table"] + frame.drops["bank_held"]
-            if frame.present and index.size:
-                reason, cell, elevation = geometry.transform(frame.table, result.record_engine_time[index],
-                                                             result.record_range[index],
-                                                             result.record_beam[index], self.beams)
-            else:
-                reason = np.zeros(index.size, dtype=np.int64)
-                cell = np.zeros(index.size, dtype=np.int64)
-                elevation = np.zeros(index.size, dtype=np.int64)
-            kept = reason == geometry.ACCEPTED
+            table = self.tables.get(number) if frame.present else None
+            if frame.present and table is None:
+                raise RuntimeError(f"{self.name}: frame {number} has a table that was never written")
+            reason = np.zeros(index.size, dtype=np.int64)
+            cell = np.zeros(index.size, dtype=np.int64)
+            elevation = np.zeros(index.size, dtype=np.int64)
+            for n, i in enumerate(index):
+                depth, a, b = (int(v) for v in fields[i])
+                reason[n], cell[n], elevation[n] = transform(table, int(result.record_engine_time[i]), depth, a, b)
+            outcomes += np.bincount(reason, minlength=4)
+            kept = reason == WRITE
             count, total = grid.accumulate(cell[kept], elevation[kept])
             valid, saturated, finished = grid.finish(count, total)
             flags = frame.flags() | (gate_model.FLAG_SATURATED if np.any(saturated) else 0)
-            table = frame.table
             frames.append(f"expect_frame {number} {flags} {int(frame.present)} {table.tile if table else 0} "
                           f"{table.window_x if table else 0} {table.window_y if table else 0} "
                           f"{int(np.count_nonzero(kept))} {gate_drops + int(np.count_nonzero(~kept))} 0")
             frames += [f"{int(w):05x}" for w in grid.cell_words(valid, saturated, finished)]
             summary.setdefault("written", []).append(int(np.count_nonzero(kept)))
+            summary.setdefault("valid cells", []).append(int(np.count_nonzero(valid)))
+        summary["outcomes"] = outcomes.tolist()
         return lines[:2] + extra + frames + lines[2:], summary
 
 
@@ -566,7 +972,8 @@ def chain_vectors(out, seed):
         text, summary = scenario.chain_lines()
         lines += text
         print(f"chain {scenario.name}: frames {summary['frames']}, returns {summary['returns']}, "
-              f"written per frame {summary.get('written')}")
+              f"written per frame {summary.get('written')}, valid cells {summary.get('valid cells')}, "
+              f"written, no return, outside the table, outside the grid {summary['outcomes']}")
     (out / "chain.txt").write_text("\n".join(lines) + "\n")
 
 

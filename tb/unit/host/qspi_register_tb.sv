@@ -118,9 +118,6 @@ module qspi_register_tb;
     logic         pose_read_enable = 1'b0;
     logic [4:0]   pose_read_address = '0;
     logic [257:0] pose_read_data;
-    logic         beam_read_enable = 1'b0;
-    logic [9:0]   beam_read_address = '0;
-    logic [53:0]  beam_read_data;
 
     logic         frame_done = 1'b0;
     logic [15:0]  done_frame = '0, done_flags = '0;
@@ -140,7 +137,6 @@ module qspi_register_tb;
         .commit_request, .commit_frame, .commit_t0, .commit_spacing_log2, .commit_count, .commit_tile,
         .commit_window_x, .commit_window_y, .commit_acknowledge, .commit_accepted, .commit_slot,
         .pose_read_enable, .pose_read_address, .pose_read_data,
-        .beam_read_enable, .beam_read_address, .beam_read_data,
         .frame_done, .done_frame, .done_flags, .done_fix
     );
 
@@ -340,60 +336,44 @@ module qspi_register_tb;
 
     int sweep_admitted, sweep_ignored;
 
-    // beam table access
-    localparam logic [23:0] BeamTable = 24'h001000;
     localparam logic [7:0]  StatusClean = 8'h01;
     localparam logic [7:0]  StatusRefused = 8'h05;
 
-    logic [17:0] beam_expected[int];
+    // the range that held the beam table, 1024 beams of four words
+    localparam logic [23:0] FormerBeamTable = 24'h001000;
+    localparam int          FormerBeamWords = 4096;
 
-    // Bits 17:0 carry the pass, beam and component, so no two passes agree in
-    // any entry. Bits 31:18 are set because the table keeps only 17:0.
-    function automatic logic [31:0] beam_word(input int pass, input int beam, input int component);
-        return {14'h3FFF, 4'(pass), 10'(beam), 2'(component), 2'b01};
+    function automatic logic [31:0] former_word(input int address);
+        return {8'hA5, 12'(address), ~12'(address)};
     endfunction
 
-    task automatic write_beam(input int pass, input int first_beam, input int beams, input int per_beam,
-                              input bit accepted);
-        logic [31:0] values[$];
-        for (int b = first_beam; b < first_beam + beams; b++)
-            for (int c = 0; c < per_beam; c++) begin
-                logic [31:0] word;
-                word = beam_word(pass, b, c);
-                values.push_back(word);
-                if (accepted && c < 3) beam_expected[4 * b + c] = word[17:0];
-            end
-        qspi_register_write(BeamTable + 24'(4 * first_beam), values);
+    // every register that exists: 0x000 to 0x028, the counters and the pose staging
+    task automatic read_registers(input string where, output logic [31:0] values[$]);
+        logic [31:0] part[$];
+        logic [7:0]  burst_status;
+        values = {};
+        qspi_register_read(24'h000000, 41, part, burst_status);
+        check(burst_status == StatusClean, $sformatf("%s: low registers read with status %02x", where, burst_status));
+        values = {values, part};
+        qspi_register_read(24'h000040, 35, part, burst_status);
+        check(burst_status == StatusClean, $sformatf("%s: counters read with status %02x", where, burst_status));
+        values = {values, part};
+        qspi_register_read(24'h000100, 256, part, burst_status);
+        check(burst_status == StatusClean, $sformatf("%s: staging read with status %02x", where, burst_status));
+        values = {values, part};
     endtask
 
-    task automatic write_beam_component(input int pass, input int beam, input int component, input bit accepted);
-        logic [31:0] word;
-        word = beam_word(pass, beam, component);
-        write_one(BeamTable + 24'(4 * beam + component), word);
-        if (accepted) beam_expected[4 * beam + component] = word[17:0];
-    endtask
-
-    task automatic check_beam_table(input string where);
-        int beams_read = 0;
-        foreach (beam_expected[key]) begin
-            if (key % 4 == 0) begin
-                int beam;
-                beam = key / 4;
-                beams_read++;
-                @(posedge acc_clk);
-                #1;
-                beam_read_enable  = 1'b1;
-                beam_read_address = 10'(beam);
-                @(posedge acc_clk);
-                #1 beam_read_enable = 1'b0;
-                @(negedge acc_clk);
-                for (int c = 0; c < 3; c++)
-                    check(beam_read_data[18*c +: 18] === beam_expected[key + c],
-                          $sformatf("%s: beam %0d component %0d holds %05x, expected %05x", where, beam, c,
-                                    beam_read_data[18*c +: 18], beam_expected[key + c]));
-            end
+    task automatic read_pose_slot(input int slot, output logic [257:0] samples[8]);
+        for (int sample = 0; sample < 8; sample++) begin
+            @(posedge acc_clk);
+            #1;
+            pose_read_enable  = 1'b1;
+            pose_read_address = {2'(slot), 3'(sample)};
+            @(posedge acc_clk);
+            #1 pose_read_enable = 1'b0;
+            @(negedge acc_clk);
+            samples[sample] = pose_read_data;
         end
-        check(beams_read == 6 && beam_expected.size() == 18, $sformatf("%s: %0d beams read", where, beams_read));
     endtask
 
     initial begin
@@ -604,69 +584,75 @@ module qspi_register_tb;
         qspi_read_status(status);
         check(status[2], "staging read during a commit is refused");
 
-        $display("test: beam table");
-        write_values = {};
-        for (int i = 0; i < 64; i++) write_values.push_back(32'(i * 977 + 5) | 32'hFFFC_0000);
-        qspi_register_write(24'h001000 + 24'd4 * 24'd100, write_values);
-        for (int beam = 100; beam < 116; beam++) begin
-            @(posedge acc_clk);
-            #1;
-            beam_read_enable  = 1'b1;
-            beam_read_address = 10'(beam);
-            @(posedge acc_clk);
-            #1 beam_read_enable = 1'b0;
-            @(negedge acc_clk);
-            for (int c = 0; c < 3; c++)
-                check(beam_read_data[18*c +: 18] == 18'((beam - 100) * 4 * 977 + c * 977 + 5),
-                      $sformatf("beam %0d component %0d %05x", beam, c, beam_read_data[18*c +: 18]));
+        $display("test: the former beam table range is not decoded");
+        begin
+            logic [31:0]  first_snapshot[$];
+            logic [31:0]  second_snapshot[$];
+            logic [257:0] slot_before[8];
+            logic [257:0] slot_after[8];
+            logic [63:0]  outputs_before;
+            logic [63:0]  outputs_after;
+            int           commits_before;
+
+            expect_status(StatusClean, "clean before the former beam table range");
+            read_registers("before", first_snapshot);
+            read_pose_slot(2, slot_before);
+            outputs_before = {hazard_min_valid, slope_limit, rough_limit, fix_min_valid, search_extent, acc_run,
+                              acc_lane_enable, soft_reset_lane, soft_reset_acc, soft_reset_core, soft_reset_sram_a,
+                              soft_reset_sram_b, soft_reset_qspi};
+            commits_before = commits_seen;
+
+            // the whole range in one burst, then single words at its ends and at a former fourth offset
+            write_values = {};
+            for (int i = 0; i < FormerBeamWords; i++) write_values.push_back(former_word(i));
+            qspi_register_write(FormerBeamTable, write_values);
+            expect_status(StatusClean, "burst over the former beam table range");
+            write_one(FormerBeamTable, 32'hFFFF_FFFF);
+            write_one(FormerBeamTable + 24'd3, 32'hFFFF_FFFF);
+            write_one(FormerBeamTable + 24'(FormerBeamWords - 1), 32'hFFFF_FFFF);
+            expect_status(StatusClean, "single writes to the former beam table range");
+
+            // the run bit no longer refuses these writes
+            write_one(24'h000002, 32'h1);
+            #200;
+            check(acc_run, "run bit at the acc side");
+            write_one(FormerBeamTable + 24'd2069, former_word(2069));
+            expect_status(StatusClean, "former beam table write with the run bit set");
+            write_values = {};
+            for (int i = 0; i < 16; i++) write_values.push_back(former_word(i));
+            qspi_register_write(FormerBeamTable, write_values);
+            expect_status(StatusClean, "former beam table burst with the run bit set");
+            write_one(24'h000002, 32'h0);
+            #200;
+            check(!acc_run, "run bit cleared at the acc side");
+
+            // reads there are not refused and give back nothing that was written
+            qspi_register_read(FormerBeamTable, 4, words, status);
+            check(status == StatusClean, $sformatf("read of the former beam table range, status %02x", status));
+            for (int i = 0; i < 4; i++)
+                check(words[i] !== former_word(i),
+                      $sformatf("former beam table word %0d reads back %08x", i, words[i]));
+            qspi_register_read(FormerBeamTable + 24'd2069, 1, words, status);
+            check(status == StatusClean && words[0] !== former_word(2069),
+                  $sformatf("former beam table word 2069 reads back %08x, status %02x", words[0], status));
+
+            read_registers("after", second_snapshot);
+            check(second_snapshot.size() == first_snapshot.size(), "register snapshots of equal size");
+            foreach (first_snapshot[i])
+                check(second_snapshot[i] === first_snapshot[i], $sformatf("register snapshot word %0d changed from %08x to %08x",
+                                                        i, first_snapshot[i], second_snapshot[i]));
+            read_pose_slot(2, slot_after);
+            foreach (slot_before[i])
+                check(slot_after[i] === slot_before[i], $sformatf("pose slot 2 sample %0d changed", i));
+            outputs_after = {hazard_min_valid, slope_limit, rough_limit, fix_min_valid, search_extent, acc_run,
+                             acc_lane_enable, soft_reset_lane, soft_reset_acc, soft_reset_core, soft_reset_sram_a,
+                             soft_reset_sram_b, soft_reset_qspi};
+            check(outputs_after === outputs_before, $sformatf("register outputs changed from %h to %h",
+                                                              outputs_before, outputs_after));
+            check(commits_seen == commits_before, "a write to the former beam table range made a pose commit");
+            check(!irq, "interrupt raised by the former beam table range");
+            expect_status(StatusClean, "clean after the former beam table range");
         end
-        read_one(24'h001000 + 24'd400, value);
-        check(value == 0, "beam table reads as zero");
-
-        $display("test: beam table writes against the run bit");
-        expect_status(StatusClean, "clean before the beam loads");
-
-        // run bit clear, writes accepted
-        write_beam(1, 0, 4, 4, 1'b1);
-        write_beam(1, 1023, 1, 3, 1'b1);
-        for (int c = 0; c < 3; c++) write_beam_component(1, 517, c, 1'b1);
-        expect_status(StatusClean, "beam writes with the run bit clear");
-        check_beam_table("loaded with the run bit clear");
-
-        // run bit set, writes refused and the table kept
-        write_one(24'h000002, 32'h1);
-        read_one(24'h000002, value);
-        check(value == 32'h1, $sformatf("CONTROL with the run bit set %08x", value));
-        #200;
-        check(acc_run, "run bit at the acc side");
-        write_beam_component(2, 517, 1, 1'b0);
-        expect_status(StatusRefused, "single beam write while running");
-        expect_status(StatusClean, "refusal cleared once shown");
-        write_one(24'h00000A, 32'd80);
-        expect_status(StatusClean, "other register writes accepted while running");
-        read_one(24'h00000A, value);
-        check(value == 32'd80, $sformatf("SLOPE_LIMIT written while running %08x", value));
-        for (int b = 0; b < 4; b++) write_beam(2, b, 1, 3, 1'b0);
-        qspi_register_read(24'h000002, 1, words, status);
-        check(status == StatusRefused, $sformatf("register read after beam bursts while running, status %02x", status));
-        expect_status(StatusClean, "refusal cleared by the register read's status byte");
-        write_beam(2, 1023, 1, 3, 1'b0);
-        write_beam_component(2, 517, 0, 1'b0);
-        write_beam_component(2, 517, 2, 1'b0);
-        expect_status(StatusRefused, "several refused beam writes");
-        expect_status(StatusClean, "cleared after several refusals");
-        check_beam_table("after the writes while running");
-
-        // run bit clear again, writes accepted
-        write_one(24'h000002, 32'h0);
-        expect_status(StatusClean, "run bit cleared");
-        #200;
-        check(!acc_run, "run bit cleared at the acc side");
-        write_beam(3, 0, 4, 4, 1'b1);
-        write_beam_component(3, 517, 1, 1'b1);
-        write_beam(3, 1023, 1, 3, 1'b1);
-        expect_status(StatusClean, "beam writes after the run bit is cleared");
-        check_beam_table("reloaded after the run bit is cleared");
 
         $display("test: unknown command and the sticky bit");
         expect_status(8'h01, "clean");

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Directed lane receiver cases: line bits per lane clock and the expected events.
 
-Run with PYTHONPATH=model. The symbols come from the model's line encoder.
-The expected events are written by hand for each case and compared with the
-bit-exact model's lane events, which then date them. The realignment case is
-checked by hand alone, because the model does not follow a realignment.
+Run with PYTHONPATH=model. The symbols come from the model's 8b/10b encoder.
+The record words and the expected events are packed here from the line and
+event formats. The model decodes the same line, and its markers, counters,
+head times and raw record words are compared with the expectation, which the
+model's clocks then date. The realignment case is checked by hand alone,
+because the model does not follow a realignment.
 """
 
 import argparse
@@ -22,12 +24,26 @@ SYNTHETIC_PERIOD = 16384
 COUNTERS = ("slot_error", "marker_failure", "synthetic", "misplaced", "dropped_unlocked")
 
 
+EXTREME_RECORDS = ((131071, -8192, -8192), (131071, 8191, 8191), (131071, -8192, 8191), (1, 8191, -8192),
+                   (0, 0, 0), (0, -1, -1), (65536, -1, 0), (131071, 0, -8192))
+
+
 def marker_event(kind, epoch, predicted):
-    return (kind << 62) | (epoch << 43) | (int(predicted) << 42)
+    return (kind << 78) | (epoch << 59) | (int(predicted) << 58)
 
 
-def record_event(head_time, distance, beam):
-    return (head_time << 29) | (distance << 12) | (beam << 2)
+def record_event(head_time, depth, tangent_x, tangent_y):
+    return (head_time << 45) | (depth << 28) | ((tangent_x & 0x3FFF) << 14) | (tangent_y & 0x3FFF)
+
+
+def record_word(timestamp, depth, tangent_x, tangent_y, status=0):
+    return ((timestamp & 0xFFFF) << 48) | ((depth & 0x1FFFF) << 31) | ((tangent_x & 0x3FFF) << 17) \
+        | ((tangent_y & 0x3FFF) << 3) | (status & 0x7)
+
+
+def event_fields(word):
+    """Depth and tangents of a 64-bit line record, as the event carries them."""
+    return (word >> 31) & 0x1FFFF, (word >> 17) & 0x3FFF, (word >> 3) & 0x3FFF
 
 
 def flip(code, bit):
@@ -67,9 +83,9 @@ class LineEncoder:
             self.symbol(int(value), bool(is_control))
         return first
 
-    def record(self, timestamp, distance, beam, intensity=0, status=0):
-        values, control = line.record_slots(line.record_word(timestamp, distance, beam, intensity, status))
-        return self.slot(values[0], control[0])
+    def record(self, timestamp, depth, tangent_x, tangent_y, status=0):
+        word = record_word(timestamp, depth, tangent_x, tangent_y, status)
+        return self.slot([(word >> shift) & 0xFF for shift in range(56, -8, -8)], [False] * 8)
 
     def marker(self, epoch, copies=None, crc=None):
         copy_a, copy_b, copy_c = copies or (None, None, None)
@@ -94,6 +110,7 @@ class Case:
         self.expected = []
         self.counts = dict.fromkeys(COUNTERS, 0)
         self.epoch = None
+        self.words = []
 
     # expectations
     def expect_marker(self, epoch, predicted=False, gap=0):
@@ -114,17 +131,24 @@ class Case:
         overlap = overlap - 4 if overlap >= 2 else overlap
         return ((((self.epoch + overlap) & 0xFFFF) << 14) | (timestamp & 0x3FFF)) & 0x3FFFFFFF
 
-    def record(self, timestamp, distance, beam, delivered=True):
-        self.line.record(timestamp, distance, beam, self.random.getrandbits(12),
-                         self.random.getrandbits(9))
+    def record(self, timestamp, depth, tangent_x, tangent_y, delivered=True):
+        status = self.random.getrandbits(3)
+        self.line.record(timestamp, depth, tangent_x, tangent_y, status)
         if delivered:
-            self.expected.append((record_event(self.head_time(timestamp), distance, beam), 0))
+            self.expected.append((record_event(self.head_time(timestamp), depth, tangent_x, tangent_y), 0))
+            self.words.append(record_word(timestamp, depth, tangent_x, tangent_y, status))
 
     def records(self, count, overlaps=(0, 1, 2, 3)):
         for index in range(count):
             overlap = overlaps[index % len(overlaps)]
             timestamp = ((((self.epoch + overlap) & 3) << 14) | self.random.getrandbits(14))
-            self.record(timestamp, self.random.getrandbits(17), self.random.getrandbits(10))
+            self.record(timestamp, self.random.getrandbits(17), self.random.randint(-8192, 8191),
+                        self.random.randint(-8192, 8191))
+
+    def extreme_records(self):
+        for index, (depth, tangent_x, tangent_y) in enumerate(EXTREME_RECORDS):
+            timestamp = ((((self.epoch + index) & 3) << 14) | (0x3FFF if index % 2 else 0))
+            self.record(timestamp, depth, tangent_x, tangent_y)
 
     def finish(self):
         self.line.idle(1)
@@ -141,13 +165,13 @@ class Case:
         with open(directory / "expected.txt", "w") as handle:
             if dated is None:
                 for value, gap in self.expected:
-                    handle.write(f"E {value:016x} {gap}\n")
+                    handle.write(f"E {value:020x} {gap}\n")
             else:
                 # the model counts clocks from the first symbol, the lead bits shift them
                 shift = (len(self.lead) + 1) // 2
                 handle.write(f"L {latency}\nH {5 * len(self.line.codes) - 1 + shift}\n")
                 for clock, word in dated:
-                    handle.write(f"M {word:016x} {clock + shift}\n")
+                    handle.write(f"M {word:020x} {clock + shift}\n")
             handle.write("C " + " ".join(str(self.counts[name]) for name in COUNTERS) + "\n")
 
 
@@ -159,7 +183,8 @@ def case_basic(seed):
     case.line.marker(0x1234)
     case.expect_marker(0x1234)
     case.records(12)
-    case.record(case.epoch << 14 & 0xFFFF, 0, 5)
+    case.record(case.epoch << 14 & 0xFFFF, 0, 5, -5)
+    case.extreme_records()
 
     case.line.marker(0x1235)
     case.expect_marker(0x1235)
@@ -179,6 +204,7 @@ def case_basic(seed):
     case.line.marker(0x0001)
     case.expect_marker(0x0001)
     case.records(4)
+    case.extreme_records()
     return case
 
 
@@ -192,7 +218,7 @@ def case_faults(seed):
 
     # data to K28.5 by one bit inside a record: D.28.5 with bit i flipped
     first = len(case.line.codes)
-    case.record(0xBCBC, 0x1BCBC & 0x1FFFF, 0x3BC, delivered=False)
+    case.record(0xBCBC, 0x1BCBC, -8192, 8191, delivered=False)
     index = first + 1
     assert decoded(case.line.codes[index]) == (False, 0xBC)
     case.line.codes[index] = flip(case.line.codes[index], 5)
@@ -202,7 +228,7 @@ def case_faults(seed):
 
     # data to K28.1 by one bit: slot error and a misplaced marker
     first = len(case.line.codes)
-    case.record(0x3C3C, 0x03C3C, 0x03C, delivered=False)
+    case.record(0x3C3C, 0x03C3C, 0x03C, -0x3C, delivered=False)
     index = first + 1
     case.line.codes[index] = flip(case.line.codes[index], 5)
     assert decoded(case.line.codes[index]) == (True, line.K28_1)
@@ -215,7 +241,7 @@ def case_faults(seed):
     case.expect_marker(0x0101)
     case.records(3)
     first = len(case.line.codes)
-    case.record(0x3C3C, 0x03C3C, 0x03C, delivered=False)
+    case.record(0x3C3C, 0x03C3C, 0x03C, -0x3C, delivered=False)
     case.line.codes[first + 1] = flip(case.line.codes[first + 1], 5)
     case.count("slot_error")
     case.count("misplaced")
@@ -346,7 +372,7 @@ def case_realign(seed):
     case.line.marker(0x0777, copies=(0x0111, 0x0222, 0x0333), crc=0x00)
     case.count("marker_failure")
     for _ in range(3):
-        case.line.record(0x1111, 1, 1)
+        case.line.record(0x1111, 1, 1, -1)
     case.count("dropped_unlocked", 3)
     case.line.marker(0x0300)
     case.expect_marker(0x0300)
@@ -382,22 +408,41 @@ MODEL_CASES = ("basic", "faults", "silent")
 
 
 def check_model(name, case):
-    """Compare the hand-written expectation with the model; returns the differences and the dated events."""
+    """Compare the expectation with the model's decode; returns the differences and the dated events.
+
+    The model is compared on framing, markers, counters, head times and raw
+    record words. The depth and tangents of each record event are taken from
+    its raw word by this script's own reading of the record format.
+    """
     result = lanes.receive(np.array(case.line.codes, dtype=np.int64), 0)
-    clocks, words = result.event_words()
-    mine = [value for value, _ in case.expected]
+    order = sorted([(int(clock), 0, n) for n, clock in enumerate(result.record_clock)]
+                   + [(int(clock), 1, n) for n, clock in enumerate(result.marker_clock)])
     problems = []
-    if len(mine) != len(words):
-        problems.append(f"{name}: {len(mine)} events expected, the model has {len(words)}")
-    for index, (value, word) in enumerate(zip(mine, words)):
-        if value != int(word):
-            problems.append(f"{name}: event {index} expected {value:016x}, the model has {int(word):016x}")
+    if len(order) != len(case.expected):
+        problems.append(f"{name}: {len(case.expected)} events expected, the model has {len(order)}")
+    if len(result.record_clock) != len(case.words):
+        problems.append(f"{name}: {len(case.words)} records delivered, the model has {len(result.record_clock)}")
+    dated = []
+    for index, ((clock, is_marker, n), (value, _)) in enumerate(zip(order, case.expected)):
+        if is_marker:
+            model = marker_event(int(result.marker_kind[n]), int(result.marker_epoch[n]),
+                                 bool(result.marker_predicted[n]))
+        else:
+            word = int(result.record_word[n])
+            depth, tangent_x, tangent_y = event_fields(word)
+            model = (int(result.record_head_time[n]) << 45) | (depth << 28) | (tangent_x << 14) | tangent_y
+            if n < len(case.words) and word != case.words[n]:
+                problems.append(f"{name}: record {n} decoded as {word:016x}, sent {case.words[n]:016x}")
+                break
+        if model != value:
+            problems.append(f"{name}: event {index} expected {value:020x}, the model gives {model:020x}")
             break
+        dated.append((clock, value))
     model_counts = dict(zip(COUNTERS, (result.stats[key] for key in
                                        ("slot_errors", "marker_failures", "synthetic", "misplaced", "unlocked_drops"))))
     if model_counts != case.counts:
         problems.append(f"{name}: counters {case.counts}, the model has {model_counts}")
-    return problems, [(int(clock), int(word)) for clock, word in zip(clocks, words)]
+    return problems, dated
 
 
 def main():

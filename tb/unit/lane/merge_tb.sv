@@ -6,13 +6,13 @@ module merge_tb;
     logic             lane_clock_run = 1'b1;
     logic             lane_reset = 1'b1;
     logic [5:0]       event_valid = '0;
-    logic [5:0][63:0] event_data = '0;
+    logic [5:0][79:0] event_data = '0;
     logic             acc_clk = 1'b0;
     logic             acc_reset = 1'b1;
     logic             lane_hold = 1'b0;
     logic             merged_valid;
     logic             merged_ready = 1'b1;
-    logic [63:0]      merged_data;
+    logic [79:0]      merged_data;
     logic             overflow;
 
     lane_merge dut (
@@ -48,7 +48,7 @@ module merge_tb;
     end
 
     // scoreboard
-    logic [63:0] arrivals [$];
+    logic [79:0] arrivals [$];
     int          errors = 0;
     int          delivered = 0;
     int          dropped = 0;
@@ -56,8 +56,19 @@ module merge_tb;
     int          sent = 0;
     logic [31:0] serial = 0;
 
-    function automatic logic [63:0] expected_word(int lane, logic [63:0] word);
-        return {word[63:62], 3'(lane), word[58:2], 2'b00};
+    function automatic logic [79:0] expected_word(int lane, logic [79:0] word);
+        return {word[79:78], 3'(lane), word[74:0]};
+    endfunction
+
+    // Records fill every bit below the lane field. Markers carry a serial in
+    // the epoch and predicted bits and leave the rest zero, as a receiver does.
+    function automatic logic [79:0] random_event(logic [31:0] number);
+        logic [79:0] word;
+        word = {$urandom(), $urandom(), $urandom()};
+        if (word[79:78] == 2'd3) word[79:78] = 2'd0;
+        if (word[79:78] == 2'd0) word[74:43] = number;
+        else                     word[74:0] = {number[16:0], 58'd0};
+        return word;
     endfunction
 
     // Inputs change just after a rising edge. Arrivals are taken at the
@@ -80,7 +91,7 @@ module merge_tb;
                 skipped++;
             end
             if (arrivals.size() == 0) begin
-                $display("%t: event %016x out of order or unknown", $time, merged_data);
+                $display("%t: event %020x out of order or unknown", $time, merged_data);
                 errors++;
             end else begin
                 void'(arrivals.pop_front());
@@ -101,7 +112,7 @@ module merge_tb;
     task automatic drive(int clocks, int percent_busy, int percent_ready, bit slotted);
         for (int clock = 0; clock < clocks; clock++) begin
             logic [5:0]       valid;
-            logic [5:0][63:0] data;
+            logic [5:0][79:0] data;
             valid = '0;
             for (int lane = 0; lane < 6; lane++) begin
                 if (slotted)
@@ -109,9 +120,7 @@ module merge_tb;
                 else
                     valid[lane] = $urandom_range(0, 99) < percent_busy;
                 serial++;
-                data[lane] = {$urandom(), $urandom()};
-                data[lane][58:27] = serial;
-                if (data[lane][63:62] == 2'd3) data[lane][63:62] = 2'd0;
+                data[lane] = random_event(serial);
             end
             event_valid = valid;
             event_data = data;
@@ -120,6 +129,46 @@ module merge_tb;
             #1;
         end
         event_valid = '0;
+    endtask
+
+    // records with extreme depth and tangents, one lane after another and then all six in one clock
+    task automatic drive_extremes(output int count);
+        logic [16:0] depths [3] = '{17'h1FFFF, 17'h00000, 17'h00001};
+        logic [13:0] tangents [4] = '{14'h2000, 14'h1FFF, 14'h0000, 14'h3FFF};
+        count = 0;
+        for (int d = 0; d < 3; d++)
+            for (int x = 0; x < 4; x++)
+                for (int y = 0; y < 4; y++)
+                    for (int h = 0; h < 2; h++) begin
+                        logic [29:0] head;
+                        head = h ? 30'h3FFF_FFFF - 30'(count) : 30'(count);
+                        event_valid = '0;
+                        event_valid[count % 6] = 1'b1;
+                        event_data[count % 6] = {2'd0, 3'(count), head, depths[d], tangents[x], tangents[y]};
+                        count++;
+                        @(posedge lane_clk);
+                        #1;
+                        event_valid = '0;
+                        repeat (6) @(posedge lane_clk);
+                        #1;
+                    end
+        for (int burst = 0; burst < 4; burst++) begin
+            for (int lane = 0; lane < 6; lane++) begin
+                case (burst)
+                    0: event_data[lane] = {2'd0, 3'd7, {75{1'b1}}};
+                    1: event_data[lane] = {2'd0, 3'd0, 30'(lane), 17'h1FFFF, 14'h2000, 14'h2000};
+                    2: event_data[lane] = {2'd0, 3'd5, 30'h3FFF_FFF0 + 30'(lane), 17'h1FFFF, 14'h1FFF, 14'h1FFF};
+                    default: event_data[lane] = {2'd0, 3'd0, 30'(lane + 8), 45'd0};
+                endcase
+            end
+            event_valid = 6'h3F;
+            count += 6;
+            @(posedge lane_clk);
+            #1;
+            event_valid = '0;
+            repeat (39) @(posedge lane_clk);
+            #1;
+        end
     endtask
 
     // drops are reported one per three lane clocks, so wait for the backlog too
@@ -158,7 +207,7 @@ module merge_tb;
         while (dut.write_reset) @(negedge lane_clk);
         serial++;
         event_valid = 6'b000100;
-        event_data[2] = {2'd1, 3'd0, serial, 25'd0, 2'd0};
+        event_data[2] = {2'd1, 3'd0, serial[16:0], 58'd0};
         @(posedge lane_clk);
         #1;
         event_valid = '0;
@@ -186,6 +235,18 @@ module merge_tb;
         drive(40000, 0, 50, 1'b1);
         drain();
         check("nominal, slow consumer", 1'b0);
+
+        // extreme field values must come through bit for bit and in arrival order
+        begin
+            int count;
+            drive_extremes(count);
+            drain();
+            if (delivered != count || sent != count) begin
+                $display("extreme records: %0d sent, %0d arrived, %0d delivered", count, sent, delivered);
+                errors++;
+            end
+            check("extreme records", 1'b0);
+        end
 
         // overload and a stalling consumer
         drive(20000, 25, 20, 1'b0);

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Lane receiver vectors from a scene's symbol streams and the bit-exact model's lane events.
+"""Lane receiver vectors from a scene's symbol streams and the bit-exact model's lane decode.
 
 Run with PYTHONPATH=model. Each lane of the scene becomes one case directory
-with the line bits per lane clock and the events that the model dates by the
-clock of the slot's last bit pair.
+with the line bits per lane clock and the events, dated by the model by the
+clock of the slot's last bit pair. The model gives the framing, the markers,
+the head times and the raw record words. The 80-bit events are packed here,
+with depth and tangents taken from the raw words by the record format.
 """
 
 import argparse
@@ -16,6 +18,20 @@ from paita_model import lanes, line
 
 COUNTERS = ("slot_errors", "marker_failures", "synthetic", "misplaced", "unlocked_drops")
 PAD_SYMBOLS = 32
+
+
+def lane_events(result):
+    """(clock, 80-bit event) of every record and marker, in clock order."""
+    events = []
+    for clock, head, word in zip(result.record_clock, result.record_head_time, result.record_word):
+        word = int(word)
+        depth, tangent_x, tangent_y = (word >> 31) & 0x1FFFF, (word >> 17) & 0x3FFF, (word >> 3) & 0x3FFF
+        events.append((int(clock), (int(head) << 45) | (depth << 28) | (tangent_x << 14) | tangent_y))
+    for clock, kind, epoch, predicted in zip(result.marker_clock, result.marker_kind, result.marker_epoch,
+                                             result.marker_predicted):
+        events.append((int(clock), (int(kind) << 78) | (int(epoch) << 59) | (int(bool(predicted)) << 58)))
+    events.sort(key=lambda item: item[0])
+    return np.array([c for c, _ in events], dtype=np.int64), [w for _, w in events]
 
 
 def main():
@@ -39,7 +55,7 @@ def main():
         codes = np.concatenate([codes, idle.astype(np.int64)])
         resets = () if arguments.reset is None else (arguments.reset,)
         result = lanes.receive(codes, 0, resets, arguments.release)
-        clocks, words = result.event_words()
+        clocks, words = lane_events(result)
 
         lead = [generator.getrandbits(1) for _ in range(arguments.lead)]
         bits = np.concatenate([np.array(lead, dtype=np.uint8),
@@ -64,9 +80,9 @@ def main():
                 reset_clock = 5 * arguments.reset + shift
                 handle.write(f"R {reset_clock} {5 * arguments.release}\n")
                 keep = (clocks + shift + arguments.latency < reset_clock) | (clocks + shift >= reset_clock)
-                clocks, words = clocks[keep], words[keep]
+                clocks, words = clocks[keep], [w for w, k in zip(words, keep) if k]
             for clock, word in zip(clocks, words):
-                handle.write(f"M {int(word):016x} {int(clock) + shift}\n")
+                handle.write(f"M {word:020x} {int(clock) + shift}\n")
             handle.write("C " + " ".join(str(result.stats[name]) for name in COUNTERS) + "\n")
         print(f"lane {lane}: {codes.size} symbols, {clocks.size} events, "
               + ", ".join(f"{name} {result.stats[name]}" for name in COUNTERS))

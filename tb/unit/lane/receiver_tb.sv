@@ -6,7 +6,7 @@ module receiver_tb;
     logic        lane_reset = 1'b1;
     logic [1:0]  lane_bits = 2'b00;
     logic        event_valid;
-    logic [63:0] event_data;
+    logic [79:0] event_data;
     logic        slot_error, marker_failure, synthetic_marker, misplaced_marker, dropped_unlocked;
     logic        aligned, framed;
 
@@ -31,7 +31,7 @@ module receiver_tb;
     // none), M word clock (the model's clock of the slot), L latency, H the
     // model's last clock, R first clock and clocks of a lane reset, C counters.
     logic [2:0]  stimulus [MAX_CLOCKS];
-    logic [63:0] expected_event [$];
+    logic [79:0] expected_event [$];
     longint      expected_time [$];
     bit          expected_dated [$];
     int          expected_count [5];
@@ -44,7 +44,7 @@ module receiver_tb;
     string       tag;
     int          file, status, errors, events, stimulus_clocks;
     longint      cycle, last_marker_cycle, number;
-    logic [63:0] value;
+    logic [79:0] value;
 
     initial begin
         if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case");
@@ -105,7 +105,7 @@ module receiver_tb;
         end
 
         if (expected_event.size() != 0) begin
-            $display("%0d expected events never came, next %016x", expected_event.size(), expected_event[0]);
+            $display("%0d expected events never came, next %020x", expected_event.size(), expected_event[0]);
             errors++;
         end
         for (int i = 0; i < 5; i++)
@@ -134,13 +134,13 @@ module receiver_tb;
             if (event_valid) begin
                 events++;
                 if (expected_event.size() == 0) begin
-                    $display("clock %0d: unexpected event %016x", cycle, event_data);
+                    $display("clock %0d: unexpected event %020x", cycle, event_data);
                     errors++;
                 end else begin
                     value = expected_event.pop_front();
                     number = expected_time.pop_front();
                     if (event_data != value) begin
-                        $display("clock %0d: event %0d is %016x, expected %016x", cycle, events, event_data, value);
+                        $display("clock %0d: event %0d is %020x, expected %020x", cycle, events, event_data, value);
                         errors++;
                     end
                     if (expected_dated.pop_front()) begin
@@ -155,7 +155,7 @@ module receiver_tb;
                         errors++;
                     end
                 end
-                if (event_data[63:62] != 2'd0) last_marker_cycle = cycle;
+                if (event_data[79:78] != 2'd0) last_marker_cycle = cycle;
             end
         end
     end

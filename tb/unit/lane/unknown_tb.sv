@@ -11,11 +11,11 @@ module unknown_tb;
     reg  [2:0]  stimulus [0:MAX_CLOCKS-1];
 
     wire        event_valid;
-    wire [63:0] event_data;
+    wire [79:0] event_data;
     wire        slot_error, marker_failure, synthetic_marker, misplaced_marker, dropped_unlocked;
     wire        aligned, framed;
     wire        merged_valid;
-    wire [63:0] merged_data;
+    wire [79:0] merged_data;
     wire        overflow;
     wire        lane_hold, lane_clock_present, lane_clock_lost, lane_clock_returned;
 
@@ -38,7 +38,7 @@ module unknown_tb;
         .lane_clk(lane_clk),
         .lane_reset(lane_reset),
         .event_valid({5'b00000, event_valid}),
-        .event_data({320'd0, event_data}),
+        .event_data({400'd0, event_data}),
         .acc_clk(acc_clk),
         .acc_reset(acc_reset),
         .lane_hold(lane_hold),
