@@ -228,6 +228,39 @@ module chain_tb;
         end
     end
 
+    // grid writes per lane, counted from the geometry's lane pulses
+    longint lanes_expected [6];
+    longint lanes_seen [6];
+    bit     lanes_given = 1'b0;
+
+    always @(negedge clk) begin
+        if (!reset) begin
+            if (count_accepted != 6'd0 && (!write_valid || $countones(count_accepted) != 1)) begin
+                $display("error: lane pulses %b with write_valid %b", count_accepted, write_valid);
+                errors++;
+            end
+            for (int l = 0; l < 6; l++) lanes_seen[l] += longint'(count_accepted[l]);
+        end
+    end
+
+    task automatic check_lanes();
+        if (!lanes_given) begin
+            $display("error: scenario %0d has no expect_lanes line", scenarios);
+            errors++;
+        end
+        for (int l = 0; l < 6; l++) begin
+            if (lanes_seen[l] != lanes_expected[l]) begin
+                $display("error: scenario %0d lane %0d wrote %0d returns, expected %0d", scenarios, l,
+                         lanes_seen[l], lanes_expected[l]);
+                errors++;
+            end
+        end
+        $display("chain: scenario %0d grid writes per lane %0d %0d %0d %0d %0d %0d", scenarios, lanes_seen[0],
+                 lanes_seen[1], lanes_seen[2], lanes_seen[3], lanes_seen[4], lanes_seen[5]);
+        for (int l = 0; l < 6; l++) lanes_seen[l] = 0;
+        lanes_given = 1'b0;
+    endtask
+
     // stimulus, the frame gate testbench's format with tables and expected frames
     string  lines [$];
     time    scenario_start;
@@ -282,6 +315,7 @@ module chain_tb;
                         $display("error: %0d frames never offered", expected.size() + int'(receiving));
                         errors++;
                     end
+                    check_lanes();
                 end
                 scenarios++;
                 table_samples.delete();
@@ -298,6 +332,13 @@ module chain_tb;
                 frame_period = 30'(v[0]);
                 frame_origin = 30'(v[1]);
                 lane_enable = 6'(v[2]);
+            end else if (word == "expect_lanes") begin
+                if ($sscanf(text, "%s %d %d %d %d %d %d", word, v[0], v[1], v[2], v[3], v[4], v[5]) != 7) begin
+                    $display("error: unparsed line %s", text);
+                    errors++;
+                end
+                for (int l = 0; l < 6; l++) lanes_expected[l] = v[l];
+                lanes_given = 1'b1;
             end else if (word == "sample") begin
                 void'($sscanf(text, "%s %d %d %h", word, v[0], v[1], wide));
                 table_samples[v[0] * 8 + v[1]] = wide;
@@ -385,6 +426,7 @@ module chain_tb;
             $display("error: %0d frames never offered", expected.size() + int'(receiving));
             errors++;
         end
+        check_lanes();
         $display("chain: %0d scenarios, %0d frames and %0d cells checked", scenarios, frames_checked, cells_checked);
         if (scenarios < 3 || frames_checked < 20) errors++;
         if (errors != 0) begin

@@ -61,9 +61,13 @@ module geometry_tb;
         return value >>> shift;
     endfunction
 
-    // round to nearest, ties toward plus infinity
+    // round to nearest, a tie to the even neighbour
     function automatic longint round_shift(longint value, int shift);
-        return (value + (64'sd1 <<< (shift - 1))) >>> shift;
+        longint quotient = value >>> shift;
+        longint remainder = value - (quotient <<< shift);
+        longint half = 64'sd1 <<< (shift - 1);
+        if (remainder > half || (remainder == half && quotient[0])) quotient++;
+        return quotient;
     endfunction
 
     function automatic longint saturate(longint value, int bits);
@@ -88,9 +92,10 @@ module geometry_tb;
         longint count = longint'(slot_count[slot]);
         longint offset;
         longint sample;
+        longint fraction;
         longint alpha;
         longint interpolated [12];
-        longint head [3];
+        longint turned [3];
         longint position [3];
         result.bank = bank;
         result.cell_index = '0;
@@ -111,19 +116,21 @@ module geometry_tb;
         end
 
         sample = offset >>> spacing;
-        alpha = (((offset & ((64'sd1 <<< spacing) - 1)) <<< 17) + (64'sd1 <<< spacing)) >>> (spacing + 1);
+        fraction = offset & ((64'sd1 <<< spacing) - 1);
+        if (spacing <= 16) alpha = fraction <<< (16 - spacing);
+        else               alpha = round_shift(fraction, int'(spacing) - 16);
         for (int e = 0; e < 12; e++) begin
             longint low = entry_of(pose_memory[{slot, 3'(sample)}], e);
             longint high = entry_of(pose_memory[{slot, 3'(sample + 1)}], e);
             longint delta = saturate(high - low, 18);
             interpolated[e] = low + round_shift(alpha * delta, 16);
         end
-        head[0] = round_shift(longint'(depth) * longint'(signed'(tangent_x)), 13);
-        head[1] = round_shift(longint'(depth) * longint'(signed'(tangent_y)), 13);
-        head[2] = longint'(depth);
+        // direction turned and rounded once, then scaled by the depth exactly
         for (int k = 0; k < 3; k++) begin
-            position[k] = interpolated[9 + k] <<< 16;
-            for (int j = 0; j < 3; j++) position[k] += interpolated[3*k + j] * head[j];
+            turned[k] = saturate(round_shift(interpolated[3*k] * longint'(signed'(tangent_x)) +
+                                             interpolated[3*k + 1] * longint'(signed'(tangent_y)) +
+                                             (interpolated[3*k + 2] <<< 13), 13), 18);
+            position[k] = (interpolated[9 + k] <<< 16) + longint'(depth) * turned[k];
         end
 
         if (floor_shift(position[0], 21) < 0 || floor_shift(position[0], 21) > 127 ||
@@ -170,10 +177,11 @@ module geometry_tb;
     int      outcomes [4] = '{0, 0, 0, 0};
 
     int vector_mismatches = 0;
+    int given_results = 0;
 
     task automatic send(logic [29:0] time_value, logic [16:0] depth, logic [13:0] tangent_x,
                         logic [13:0] tangent_y, logic bank, logic [1:0] slot, int vector_outcome = -1,
-                        logic [13:0] vector_cell = '0, logic [15:0] vector_elevation = '0);
+                        logic [13:0] vector_cell = '0, logic [15:0] vector_elevation = '0, int vector_lane = -1);
         return_valid = 1'b1;
         return_time = time_value;
         return_depth = depth;
@@ -181,16 +189,18 @@ module geometry_tb;
         return_tangent_y = tangent_y;
         return_bank = bank;
         return_slot = slot;
-        return_lane = 3'($urandom_range(0, 5));
+        return_lane = (vector_lane >= 0) ? 3'(vector_lane) : 3'($urandom_range(0, 5));
         while (!return_ready) @(negedge clk);
         expected.push_back(reference(time_value, depth, tangent_x, tangent_y, bank, slot));
         expected[$].lane = return_lane;
         if (vector_outcome >= 0) begin
+            given_results++;
             if (expected[$].outcome != vector_outcome ||
                 (vector_outcome == WRITE && (expected[$].cell_index != vector_cell ||
                                              expected[$].elevation != vector_elevation))) begin
-                $display("error: testbench reference and vector file differ at time %0d depth %0d tangents %0d %0d",
-                         time_value, depth, signed'(tangent_x), signed'(tangent_y));
+                $display("error: testbench reference and given result differ at time %0d depth %0d tangents %0d %0d, %0d %0d %0d against %0d %0d %0d",
+                         time_value, depth, signed'(tangent_x), signed'(tangent_y), expected[$].outcome,
+                         expected[$].cell_index, expected[$].elevation, vector_outcome, vector_cell, vector_elevation);
                 vector_mismatches++;
             end
             expected[$].outcome = vector_outcome;
@@ -216,6 +226,10 @@ module geometry_tb;
     always @(negedge clk) begin
         int drops;
         drops = int'(count_no_return) + int'(count_outside_table) + int'(count_outside_grid);
+        if (!reset && !write_valid && count_accepted != 6'd0) begin
+            $display("error: lane pulses %b without a grid write", count_accepted);
+            errors++;
+        end
         if (!reset && (write_valid || drops != 0)) begin
             result_t want;
             int      outcome;
@@ -331,7 +345,7 @@ module geometry_tb;
                     errors++;
                 end
                 send(30'(values[0]), 17'(values[1]), 14'(values[2]), 14'(values[3]), 1'(values[4]), 2'(values[5]),
-                     int'(values[7]), 14'(values[8]), 16'(values[9]));
+                     int'(values[7]), 14'(values[8]), 16'(values[9]), int'(values[6]));
                 vector_returns++;
             end else if (word == "sync") begin
                 repeat (30) @(negedge clk);
@@ -352,12 +366,12 @@ module geometry_tb;
         repeat (3) @(negedge clk);
 
         // table edges: first tick, last tick, one past, before t0
-        send(30'h3FFF_F000, 17'd100, 14'd0, 14'd0, 1'b0, 2'd0);
-        send(30'h3FFF_F000 + 30'd114687, 17'd100, 14'd0, 14'd0, 1'b1, 2'd0);
-        send(30'h3FFF_F000 + 30'd114688, 17'd100, 14'd0, 14'd0, 1'b0, 2'd0);
-        send(30'h3FFF_EFFF, 17'd100, 14'd0, 14'd0, 1'b0, 2'd0);
+        send(30'h3FFF_F000, 17'd100, 14'd0, 14'd0, 1'b0, 2'd0, OUTSIDE_GRID);
+        send(30'h3FFF_F000 + 30'd114687, 17'd100, 14'd0, 14'd0, 1'b1, 2'd0, OUTSIDE_GRID);
+        send(30'h3FFF_F000 + 30'd114688, 17'd100, 14'd0, 14'd0, 1'b0, 2'd0, OUTSIDE_TABLE);
+        send(30'h3FFF_EFFF, 17'd100, 14'd0, 14'd0, 1'b0, 2'd0, OUTSIDE_TABLE);
 
-        // saturated differences and the widest head points, then a table with a bad count and one with a bad spacing
+        // saturated differences and the widest directions, then a table with a bad count and one with a bad spacing
         send(30'h3FFF_F000 + 30'd16383, 17'h1FFFF, 14'h2000, 14'h1FFF, 1'b0, 2'd0);
         send(30'h3FFF_F000 + 30'd8192, 17'h1FFFF, 14'h1FFF, 14'h2000, 1'b1, 2'd0);
         for (int n = 0; n < 16; n++) begin
@@ -376,15 +390,16 @@ module geometry_tb;
         repeat (20) @(negedge clk);
         slot_spacing_log2[2] = 5'd14;
 
-        // grid edges: cell 127 and one past, row 0 and one before, elevation 65535 and one past
-        send(30'd1000, 17'd31, 14'd8191, 14'd0, 1'b0, 2'd1);
-        send(30'd1000, 17'd32, 14'd8191, 14'd0, 1'b0, 2'd1);
-        send(30'd1000, 17'd35, 14'd0, -14'sd117, 1'b0, 2'd1);
-        send(30'd1000, 17'd35, 14'd0, -14'sd118, 1'b0, 2'd1);
-        send(30'd1000, 17'd35, 14'd0, 14'd0, 1'b1, 2'd1);
-        send(30'd1000, 17'd36, 14'd0, 14'd0, 1'b1, 2'd1);
-        send(30'd999, 17'd36, 14'd0, 14'd0, 1'b1, 2'd1);
-        send(30'd1000, 17'd0, 14'd0, 14'd0, 1'b1, 2'd1);
+        // grid edges: column 127 and one past (u[x] = 65528), row 0 and one before (u[y] = -8),
+        // elevation 65535 and one past
+        send(30'd1000, 17'd32, 14'd8191, 14'd0, 1'b0, 2'd1, WRITE, 14'd127, 16'd65532);
+        send(30'd1000, 17'd33, 14'd8191, 14'd0, 1'b0, 2'd1, OUTSIDE_GRID);
+        send(30'd1000, 17'd34, 14'd0, 14'd0, 1'b0, 2'd1, WRITE, 14'd127, 16'd65534);
+        send(30'd1000, 17'd34, 14'd0, -14'sd1, 1'b0, 2'd1, OUTSIDE_GRID);
+        send(30'd1000, 17'd35, 14'd0, 14'd0, 1'b1, 2'd1, WRITE, 14'd127, 16'd65535);
+        send(30'd1000, 17'd36, 14'd0, 14'd0, 1'b1, 2'd1, OUTSIDE_GRID);
+        send(30'd999, 17'd36, 14'd0, 14'd0, 1'b1, 2'd1, OUTSIDE_TABLE);
+        send(30'd1000, 17'd0, 14'd0, 14'd0, 1'b1, 2'd1, NO_RETURN);
 
         repeat (20) @(negedge clk);
         if (busy != 2'b00) begin
@@ -424,8 +439,8 @@ module geometry_tb;
             run_vectors(vectors);
             repeat (30) @(negedge clk);
         end
-        $display("geometry: %0d returns from the vector file, %0d differ from the testbench reference",
-                 vector_returns, vector_mismatches);
+        $display("geometry: %0d returns from the vector file and %0d worked by hand, %0d differ from the testbench reference",
+                 vector_returns, given_results - vector_returns, vector_mismatches);
         if (vector_returns < 1000 || vector_mismatches != 0) errors++;
 
         if (expected.size() != 0) begin

@@ -35,7 +35,13 @@ def twos(value, bits):
 
 
 def rnd(value, bits):
-    return (value + (1 << (bits - 1))) >> bits
+    """value / 2^bits to the nearest integer, a tie to the even one."""
+    quotient = value >> bits
+    remainder = value - (quotient << bits)
+    half = 1 << (bits - 1)
+    if remainder > half or (remainder == half and quotient & 1):
+        quotient += 1
+    return quotient
 
 
 def saturate(value, bits):
@@ -79,6 +85,13 @@ class Table:
         return word
 
 
+def direction(rotation, tangent_x, tangent_y):
+    """Head direction (a, b, 1) turned into the grid frame: the sums before rounding and u."""
+    sums = [rotation[3 * k] * tangent_x + rotation[3 * k + 1] * tangent_y + (rotation[3 * k + 2] << 13)
+            for k in range(3)]
+    return sums, [saturate(rnd(value, 13), 18) for value in sums]
+
+
 def transform(table, engine_time, depth, tangent_x, tangent_y, detail=None):
     """Return transform of one return: (outcome, cell, elevation)."""
     if depth == 0:
@@ -91,19 +104,21 @@ def transform(table, engine_time, depth, tangent_x, tangent_y, detail=None):
         return OUTSIDE_TABLE, 0, 0
 
     i = offset >> shift
-    alpha = (((offset & ((1 << shift) - 1)) << 17) + (1 << shift)) >> (shift + 1)
+    fraction = offset & ((1 << shift) - 1)
+    alpha = fraction << (16 - shift) if shift <= 16 else rnd(fraction, shift - 16)
     rotation = [table.rotation[i][e] + rnd(alpha * saturate(table.rotation[i + 1][e] - table.rotation[i][e], 18), 16)
                 for e in range(9)]
     position = [table.position[i][k] + rnd(alpha * saturate(table.position[i + 1][k] - table.position[i][k], 18), 16)
                 for k in range(3)]
 
-    head = (rnd(depth * tangent_x, 13), rnd(depth * tangent_y, 13), depth)
-    total = [(position[k] << 16) + sum(rotation[3 * k + j] * head[j] for j in range(3)) for k in range(3)]
+    sums, turned = direction(rotation, tangent_x, tangent_y)
+    total = [(position[k] << 16) + depth * turned[k] for k in range(3)]
     cell_x = total[0] >> 21
     cell_y = total[1] >> 21
     elevation = rnd(total[2], 16)
     if detail is not None:
-        detail.update(alpha=alpha, index=i, rotation=rotation, position=position, head=head, total=total)
+        detail.update(alpha=alpha, fraction=fraction, index=i, rotation=rotation, position=position, sums=sums,
+                      direction=turned, total=total)
     if not (0 <= cell_x < GRID and 0 <= cell_y < GRID and 0 <= elevation <= 0xFFFF):
         return OUTSIDE_GRID, 0, 0
     return WRITE, cell_y * GRID + cell_x, elevation
@@ -224,157 +239,273 @@ def moving(first, second, rotation_first, rotation_second, spacing, t0=0):
                  rotation=[rotation_first, rotation_second] + [rotation_second] * 6)
 
 
+def placed(rotation, depth, tangent_x, tangent_y, target=(2000, 2000, 20000)):
+    """A still table that puts the given return at the target position."""
+    _, turned = direction(rotation, tangent_x, tangent_y)
+    return still([target[k] - ((depth * turned[k]) >> 16) for k in range(3)], rotation)
+
+
+def diagonal_rotation():
+    """Proper rotation whose x row is (1, 1, 1) / sqrt(3), so a tangent pair at +45 degrees maximises u[x]."""
+    first = np.array([1.0, 1.0, 1.0]) / math.sqrt(3.0)
+    second = np.array([1.0, -1.0, 0.0]) / math.sqrt(2.0)
+    return [int(v) for v in quantize_rotation(np.stack([first, second, np.cross(first, second)])).reshape(9)]
+
+
 def directed_groups():
-    """Directed groups: (name, three tables, returns as (engine, depth, a, b, slot), corner check)."""
+    """Directed groups: (name, three tables, returns as (engine, depth, a, b, slot, corner)).
+
+    Every corner is called with the transform's intermediate values and its
+    result, and must hold.
+    """
     groups = []
 
-    # cell edges: s = 64 * 2^21 exactly and one unit below, in x then in y
-    edge_x = still([2047, 2040, 100000], [0, 0, 1, 0, 0, 1, 0, 0, -65536])
-    edge_y = still([2040, 2047, 100000], [0, 0, 1, 0, 0, 1, 0, 0, -65536])
+    def tie(value, bits):
+        return value % (1 << bits) == 1 << (bits - 1)
+
+    # cell edges, both tangents zero so that u[k] = R[k][2]
+    probe = [0, 0, 1, 0, 0, 1, 0, 0, -65536]
+    exact = [1, 1, -65536]
+    edge_x = still([2047, 2040, 100000], probe)
+    edge_y = still([2040, 2047, 100000], probe)
+    low = still([-1, -1, 100000], probe)
+    groups.append(("cell edges", [edge_x, edge_y, low], [
+        (0, 65536, 0, 0, 0, lambda d, r: d["direction"] == exact and d["total"][0] == 64 << 21),
+        (0, 65535, 0, 0, 0, lambda d, r: d["direction"] == exact and d["total"][0] == (64 << 21) - 1),
+        (0, 65536, 0, 0, 1, lambda d, r: d["direction"] == exact and d["total"][1] == 64 << 21),
+        (0, 65535, 0, 0, 1, lambda d, r: d["direction"] == exact and d["total"][1] == (64 << 21) - 1),
+        (0, 65535, 0, 0, 2, lambda d, r: d["total"][:2] == [-1, -1] and r[0] == OUTSIDE_GRID),
+        (0, 65536, 0, 0, 2, lambda d, r: d["total"][:2] == [0, 0] and r[:2] == (WRITE, 0)),
+    ]))
+
     # grid sides: cell -1 and 0, 127 and 128, in each axis
-    low = still([-1, -1, 100000], [0, 0, 1, 0, 0, 1, 0, 0, -65536])
-    high = still([4095, 4095, 100000], [0, 0, 1, 0, 0, 1, 0, 0, -65536])
+    high = still([4095, 4095, 100000], probe)
     low_y = still([1000, -1, 100000], [0, 0, 0, 0, 0, 1, 0, 0, -65536])
     high_x = still([4095, 1000, 100000], [0, 0, 1, 0, 0, 0, 0, 0, -65536])
-    groups.append(("cell edges", [edge_x, edge_y, low], [
-        (0, 65536, 0, 0, 0, lambda d: d["total"][0] == 64 << 21),
-        (0, 65535, 0, 0, 0, lambda d: d["total"][0] == (64 << 21) - 1),
-        (0, 65536, 0, 0, 1, lambda d: d["total"][1] == 64 << 21),
-        (0, 65535, 0, 0, 1, lambda d: d["total"][1] == (64 << 21) - 1),
-        (0, 65535, 0, 0, 2, lambda d: d["total"][0] == -1 and d["total"][1] == -1),
-        (0, 65536, 0, 0, 2, lambda d: d["total"][0] == 0 and d["total"][1] == 0),
-    ]))
     groups.append(("grid sides", [high, low_y, high_x], [
-        (0, 65535, 0, 0, 0, lambda d: d["total"][0] == (128 << 21) - 1),
-        (0, 65536, 0, 0, 0, lambda d: d["total"][0] == 128 << 21),
-        (0, 65535, 0, 0, 1, lambda d: d["total"][1] == -1),
-        (0, 65536, 0, 0, 1, lambda d: d["total"][1] == 0),
-        (0, 65535, 0, 0, 2, lambda d: d["total"][0] == (128 << 21) - 1),
-        (0, 65536, 0, 0, 2, lambda d: d["total"][0] == 128 << 21),
+        (0, 65535, 0, 0, 0, lambda d, r: d["total"][:2] == [(128 << 21) - 1] * 2 and r[1] == 127 * 128 + 127),
+        (0, 65536, 0, 0, 0, lambda d, r: d["total"][0] == 128 << 21 and r[0] == OUTSIDE_GRID),
+        (0, 65535, 0, 0, 1, lambda d, r: d["total"][1] == -1 and r[0] == OUTSIDE_GRID),
+        (0, 65536, 0, 0, 1, lambda d, r: d["total"][1] == 0 and r[1] == 31),
+        (0, 65535, 0, 0, 2, lambda d, r: d["total"][0] == (128 << 21) - 1 and r[1] == 31 * 128 + 127),
+        (0, 65536, 0, 0, 2, lambda d, r: d["total"][0] == 128 << 21 and r[0] == OUTSIDE_GRID),
     ]))
 
-    # rnd_13 ties: D a = 1.5 and -1.5 steps of 2^13, and the values beside them
-    tangent = still([1000, 1000, 30000], [65536, 0, 0, 0, 65536, 0, 65536, 65536, -65536])
-    groups.append(("rnd_13 ties", [tangent, tangent, tangent], [
-        (0, 4096, 3, 0, 0, lambda d: d["head"][0] == 2),
-        (0, 4096, -3, 0, 0, lambda d: d["head"][0] == -1),
-        (0, 4096, 1, 0, 1, lambda d: d["head"][0] == 1),
-        (0, 4096, -1, 0, 1, lambda d: d["head"][0] == 0),
-        (0, 4096, 0, 3, 2, lambda d: d["head"][1] == 2),
-        (0, 4096, 0, -3, 2, lambda d: d["head"][1] == -1),
-        (0, 4095, 0, -3, 2, lambda d: d["head"][1] == -1),
-        (0, 4097, 0, -3, 2, lambda d: d["head"][1] == -2),
+    low_x = still([-1, 1000, 100000], [0, 0, 1, 0, 0, 0, 0, 0, -65536])
+    high_y = still([1000, 4095, 100000], [0, 0, 0, 0, 0, 1, 0, 0, -65536])
+    corner = still([4095, -1, 100000], probe)
+    groups.append(("grid sides, one axis", [low_x, high_y, corner], [
+        (0, 65535, 0, 0, 0, lambda d, r: d["total"][0] == -1 and r[0] == OUTSIDE_GRID),
+        (0, 65536, 0, 0, 0, lambda d, r: d["total"][0] == 0 and r[1] == 31 * 128),
+        (0, 65535, 0, 0, 1, lambda d, r: d["total"][1] == (128 << 21) - 1 and r[1] == 127 * 128 + 31),
+        (0, 65536, 0, 0, 1, lambda d, r: d["total"][1] == 128 << 21 and r[0] == OUTSIDE_GRID),
+        (0, 65536, 0, 0, 2, lambda d, r: d["total"][:2] == [(128 << 21), 0] and r[0] == OUTSIDE_GRID),
+        (0, 65535, 0, 0, 2, lambda d, r: d["total"][:2] == [(128 << 21) - 1, -1] and r[0] == OUTSIDE_GRID),
     ]))
 
-    # rnd_16 ties in the interpolation: alpha one half, position steps of +-1 and +-3
+    # the direction is rounded, never the head point: D a = 31.75 units stays in cell 0
+    level = still([0, 1000, 30000], IDENTITY)
+    turned = still([0, 1000, 30000], [0, -65536, 0, 65536, 0, 0, 0, 0, 65536])
+    groups.append(("rounded once", [level, turned, level], [
+        (0, 2048, 127, 0, 0, lambda d, r: d["direction"][0] == 1016 and d["total"][0] == 2080768 and r[1] == 31 * 128),
+        (0, 2048, 128, 0, 0, lambda d, r: d["total"][0] == 1 << 21 and r[1] == 31 * 128 + 1),
+        (0, 2048, -1, 0, 0, lambda d, r: d["total"][0] == -16384 and r[0] == OUTSIDE_GRID),
+        (0, 2048, 0, -127, 1, lambda d, r: d["direction"][:2] == [1016, 0] and r[1] == 31 * 128),
+        (0, 2064, 127, 0, 2, lambda d, r: d["total"][0] == (1 << 21) - 128 and r[1] == 31 * 128),
+    ]))
+
+    # rnd_13 ties at +-0.5, +-1.5 and +-2.5, seen in the elevation, which is 30000 + u[z]
+    tie_z = still([1000, 1000, 30000], [0, 0, 1, 0, 0, 1, 4096, 4096, 0])
+    beside_z = still([1000, 1000, 30000], [0, 0, 1, 0, 0, 1, 4097, 4095, 0])
+    returns = []
+    for a, b, even in ((1, 0, 0), (-1, 0, 0), (3, 0, 2), (-3, 0, -2), (5, 0, 2), (-5, 0, -2), (0, 1, 0),
+                       (0, -1, 0), (0, 3, 2), (0, -3, -2), (0, 5, 2), (0, -5, -2), (2, 1, 2), (-4, 1, -2)):
+        returns.append((0, 65536, a, b, 0, lambda d, r, even=even: tie(d["sums"][2], 13) and
+                        d["direction"][2] == even and r == (WRITE, 31 * 128 + 31, 30000 + even)))
+    for a, b, nearest in ((1, 0, 1), (0, 1, 0), (-1, 0, -1), (0, -1, 0)):
+        returns.append((0, 65536, a, b, 1, lambda d, r, nearest=nearest: not tie(d["sums"][2], 13) and
+                        d["direction"][2] == nearest and r[2] == 30000 + nearest))
+    groups.append(("rnd_13 ties, elevation", [tie_z, beside_z, tie_z], returns))
+
+    # rnd_13 ties seen in the cell, the position sitting beside a cell edge
+    tie_x = still([2047, 2049, 100000], [4096, 0, 0, 0, 4096, 0, 0, 0, -65536])
+    tie_y = still([2045, 2045, 100000], [4096, 0, 0, 0, 4096, 0, 0, 0, -65536])
+    groups.append(("rnd_13 ties, cells", [tie_x, tie_y, tie_x], [
+        (0, 65536, 1, 0, 0, lambda d, r: tie(d["sums"][0], 13) and d["direction"][:2] == [0, 0]
+         and r[1] == 64 * 128 + 63),
+        (0, 65536, -3, 0, 0, lambda d, r: tie(d["sums"][0], 13) and d["direction"][0] == -2 and r[1] == 64 * 128 + 63),
+        (0, 65536, 0, -3, 0, lambda d, r: tie(d["sums"][1], 13) and d["direction"][1] == -2 and r[1] == 63 * 128 + 63),
+        (0, 65536, 0, -1, 0, lambda d, r: tie(d["sums"][1], 13) and d["direction"][1] == 0 and r[1] == 64 * 128 + 63),
+        (0, 65536, 5, 5, 1, lambda d, r: tie(d["sums"][0], 13) and d["direction"][:2] == [2, 2]
+         and r[1] == 63 * 128 + 63),
+        (0, 65536, 3, -5, 1, lambda d, r: d["direction"][:2] == [2, -2] and r[1] == 63 * 128 + 63),
+        (0, 65536, -5, 3, 1, lambda d, r: d["direction"][:2] == [-2, 2] and r[1] == 63 * 128 + 63),
+    ]))
+
+    # rnd_16 ties in the interpolation: alpha one half, position steps of +-1, +-3 and +-5
     def step_z(delta):
         return moving([1000, 1000, 30000], [1000, 1000, 30000 + delta], NADIR, NADIR, 16)
-    groups.append(("rnd_16 ties, interpolation", [step_z(1), step_z(-1), step_z(3)], [
-        (32768, 1000, 0, 0, 0, lambda d: d["alpha"] == 32768 and d["position"][2] == 30001),
-        (32768, 1000, 0, 0, 1, lambda d: d["alpha"] == 32768 and d["position"][2] == 30000),
-        (32768, 1000, 0, 0, 2, lambda d: d["position"][2] == 30002),
-    ]))
-    rotation_step = moving([1000, 1000, 100000], [1000, 1000, 100000], NADIR,
-                           [65536, 0, 0, 0, -65536, 0, 0, 0, -65539], 16)
-    rotation_up = moving([1000, 1000, 100000], [1000, 1000, 100000], NADIR,
-                         [65536, 0, 0, 0, -65536, 0, 0, 0, -65535], 16)
-    groups.append(("rnd_16 ties, rotation", [step_z(-3), rotation_step, rotation_up], [
-        (32768, 1000, 0, 0, 0, lambda d: d["position"][2] == 29999),
-        (32768, 65536, 0, 0, 1, lambda d: d["rotation"][8] == -65537),
-        (32767, 65536, 0, 0, 1, lambda d: d["rotation"][8] == -65537),
-        (32768, 65536, 0, 0, 2, lambda d: d["rotation"][8] == -65535),
-        (32767, 65536, 0, 0, 2, lambda d: d["rotation"][8] == -65536),
+
+    for deltas in ((1, -1, 3), (-3, 5, -5)):
+        returns = []
+        for slot, delta in enumerate(deltas):
+            even = 30000 + {1: 0, -1: 0, 3: 2, -3: -2, 5: 2, -5: -2}[delta]
+            returns.append((32768, 1000, 0, 0, slot, lambda d, r, delta=delta, even=even: d["alpha"] == 32768
+                            and tie(32768 * delta, 16) and d["position"][2] == even and r[2] == even - 1000))
+            nearest = 30000 + int(math.floor(32767 * delta / 65536 + 0.5))
+            returns.append((32767, 1000, 0, 0, slot, lambda d, r, nearest=nearest: d["alpha"] == 32767
+                            and d["position"][2] == nearest))
+        groups.append((f"rnd_16 ties, position steps {deltas}", [step_z(delta) for delta in deltas], returns))
+
+    # rnd_16 ties in the rotation entries, seen in the elevation through u[z] = R[z][2]
+    def step_rotation(delta):
+        return moving([1000, 1000, 100000], [1000, 1000, 100000], NADIR, NADIR[:8] + [-65536 + delta], 16)
+
+    for deltas in ((1, -1, 3), (-3, 5, -5)):
+        returns = []
+        for slot, delta in enumerate(deltas):
+            even = -65536 + {1: 0, -1: 0, 3: 2, -3: -2, 5: 2, -5: -2}[delta]
+            returns.append((32768, 65536, 0, 0, slot, lambda d, r, even=even: d["alpha"] == 32768
+                            and d["rotation"][8] == even and d["direction"][2] == even and r[2] == 100000 + even))
+        groups.append((f"rnd_16 ties, rotation steps {deltas}", [step_rotation(delta) for delta in deltas], returns))
+
+    # rnd_16 ties in the elevation, positive and negative offsets
+    rising = still([1000, 1000, 40000], [0, 0, 1, 0, 0, 1, 0, 0, 1])
+    rising_5 = still([1000, 1000, 40000], [0, 0, 1, 0, 0, 1, 0, 0, 5])
+    falling = still([1000, 1000, 40001], [0, 0, 1, 0, 0, 1, 0, 0, -1])
+    groups.append(("elevation ties", [rising, rising_5, falling], [
+        (0, 32768, 0, 0, 0, lambda d, r: tie(d["total"][2], 16) and r == (WRITE, 31 * 128 + 31, 40000)),
+        (0, 98304, 0, 0, 0, lambda d, r: tie(d["total"][2], 16) and r[2] == 40002),
+        (0, 32769, 0, 0, 0, lambda d, r: not tie(d["total"][2], 16) and r[2] == 40001),
+        (0, 32768, 0, 0, 1, lambda d, r: tie(d["total"][2], 16) and r[2] == 40002),
+        (0, 32768, 0, 0, 2, lambda d, r: tie(d["total"][2], 16) and r[2] == 40000),
+        (0, 98304, 0, 0, 2, lambda d, r: tie(d["total"][2], 16) and r[2] == 40000),
+        (0, 32767, 0, 0, 2, lambda d, r: not tie(d["total"][2], 16) and r[2] == 40001),
     ]))
 
-    # rnd_16 ties in the elevation, and the elevation limits
-    # s[z] = Tz 2^16 + h0 - 2^16 D with the z row (1, 0, -65536)
-    limit = still([1000, 1000, 0], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
-    tie = still([1000, 1000, 40000], [0, 0, 0, 0, 0, 0, 0, 0, -65535])
-    limit_low = still([1000, 1000, 32768], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
-    limit_next = still([1000, 1000, 32769], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
-    groups.append(("elevation ties, below zero", [tie, limit_low, limit_next], [
-        (0, 32768, 0, 0, 0, lambda d: d["total"][2] == (7232 << 16) + 32768),
-        (0, 32768, -8192, 0, 1, lambda d: d["total"][2] == -32768),
-        (0, 32769, -8192, 0, 2, lambda d: d["total"][2] == -32769),
-        (0, 32768, -8191, 0, 1, lambda d: d["total"][2] == -32764),
-    ]))
-    top_a = still([1000, 1000, 32771 + 65535], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
-    top_b = still([1000, 1000, 32772 + 65535], [0, 0, 0, 0, 0, 0, 1, 0, -65536])
-    groups.append(("elevation above 65535", [top_a, top_b, limit], [
-        (0, 32771, 8191, 0, 0, lambda d: d["total"][2] == (65535 << 16) + 32767),
-        (0, 32772, 8191, 0, 1, lambda d: d["total"][2] == (65535 << 16) + 32768),
-        (0, 1, 0, 0, 2, lambda d: d["total"][2] == -65536),
+    # elevations just below 0 and just above 65535
+    zero = still([1000, 1000, 0], [0, 0, 1, 0, 0, 1, 0, 0, -1])
+    top = still([1000, 1000, 65535], [0, 0, 1, 0, 0, 1, 0, 0, 1])
+    below_top = still([1000, 1000, 65534], [0, 0, 1, 0, 0, 1, 0, 0, 1])
+    groups.append(("elevation limits", [zero, top, below_top], [
+        (0, 32768, 0, 0, 0, lambda d, r: d["total"][2] == -32768 and r == (WRITE, 31 * 128 + 31, 0)),
+        (0, 32769, 0, 0, 0, lambda d, r: d["total"][2] == -32769 and r[0] == OUTSIDE_GRID),
+        (0, 98304, 0, 0, 0, lambda d, r: d["total"][2] == -98304 and r[0] == OUTSIDE_GRID),
+        (0, 1, 0, 0, 0, lambda d, r: d["total"][2] == -1 and r[:2] == (WRITE, 31 * 128 + 31) and r[2] == 0),
+        (0, 32767, 0, 0, 1, lambda d, r: d["total"][2] == (65535 << 16) + 32767 and r[2] == 65535),
+        (0, 32768, 0, 0, 1, lambda d, r: d["total"][2] == (65535 << 16) + 32768 and r[0] == OUTSIDE_GRID),
+        (0, 32768, 0, 0, 2, lambda d, r: d["total"][2] == (65534 << 16) + 32768 and r[2] == 65534),
+        (0, 98304, 0, 0, 2, lambda d, r: d["total"][2] == (65535 << 16) + 32768 and r[0] == OUTSIDE_GRID),
     ]))
 
-    # alpha: zero at each sample, 65,536 from a rounded-up fraction, and the four spacings
+    # alpha: zero at every sample, its largest value, and the ties of rnd_(S-16) above spacing 16;
+    # the elevation is the interpolated z position, which moves by about one unit per step of alpha
     def ramp(spacing):
         return Table(t0=5000, spacing_log2=spacing, count=8,
-                     position=[[1000 + 3 * i, 1000, 90000 + 20000 * (i % 2)] for i in range(8)],
-                     rotation=[[0, 0, 0, 0, 0, 0, 40000 * (i % 2) - 20000, 0, -65536] for i in range(8)])
-    for spacings in ((14, 16, 17), (24, 20, 17)):
-        tables = [ramp(s) for s in spacings]
+                     position=[[1000, 1000, 65535 * (i % 2)] for i in range(8)],
+                     rotation=[[0, 0, 1, 0, 0, 1, 0, 0, 0]] * 8)
+
+    for spacings in ((14, 16, 17), (18, 20, 24)):
         returns = []
         for slot, spacing in enumerate(spacings):
             for sample in range(7):
-                returns.append((5000 + (sample << spacing), 65536, 8191, 0, slot,
-                                lambda d, sample=sample: d["alpha"] == 0 and d["index"] == sample))
-            returns.append((5000 + (1 << spacing) - 1, 65536, 8191, 0, slot,
-                            lambda d, spacing=spacing: d["alpha"] == (65536 if spacing > 16 else
-                                                                      ((1 << spacing) - 1) << (16 - spacing))))
-            fractions = {14: (1, 5, 8191, 16383), 16: (1, 32767, 32768, 65535),
-                         17: (1, 3, 65535, 65536, 131069), 20: (7, 8, 9, 24, 1048567),
-                         24: (127, 128, 129, 383, 384, 8388608, 16777087, 16777088)}[spacing]
-            for fraction in fractions:
-                returns.append((5000 + (3 << spacing) + fraction, 65536, 8191, 0, slot, None))
-            returns.append((5000 + (7 << spacing), 65536, 8191, 0, slot, None))
-            returns.append((4999, 65536, 8191, 0, slot, None))
-        groups.append((f"alpha, spacings {spacings}", tables, returns))
+                returns.append((5000 + (sample << spacing), 100, 0, 0, slot,
+                                lambda d, r, sample=sample: d["alpha"] == 0 and d["index"] == sample
+                                and r[2] == 65535 * (sample % 2)))
+            cases = []
+            if spacing <= 16:
+                step = 1 << (16 - spacing)
+                cases += [(1, step), ((1 << spacing) - 1, 65536 - step), (1 << (spacing - 1), 32768)]
+            else:
+                half = 1 << (spacing - 17)
+                cases += [(half, 0), (3 * half, 2), (5 * half, 2), ((1 << spacing) - half, 65536),
+                          ((1 << spacing) - 1, 65536), ((1 << spacing) - half - 1, 65535)]
+                if spacing > 17:
+                    cases += [(half - 1, 0), (half + 1, 1)]
+            for fraction, alpha in cases:
+                returns.append((5000 + (3 << spacing) + fraction, 100, 0, 0, slot,
+                                lambda d, r, fraction=fraction, alpha=alpha: d["fraction"] == fraction
+                                and d["alpha"] == alpha and d["index"] == 3))
+            returns.append((5000 + (7 << spacing), 100, 0, 0, slot, lambda d, r: r[0] == OUTSIDE_TABLE))
+            returns.append((4999, 100, 0, 0, slot, lambda d, r: r[0] == OUTSIDE_TABLE))
+        groups.append((f"alpha, spacings {spacings}", [ramp(s) for s in spacings], returns))
 
-    # extreme tangents with depth 131071, rows that cancel so the point stays on the grid
-    def cancel(sign_x, sign_y, height):
-        return still([2000, 2000, height], [65536, 0, sign_x * 65536, 0, 65536, sign_y * 65536,
-                                            65536, 65536, 0])
-    groups.append(("extreme tangents", [cancel(1, 1, 20000 + 262142), cancel(-1, -1, 20000 - 262110),
-                                        cancel(1, -1, 20016)], [
-        (0, 131071, -8192, -8192, 0, lambda d: d["head"][:2] == (-131071, -131071)),
-        (0, 131071, 8191, 8191, 1, lambda d: d["head"][:2] == (131055, 131055)),
-        (0, 131071, -8192, 8191, 2, lambda d: d["head"][:2] == (-131071, 131055)),
-        (0, 131071, 8191, -8192, 0, None),
-        (0, 131071, 0, 0, 0, None),
-    ]))
-    # 36-bit products of the widest rotation entries, and a 38-bit sum of three
-    widest = still([2000, 2000, 30000 + 131071], [-131072, 0, -131072, 0, -131072, -131072, 0, 0, -65536])
-    big = 131071 * (131055 + 131055 + 131071)
-    wide_sum = still([1500, 1500, -(big >> 16) + 30000], [0, 0, 0, 0, 0, 0, 131071, 131071, 131071])
-    vertical = still([2048, 2048, 20000 + 131071], NADIR)
-    groups.append(("wide products", [widest, wide_sum, vertical], [
-        (0, 131071, -8192, -8192, 0, lambda d: d["total"][0] == 2000 << 16),
-        (0, 131071, 8191, 8191, 1, lambda d: abs(d["total"][2] - (30000 << 16)) < (1 << 16)),
-        (0, 131071, -8192, 8191, 2, None),
-        (0, 131071, 8191, -8192, 2, None),
-        (0, 131071, 0, 0, 2, None),
+    # extreme tangents at depth 131071, each table placing its return at (2000, 2000, 20000)
+    corners = ((-8192, -8192), (8191, 8191), (-8192, 8191), (8191, -8192))
+    nadir_u = {(-8192, -8192): [-65536, 65536, -65536], (8191, 8191): [65528, -65528, -65536],
+               (-8192, 8191): [-65536, -65528, -65536], (8191, -8192): [65528, 65536, -65536]}
+    for first, rotation in ((0, NADIR), (2, NADIR), (0, diagonal_rotation()), (2, diagonal_rotation())):
+        pairs = corners[first:first + 2] + corners[first:first + 1]
+        tables = [placed(rotation, 131071, a, b) for a, b in pairs]
+        returns = []
+        for slot, (a, b) in enumerate(pairs):
+            if rotation is NADIR:
+                check = (lambda d, r, want=nadir_u[(a, b)]: d["direction"] == want
+                         and r == (WRITE, 62 * 128 + 62, 20000))
+            else:
+                check = (lambda d, r: max(abs(v) for v in d["direction"]) < 113513 and r[0] == WRITE
+                         and max(abs(v) for v in d["sums"]) >= 1 << 29)
+            returns.append((0, 131071, a, b, slot, check))
+        returns.append((0, 131071, pairs[1][0], pairs[1][1], 0, lambda d, r: r[0] != WRITE or r[1] != 62 * 128 + 62))
+        groups.append((f"extreme tangents, {'nadir' if rotation is NADIR else 'diagonal'} {pairs[:2]}",
+                       tables, returns))
+    diagonal = placed(diagonal_rotation(), 131071, 8191, 8191)
+    groups.append(("largest direction of a rotation", [diagonal, diagonal, diagonal], [
+        (0, 131071, 8191, 8191, 0, lambda d, r: d["direction"][0] == 113502 and r == (WRITE, 62 * 128 + 62, 20000)),
     ]))
 
-    # no return, with the time inside and outside the table
-    groups.append(("no return", [vertical, edge_x, tangent], [
-        (0, 0, 0, 0, 0, None),
-        (1 << 20, 0, 8191, -8192, 0, None),
-        ((-1) & MASK30, 0, 0, 0, 1, None),
-        ((-1) & MASK30, 1, 0, 0, 1, None),
+    # saturation of u by tables that are not rotations
+    full = [131071] * 9
+    negative = [-131072] * 9
+    just_over = [0, 0, 1, 0, 0, 1, 8192, 0, 131071]
+    groups.append(("saturated direction", [placed(full, 131071, 8191, 8191), placed(negative, 131071, 8191, 8191),
+                                           placed(just_over, 131071, 1, 0)], [
+        (0, 131071, 8191, 8191, 0, lambda d, r: rnd(d["sums"][0], 13) == 393181
+         and d["direction"] == [131071] * 3 and r[0] == WRITE),
+        (0, 131071, 8191, 8191, 1, lambda d, r: d["direction"] == [-131072] * 3 and r[0] == WRITE),
+        (0, 131071, 1, 0, 2, lambda d, r: rnd(d["sums"][2], 13) == 131072 and d["direction"][2] == 131071
+         and r[0] == WRITE),
+        (0, 131071, 8191, 8190, 0, lambda d, r: d["direction"] == [131071] * 3),
+        (0, 131071, 8190, 8191, 1, lambda d, r: d["direction"] == [-131072] * 3),
+    ]))
+    tie_over = [0, 0, 1, 0, 0, 1, 4096, 0, 131071]
+    under = [0, 0, 1, 0, 0, 1, 4095, 0, 131071]
+    below = [0, 0, 1, 0, 0, 1, -8192, 0, -131072]
+    groups.append(("direction at the 18-bit limits", [placed(tie_over, 131071, 1, 0), placed(under, 131071, 1, 0),
+                                                      placed(below, 131071, 1, 0)], [
+        (0, 131071, 1, 0, 0, lambda d, r: tie(d["sums"][2], 13) and rnd(d["sums"][2], 13) == 131072
+         and d["direction"][2] == 131071 and r[0] == WRITE),
+        (0, 131071, 1, 0, 1, lambda d, r: rnd(d["sums"][2], 13) == 131071 and d["direction"][2] == 131071),
+        (0, 131071, 1, 0, 2, lambda d, r: rnd(d["sums"][2], 13) == -131073 and d["direction"][2] == -131072
+         and r[0] == WRITE),
+        (0, 131071, -1, 0, 1, lambda d, r: rnd(d["sums"][2], 13) == 131071 and d["direction"][2] == 131071),
+    ]))
+
+    # no return, with the time inside and outside the table, and the smallest depth
+    vertical = still([2048, 2048, 20000], NADIR)
+    groups.append(("no return", [vertical, edge_x, vertical], [
+        (0, 0, 0, 0, 0, lambda d, r: r[0] == NO_RETURN),
+        (1 << 20, 0, 8191, -8192, 0, lambda d, r: r[0] == NO_RETURN),
+        ((-1) & MASK30, 0, 0, 0, 1, lambda d, r: r[0] == NO_RETURN),
+        ((-1) & MASK30, 1, 0, 0, 1, lambda d, r: r[0] == OUTSIDE_TABLE),
+        (0, 1, 0, 0, 2, lambda d, r: r == (WRITE, 64 * 128 + 64, 19999)),
+        (0, 1, -8192, 8191, 2, lambda d, r: d["total"][:2] == [(2048 << 16) - 65536, (2048 << 16) - 65528]
+         and r == (WRITE, 63 * 128 + 63, 19999)),
     ]))
     return groups
 
 
 # hand-worked results of the specification's formulas
 HAND_WORKED = (
-    ("cell edges", 0, WRITE, 63 * 128 + 64, 34464),
-    ("cell edges", 1, WRITE, 63 * 128 + 63, 34465),
-    ("rnd_13 ties", 0, WRITE, 31 * 128 + 31, 25906),
-    ("rnd_13 ties", 1, WRITE, 31 * 128 + 31, 25903),
-    ("rnd_16 ties, interpolation", 0, WRITE, 31 * 128 + 31, 29001),
-    ("rnd_16 ties, interpolation", 1, WRITE, 31 * 128 + 31, 29000),
-    ("elevation ties, below zero", 1, WRITE, 31 * 128 + 31, 0),
-    ("elevation ties, below zero", 2, OUTSIDE_GRID, 0, 0),
+    ("rounded once", 0, WRITE, 31 * 128 + 0, 32048),
+    ("rnd_13 ties, elevation", 4, WRITE, 31 * 128 + 31, 30002),
+    ("rnd_13 ties, elevation", 3, WRITE, 31 * 128 + 31, 29998),
+    ("rnd_13 ties, cells", 2, WRITE, 63 * 128 + 63, 34464),
+    ("rnd_16 ties, position steps (1, -1, 3)", 0, WRITE, 31 * 128 + 31, 29000),
+    ("elevation ties", 0, WRITE, 31 * 128 + 31, 40000),
+    ("elevation limits", 0, WRITE, 31 * 128 + 31, 0),
+    ("elevation limits", 5, OUTSIDE_GRID, 0, 0),
+    ("saturated direction", 2, WRITE, 62 * 128 + 62, 20000),
 )
 
 
@@ -403,9 +534,9 @@ def geometry_vectors(out, seed, groups, per_group):
     for name, tables, returns in directed_groups():
         for n, (engine, depth, a, b, slot, corner) in enumerate(returns):
             detail = {}
-            transform(tables[slot], engine, depth, a, b, detail)
-            if corner is not None and not corner(detail):
-                problems.append(f"{name}: return {n} misses its corner, {detail}")
+            result = transform(tables[slot], engine, depth, a, b, detail)
+            if not corner(detail, result):
+                problems.append(f"{name}: return {n} misses its corner, result {result}, {detail}")
         results = emit(tables, [(e, d, a, b, n & 1, s) for n, (e, d, a, b, s, _) in enumerate(returns)])
         for hand_name, n, outcome, cell, elevation in HAND_WORKED:
             if hand_name == name and results[n] != (outcome, cell, elevation):
@@ -956,6 +1087,19 @@ class ChainScenario(GateScenario):
             summary.setdefault("written", []).append(int(np.count_nonzero(kept)))
             summary.setdefault("valid cells", []).append(int(np.count_nonzero(valid)))
         summary["outcomes"] = outcomes.tolist()
+
+        # grid writes per lane over every frame that accepted returns, closed or not
+        written = np.zeros(LANES, dtype=np.int64)
+        for number, frame in result.frames.items():
+            table = self.tables.get(number)
+            for i in frame.accepted:
+                if table is None:
+                    raise RuntimeError(f"{self.name}: frame {number} accepted a return without a table")
+                depth, a, b = (int(v) for v in fields[i])
+                if transform(table, int(result.record_engine_time[i]), depth, a, b)[0] == WRITE:
+                    written[lane[i]] += 1
+        summary["written per lane"] = written.tolist()
+        extra.append("expect_lanes " + " ".join(str(int(n)) for n in written))
         return lines[:2] + extra + frames + lines[2:], summary
 
 
@@ -973,7 +1117,8 @@ def chain_vectors(out, seed):
         lines += text
         print(f"chain {scenario.name}: frames {summary['frames']}, returns {summary['returns']}, "
               f"written per frame {summary.get('written')}, valid cells {summary.get('valid cells')}, "
-              f"written, no return, outside the table, outside the grid {summary['outcomes']}")
+              f"written, no return, outside the table, outside the grid {summary['outcomes']}, "
+              f"written per lane {summary['written per lane']}")
     (out / "chain.txt").write_text("\n".join(lines) + "\n")
 
 

@@ -301,8 +301,8 @@ def sequence_set(script, rng):
 
 
 def peak_fit_set(out, rng):
-    """Requests for the peak fit alone, with the flat case that a score map
-    searched for its first smallest value cannot produce."""
+    """Requests for the peak fit alone. The minimum is the first smallest score,
+    so the earlier neighbour is always above it and the later one never below."""
     lines = []
     limit = (1 << 56) - 1
 
@@ -315,10 +315,8 @@ def peak_fit_set(out, rng):
             if column in (0, 192) or line in (first, last):
                 fix["flags"] |= correlator.BORDER
             else:
-                fix["delta_u"], flat = correlator._fit(minus_u, centre, plus_u)
-                fix["flags"] |= correlator.FLAT_U if flat else 0
-                fix["delta_v"], flat = correlator._fit(minus_v, centre, plus_v)
-                fix["flags"] |= correlator.FLAT_V if flat else 0
+                fix["delta_u"] = correlator._fit(minus_u, centre, plus_u)
+                fix["delta_v"] = correlator._fit(minus_v, centre, plus_v)
             fix["fix_x"] = (window[0] + column - 32) * 256 + fix["delta_u"]
             fix["fix_y"] = (window[1] + line - 32) * 256 + fix["delta_v"]
         if incomplete:
@@ -330,12 +328,12 @@ def peak_fit_set(out, rng):
             reason, int(incomplete), valid_cells, tile, window[0], window[1], first, last, column, line,
             centre, minus_u, plus_u, minus_v, plus_v)) + " " + " ".join(f"{w:04x}" for w in words))
 
-    # flat in one axis and in both
-    case(0, 50, 96, 94, 98, 1000, 1000, 1000, 1500, 1200)
-    case(0, 51, 95, 94, 98, 7, 9, 30, 7, 7)
-    case(0, 52, 97, 94, 98, 0, 0, 0, 0, 0)
+    # the smallest denominator, 1, in one axis and in both
+    case(0, 50, 96, 94, 98, 1000, 1001, 1000, 1500, 1200)
+    case(0, 51, 95, 94, 98, 7, 9, 30, 8, 7)
+    case(0, 52, 97, 94, 98, 0, 1, 0, 1, 0)
     # equal neighbours on one side, largest and smallest quotients
-    case(0, 10, 96, 0, 192, 5, 6, 5, 5, 1 << 55)
+    case(0, 10, 96, 0, 192, 5, 6, 5, 6, 1 << 55)
     case(0, 11, 96, 0, 192, 100, limit, 100, 101, limit)
     case(0, 12, 1, 0, 192, limit - 3, limit, limit - 1, limit - 2, limit)
     # borders and refusals
@@ -352,6 +350,8 @@ def peak_fit_set(out, rng):
     for _ in range(300):
         centre = int(rng.integers(0, 1 << 55))
         spread = [int(rng.integers(0, 1 << int(rng.integers(0, 56)))) for _ in range(4)]
+        spread[0] = max(spread[0], 1)
+        spread[2] = max(spread[2], 1)
         values = [min(centre + s, limit) for s in spread]
         case(0, int(rng.integers(1, 192)), int(rng.integers(1, 192)), 0, 192, centre, *values,
              window=(int(rng.integers(0, 769)), int(rng.integers(0, 769))), tile=int(rng.integers(0, 2)),

@@ -410,9 +410,10 @@ MODEL_CASES = ("basic", "faults", "silent")
 def check_model(name, case):
     """Compare the expectation with the model's decode; returns the differences and the dated events.
 
-    The model is compared on framing, markers, counters, head times and raw
-    record words. The depth and tangents of each record event are taken from
-    its raw word by this script's own reading of the record format.
+    The model is compared on framing, markers, counters, head times, raw
+    record words and its decoded depth and tangents. The depth and tangents of
+    each record event are taken from its raw word by this script's own reading
+    of the record format.
     """
     result = lanes.receive(np.array(case.line.codes, dtype=np.int64), 0)
     order = sorted([(int(clock), 0, n) for n, clock in enumerate(result.record_clock)]
@@ -431,6 +432,12 @@ def check_model(name, case):
             word = int(result.record_word[n])
             depth, tangent_x, tangent_y = event_fields(word)
             model = (int(result.record_head_time[n]) << 45) | (depth << 28) | (tangent_x << 14) | tangent_y
+            fields = (int(result.record_depth[n]), int(result.record_tangent_x[n]) & 0x3FFF,
+                      int(result.record_tangent_y[n]) & 0x3FFF)
+            if fields != (depth, tangent_x, tangent_y):
+                problems.append(f"{name}: record {n} has fields {fields} in the model, "
+                                f"{(depth, tangent_x, tangent_y)} by the record format")
+                break
             if n < len(case.words) and word != case.words[n]:
                 problems.append(f"{name}: record {n} decoded as {word:016x}, sent {case.words[n]:016x}")
                 break
@@ -454,6 +461,11 @@ def main():
     arguments = parser.parse_args()
 
     problems = []
+    for depth, tangent_x, tangent_y in EXTREME_RECORDS:
+        ours = record_word(0xC3A5, depth, tangent_x, tangent_y, 5)
+        theirs = int(line.record_word(0xC3A5, depth, tangent_x, tangent_y, 5))
+        if ours != theirs:
+            problems.append(f"record {depth} {tangent_x} {tangent_y} packs as {ours:016x}, the model has {theirs:016x}")
     for name, build in CASES.items():
         case = build(arguments.seed)
         case.finish()

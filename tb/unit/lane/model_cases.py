@@ -23,9 +23,14 @@ PAD_SYMBOLS = 32
 def lane_events(result):
     """(clock, 80-bit event) of every record and marker, in clock order."""
     events = []
-    for clock, head, word in zip(result.record_clock, result.record_head_time, result.record_word):
+    for n, (clock, head, word) in enumerate(zip(result.record_clock, result.record_head_time, result.record_word)):
         word = int(word)
         depth, tangent_x, tangent_y = (word >> 31) & 0x1FFFF, (word >> 17) & 0x3FFF, (word >> 3) & 0x3FFF
+        fields = (int(result.record_depth[n]), int(result.record_tangent_x[n]) & 0x3FFF,
+                  int(result.record_tangent_y[n]) & 0x3FFF)
+        if fields != (depth, tangent_x, tangent_y):
+            raise SystemExit(f"lane {result.lane} record {n}: the model decodes {fields}, "
+                             f"the record format gives {(depth, tangent_x, tangent_y)}")
         events.append((int(clock), (int(head) << 45) | (depth << 28) | (tangent_x << 14) | tangent_y))
     for clock, kind, epoch, predicted in zip(result.marker_clock, result.marker_kind, result.marker_epoch,
                                              result.marker_predicted):
