@@ -4,7 +4,7 @@ module frame_gate (
 
     input  logic             event_valid,
     output logic             event_ready,
-    input  logic [63:0]      event_data,
+    input  logic [79:0]      event_data,
     input  logic             merge_overflow,
 
     input  logic             lane_clock_present,
@@ -32,8 +32,9 @@ module frame_gate (
     output logic             return_valid,
     input  logic             return_ready,
     output logic [29:0]      return_time,
-    output logic [16:0]      return_range,
-    output logic [9:0]       return_beam,
+    output logic [16:0]      return_depth,
+    output logic [13:0]      return_tangent_x,
+    output logic [13:0]      return_tangent_y,
     output logic [2:0]       return_lane,
     output logic             return_bank,
     output logic [1:0]       return_slot,
@@ -126,11 +127,8 @@ module frame_gate (
     // event queue, two deep so that the ready to the merge FIFO comes from a register
     logic        head_valid;
     logic        tail_valid;
-    // bits 1:0 of an event are always zero
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [63:0] head_event;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [63:0] tail_event;
+    logic [79:0] head_event;
+    logic [79:0] tail_event;
     logic        event_pop;
 
     assign event_ready = !tail_valid && !reset;
@@ -167,12 +165,10 @@ module frame_gate (
         end
     end
 
-    wire [1:0]  head_kind = head_event[63:62];
-    wire [2:0]  head_lane = head_event[61:59];
-    wire [29:0] head_time = head_event[58:29];
-    wire [16:0] head_range = head_event[28:12];
-    wire [9:0]  head_beam = head_event[11:2];
-    wire [15:0] head_epoch = head_event[58:43];
+    wire [1:0]  head_kind = head_event[79:78];
+    wire [2:0]  head_lane = head_event[77:75];
+    wire [29:0] head_time = head_event[74:45];
+    wire [15:0] head_epoch = head_event[74:59];
 
     // state
     logic [15:0]       offset;
@@ -320,8 +316,7 @@ module frame_gate (
     logic [15:0] eval_marker_epoch;
     logic        eval_offset_move;
     logic [15:0] eval_offset_step;
-    logic [16:0] eval_range;
-    logic [9:0]  eval_beam;
+    logic [44:0] eval_point;
     logic [1:0]  eval_event_closed;
     logic [1:0]  eval_event_barred;
     logic        eval_event_enabled;
@@ -352,8 +347,7 @@ module frame_gate (
             eval_marker_epoch <= '0;
             eval_offset_move <= 1'b0;
             eval_offset_step <= '0;
-            eval_range <= '0;
-            eval_beam <= '0;
+            eval_point <= '0;
             eval_event_closed <= '0;
             eval_event_barred <= '0;
             eval_event_enabled <= 1'b0;
@@ -387,8 +381,7 @@ module frame_gate (
             eval_offset_move <= relock_now && relock_large;
             eval_offset_step <= relock_difference;
             eval_marker_epoch <= (relock_now && relock_large) ? timebase_epoch : marker_epoch;
-            eval_range <= head_range;
-            eval_beam <= head_beam;
+            eval_point <= head_event[44:0];
 
             eval_event_closed <= {closed_1[head_lane], closed_0[head_lane]} & {2{lane_marked[head_lane]}};
             eval_event_barred <= {barred_1[head_lane], barred_0[head_lane]};
@@ -553,8 +546,9 @@ module frame_gate (
             overflow_pending <= 1'b0;
             return_valid <= 1'b0;
             return_time <= '0;
-            return_range <= '0;
-            return_beam <= '0;
+            return_depth <= '0;
+            return_tangent_x <= '0;
+            return_tangent_y <= '0;
             return_lane <= '0;
             return_bank <= 1'b0;
             return_slot <= '0;
@@ -728,8 +722,7 @@ module frame_gate (
                     if (accept_return) begin
                         return_valid <= 1'b1;
                         return_time <= eval_time;
-                        return_range <= eval_range;
-                        return_beam <= eval_beam;
+                        {return_depth, return_tangent_x, return_tangent_y} <= eval_point;
                         return_lane <= eval_lane;
                         return_bank <= return_entry;
                         return_slot <= entry_slot[return_entry];

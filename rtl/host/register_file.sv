@@ -71,13 +71,10 @@ module register_file (
     input  logic              commit_accepted,
     input  logic [1:0]        commit_slot,
 
-    // pose and beam tables, acc domain
+    // pose tables, acc domain
     input  logic              pose_read_enable,
     input  logic [4:0]        pose_read_address,
     output logic [257:0]      pose_read_data,
-    input  logic              beam_read_enable,
-    input  logic [9:0]        beam_read_address,
-    output logic [53:0]       beam_read_data,
 
     // frame results
     input  logic              frame_done,
@@ -145,10 +142,10 @@ module register_file (
     // acknowledge. The bus and its decode are taken into flops on every clock
     // without synchronizers, and they are used only in the access clock,
     // which comes two clocks after the toggle moved, when the bus has settled.
-    logic [11:0] address;
+    logic [5:0]  address;
     logic [31:0] data;
     logic        write;
-    logic        select_low, select_counter, select_staging, select_beam;
+    logic        select_low, select_counter, select_staging;
     logic        hit_control, hit_status, hit_lane_enable, hit_frame_period, hit_frame_origin;
     logic        hit_hazard_min_valid, hit_slope_limit, hit_rough_limit, hit_fix_min_valid, hit_search_extent;
     logic        hit_irq_status, hit_irq_enable, hit_pose_commit;
@@ -160,7 +157,7 @@ module register_file (
         staging_index   <= staging_word(register_address[7:0]);
         staging_present <= staging_used(register_address[7:0]);
         staging_field   <= staging_mask(register_address[7:0]);
-        address        <= register_address[11:0];
+        address        <= register_address[5:0];
         data           <= register_write_data;
         write          <= register_write;
         select_low     <= register_address[23:6] == 18'd0;
@@ -179,7 +176,6 @@ module register_file (
         hit_pose_commit      <= register_address == 24'h000011;
         select_counter <= register_address[23:6] == 18'd1 && register_address[5:0] < 6'(CounterCount);
         select_staging <= register_address[23:8] == 16'h0001;
-        select_beam    <= register_address[23:12] == 12'h001 && register_address[1:0] != 2'b11;
     end
 
     logic access_write, access_read;
@@ -230,13 +226,18 @@ module register_file (
     assign commit_busy = commit_state != CommitIdle;
 
     // write decode
-    logic staging_refused, commit_refused, beam_refused;
+    logic staging_refused, commit_refused;
     assign staging_refused = access && select_staging && commit_busy;
     assign commit_refused        = access_write && hit_pose_commit && commit_busy;
 
-    // the geometry reads the beam table on acc_clk with no handshake, so it
-    // is written only while the run bit is clear
-    assign beam_refused = access_write && select_beam && control_run;
+    // Control state is reset from a copy of its own, so the reset
+    // synchronizer drives one flop. The copy is released a clock after the
+    // synchronizer, and the request synchronizer takes two clocks to pass a
+    // toggle, so no access reaches the control state while it is held.
+    logic control_reset;
+
+    (* keep *) always_ff @(posedge core_clk or posedge register_reset)
+        if (register_reset) control_reset <= 1'b1; else control_reset <= 1'b0;
 
     // status snapshot for STATUS bit 14
     logic done_toggle_synced, done_toggle_seen;
@@ -269,15 +270,15 @@ module register_file (
         .data_out(time_synced)
     );
 
-    always_ff @(posedge core_clk or posedge register_reset) begin
-        if (register_reset) begin
-            time_previous      <= '0;
+    always_ff @(posedge core_clk) time_previous <= time_synced;
+
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
             time_stable        <= 1'b0;
             engine_time_value  <= '0;
             time_offset_value  <= '0;
             last_decided_value <= '0;
         end else begin
-            time_previous <= time_synced;
             time_stable   <= time_synced == time_previous;
             if (time_stable) {engine_time_value, time_offset_value, last_decided_value} <= time_previous;
         end
@@ -363,8 +364,8 @@ module register_file (
         if (access) host_counter_value <= counter_value[address[5:0]];
     end
 
-    always_ff @(posedge core_clk or posedge register_reset) begin
-        if (register_reset) begin
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
             scan_index     <= '0;
             scan_clearing  <= 1'b1;
             group_index    <= '0;
@@ -422,25 +423,6 @@ module register_file (
         .read_data   (pose_read_data)
     );
 
-    // beam table
-    logic [2:0] beam_write_enable;
-
-    always_comb begin
-        beam_write_enable = '0;
-        if (access_write && select_beam && !control_run) beam_write_enable[address[1:0]] = 1'b1;
-    end
-
-    beam_table_ram beam_table (
-        .core_clk     (core_clk),
-        .write_enable (beam_write_enable),
-        .write_address(address[11:2]),
-        .write_data   (data[17:0]),
-        .acc_clk      (acc_clk),
-        .read_enable  (beam_read_enable),
-        .read_address (beam_read_address),
-        .read_data    (beam_read_data)
-    );
-
     // Pose commit, a four-phase handshake with the gate. The header words go
     // with the request and the gate keeps them. The gate marks the slot as
     // committed when it accepts, and the samples are copied after that, about
@@ -449,72 +431,31 @@ module register_file (
         .clk(core_clk), .reset(register_reset), .data_in(commit_acknowledge), .data_out(acknowledge_synced)
     );
 
-    always_ff @(posedge core_clk or posedge register_reset) begin
-        if (register_reset) begin
-            commit_state        <= CommitIdle;
-            copy_index          <= '0;
-            copy_word           <= '0;
-            copy_read           <= 1'b0;
-            copy_read_index     <= '0;
-            copy_write          <= 1'b0;
-            copy_write_index    <= '0;
-            copy_load           <= 1'b0;
-            copy_load_sample    <= '0;
-            copy_load_word      <= '0;
-            copy_data           <= '0;
-            copy_slot           <= '0;
-            commit_request      <= 1'b0;
-            commit_frame        <= '0;
-            commit_t0           <= '0;
-            commit_spacing_log2 <= '0;
-            commit_count        <= '0;
-            commit_tile         <= 1'b0;
-            commit_window_x     <= '0;
-            commit_window_y     <= '0;
-            pose_status_result  <= '0;
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
+            commit_state       <= CommitIdle;
+            copy_read          <= 1'b0;
+            copy_write         <= 1'b0;
+            copy_load          <= 1'b0;
+            copy_load_word     <= '0;
+            commit_request     <= 1'b0;
+            pose_status_result <= '0;
         end else begin
             // copy pipeline: address, read, data, write
-            copy_read        <= copy_step;
-            copy_read_index  <= copy_index;
-            copy_write       <= copy_read;
-            copy_write_index <= copy_read_index;
-            copy_load        <= copy_write;
-            copy_load_sample <= 3'(copy_write_index[7:4] - 4'd1);
-            copy_load_word   <= (copy_write && copy_write_index[7:4] != 4'd0) ? 12'(1) << copy_write_index[3:0] : 12'd0;
-            copy_data        <= staging_read;
-
-            // header words arrive one clock after their read
-            if (copy_write && commit_state == CommitHeader) begin
-                unique case (copy_write_index[1:0])
-                    2'd0: commit_t0 <= staging_read[29:0];
-                    2'd1: begin
-                        commit_spacing_log2 <= staging_read[4:0];
-                        commit_count        <= staging_read[11:8];
-                    end
-                    default: begin
-                        commit_tile     <= staging_read[31];
-                        commit_window_y <= staging_read[25:16];
-                        commit_window_x <= staging_read[9:0];
-                    end
-                endcase
-            end
+            copy_read      <= copy_step;
+            copy_write     <= copy_read;
+            copy_load      <= copy_write;
+            copy_load_word <= (copy_write && copy_write_index[7:4] != 4'd0) ? 12'(1) << copy_write_index[3:0] : 12'd0;
 
             unique case (commit_state)
                 CommitIdle: begin
                     if (access_write && hit_pose_commit) begin
                         commit_state       <= CommitHeader;
-                        commit_frame       <= data[15:0];
-                        copy_index         <= '0;
-                        copy_word          <= '0;
                         pose_status_result <= '0;
                     end
                 end
 
                 CommitHeader: begin
-                    if (copy_step) begin
-                        copy_index <= copy_index + 1'b1;
-                        copy_word  <= copy_word + 1'b1;
-                    end
                     if (copy_write && copy_write_index == 8'd2) commit_state <= CommitWait;
                 end
 
@@ -523,22 +464,14 @@ module register_file (
                     // commit_accepted and commit_slot are held by the gate while
                     // its acknowledge is high
                     if (acknowledge_synced && commit_request) begin
-                        copy_slot          <= commit_slot;
-                        copy_index         <= 8'h10;
-                        copy_word          <= 7'd3;
                         pose_status_result <= commit_accepted ? 2'b01 : 2'b10;
                         if (commit_accepted) commit_state <= CommitCopy;
                         else                 commit_state <= CommitRelease;
                     end
                 end
 
-                // samples at staging offsets 0x10 + 16 i + k, k from 0 to 11
                 CommitCopy: begin
-                    if (copy_step) begin
-                        copy_word  <= copy_word + 1'b1;
-                        copy_index <= (copy_index[3:0] == 4'd11) ? copy_index + 8'd5 : copy_index + 1'b1;
-                        if (copy_index == 8'h8B) commit_state <= CommitRelease;
-                    end
+                    if (copy_step && copy_index == 8'h8B) commit_state <= CommitRelease;
                 end
 
                 CommitRelease: begin
@@ -550,12 +483,71 @@ module register_file (
         end
     end
 
+    // commit data, used only in the states and copy stages that load it
+    always_ff @(posedge core_clk) begin
+        copy_read_index  <= copy_index;
+        copy_write_index <= copy_read_index;
+        copy_load_sample <= 3'(copy_write_index[7:4] - 4'd1);
+        copy_data        <= staging_read;
+
+        // header words arrive one clock after their read
+        if (copy_write && commit_state == CommitHeader) begin
+            unique case (copy_write_index[1:0])
+                2'd0: commit_t0 <= staging_read[29:0];
+                2'd1: begin
+                    commit_spacing_log2 <= staging_read[4:0];
+                    commit_count        <= staging_read[11:8];
+                end
+                default: begin
+                    commit_tile     <= staging_read[31];
+                    commit_window_y <= staging_read[25:16];
+                    commit_window_x <= staging_read[9:0];
+                end
+            endcase
+        end
+
+        case (commit_state)
+            CommitIdle: begin
+                if (access_write && hit_pose_commit) begin
+                    commit_frame <= data[15:0];
+                    copy_index   <= '0;
+                    copy_word    <= '0;
+                end
+            end
+
+            CommitHeader: begin
+                if (copy_step) begin
+                    copy_index <= copy_index + 1'b1;
+                    copy_word  <= copy_word + 1'b1;
+                end
+            end
+
+            CommitWait: begin
+                if (acknowledge_synced && commit_request) begin
+                    copy_slot  <= commit_slot;
+                    copy_index <= 8'h10;
+                    copy_word  <= 7'd3;
+                end
+            end
+
+            // samples at staging offsets 0x10 + 16 i + k, k from 0 to 11
+            CommitCopy: begin
+                if (copy_step) begin
+                    copy_word  <= copy_word + 1'b1;
+                    copy_index <= (copy_index[3:0] == 4'd11) ? copy_index + 8'd5 : copy_index + 1'b1;
+                end
+            end
+
+            default: ;
+        endcase
+    end
+
     // register writes and events
     logic frame_incomplete;
     assign frame_incomplete = done_flags[1];
 
-    always_ff @(posedge core_clk or posedge register_reset) begin
-        if (register_reset) begin
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
             control_run       <= 1'b0;
             control_resets    <= '0;
             qspi_reset_hold   <= '0;
@@ -715,7 +707,7 @@ module register_file (
             if (access) begin
                 read_staging     <= select_staging;
                 read_counter     <= select_counter;
-                register_refused <= staging_refused || commit_refused || beam_refused;
+                register_refused <= staging_refused || commit_refused;
             end
             if (answer_pending) low_read <= select_low ? low_group[address[5:3]] : 32'd0;
             if (answer_ready) begin

@@ -4,14 +4,14 @@ module lane_merge #(
     input  logic             lane_clk,
     input  logic             lane_reset,
     input  logic [5:0]       event_valid,
-    input  logic [5:0][63:0] event_data,
+    input  logic [5:0][79:0] event_data,
 
     input  logic             acc_clk,
     input  logic             acc_reset,
     input  logic             lane_hold,
     output logic             merged_valid,
     input  logic             merged_ready,
-    output logic [63:0]      merged_data,
+    output logic [79:0]      merged_data,
     output logic             overflow
 );
 
@@ -71,11 +71,11 @@ module lane_merge #(
     logic [5:0]       accept;
     logic [5:0]       pop;
     logic [5:0][3:0]  lane_level;
-    logic [5:0][58:0] lane_head;
+    logic [5:0][76:0] lane_head;
     logic             order_full;
 
     for (genvar lane = 0; lane < 6; lane++) begin : lanes
-        logic [58:0]                store [1 << LANE_DEPTH_LOG2];
+        logic [76:0]                store [1 << LANE_DEPTH_LOG2];
         logic [LANE_DEPTH_LOG2-1:0] write_pointer;
         logic [LANE_DEPTH_LOG2-1:0] read_pointer;
 
@@ -84,7 +84,7 @@ module lane_merge #(
         // The head is copied every clock, and the server reads the copy one
         // clock after its grant, when the head cannot have moved.
         always_ff @(posedge lane_clk) begin
-            if (accept[lane]) store[write_pointer] <= {event_data[lane][63:62], event_data[lane][58:2]};
+            if (accept[lane]) store[write_pointer] <= {event_data[lane][79:78], event_data[lane][74:0]};
             lane_head[lane] <= store[read_pointer];
         end
 
@@ -174,8 +174,8 @@ module lane_merge #(
     // granted event with its lane number
     logic        granted_valid;
     logic [2:0]  granted_lane;
-    logic [58:0] granted_event;
-    logic [58:0] selected_event;
+    logic [76:0] granted_event;
+    logic [76:0] selected_event;
     logic [2:0]  selected_lane;
 
     always_comb begin
@@ -204,12 +204,12 @@ module lane_merge #(
     // record fifo to the acc clock
     logic fifo_ready;
 
-    async_fifo #(.WIDTH(64), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) record_fifo (
+    async_fifo #(.WIDTH(80), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) record_fifo (
         .write_clk(lane_clk),
         .write_reset(write_reset),
         .write_valid(granted_valid),
         .write_ready(fifo_ready),
-        .write_data({granted_event[58:57], granted_lane, granted_event[56:0], 2'b00}),
+        .write_data({granted_event[76:75], granted_lane, granted_event[74:0]}),
         .read_clk(acc_clk),
         .read_reset(read_reset),
         .read_valid(merged_valid),

@@ -4,7 +4,7 @@ module lane_receiver (
     input  logic [1:0]  lane_bits,
 
     output logic        event_valid,
-    output logic [63:0] event_data,
+    output logic [79:0] event_data,
 
     output logic        slot_error,
     output logic        marker_failure,
@@ -652,12 +652,11 @@ module lane_receiver (
             synthetic_marker <= event_synthetic;
             dropped_unlocked <= event_dropped_unlocked;
             if (event_record)
-                event_data <= {KIND_RECORD, 3'd0, record_epoch, resolved[61:48], resolved[47:31], resolved[30:21],
-                               2'b00};
+                event_data <= {KIND_RECORD, 3'd0, record_epoch, resolved[61:48], resolved[47:3]};
             else if (event_marker)
-                event_data <= {KIND_MARKER, 3'd0, epoch, event_predicted, 42'd0};
+                event_data <= {KIND_MARKER, 3'd0, epoch, event_predicted, 58'd0};
             else if (event_synthetic)
-                event_data <= {KIND_SYNTHETIC, 3'd0, epoch, 1'b1, 42'd0};
+                event_data <= {KIND_SYNTHETIC, 3'd0, epoch, 1'b1, 58'd0};
         end
     end
 

@@ -206,7 +206,7 @@ module paita_top (
 
     // lane receivers
     logic [5:0]       event_valid;
-    logic [5:0][63:0] event_data;
+    logic [5:0][79:0] event_data;
     logic [5:0]       slot_error;
     logic [5:0]       marker_failure;
     logic [5:0]       synthetic_marker;
@@ -247,7 +247,7 @@ module paita_top (
 
     logic        merged_valid;
     logic        merged_ready;
-    logic [63:0] merged_data;
+    logic [79:0] merged_data;
     logic        merge_overflow;
 
     lane_merge merge (
@@ -321,9 +321,6 @@ module paita_top (
     logic         pose_read_enable;
     logic [4:0]   pose_read_address;
     logic [257:0] pose_read_data;
-    logic         beam_read_enable;
-    logic [9:0]   beam_read_address;
-    logic [53:0]  beam_read_data;
 
     logic         frame_done;
     logic [15:0]  done_frame;
@@ -410,9 +407,6 @@ module paita_top (
         .pose_read_enable      (pose_read_enable),
         .pose_read_address     (pose_read_address),
         .pose_read_data        (pose_read_data),
-        .beam_read_enable      (beam_read_enable),
-        .beam_read_address     (beam_read_address),
-        .beam_read_data        (beam_read_data),
         .frame_done            (frame_done),
         .done_frame            (done_frame),
         .done_flags            (done_flags),
@@ -423,8 +417,9 @@ module paita_top (
     logic        return_valid;
     logic        return_ready;
     logic [29:0] return_time;
-    logic [16:0] return_range;
-    logic [9:0]  return_beam;
+    logic [16:0] return_depth;
+    logic [13:0] return_tangent_x;
+    logic [13:0] return_tangent_y;
     logic [2:0]  return_lane;
     logic        return_bank;
     logic [1:0]  return_slot;
@@ -448,7 +443,7 @@ module paita_top (
 
     logic        gate_return_valid;
     logic        gate_return_ready;
-    logic [62:0] gate_return_data;
+    logic [80:0] gate_return_data;
 
     frame_gate gate (
         .clk                 (acc_clk),
@@ -478,9 +473,10 @@ module paita_top (
         .commit_slot         (commit_slot),
         .return_valid        (gate_return_valid),
         .return_ready        (gate_return_ready),
-        .return_time         (gate_return_data[62:33]),
-        .return_range        (gate_return_data[32:16]),
-        .return_beam         (gate_return_data[15:6]),
+        .return_time         (gate_return_data[80:51]),
+        .return_depth        (gate_return_data[50:34]),
+        .return_tangent_x    (gate_return_data[33:20]),
+        .return_tangent_y    (gate_return_data[19:6]),
         .return_lane         (gate_return_data[5:3]),
         .return_bank         (gate_return_data[2]),
         .return_slot         (gate_return_data[1:0]),
@@ -518,12 +514,12 @@ module paita_top (
     // the bank hand-off.
     logic        slice_skid_valid;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [62:0] slice_skid_data;
+    logic [80:0] slice_skid_data;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]  geometry_pipeline_busy;
     logic [1:0]  geometry_busy;
 
-    register_slice #(.WIDTH(63)) return_slice (
+    register_slice #(.WIDTH(81)) return_slice (
         .clk       (acc_clk),
         .reset     (acc_reset),
         .in_valid  (gate_return_valid),
@@ -531,7 +527,8 @@ module paita_top (
         .in_data   (gate_return_data),
         .out_valid (return_valid),
         .out_ready (return_ready),
-        .out_data  ({return_time, return_range, return_beam, return_lane, return_bank, return_slot}),
+        .out_data  ({return_time, return_depth, return_tangent_x, return_tangent_y, return_lane, return_bank,
+                     return_slot}),
         .skid_valid(slice_skid_valid),
         .skid_data (slice_skid_data)
     );
@@ -554,8 +551,9 @@ module paita_top (
         .return_valid       (return_valid),
         .return_ready       (return_ready),
         .return_time        (return_time),
-        .return_range       (return_range),
-        .return_beam        (return_beam),
+        .return_depth       (return_depth),
+        .return_tangent_x   (return_tangent_x),
+        .return_tangent_y   (return_tangent_y),
         .return_lane        (return_lane),
         .return_bank        (return_bank),
         .return_slot        (return_slot),
@@ -565,9 +563,6 @@ module paita_top (
         .pose_read_enable   (pose_read_enable),
         .pose_read_address  (pose_read_address),
         .pose_read_data     (pose_read_data),
-        .beam_read_enable   (beam_read_enable),
-        .beam_read_address  (beam_read_address),
-        .beam_read_data     (beam_read_data),
         .write_valid        (grid_write_valid),
         .write_bank         (grid_write_bank),
         .write_cell         (grid_write_cell),

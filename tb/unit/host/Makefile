@@ -1,7 +1,7 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/host/tb
 COMMON := $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/async_fifo.sv
-HOST   := $(ROOT)/rtl/host/pose_table_ram.sv $(ROOT)/rtl/host/beam_table_ram.sv \
+HOST   := $(ROOT)/rtl/host/pose_table_ram.sv \
           $(ROOT)/rtl/host/register_file.sv $(ROOT)/rtl/host/qspi_target.sv
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

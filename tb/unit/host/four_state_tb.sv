@@ -55,7 +55,6 @@ module four_state_tb;
     logic [3:0]  commit_count;
     logic [9:0]  commit_window_x, commit_window_y;
     logic [257:0] pose_read_data;
-    logic [53:0]  beam_read_data;
 
     register_file registers (
         .core_clk, .register_reset(reset),
@@ -72,7 +71,6 @@ module four_state_tb;
         .commit_request, .commit_frame, .commit_t0, .commit_spacing_log2, .commit_count, .commit_tile,
         .commit_window_x, .commit_window_y, .commit_acknowledge(1'b0), .commit_accepted(1'b0), .commit_slot(2'd0),
         .pose_read_enable(1'b0), .pose_read_address(5'd0), .pose_read_data,
-        .beam_read_enable(1'b0), .beam_read_address(10'd0), .beam_read_data,
         .frame_done(1'b0), .done_frame(16'd0), .done_flags(16'd0), .done_fix(256'd0)
     );
 

@@ -1,68 +1,81 @@
 # return_geometry, out of context
 
-The unit was synthesized and placed alone at a 100 MHz target, a third above
-the 75 MHz acc clock.
+The unit was synthesized and placed alone with its clock at 100 MHz, a third
+above the 75 MHz acc clock, at speed grade 8 with the heap placer. Two seeds
+were placed side by side.
 
 ```
-yosys -p "read_slang rtl/acc/return_geometry.sv --top return_geometry; synth_ecp5 -nowidelut -top return_geometry -json build/acc/return_geometry/return_geometry.json"
-nextpnr-ecp5 --85k --package CABGA381 --json build/acc/return_geometry/return_geometry.json --out-of-context --placer static --pre-pack build/acc/clocks_acc.py --report build/acc/return_geometry/report.json --timing-allow-fail
+yosys -p "read_slang rtl/acc/return_geometry.sv --top return_geometry; synth_ecp5 -nowidelut -top return_geometry -json $OUT/return_geometry.json; tee -q -o $OUT/stat.txt stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $OUT/return_geometry.json --out-of-context --placer heap --seed 1 --pre-pack $OUT/clocks.py --report $OUT/report_1.json
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $OUT/return_geometry.json --out-of-context --placer heap --seed 2 --pre-pack $OUT/clocks.py --report $OUT/report_2.json
 ```
 
-`clocks_acc.py` holds `ctx.addClock("clk", 100)`. No `--speed` was given, so
-nextpnr timed its default speed grade, which is slower than the -8 part.
-The same netlist placed with `--speed 8` reaches 156.81 MHz.
+`clocks.py` holds `ctx.addClock("clk", 100)`. Yosys 0.69 and nextpnr-0.11.1
+were used, and `$OUT` is a build folder outside the checkout. No
+`--timing-allow-fail` was given, and both runs ended with exit status 0.
 
-| Figure | Value |
-|---|---|
-| Fmax, clk | 120.88 MHz (target 100 MHz) |
-| LUT4 (synthesis) | 1,134 |
-| CCU2C (synthesis) | 613 |
-| TRELLIS_COMB (placed) | 2,572 |
-| TRELLIS_FF | 2,481 |
-| DP16KD | 0 |
-| MULT18X18D | 13 |
+## Depth and tangent record
 
-Worst path, from the report:
+The source is the transform of the record that carries depth and two scan
+tangents, on top of commit 7b5a06a. The unit no longer reads a beam table.
+It interpolates the pose, turns the direction `(a, b, 1)` into the grid frame,
+rounds it to 18 bits and only then scales it by the depth. Every rounding is
+to nearest with ties to even, and each is built as the kept bits plus a carry
+in, taken from the dropped bits and the lowest kept bit, so no rounding adds
+a carry chain.
 
-```
-clk-to-q   0.52  rotation_operand_TRELLIS_FF_Q_35
-routing    2.38
-logic      3.93  MULT18X18D
-routing    1.45
-setup      0.00  position_x ... (rotated product register)
-```
-
-The 24 products of a return are shared over two clocks by 13 multipliers
-(two for the beam scaling, six for the interpolation, five for the
-rotation). The pose and beam tables are outside the unit, so its block RAM
-count is zero.
-
-## Fixes
-
-The first run failed at 83.75 MHz. Its worst path ran from the input slot
-register through the slot header mux, the 30-bit subtraction `t - t0`, the
-comparison with the table span and the table flag. The subtraction and the
-span now load into the input register together with the return, which left
-the comparison and the weight shifter for the following clock.
-
-The third run failed at 99.46 MHz after the lane number was carried through
-the pipeline. Its worst path was the phase flop, fanned out over the
-multiplier operand muxes, then the multiplier. Each multiplier operand is now
-a register loaded through the phase mux one clock earlier, so every product
-runs from a register to a register.
-
-| Run | Change | Fmax |
+| Figure | Seed 1 | Seed 2 |
 |---|---|---|
-| 1 | first build | 83.75 MHz |
-| 2 | table offset and span in the input register | 101.12 MHz |
-| 3 | lane number carried for the per-lane counters | 99.46 MHz |
-| 4 | multiplier operands registered | 120.88 MHz |
+| Fmax, clk (target 100 MHz) | 135.19 MHz | 139.30 MHz |
+| LUT4 (synthesis) | 992 | 992 |
+| CCU2C (synthesis) | 551 | 551 |
+| TRELLIS_COMB (placed) | 2,286 | 2,286 |
+| TRELLIS_FF | 2,645 | 2,645 |
+| DP16KD | 0 | 0 |
+| MULT18X18D | 11 | 11 |
 
-Hold timing was not checked in these runs.
+The 21 products of a return share 11 multipliers over the two clocks of a
+return. The synthesized netlist places them as below.
 
-## Rerun at grade 8
+| Products | Per return | Multipliers | Operands |
+|---|---|---|---|
+| interpolation, `alpha dR` and `alpha dT` | 12 | 6 | alpha 18 s (0 to 65,536), difference 18 s |
+| direction, `Ri[k][0] a` and `Ri[k][1] b` | 6 | 3 | rotation 18 s, tangent 14 s |
+| depth, `D u[k]` | 3 | 2 | depth 17, direction 18 s |
 
-The source has not changed since these runs. It was synthesized again at
-commit 9e42db4 with the commands above and placed with `--speed 8`. Fmax
-was 156.81 MHz and every cell count matched the table, so the figures above
-still stand. Hold timing was not checked.
+Worst paths, from the reports. Both run from a direction sum through its
+rounding and the 18-bit clamp into the depth multiplier's operand:
+
+```
+seed 1   clk-to-q 0.40  sum_y -> rounding carry, 20-bit add, clamp -> depth_operand[0]   7.40 ns (3.11 logic, 4.29 routing)
+seed 2   clk-to-q 0.40  sum_z -> rounding carry, 20-bit add, clamp -> depth_operand[0]   7.18 ns (2.86 logic, 4.32 routing)
+```
+
+## Before and after
+
+The figures before the change are those of the beam-table unit at grade 8
+with the static placer and its default seed, recorded in the earlier version
+of this file. The placers differ, so the Fmax figures are not a like-for-like
+comparison.
+
+| Figure | Beam table | Depth and tangents |
+|---|---|---|
+| Fmax, clk | 156.81 MHz | 135.19 and 139.30 MHz |
+| LUT4 (synthesis) | 1,134 | 992 |
+| CCU2C (synthesis) | 613 | 551 |
+| TRELLIS_FF | 2,481 | 2,645 |
+| MULT18X18D | 13 | 11 |
+| Latency, input register to grid write | 12 clocks | 14 clocks |
+
+The two added clocks hold the depth products. Every stage that holds a
+return reports its bank to the hand-off, as before.
+
+## Not checked
+
+Hold timing was not checked. The transform was compared with an independent
+implementation of the specification's formulas on 156,000 returns over four
+seeds, outside the repository, with no mismatch. The same comparison against
+a reference that rounds ties upward failed on 22 of 12,000 returns, so the
+comparison does see the tie rule. The unit testbenches in `tb/unit/acc`
+still drive the beam-table record, so the geometry, gate and chain benches
+do not build against this source.
