@@ -8,7 +8,7 @@ TIMEOUT ?= 1500
 
 export PYTHONPATH := $(ROOT)/model
 
-SCENES := clean overlap pose_commits kflip shadows marker_faults silent_lane clock_loss head_restart \
+SCENES := clean hover slow overlap pose_commits kflip shadows marker_faults silent_lane clock_loss head_restart \
           full_extent saturation corrupt_timestamp
 DIRECTED := reset_lane reset_acc reset_core reset_sram_a reset_sram_b reset_qspi reset_board burst_cut
 DIRECTED_SCENE := overlap
