@@ -82,14 +82,6 @@ module minimum_search (
             done          <= 1'b0;
             right_pending <= 1'b0;
             below_pending <= 1'b0;
-            best          <= '0;
-            best_column   <= '0;
-            best_line     <= '0;
-            left          <= '0;
-            right         <= '0;
-            above         <= '0;
-            below         <= '0;
-            last_score    <= '0;
         end else if (flush || start) begin
             held_valid    <= 1'b0;
             decide_valid  <= 1'b0;
@@ -100,26 +92,32 @@ module minimum_search (
             held_valid   <= score_valid;
             decide_valid <= held_valid;
             if (decide_valid) begin
-                last_score <= held_score;
                 if (better) begin
-                    best          <= held_score;
-                    best_column   <= held_column;
-                    best_line     <= held_line;
-                    left          <= last_score;
-                    above         <= held_above;
                     right_pending <= has_right;
                     below_pending <= has_below;
                 end else begin
-                    if (right_pending && right_match) begin
-                        right         <= held_score;
-                        right_pending <= 1'b0;
-                    end
-                    if (below_pending && below_match) begin
-                        below         <= held_score;
-                        below_pending <= 1'b0;
-                    end
+                    if (right_pending && right_match) right_pending <= 1'b0;
+                    if (below_pending && below_match) below_pending <= 1'b0;
                 end
                 if (final_score) done <= 1'b1;
+            end
+        end
+    end
+
+    // the first score of a search is always better, so the minimum and its
+    // neighbours need no reset
+    always_ff @(posedge clk) begin
+        if (decide_valid && !flush && !start) begin
+            last_score <= held_score;
+            if (better) begin
+                best        <= held_score;
+                best_column <= held_column;
+                best_line   <= held_line;
+                left        <= last_score;
+                above       <= held_above;
+            end else begin
+                if (right_pending && right_match) right <= held_score;
+                if (below_pending && below_match) below <= held_score;
             end
         end
     end

@@ -104,14 +104,17 @@ module offset_accumulator (
     // stage 4, write back or finish
     (* no_rw_check *) logic [115:0] finished_line [512];
     logic [115:0] line_read;
+    logic [115:0] line_near;
 
-    // the block ram output is registered beside the ram before it travels
-    // to the score unit, because its clock to output takes half a cycle
+    // The block ram output is registered beside the ram, because its clock to
+    // output takes half a cycle, and once more before it travels to the score
+    // unit, so that neither route has to share a cycle with the ram.
     always_ff @(posedge clk) begin
         if (stage3_valid && !stage3_last) running_line[stage3_column] <= stage3_sum;
         if (stage3_valid && stage3_last)  finished_line[{stage3_half, stage3_column}] <= stage3_sum;
         line_read <= finished_line[line_address];
-        line_word <= line_read;
+        line_near <= line_read;
+        line_word <= line_near;
     end
 
     always_ff @(posedge clk or posedge reset) begin

@@ -61,23 +61,11 @@ module pass_sequencer #(
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            state            <= Idle;
-            offset           <= '0;
-            pass             <= '0;
-            sample           <= '0;
-            offset_row       <= '0;
-            pass_row         <= '0;
-            strip_address    <= '0;
-            sample_valid     <= 1'b0;
-            sample_index     <= '0;
-            pass_first       <= 1'b0;
-            pass_last        <= 1'b0;
-            line_half        <= 1'b0;
-            template_address <= '0;
-            template_shift   <= 1'b0;
-            offsets_done     <= '0;
-            release_delay    <= '0;
-            settled          <= 1'b0;
+            state          <= Idle;
+            sample_valid   <= 1'b0;
+            template_shift <= 1'b0;
+            offsets_done   <= '0;
+            release_delay  <= '0;
         end else if (flush) begin
             state          <= Idle;
             sample_valid   <= 1'b0;
@@ -98,61 +86,79 @@ module pass_sequencer #(
                 Idle: begin
                     if (go) begin
                         state        <= Preload;
-                        offset       <= '0;
-                        pass         <= '0;
-                        sample       <= '0;
-                        offset_row   <= '0;
-                        pass_row     <= '0;
                         offsets_done <= '0;
                     end
                 end
 
                 // template row 0 ahead of the first pass
                 Preload: begin
-                    template_shift   <= 1'b1;
+                    template_shift <= 1'b1;
+                    if (sample == 8'd63) state <= Wait;
+                end
+
+                Wait: if (settled && offset_ready) state <= Pass;
+
+                Pass: begin
+                    sample_valid <= 1'b1;
+                    if (load_next) template_shift <= 1'b1;
+                    if (pass_end && pass == 6'd63) begin
+                        release_delay[0] <= 1'b1;
+                        state            <= last_offset ? Idle : Wait;
+                    end
+                end
+
+                default: state <= Idle;
+            endcase
+        end
+    end
+
+    // counters and sample tags, which only the flags above qualify
+    always_ff @(posedge clk) begin
+        if (!flush) begin
+            unique case (state)
+                Idle: begin
+                    if (go) begin
+                        offset     <= '0;
+                        pass       <= '0;
+                        sample     <= '0;
+                        offset_row <= '0;
+                        pass_row   <= '0;
+                    end
+                end
+
+                Preload: begin
                     template_address <= {6'd0, sample[5:0]};
                     sample           <= sample + 8'd1;
                     if (sample == 8'd63) begin
-                        state   <= Wait;
                         settled <= 1'b0;
                         sample  <= '0;
                     end
                 end
 
-                Wait: begin
-                    settled <= 1'b1;
-                    if (settled && offset_ready) state <= Pass;
-                end
+                Wait: settled <= 1'b1;
 
                 Pass: begin
-                    sample_valid  <= 1'b1;
                     sample_index  <= sample;
                     strip_address <= {pass_row, sample};
                     pass_first    <= pass == 6'd0;
                     pass_last     <= pass == 6'd63;
                     line_half     <= offset[0];
-                    if (load_next) begin
-                        template_shift   <= 1'b1;
-                        template_address <= {pass + 6'd1, sample[5:0]};
-                    end
+                    if (load_next) template_address <= {pass + 6'd1, sample[5:0]};
                     sample <= sample + 8'd1;
 
                     if (pass_end) begin
                         pass     <= pass + 6'd1;
                         pass_row <= next_row(pass_row);
                         if (pass == 6'd63) begin
-                            release_delay[0] <= 1'b1;
-                            offset           <= offset + 8'd1;
-                            offset_row       <= next_row(offset_row);
-                            pass_row         <= next_row(offset_row);
-                            settled <= 1'b0;
-                            if (last_offset) state <= Idle;
-                            else             state <= Wait;
+                            offset     <= offset + 8'd1;
+                            offset_row <= next_row(offset_row);
+                            pass_row   <= next_row(offset_row);
+                            settled    <= 1'b0;
                         end
                     end
                 end
 
-                default: state <= Idle;
+                default: ;
             endcase
         end
     end

@@ -29,13 +29,14 @@ module peak_fit (
 );
 
     // delta = trunc(128 (S- - S+) / (S- - 2 S0 + S+)). because S0 is the
-    // smallest score, |S- - S+| never exceeds the denominator and the
-    // quotient fits in eight bits, one per clock.
+    // first smallest score, the denominator is positive away from the border
+    // and |S- - S+| never exceeds it, so the quotient fits in eight bits, one
+    // per clock.
 
     localparam logic [2:0] ReasonNoTable = 3'd1;
     localparam logic [7:0] LastColumn    = 8'd192;
 
-    typedef enum logic [3:0] {Idle, Check, Prepare, Order, Settle, Divide, Next, Form, Emit} state_t;
+    typedef enum logic [3:0] {Idle, Check, Decide, Prepare, Order, Settle, Divide, Next, Form, Emit} state_t;
 
     state_t      state;
     logic        axis;
@@ -48,20 +49,20 @@ module peak_fit (
     logic [7:0]  column, line;
     logic [7:0]  first_line, last_line;
     logic [55:0] centre, minus_u, plus_u, minus_v, plus_v;
+    logic        on_border;
     logic        border;
+    logic        skip;
 
-    assign border = column == 8'd0 || column == LastColumn || line == first_line || line == last_line;
+    assign on_border = column == 8'd0 || column == LastColumn || line == first_line || line == last_line;
 
     // axis operands
     logic [55:0] below_centre, above_centre;
     logic [56:0] sum, below_minus_above, above_minus_below;
     logic [56:0] denominator;
-    logic        zero;
     logic [57:0] remainder;
     logic        negative;
     logic [7:0]  quotient;
     logic [3:0]  bit_count;
-    logic        flat_u, flat_v;
     logic signed [8:0] delta_u, delta_v;
 
     logic [57:0]       trial;
@@ -80,57 +81,29 @@ module peak_fit (
             state     <= Idle;
             fix_valid <= 1'b0;
             fix_done  <= 1'b0;
-            axis      <= 1'b0;
-            flat_u    <= 1'b0;
-            flat_v    <= 1'b0;
-            delta_u   <= '0;
-            delta_v   <= '0;
-            bit_count <= '0;
         end else begin
             fix_done <= fix_valid && fix_ready;
             unique case (state)
-                Idle: begin
-                    if (request_valid) begin
-                        axis    <= 1'b0;
-                        flat_u  <= 1'b0;
-                        flat_v  <= 1'b0;
-                        delta_u <= '0;
-                        delta_v <= '0;
-                        state   <= Check;
-                    end
-                end
+                Idle:    if (request_valid) state <= Check;
 
-                Check: state <= reason != '0 || border ? Form : Prepare;
+                // the border test takes a clock of its own, so that its
+                // compares stay off the state register
+                Check:   state <= Decide;
+
+                Decide:  state <= skip ? Form : Prepare;
 
                 // S- - S0 and S+ - S0, both never negative
                 Prepare: state <= Order;
 
-                Order: state <= Settle;
+                Order:   state <= Settle;
 
-                Settle: begin
-                    bit_count <= 4'd8;
-                    state     <= Divide;
-                end
+                Settle:  state <= Divide;
 
-                Divide: begin
-                    if (zero) begin
-                        if (axis) flat_v <= 1'b1;
-                        else      flat_u <= 1'b1;
-                        state <= Next;
-                    end else begin
-                        bit_count <= bit_count - 4'd1;
-                        if (bit_count == 4'd1) state <= Next;
-                    end
-                end
+                Divide:  if (bit_count == 4'd1) state <= Next;
 
-                Next: begin
-                    if (axis) delta_v <= flat_v ? 9'sd0 : signed_quotient;
-                    else      delta_u <= flat_u ? 9'sd0 : signed_quotient;
-                    axis  <= 1'b1;
-                    state <= axis ? Form : Prepare;
-                end
+                Next:    state <= axis ? Form : Prepare;
 
-                Form: state <= Emit;
+                Form:    state <= Emit;
 
                 Emit: begin
                     fix_valid <= 1'b1;
@@ -143,6 +116,34 @@ module peak_fit (
                 default: state <= Idle;
             endcase
         end
+    end
+
+    // axis and quotient steps
+    always_ff @(posedge clk) begin
+        unique case (state)
+            Idle: begin
+                axis    <= 1'b0;
+                delta_u <= '0;
+                delta_v <= '0;
+            end
+
+            Check: begin
+                border <= on_border;
+                skip   <= reason != '0 || on_border;
+            end
+
+            Settle: bit_count <= 4'd8;
+
+            Divide: bit_count <= bit_count - 4'd1;
+
+            Next: begin
+                if (axis) delta_v <= signed_quotient;
+                else      delta_u <= signed_quotient;
+                axis <= 1'b1;
+            end
+
+            default: ;
+        endcase
     end
 
     // request capture
@@ -180,7 +181,6 @@ module peak_fit (
         end
         if (state == Settle) begin
             denominator <= sum;
-            zero        <= sum == '0;
             negative    <= below_minus_above[56];
             remainder   <= 58'(below_minus_above[56] ? above_minus_below : below_minus_above);
             quotient    <= '0;
@@ -209,7 +209,7 @@ module peak_fit (
         logic [7:0] flags;
         logic       table_known;
 
-        flags       = {4'd0, incomplete, valid_fix && flat_v, valid_fix && flat_u, valid_fix && border};
+        flags       = {4'd0, incomplete, 2'b00, valid_fix && border};
         table_known = reason != ReasonNoTable;
 
         words[0]  = {flags, 5'd0, reason};

@@ -44,13 +44,16 @@ module score_unit (
     logic [7:0] fetch_line;
     logic [7:0] fetch_column;
     logic       fetch_busy;
-    logic [3:0] fetch_stage;
+    logic [4:0] fetch_stage;
     logic       operand_ready;
     logic       operand_taken;
     logic       template_pending;
 
     logic [115:0] word_held;
     logic [7:0]   word_column, word_line;
+    logic         fetch_issue;
+
+    assign fetch_issue = !fetch_busy && !operand_ready && fetch_line != lines_written;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -61,9 +64,6 @@ module score_unit (
             fetch_busy    <= 1'b0;
             fetch_stage   <= '0;
             operand_ready <= 1'b0;
-            line_address  <= '0;
-            word_column   <= '0;
-            word_line     <= '0;
         end else if (flush || start) begin
             lines_written <= '0;
             lines_scored  <= '0;
@@ -74,15 +74,12 @@ module score_unit (
             operand_ready <= 1'b0;
         end else begin
             if (line_done) lines_written <= lines_written + 8'd1;
-            fetch_stage <= {fetch_stage[2:0], 1'b0};
+            fetch_stage <= {fetch_stage[3:0], 1'b0};
             if (operand_taken) operand_ready <= 1'b0;
 
-            if (!fetch_busy && !operand_ready && fetch_line != lines_written) begin
+            if (fetch_issue) begin
                 fetch_busy     <= 1'b1;
                 fetch_stage[0] <= 1'b1;
-                line_address   <= {fetch_line[0], fetch_column};
-                word_column    <= fetch_column;
-                word_line      <= fetch_line;
                 if (fetch_column == 8'd192) begin
                     fetch_column <= '0;
                     fetch_line   <= fetch_line + 8'd1;
@@ -91,10 +88,18 @@ module score_unit (
                 end
             end
             if (fetch_stage[0] && word_column == 8'd192) lines_scored <= lines_scored + 8'd1;
-            if (fetch_stage[3]) begin
+            if (fetch_stage[4]) begin
                 fetch_busy    <= 1'b0;
                 operand_ready <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fetch_issue) begin
+            line_address <= {fetch_line[0], fetch_column};
+            word_column  <= fetch_column;
+            word_line    <= fetch_line;
         end
     end
 
@@ -105,8 +110,8 @@ module score_unit (
     logic [7:0]         column_next, line_next;
 
     always_ff @(posedge clk) begin
-        if (fetch_stage[2]) word_held <= line_word;
-        if (fetch_stage[3]) begin
+        if (fetch_stage[3]) word_held <= line_word;
+        if (fetch_stage[4]) begin
             x_next      <= $signed({2'b00, word_held[115:72]}) - $signed({1'b0, word_held[43:0], 1'b0});
             y_next      <= $signed({2'b00, word_held[71:44]}) - $signed({1'b0, st_held, 1'b0});
             smd_next    <= word_held[71:44];
@@ -202,7 +207,6 @@ module score_unit (
 
     // step pipeline: operands, multiplier (2), shift, sign, sum
     typedef struct packed {
-        logic       valid;
         logic       first;
         logic       last;
         logic       template_step;
@@ -218,33 +222,27 @@ module score_unit (
 
     tag_t               tag_operand, tag_delay, tag_product;
     slot_t              tag_shifted, tag_term;
+    logic [4:0]         step_valid;
     logic               shifted_subtract;
     logic signed [17:0] a_held, b_held;
     logic signed [35:0] product;
 
+    // only the valid bits of the step tags are reset and flushed
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            tag_operand <= '0;
-            tag_delay   <= '0;
-            tag_product <= '0;
-            tag_shifted <= '0;
-            tag_term    <= '0;
-        end else if (flush) begin
-            tag_operand <= '0;
-            tag_delay   <= '0;
-            tag_product <= '0;
-            tag_shifted <= '0;
-            tag_term    <= '0;
-        end else begin
-            tag_operand <= '{slot: '{valid: issuing, first: step == 3'd0, last: step == 3'd6,
-                                     template_step: issue_template, column: column_now,
-                                     line: line_now},
-                             subtract: subtract, shift: shift};
-            tag_delay   <= tag_operand;
-            tag_product <= tag_delay;
-            tag_shifted <= tag_product.slot;
-            tag_term    <= tag_shifted;
-        end
+        if (reset)      step_valid <= '0;
+        else if (flush) step_valid <= '0;
+        else            step_valid <= {step_valid[3:0], issuing};
+    end
+
+    always_ff @(posedge clk) begin
+        tag_operand <= '{slot: '{first: step == 3'd0, last: step == 3'd6,
+                                 template_step: issue_template, column: column_now,
+                                 line: line_now},
+                         subtract: subtract, shift: shift};
+        tag_delay   <= tag_operand;
+        tag_product <= tag_delay;
+        tag_shifted <= tag_product.slot;
+        tag_term    <= tag_shifted;
     end
 
     always_ff @(posedge clk) begin
@@ -282,23 +280,20 @@ module score_unit (
     assign total_next = (tag_term.first ? (tag_term.template_step ? '0 : template_part) : total) + term;
 
     always_ff @(posedge clk) begin
-        if (tag_term.valid) total <= total_next;
-        if (tag_term.valid && tag_term.last && tag_term.template_step) template_part <= total_next;
+        if (step_valid[4]) total <= total_next;
+        if (step_valid[4] && tag_term.last && tag_term.template_step) template_part <= total_next;
     end
 
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            score_valid  <= 1'b0;
-            score        <= '0;
-            score_column <= '0;
-            score_line   <= '0;
-        end else begin
-            score_valid <= !flush && tag_term.valid && tag_term.last && !tag_term.template_step;
-            if (tag_term.valid && tag_term.last) begin
-                score        <= total_next[55:0];
-                score_column <= tag_term.column;
-                score_line   <= tag_term.line;
-            end
+        if (reset) score_valid <= 1'b0;
+        else       score_valid <= !flush && step_valid[4] && tag_term.last && !tag_term.template_step;
+    end
+
+    always_ff @(posedge clk) begin
+        if (step_valid[4] && tag_term.last) begin
+            score        <= total_next[55:0];
+            score_column <= tag_term.column;
+            score_line   <= tag_term.line;
         end
     end
 

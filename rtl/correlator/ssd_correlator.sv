@@ -56,6 +56,24 @@ module ssd_correlator (
     localparam logic [9:0] WindowLimit = 10'd768;
     localparam int         Entries     = 4;
 
+    // local resets
+    // Every part of the unit takes a registered copy of core_reset of its
+    // own, so that no reset net spans the unit. All copies leave reset in the
+    // same clock, one after core_reset, and the unit's inputs only act
+    // through registers that are held in that clock.
+    logic control_reset, capture_reset, fetch_reset, sequencer_reset, tag_reset;
+    logic accumulator_reset, score_reset, search_reset, fit_reset;
+
+    reset_copy control_copy     (.clk(core_clk), .reset_in(core_reset), .reset_out(control_reset));
+    reset_copy capture_copy     (.clk(core_clk), .reset_in(core_reset), .reset_out(capture_reset));
+    reset_copy fetch_copy       (.clk(core_clk), .reset_in(core_reset), .reset_out(fetch_reset));
+    reset_copy sequencer_copy   (.clk(core_clk), .reset_in(core_reset), .reset_out(sequencer_reset));
+    reset_copy tag_copy         (.clk(core_clk), .reset_in(core_reset), .reset_out(tag_reset));
+    reset_copy accumulator_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(accumulator_reset));
+    reset_copy score_copy       (.clk(core_clk), .reset_in(core_reset), .reset_out(score_reset));
+    reset_copy search_copy      (.clk(core_clk), .reset_in(core_reset), .reset_out(search_reset));
+    reset_copy fit_copy         (.clk(core_clk), .reset_in(core_reset), .reset_out(fit_reset));
+
     // input registers, with the extent clamped and the window checked
     logic        start_in;
     logic        stream_abort_in;
@@ -72,8 +90,8 @@ module ssd_correlator (
     logic        outside_in;
     logic [12:0] min_valid_in;
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
             start_in        <= 1'b0;
             stream_abort_in <= 1'b0;
             cell_valid_in   <= 1'b0;
@@ -108,8 +126,6 @@ module ssd_correlator (
 
     // record queue, one entry per started frame in start order
     typedef struct packed {
-        logic        used;
-        logic        determined;
         logic [2:0]  reason;
         logic [15:0] frame;
         logic        incomplete;
@@ -122,10 +138,11 @@ module ssd_correlator (
     } entry_t;
 
     entry_t [Entries-1:0] entry;
+    logic [Entries-1:0]   entry_used, entry_determined;
     logic [1:0]           head, tail;
     logic                 queue_full;
 
-    assign queue_full = entry[tail].used;
+    assign queue_full = entry_used[tail];
 
     // engine and capture context
     typedef enum logic [1:0] {EngineIdle, EngineCapture, EngineCorrelate, EngineResult} engine_t;
@@ -250,8 +267,8 @@ module ssd_correlator (
     logic [2:0]  closing_capture_reason, closing_engine_reason;
     logic [12:0] closing_capture_count, closing_engine_count;
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
             closing_capture <= 1'b0;
             closing_engine  <= 1'b0;
         end else begin
@@ -270,31 +287,19 @@ module ssd_correlator (
     end
 
     // queue and context updates
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
-            entry             <= '0;
-            head              <= '0;
-            tail              <= '0;
-            engine            <= EngineIdle;
-            engine_entry      <= '0;
-            engine_extent     <= 8'd1;
-            capture_entry     <= '0;
-            capture_reason    <= '0;
-            capture_run       <= 1'b0;
-            capture_closed    <= 1'b1;
-            capture_owned     <= 1'b0;
-            capture_min_valid <= '0;
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
+            entry_used       <= '0;
+            entry_determined <= '0;
+            head             <= '0;
+            tail             <= '0;
+            engine           <= EngineIdle;
+            capture_run      <= 1'b0;
+            capture_closed   <= 1'b1;
+            capture_owned    <= 1'b0;
         end else begin
-            if (closing_capture) begin
-                entry[closing_capture_entry].determined  <= 1'b1;
-                entry[closing_capture_entry].reason      <= closing_capture_reason;
-                entry[closing_capture_entry].valid_cells <= closing_capture_count;
-            end
-            if (closing_engine) begin
-                entry[closing_engine_entry].determined  <= 1'b1;
-                entry[closing_engine_entry].reason      <= closing_engine_reason;
-                entry[closing_engine_entry].valid_cells <= closing_engine_count;
-            end
+            if (closing_capture) entry_determined[closing_capture_entry] <= 1'b1;
+            if (closing_engine)  entry_determined[closing_engine_entry]  <= 1'b1;
             if (close_capture || template_done || template_cut) capture_closed <= 1'b1;
             if (!stream_active || stream_abort_in) capture_owned <= 1'b0;
             if (engine_cut || engine_dropped) begin
@@ -307,40 +312,58 @@ module ssd_correlator (
             if (engine == EngineCorrelate && search_done && !go && !engine_cut) engine <= EngineResult;
 
             if (emit) begin
-                entry[head].used <= 1'b0;
+                entry_used[head] <= 1'b0;
                 head             <= head + 2'd1;
                 if (head == engine_entry && engine == EngineResult) engine <= EngineIdle;
             end
 
             if (start_in) begin
-                capture_entry     <= tail;
-                capture_run       <= run;
-                capture_owned     <= run;
-                capture_closed    <= queue_full;
-                capture_min_valid <= min_valid_in;
-                capture_reason    <= !table_in ? ReasonNoTable :
-                                     outside_in ? ReasonOutside :
-                                     !engine_free ? ReasonBusy : ReasonValid;
+                capture_run    <= run;
+                capture_owned  <= run;
+                capture_closed <= queue_full;
                 if (!queue_full) begin
-                    entry[tail] <= '{used: 1'b1, determined: 1'b0, reason: ReasonValid,
-                                     frame: frame_in, incomplete: incomplete_in,
-                                     valid_cells: 13'd0, tile: tile_in,
-                                     window_x: window_x_in, window_y: window_y_in,
-                                     first_line: first_line_in,
-                                     last_line: first_line_in + extent_in - 8'd1};
-                    tail <= tail + 2'd1;
+                    entry_used[tail]       <= 1'b1;
+                    entry_determined[tail] <= 1'b0;
+                    tail                   <= tail + 2'd1;
                 end
-                if (run) begin
-                    engine        <= EngineCapture;
-                    engine_entry  <= tail;
-                    engine_extent <= extent_in;
-                end
+                if (run) engine <= EngineCapture;
             end
         end
     end
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
+    // entry fields and frame context, which matter only behind the flags above
+    always_ff @(posedge core_clk) begin
+        if (closing_capture) begin
+            entry[closing_capture_entry].reason      <= closing_capture_reason;
+            entry[closing_capture_entry].valid_cells <= closing_capture_count;
+        end
+        if (closing_engine) begin
+            entry[closing_engine_entry].reason      <= closing_engine_reason;
+            entry[closing_engine_entry].valid_cells <= closing_engine_count;
+        end
+
+        if (start_in) begin
+            capture_entry     <= tail;
+            capture_min_valid <= min_valid_in;
+            capture_reason    <= !table_in ? ReasonNoTable :
+                                 outside_in ? ReasonOutside :
+                                 !engine_free ? ReasonBusy : ReasonValid;
+            if (!queue_full) begin
+                entry[tail] <= '{reason: ReasonValid, frame: frame_in, incomplete: incomplete_in,
+                                 valid_cells: 13'd0, tile: tile_in,
+                                 window_x: window_x_in, window_y: window_y_in,
+                                 first_line: first_line_in,
+                                 last_line: first_line_in + extent_in - 8'd1};
+            end
+            if (run) begin
+                engine_entry  <= tail;
+                engine_extent <= extent_in;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
             fetch_start   <= 1'b0;
             fetch_abandon <= 1'b0;
             flush         <= 1'b0;
@@ -373,7 +396,7 @@ module ssd_correlator (
 
     template_capture capture (
         .clk            (core_clk),
-        .reset          (core_reset),
+        .reset          (capture_reset),
         .frame_start    (start_in),
         .frame_store    (run),
         .abandon        (stream_abort_in),
@@ -398,7 +421,7 @@ module ssd_correlator (
 
     strip_fetch fetch (
         .clk             (core_clk),
-        .reset           (core_reset),
+        .reset           (fetch_reset),
         .start           (fetch_start),
         .tile            (fetch_tile),
         .first_row       (fetch_first_row),
@@ -443,7 +466,7 @@ module ssd_correlator (
 
     pass_sequencer sequencer (
         .clk              (core_clk),
-        .reset            (core_reset),
+        .reset            (sequencer_reset),
         .flush            (flush),
         .restart          (fetch_start),
         .go               (go),
@@ -461,7 +484,7 @@ module ssd_correlator (
         .offsets_done     (offsets_done)
     );
 
-    // strip buffer and d^2, six clocks from the read address
+    // strip buffer and d^2, seven clocks from the read address
     logic [15:0] sample_read;
     logic [15:0] sample_aligned;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -486,35 +509,44 @@ module ssd_correlator (
 
     delay_line #(.WIDTH(16), .DEPTH(2)) sample_delay (
         .clk      (core_clk),
-        .reset    (core_reset),
+        .reset    (1'b0),
         .clear    (1'b0),
         .data_in  (sample_read),
         .data_out (sample_aligned)
     );
 
-    delay_line #(.WIDTH($bits(tag_t)), .DEPTH(6)) array_tag_delay (
+    // only the valid bit of a tag is reset and flushed
+    delay_line #(.WIDTH(1), .DEPTH(7)) array_valid_delay (
         .clk      (core_clk),
-        .reset    (core_reset),
+        .reset    (tag_reset),
         .clear    (flush),
-        .data_in  (issue_tag),
-        .data_out (array_tag)
+        .data_in  (issue_tag.valid),
+        .data_out (array_tag.valid)
+    );
+
+    delay_line #(.WIDTH($bits(tag_t) - 1), .DEPTH(7)) array_tag_delay (
+        .clk      (core_clk),
+        .reset    (1'b0),
+        .clear    (1'b0),
+        .data_in  (issue_tag[$bits(tag_t)-2:0]),
+        .data_out (array_tag[$bits(tag_t)-2:0])
     );
 
     // template words, shifted in on the same time base as the samples
     logic [16:0] load_word;
     logic        load_shift;
 
-    delay_line #(.WIDTH(17), .DEPTH(3)) word_delay (
+    delay_line #(.WIDTH(17), .DEPTH(4)) word_delay (
         .clk      (core_clk),
-        .reset    (core_reset),
+        .reset    (1'b0),
         .clear    (1'b0),
         .data_in  (template_word),
         .data_out (load_word)
     );
 
-    delay_line #(.WIDTH(1), .DEPTH(6)) shift_delay (
+    delay_line #(.WIDTH(1), .DEPTH(7)) shift_delay (
         .clk      (core_clk),
-        .reset    (core_reset),
+        .reset    (tag_reset),
         .clear    (flush),
         .data_in  (template_shift),
         .data_out (load_shift)
@@ -537,12 +569,20 @@ module ssd_correlator (
         .square_sum    (square_row_sum)
     );
 
-    delay_line #(.WIDTH($bits(tag_t)), .DEPTH(7)) sum_tag_delay (
+    delay_line #(.WIDTH(1), .DEPTH(7)) sum_valid_delay (
         .clk      (core_clk),
-        .reset    (core_reset),
+        .reset    (tag_reset),
         .clear    (flush),
-        .data_in  (array_tag),
-        .data_out (sum_tag)
+        .data_in  (array_tag.valid),
+        .data_out (sum_tag.valid)
+    );
+
+    delay_line #(.WIDTH($bits(tag_t) - 1), .DEPTH(7)) sum_tag_delay (
+        .clk      (core_clk),
+        .reset    (1'b0),
+        .clear    (1'b0),
+        .data_in  (array_tag[$bits(tag_t)-2:0]),
+        .data_out (sum_tag[$bits(tag_t)-2:0])
     );
 
     // offset lines
@@ -552,7 +592,7 @@ module ssd_correlator (
 
     offset_accumulator accumulator (
         .clk          (core_clk),
-        .reset        (core_reset),
+        .reset        (accumulator_reset),
         .flush        (flush),
         .sample_valid (sum_tag.valid),
         .sample_index (sum_tag.index),
@@ -574,7 +614,7 @@ module ssd_correlator (
 
     score_unit scorer (
         .clk           (core_clk),
-        .reset         (core_reset),
+        .reset         (score_reset),
         .flush         (flush),
         .start         (go),
         .valid_cells   (valid_cells),
@@ -595,7 +635,7 @@ module ssd_correlator (
 
     minimum_search search (
         .clk          (core_clk),
-        .reset        (core_reset),
+        .reset        (search_reset),
         .flush        (flush),
         .start        (go),
         .extent       (engine_extent),
@@ -618,25 +658,30 @@ module ssd_correlator (
     // the head entry is read through a register, so it lags a clock and
     // still shows a popped entry in the clock after the pop.
     entry_t head_entry;
+    logic   head_used, head_determined;
     logic   popped;
     logic   ready_to_emit;
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
-            head_entry <= '0;
-            popped     <= 1'b0;
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
+            head_used       <= 1'b0;
+            head_determined <= 1'b0;
+            popped          <= 1'b0;
         end else begin
-            head_entry <= entry[head];
-            popped     <= emit;
+            head_used       <= entry_used[head];
+            head_determined <= entry_determined[head];
+            popped          <= emit;
         end
     end
 
-    assign ready_to_emit = head_entry.used && head_entry.determined && !popped;
+    always_ff @(posedge core_clk) head_entry <= entry[head];
+
+    assign ready_to_emit = head_used && head_determined && !popped;
     assign emit          = ready_to_emit && fit_ready;
 
     peak_fit fit (
         .clk                 (core_clk),
-        .reset               (core_reset),
+        .reset               (fit_reset),
         .request_valid       (emit),
         .request_ready       (fit_ready),
         .request_frame       (head_entry.frame),

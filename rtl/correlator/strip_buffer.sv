@@ -12,21 +12,33 @@ module strip_buffer #(
     output logic [15:0] read_data
 );
 
-    // the data of a read address appear four clocks later. a row holds
+    // the data of a read address appear five clocks later. a row holds
     // COLUMNS words at row * COLUMNS, and each bank is one 1024 x 18 block.
 
     localparam int BankWords = 1024;
     localparam int Banks     = (ROWS * COLUMNS + BankWords - 1) / BankWords;
     localparam int Groups    = (Banks + 3) / 4;
 
-    logic [4:0]              write_bank, read_bank;
     logic [Banks-1:0][15:0]  bank_data;
     logic [Banks-1:0][15:0]  bank_held;
     logic [Banks-1:0]        select_read, select_held;
     logic [Groups-1:0][15:0] group_data;
 
-    assign write_bank = write_address[14:10];
-    assign read_bank  = read_address[14:10];
+    // Addresses and write data are registered again for each group of four
+    // banks, and the write enable for each bank, so that no register drives
+    // all the block RAMs of the strip. Keep stops synthesis merging the
+    // copies. A write lands a clock later and so does every read, so a pass
+    // still reads a newly completed row three clocks after its last write.
+    logic [Groups-1:0][14:0] read_address_near;
+    logic [Groups-1:0][9:0]  write_address_near;
+    logic [Groups-1:0][15:0] write_data_near;
+    logic [Banks-1:0]        write_near;
+
+    for (genvar g = 0; g < Groups; g++) begin : near
+        (* keep *) always_ff @(posedge clk) read_address_near[g]  <= read_address;
+        (* keep *) always_ff @(posedge clk) write_address_near[g] <= write_address[9:0];
+        (* keep *) always_ff @(posedge clk) write_data_near[g]    <= write_data;
+    end
 
     for (genvar b = 0; b < Banks; b++) begin : bank
         // a strip row is never written while a pass reads it, so yosys is
@@ -34,14 +46,15 @@ module strip_buffer #(
         (* no_rw_check *) logic [15:0] memory [BankWords];
 
         always_ff @(posedge clk) begin
-            if (write_enable && write_bank == 5'(b)) memory[write_address[9:0]] <= write_data;
-            bank_data[b] <= memory[read_address[9:0]];
+            write_near[b] <= write_enable && write_address[14:10] == 5'(b);
+            if (write_near[b]) memory[write_address_near[b / 4]] <= write_data_near[b / 4];
+            bank_data[b] <= memory[read_address_near[b / 4][9:0]];
         end
     end
 
     // bank select, one-hot and aligned with the bank outputs
     always_ff @(posedge clk) begin
-        for (int b = 0; b < Banks; b++) select_read[b] <= read_bank == 5'(b);
+        for (int b = 0; b < Banks; b++) select_read[b] <= read_address_near[b / 4][14:10] == 5'(b);
         select_held <= select_read;
         bank_held   <= bank_data;
     end

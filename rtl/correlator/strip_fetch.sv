@@ -130,22 +130,18 @@ module strip_fetch #(
     // a row is never completed in the clock after another
     always_ff @(posedge clk) last_row <= rows_received + 9'd1 == rows_wanted;
 
+    logic issue;
+
+    assign issue = load && more && room && credit && !abandon && !start;
+
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            active          <= 1'b0;
-            slot            <= 1'b0;
-            rows_wanted     <= '0;
-            row_base        <= '0;
-            column_base     <= '0;
-            next_row        <= '0;
-            next_burst      <= '0;
-            request_valid   <= 1'b0;
-            request_address <= '0;
-            column          <= '0;
-            strip_row       <= '0;
-            rows_received   <= '0;
-            all_rows        <= 1'b1;
-            lost            <= 1'b0;
+            active        <= 1'b0;
+            slot          <= 1'b0;
+            request_valid <= 1'b0;
+            rows_received <= '0;
+            all_rows      <= 1'b1;
+            lost          <= 1'b0;
         end else begin
             if (in_reset) begin
                 // the controller drops its queue and never answers
@@ -155,22 +151,13 @@ module strip_fetch #(
             end else begin
 
                 // requests, a row at a time into a free strip row
-                if (fire) request_valid <= 1'b0;
-                if (load && more && room && credit && !abandon && !start) begin
-                    request_valid   <= 1'b1;
-                    request_address <= {slot, row_base + 10'(next_row), column_base + 10'({next_burst, 4'd0})};
-                    next_burst      <= next_burst + 4'd1;
-                    if (next_burst == 4'd15) next_row <= next_row + 9'd1;
-                end
+                if (fire)  request_valid <= 1'b0;
+                if (issue) request_valid <= 1'b1;
 
-                // strip writes
-                if (word_kept && active) begin
-                    column <= column + 8'd1;
-                    if (column == 8'd255) begin
-                        rows_received <= rows_received + 9'd1;
-                        if (last_row) all_rows <= 1'b1;
-                        strip_row     <= strip_row == 7'(STRIP_ROWS - 1) ? 7'd0 : strip_row + 7'd1;
-                    end
+                // strip rows
+                if (word_kept && active && column == 8'd255) begin
+                    rows_received <= rows_received + 9'd1;
+                    if (last_row) all_rows <= 1'b1;
                 end
 
                 if (abandon) active <= 1'b0;
@@ -181,15 +168,34 @@ module strip_fetch #(
                 all_rows      <= 1'b0;
                 lost          <= 1'b0;
                 slot          <= tile;
-                rows_wanted   <= row_count;
-                row_base      <= first_row;
-                column_base   <= first_column;
-                next_row      <= '0;
-                next_burst    <= '0;
-                column        <= '0;
-                strip_row     <= '0;
                 rows_received <= '0;
             end
+        end
+    end
+
+    // addresses and positions, loaded at every start
+    always_ff @(posedge clk) begin
+        if (!in_reset) begin
+            if (issue) begin
+                request_address <= {slot, row_base + 10'(next_row), column_base + 10'({next_burst, 4'd0})};
+                next_burst      <= next_burst + 4'd1;
+                if (next_burst == 4'd15) next_row <= next_row + 9'd1;
+            end
+
+            if (word_kept && active) begin
+                column <= column + 8'd1;
+                if (column == 8'd255) strip_row <= strip_row == 7'(STRIP_ROWS - 1) ? 7'd0 : strip_row + 7'd1;
+            end
+        end
+
+        if (start) begin
+            rows_wanted <= row_count;
+            row_base    <= first_row;
+            column_base <= first_column;
+            next_row    <= '0;
+            next_burst  <= '0;
+            column      <= '0;
+            strip_row   <= '0;
         end
     end
 

@@ -34,21 +34,18 @@ module template_capture (
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             stream_active <= 1'b0;
-            cell_index    <= '0;
-            store         <= 1'b0;
         end else begin
-            if (frame_start) begin
-                stream_active <= 1'b1;
-                store         <= frame_store;
-            end
-            if (cell_taken) begin
-                cell_index <= index_now + 14'd1;
-                if (index_now == LastCell) stream_active <= 1'b0;
-            end else if (frame_start) begin
-                cell_index <= '0;
-            end
+            if (frame_start) stream_active <= 1'b1;
+            if (cell_taken && index_now == LastCell) stream_active <= 1'b0;
             if (abandon && !frame_start) stream_active <= 1'b0;
         end
+    end
+
+    // the index and the store flag count only while the stream is active
+    always_ff @(posedge clk) begin
+        if (frame_start) store <= frame_store;
+        if (cell_taken)       cell_index <= index_now + 14'd1;
+        else if (frame_start) cell_index <= '0;
     end
 
     // template cell, stage 1
@@ -115,12 +112,9 @@ module template_capture (
         read_word        <= bank_held[bank_select_held];
     end
 
-    // N and St at stage 2
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            valid_cells   <= '0;
-            elevation_sum <= '0;
-        end else if (stage1_clear || stage1_valid) begin
+    // N and St at stage 2, cleared by every frame start
+    always_ff @(posedge clk) begin
+        if (stage1_clear || stage1_valid) begin
             valid_cells   <= (stage1_clear ? 13'd0 : valid_cells) +
                              13'(stage1_valid && stage1_mask);
             elevation_sum <= (stage1_clear ? 28'd0 : elevation_sum) +
@@ -154,10 +148,8 @@ module template_capture (
         end
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            square_sum <= '0;
-        end else if (clear_delay[2] || valid_delay[2]) begin
+    always_ff @(posedge clk) begin
+        if (clear_delay[2] || valid_delay[2]) begin
             square_sum <= (clear_delay[2] ? 44'd0 : square_sum) +
                           (valid_delay[2] ? 44'(square[31:0]) : 44'd0);
         end

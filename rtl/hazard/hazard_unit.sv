@@ -35,10 +35,21 @@ module hazard_unit #(
         $error("hazard_unit: FOOTPRINT must be odd, 3 to 15");
     end
 
-    logic clk, reset;
+    logic clk;
 
-    assign clk   = core_clk;
-    assign reset = core_reset;
+    assign clk = core_clk;
+
+    // local resets
+    // The frame control, the window sums, the fit and the result queue each
+    // take a registered copy of core_reset of their own, so that no reset net
+    // spans the unit. All copies leave reset in the same clock, one after
+    // core_reset, and cell_ready stays low until then.
+    logic control_reset, window_reset, fit_reset, queue_reset;
+
+    reset_copy control_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(control_reset));
+    reset_copy window_copy  (.clk(core_clk), .reset_in(core_reset), .reset_out(window_reset));
+    reset_copy fit_copy     (.clk(core_clk), .reset_in(core_reset), .reset_out(fit_reset));
+    reset_copy queue_copy   (.clk(core_clk), .reset_in(core_reset), .reset_out(queue_reset));
 
     // frame control
     logic        start_pending;
@@ -63,19 +74,11 @@ module hazard_unit #(
     assign input_open_next = (input_open && !last_cell) || opening;
     assign reserved_next   = reserved + (QueueBits+1)'(footprint_taken) - (QueueBits+1)'(footprint_left_late);
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge control_reset) begin
+        if (control_reset) begin
             start_pending       <= 1'b0;
-            pending_min_valid   <= '0;
-            pending_slope_limit <= '0;
-            pending_rough_limit <= '0;
             frame_active        <= 1'b0;
             input_open          <= 1'b0;
-            frame_min_valid     <= '0;
-            frame_slope_limit   <= '0;
-            frame_rough_limit   <= '0;
-            column              <= '0;
-            row                 <= '0;
             reserved            <= '0;
             footprint_left_late <= 1'b0;
             room                <= 1'b0;
@@ -83,30 +86,11 @@ module hazard_unit #(
             frame_done          <= 1'b0;
         end else begin
             // a strobe during a frame waits until the map is out
-            if (frame_start) begin
-                start_pending       <= 1'b1;
-                pending_min_valid   <= min_valid;
-                pending_slope_limit <= slope_limit;
-                pending_rough_limit <= rough_limit;
-            end else if (opening) begin
-                start_pending <= 1'b0;
-            end
+            if (frame_start)  start_pending <= 1'b1;
+            else if (opening) start_pending <= 1'b0;
 
-            if (opening) begin
-                frame_active      <= 1'b1;
-                frame_min_valid   <= pending_min_valid;
-                frame_slope_limit <= pending_slope_limit;
-                frame_rough_limit <= pending_rough_limit;
-                column            <= '0;
-                row               <= '0;
-            end else if (footprint_left && last_footprint) begin
-                frame_active <= 1'b0;
-            end
-
-            if (take) begin
-                column <= column + 1'b1;
-                if (column == 7'd127) row <= row + 1'b1;
-            end
+            if (opening)                               frame_active <= 1'b1;
+            else if (footprint_left && last_footprint) frame_active <= 1'b0;
 
             input_open <= input_open_next;
             frame_done <= footprint_left && last_footprint;
@@ -124,6 +108,28 @@ module hazard_unit #(
         end
     end
 
+    // limits and cell position, taken at the strobe and at the frame opening
+    always_ff @(posedge clk) begin
+        if (frame_start) begin
+            pending_min_valid   <= min_valid;
+            pending_slope_limit <= slope_limit;
+            pending_rough_limit <= rough_limit;
+        end
+
+        if (opening) begin
+            frame_min_valid   <= pending_min_valid;
+            frame_slope_limit <= pending_slope_limit;
+            frame_rough_limit <= pending_rough_limit;
+            column            <= '0;
+            row               <= '0;
+        end
+
+        if (take) begin
+            column <= column + 1'b1;
+            if (column == 7'd127) row <= row + 1'b1;
+        end
+    end
+
     // window sums and plane fit
     logic footprint_valid;
     logic signed [count_bits(FOOTPRINT):0]       count;
@@ -135,7 +141,7 @@ module hazard_unit #(
     logic signed [energy_bits(FOOTPRINT):0]      sum_zz;
 
     hazard_window #(.FOOTPRINT(FOOTPRINT)) window (
-        .clk, .reset,
+        .clk, .reset(window_reset),
         .take, .cell_data, .column, .row,
         .footprint_valid, .count, .sum_x, .sum_y, .sum_xx, .sum_yy, .sum_xy, .sum_z, .sum_xz, .sum_yz, .sum_zz
     );
@@ -145,7 +151,7 @@ module hazard_unit #(
     logic [11:0] result_roughness;
 
     hazard_fit #(.FOOTPRINT(FOOTPRINT)) fit (
-        .clk, .reset,
+        .clk, .reset(fit_reset),
         .min_valid(frame_min_valid), .slope_limit(frame_slope_limit), .rough_limit(frame_rough_limit),
         .footprint_valid, .count, .sum_x, .sum_y, .sum_xx, .sum_yy, .sum_xy, .sum_z, .sum_xz, .sum_yz, .sum_zz,
         .result_valid, .word0(result_word0), .roughness(result_roughness)
@@ -176,16 +182,14 @@ module hazard_unit #(
         if (read_queue)   queue_out <= queue[read_pointer[QueueBits-1:0]];
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            write_pointer    <= '0;
-            read_pointer     <= '0;
-            queue_filled     <= 1'b0;
-            map_valid        <= 1'b0;
-            output_second    <= 1'b0;
-            output_word0     <= '0;
-            output_roughness <= '0;
-            footprints_out   <= '0;
+    always_ff @(posedge clk or posedge queue_reset) begin
+        if (queue_reset) begin
+            write_pointer  <= '0;
+            read_pointer   <= '0;
+            queue_filled   <= 1'b0;
+            map_valid      <= 1'b0;
+            output_second  <= 1'b0;
+            footprints_out <= '0;
         end else begin
             if (result_valid) write_pointer <= write_pointer + 1'b1;
             if (read_queue)   read_pointer  <= read_pointer + 1'b1;
@@ -194,16 +198,21 @@ module hazard_unit #(
             else if (load_output) queue_filled <= 1'b0;
 
             if (load_output) begin
-                map_valid        <= 1'b1;
-                output_second    <= 1'b0;
-                output_word0     <= queue_out[EntryBits-1:12];
-                output_roughness <= queue_out[11:0];
+                map_valid     <= 1'b1;
+                output_second <= 1'b0;
             end else if (map_valid && map_ready) begin
                 map_valid     <= !output_second;
                 output_second <= !output_second;
             end
 
             if (footprint_left) footprints_out <= last_footprint ? '0 : footprints_out + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_output) begin
+            output_word0     <= queue_out[EntryBits-1:12];
+            output_roughness <= queue_out[11:0];
         end
     end
 

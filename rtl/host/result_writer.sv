@@ -53,6 +53,18 @@ module result_writer #(
     localparam int FlagFixAborted = 5;
     localparam logic [7:0] ReasonAborted = 8'd5;
 
+    // The writer's own reset, a registered copy of core_reset, so that the
+    // reset net stays inside the unit. It leaves reset a clock after
+    // core_reset. Every ready output is low until then, because no slot is
+    // offered before free_slot_found has been formed from the reset state.
+    // Keep stops synthesis merging it with the copies of other units.
+    logic writer_reset;
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_reset) begin
+        if (core_reset) writer_reset <= 1'b1;
+        else            writer_reset <= 1'b0;
+    end
+
     // Two frames are in hand at once: the older one finishing its map and
     // record while the newer one takes cells.
     logic [1:0]       slot_busy;
@@ -77,16 +89,33 @@ module result_writer #(
     logic        free_slot_found;
     logic        free_slot;
 
-    // The free slot is found a clock ahead. A slot only becomes busy when a
-    // frame is taken, and the archive of that frame keeps the choice unused for
-    // its 16,384 cells, so the registered value is never stale when it counts.
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
-            free_slot_found <= 1'b1;
+    // The free slot is found two clocks ahead, from copies of the slot state
+    // that serve it alone, because oldest selects every field of the record
+    // and its own net reaches across the unit. A slot only becomes busy when a
+    // frame is taken, and the archive of that frame keeps the choice unused
+    // for its 16,384 cells. A slot is freed only as oldest turns to the other
+    // one, which leaves the choice unchanged when one slot was busy and delays
+    // it when both were, so the registered value is never stale when it counts.
+    logic       oldest_seen;
+    logic [1:0] busy_seen;
+
+    (* keep *) always_ff @(posedge core_clk or posedge writer_reset) begin
+        if (writer_reset) begin
+            oldest_seen <= 1'b0;
+            busy_seen   <= '0;
+        end else begin
+            oldest_seen <= oldest;
+            busy_seen   <= slot_busy;
+        end
+    end
+
+    always_ff @(posedge core_clk or posedge writer_reset) begin
+        if (writer_reset) begin
+            free_slot_found <= 1'b0;
             free_slot       <= 1'b0;
         end else begin
-            free_slot_found <= !slot_busy[oldest] || !slot_busy[!oldest];
-            free_slot       <= slot_busy[oldest] ? !oldest : oldest;
+            free_slot_found <= !busy_seen[oldest_seen] || !busy_seen[!oldest_seen];
+            free_slot       <= busy_seen[oldest_seen] ? !oldest_seen : oldest_seen;
         end
     end
 
@@ -209,8 +238,8 @@ module result_writer #(
         end
     end
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
+    always_ff @(posedge core_clk or posedge writer_reset) begin
+        if (writer_reset) begin
             queue_count <= '0;
             queue_write <= 1'b0;
             queue_read  <= 1'b0;
@@ -229,39 +258,24 @@ module result_writer #(
         end
     end
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
-            slot_busy              <= '0;
-            slot_number            <= '0;
-            slot_base              <= '0;
-            slot_flags             <= '0;
-            slot_accepted          <= '0;
-            slot_dropped           <= '0;
-            slot_valid_cells       <= '0;
-            slot_saturated_cells   <= '0;
-            slot_archive_done      <= '0;
-            slot_map_done          <= '0;
-            slot_lost              <= '0;
-            oldest                 <= 1'b0;
-            archive_active         <= 1'b0;
-            archive_slot           <= 1'b0;
-            cell_index             <= '0;
-            valid_cells            <= '0;
-            saturated_cells        <= '0;
-            archive_finish         <= 1'b0;
-            map_offset             <= MapBase;
-            map_count              <= '0;
-            map_second_word        <= 1'b0;
-            record_state           <= RecordIdle;
-            record_index           <= '0;
-            record_fix             <= '0;
-            record_settle          <= '0;
-            fix_ready              <= 1'b0;
-            record_header          <= '0;
-            frame_done             <= 1'b0;
-            done_frame             <= '0;
-            done_flags             <= '0;
-            done_fix               <= '0;
+    always_ff @(posedge core_clk or posedge writer_reset) begin
+        if (writer_reset) begin
+            slot_busy         <= '0;
+            slot_archive_done <= '0;
+            slot_map_done     <= '0;
+            slot_lost         <= '0;
+            oldest            <= 1'b0;
+            archive_active    <= 1'b0;
+            archive_slot      <= 1'b0;
+            cell_index        <= '0;
+            archive_finish    <= 1'b0;
+            map_offset        <= MapBase;
+            map_count         <= '0;
+            map_second_word   <= 1'b0;
+            record_state      <= RecordIdle;
+            record_settle     <= '0;
+            fix_ready         <= 1'b0;
+            frame_done        <= 1'b0;
         end else begin
             frame_done <= 1'b0;
             if (record_settle != 2'd0) record_settle <= record_settle - 1'b1;
@@ -276,19 +290,9 @@ module result_writer #(
                     archive_active                  <= 1'b1;
                     archive_slot                    <= free_slot;
                     slot_busy[free_slot]            <= 1'b1;
-                    slot_number[free_slot]          <= frame_number;
-                    slot_base[free_slot]            <= frame_number[3:0];
-                    slot_flags[free_slot]           <= frame_flags;
-                    slot_accepted[free_slot]        <= frame_accepted;
-                    slot_dropped[free_slot]         <= frame_dropped;
                     slot_archive_done[free_slot]    <= 1'b0;
                     slot_map_done[free_slot]        <= 1'b0;
                     slot_lost[free_slot]            <= client_in_reset;
-                    valid_cells                     <= 16'(cell_data[17]);
-                    saturated_cells                 <= 16'(cell_data[16]);
-                end else begin
-                    valid_cells     <= valid_cells + 16'(cell_data[17]);
-                    saturated_cells <= saturated_cells + 16'(cell_data[16]);
                 end
                 cell_index <= cell_index + 1'b1;
                 if (cell_index == 14'h3FFF) archive_active <= 1'b0;
@@ -296,11 +300,7 @@ module result_writer #(
 
             // the cell counts reach their slot one clock after the last cell
             archive_finish <= take_cell && cell_index == 14'h3FFF;
-            if (archive_finish) begin
-                slot_valid_cells[archive_slot]     <= valid_cells;
-                slot_saturated_cells[archive_slot] <= saturated_cells;
-                slot_archive_done[archive_slot]    <= 1'b1;
-            end
+            if (archive_finish) slot_archive_done[archive_slot] <= 1'b1;
 
             // hazard map, footprint n at 3 n and 3 n + 1 past the map base
             if (take_map) begin
@@ -320,19 +320,14 @@ module result_writer #(
             unique case (record_state)
                 RecordIdle: begin
                     if (fix_valid && fix_ready) begin
-                        record_fix       <= fix_words;
-                        record_index     <= '0;
-                        record_settle    <= 2'd2;
-                        record_state     <= RecordWrite;
-                        record_header    <= {oldest_saturated_cells, oldest_valid_cells, oldest_dropped,
-                                             oldest_accepted, oldest_flags, oldest_number};
+                        record_settle <= 2'd2;
+                        record_state  <= RecordWrite;
                     end
                 end
 
                 RecordWrite: begin
                     if (take_record) begin
-                        record_index           <= record_index + 1'b1;
-                        record_settle          <= 2'd2;
+                        record_settle <= 2'd2;
                         if (record_index == 5'd31) record_state <= RecordWait;
                     end
                 end
@@ -341,9 +336,6 @@ module result_writer #(
                     if (client_write_acknowledge || client_in_reset) begin
                         record_state      <= RecordIdle;
                         frame_done        <= 1'b1;
-                        done_frame        <= oldest_number;
-                        done_flags        <= record_header[1] | (16'(slot_lost[oldest] || client_in_reset) << FlagFixAborted);
-                        done_fix          <= record_fix;
                         slot_busy[oldest] <= 1'b0;
                         oldest            <= !oldest;
                     end
@@ -351,6 +343,43 @@ module result_writer #(
 
                 default: record_state <= RecordIdle;
             endcase
+        end
+    end
+
+    // frame fields, counts and record words, read only behind the flags above
+    always_ff @(posedge core_clk) begin
+        if (take_cell) begin
+            if (!archive_active) begin
+                slot_number[free_slot]   <= frame_number;
+                slot_base[free_slot]     <= frame_number[3:0];
+                slot_flags[free_slot]    <= frame_flags;
+                slot_accepted[free_slot] <= frame_accepted;
+                slot_dropped[free_slot]  <= frame_dropped;
+                valid_cells              <= 16'(cell_data[17]);
+                saturated_cells          <= 16'(cell_data[16]);
+            end else begin
+                valid_cells     <= valid_cells + 16'(cell_data[17]);
+                saturated_cells <= saturated_cells + 16'(cell_data[16]);
+            end
+        end
+
+        if (archive_finish) begin
+            slot_valid_cells[archive_slot]     <= valid_cells;
+            slot_saturated_cells[archive_slot] <= saturated_cells;
+        end
+
+        if (record_state == RecordIdle && fix_valid && fix_ready) begin
+            record_fix    <= fix_words;
+            record_index  <= '0;
+            record_header <= {oldest_saturated_cells, oldest_valid_cells, oldest_dropped,
+                              oldest_accepted, oldest_flags, oldest_number};
+        end
+        if (record_state == RecordWrite && take_record) record_index <= record_index + 1'b1;
+
+        if (record_state == RecordWait && (client_write_acknowledge || client_in_reset)) begin
+            done_frame <= oldest_number;
+            done_flags <= record_header[1] | (16'(slot_lost[oldest] || client_in_reset) << FlagFixAborted);
+            done_fix   <= record_fix;
         end
     end
 

@@ -19,8 +19,16 @@ module head_buffer #(
     logic             spare_valid;
     logic [WIDTH-1:0] spare_data;
     logic             push, pop;
+    logic             released;
 
-    assign in_ready = !spare_valid;
+    // ready rises a clock after the reset ends, so that nothing is taken in
+    // the clock in which the reset is released
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) released <= 1'b0;
+        else       released <= 1'b1;
+    end
+
+    assign in_ready = released && !spare_valid;
     assign push     = in_valid && in_ready;
     assign pop      = out_valid && out_ready;
 

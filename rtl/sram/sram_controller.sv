@@ -55,6 +55,18 @@ module sram_controller #(
     localparam int BufferDepthLog2 = 5;
     localparam int BufferDepth = 1 << BufferDepthLog2;
 
+    // local resets
+    // The arbiter, the bus and tag pipeline, the host read buffer and the
+    // strip return path each take a registered copy of sram_reset of their
+    // own, so that no reset net spans the controller. The copies assert with
+    // sram_reset, so a write already on the pins keeps its data as before,
+    // and they all leave reset a clock after it. No ready output rises before.
+    logic arbiter_reset, bus_reset, host_buffer_reset;
+
+    reset_copy arbiter_copy     (.clk(sram_clk), .reset_in(sram_reset), .reset_out(arbiter_reset));
+    reset_copy bus_copy         (.clk(sram_clk), .reset_in(sram_reset), .reset_out(bus_reset));
+    reset_copy host_buffer_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(host_buffer_reset));
+
     // client crossing resets, both sides held while either domain is in reset
     logic client_sram_reset, client_core_reset;
 
@@ -83,7 +95,7 @@ module sram_controller #(
 
     head_buffer #(.WIDTH(40)) host_head (
         .clk      (sram_clk),
-        .reset    (sram_reset),
+        .reset    (arbiter_reset),
         .in_valid (host_request_valid),
         .in_ready (host_request_ready),
         .in_data  ({host_request_read, host_request_address, host_request_data}),
@@ -265,8 +277,8 @@ module sram_controller #(
     // and a strip grant clears the strip flag for the next clock. A read
     // start empties the host buffer, so the host flag is set at once, to keep
     // a second burst of another client from going ahead of the host.
-    always_ff @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset) begin
+    always_ff @(posedge sram_clk or posedge arbiter_reset) begin
+        if (arbiter_reset) begin
             host_room <= 1'b0;
             core_room <= 1'b0;
         end else begin
@@ -281,56 +293,58 @@ module sram_controller #(
     assign session_next = session_address + 1'b1;
     assign core_next    = core_address + 1'b1;
 
-    always_ff @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset) begin
-            burst_active    <= 1'b0;
-            burst_host      <= 1'b0;
-            burst_address   <= '0;
-            burst_remaining <= '0;
-            last_read       <= 1'b0;
-            last_write      <= 1'b0;
-            session_active  <= 1'b0;
-            session         <= '0;
-            session_address <= '0;
-            lock_valid      <= 1'b0;
-            lock_slot       <= 1'b0;
-            flush_hold      <= '0;
-            host_refused    <= 1'b0;
+    always_ff @(posedge sram_clk or posedge arbiter_reset) begin
+        if (arbiter_reset) begin
+            burst_active   <= 1'b0;
+            burst_host     <= 1'b0;
+            last_read      <= 1'b0;
+            last_write     <= 1'b0;
+            session_active <= 1'b0;
+            session        <= '0;
+            lock_valid     <= 1'b0;
+            flush_hold     <= '0;
+            host_refused   <= 1'b0;
         end else begin
             last_read    <= issue && !issue_write;
             last_write   <= issue && issue_write;
             host_refused <= refuse;
 
             if (start_host_burst || start_core_burst) begin
-                burst_active    <= (start_host_burst ? 5'(Burst) : core_length) != 5'd1;
-                burst_host      <= start_host_burst;
-                burst_address   <= start_host_burst ? session_next : core_next;
-                burst_remaining <= (start_host_burst ? 5'(Burst) : core_length) - 1'b1;
+                burst_active <= (start_host_burst ? 5'(Burst) : core_length) != 5'd1;
+                burst_host   <= start_host_burst;
             end else if (burst_active) begin
-                burst_address   <= burst_address + 1'b1;
-                burst_remaining <= burst_remaining - 1'b1;
                 if (burst_remaining == 5'd1 || (client_cleared && !burst_host)) burst_active <= 1'b0;
             end
-
-            if (start_host_burst) session_address <= session_address + 21'(Burst);
 
             // A read start empties both sides of the host read FIFO for two
             // clocks and drops the words of the old session still in flight.
             if (start_session) begin
-                session_active  <= 1'b1;
-                session         <= session + 1'b1;
-                session_address <= host_address;
-                flush_hold      <= 2'd2;
+                session_active <= 1'b1;
+                session        <= session + 1'b1;
+                flush_hold     <= 2'd2;
             end else if (flush_hold != 2'd0) begin
                 flush_hold <= flush_hold - 1'b1;
             end
 
-            if (take_marker) begin
-                lock_valid <= core_fix_begin;
-                lock_slot  <= core_address[20];
-            end
+            if (take_marker)    lock_valid <= core_fix_begin;
             if (client_cleared) lock_valid <= 1'b0;
         end
+    end
+
+    // burst and session addresses, which the flags above qualify
+    always_ff @(posedge sram_clk) begin
+        if (start_host_burst || start_core_burst) begin
+            burst_address   <= start_host_burst ? session_next : core_next;
+            burst_remaining <= (start_host_burst ? 5'(Burst) : core_length) - 1'b1;
+        end else if (burst_active) begin
+            burst_address   <= burst_address + 1'b1;
+            burst_remaining <= burst_remaining - 1'b1;
+        end
+
+        if (start_session)         session_address <= host_address;
+        else if (start_host_burst) session_address <= session_address + 21'(Burst);
+
+        if (take_marker) lock_slot <= core_address[20];
     end
 
     assign host_read_flush = flush_hold != 2'd0;
@@ -343,23 +357,21 @@ module sram_controller #(
     logic [17:0] stage_data;
     logic [1:0]  stage_session;
 
-    always_ff @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset) begin
-            stage_issue   <= 1'b0;
-            stage_write   <= 1'b0;
-            stage_read    <= 1'b0;
-            stage_host    <= 1'b0;
-            stage_session <= '0;
+    always_ff @(posedge sram_clk or posedge bus_reset) begin
+        if (bus_reset) begin
+            stage_issue <= 1'b0;
+            stage_write <= 1'b0;
+            stage_read  <= 1'b0;
         end else begin
-            stage_issue   <= issue;
-            stage_write   <= issue && issue_write;
-            stage_read    <= issue && !issue_write && (issue_host || !client_cleared);
-            stage_host    <= issue_host;
-            stage_session <= session;
+            stage_issue <= issue;
+            stage_write <= issue && issue_write;
+            stage_read  <= issue && !issue_write && (issue_host || !client_cleared);
         end
     end
 
     always_ff @(posedge sram_clk) begin
+        stage_host    <= issue_host;
+        stage_session <= session;
         stage_address <= issue_address;
         stage_data    <= issue_data;
     end
@@ -367,8 +379,8 @@ module sram_controller #(
     // Address and controls, registered here and again in the pio. The
     // address is loaded only with an access, because the staged address has
     // no reset and would otherwise show as unknown on the pins after one.
-    always_ff @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset) begin
+    always_ff @(posedge sram_clk or posedge bus_reset) begin
+        if (bus_reset) begin
             out_addr <= '0;
             out_ce_n <= 1'b1;
             out_we_n <= 1'b1;
@@ -402,8 +414,8 @@ module sram_controller #(
     end
 
     // output enable over read data
-    always_ff @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset) begin
+    always_ff @(posedge sram_clk or posedge bus_reset) begin
+        if (bus_reset) begin
             read_pipe <= '0;
             out_oe_n  <= 1'b1;
         end else begin
@@ -426,27 +438,30 @@ module sram_controller #(
         logic [1:0] session;
     } tag_t;
 
-    tag_t tags [READ_LATENCY + 1];
+    // only the valid bits of the tags are reset
+    logic [READ_LATENCY:0] tag_valid;
+    logic [2:0]            tags [READ_LATENCY + 1];
 
-    always_ff @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset) begin
-            for (int stage = 0; stage <= READ_LATENCY; stage++) tags[stage] <= '0;
-        end else begin
-            tags[0] <= {stage_read, stage_host, stage_session};
-            for (int stage = 1; stage <= READ_LATENCY; stage++) tags[stage] <= tags[stage - 1];
-        end
+    always_ff @(posedge sram_clk or posedge bus_reset) begin
+        if (bus_reset) tag_valid <= '0;
+        else           tag_valid <= {tag_valid[READ_LATENCY-1:0], stage_read};
+    end
+
+    always_ff @(posedge sram_clk) begin
+        tags[0] <= {stage_host, stage_session};
+        for (int stage = 1; stage <= READ_LATENCY; stage++) tags[stage] <= tags[stage - 1];
     end
 
     tag_t arriving;
-    assign arriving = tags[READ_LATENCY];
+    assign arriving = {tag_valid[READ_LATENCY], tags[READ_LATENCY]};
 
     // Arriving words are sorted into a flop first, which keeps the tag test
     // out of the buffers' pointer logic.
     logic        host_word;
     logic [17:0] returned_data;
 
-    always_ff @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset) begin
+    always_ff @(posedge sram_clk or posedge bus_reset) begin
+        if (bus_reset) begin
             host_word <= 1'b0;
         end else begin
             host_word <= arriving.valid && arriving.host && session_active && arriving.session == session &&
@@ -463,14 +478,14 @@ module sram_controller #(
 
     assign host_pop = host_read_valid && host_read_ready;
 
-    always_ff @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset) host_clear <= 1'b0;
+    always_ff @(posedge sram_clk or posedge bus_reset) begin
+        if (bus_reset) host_clear <= 1'b0;
         else            host_clear <= start_session;
     end
 
     return_buffer #(.WIDTH(18), .DEPTH_LOG2(BufferDepthLog2)) host_buffer (
         .clk        (sram_clk),
-        .reset      (sram_reset),
+        .reset      (host_buffer_reset),
         .clear      (host_clear),
         .write_valid(host_word),
         .write_data (returned_data),
@@ -487,8 +502,8 @@ module sram_controller #(
     assign host_after_pop   = host_reserved - 6'(host_pop);
     assign host_after_burst = host_reserved + 6'(Burst) - 6'(host_pop);
 
-    always_ff @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset)            host_reserved <= '0;
+    always_ff @(posedge sram_clk or posedge arbiter_reset) begin
+        if (arbiter_reset)         host_reserved <= '0;
         else if (start_session)    host_reserved <= '0;
         else if (start_host_burst) host_reserved <= host_after_burst;
         else                       host_reserved <= host_after_pop;
@@ -500,11 +515,14 @@ module sram_controller #(
         logic [17:0] core_buffer_data;
         logic [READ_LATENCY:0] epochs;
         logic        cleared_before, core_returned;
+        logic        strip_reset;
+
+        reset_copy strip_copy (.clk(sram_clk), .reset_in(sram_reset), .reset_out(strip_reset));
 
         // Reads of the client made before its last reset are dropped on
         // return. The epoch turns once at the start of each reset.
-        always_ff @(posedge sram_clk or posedge sram_reset) begin
-            if (sram_reset) begin
+        always_ff @(posedge sram_clk or posedge strip_reset) begin
+            if (strip_reset) begin
                 epochs        <= '0;
                 core_returned <= 1'b0;
             end else begin
@@ -517,7 +535,7 @@ module sram_controller #(
 
         return_buffer #(.WIDTH(18), .DEPTH_LOG2(BufferDepthLog2)) core_buffer (
             .clk        (sram_clk),
-            .reset      (sram_reset),
+            .reset      (strip_reset),
             .clear      (client_cleared),
             .write_valid(core_word),
             .write_data (returned_data),
@@ -547,8 +565,8 @@ module sram_controller #(
             .read_data  (client_read_data)
         );
 
-        always_ff @(posedge sram_clk or posedge sram_reset) begin
-            if (sram_reset) begin
+        always_ff @(posedge sram_clk or posedge strip_reset) begin
+            if (strip_reset) begin
                 core_reserved  <= '0;
                 client_epoch   <= 1'b0;
                 cleared_before <= 1'b0;
@@ -590,8 +608,8 @@ module sram_controller #(
     assign host_waiting = (host_start || host_write || host_ahead) && !take_host && !start_host_burst &&
                           !(burst_active && burst_host);
 
-    always @(posedge sram_clk or posedge sram_reset) begin
-        if (sram_reset) begin
+    always @(posedge sram_clk or posedge arbiter_reset) begin
+        if (arbiter_reset) begin
             host_wait   <= 0;
             burst_beats <= 0;
             start_wait  <= -1;

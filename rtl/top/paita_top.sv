@@ -634,6 +634,15 @@ module paita_top (
     logic frame_taken;
     logic stream_open;
 
+    // The junction takes a registered copy of core_reset of its own, as the
+    // hazard unit, the correlator and the result writer do inside. All copies
+    // leave reset in the same clock, one after core_reset, so a frame start
+    // that shows in that clock is seen by none of them and is taken by all of
+    // them in the next.
+    logic junction_reset;
+
+    reset_copy junction_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(junction_reset));
+
     // The record is copied at the frame start, where the hazard unit and the
     // correlator also take their fields, so it is acknowledged there. The
     // hand-over is four-phase, so the acknowledge is held until the
@@ -641,8 +650,8 @@ module paita_top (
     // of the one before it has moved.
     assign frame_start = frame_valid && !frame_acknowledge && !stream_open;
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset)        frame_acknowledge <= 1'b0;
+    always_ff @(posedge core_clk or posedge junction_reset) begin
+        if (junction_reset)    frame_acknowledge <= 1'b0;
         else if (frame_start)  frame_acknowledge <= 1'b1;
         else if (!frame_valid) frame_acknowledge <= 1'b0;
     end
@@ -653,8 +662,8 @@ module paita_top (
     logic [31:0] held_accepted;
     logic [31:0] held_dropped;
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset)       record_held <= 1'b0;
+    always_ff @(posedge core_clk or posedge junction_reset) begin
+        if (junction_reset)   record_held <= 1'b0;
         else if (frame_start) record_held <= 1'b1;
         else if (frame_taken) record_held <= 1'b0;
     end
@@ -685,7 +694,7 @@ module paita_top (
     logic [13:0] stream_count;
 
     sync_bits #(.WIDTH(1), .STAGES(2)) acc_reset_core_sync (
-        .clk(core_clk), .reset(core_reset), .data_in(acc_reset), .data_out(acc_reset_at_core)
+        .clk(core_clk), .reset(junction_reset), .data_in(acc_reset), .data_out(acc_reset_at_core)
     );
 
     // A cell moves when the skid registers in front of the hazard unit and
@@ -705,8 +714,8 @@ module paita_top (
     assign cell_ready     = (cell_move && !stream_fill) || (cell_valid && stream_discard);
     assign cut_now        = stream_open && !stream_cut && acc_reset_at_core;
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
+    always_ff @(posedge core_clk or posedge junction_reset) begin
+        if (junction_reset) begin
             stream_open    <= 1'b0;
             stream_count   <= '0;
             stream_cut     <= 1'b0;
@@ -740,7 +749,7 @@ module paita_top (
     /* verilator lint_off PINCONNECTEMPTY */
     register_slice #(.WIDTH(18)) hazard_cells (
         .clk        (core_clk),
-        .reset      (core_reset),
+        .reset      (junction_reset),
         .in_valid   (cell_move),
         .in_ready   (hazard_slot),
         .in_data    (junction_data),
@@ -753,7 +762,7 @@ module paita_top (
 
     register_slice #(.WIDTH(18)) writer_cells (
         .clk        (core_clk),
-        .reset      (core_reset),
+        .reset      (junction_reset),
         .in_valid   (cell_move),
         .in_ready   (writer_slot),
         .in_data    (junction_data),
@@ -899,8 +908,8 @@ module paita_top (
     assign strip_request_address = strip_marker ? {tile_slot, 20'd0} : dem_request_address;
     assign dem_request_ready     = !strip_marker && strip_request_ready;
 
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset)                               strip_locked <= 1'b0;
+    always_ff @(posedge core_clk or posedge junction_reset) begin
+        if (junction_reset)                           strip_locked <= 1'b0;
         else if (strip_marker && strip_request_ready) strip_locked <= tile_busy;
     end
 

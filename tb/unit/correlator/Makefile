@@ -4,7 +4,7 @@ RTL   := $(ROOT)/rtl/correlator
 TB    := $(ROOT)/tb/unit/correlator
 SEED  ?= 1
 
-SOURCES := $(RTL)/product_multiplier.sv $(RTL)/delay_line.sv $(RTL)/template_capture.sv \
+SOURCES := $(ROOT)/rtl/common/reset_copy.sv $(RTL)/product_multiplier.sv $(RTL)/delay_line.sv $(RTL)/template_capture.sv \
            $(RTL)/strip_fetch.sv $(RTL)/strip_buffer.sv $(RTL)/pass_sequencer.sv \
            $(RTL)/product_array.sv $(RTL)/offset_accumulator.sv $(RTL)/score_unit.sv \
            $(RTL)/minimum_search.sv $(RTL)/peak_fit.sv $(RTL)/ssd_correlator.sv
@@ -13,7 +13,7 @@ VERILATOR := verilator --binary --timing --timescale 1ns/1ps -O3 -j 4 -Wno-fatal
 MODEL     := PYTHONPATH=$(ROOT)/model
 REFERENCE := $(TB)/make_cases.py $(ROOT)/model/paita_model/correlator.py $(ROOT)/model/paita_model/chain.py
 
-.PHONY: all test full sequence lint peak_fit correlator negative ooc clean
+.PHONY: all test full sequence lint peak_fit correlator negative ooc ooc-netlist clean
 
 # sequence comes last, so that a miss there leaves the other checks run
 all: lint peak_fit correlator full negative sequence
@@ -79,27 +79,38 @@ negative: $(BUILD)/correlator_tb/Vtb $(BUILD)/peak_fit_tb/Vtb $(BUILD)/cases_sho
 	grep -q "frame 0 record word 12 (fix_x)" $(BUILD)/bad_sequence.log
 	@echo "negative checks: every corrupted expectation was caught"
 
-# out-of-context place and route, with the recorded figures taken from report.json
-OOC_FLAGS := --85k --package CABGA381 --speed 8 --out-of-context --placer static --timing-allow-fail \
-             --detailed-timing-report
+# out-of-context place and route, with the recorded figures taken from report.json.
+# synthesis is shared and each seed places in a folder of its own, so seeds
+# can run side by side once the netlists exist (make ooc-netlist, then
+# make ooc OOC_SEED=1 and make ooc OOC_SEED=2)
+OOC_SEED  ?= 1
+OOC_FLAGS := --85k --package CABGA381 --speed 8 --out-of-context --placer heap --timing-allow-fail \
+             --detailed-timing-report --seed $(OOC_SEED)
+OOC       := $(BUILD)/ooc-seed$(OOC_SEED)
 
-ooc: $(BUILD)/ssd_correlator/report.json $(BUILD)/peak_fit/report.json
+ooc-netlist: $(BUILD)/ssd_correlator/ssd_correlator.json $(BUILD)/peak_fit/peak_fit.json
+
+ooc: $(OOC)/ssd_correlator/report.json $(OOC)/peak_fit/report.json
 	python3 $(TB)/ooc_figures.py $^
 
-$(BUILD)/ssd_correlator/report.json: $(SOURCES) $(RTL)/correlator_blackbox.sv
+$(BUILD)/ssd_correlator/ssd_correlator.json: $(SOURCES) $(RTL)/correlator_blackbox.sv
 	mkdir -p $(@D)
-	echo 'ctx.addClock("core_clk", 150)' > $(@D)/clocks.py
 	yosys -l $(@D)/synth.log -p "read_slang $(RTL)/correlator_blackbox.sv $(SOURCES) --top ssd_correlator; \
-	    synth_ecp5 -nowidelut -top ssd_correlator -json $(@D)/ssd_correlator.json" > /dev/null
-	nextpnr-ecp5 $(OOC_FLAGS) --json $(@D)/ssd_correlator.json --pre-pack $(@D)/clocks.py \
-	    --report $@ -l $(@D)/pnr.log > /dev/null 2>&1
+	    synth_ecp5 -nowidelut -top ssd_correlator -json $@" > /dev/null
 
-$(BUILD)/peak_fit/report.json: $(RTL)/peak_fit.sv
+$(BUILD)/peak_fit/peak_fit.json: $(RTL)/peak_fit.sv
 	mkdir -p $(@D)
-	echo 'ctx.addClock("clk", 150)' > $(@D)/clocks.py
 	yosys -l $(@D)/synth.log -p "read_slang $(RTL)/peak_fit.sv --top peak_fit; \
-	    synth_ecp5 -nowidelut -top peak_fit -json $(@D)/peak_fit.json" > /dev/null
-	nextpnr-ecp5 $(OOC_FLAGS) --json $(@D)/peak_fit.json --pre-pack $(@D)/clocks.py \
+	    synth_ecp5 -nowidelut -top peak_fit -json $@" > /dev/null
+
+$(OOC)/ssd_correlator/report.json: $(BUILD)/ssd_correlator/ssd_correlator.json
+$(OOC)/peak_fit/report.json: $(BUILD)/peak_fit/peak_fit.json
+
+$(OOC)/%/report.json:
+	mkdir -p $(@D)
+	cp $(BUILD)/$*/synth.log $(@D)/synth.log
+	echo 'ctx.addClock("$(if $(filter peak_fit,$*),clk,core_clk)", 150)' > $(@D)/clocks.py
+	nextpnr-ecp5 $(OOC_FLAGS) --json $< --pre-pack $(@D)/clocks.py \
 	    --report $@ -l $(@D)/pnr.log > /dev/null 2>&1
 
 clean:

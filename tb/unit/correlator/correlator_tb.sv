@@ -373,7 +373,10 @@ module correlator_tb;
             while (records_seen < records_before[f]) @(posedge clk);
             repeat (frame_gap[f] + 1 + $urandom % 40) @(posedge clk);
         end else if (frame_start[f] == AfterCoreReset) begin
+            // the unit's own reset copies leave reset a clock after core_reset,
+            // so the start comes in the first clock that the unit can take it
             @(reset_released);
+            @(posedge clk);
         end else begin
             repeat (1 + $urandom % 4) @(posedge clk);
         end

@@ -315,6 +315,7 @@ def peak_fit_set(out, rng):
             if column in (0, 192) or line in (first, last):
                 fix["flags"] |= correlator.BORDER
             else:
+                assert minus_u > centre <= plus_u and minus_v > centre <= plus_v, "not a first minimum"
                 fix["delta_u"] = correlator._fit(minus_u, centre, plus_u)
                 fix["delta_v"] = correlator._fit(minus_v, centre, plus_v)
             fix["fix_x"] = (window[0] + column - 32) * 256 + fix["delta_u"]

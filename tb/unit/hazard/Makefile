@@ -4,13 +4,13 @@ RTL    := $(ROOT)/rtl/hazard
 TB     := $(ROOT)/tb/unit/hazard
 SEED   ?= 1
 
-SOURCES := $(RTL)/hazard_pkg.sv $(RTL)/hazard_delay.sv $(RTL)/hazard_sum.sv $(RTL)/hazard_operand.sv \
+SOURCES := $(ROOT)/rtl/common/reset_copy.sv $(RTL)/hazard_pkg.sv $(RTL)/hazard_delay.sv $(RTL)/hazard_sum.sv $(RTL)/hazard_operand.sv \
            $(RTL)/hazard_product.sv $(RTL)/hazard_multiply.sv $(RTL)/hazard_divide.sv $(RTL)/hazard_root.sv \
            $(RTL)/hazard_moment.sv $(RTL)/hazard_window.sv $(RTL)/hazard_fit.sv $(RTL)/hazard_unit.sv
 
 VERILATOR_TB := verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH
 
-.PHONY: all test lint footprint9 footprint5 footprint13 negative fourstate ooc clean
+.PHONY: all test lint footprint9 footprint5 footprint13 negative fourstate ooc ooc-netlist clean
 
 all: lint test
 
@@ -20,7 +20,7 @@ lint:
 	for footprint in 9 5 13 3 15; do \
 	    verilator --lint-only -Wall -GFOOTPRINT=$$footprint $(SOURCES) --top-module hazard_unit || exit 1; \
 	done
-	yosys -q -p "read_slang $(SOURCES) --top hazard_unit; hierarchy -check -top hazard_unit"
+	yosys -q -p "read_slang $(ROOT)/rtl/correlator/correlator_blackbox.sv $(SOURCES) --top hazard_unit; hierarchy -check -top hazard_unit"
 
 # every map word of 25 frames at F = 9, and six frames at F = 5 and 13,
 # whose widths take the other chunk shapes of the multipliers
@@ -53,19 +53,29 @@ fourstate: $(BUILD)/tb/vectors9-seed$(SEED)/frames.txt
 	    | tee $(BUILD)/tb/icarus/run.log
 	grep -q "hazard_tb: PASS" $(BUILD)/tb/icarus/run.log
 
-# out-of-context place and route at 150 MHz, a third above the core clock
-ooc:
+# out-of-context place and route at 150 MHz, a third above the core clock.
+# synthesis is shared and each seed places in a folder of its own, so seeds
+# can run side by side once the netlist exists (make ooc-netlist, then
+# make ooc OOC_SEED=1 and make ooc OOC_SEED=2)
+OOC_SEED ?= 1
+OOC      := $(BUILD)/ooc-seed$(OOC_SEED)
+
+$(BUILD)/ooc/hazard_unit.json: $(SOURCES)
 	mkdir -p $(BUILD)/ooc
-	echo 'ctx.addClock("core_clk", 150)' > $(BUILD)/ooc/clocks.py
-	yosys -l $(BUILD)/ooc/yosys.log -p "read_slang $(SOURCES) --top hazard_unit; \
-	    synth_ecp5 -nowidelut -top hazard_unit -json $(BUILD)/ooc/hazard_unit.json; \
-	    tee -o $(BUILD)/ooc/stat.txt stat" > /dev/null
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/ooc/hazard_unit.json --out-of-context \
-	    --placer static --pre-pack $(BUILD)/ooc/clocks.py --report $(BUILD)/ooc/report.json \
-	    --timing-allow-fail -l $(BUILD)/ooc/nextpnr.log > /dev/null 2>&1
+	yosys -l $(BUILD)/ooc/yosys.log -p "read_slang -DSYNTHESIS $(ROOT)/rtl/correlator/correlator_blackbox.sv $(SOURCES) \
+	    --top hazard_unit; synth_ecp5 -nowidelut -top hazard_unit -json $@; tee -o $(BUILD)/ooc/stat.txt stat" > /dev/null
+
+ooc-netlist: $(BUILD)/ooc/hazard_unit.json
+
+ooc: $(BUILD)/ooc/hazard_unit.json
+	mkdir -p $(OOC)
+	echo 'ctx.addClock("core_clk", 150)' > $(OOC)/clocks.py
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context --placer heap --seed $(OOC_SEED) \
+	    --pre-pack $(OOC)/clocks.py --report $(OOC)/report.json --timing-allow-fail --detailed-timing-report \
+	    -l $(OOC)/nextpnr.log > /dev/null 2>&1
 	python3 $(ROOT)/flow/utilization.py $(BUILD)/ooc/stat.txt
-	python3 -c "import json, sys; fmax = json.load(open('$(BUILD)/ooc/report.json'))['fmax']['core_clk']; \
-	    print(f\"core_clk {fmax['achieved']:.2f} MHz, target {fmax['constraint']:.2f} MHz\"); \
+	python3 -c "import json, sys; fmax = json.load(open('$(OOC)/report.json'))['fmax']['core_clk']; \
+	    print(f\"core_clk {fmax['achieved']:.2f} MHz, target {fmax['constraint']:.2f} MHz, seed $(OOC_SEED)\"); \
 	    sys.exit(fmax['achieved'] < fmax['constraint'])"
 
 clean:

@@ -125,7 +125,7 @@ module hazard_tb;
     always @(posedge clk) begin
         cycle <= cycle + 1;
 
-        if (core_reset) begin
+        if (core_reset || in_reset) begin
             if (cell_ready !== 1'b0) error("cell_ready during reset");
             if (map_valid !== 1'b0)  error("map_valid during reset");
             if (frame_done !== 1'b0) error("frame_done during reset");
@@ -208,7 +208,9 @@ module hazard_tb;
     endtask
 
     // the frame in hand is dropped once the checker has seen the reset, and
-    // the next frame's strobe meets the first rising edge after it
+    // the next frame's strobe meets the first rising edge at which the unit
+    // can take it. the unit's reset copies leave reset one rising edge after
+    // core_reset, and cell_ready is checked low in that clock as well.
     task automatic reset_then_start(int k, int clocks);
         @(negedge clk);
         in_reset   = 1'b1;
@@ -217,6 +219,7 @@ module hazard_tb;
         abort_frame(k);
         @(negedge clk);
         core_reset = 1'b0;
+        @(negedge clk);
         in_reset   = 1'b0;
         if (k + 1 < frames) begin
             started[k + 1] = 1'b1;

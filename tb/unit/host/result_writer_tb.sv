@@ -10,6 +10,10 @@ module result_writer_tb;
 
     logic core_reset = 1'b1;
 
+    // the first frame and its cells are offered a clock before core_reset
+    // ends, so that they meet the writer while it is still in reset
+    logic stimulus_hold = 1'b1;
+
     logic         cell_valid = 1'b0, cell_ready;
     logic [17:0]  cell_data = '0;
     logic         frame_valid = 1'b0, frame_taken;
@@ -43,6 +47,12 @@ module result_writer_tb;
         if (!core_reset && writer.take_cell && !writer.archive_active)
             check(writer.free_slot_found && !writer.slot_busy[writer.free_slot],
                   "a frame was taken into a busy slot");
+
+    // no transfer is accepted while the writer's own reset copy is asserted,
+    // which lasts a clock past core_reset
+    always @(posedge core_clk)
+        if (writer.writer_reset)
+            check(!cell_ready && !frame_taken && !map_ready && !fix_ready, "a transfer accepted in reset");
 
     // frame contents
     function automatic logic [17:0] cell_word(input int frame, input int cell_index);
@@ -85,7 +95,7 @@ module result_writer_tb;
     int cell_frame = 0, cell_position = 0, cell_pause = 0;
 
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (stimulus_hold) begin
             cell_valid <= 1'b0;
         end else begin
             if (frame_taken) frame_valid <= 1'b0;
@@ -150,7 +160,10 @@ module result_writer_tb;
         end
     end
 
-    initial #50 core_reset = 1'b0;
+    initial begin
+        #41 stimulus_hold = 1'b0;
+        #9  core_reset = 1'b0;
+    end
 
     // sram b reset during one frame's archive
     initial begin

@@ -76,3 +76,63 @@ still spread from 152.60 to 174.16 MHz. The placement, not the logic, sets
 the last few percent, and the margin on the recorded run is 1.7%. The run 3 log was
 overwritten by run 4. Its figures are those printed at the end of the run.
 Hold timing was not checked.
+
+## Local resets and multiplier registers (run 12)
+
+Run 7 of the whole design (`runs/pnr/README.md`, seed 2) missed the core
+clock on ten paths of this unit, by up to 0.538 ns, from a multiplier's
+operand register into its product register:
+
+```
+-0.538 ns  10  hazard.fit.x2.row[0].column[0].used.multiplier.b_near_TRELLIS_FF_Q_3
+               -> hazard.fit.x2.row[0].column[0].used.multiplier.product_near_TRELLIS_FF_Q_30/M
+```
+
+The MULT18X18D sat between two fabric registers, and in the whole design the
+placer had put them apart. `hazard_product` now instantiates the block with
+its own input and output registers (`REG_INPUTA_CLK`, `REG_INPUTB_CLK` and
+`REG_OUTPUT_CLK` on `CLK0`) in place of `a_near`, `b_near` and
+`product_near`, as `product_multiplier` does in the correlator. The
+multiplier's delay now lies inside the block, and the routes on both sides
+end in a register. The latency is unchanged. Simulation keeps the
+behavioural registers. The synthesized netlist has the three registers set
+on all 29 multipliers.
+
+The core reset also went straight to every register of the unit. The frame
+control, the window sums, the fit and the result queue now take a registered
+copy of `core_reset` each (`reset_copy`), asserted with it and released a
+clock after it, all in the same clock. The limits, the cell position and the
+output words no longer take a reset, because the frame flags qualify them.
+`cell_ready` is low while the copies are asserted. A frame strobe in the
+clock after `core_reset` ends is now ignored, and the junction in front of
+the unit is held for that clock as well. The unit testbench strobed the next
+frame on the first rising edge after a reset. Against the new unit that
+frame never opened (`hazard_tb: frame 5 stuck at cell 0` at F = 5), so the
+testbench now strobes a clock later and checks `cell_ready` low in that clock
+too. All four testbench runs (F = 9, 5 and 13, and the corrupted map) and
+the four-state run pass.
+
+The runs now use `--placer heap`, as the whole design does, on two seeds side
+by side (`make -C tb/unit/hazard ooc OOC_SEED=1`, and `OOC_SEED=2`).
+`read_slang` reads `rtl/correlator/correlator_blackbox.sv` first, for the
+multiplier's parameters. The before column is the source at 9d9b46f placed
+the same way.
+
+| Figure | Before (9d9b46f) | After |
+|---|---|---|
+| Fmax, core_clk, `--seed 1` | 168.07 MHz | 161.99 MHz |
+| Fmax, core_clk, `--seed 2` | 167.56 MHz | 182.98 MHz |
+| TRELLIS_FF | 16,414 | 14,943 |
+| TRELLIS_COMB placed | 8,136 | 8,121 |
+| FF reset pins on `core_reset` | 239 | 4, the copies, with 135 behind them |
+| MULT18X18D | 29 | 29, registers in the block |
+
+Out of context the reset comes from a port, so the long route from the
+domain's synchronizer that failed in the whole design cannot show here, and
+the unit met its target before the change as well. The figures show that the
+change costs nothing that matters alone. The two seeds spread by 21 MHz
+after it, which is placement. The worst path with seed 1 runs from the fit's `first` strobe across the
+unit into the operand select of a three-bit top chunk (1.71 ns logic, 4.47
+ns routing), and with seed 2 through that chunk's partial product (2.01 ns
+logic, 3.45 ns routing). Neither passes a multiplier. Hold was not checked.
+

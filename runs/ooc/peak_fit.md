@@ -50,11 +50,19 @@ Info: 2.97 ns logic, 2.41 ns routing
 | b | the operands are formed in two clocks (sum and both differences, then select), the zero test of the denominator is registered | 190.15 MHz | `remainder` to `remainder`, divider step |
 | c | done strobe added | 195.12 MHz | `remainder` to `remainder`, 5.13 ns |
 | d | the request is captured before the border test, one clock more | 185.98 MHz | `remainder` to `remainder`, 5.38 ns |
+| e | the border test registered in a clock of its own before the state decides; flat flag and the zero test of the denominator removed; heap placer, seeds 1 and 2 | 188.79 MHz (seed 2: 177.56 MHz) | `remainder` to `remainder`, 5.30 ns (seed 2: 5.63 ns) |
 
 Runs b and d followed whole-unit runs in which the zero test of the 57-bit
 denominator (6.86 ns) and then the border test on the request inputs (7.83
 ns) fed the state register directly. The divider step is the same logic in
 runs c and d, so the difference between them is placement.
+
+Run e followed whole-unit run 17 of `ssd_correlator.md`, in which the
+captured line register reached the state register through the border test
+in 7.56 ns. From run e the unit is placed with `--placer heap` in a folder
+per seed (`make ooc OOC_SEED=1` and `OOC_SEED=2`, side by side), and its
+synthesis gives 860 LUT4 (458 LUT4, 201 CCU2C), 852 FF and 906 TRELLIS_COMB
+placed.
 
 Not checked here: hold timing, and the paths into and out of the unit's
 ports, which an out-of-context run leaves unconstrained.

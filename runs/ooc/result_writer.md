@@ -56,3 +56,64 @@ Commit 2a1a367 registers the free-slot choice a clock ahead. Rerun at
 `--speed 8` with `core_clk` at 150 MHz: 190.91 MHz, with 846 TRELLIS_COMB and
 1,230 FF placed. Earlier figures in this record were taken at the default
 speed grade.
+
+## Local reset and free slot
+
+Run 7 of the whole design (`runs/pnr/README.md`, seed 2) missed the core
+clock on five paths into the free-slot register, by up to 0.701 ns:
+
+```
+-0.701 ns  5  writer.oldest_flags_LUT4_Z_B_TRELLIS_FF_Q -> writer.free_slot_LUT4_C_Z_TRELLIS_FF_Q/DI
+```
+
+The source is the `oldest` register, which selects every field of the oldest
+frame's record, so its net spans the unit, and the free-slot choice is one
+LUT behind it. The choice is now formed two clocks ahead from registered
+copies of `oldest` and `slot_busy` that serve it alone (`oldest_seen` and
+`busy_seen`, kept). A slot only becomes busy when a frame is taken, and that
+frame's archive leaves the choice unused for 16,384 cells. A slot is freed
+only as `oldest` turns to the other slot, which leaves the choice unchanged
+when one slot was busy and delays it by a clock when both were. The
+registered choice is therefore never stale when a frame is taken, which the
+testbench's free-slot check confirms on every frame.
+
+The writer also takes its own registered copy of `core_reset`
+(`writer_reset`, kept), released a clock after it, and its slot fields,
+counts, record words and frame result words no longer take a reset.
+`free_slot_found` now resets low, so no ready output is high while the copy
+is asserted. The testbench offers the first frame and its cells a clock
+before `core_reset` ends and checks that nothing is taken while
+`writer_reset` is asserted. With `free_slot_found` resetting high, as
+before, the check fails at the first clock after `core_reset`
+(`57772 ERROR a transfer accepted in reset`).
+
+Runs with `--placer heap` and two seeds side by side:
+
+```
+yosys -p "read_slang rtl/host/result_writer.sv --top result_writer; synth_ecp5 -nowidelut \
+    -top result_writer -json build/host/result_writer/result_writer.json; \
+    tee -o build/host/result_writer/stat.txt stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/host/result_writer/result_writer.json \
+    --out-of-context --placer heap --seed 1 --pre-pack build/host/result_writer/seed1/clocks.py \
+    --report build/host/result_writer/seed1/report.json --timing-allow-fail --detailed-timing-report
+```
+
+The before column is the source at 9d9b46f placed the same way.
+
+| Figure | Before (9d9b46f) | After |
+|---|---|---|
+| core_clk, `--seed 1` | 192.90 MHz | 201.05 MHz |
+| core_clk, `--seed 2` | 202.06 MHz | 179.86 MHz |
+| LUT4 | 734 | 705 |
+| CCU2C | 43 | 43 |
+| TRELLIS_FF | 1,230 | 1,234 |
+| FF reset pins on `core_reset` | 1,038 | 1, the copy, with 76 behind it |
+
+Out of context the writer met its target before the change as well, because
+the failing route of the whole design ran between parts that the placer
+spread over the die. The figures move by placement alone. The worst paths after the change run from the free-slot choice into the
+slot state of a frame being taken (seed 1: into `slot_accepted`, 1.12 ns
+logic and 3.86 ns routing; seed 2: into `slot_busy`, 1.29 ns logic and 4.26
+ns routing). The unit testbench, the four-state run and the register
+testbench pass. Hold was not checked.
+

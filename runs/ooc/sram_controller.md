@@ -111,3 +111,54 @@ strip room count (1.67 ns logic, 2.97 ns routing), and that of B from the
 host request head into the staged issue (1.29 ns logic, 3.02 ns routing).
 Neither passes through the flops changed here. Hold was not checked out of
 context.
+
+## Local resets
+
+Run 7 of the whole design (`runs/pnr/README.md`, seed 2) missed the SRAM
+clock on four paths, all of them the SRAM A reset into the strip return
+buffer:
+
+```
+-0.416 ns  4  clocks -> sram_a.strip_return
+              (clocks.sram_a_reset_TRELLIS_FF_Q -> sram_a.strip_return.core_buffer.write_pointer_TRELLIS_FF_Q_1/LSR)
+```
+
+The domain reset went from its synchronizer in the clock block to every
+register of the controller. Each controller now makes registered copies of
+`sram_reset` (`reset_copy`): one for the arbiter, the burst and session state
+and the host head buffer, one for the staged issue, the pin registers and the
+read tags, one for the host read buffer and, in SRAM A, one for the strip
+return path with its buffer. The copies assert with `sram_reset`, so a write
+already on the pins still keeps its data, and they are released together a
+clock after it. The burst and session addresses, the lock slot, the staged
+host and session bits and the host and session fields of the read tags no
+longer take a reset, because a reset valid or state bit qualifies each. The
+head buffers raise their ready a clock after their own reset ends, so no
+request is taken while the logic behind them is in reset. The client crossing
+resets were already local synchronizers and are unchanged.
+
+Runs from `tb/unit/sram` (`make ooc OOC_SEED=1`, and `OOC_SEED=2` beside it)
+with `--placer heap` and the clocks as above. The before column is the
+source at 9d9b46f placed the same way.
+
+| Figure | A before (9d9b46f) | A after | B before | B after |
+|---|---|---|---|---|
+| sram_clk, `--seed 1` | 184.74 MHz | 178.06 MHz | 223.06 MHz | 235.85 MHz |
+| sram_clk, `--seed 2` | 183.42 MHz | 174.19 MHz | 236.57 MHz | 211.82 MHz |
+| core_clk, `--seed 1` | 198.77 MHz | 285.88 MHz | 335.35 MHz | 297.35 MHz |
+| core_clk, `--seed 2` | 261.51 MHz | 279.17 MHz | 312.50 MHz | 293.60 MHz |
+| TRELLIS_FF | 577 | 584 | 515 | 521 |
+| FF reset pins on `sram_reset` | 167 | 4, the copies, with 100 behind them | 135 | 3, with 69 behind them |
+
+Every run meets its target, before the change as well, because the reset
+comes from a port here and the route from the clock block that failed in the
+whole design cannot show. SRAM A is 6.7 and 9.2 MHz slower after the change
+on a path that the change does not touch, which lies within the spread of
+placement noted above. The worst SRAM clock path of A runs from the
+strip request head into the staged read flag (1.48 ns logic, 4.14 and 4.27
+ns routing). That of B runs from the host request flags into the issue with
+seed 1 (1.29 ns logic, 2.94 ns routing) and into the enable of the result
+request head with seed 2 (1.12 ns logic, 3.61 ns routing). Both unit testbenches pass
+(`sram_controller_tb` and the four-state run). Hold was not checked out of
+context.
+

@@ -3,63 +3,145 @@
 The whole correlator, with its peak fit, is placed alone at a 150 MHz
 constraint on `core_clk`, a third above the 112.5 MHz core clock.
 
-Command, from `tb/unit/correlator` (`make ooc`):
+Command, from `tb/unit/correlator` (`make ooc OOC_SEED=1`, and `OOC_SEED=2`
+beside it):
 
 ```
-yosys -p "read_slang rtl/correlator/correlator_blackbox.sv <the twelve unit sources> \
-    --top ssd_correlator; synth_ecp5 -nowidelut -top ssd_correlator \
+yosys -p "read_slang rtl/correlator/correlator_blackbox.sv rtl/common/reset_copy.sv \
+    <the twelve unit sources> --top ssd_correlator; synth_ecp5 -nowidelut -top ssd_correlator \
     -json build/correlator/ssd_correlator/ssd_correlator.json"
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-    --timing-allow-fail --detailed-timing-report \
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer heap \
+    --timing-allow-fail --detailed-timing-report --seed 1 \
     --json build/correlator/ssd_correlator/ssd_correlator.json \
-    --pre-pack build/correlator/ssd_correlator/clocks.py \
-    --report build/correlator/ssd_correlator/report.json
+    --pre-pack build/correlator/ooc-seed1/ssd_correlator/clocks.py \
+    --report build/correlator/ooc-seed1/ssd_correlator/report.json
 ```
 
 `clocks.py` holds `ctx.addClock("core_clk", 150)`. The device is speed
 grade 8, so `--speed 8` is given. `correlator_blackbox.sv` declares the
 MULT18X18D for `read_slang`, which does not see the parameters of the
-primitives that yosys loads itself. The seed runs below use the same netlist
-with `--seed 2`.
+primitives that yosys loads itself. Up to run 17 the unit was placed with
+`--placer static`. From run 18 on it is placed with `--placer heap`, as the
+whole design is, on two seeds side by side.
 
 ## Figures
 
 | Figure | Value |
 |---|---|
-| Fmax, core_clk, default seed | 156.74 MHz (constraint 150.01 MHz), run 16 |
-| Fmax, core_clk, `--seed 2` | 154.66 MHz, run 15, not rerun |
-| LUT4 | 9,914 (2,666 LUT4, 3,624 CCU2C) |
-| TRELLIS_COMB placed | 10,912 |
-| FF | 21,554 |
+| Fmax, core_clk, `--seed 1` | 165.34 MHz (constraint 150.01 MHz), run 19 |
+| Fmax, core_clk, `--seed 2` | 162.68 MHz, run 19 |
+| LUT4 | 9,595 (2,347 LUT4, 3,624 CCU2C) |
+| TRELLIS_COMB placed | 10,593 |
+| FF | 22,041 |
 | DP16KD | 31 |
 | MULT18X18D | 67, all with input and output registers in the block |
 
 The block RAMs are the strip buffer (17, 1024 x 18), the template (4, one
 per 16 template rows), the running and finished offset lines (4 each, 512 x
 36) and the previous line of scores (2). The multipliers are the 64 taps,
-d², t² and the score multiplier. The synthesis report maps every memory as
-intended, and the netlist has `REG_INPUTA_CLK`, `REG_INPUTB_CLK` and
-`REG_OUTPUT_CLK` set to `CLK0` on all 67 MULT18X18D. Yosys does not pack
-fabric registers into the ECP5 multiplier, so `product_multiplier`
-instantiates it. The fan-out copies of the sample and d² (2 + 8 + 64 of
-each) and of the swap and shift signals (1 + 8) are kept. In run 16 the
-flip-flop count rose by 3,103 over run 15, of which the 64 tap copies of 48
-bits account for 3,072, so synthesis did not merge them.
+d², t² and the score multiplier. Yosys does not pack fabric registers into
+the ECP5 multiplier, so `product_multiplier` instantiates it. The fan-out
+copies of the sample and d² (2 + 8 + 64 of each), of the swap and shift
+signals (1 + 8), of the strip addresses and write data (5) and of the reset
+(9) are kept, because synthesis merges registers with equal inputs.
 
-Worst path, default seed, from `pnr.log`:
+Worst paths of run 19, from `pnr.log`:
 
 ```
-clk-to-q  0.40  0.40 Source fit.remainder_TRELLIS_FF_Q_57.Q
-...       (58-bit carry chain of the divider's trial subtract)
-logic     0.18  5.58 Source fit.remainder_..._LUT4_D_...F
-setup     0.00  5.70 Source fit.remainder_TRELLIS_FF_Q_36.DI
-Info: 2.97 ns logic, 2.73 ns routing
+seed 1
+clk-to-q  0.40  0.40 Source fetch.row_limit_TRELLIS_FF_Q.Q
+setup     0.00  6.05 Source fetch.next_row_TRELLIS_FF_Q.CE
+Info: 1.97 ns logic, 4.08 ns routing
+seed 2
+clk-to-q  4.26  4.26 Source strip.bank[14].memory.0.0.DOB10
+setup     0.00  6.15 Source strip.bank_held_TRELLIS_FF_Q_214.M
+Info: 4.26 ns logic, 1.88 ns routing
 ```
 
-With `--seed 2` the worst path (6.47 ns, 4.99 ns of it routing) is the
-request issue in the strip fetch, from the credit register through the row
-tests to the enables of the request register. It is the first candidate for
-another register stage if the whole design needs margin there.
+The first is the strip fetch's request issue, from the registered row limit
+through the row and credit tests to the enables of the request counters. The
+second is a strip bank's block RAM output into its register, which has no
+logic between them.
+
+## Local resets
+
+The core reset used to reach every register of the unit straight from the
+domain's reset synchronizer. In the routed design of run 7 of
+`runs/pnr/README.md` (seed 2) that net was the worst core path, 2.03 ns over
+the period into the pass sequencer and the product array controls. The unit
+now makes nine registered copies of `core_reset` (`reset_copy`), one for its
+own queue and commands and one for each of the template capture, strip
+fetch, pass sequencer, tag delays, offset lines, score unit, minimum search
+and peak fit. Each copy asserts with `core_reset` and is released a clock
+after it, all in the same clock, so the parts of the unit leave reset
+together. Registers whose contents are qualified by a reset valid or state
+bit no longer take a reset: the strip addresses and sample tags of the
+sequencer, the fetch addresses and positions, the template cell index and
+sums, the score operands and tags, the minimum and its neighbours, the queue
+entry fields and the data of the tag and sample delays.
+
+The unit's ports therefore leave reset a clock later than before. The start
+strobe, the cell strobe and the stream abort are taken through registers that
+are held by the unit's own copy, so a strobe in the clock after `core_reset`
+ends is ignored whole. In the design the junction that drives them is held by
+its own copy for the same clock. The unit testbench started a frame in the
+first clock after `core_reset` ends and lost that frame's record (28 records
+of 29) against the new unit. It now starts the frame a clock later, in the
+first clock in which the unit can take it, and passes.
+
+The hazard unit, the result writer, the junction in front of them and both
+SRAM controllers take copies in the same way. In the synthesized whole
+design (`flow/synth.sh`, source of run 19) the FF reset pins driven straight
+from the domain resets fall from 2,632 to 15 on `core_reset` (the copies in
+the correlator, hazard unit, result writer and junction), from 167 to 4 on
+`sram_a_reset` and from 135 to 3 on `sram_b_reset`. Behind the copies sit
+427, 100 and 69 FF. Every copy is a separate flop in the netlist.
+
+## Runs 18 and 19
+
+Run 17 missed the target with its worst path in the peak fit: the captured
+line register through the border test (four 8-bit compares) into the state
+register, 7.56 ns of which 5.91 ns routing. The border test now takes a
+clock of its own (state `Check`), whose registered result decides the next
+state in `Decide`, so the compares end in a register beside them. The flat
+flag is gone with its zero test, because the denominator is always positive
+away from the border under the first-smallest rule. Fix flag bits 1 and 2
+read zero. The peak fit testbench now draws only requests that such a
+minimum can produce (the score before the minimum strictly larger, the one
+after it not smaller) and asserts that the model reports no flat case.
+
+Two routes that the whole design missed in runs 6 and 7 were also cut. The
+strip buffer's read address, write address and write data are registered
+again for each group of four banks, with the bank write enables registered
+per bank, so no single register drives all 17 block RAMs. The strip read
+latency grows from four to five clocks, and the tag, shift and template word
+delays in front of the product array grow by one clock with it. A write
+lands a clock later and so does every read, so a pass still reads a newly
+completed row no sooner than three clocks after its last word is written. The finished-line word is
+registered once more after the register beside the RAM (run 19), so that
+neither route to the score unit shares a cycle with the RAM's 4.26 ns clock
+to output, and the score unit's fetch takes one more clock, which stays
+hidden behind the seven multiplier steps of each score.
+
+The before column is the source at 9d9b46f, synthesized and placed the same
+way (heap placer, seeds 1 and 2). With the heap placer it already met the
+target, with the worst paths at a block RAM output (the previous-line RAM of
+the minimum search with seed 1, a strip bank with seed 2). The peak fit path
+of run 17 does not limit that source with this placer either, and the change
+takes it out of the candidates.
+
+| Figure | Before (9d9b46f) | Run 19 |
+|---|---|---|
+| Fmax, core_clk, `--seed 1` | 157.68 MHz | 165.34 MHz |
+| Fmax, core_clk, `--seed 2` | 162.07 MHz | 162.68 MHz |
+| TRELLIS_FF | 21,671 | 22,041 |
+| FF reset pins on `core_reset` | 1,605 | 9, the copies, with 191 behind them |
+
+The FF count rises by the strip address copies, the extra tag and line
+stages and the reset copies, less the registers whose reset was removed.
+All correlator testbench runs pass on run 19's source: lint, the peak fit
+cases (317 checks), the short, full and sequence sets (8,521, 74,500 and
+19,123 checks) and the four corrupted expectations, each caught.
 
 ## Runs
 
@@ -83,6 +165,8 @@ another register stage if the whole design needs margin there.
 | 15 | peak fit captures the request before it tests the border | 175.53 MHz (seed 2: 154.66 MHz) | peak fit divider step, 5.70 ns; with seed 2 the strip fetch request issue, 6.47 ns |
 | 16 | a sample and squared-sample register beside each of the 64 taps, one more clock on the coefficient controls; offsets_done cleared at the fetch start (a functional fix) | 156.74 MHz | strip fetch request issue, credit register to the request enable, 6.38 ns of which 4.47 ns routing |
 | 17 | the finished-line RAM output registered beside the RAM, one more fetch stage in the score unit (commit 8b9d2c2) | 132.19 MHz, missed | peak fit line register into its state register, 7.56 ns of which 5.91 ns routing, a path the change did not touch |
+| 18 | local reset copies and data registers without reset; peak fit border test in a clock of its own, flat flag removed; strip addresses, write data and bank write enables registered per group of four banks | 164.53 MHz (seed 2: 166.61 MHz), heap placer | seed 1: frame start register into a template write enable, 6.08 ns of which 4.78 ns routing; seed 2: finished-line RAM output into its register, 6.00 ns |
+| 19 | finished-line word registered once more after the RAM, one more fetch stage in the score unit | 165.34 MHz (seed 2: 162.68 MHz), heap placer | see the figures above |
 
 Runs 6, 10, 13 and 14 lost speed through changes that did not touch their
 worst path. Each placement of the unit differs, and a path of a carry chain
