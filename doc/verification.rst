@@ -435,13 +435,83 @@ The words before the cut must be written, every word after it refused, and
 the status byte must show SRAM A in reset and the refused bit. The harness
 reaches the lock counter of ``pll_sim.sv`` through ``tb/top/public.vlt``.
 
+The tests below reach behaviour that the interface defines and that no scene
+shows. The first six run on a scene and compare every frame that they
+leave untouched with the model. The two handshake tests run after the setup
+alone, with no lane traffic.
+
+======================  ==========  =============================================  ==============================================
+Test                    Scene       Action                                         Checked
+======================  ==========  =============================================  ==============================================
+tile_write_refused      overlap     16-word MEM_WRITE into frame 1's DEM window    refused bit in the next status byte and no
+                                    100 us after its close, while the fix          word changed; the free slot and the later
+                                    fetches strips, one into the free slot, and    writes served; every frame, counter and the
+                                    1.3 ms after the close the same words          readout exact
+                                    written and restored
+reset_acc_pass          overlap     CONTROL bit 9, 60 us into frame 1's            frame 1 cut before cell 12,288 (the template
+                                    finisher pass                                  rows), checked as below; 0 and 4 exact, 2
+                                                                                   never reported, 3 exact if it has its table
+reset_acc_tail          overlap     CONTROL bit 9, 440 us into the pass            as reset_acc_pass, with the cut after the
+                                                                                   template rows
+reset_acc_busy          busy_pass   CONTROL bit 9, 60 us into the pass of frame    as reset_acc_pass; frame 1 reports reason 5
+                                    1, which finds the correlator busy with        in place of the model's 4
+                                    frame 0's 16-row search
+run_stop                overlap     run bit cleared at 0.6 of frame 1 and set      0, 1, 3 and 4 exact, 2 never reported;
+                                    again at 0.6 of frame 2                        POSE_STATUS at 0.55 of frame 2 shows frame
+                                                                                   3's commit accepted and frame 1 as the last
+                                                                                   decided
+extent_zero             extent_one  SEARCH_EXTENT written as 0 where the scene     reads back as 1, every frame exact
+                                    writes 1
+qspi_reset_handshake    none        CONTROL bit 13 written with the request        the register file answers exactly the
+                                    toggle left low and left high, twice each,     requests made, and a register write after
+                                    then one register write                        the release lands
+core_reset_handshake    none        as above with CONTROL bit 10, a write          as above
+                                    during the reset and its release
+======================  ==========  =============================================  ==============================================
+
+A frame whose finisher pass is cut by an acc reset is checked against the
+outcome that the specification gives for it. Its archived grid must hold the
+model's cells up to one cell and empty cells from there on. Map entries whose
+footprint lies wholly before that cell must equal the model's, those wholly
+after it must read unknown (word 0 0x11000, word 1 zero), and word 2 must
+keep the fill pattern. The record must carry reason 5 with fix_aborted, or
+reason 1 without it for a frame that has no table and so no fix to abort.
+It must also carry the model's counts of accepted and dropped returns, the
+model's window and tile, and the valid and saturated cell counts of the
+archive. Its fix fields are not checked.
+
+The handshake tests count the register file's answers on the acknowledge
+toggle between the quad-SPI target and the register file
+(``register_acknowledge`` in ``paita_top``), which the harness reads from the
+Verilator model by name every 2 ns. A build without that net fails both
+tests. ``qspi_reset_handshake`` is a listed miss in ``tb/known_misses.txt``,
+because the quad-SPI reset clears the request toggle on its own side only and
+the register file then answers one access more after an odd number of
+requests.
+
+``tb/top/run_tests.py`` registers these eight tests with their scenes and
+adds them to every run that names a directed test. It builds the plans of
+``extent_one`` and ``busy_pass`` through the testbench Makefile when they are
+missing.
+
+Three lines that the list of uncovered lines names cannot be reached from
+the pins. In ``frame_gate`` the two-entry event buffer never takes an event
+in the clock that it hands one on while full, because its ready to the merge
+FIFO is low whenever the second entry is full. A return can never fall in a
+frame that its lane has already closed, for the first or the second open
+frame: the receiver places a return at most two epochs before its lane's
+epoch, and a lane closes a frame only when its epoch has reached two epochs
+past the frame's end. The first-frame line counts one hit from the initial
+evaluation of its block. In ``ssd_correlator`` an extent of 0 is never
+offered, because the register file already stores a write of 0 as 1.
+
 Targets
 ~~~~~~~
 
 =======================  =====================================================
 Command                  Runs
 =======================  =====================================================
-``make -C tb``           the twelve scenes and eight directed tests, six
+``make -C tb``           the twelve scenes and sixteen directed tests, six
                          processes at a time
 ``make -C tb release``   line coverage of that set, then the full-length scene
 ``make -C tb netlist``   the ``accuracy_base`` scene on the synthesized netlist

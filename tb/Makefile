@@ -12,6 +12,10 @@ SCENES := clean hover slow overlap pose_commits kflip shadows marker_faults sile
           full_extent saturation corrupt_timestamp
 DIRECTED := reset_lane reset_acc reset_core reset_sram_a reset_sram_b reset_qspi reset_board burst_cut
 DIRECTED_SCENE := overlap
+# directed tests that need a scene of their own, as test:scene
+DIRECTED_ON := tile_write_refused:overlap reset_acc_pass:overlap reset_acc_tail:overlap reset_acc_busy:busy_pass \
+               run_stop:overlap extent_zero:extent_one qspi_reset_handshake:overlap core_reset_handshake:overlap
+DIRECTED_PLANS := $(sort $(foreach pair,$(DIRECTED_ON),$(BUILD)/plans/$(word 2,$(subst :, ,$(pair))).plan))
 SMOKE_SCENE := accuracy_base
 
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
@@ -92,10 +96,11 @@ probe: $(BUILD)/probe/paita_tb
 # ci set: the scenes, then the directed tests on their background scene
 
 CI_TESTS := $(foreach scene,$(SCENES),$(scene):$(BUILD)/plans/$(scene).plan) \
-            $(foreach test,$(DIRECTED),$(test):$(BUILD)/plans/$(DIRECTED_SCENE).plan:--directed:$(test))
+            $(foreach test,$(DIRECTED),$(test):$(BUILD)/plans/$(DIRECTED_SCENE).plan:--directed:$(test)) \
+            $(foreach pair,$(DIRECTED_ON),$(word 1,$(subst :, ,$(pair))):$(BUILD)/plans/$(word 2,$(subst :, ,$(pair))).plan:--directed:$(word 1,$(subst :, ,$(pair))))
 
 ci:
-	-$(MAKE) --no-print-directory -k -j$(JOBS) build plans $(BUILD)/plans/$(DIRECTED_SCENE).plan
+	-$(MAKE) --no-print-directory -k -j$(JOBS) build plans $(BUILD)/plans/$(DIRECTED_SCENE).plan $(DIRECTED_PLANS)
 	$(PYTHON) top/run_tests.py --binary $(BUILD)/obj/paita_tb --logs $(BUILD)/logs --jobs $(JOBS) \
 	    --timeout $(TIMEOUT) --known-misses known_misses.txt $(CI_TESTS)
 
@@ -105,7 +110,7 @@ release: $(BUILD)/obj/paita_tb $(BUILD)/plans/full_length.plan coverage
 	$(PYTHON) top/run_tests.py --binary $(BUILD)/obj/paita_tb --logs $(BUILD)/release --jobs 1 \
 	    --timeout 36000 full_length:$(BUILD)/plans/full_length.plan
 
-coverage: $(BUILD)/coverage/paita_tb plans $(BUILD)/plans/$(DIRECTED_SCENE).plan
+coverage: $(BUILD)/coverage/paita_tb plans $(BUILD)/plans/$(DIRECTED_SCENE).plan $(DIRECTED_PLANS)
 	rm -rf $(BUILD)/coverage/data && mkdir -p $(BUILD)/coverage/data
 	-$(PYTHON) top/run_tests.py --binary $(BUILD)/coverage/paita_tb --logs $(BUILD)/coverage/logs \
 	    --jobs $(JOBS) --timeout 36000 $(foreach test,$(CI_TESTS),$(test):--coverage:$(BUILD)/coverage/data/$(firstword $(subst :, ,$(test))).dat)

@@ -1,7 +1,9 @@
 #include "directed.h"
 
 #include <cstring>
+#include <memory>
 
+#include "Vpaita_top___024root.h"
 #include "registers.h"
 #include "verilated_syms.h"
 
@@ -321,6 +323,277 @@ Task<void> burst_cut(Scenario& scene) {
     co_await check_sticky(scene, false, own, "transfer after the lock returned");
 }
 
+Task<void> set_run(Scenario& scene, bool run) {
+    scene.control = run ? (scene.control | reg::Run) : (scene.control & ~reg::Run);
+    co_await write_control(scene, scene.control);
+}
+
+Task<void> check_pose_status(Scenario& scene, uint32_t expected) {
+    auto status = co_await scene.read_registers(reg::PoseStatus, 1);
+    if (status.values[0] != expected)
+        scene.bench.report.failf("POSE_STATUS reads %08x, expected %08x", status.values[0], expected);
+}
+
+Task<void> check_register(Scenario& scene, uint32_t address, uint32_t expected) {
+    auto value = co_await scene.read_registers(address, 1);
+    if (value.values[0] != expected)
+        scene.bench.report.failf("register %03x reads %08x, expected %08x", address, value.values[0], expected);
+}
+
+// host tile writes against the strip reads of a fix
+
+uint32_t window_address(const ExpectedFrame& frame, uint32_t column, uint32_t row) {
+    uint32_t tile = frame.record[23] & 1;
+    return tile * reg::TileWords + (frame.record[22] + row) * 1024 + frame.record[21] + column;
+}
+
+Task<void> tile_write_during_fix(Scenario& scene, uint32_t frame) {
+    Report& report = scene.bench.report;
+    SramDevice& sram = *scene.bench.sram_a;
+    const ExpectedFrame* expected = scene.plan.frame(frame);
+    if (!expected || expected->reason != 0) throw Fatal("frame " + std::to_string(frame) + " has no fix to write against");
+
+    // the other slot takes the same burst
+    uint32_t spare = ((expected->record[23] & 1) ^ 1) * reg::TileWords + 700 * 1024 + 32;
+    std::vector<uint32_t> spare_words;
+    for (int n = 0; n < 16; n++) spare_words.push_back(SramDevice::pattern(0x6161, spare + n) & 0xFFFF);
+    co_await scene.bench.host->write_memory(spare, spare_words);
+    co_await scene.bench.scheduler.delay(1 * US);
+    auto spare_status = co_await scene.bench.host->read_status();
+    int spare_written = 0;
+    for (int n = 0; n < 16; n++)
+        if (sram.peek(spare + n) == spare_words[n]) spare_written++;
+    if (spare_written != 16)
+        report.failf("%d of 16 words written to the slot that no fix reads", spare_written);
+    if (spare_status.status & qspi::Refused)
+        report.failf("write to the slot that no fix reads shows the refused bit (%02x)", spare_status.status);
+
+    uint32_t base = window_address(*expected, 100, 100);
+    std::vector<uint32_t> before, words;
+    for (int n = 0; n < 16; n++) {
+        before.push_back(sram.peek(base + n));
+        words.push_back(~before.back() & 0xFFFF);
+    }
+    co_await scene.bench.host->write_memory(base, words);
+    co_await scene.bench.scheduler.delay(1 * US);
+    auto shown = co_await scene.bench.host->read_status();
+    auto cleared = co_await scene.bench.host->read_status();
+    int changed = 0;
+    for (int n = 0; n < 16; n++)
+        if (sram.peek(base + n) != before[n]) changed++;
+    report.note("tile write at %06x during the fix of frame %u: %d of 16 words changed, status %02x then %02x", base,
+                frame, changed, shown.status, cleared.status);
+    if (changed) report.failf("%d words of the window of frame %u written while its fix reads the slot", changed, frame);
+    if (!(shown.status & qspi::Refused))
+        report.failf("tile write during the fix of frame %u: status byte %02x lacks the refused bit", frame, shown.status);
+    if (cleared.status & qspi::Refused)
+        report.failf("refused bit still set after it was shown (%02x)", cleared.status);
+}
+
+// Once the fix has all its rows the slot takes writes again. The words are
+// put back long before the next fix fetches its strips.
+Task<void> tile_write_after_fix(Scenario& scene, uint32_t frame) {
+    Report& report = scene.bench.report;
+    SramDevice& sram = *scene.bench.sram_a;
+    uint32_t base = window_address(*scene.plan.frame(frame), 100, 100);
+    std::vector<uint32_t> original, flipped;
+    for (int n = 0; n < 16; n++) {
+        original.push_back(sram.peek(base + n));
+        flipped.push_back(~original.back() & 0xFFFF);
+    }
+    for (const auto* words : {&flipped, &original}) {
+        co_await scene.bench.host->write_memory(base, *words);
+        co_await scene.bench.scheduler.delay(1 * US);
+        auto status = co_await scene.bench.host->read_status();
+        int written = 0;
+        for (int n = 0; n < 16; n++)
+            if (sram.peek(base + n) == (*words)[n]) written++;
+        if (written != 16 || (status.status & qspi::Refused))
+            report.failf("tile write after the fix of frame %u: %d of 16 words written, status %02x", frame, written,
+                         status.status);
+    }
+}
+
+// Archive, map and record of a frame whose finisher pass an acc reset cut.
+// The archive must hold the model's cells up to the cut and empty cells
+// after it. Footprints wholly before the cut must match the model and those
+// wholly after it must read unknown.
+void check_cut_frame(Scenario& scene, uint32_t frame, bool in_template) {
+    Report& report = scene.bench.report;
+    SramDevice& sram = *scene.bench.sram_b;
+    const ExpectedFrame* expected = scene.plan.frame(frame);
+    const uint32_t base = reg::slot_base(frame);
+    const uint32_t template_end = 96 * 128;
+
+    auto grid = read_words(expected->grid_path, reg::GridWords);
+    std::vector<uint32_t> archive(reg::GridWords);
+    for (int n = 0; n < reg::GridWords; n++) archive[n] = sram.peek(base + reg::GridOffset + n);
+    uint32_t empty_from = reg::GridWords;
+    while (empty_from > 0 && archive[empty_from - 1] == 0) empty_from--;
+    uint32_t first_difference = 0;
+    while (first_difference < uint32_t(reg::GridWords) && archive[first_difference] == grid[first_difference])
+        first_difference++;
+    report.note("frame %u archive: model cells up to cell %u, empty from cell %u", frame, first_difference, empty_from);
+    if (empty_from > first_difference)
+        report.failf("frame %u archive differs from the model at cell %u (%05x, model %05x) before its empty cells "
+                     "begin at %u", frame, first_difference, archive[first_difference], grid[first_difference],
+                     empty_from);
+    if (first_difference == uint32_t(reg::GridWords))
+        report.failf("frame %u archive is whole, the reset cut nothing", frame);
+    if (in_template && first_difference >= template_end)
+        report.failf("frame %u was cut after the template rows (first lost cell %u)", frame, first_difference);
+    if (!in_template && empty_from < template_end)
+        report.failf("frame %u may have been cut inside the template rows (empty from cell %u)", frame, empty_from);
+
+    // map
+    auto map = read_words(expected->map_path, 2 * reg::Footprints);
+    int before = 0, after = 0, wrong = 0;
+    for (uint32_t fy = 0; fy < 120; fy++)
+        for (uint32_t fx = 0; fx < 120; fx++) {
+            uint32_t index = fy * 120 + fx;
+            uint32_t address = base + reg::MapOffset + 3 * index;
+            uint32_t words[3] = {sram.peek(address), sram.peek(address + 1), sram.peek(address + 2)};
+            uint32_t first_cell = fy * 128 + fx;
+            uint32_t last_cell = (fy + 8) * 128 + fx + 8;
+            uint32_t fill = SramDevice::pattern(Scenario::sram_b_seed, address + 2);
+            uint32_t want[2] = {words[0], words[1]};
+            if (last_cell < empty_from && last_cell < first_difference) {
+                before++;
+                want[0] = map[2 * index];
+                want[1] = map[2 * index + 1];
+            } else if (first_cell >= first_difference) {
+                after++;
+                want[0] = 0x11000;
+                want[1] = 0;
+            }
+            if ((words[0] != want[0] || words[1] != want[1] || words[2] != fill) && wrong++ < 4)
+                report.failf("frame %u map entry (%u, %u): %05x %05x %05x, expected %05x %05x %05x", frame, fx, fy,
+                             words[0], words[1], words[2], want[0], want[1], fill);
+        }
+    if (wrong) report.failf("frame %u: %d map entries wrong", frame, wrong);
+    report.note("frame %u map: %d entries before the cut match the model, %d after it read unknown", frame, before,
+                after);
+
+    // record
+    std::vector<uint32_t> record;
+    for (int n = 0; n < reg::RecordWords; n++) record.push_back(sram.peek(base + reg::RecordOffset + n) & 0x3FFFF);
+    uint32_t valid = 0, saturated = 0;
+    for (uint32_t word : archive) {
+        valid += (word >> 17) & 1;
+        saturated += (word >> 16) & 1;
+    }
+    uint32_t reason = expected->reason == 1 ? 1 : 5;
+    uint32_t want[reg::RecordWords];
+    for (int n = 0; n < reg::RecordWords; n++) want[n] = expected->record[n];
+    if (reason == 5) want[1] |= 0x20;
+    want[6] = valid;
+    want[7] = saturated;
+    want[8] = reason | (expected->record[8] & 0x0800);
+    for (int n : {0, 1, 2, 3, 4, 5, 6, 7, 8, 21, 22, 23})
+        if (record[n] != want[n])
+            report.failf("frame %u record word %d reads %05x, expected %05x", frame, n, record[n], want[n]);
+}
+
+// register accesses answered by the register file, counted on the
+// acknowledge toggle between the quad-SPI target and the register file
+template <typename Root>
+const uint8_t* acknowledge_net(Root* root) {
+    if constexpr (requires { root->paita_top__DOT__register_acknowledge; })
+        return reinterpret_cast<const uint8_t*>(&root->paita_top__DOT__register_acknowledge);
+    else if constexpr (requires { root->paita_top__DOT__registers__DOT__register_acknowledge; })
+        return reinterpret_cast<const uint8_t*>(&root->paita_top__DOT__registers__DOT__register_acknowledge);
+    else
+        return nullptr;
+}
+
+template <typename Root>
+const uint8_t* request_net(Root* root) {
+    if constexpr (requires { root->paita_top__DOT__register_request; })
+        return reinterpret_cast<const uint8_t*>(&root->paita_top__DOT__register_request);
+    else if constexpr (requires { root->paita_top__DOT__host__DOT__register_request; })
+        return reinterpret_cast<const uint8_t*>(&root->paita_top__DOT__host__DOT__register_request);
+    else
+        return nullptr;
+}
+
+struct ToggleCount {
+    const uint8_t* net;
+    uint8_t last;
+    int toggles = 0;
+    bool running = true;
+};
+
+// an access takes several core clocks, so a 2 ns look sees every toggle
+void watch(Scheduler& scheduler, std::shared_ptr<ToggleCount> count) {
+    if (!count->running) return;
+    uint8_t level = *count->net & 1;
+    if (level != count->last) {
+        count->toggles++;
+        count->last = level;
+    }
+    scheduler.at(scheduler.now() + 2 * NS, [&scheduler, count] { watch(scheduler, count); });
+}
+
+// Register writes around a quad-SPI or core domain reset, with the request
+// toggle high (odd) or low (even) when the reset comes. The register file
+// must answer exactly the requests made, and the write after the release
+// must land.
+Task<void> handshake_test(Scenario& scene, const Domain& domain) {
+    Report& report = scene.bench.report;
+    scene.options.refusals_expected = true;
+    co_await scene.power_up();
+    co_await scene.setup();
+
+    const uint8_t* acknowledge = acknowledge_net(scene.bench.top->rootp);
+    const uint8_t* request = request_net(scene.bench.top->rootp);
+    if (!acknowledge || !request)
+        throw Fatal("the design has no paita_top register_request and register_acknowledge nets to count on");
+
+    for (bool odd : {false, true, false, true}) {
+        co_await scene.bench.scheduler.delay(2 * US);
+        auto count = std::make_shared<ToggleCount>(ToggleCount{acknowledge, uint8_t(*acknowledge & 1)});
+        watch(scene.bench.scheduler, count);
+        int requests = 0;
+
+        // the reset request leaves the toggle at the parity wanted
+        if (bool(*request & 1) == odd) {
+            co_await write_control(scene, scene.control);
+            requests++;
+        }
+        bool level = !(*request & 1);
+        co_await write_control(scene, scene.control | domain.control_bit);
+        requests++;
+        co_await scene.bench.scheduler.delay(3 * US);
+        if (domain.control_bit != reg::QspiReset) {
+            co_await scene.write_registers(reg::IrqEnable, {reg::FrameDone | reg::OffsetChanged});
+            co_await write_control(scene, scene.control);
+            requests += 2;
+            co_await scene.bench.scheduler.delay(3 * US);
+        }
+        co_await scene.write_registers(reg::IrqEnable, {reg::FrameDone | reg::FrameIncomplete});
+        requests++;
+        co_await scene.bench.scheduler.delay(2 * US);
+        count->running = false;
+
+        const char* parity = odd ? "odd" : "even";
+        if (level != odd) report.failf("%s reset: request toggle %d at the reset, wanted %d", domain.name, level, odd);
+        report.note("%s reset after an %s request count: %d requests, %d accesses", domain.name, parity, requests,
+                    count->toggles);
+        if (count->toggles != requests)
+            report.failf("%s reset after an %s request count: the register file answered %d accesses for %d "
+                         "requests", domain.name, parity, count->toggles, requests);
+        auto enable = co_await scene.read_registers(reg::IrqEnable, 1);
+        if (enable.values[0] != (reg::FrameDone | reg::FrameIncomplete))
+            report.failf("%s reset after an %s request count: IRQ_ENABLE reads %x after the write that followed",
+                         domain.name, parity, enable.values[0]);
+        co_await scene.write_registers(reg::IrqEnable, {reg::FrameDone});
+        co_await scene.bench.host->read_status();
+        co_await scene.bench.host->read_status();
+    }
+}
+
+const Domain Qspi{"quad-SPI", reg::QspiReset, 0, Port::Registers, false};
+
 Task<void> with_scene(Scenario& scene) { co_await scene.main(); }
 
 }  // namespace
@@ -413,6 +686,94 @@ Task<void> run_directed(const std::string& name, Scenario& scene) {
 
     if (name == "burst_cut") {
         co_await burst_cut(scene);
+        co_return;
+    }
+
+    // a host write into the tile slot that frame 1's fix reads is refused,
+    // and the slot takes writes again once the fix has its rows
+    if (name == "tile_write_refused") {
+        double close = close_ns(scene, 1);
+        scene.interventions.push_back({close + 100e3, "tile write during the fix", [&scene] {
+                                           return tile_write_during_fix(scene, 1);
+                                       }});
+        scene.interventions.push_back({close + 1300e3, "tile write after the fix", [&scene] {
+                                           return tile_write_after_fix(scene, 1);
+                                       }});
+        co_await with_scene(scene);
+        co_return;
+    }
+
+    // Acc reset in frame 1's finisher pass, inside the template rows or after
+    // them, or inside them while the correlator is too busy to take frame 1.
+    // Frame 1 reports with the missing cells empty and its fix aborted, frame
+    // 2 is lost and frame 3 may lack its table.
+    if (name == "reset_acc_pass" || name == "reset_acc_tail" || name == "reset_acc_busy") {
+        bool in_template = name != "reset_acc_tail";
+        if (name == "reset_acc_busy" && scene.plan.frame(1) && scene.plan.frame(1)->reason != 4)
+            throw Fatal("reset_acc_busy needs a scene whose frame 1 finds the correlator busy");
+        domain_test(scene, Acc, close_ns(scene, 1) + (in_template ? 60e3 : 440e3), 1);
+        scene.policies[1] = FramePolicy{false, 0x20, false};
+        scene.policies[2] = FramePolicy{false, 0, true, false, true};
+        scene.policies[3] = FramePolicy{false, 0, false, true};
+        for (const auto& group : scene.plan.actions)
+            for (const auto& op : group.ops)
+                if (op.kind == HostOp::Commit && op.frame == 3) scene.expect_commit_skip.insert(op.commit_index);
+        auto checked = std::make_shared<bool>(false);
+        scene.on_report = [&scene, in_template, checked](uint32_t frame) {
+            if (frame != 1) return;
+            *checked = true;
+            check_cut_frame(scene, frame, in_template);
+        };
+        co_await with_scene(scene);
+        if (!*checked) scene.bench.report.fail("frame 1 never reported, so its cut was not checked");
+        co_return;
+    }
+
+    // the run bit cleared after frame 1's decision: frame 1 closes, the gate
+    // goes idle with no decision pending and frame 2 is never decided. Set
+    // again before frame 3's decision, the gate resumes there.
+    if (name == "run_stop") {
+        scene.options.compare_counters = false;
+        scene.policies[2] = FramePolicy{false, 0, true, false, true};
+        for (const auto& group : scene.plan.actions)
+            for (const auto& op : group.ops)
+                if (op.kind == HostOp::Commit && op.frame == 3) scene.expect_commit_skip.insert(op.commit_index);
+        scene.interventions.push_back({start_ns(scene, 1) + 0.6 * period, "run bit cleared", [&scene] {
+                                           return set_run(scene, false);
+                                       }});
+        scene.interventions.push_back({start_ns(scene, 2) + 0.55 * period, "pose status while stopped", [&scene] {
+                                           return check_pose_status(scene, 0x1u | (1u << 16));
+                                       }});
+        scene.interventions.push_back({start_ns(scene, 2) + 0.6 * period, "run bit set", [&scene] {
+                                           return set_run(scene, true);
+                                       }});
+        co_await with_scene(scene);
+        co_return;
+    }
+
+    // SEARCH_EXTENT written as 0 on a scene searched over one row: it reads
+    // back as 1 and every fix is the model's
+    if (name == "extent_zero") {
+        bool one_row = false;
+        for (const auto& op : scene.plan.setup.ops)
+            if (op.kind == HostOp::Write && op.address == reg::SearchExtent && op.values == std::vector<uint32_t>{1})
+                one_row = true;
+        if (!one_row) throw Fatal("extent_zero needs a scene whose setup writes SEARCH_EXTENT 1");
+        scene.write_overrides[reg::SearchExtent] = 0;
+        scene.interventions.push_back({0.0, "SEARCH_EXTENT after a write of 0", [&scene] {
+                                           return check_register(scene, reg::SearchExtent, 1);
+                                       }});
+        co_await with_scene(scene);
+        co_return;
+    }
+
+    if (name == "qspi_reset_handshake") {
+        co_await handshake_test(scene, Qspi);
+        co_return;
+    }
+
+    if (name == "core_reset_handshake") {
+        co_await handshake_test(scene, Core);
         co_return;
     }
 

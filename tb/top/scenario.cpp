@@ -19,7 +19,7 @@ const char* const CounterNames[reg::CounterCount] = {
     "dropped outside grid",    "dropped no return",      "dropped bank held",    "dropped lane barred",
     "merge FIFO overflows",    "frames closed",          "offset changes"};
 
-constexpr uint32_t SramBSeed = 0x5B5B;
+constexpr uint32_t SramBSeed = Scenario::sram_b_seed;
 constexpr uint32_t SramASeed = 0xA5A5;
 constexpr Time Poll = 1 * US;
 constexpr Time ChunkGuard = 40 * US;
@@ -256,9 +256,12 @@ Task<void> Scenario::start_lanes() {
 Task<void> Scenario::perform(const HostGroup& group) {
     for (const auto& op : group.ops) {
         switch (op.kind) {
-        case HostOp::Write:
-            co_await write_registers(op.address, op.values);
+        case HostOp::Write: {
+            auto found = write_overrides.find(op.address);
+            if (found != write_overrides.end() && op.values.size() == 1) co_await write_registers(op.address, {found->second});
+            else co_await write_registers(op.address, op.values);
             break;
+        }
         case HostOp::Tile:
             bench.sram_a->load_tile(op.slot, op.path);
             break;
@@ -402,6 +405,7 @@ Task<void> Scenario::service_interrupt() {
     check_record("quad-SPI", last, record.values, fix.values[8]);
     compare_backdoor(last);
     check_registers(last, fix.values, when);
+    if (on_report) on_report(last);
     if (!exact(last, fix.values[8]) && record.values.size() >= 2 && (record.values[1] & 0xFFFF) != (fix.values[8] & 0xFFFF))
         bench.report.failf("frame %u: record flags %04x differ from FRAME_FLAGS %04x", last, record.values[1],
                            fix.values[8]);
@@ -430,6 +434,7 @@ Task<void> Scenario::catch_up(uint32_t last, Time when) {
         done_time_[frame.frame] = when;
         check_record("quad-SPI", frame.frame, words.values, bench.sram_b->peek(record + 1));
         compare_backdoor(frame.frame);
+        if (on_report) on_report(frame.frame);
         if (int(frame.frame) == readout_frame_ && exact(frame.frame, bench.sram_b->peek(record + 1)))
             arm_readout(frame.frame);
     }

@@ -65,7 +65,11 @@ public:
     std::vector<Intervention> interventions;
     std::map<uint32_t, FramePolicy> policies;
     std::set<uint32_t> expect_commit_skip;   // commits whose outcome a directed test changes
+    std::map<uint32_t, uint32_t> write_overrides;  // register values written instead of the plan's
+    std::function<void(uint32_t)> on_report;       // extra checks once a frame has reported
     uint32_t control = 0;                    // value the host keeps in CONTROL
+
+    static constexpr uint32_t sram_b_seed = 0x5B5B;
 
     Bench& bench;
     const Plan& plan;
