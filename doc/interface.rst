@@ -115,7 +115,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. They are reset by the board
-reset only, except where noted. Unused bits read as zero.
+reset only, except where noted. Unused bits read as zero. An address that
+holds no register reads as zero, and a write to it is ignored without being
+refused.
 
 =======  ================  ====  ============  ==========================================
 Address  Name              Acc   Reset         Fields

@@ -309,7 +309,8 @@ most ``D / 2^17`` units (0.05 units at 100 m) with zero mean, and where a
 row of the rotation holds only 0 and plus or minus 2^16 it moves nothing.
 Only the stored elevation is shortened after the sum.
 
-A return with depth 0 is dropped as no return. A return whose cell is outside
+A return with depth 0 is dropped as no return, ahead of every other test,
+so it is never counted as outside the table. A return whose cell is outside
 0 to 127 in either axis, or whose elevation is outside 0 to 65,535, is dropped
 as outside the grid. The RTL carries 32-bit products ``Ri a`` and ``Ri b``, a
 33-bit sum before rounding, a 35-bit product ``D u`` and the 49-bit ``s``:
@@ -541,8 +542,9 @@ acc         Gate, geometry, accumulator and finisher restart. Pose slots are
             emptied and both banks cleared. A finisher pass in progress is
             abandoned. If the core has started its frame, the cells that did
             not arrive reach the hazard unit and the archive as empty cells,
-            and the frame is reported with its fix aborted (reason 5, or 1
-            without a pose table). After the clear the gate waits for a
+            and the frame is reported with fix reason 5 and the fix_aborted
+            flag. A frame without a pose table keeps reason 1 and is not
+            flagged. After the clear the gate waits for a
             marker and resumes at the first frame that can still be decided
             in time. Counters are kept.
 core        Hazard unit, template capture, correlator, peak fit and result

@@ -327,3 +327,30 @@ are recognised and within their bounds. Hold is met on 106,988 register
 inputs (worst 0.359 ns) and on every pin budget. The quad-SPI pins still miss
 the setup side of their budget. The placement of seed 2 is
 `placement-run7-seed2.png`.
+
+## Congestion of run 7
+
+```
+nextpnr-ecp5 ... --seed 1|2 --router2-heatmap heat/seedN    (netlist of run 7)
+```
+
+Both seeds of run 7 were placed and routed again with router2's heat maps,
+which give the overused wires of each tile at every iteration. Seed 2
+repeated run 7 exactly (core 91.56, sram 117.23, acc 80.13 and lane 186.92
+MHz) and routed in 41 iterations. Seed 1 stalled again, with 832 overused
+wires at iteration 24.
+
+The residual overuse of seed 1 lies in tile columns 24 to 79 and rows 24 to
+47, around multiplier row 34. At iteration 23 the nets in the overused wires
+are mostly those of the correlator's product array (tap products, held
+products, sample taps and elevation taps, 755 wires) and of the hazard fit
+(its multiplier operands and products and the rough and gradient divide,
+553 wires). In seed 2 the hazard fit's share is half as large and spread
+over the die. The reading is that the hazard fit's multipliers and the
+product array's multipliers are interleaved on row 34, so their operand and
+product buses cross in the same channels.
+
+The heat-map files were on a build folder that was lost with the machine, so
+only the figures above remain. The fix to try is a floorplan that keeps the
+product array's multipliers on rows 10 and 34 and the hazard fit's on row
+58. Run 8 measures the netlist with the reset copies of commit 2dfbff4 first.
