@@ -76,9 +76,21 @@ module strip_fetch #(
     logic        stop;
     logic        last_row;
 
+    // read data are taken into flops first, because the return FIFO sits
+    // beside the SRAM controller, far from the correlator
+    logic        read_valid_held;
+    logic [15:0] read_data_held;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) read_valid_held <= 1'b0;
+        else       read_valid_held <= read_valid && !in_reset;
+    end
+
+    always_ff @(posedge clk) read_data_held <= read_data;
+
     assign owed_is_one    = owed == 11'd1;
     assign dropped_is_one = dropped == 11'd1;
-    assign word_counted   = read_valid && owed_any;
+    assign word_counted   = read_valid_held && owed_any;
     assign word_dropped   = word_counted && dropped_any;
     assign word_kept      = word_counted && !dropped_any;
     assign stop           = abandon || start;
@@ -202,7 +214,7 @@ module strip_fetch #(
     always_ff @(posedge clk) begin
         write_enable  <= word_kept && active && !start && !abandon && !in_reset;
         write_address <= {strip_row, column};
-        write_data    <= read_data;
+        write_data    <= read_data_held;
     end
 
     assign fetching = active && !all_rows;
