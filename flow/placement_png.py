@@ -5,11 +5,14 @@ import struct
 import sys
 import zlib
 
-COLOURS = {
-    "TRELLIS_COMB": (70, 130, 200), "TRELLIS_FF": (70, 130, 200), "TRELLIS_RAMW": (70, 130, 200),
-    "DP16KD": (220, 60, 60), "MULT18X18D": (40, 170, 80), "ALU54B": (40, 170, 80),
-    "TRELLIS_IO": (240, 180, 30), "EHXPLLL": (150, 60, 200),
+# colour of each unit, by the first part of the cell name
+UNITS = {
+    "correlator": (70, 130, 200), "hazard": (40, 170, 80), "gate": (230, 140, 30),
+    "geometry": (200, 60, 60), "grid": (150, 60, 200), "registers": (120, 80, 40),
+    "host": (220, 90, 170), "writer": (20, 170, 180), "merge": (190, 190, 40),
+    "lanes": (240, 200, 90), "sram_a": (90, 90, 220), "sram_b": (60, 200, 200),
 }
+OTHER = (140, 140, 140)
 
 
 def write_png(path, width, height, pixels):
@@ -29,11 +32,12 @@ def main():
     scale = 4
     cells = []
     for module in design["modules"].values():
-        for cell in module.get("cells", {}).values():
+        for cell_name, cell in module.get("cells", {}).items():
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
             match = re.match(r"X(\d+)/Y(\d+)/", bel)
             if match:
-                cells.append((int(match.group(1)), int(match.group(2)), cell["type"]))
+                name = cell_name.split(".")[0].split("[")[0].removesuffix("_cells")
+                cells.append((int(match.group(1)), int(match.group(2)), name))
     if not cells:
         sys.exit("placement_png: no placed cells in the design")
 
@@ -44,10 +48,10 @@ def main():
     density = {}
     for x, y, kind in cells:
         density.setdefault((x, y), []).append(kind)
-    for (x, y), kinds in density.items():
-        kind = next((k for k in ("EHXPLLL", "TRELLIS_IO", "MULT18X18D", "ALU54B", "DP16KD") if k in kinds), kinds[0])
-        base = COLOURS.get(kind, (120, 120, 120))
-        fill = min(1.0, 0.35 + len(kinds) / 24.0)
+    for (x, y), units in density.items():
+        unit = max(set(units), key=units.count)
+        base = UNITS.get(unit, OTHER)
+        fill = min(1.0, 0.35 + len(units) / 24.0)
         colour = [int(255 - (255 - channel) * fill) for channel in base]
         for dy in range(scale):
             for dx in range(scale):
