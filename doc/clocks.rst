@@ -30,8 +30,8 @@ Both PLLs use CLKOP as feedback. The phase detector runs at
 ``f_PFD = f_CLKI / CLKI_DIV``, which must lie between 3.125 and 400 MHz. The
 VCO runs at ``f_VCO = f_PFD * CLKFB_DIV * CLKOP_DIV``, between 400 and
 800 MHz, and each output at ``f_VCO / DIV``. An output lags CLKOP by
-``CPHASE - CLKOP_CPHASE + FPHASE / 8`` VCO periods, and ``CLKOP_CPHASE`` is
-``CLKOP_DIV - 1``.
+``CPHASE - CLKOP_CPHASE + FPHASE / 8`` VCO periods, and the plan sets
+``CLKOP_CPHASE`` to ``CLKOP_DIV - 1``.
 
 =======  ========  =====  =========  =========  =======  =================  ===  ======  ======
 PLL      CLKI_DIV  PFD    CLKFB_DIV  CLKOP_DIV  VCO      Output             DIV  CPHASE  FPHASE
@@ -55,6 +55,21 @@ delays are measured.
 The loop filter attributes (``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8,
 ``MFG_ENABLE_FILTEROPAMP`` 1, ``MFG_GMCREF_SEL`` 2) are the values that the
 Trellis calculator writes. nextpnr takes zero for any that is missing.
+
+The phase formula is the convention of the Trellis PLL calculator
+(``ecppll`` 1.4-12-ge821bcb, as installed). It gives a secondary output at
+zero phase the CPHASE of CLKOP whatever its own divider: CLKOS_DIV 10, 12 and
+24 beside CLKOP_DIV 5 or 6 all took CLKOP's CPHASE. For a 125 MHz output
+90 degrees late at a 625 MHz VCO it wrote a CPHASE one above CLKOP's and
+FPHASE 2, which is 1.25 VCO periods, or 2 ns. nextpnr copies CPHASE and
+FPHASE into the bitstream without using them, and the Trellis database holds
+only their bit positions, so no source on this machine states what the
+device does with them. The clock plan assumes the calculator's convention,
+which gives ``acc_clk`` a lag of two VCO periods (4.444 ns) behind
+``core_clk``. If the phase counted from each output's own divider, the lag
+would be zero. Nothing that is timed depends on it, because the two clocks
+meet only through crossings. The outputs of PLL 2 share CLKOP's divider, so
+either reading gives the capture clocks their 6.5 ns.
 
 PLL 1 is placed at ``EHXPLL_UL`` and PLL 2 at ``EHXPLL_UR``, between the two
 SRAM sides, by ``BEL`` attributes, so that the clock tree is the same from
@@ -229,12 +244,16 @@ Quad-SPI interface budget
 -------------------------
 
 The host drives the data lines on the falling edge of SCK and samples them
-on the rising edge (mode 0). The target takes the data lines and CS# into
-fabric registers on ``qspi_sck`` and drives the lines and their enable from
-fabric registers on the falling edge, through the ``BB`` buffers of the shell.
-SCK enters on PCLKT7_1 and reaches the registers through a DCCA and the
-primary network. Times are in ns, and the figures marked assumed stand for a
-host and board that are not chosen yet.
+on the rising edge (mode 0). Every data line is registered in its I/O cell,
+and ``rtl/top/io_shell.sv`` holds these registers. The input register takes
+the line on the rising edge of ``qspi_sck``. The output and tristate
+registers launch the data and the drive enable on the falling edge, because
+the output side of an IOLOGIC can invert its clock. SCK enters on PCLKT7_1
+and reaches the I/O cells through a DCCA and the primary network. CS# clears
+the protocol logic, clocks the record of ignored transactions and releases
+the lines asynchronously, and no logic samples it on SCK, so it has no input
+register. Times are in ns, and the figures marked assumed stand for a host
+and board that are not chosen yet.
 
 ================================================  ==============  ==============================
 Figure                                            Value           Source
@@ -248,19 +267,26 @@ board flight time of any line                     0.2 to 0.6      assumed
 LVCMOS25 input buffer                             0.826 to 0.876  database
 LVCMOS25 output buffer                            1.736 to 1.766  database
 LVCMOS25 tristate to pad                          1.747 to 1.940  database
+I/O input register setup, hold                    0.317, 0.258    database
+I/O output register clock to output               1.018           database
+I/O tristate register clock to output             0.763           database
 SCK pad to DCCA                                   0.250           SDF
 DCCA and primary network                          0.70 to 1.05    assumed, as for the lane clock
-pin to register (``R``), register to pin (``Q``)  per path        SDF
-register setup ``t_su`` and hold ``t_h``          per register    SDF
+pin to register (``R``), register to pin (``Q``)  per path        SDF and database
 ================================================  ==============  ==============================
 
-``R`` runs from the pad buffer output to the register input. ``Q`` runs from
-the SCK pad buffer output to the pad buffer input and includes the clock
-insertion of the SDF and the clock to output of the register. With the SDF
-clock insertion of 0.250 each side reduces to one limit on the routed
-figures. Note that the SDF gives zero setup at the M and DI inputs of a slice
-register, so the data in setup side lacks the real setup figure of those
-inputs.
+Database figures are speed grade 8 values of the Trellis timing database
+(IOLOGIC modes IREG, OREG and TSREG, and the LVCMOS25 PIO). nextpnr writes
+fixed figures for every IOLOGIC (0.5 ns clock to output, 0.1 ns setup, zero
+hold) and no arc from the I/O register to the pad, so the budget takes the
+database figures for the registers. ``R`` runs from the pad buffer output to
+the input register and is the routed pad wire. ``Q`` runs from the SCK pad
+buffer output to the pad buffer input and is the clock insertion of the SDF,
+the clock to output of the register and the routed wire from the I/O cell to
+the pad. The CS# sides take ``R`` through the clear logic to the reset input
+of every register that CS# clears, and the setup and hold of that input.
+With the SDF clock insertion of 0.250 each side reduces to one limit on the
+routed figures.
 
 ================  ======================================================  =========================
 Side              Derivation                                              Margin
@@ -278,19 +304,38 @@ CS# hold          (10 + 0.2 + 0.826) - (0.6 + 0.876 + 0.250 + 1.05)       ``8.25
 The CS# sides apply to registers on either edge of SCK, because CS# changes
 at least half a period from every SCK edge. CS# into the ``ref_clk``
 synchronizer is the crossing from CS# to ``ref_clk`` and has no pin budget.
-The path from CS# to the drive enable releases the lines when CS# rises and
-has no setup or hold side.
 
-The hold sides leave more than 7 ns for any routing. The setup sides do not
-close in run 4, as ``runs/pnr/hold-run4.md`` records. The data lines pass up
-to 11.8 ns of routing and logic before their first register (``R_max``
-against 5.5), and the output and enable registers sit 4.2 to 6.1 ns from the
-pads (``Q_max`` against 2.1 and 1.9). Registers in the I/O cells would bring
-``R`` to the pad wire and ``Q`` to about 0.25 + 1.018 (output register) or
-0.25 + 0.763 (tristate register) by the database figures, which leaves
-about 5.1 ns on the input side and 0.8 and 0.9 ns on the two output sides.
-That needs a change of the target, since every decode then sees the data
-lines one SCK edge later.
+With the registers in the I/O cells the routed figures are the pad wires
+alone. nextpnr gives the wire from the pad buffer to the input register
+0.050, from the output register to the pad buffer 0.100 and from the
+tristate register 0.050, so ``R`` is 0.050, ``Q`` is 0.250 + 1.018 + 0.100
+= 1.368 for the data and 0.250 + 0.763 + 0.050 = 1.063 for the enable.
+
+=================  ======
+Side               Margin
+=================  ======
+data in setup      5.133
+data in hold       7.042
+data out setup     0.740
+data out hold      13.030
+enable out setup   0.871
+enable out hold    12.736
+=================  ======
+
+The output setup sides are the narrow ones. They rest on the assumed host
+setup of 2.0 ns, the assumed flight times and the upper end of the assumed
+primary network insertion, which together take 5.1 ns of the 9 ns low time.
+
+The target decodes each nibble on the rising edge after its input register
+sampled it, so no path runs from an input register to a falling edge
+register and the decode has the whole SCK period. The decode is one edge
+late against the pins, which the target makes up in its dummy counts, so
+reads are timed at the pins as before. A write needs one SCK edge after its
+last nibble, and the host gives it the trailing clocks that
+``interface.rst`` states. The only half-period paths are from the
+registers of the transmit nibble and its enable, which change on the rising
+edge, to the output and tristate registers of the I/O cells, with routing
+and one LUT between.
 
 Clock crossings
 ---------------
@@ -312,17 +357,21 @@ acc to lane                 lane enables and controls          quasi-static, tog
 acc to core                 frame close request, acknowledge   toggle handshake         2       8.89 ns into core,
                                                                                                 13.3 ns into acc
 acc to core                 finished cell stream               FIFO, Gray pointers      2       8.89 ns, the core period
-acc to core                 frame record                       quasi-static, held       none    13.3 ns, one acc period
+acc to core                 frame record                       qualified, held          2       31.1 ns
                                                                until acknowledged
+acc to core                 pose commit answer                 qualified, held          2       31.1 ns
+                                                               until released
 acc to core                 engine time, offset, last frame    two equal samples        2       8.89 ns, the core period
 lane and acc to core        event counters                     Gray count               2       the smaller period
 lane and acc to core        status levels                      sync_bits                2       8.89 ns, the core period
-core to acc                 pose tables                        dual-clock RAM,          2       13.3 ns for the toggle
-                                                               commit toggle
+core to acc                 pose commit header                 qualified, held          2       44.4 ns
+                                                               until acknowledged
+core to acc                 frame configuration                qualified, toggle        2       35.6 ns
+core to acc                 pose tables                        dual-clock RAM, written  none    26.7 ns
+                                                               four epochs before use
 core to sram, sram to core  client requests and read data      FIFOs, Gray pointers     2       8 ns, the sram period
-sck to core                 register request                   quasi-static, toggle     2       20 ns for the request,
-                                                                                                8.89 ns for the toggle
-core to sck                 register answer                    quasi-static, toggle     2       8.89 ns
+sck to core                 register request                   qualified, toggle        2       17.8 ns
+core to sck                 register answer                    qualified, toggle        2       40 ns
 all to sck                  status levels                      sync_bits                2       20 ns, the sck period
 sck to sram, sram to sck    memory bursts                      FIFOs, Gray pointers     2       8 ns, the sram period
 sram to sck                 refusal counts                     Gray count               2       8 ns, the sram period
@@ -344,16 +393,58 @@ clocks, which keeps the skew between its bits below it. The same holds for
 the engine time record, which the core side takes only when two successive
 samples agree, so its bits must arrive within one core period of each other.
 A level through ``sync_bits`` is bounded by one period of its destination.
-For a quasi-static bus the source launches the toggle one source clock after
-the bus, and the bus must settle within that clock. The quad-SPI reset is
-released only while CS# is high, when SCK gives no edges, and the admit flag
-and the toggle of ignored transactions change only at the edges of CS#. The
-flag that answers the toggle changes only on SCK edges of an admitted
-transaction, away from the edges of CS#. Their bound is the CS# setup time
-of the host before the first SCK edge, assumed to be at least half an SCK
-period, and the CS# hold after the last SCK edge, assumed the same. Reset and
-lock synchronizers assert asynchronously and release inside their own domain,
-where nextpnr times the release.
+The quad-SPI reset is released only while CS# is high, when SCK gives no
+edges, and the admit flag and the toggle of ignored transactions change only
+at the edges of CS#. The flag that answers the toggle changes only on SCK
+edges of an admitted transaction, away from the edges of CS#. Their bound is
+the CS# setup time of the host before the first SCK edge, assumed to be at
+least half an SCK period, and the CS# hold after the last SCK edge, assumed
+the same. Reset and lock synchronizers assert asynchronously and release
+inside their own domain, where nextpnr times the release.
+
+Qualified buses
+~~~~~~~~~~~~~~~
+
+A qualified bus crosses beside a toggle or a request that passes through a
+two-stage ``sync_bits``, and a register of the destination clock takes the
+bus in the clock after the second stage has changed. The source launches the
+qualifier ``L`` after the last change of the bus and holds the bus until the
+destination answers. For a toggle without an answer the bus is held until
+the next register write, which is a whole quad-SPI transaction later. The
+first stage cannot take the new qualifier at an edge before its launch, the
+second stage takes it one destination period ``T`` later and the enabled
+register one period after that. The bus is therefore stable for at least
+``L + 2T`` before the capture edge, and that is the bound on its routed
+delay. A register that takes the bus on every clock, and whose value is used
+only once the qualifier has passed, samples it one edge sooner, so its bound
+is ``L + T``. The target for every qualified bus is a bound of at least two
+destination periods.
+
+==========================  ==================================  ===========  =========  ===========  =======  ======
+Bus                         Qualifier                           ``L``        Capture    Bound        ``2T``   Target
+==========================  ==================================  ===========  =========  ===========  =======  ======
+frame record                ``grid.request_sync``               1 acc clock  enabled    31.111       17.778   met
+pose commit answer          ``registers.commit_acknowledge_``   1 acc clock  enabled    31.111       17.778   met
+                            ``sync``
+pose commit header          ``gate.commit_sync``                2 core       enabled    44.444       26.667   met
+                                                                clocks
+frame configuration         ``registers.acc_config_sync``       1 core       enabled    35.556       26.667   met
+                                                                clock
+register request            ``registers.request_sync``          none         enabled    17.778       17.778   met
+register answer             ``host.acknowledge_sync``           none         enabled    40           40       met
+==========================  ==================================  ===========  =========  ===========  =======  ======
+
+Bounds are in ns. The frame record request rises a clock after the record in
+``grid_accumulator``. The frame gate raises the commit acknowledge a clock
+after ``commit_accepted`` and ``commit_slot``, and the register file raises
+the commit request two clocks after the last header word and the
+configuration toggle a clock after the registers it announces. The gate
+takes the commit header into its own registers in every clock in which the
+synchronized request is high, and evaluates the commit a clock later. The
+register file takes the register request bus and its decode in the clock
+after the synchronized toggle moved, and acts on them a clock later. Every
+qualified capture is therefore enabled by its synchronizer, and
+``flow/cdc_check.py`` checks that it is.
 
 The data of an asynchronous FIFO are written on the same edge that advances
 the write pointer. The read side sees the new pointer after its two stages
@@ -364,12 +455,13 @@ one period for the write into the storage. The storage is LUT RAM, and its
 write to read path has no arc in the SDF, so the routed figure starts at the
 RAM output.
 
-The beam table has no handshake. It is written on ``core_clk`` into block RAM
-that the geometry reads on ``acc_clk``. The register file refuses a beam write
-while the run bit is set, and the geometry reads the table only for frames
-decided while the run bit, which reaches the acc clock through
-``registers.acc_config_sync``, was set. A frame still open after the run bit
-is cleared is left to the host rule of the interface document.
+The pose tables have no qualifier of their own. A table is copied into its
+slot after the gate has accepted the commit, in about 100 core clocks, and the
+gate decides whether a frame has a table four epochs (409.6 us) before the
+frame starts. A commit for a slot whose frame is decided and open is
+refused. The read registers of the tables therefore never take a word in
+the clock of its write, and the bound of two acc periods lies far inside
+that separation.
 
 Crossing endpoints
 ~~~~~~~~~~~~~~~~~~
@@ -379,64 +471,81 @@ finds every register input whose fan-in cone holds a register or RAM of
 another clock, and names each by the first row of the table below that
 matches it and holds. Pins and PLL lock outputs are not registers, so the
 paths from them are left to the interface budgets and the lock
-synchronizers. Source and Endpoint are patterns on the names of the
-cells in ``routed.json`` (cell name, the nets on its output or the RTL file
-of its process, ``*`` for any text and ``?`` for one character). Clock names are those of the timing graph, so the lane clock is named
-after its pin. ``flow/pnr.sh`` writes the result to ``cdc.txt`` of the run
-and fails the run unless the check exits 0.
+synchronizers. Clock names are those of the timing graph, so the lane clock
+is named after its pin. ``flow/pnr.sh`` writes the result to ``cdc.txt`` of
+the run and fails the run unless the check exits 0.
 
-==========  ==========  =========  ========================================  ========================================  =======================================  ======
-Launch      Capture     Class      Source                                    Endpoint                                  Qualifier                                Bound
-==========  ==========  =========  ========================================  ========================================  =======================================  ======
-\*          \*          reset      \*                                        \*                                        \-                                       none
-lane_clk_p  acc_clk     bus        merge.record_fifo.*                       merge.record_fifo.write_pointer_sync*     \-                                       6.25
-acc_clk     lane_clk_p  bus        merge.record_fifo.*                       merge.record_fifo.read_pointer_sync*      \-                                       6.25
-lane_clk_p  acc_clk     qualified  merge.record_fifo.storage*                \*                                        merge.record_fifo.write_pointer_sync     26.667
-lane_clk_p  acc_clk     bus        merge.*                                   merge.drop_sync*                          \-                                       6.25
-acc_clk     core_clk    bus        grid.finished_cells.*                     grid.finished_cells.write_pointer_sync*   \-                                       8.889
-core_clk    acc_clk     bus        grid.finished_cells.*                     grid.finished_cells.read_pointer_sync*    \-                                       8.889
-acc_clk     core_clk    qualified  grid.finished_cells.storage*              \*                                        grid.finished_cells.write_pointer_sync   17.778
-core_clk    sram_clk    bus        sram\_?.*.requests.*                      sram\_?.*.requests.write_pointer_sync*    \-                                       8
-sram_clk    core_clk    bus        sram\_?.*.requests.*                      sram\_?.*.requests.read_pointer_sync*     \-                                       8
-core_clk    sram_clk    qualified  sram\_?.*.requests.storage*               \*                                        sram\_?.*.requests.write_pointer_sync    16
-sram_clk    core_clk    bus        sram_a.strip_return.returns.*             sram_a.strip_return.returns.write_p*      \-                                       8
-core_clk    sram_clk    bus        sram_a.strip_return.returns.*             sram_a.strip_return.returns.read_p*       \-                                       8
-sram_clk    core_clk    qualified  sram_a.strip_return.returns.storage*      \*                                        sram_a.strip_return.returns.write_p      17.778
-qspi_sck    sram_clk    bus        host.sram_side*.request_fifo.*            host.sram_side*.request_fifo.write_p*     \-                                       8
-sram_clk    qspi_sck    bus        host.sram_side*.request_fifo.*            host.sram_side*.request_fifo.read_p*      \-                                       8
-qspi_sck    sram_clk    qualified  host.sram_side*.request_fifo.storage*     \*                                        host.sram_side*.request_fifo.write_p     16
-sram_clk    qspi_sck    bus        host.sram_side*.read_fifo.*               host.sram_side*.read_fifo.write_p*        \-                                       8
-qspi_sck    sram_clk    bus        host.sram_side*.read_fifo.*               host.sram_side*.read_fifo.read_p*         \-                                       8
-sram_clk    qspi_sck    qualified  host.sram_side*.read_fifo.storage*        \*                                        host.sram_side*.read_fifo.write_p        40
-sram_clk    qspi_sck    bus        host.*refusal*                            host.refusal_sync*                        \-                                       8
-acc_clk     core_clk    bus        registers.counter_source*                 registers.counter_source*.gray_sync*      \-                                       8.889
-lane_clk_p  core_clk    bus        registers.counter_source*                 registers.counter_source*.gray_sync*      \-                                       6.25
-acc_clk     core_clk    bus        gate.*                                    registers.time_sync*                      \-                                       8.889
-\*          core_clk    sync       \*                                        registers.status_sync*                    \-                                       8.889
-\*          qspi_sck    sync       \*                                        host.status_sync*                         \-                                       20
-\*          acc_clk     sync       \*                                        \*                                        \-                                       13.333
-\*          core_clk    sync       \*                                        \*                                        \-                                       8.889
-\*          qspi_sck    sync       \*                                        \*                                        \-                                       20
-acc_clk     core_clk    qualified  rtl/acc/grid_accumulator.sv               \*                                        grid.request_sync                        13.333
-acc_clk     core_clk    qualified  rtl/acc/frame_gate.sv                     rtl/host/register_file.sv                 registers.commit_acknowledge_sync        13.333
-core_clk    acc_clk     qualified  registers.commit_*                        \*                                        gate.commit_sync                         8.889
-core_clk    acc_clk     qualified  registers.pose_table.*                    \*                                        gate.commit_sync                         8.889
-core_clk    acc_clk     qualified  registers.frame_*                         \*                                        registers.acc_config_sync                8.889
-core_clk    acc_clk     qualified  registers.lane_enable*                    \*                                        registers.acc_config_sync                8.889
-core_clk    acc_clk     qualified  registers.control_run*                    \*                                        registers.acc_config_sync                8.889
-core_clk    acc_clk     qualified  registers.beam_table.*                    registers.beam_table.*                    registers.acc_config_sync                8.889
-qspi_sck    core_clk    qualified  rtl/host/qspi_target.sv                   rtl/host/register_file.sv                 registers.request_sync                   20
-core_clk    qspi_sck    qualified  rtl/host/register_file.sv                 rtl/host/qspi_target.sv                   host.acknowledge_sync                    8.889
-ref_clk     qspi_sck    qualified  clocks.qspi_reset*                        \*                                        clocks.cs_sync                           10
-ref_clk     qspi_cs_n   qualified  clocks.qspi_reset*                        \*                                        clocks.cs_sync                           10
-ref_clk     qspi_sck    qualified  rtl/top/paita_top.sv                      \*                                        clocks.cs_sync                           10
-ref_clk     qspi_cs_n   qualified  rtl/top/paita_top.sv                      \*                                        clocks.cs_sync                           10
-qspi_cs_n   qspi_sck    qualified  clocks.qspi_admit*                        \*                                        \-                                       10
-qspi_cs_n   qspi_sck    qualified  host.ignored_toggle*                      \*                                        \-                                       10
-qspi_sck    qspi_cs_n   qualified  rtl/host/qspi_target.sv                   rtl/host/qspi_target.sv                   \-                                       10
-sram_clk    sram\_?_*   phase      sram\_?.*                                 pads.sram\_?.*                            \-                                       6.25
-sram\_?_*   sram_clk    phase      pads.sram\_?.*                            sram\_?.read_falling*                     \-                                       5.25
-==========  ==========  =========  ========================================  ========================================  =======================================  ======
+Cells are named only by what synthesis keeps. Every stage net of
+``sync_bits`` and ``reset_sync`` carries the ``cdc_synchronizer`` attribute,
+which yosys and nextpnr carry into ``routed.json``. The first stage net also
+keeps the RTL instance of its synchronizer in its ``hdlname`` attribute, and
+the later stages take the instance of the stage that drives them, because
+the last stage net can take the name of the wire outside the synchronizer.
+Source and Endpoint are patterns (``*`` for any text, ``?`` for one
+character) on these names of a cell:
+
+* the RTL files of its ``src`` attribute,
+* for a synchronizer stage, the RTL instance of its synchronizer
+  (``gate.commit_sync``),
+* for a RAM, the RTL path of its memory (``merge.record_fifo.storage``),
+  because the ``src`` of a RAM cell names only the yosys library.
+
+Qualifier names a synchronizer instance. When it is on the capture clock,
+the clock enable or the data input of every endpoint of the row must be
+reached from the output of its last stage, through logic and at most one
+register of the capture clock. A qualifier on the launch clock (the CS#
+rules) is only confirmed to exist, and ``-`` marks a bus that a protocol
+rule separates from its capture.
+
+==========  ==========  =========  ====================================  ===============================================  ===============================================  ======
+Launch      Capture     Class      Source                                Endpoint                                         Qualifier                                        Bound
+==========  ==========  =========  ====================================  ===============================================  ===============================================  ======
+\*          \*          reset      \*                                    \*                                               \-                                               none
+lane_clk_p  acc_clk     bus        rtl/common/async_fifo.sv              merge.record_fifo.write_pointer_sync             \-                                               6.25
+acc_clk     lane_clk_p  bus        rtl/common/async_fifo.sv              merge.record_fifo.read_pointer_sync              \-                                               6.25
+lane_clk_p  acc_clk     qualified  merge.record_fifo.storage             \*                                               merge.record_fifo.write_pointer_sync             26.667
+lane_clk_p  acc_clk     bus        rtl/lane/lane_merge.sv                merge.drop_sync                                  \-                                               6.25
+acc_clk     core_clk    bus        rtl/common/async_fifo.sv              grid.finished_cells.write_pointer_sync           \-                                               8.889
+core_clk    acc_clk     bus        rtl/common/async_fifo.sv              grid.finished_cells.read_pointer_sync            \-                                               8.889
+acc_clk     core_clk    qualified  grid.finished_cells.storage           \*                                               grid.finished_cells.write_pointer_sync           17.778
+core_clk    sram_clk    bus        rtl/common/async_fifo.sv              sram\_?.*.requests.write_pointer_sync            \-                                               8
+sram_clk    core_clk    bus        rtl/common/async_fifo.sv              sram\_?.*.requests.read_pointer_sync             \-                                               8
+core_clk    sram_clk    qualified  sram\_?.*.requests.storage            \*                                               sram\_?.*.requests.write_pointer_sync            16
+sram_clk    core_clk    bus        rtl/common/async_fifo.sv              sram_a.strip_return.returns.write_pointer_sync   \-                                               8
+core_clk    sram_clk    bus        rtl/common/async_fifo.sv              sram_a.strip_return.returns.read_pointer_sync    \-                                               8
+sram_clk    core_clk    qualified  sram_a.strip_return.returns.storage   \*                                               sram_a.strip_return.returns.write_pointer_sync   17.778
+qspi_sck    sram_clk    bus        rtl/common/async_fifo.sv              host.sram_side*.request_fifo.write_pointer_sync  \-                                               8
+sram_clk    qspi_sck    bus        rtl/common/async_fifo.sv              host.sram_side*.request_fifo.read_pointer_sync   \-                                               8
+qspi_sck    sram_clk    qualified  host.sram_side*.request_fifo.storage  \*                                               host.sram_side*.request_fifo.write_pointer_sync  16
+sram_clk    qspi_sck    bus        rtl/common/async_fifo.sv              host.sram_side*.read_fifo.write_pointer_sync     \-                                               8
+qspi_sck    sram_clk    bus        rtl/common/async_fifo.sv              host.sram_side*.read_fifo.read_pointer_sync      \-                                               8
+sram_clk    qspi_sck    qualified  host.sram_side*.read_fifo.storage     \*                                               host.sram_side*.read_fifo.write_pointer_sync     40
+sram_clk    qspi_sck    bus        rtl/host/qspi_target.sv               host.refusal_sync                                \-                                               8
+acc_clk     core_clk    bus        rtl/host/register_file.sv             registers.counter_source*.gray_sync              \-                                               8.889
+lane_clk_p  core_clk    bus        rtl/host/register_file.sv             registers.counter_source*.gray_sync              \-                                               6.25
+acc_clk     core_clk    bus        rtl/acc/frame_gate.sv                 registers.time_sync                              \-                                               8.889
+\*          core_clk    sync       \*                                    registers.status_sync                            \-                                               8.889
+\*          qspi_sck    sync       \*                                    host.status_sync                                 \-                                               20
+\*          acc_clk     sync       \*                                    \*                                               \-                                               13.333
+\*          core_clk    sync       \*                                    \*                                               \-                                               8.889
+\*          qspi_sck    sync       \*                                    \*                                               \-                                               20
+acc_clk     core_clk    qualified  rtl/acc/grid_accumulator.sv           \*                                               grid.request_sync                                31.111
+acc_clk     core_clk    qualified  rtl/acc/frame_gate.sv                 rtl/host/register_file.sv                        registers.commit_acknowledge_sync                31.111
+core_clk    acc_clk     qualified  rtl/host/register_file.sv             \*                                               gate.commit_sync                                 44.444
+core_clk    acc_clk     qualified  rtl/host/register_file.sv             \*                                               registers.acc_config_sync                        35.556
+core_clk    acc_clk     qualified  registers.pose_table.words*.storage   \*                                               \-                                               26.667
+qspi_sck    core_clk    qualified  rtl/host/qspi_target.sv               rtl/host/register_file.sv                        registers.request_sync                           17.778
+core_clk    qspi_sck    qualified  rtl/host/register_file.sv             rtl/host/qspi_target.sv                          host.acknowledge_sync                            40
+ref_clk     qspi_sck    qualified  rtl/top/clock_reset.sv                \*                                               clocks.cs_sync                                   10
+ref_clk     qspi_cs_n   qualified  rtl/top/clock_reset.sv                \*                                               clocks.cs_sync                                   10
+ref_clk     qspi_sck    qualified  rtl/top/paita_top.sv                  \*                                               clocks.cs_sync                                   10
+ref_clk     qspi_cs_n   qualified  rtl/top/paita_top.sv                  \*                                               clocks.cs_sync                                   10
+qspi_cs_n   qspi_sck    qualified  rtl/top/clock_reset.sv                \*                                               \-                                               10
+qspi_cs_n   qspi_sck    qualified  rtl/host/qspi_target.sv               \*                                               \-                                               10
+qspi_sck    qspi_cs_n   qualified  rtl/host/qspi_target.sv               rtl/host/qspi_target.sv                          \-                                               10
+sram_clk    sram\_?_*   phase      \*                                    sram\_?_dq*                                       \-                                               6.25
+sram\_?_*   sram_clk    phase      sram\_?_dq*                           rtl/sram/sram_controller.sv                      \-                                               5.25
+==========  ==========  =========  ====================================  ===============================================  ===============================================  ======
 
 ========== =================================================================
 Class      Meaning
@@ -448,16 +557,17 @@ sync       first stage of a ``sync_bits`` instance, driven by a register
            a row that names it.
 bus        as ``sync``, and the bits of one instance must also arrive within
            one destination period of each other
-qualified  a bus taken only after the synchronizer in Qualifier, which must
-           exist on the launch or capture clock (``-`` for a CS# rule)
+qualified  a bus taken only by registers that the synchronizer in Qualifier
+           enables, or that a protocol rule separates from the bus (``-``)
 phase      outputs of one PLL at one frequency and a fixed phase
 ========== =================================================================
 
 The check exits 0 when every endpoint is named by a row that holds and every
 routed delay and bus skew is within its bound, 1 for an unrecognised endpoint
 or a delay over its bound, and 2 when it cannot run (missing file, unparsed
-SDF line or table, unknown cell type, register without a clock). A crossing
-into block RAM has no path in the SDF and is listed by itself.
+SDF line or table, unknown cell type, register without a clock, no net with
+the ``cdc_synchronizer`` attribute). A crossing into block RAM has no path in
+the SDF and is listed by itself, and its enable is not traced.
 
 Hold
 ----
@@ -473,10 +583,41 @@ exits 0.
 The arrival is the launch clock insertion, the clock to output and the
 fastest chain of interconnect and cell arcs, each at its minimum and taking
 the faster of rise and fall. The requirement is the capture edge, the
-capture clock insertion at its maximum and the largest hold figure of the
-input. A clock segment that both registers share has a single delay, so its
-minimum to maximum spread is credited back. This matters for ``ref_clk``,
-whose pad reaches its DCC through the fabric.
+capture clock insertion at its maximum, the largest hold figure of the input
+and the clock skew allowance. A clock segment that both registers share has
+a single delay, so its minimum to maximum spread is credited back. This
+matters for ``ref_clk``, whose pad reaches its DCC through the fabric.
+
+The SDF gives every primary clock net zero delay, so two registers on one
+primary clock appear to see their edge at the same time. The skew allowance
+of 0.350 ns stands for the difference. It is assumed, because neither the
+Trellis timing database nor any data sheet on hand gives a figure for the
+primary network, and it equals the spread of the assumed primary network
+insertion (0.70 to 1.05 ns) of the lane and quad-SPI budgets. Every register
+path, within one clock or between two outputs of one PLL, must meet hold by
+this much. The pin budgets carry the spread in their own clock figures and
+take no allowance on top. The allowance must be replaced once a device
+figure for primary clock skew is known.
+
+An IOLOGIC in register mode (``MODE`` ``IREG_OREG`` in ``routed.json``)
+holds an input register, an output register and a tristate register on one
+clock. Its input side takes the edge that ``CLKIMUX`` selects and its output
+side the edge of ``CLKOMUX``, whereas the SDF checks every input on the
+rising edge. The check replaces nextpnr's fixed figures of such a cell with
+the database figures below and times the input register at the pad input
+(``PADDI``), where the SDF has no check. An I/O cell with another clock mux
+setting or a latch in place of the input register stops the check.
+
+=====================================  ===========  ============  ============
+Register input or arc                  Side         Setup         Hold
+=====================================  ===========  ============  ============
+``PADDI``, pad to input register       ``CLKIMUX``  0.317         0.258
+``TXDATA0``, output register           ``CLKOMUX``  0.113         0
+``TSDATA0``, tristate register         ``CLKOMUX``  0.155         0
+``LSR``, input and output side         both         0.081, 0.092  0
+``CE``, input and output side          both         0             0.062, 0.059
+``CLK`` to ``INFF``, clock to output   ``CLKIMUX``  0.364
+=====================================  ===========  ============  ============
 
 Two registers are timed against each other when they share a clock, or when
 their clocks are outputs of one PLL at the same frequency. The edges then
@@ -503,9 +644,10 @@ with the 0.15 ns and 0.25 ns of the SRAM budget. For each lane it takes the
 routed pad wires, the clock path from ``lane_clk_p`` to the IDDRX1F and the
 DELAYG setting in ``routed.json``, and adds the database and assumed figures
 of the lane capture budget. For the quad-SPI pins it finds the earliest and
-the latest routed path from every pin to a register and from every falling
-edge register to a pin, so the latest arrival uses the maximum of each
-figure, and applies the margins of the quad-SPI budget. A pin path that no
+the latest routed path from every pin to a register, from every falling
+edge register to a pin and from every output and tristate register of an
+I/O cell to its pad, so the latest arrival uses the maximum of each figure,
+and applies the margins of the quad-SPI budget. A pin path that no
 budget describes, such as a data line into a falling edge register or a
 quad-SPI output launched by another clock, is reported as unchecked. The
 budget figures are typed into the script beside the SRAM allowances and must
@@ -530,11 +672,10 @@ Exit   Meaning
 
 The check does not cover the following, so its margin must:
 
-* Skew inside a primary clock. The SDF gives every primary clock net zero
-  delay.
-* The I/O cells beyond their budgets. nextpnr gives IOLOGIC fixed figures
-  (0.5 ns clock to output, 0.1 ns setup, zero hold), and the input buffer,
-  the DELAYG and the output buffer have no arc. The lane and quad-SPI
+* Skew inside a primary clock beyond the assumed allowance above.
+* The I/O cells beyond their budgets and the register figures above. The
+  input buffer, the DELAYG and the output buffer have no arc, and an
+  IOLOGIC in a DDR mode keeps nextpnr's fixed figures. The lane and quad-SPI
   budgets replace these with database and assumed figures, and the SRAM
   budget with its assumed allowances.
 * Write to read paths through LUT RAM, which have no arc, and the control
@@ -604,6 +745,33 @@ once, which refuses the rest of it.
 
 The host reaches CONTROL through the quad-SPI port, so bit 13 must act as a
 pulse. A level would keep the port in reset until a board reset.
+
+A reset of either side of a handshake must neither make nor lose a request.
+The register request and its answer are toggles, one on each side, so a
+reset that clears the toggle of one side alone looks like a request, or an
+answer, to the other. Neither side therefore clears its part of this
+handshake with its own domain reset.
+
+The quad-SPI reset leaves the request toggle, the request bus, the status
+read toggle and the acknowledge synchronizer and its copy alone. They take
+``qspi_board_reset``, which is raised only with the board reset. A request
+still open when bit 13 takes effect, such as the CONTROL write itself or a
+read ahead, is answered as usual, and the first transaction after the
+release sees the answer before its address ends.
+
+The register file is reset by the board reset and by a loss of PLL 1 lock.
+Its request synchronizer, its copy of the request toggle and its answer
+registers take no reset. While ``register_reset`` is held they follow the
+request toggle and answer every request as refused, with read data of all
+ones, and no access reaches the registers. At the release both toggles agree
+with the quad-SPI side, whatever their parity. On a board reset the quad-SPI
+side clears its toggles and the register file follows them to low. The
+status read toggle is still cleared on the register file side, so the first
+look after such a reset can take one status read too many. It then finds
+STATUS bit 14 already clear and changes nothing.
+
+The memory burst FIFOs are reset on both sides together, by the quad-SPI
+reset and by the reset of their SRAM domain, so neither side is reset alone.
 
 Simulation
 ----------

@@ -257,8 +257,7 @@ hovering head. The change was worked through in the same way.
        hovering head. The beam table and its refusal rule are removed from
        the specification, the interface and the model.
      - scene ``saturation``, checked in the model by
-       ``tests/model/test_scene.py``; the top-level testbench not yet run on
-       it
+       ``tests/model/test_scene.py``, and the top-level testbench
 
 Detailed design
 ~~~~~~~~~~~~~~~
@@ -326,3 +325,49 @@ coverage figure held. Five faults were shown.
      - minor
      - Removed with the change.
      - ``git grep -i beam`` on the landing
+
+Quad-SPI pin registers
+----------------------
+
+The quad-SPI data lines were moved into registers of their I/O cells, so
+the target decodes every nibble one SCK edge after the pad register took it.
+The change was worked through for each command before it was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The last nibble of a write reaches the decode only at the next rising
+       edge of SCK, which a host that raises CS# after its last data nibble
+       never gives, so the last word of every write would be lost.
+     - major
+     - A write ends with two trailing clocks (one byte) in which the host
+       may drive anything. A write cut before them leaves its last word
+       unwritten and counts as refused.
+     - every register and memory write of the top-level scenes and of the
+       host and SRAM unit testbenches; ``write_without_trail`` in the
+       register testbench of ``tb/unit/host``
+   * - P2
+     - The register request leaves one SCK edge later, and the register
+       file registers its access, so the answer needs more of the eight
+       dummy clocks.
+     - minor
+     - Seven dummy clocks (140 ns) remain for a worst case of 76 ns. The
+       count stays at eight.
+     - register reads of every top-level scene with drifting clocks; the
+       register testbench of ``tb/unit/host``
+   * - P3
+     - A memory read's request enters the FIFO one SCK edge later, against
+       a worst-case arbiter wait of 224 ns.
+     - minor
+     - Fifteen of the sixteen dummy clocks (300 ns) remain, 76 ns of margin.
+       The count stays at sixteen.
+     - host reads against continuous strip bursts in the SRAM unit
+       testbench
+

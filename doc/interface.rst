@@ -41,19 +41,27 @@ Quad-SPI transactions
 Every phase uses all four data lines, most significant nibble first. Data are
 sampled by the target on the rising edge of SCK and driven on the falling
 edge (mode 0). A transaction is a command byte, a 24-bit address, dummy
-clocks for reads, and data. Addresses increment by one word per word
-transferred. The first byte that the target returns in every read is the
-status byte.
+clocks for reads, and data. A write ends with two trailing clocks after its
+data, in which neither side drives the lines. Addresses increment by one
+word per word transferred. The first byte that the target returns in every
+read is the status byte.
 
-=======  ===========  =======  ======  ==================================
-Code     Command      Address  Dummy   Data
-=======  ===========  =======  ======  ==================================
-0x05     READ_STATUS  none     2       status byte
-0x02     REG_WRITE    24 bits  0       4 bytes per register
-0x0B     REG_READ     24 bits  8       status, then 4 bytes per register
-0x32     MEM_WRITE    24 bits  0       2 bytes per word (bits 15:0)
-0xEB     MEM_READ     24 bits  16      status, then 3 bytes per word
-=======  ===========  =======  ======  ==================================
+=======  ===========  =======  ======  ==================================  ========
+Code     Command      Address  Dummy   Data                                Trailing
+=======  ===========  =======  ======  ==================================  ========
+0x05     READ_STATUS  none     2       status byte                         0
+0x02     REG_WRITE    24 bits  0       4 bytes per register                2
+0x0B     REG_READ     24 bits  8       status, then 4 bytes per register   0
+0x32     MEM_WRITE    24 bits  0       2 bytes per word (bits 15:0)        2
+0xEB     MEM_READ     24 bits  16      status, then 3 bytes per word       0
+=======  ===========  =======  ======  ==================================  ========
+
+The target registers the data lines in its I/O cells and decodes every
+nibble one SCK edge after it was sampled. The last word of a write is
+therefore taken at the first trailing clock, and the second keeps the
+transaction a whole number of bytes. A transaction that ends on the last
+nibble of its command byte, or of a write word, leaves that byte or word
+undecoded. The word is not written and the transfer counts as refused.
 
 A memory address has the SRAM in bit 23 (0 for A, 1 for B) and the word
 address in bits 20:0. MEM_WRITE writes zero into word bits 17:16. MEM_READ
@@ -63,17 +71,20 @@ end of the transaction and sets the sticky refused bit.
 Dummy clocks
 ~~~~~~~~~~~~
 
-A register read crosses to the core clock and back. The request takes at
-most 3 core clocks (27 ns) to be seen, one more to read, and the answer is
-taken into the SCK domain two SCK edges later. Eight dummy clocks (160 ns)
-cover 67 ns with margin.
+A register read crosses to the core clock and back. The request leaves one
+SCK edge after the last address nibble, because of the input registers, so
+seven of the eight dummy clocks are left for it. It takes at most 3 core
+clocks (27 ns) to be seen and one more to register the access, one more to
+read, and the answer is taken into the SCK domain two SCK edges later. Seven
+clocks (140 ns) cover 76 ns with margin.
 
 A memory read waits for the arbiter. The host is served first, but a client
 already granted may hold the SRAM for a burst of up to 16 words. The first
 word is then back after at most 3 SRAM clocks of request crossing, 16 clocks
 of burst, 2 clocks of SRAM pipeline, 2 clocks of capture and transfer, and 2
-SCK edges of FIFO crossing: 23 x 8 ns + 40 ns = 224 ns. Sixteen dummy clocks
-(320 ns) leave 96 ns. The controller reads ahead in bursts of 16 words, so
+SCK edges of FIFO crossing: 23 x 8 ns + 40 ns = 224 ns. The request enters
+the FIFO one SCK edge after the last address nibble, so fifteen of the
+sixteen dummy clocks (300 ns) are left, which leaves 76 ns. The controller reads ahead in bursts of 16 words, so
 later words, one every 6 SCK (120 ns), are always ready.
 
 Status byte
@@ -107,6 +118,8 @@ A transfer is refused, and bit 2 set, when:
 * the quad-SPI domain was in reset when CS# fell, or its reset asserted
   before CS# rose, in which case the transaction is ignored from then on and
   the target does not drive the data lines;
+* the transaction ends on the last nibble of its command byte or of a write
+  word, without the trailing clocks;
 * a domain reset cuts a burst, in which case the rest of the burst is refused.
 
 A refused read returns the status byte and then all ones.

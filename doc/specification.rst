@@ -564,7 +564,9 @@ qspi        The protocol logic is idle and the refused bit is kept. A
             transaction that began before the release, or during which the
             reset asserted, is ignored from then on and counted as refused.
             A CONTROL write that sets bit 13 is counted too if CS# is still
-            low when its reset asserts.
+            low when its reset asserts. The register request handshake keeps
+            its state, so a request open at the reset is answered once and
+            the register file sees no request that was not made.
 ==========  ====================================================================
 
 Unit boundaries

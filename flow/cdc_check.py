@@ -12,10 +12,15 @@ import hold_check as timing  # noqa: E402
 from hold_check import CheckError, fail  # noqa: E402
 
 CLASSES = ("sync", "bus", "reset", "qualified", "phase")
-SYNC_SOURCES = {"sync": "rtl/common/sync_bits.sv", "bus": "rtl/common/sync_bits.sv",
-                "reset": "rtl/common/reset_sync.sv"}
+# value of the cdc_synchronizer attribute that rtl/common gives its stage nets
+SYNCHRONIZER_KIND = {"sync": "bits", "bus": "bits", "reset": "reset"}
 RULE_COLUMNS = ("Launch", "Capture", "Class", "Source", "Endpoint", "Qualifier", "Bound")
 RAM_OUTPUTS = ("F", "F0", "F1")
+RAM_TYPES = ("TRELLIS_RAMW", "DP16KD")
+DATA_PORTS = ("DI", "M")
+RAM_ADDRESS = ("A", "B", "C", "D")
+# registers of the capture clock that a qualifier may pass before it enables a capture
+GATE_DEPTH = 1
 
 
 class Rule:
@@ -37,9 +42,10 @@ class Rule:
         self.used = 0
 
     def matches(self, launch, capture, source_names, endpoint_names):
+        # a bare * also takes the cells that synthesis left without an RTL name
         return (self.patterns["launch"].fullmatch(launch) and self.patterns["capture"].fullmatch(capture)
-                and any(self.patterns["source"].fullmatch(name) for name in source_names)
-                and any(self.patterns["endpoint"].fullmatch(name) for name in endpoint_names))
+                and (self.source == "*" or any(self.patterns["source"].fullmatch(name) for name in source_names))
+                and (self.endpoint == "*" or any(self.patterns["endpoint"].fullmatch(name) for name in endpoint_names)))
 
     def label(self):
         return f"the {self.kind} rule in row {self.row}"
@@ -101,6 +107,7 @@ class Graph:
         self.arrival = defaultdict(dict)
         self.ram_sources = {}
         self.first_stages = {}
+        self.synchronizers = None
 
     def build(self):
         design, clocks = self.design, self.clocks
@@ -221,10 +228,40 @@ class Graph:
                     stack.append(previous)
         return found
 
-    def width(self, cell, capture):
-        """First-stage bits of the synchronizer instance that holds a cell."""
-        instance = instance_of(cell)
-        return sum(1 for other, clock in self.first_stages.items() if clock == capture and instance_of(other) == instance)
+    def width(self, instance, capture):
+        """First-stage bits of a synchronizer instance."""
+        return sum(1 for other, clock in self.first_stages.items()
+                   if clock == capture and self.synchronizers.instance.get(other) == instance)
+
+    def gate(self, cell, capture, outputs, ram=False):
+        """Registers passed before a qualifier output reaches the clock enable
+        or the data input of a capture, None when it never does. For a RAM the
+        search starts at its read address, and the registers that hold the
+        address take the place of the capture."""
+        design = self.design
+        ports = RAM_ADDRESS if ram else ("CE", "WRE") + DATA_PORTS
+        start = [design.pin_id[(cell, port)] for port in ports if (cell, port) in design.pin_id]
+        frontier = [(pin, -1 if ram else 0) for pin in start]
+        seen = set(start)
+        while frontier:
+            pin, depth = frontier.pop(0)
+            if pin in outputs:
+                return depth
+            if pin in self.launch:
+                register = design.pin_name[pin][0]
+                if depth >= GATE_DEPTH or self.clock_of(self.launch[pin][0]) != capture:
+                    continue
+                for port in ("CE",) + DATA_PORTS:
+                    inner = design.pin_id.get((register, port))
+                    if inner is not None and inner not in seen:
+                        seen.add(inner)
+                        frontier.append((inner, depth + 1))
+                continue
+            for previous, _ in self.back.get(pin, ()):
+                if previous not in seen:
+                    seen.add(previous)
+                    frontier.append((previous, depth))
+        return None
 
     def direct(self, pin):
         """True when a register output drives the pin through routing alone."""
@@ -232,21 +269,106 @@ class Graph:
         return len(drivers) == 1 and not drivers[0][1] and drivers[0][0] in self.launch
 
 
-def instance_of(cell):
-    return re.sub(r"\.(stage|chain)_TRELLIS_FF.*$", "", cell)
+class Synchronizers:
+    """Stages of rtl/common synchronizers, found by the cdc_synchronizer
+    attribute of their nets, and the RTL instance of each."""
+
+    def __init__(self, design, netlist, routed, graph):
+        self.kind, self.instance = {}, {}
+        attributes = defaultdict(dict)
+        for net in next(iter(routed["modules"].values())).get("netnames", {}).values():
+            for bit in net.get("bits", []):
+                attributes[bit].update(net.get("attributes", {}))
+        for cell, kind in design.cell_type.items():
+            if kind != "TRELLIS_FF":
+                continue
+            bits = netlist.cells.get(cell, {}).get("connections", {}).get("Q", [])
+            marks = [attributes[bit] for bit in bits if "cdc_synchronizer" in attributes[bit]]
+            if not marks:
+                continue
+            self.kind[cell] = marks[0]["cdc_synchronizer"]
+            # a stage net keeps its own hdlname unless an alias outside the
+            # synchronizer took it, which can happen on the last stage only
+            words = str(marks[0].get("hdlname", "")).split()
+            if len(words) > 1 and words[-1] in ("stage", "chain"):
+                self.instance[cell] = ".".join(words[:-1])
+        self.previous = {}
+        for cell in self.kind:
+            for port in DATA_PORTS:
+                pin = design.pin_id.get((cell, port))
+                drivers = [source for source, through in graph.back.get(pin, ()) if not through]
+                if len(drivers) == 1 and design.pin_name[drivers[0]][0] in self.kind:
+                    self.previous[cell] = design.pin_name[drivers[0]][0]
+        for _ in range(len(self.kind)):
+            moved = False
+            for cell, previous in self.previous.items():
+                if cell not in self.instance and previous in self.instance:
+                    self.instance[cell] = self.instance[previous]
+                    moved = True
+            if not moved:
+                break
+        missing = sorted(cell for cell in self.kind if cell not in self.instance)
+        if missing:
+            fail(f"synchronizer stage {missing[0]} has no hdlname and no stage before it")
+        self.next = defaultdict(set)
+        for cell, previous in self.previous.items():
+            if self.instance[cell] == self.instance[previous]:
+                self.next[previous].add(cell)
+
+    def first(self, cell):
+        previous = self.previous.get(cell)
+        return cell in self.kind and (previous is None or self.instance[previous] != self.instance[cell])
+
+    def last_outputs(self, design, pattern):
+        """Q pins of the last stage of every instance that the pattern names."""
+        return {design.pin_id[(cell, "Q")] for cell, instance in self.instance.items()
+                if pattern.fullmatch(instance) and not self.next.get(cell) and (cell, "Q") in design.pin_id}
 
 
-def public_names(netlist, cell, ports):
-    names = [cell, source_file(netlist, cell)]
-    connections = netlist.cells.get(cell, {}).get("connections", {})
-    for port in ports:
-        for bit in connections.get(port, []):
-            names.extend(name for name in netlist.names_of_bit.get(bit, []) if not name.startswith("$"))
+def names_of(netlist, synchronizers, cell):
+    """RTL files of a cell's src attribute, its synchronizer instance, and
+    for a RAM the RTL path of its memory, which is the only name yosys keeps
+    for it (the src of a RAM cell names the yosys library)."""
+    names = [name for name in source_files(netlist, cell)]
+    if cell in synchronizers.instance:
+        names.append(synchronizers.instance[cell])
+    kind = netlist.cells.get(cell, {}).get("type")
+    mode = netlist.cells.get(cell, {}).get("parameters", {}).get("MODE")
+    if kind in RAM_TYPES or (kind == "TRELLIS_COMB" and mode == "DPRAM"):
+        names.append(re.sub(r"(\.\d+)*(\$.*)?$", "", cell))
+    if kind in ("IOLOGIC", "SIOLOGIC", "TRELLIS_IO"):
+        port = netlist.pad_port(pads_of(netlist).get(cell, cell))
+        if port:
+            names.append(port)
     return names
 
 
-def source_file(netlist, cell):
-    return netlist.cells.get(cell, {}).get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
+PADS = {}
+
+
+def pads_of(netlist):
+    """The TRELLIS_IO beside each I/O logic cell, by the nets they share."""
+    if id(netlist) not in PADS:
+        buffers = {}
+        for name, cell in netlist.cells.items():
+            if cell.get("type") == "TRELLIS_IO":
+                for bits in cell.get("connections", {}).values():
+                    for bit in bits:
+                        buffers[bit] = name
+        pads = {}
+        for name, cell in netlist.cells.items():
+            if cell.get("type") in ("IOLOGIC", "SIOLOGIC"):
+                for port in ("PADDI", "IOLDO", "IOLTO"):
+                    for bit in cell.get("connections", {}).get(port, []):
+                        if bit in buffers:
+                            pads[name] = buffers[bit]
+        PADS[id(netlist)] = pads
+    return PADS[id(netlist)]
+
+
+def source_files(netlist, cell):
+    entries = netlist.cells.get(cell, {}).get("attributes", {}).get("src", "").split("|")
+    return [entry.split(":")[0] for entry in entries if entry and not entry.startswith("/")]
 
 
 def analyse(run, lpf, rules_path):
@@ -257,9 +379,10 @@ def analyse(run, lpf, rules_path):
     rules = read_rules(rules_path)
     design = timing.read_sdf(sdf_path)
     try:
-        netlist = timing.Netlist(json.loads(routed_path.read_text()))
+        routed = json.loads(routed_path.read_text())
     except json.JSONDecodeError as error:
         fail(f"cannot read {routed_path}: {error}")
+    netlist = timing.Netlist(routed)
     for cell, kind in design.cell_type.items():
         if cell and netlist.cells.get(cell, {}).get("type") != kind:
             fail(f"{cell} is {kind} in the SDF but {netlist.cells.get(cell, {}).get('type')} in routed.json, "
@@ -267,14 +390,17 @@ def analyse(run, lpf, rules_path):
     clocks = timing.Clocks(design, netlist, timing.read_frequencies(lpf))
     graph = Graph(design, netlist, clocks)
     graph.build()
+    synchronizers = Synchronizers(design, netlist, routed, graph)
+    graph.synchronizers = synchronizers
+    if not synchronizers.kind:
+        fail("no net carries the cdc_synchronizer attribute, so no synchronizer can be recognised")
 
     # synchronizer instances by clock, for the qualifier column
-    synchronizers = defaultdict(set)
-    for cell, kind in design.cell_type.items():
-        if kind == "TRELLIS_FF" and source_file(netlist, cell) in SYNC_SOURCES.values():
-            clock_pin = design.pin_id.get((cell, "CLK"))
-            if clock_pin is not None and clock_pin in clocks.feed:
-                synchronizers[graph.clock_of(clock_pin)].add(cell)
+    clock_of_instance = defaultdict(set)
+    for cell, instance in synchronizers.instance.items():
+        clock_pin = design.pin_id.get((cell, "CLK"))
+        if clock_pin is not None and clock_pin in clocks.feed:
+            clock_of_instance[instance].add(graph.clock_of(clock_pin))
 
     def period(name):
         for root in {root for root, _ in clocks.memo.values()}:
@@ -314,64 +440,90 @@ def analyse(run, lpf, rules_path):
             rams.append((cell, ports[writes[0]], ports[reads[0]]))
 
     for cell, data, edge, capture, foreign, setup, reset in endpoints:
-        if not reset and source_file(netlist, cell) == SYNC_SOURCES["sync"]:
+        if not reset and synchronizers.kind.get(cell) == "bits" and synchronizers.first(cell):
             graph.first_stages[cell] = capture
 
+    context = {"graph": graph, "netlist": netlist, "synchronizers": synchronizers,
+               "clock_of_instance": clock_of_instance, "period": period, "design": design,
+               "gates": {}, "outputs": {}}
     results = []
     for cell, data, edge, capture, foreign, setup, reset in endpoints:
         pin = design.pin(cell, data)
-        endpoint_names = public_names(netlist, cell, ("Q", "DOA0", "DOB0", "F"))
+        endpoint_names = names_of(netlist, synchronizers, cell)
         sources = graph.sources(pin, capture)
         launches = {clock for _, clock in sources}
         if launches != set(foreign):
             fail(f"{cell}/{data}: the cone search found clocks {sorted(launches)} but the arrival has {sorted(foreign)}")
         for source, launch in sorted(sources, key=lambda item: design.label(item[0])):
             source_cell = design.pin_name[source][0]
-            source_names = public_names(netlist, source_cell, ("Q", "F", "F0", "F1", "IOLDO", "INFF"))
+            source_names = names_of(netlist, synchronizers, source_cell)
             early, late = foreign[launch]
             delay = late + setup
-            rule, reason = classify(rules, graph, netlist, synchronizers, period,
-                                    cell, data, pin, reset, launch, capture, source, source_names, endpoint_names)
+            rule, reason, depth = classify(rules, context, cell, pin, reset, launch, capture,
+                                           source_names, endpoint_names, source_cell)
             results.append({"endpoint": f"{cell}/{data}", "cell": cell, "launch": launch, "capture": capture,
                             "source": design.label(source), "delay": delay, "early": early, "rule": rule,
-                            "reason": reason})
+                            "reason": reason, "depth": depth})
     for cell, launch, capture in rams:
-        names = public_names(netlist, cell, ())
-        rule, reason = classify(rules, graph, netlist, synchronizers, period,
-                                cell, "array", None, False, launch, capture, None, names, names)
+        names = names_of(netlist, synchronizers, cell)
+        rule, reason, depth = classify(rules, context, cell, None, False, launch, capture, names, names, None)
         results.append({"endpoint": f"{cell}/array", "cell": cell, "launch": launch, "capture": capture,
-                        "source": f"{cell} contents", "delay": None, "early": None, "rule": rule, "reason": reason})
-    return {"design": design, "results": results, "rules": rules, "period": period, "rams": len(rams)}
+                        "source": f"{cell} contents", "delay": None, "early": None, "rule": rule,
+                        "reason": reason, "depth": depth})
+    return {"design": design, "results": results, "rules": rules, "period": period, "rams": len(rams),
+            "synchronizers": synchronizers}
 
 
-def classify(rules, graph, netlist, synchronizers, period, cell, data, pin, reset, launch, capture,
-             source, source_names, endpoint_names):
-    """The first rule that names the crossing and holds, or why the first that names it fails."""
+def classify(rules, context, cell, pin, reset, launch, capture, source_names, endpoint_names, source_cell):
+    """The first rule that names the crossing and holds, or why the first
+    that names it fails, with the registers passed by the qualifier."""
+    graph, synchronizers = context["graph"], context["synchronizers"]
     first = None
     for rule in rules:
         if not rule.matches(launch, capture, source_names, endpoint_names):
             continue
-        reason = None
-        if rule.kind in SYNC_SOURCES:
-            if (rule.kind == "reset") != reset or source_file(netlist, cell) != SYNC_SOURCES[rule.kind]:
+        reason, depth = None, None
+        if rule.kind in SYNCHRONIZER_KIND:
+            if (rule.kind == "reset") != reset or synchronizers.kind.get(cell) != SYNCHRONIZER_KIND[rule.kind]:
                 continue
-            if rule.kind != "reset" and not graph.direct(pin):
+            if rule.kind != "reset" and not synchronizers.first(cell):
+                reason = "a synchronizer stage after the first is reached from another clock"
+            elif rule.kind != "reset" and not graph.direct(pin):
                 reason = "logic between the source register and the synchronizer"
-            elif rule.kind == "sync" and rule.endpoint == "*" and graph.width(cell, capture) > 1:
+            elif rule.kind == "sync" and rule.endpoint == "*" and \
+                    graph.width(synchronizers.instance[cell], capture) > 1:
                 reason = "a synchronizer of several bits needs a rule that names it"
-        elif rule.kind == "qualified":
-            if rule.qualifier != "-" and not any(glob(rule.qualifier + "*").fullmatch(name)
-                                                 for name in synchronizers.get(capture, set()) |
-                                                 synchronizers.get(launch, set())):
+        elif rule.kind == "qualified" and rule.qualifier != "-":
+            pattern = glob(rule.qualifier)
+            clocks = set().union(*[found for instance, found in context["clock_of_instance"].items()
+                                   if pattern.fullmatch(instance)] or [set()])
+            if capture in clocks and pin is not None:
+                # the consumers of a lut ram take its output on every clock and
+                # keep a valid flag of their own, so the read address is traced
+                ram = any(context["design"].pin_id.get((source_cell, port)) in graph.ram_sources for port in RAM_OUTPUTS)
+                target = source_cell if ram else cell
+                key = (target, rule.qualifier)
+                if key not in context["gates"]:
+                    if rule.qualifier not in context["outputs"]:
+                        context["outputs"][rule.qualifier] = synchronizers.last_outputs(context["design"], pattern)
+                    context["gates"][key] = graph.gate(target, capture, context["outputs"][rule.qualifier], ram)
+                depth = context["gates"][key]
+                if depth is None and ram:
+                    reason = f"read address of {target} not moved under {rule.qualifier}"
+                elif depth is None:
+                    reason = f"not enabled by {rule.qualifier}, whose last stage reaches neither the clock " \
+                             "enable nor the data input"
+            elif launch not in clocks and capture not in clocks:
                 reason = f"no synchronizer {rule.qualifier} on {launch} or {capture}"
         elif rule.kind == "phase":
+            period = context["period"]
             if period(launch) is None or period(launch) != period(capture):
                 reason = "phase rule between clocks of different periods"
         if reason is None:
             rule.used += 1
-            return rule, None
-        first = first or (rule, reason)
-    return first or (None, "no crossing rule names this endpoint and source")
+            return rule, None, depth
+        first = first or (rule, reason, depth)
+    return first or (None, "no crossing rule names this endpoint and source", None)
 
 
 def report(analysis, arguments):
@@ -400,7 +552,7 @@ def report(analysis, arguments):
     buses = defaultdict(list)
     for result in results:
         if result["rule"] is not None and result["rule"].kind == "bus" and result["delay"] is not None:
-            instance = instance_of(result["cell"])
+            instance = analysis["synchronizers"].instance.get(result["cell"], result["cell"])
             buses[(result["launch"], result["capture"], instance)].append(result)
     skews = {}
     for (launch, capture, instance), members in buses.items():
@@ -441,6 +593,22 @@ def report(analysis, arguments):
         for (launch, capture, instance), (skew, limit, count) in sorted(skews.items()):
             shown = "none" if limit is None else f"{float(limit) / 1000:.3f}"
             out.append(f"{instance[:60]:60} {count:4d} {skew / 1000:7.3f} {shown:>8}")
+        out.append("")
+
+    qualified = [r for r in results if r["rule"] is not None and r["rule"].kind == "qualified"
+                 and r["rule"].qualifier != "-" and not r["reason"]]
+    if qualified:
+        gated = defaultdict(set)
+        for result in qualified:
+            gated[result["depth"]].add(result["endpoint"])
+        shown = ", ".join(f"{len(ends)} directly" if depth == 0 else f"{len(ends)} through {depth} register"
+                          + ("s" if depth > 1 else "")
+                          for depth, ends in sorted(gated.items(), key=lambda item: (item[0] is None, item[0] or 0))
+                          if depth is not None)
+        untraced = len(gated.get(None, ()))
+        out.append(f"qualified endpoints enabled by the last stage of their qualifier: {shown or 'none'}; "
+                   f"{untraced} not traced, because the qualifier is on the launch clock or the endpoint is a "
+                   "block ram")
         out.append("")
 
     ram_lines = [r for r in results if r["delay"] is None]

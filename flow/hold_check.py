@@ -57,6 +57,25 @@ HOST_OUTPUT = (0, 4000)
 HOST_SETUP, HOST_HOLD = 2000, 1000
 HOST_FLIGHT = (200, 600)
 
+# Registers in the I/O cells, speed grade 8 figures of the Trellis timing
+# database (IOLOGIC modes IREG, OREG and TSREG). nextpnr writes 0.5 ns clock to
+# output, 0.1 ns setup and zero hold for every IOLOGIC, so these replace them.
+# Each check is (input, side, setup, hold), and the side names the clock mux
+# that sets its edge.
+IO_INPUT_REGISTER = 364
+IO_OUTPUT_REGISTER = 1018
+IO_TRISTATE_REGISTER = 763
+IO_REGISTER_CHECKS = (("PADDI", "CLKIMUX", 317, 258), ("TXDATA0", "CLKOMUX", 113, 0),
+                      ("TSDATA0", "CLKOMUX", 155, 0), ("LSR", "CLKIMUX", 81, 0), ("LSR", "CLKOMUX", 92, 0),
+                      ("CE", "CLKIMUX", 0, 62), ("CE", "CLKOMUX", 0, 59))
+IO_REGISTER_USED = {"CLKIMUX": "INFF", "CLKOMUX": ("IOLDO", "IOLTO")}
+
+# Skew between two register clock pins of one primary clock, which the SDF
+# gives as zero. Assumed, the spread of the primary network insertion of the
+# budgets (0.70 to 1.05 ns), for want of a device figure. Every register path
+# must meet hold by this much.
+CLOCK_SKEW = 350
+
 # pin paths that are crossings of the clock plan, not pin budgets
 ASYNCHRONOUS_INPUTS = {("qspi_cs_n", "ref_clk")}
 
@@ -364,6 +383,36 @@ def analyse(run, lpf):
             fail(f"{cell} is {kind} in the SDF but {netlist.cells.get(cell, {}).get('type')} in routed.json, "
                  "so the files come from different runs")
 
+    # I/O cells in register mode take the database figures, each side on the
+    # edge that its clock mux selects
+    io_registers = {}
+    for cell, kind in design.cell_type.items():
+        if kind != "IOLOGIC":
+            continue
+        entry = netlist.cells.get(cell, {})
+        params = {key: str(value).strip() for key, value in entry.get("parameters", {}).items()}
+        if params.get("MODE") != "IREG_OREG":
+            continue
+        connected = {port for port, bits in entry.get("connections", {}).items() if bits}
+        sides = {}
+        for mux, outputs in IO_REGISTER_USED.items():
+            if not connected.intersection((outputs,) if isinstance(outputs, str) else outputs):
+                continue
+            if params.get(mux) not in ("CLK", "INV"):
+                fail(f"{cell}: {mux} is {params.get(mux)} in routed.json, so the edge of its register is unknown")
+            sides[mux] = "negedge" if params[mux] == "INV" else "posedge"
+        if "CLKIMUX" in sides and params.get("FF.INREGMODE", "FF") != "FF":
+            fail(f"{cell}: the input register is a latch ({params.get('FF.INREGMODE')}), which is not timed")
+        io_registers[cell] = sides
+        design.checks = {key: value for key, value in design.checks.items() if key[0] != cell}
+        design.setups = {key: value for key, value in design.setups.items() if key[0] != cell}
+        for port, mux, setup, hold in IO_REGISTER_CHECKS:
+            if mux in sides and port in connected:
+                key = (cell, port, "CLK", sides[mux])
+                design.checks[key] = max(design.checks.get(key, hold), hold)
+                design.setups[key] = max(design.setups.get(key, setup), setup)
+                design.pin(cell, port)
+
     # cell arcs
     launches = []
     data_edges = defaultdict(list)
@@ -375,6 +424,11 @@ def analyse(run, lpf):
             if (source, sink) != ("CLKI", "CLKO"):
                 fail(f"{cell}: unexpected clock buffer arc {source} to {sink}")
             clocks.buffer_arcs[cell] = (low, high)
+        elif cell in io_registers:
+            if (source, sink) != ("CLK", "INFF"):
+                fail(f"{cell}: unexpected arc {source} to {sink} of an I/O cell in register mode")
+            if "CLKIMUX" in io_registers[cell]:
+                launches.append((cell, source, sink, IO_INPUT_REGISTER, IO_INPUT_REGISTER))
         elif kind in ("IOLOGIC", "SIOLOGIC") and sink == "INDD":
             # nextpnr gives INDD a clock-to-output arc, but INDD carries the pad
             # data through the input delay, so a pad path of unknown delay stands in
@@ -408,10 +462,12 @@ def analyse(run, lpf):
 
     edge_of = {}
     for cell, data, clock, edge in design.checks:
-        if edge_of.setdefault((cell, clock), edge) != edge:
+        if cell not in io_registers and edge_of.setdefault((cell, clock), edge) != edge:
             fail(f"{cell}/{clock} is checked on both edges")
 
     def launch_edge(cell, clock):
+        if cell in io_registers:
+            return io_registers[cell]["CLKIMUX"]
         name = EDGE_PARAMETER.get(design.cell_type[cell], {}).get(clock)
         value = netlist.cells.get(cell, {}).get("parameters", {}).get(name) if name else None
         from_parameters = None if value is None else ("negedge" if str(value).strip() == "INV" else "posedge")
@@ -550,7 +606,7 @@ def analyse(run, lpf):
                             break
                         common.append(mine)
                 credit = sum(segment[2] - segment[1] for segment in common)
-                required = float(offset) + capture_high + hold - credit
+                required = float(offset) + capture_high + hold - credit + CLOCK_SKEW
                 slack = value - required
                 label = f"{launch_name}{' fall' if edge == 'negedge' else ''} -> " \
                         f"{capture_name}{' fall' if capture_edge == 'negedge' else ''}"
@@ -562,7 +618,7 @@ def analyse(run, lpf):
         "design": design, "clocks": clocks, "netlist": netlist, "arrival": arrival, "results": results,
         "relations": relations, "crossings": crossings, "untimed": untimed, "pin_paths": pin_paths,
         "control_sinks": control_sinks, "unmodelled": unmodelled, "endpoints": len(checks_at),
-        "data_edges": data_edges, "latest_launch": latest_launch,
+        "data_edges": data_edges, "latest_launch": latest_launch, "io_registers": io_registers,
     }
 
 
@@ -768,6 +824,33 @@ def quad_spi_budget(analysis, pads, lines, verdicts):
                 HOST_FLIGHT[0]
             add(f"{name} hold", change - long_half - HOST_HOLD, port, route)
 
+    # outputs from the output and tristate registers of the I/O cells, whose
+    # clock to output comes from the database
+    io_registers = analysis["io_registers"]
+    for source, sink, low, high in design.nets:
+        (cell, port), (pad, pad_port) = design.pin_name[source], design.pin_name[sink]
+        if cell not in io_registers or pad_port not in ("IOLDO", "IOLTO") or not pads.get(pad, "").startswith("qspi_"):
+            continue
+        name = pads[pad]
+        clock_pin = design.pin_id.get((cell, "CLK"))
+        if clock_pin is None:
+            fail(f"I/O register {cell} has no clock")
+        root, segments = clocks.trace(clock_pin)
+        edge = io_registers[cell].get("CLKOMUX")
+        if root != sck or edge != "negedge":
+            unchecked.append(f"{name} {pad_port} from {clocks.name(root)} {edge}")
+            continue
+        clock_low, clock_high = span(segments)
+        register, buffer, side = (IO_OUTPUT_REGISTER, LVCMOS25_OUTPUT, "data out") if pad_port == "IOLDO" else \
+            (IO_TRISTATE_REGISTER, LVCMOS25_ENABLE, "enable out")
+        early, late = clock_low + register + low, clock_high + register + high
+        route = f"I/O register {pad_port} {early / 1000:.3f} to {late / 1000:.3f}"
+        arrive = HOST_FLIGHT[1] + LVCMOS25_INPUT[1] + PRIMARY_NETWORK[1] + late + buffer[1] + HOST_FLIGHT[1]
+        add(f"{side} setup", short_half - HOST_SETUP - arrive, name, route)
+        change = period + HOST_FLIGHT[0] + LVCMOS25_INPUT[0] + PRIMARY_NETWORK[0] + early + buffer[0] + \
+            HOST_FLIGHT[0]
+        add(f"{side} hold", change - long_half - HOST_HOLD, name, route)
+
     lines.append(f"{'quad-SPI':12} {'budget side':18} {'paths':>5} {'margin ns':>14}  routed figures of the worst path")
     for (port, side), (value, note) in sorted(worst.items()):
         count = sum(1 for _, other in sides[side] if other == port)
@@ -932,7 +1015,7 @@ def report(analysis, arguments):
             out.append(f"  {'' if time is None else format(time / 1000, '7.3f'):>7}  {design.label(step)}")
         out.append(f"  arrival {value / 1000:.3f}, required {(value - slack) / 1000:.3f} = edge {offset / 1000:.3f}"
                    f" + capture clock {capture_high / 1000:.3f} + hold {hold / 1000:.3f}"
-                   f" - common clock {credit / 1000:.3f}")
+                   f" - common clock {credit / 1000:.3f} + skew {CLOCK_SKEW / 1000:.3f}")
     out.append("")
 
     crossings = analysis["crossings"]

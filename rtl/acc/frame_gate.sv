@@ -200,6 +200,8 @@ module frame_gate (
     logic [1:0]        oldest_slot;
     logic [1:0]        seek_slot;
     logic [1:0]        commit_target;
+    logic [15:0]       commit_frame_held;
+    logic              commit_armed;
     logic [2:0][29:0]  window_head;
     logic [2:0][29:0]  close_time;
     logic [2:0][15:0]  close_epoch;
@@ -238,6 +240,16 @@ module frame_gate (
     sync_bits #(.WIDTH(1), .STAGES(2)) commit_sync (
         .clk(clk), .reset(reset), .data_in(commit_request), .data_out(commit_seen)
     );
+
+    // The acknowledge leaves a clock after commit_accepted and commit_slot,
+    // so they are stable for an acc period before the first synchronizer
+    // stage of the register file.
+    logic commit_answered;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) commit_acknowledge <= 1'b0;
+        else       commit_acknowledge <= commit_answered;
+    end
 
     // a lane domain reset counts as a loss of the lane clock
     logic lane_reset_last;
@@ -282,11 +294,11 @@ module frame_gate (
     wire all_closed_0 = timebase_only ? timebase_past_0 : &(closed_0 | ~lane_enable);
     wire decide_due = active && run && (decided != 2'd2) && after_or_at(gate_time, deadline);
     wire close_due = active && !settling && (decided != 2'd0) && all_closed_0;
-    wire commit_due = commit_seen && !commit_acknowledge && (commit_holdoff == 6'd0);
+    wire commit_due = commit_armed && commit_seen && !commit_answered && (commit_holdoff == 6'd0);
 
     // a commit may not reach the slot of a frame that is decided and open
-    wire [15:0] commit_step = commit_frame - last_decided_frame;
-    wire [15:0] commit_lead = commit_frame - oldest_frame;
+    wire [15:0] commit_step = commit_frame_held - last_decided_frame;
+    wire [15:0] commit_lead = commit_frame_held - oldest_frame;
     wire commit_conflict = ((decided != 2'd0) && (commit_target == entry_slot[oldest_bank])) ||
                            ((decided == 2'd2) && (commit_target == entry_slot[!oldest_bank]));
     wire commit_allowed = ((commit_step == 16'd1) || (commit_step == 16'd2)) &&
@@ -508,6 +520,8 @@ module frame_gate (
             oldest_slot <= '0;
             seek_slot <= '0;
             commit_target <= '0;
+            commit_frame_held <= '0;
+            commit_armed <= 1'b0;
             window_head <= '0;
             close_time <= '0;
             close_epoch <= '0;
@@ -536,7 +550,7 @@ module frame_gate (
             slot_tile <= '0;
             slot_window_x <= '0;
             slot_window_y <= '0;
-            commit_acknowledge <= 1'b0;
+            commit_answered <= 1'b0;
             commit_accepted <= 1'b0;
             commit_slot <= '0;
             commit_holdoff <= '0;
@@ -577,7 +591,13 @@ module frame_gate (
             if (apply_phase) settling <= 1'b0;
             timebase_head_epoch <= timebase[29:14] - offset;
             timebase_epoch <= timebase[29:14];
-            commit_target <= modulo_3(commit_frame);
+            // the commit header is taken only under the synchronized request,
+            // and evaluated a clock later
+            if (commit_seen) begin
+                commit_frame_held <= commit_frame;
+                commit_target <= modulo_3(commit_frame);
+            end
+            commit_armed <= commit_seen && !commit_answered;
 
             // reference timebase, 32/15 ticks per clock
             if (timebase_fraction >= 4'd13) begin
@@ -594,7 +614,7 @@ module frame_gate (
             if (lane_down) down_seen <= 1'b1;
             if (merge_overflow) overflow_pending <= 1'b1;
             if (commit_holdoff != 6'd0) commit_holdoff <= commit_holdoff - 6'd1;
-            if (!commit_seen) commit_acknowledge <= 1'b0;
+            if (!commit_seen) commit_answered <= 1'b0;
             if (return_valid && return_ready) return_valid <= 1'b0;
             if (close_valid && close_ready) close_valid <= 1'b0;
 
@@ -669,12 +689,12 @@ module frame_gate (
 
                 // pose commit
                 if (apply_commit) begin
-                    commit_acknowledge <= 1'b1;
+                    commit_answered <= 1'b1;
                     commit_accepted <= eval_commit_allowed;
                     commit_slot <= eval_commit_target;
                     if (eval_commit_allowed) begin
                         slot_valid[eval_commit_target] <= 1'b1;
-                        slot_frame[eval_commit_target] <= commit_frame;
+                        slot_frame[eval_commit_target] <= commit_frame_held;
                         slot_t0[eval_commit_target] <= commit_t0;
                         slot_spacing_log2[eval_commit_target] <= commit_spacing_log2;
                         slot_count[eval_commit_target] <= commit_count;

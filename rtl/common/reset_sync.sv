@@ -6,7 +6,7 @@ module reset_sync #(
     output logic reset_out
 );
 
-    logic [STAGES-1:0] chain;
+    (* cdc_synchronizer = "reset" *) logic [STAGES-1:0] chain;
 
     // keep on the process, because synthesis merges synchronizers with equal
     // inputs, and each copy is meant to serve its own unit

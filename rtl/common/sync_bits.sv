@@ -8,7 +8,8 @@ module sync_bits #(
     output logic [WIDTH-1:0] data_out
 );
 
-    (* keep *) logic [WIDTH-1:0] stage [STAGES];
+    // flow/cdc_check.py finds the stages by this attribute in routed.json
+    (* keep, cdc_synchronizer = "bits" *) logic [WIDTH-1:0] stage [STAGES];
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin

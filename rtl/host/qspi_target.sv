@@ -11,6 +11,7 @@ module qspi_target #(
     input  logic [3:0]        io_in,
     output logic [3:0]        io_out,
     output logic              io_oe,
+    output logic              io_clear,
 
     // status levels from other domains
     input  logic              core_reset,
@@ -52,17 +53,21 @@ module qspi_target #(
 
     localparam logic [23:0] StatusRegister = 24'h000003;
 
-    typedef enum logic [2:0] {Command, Address, Dummy, Send, Receive, Ignore} phase_t;
+    typedef enum logic [2:0] {Start, Command, Address, Dummy, Send, Receive, Ignore} phase_t;
     typedef enum logic [2:0] {KindStatus, KindRegisterWrite, KindRegisterRead, KindMemoryWrite, KindMemoryRead} kind_t;
     typedef enum logic [1:0] {UnitNone, UnitStatus, UnitRegister, UnitWord} unit_t;
 
-    // The protocol state is cleared whenever CS# is high. Everything that has
-    // to outlive a transaction (handshakes, FIFO pointers) is reset by
-    // qspi_reset. The refusal record must also outlive a quad-SPI reset, so
-    // it takes qspi_board_reset, the same reset when it comes from the board,
+    // The protocol state is cleared whenever CS# is high. The FIFO pointers
+    // outlive a transaction and are reset by qspi_reset. The refusal record
+    // and the register handshake must also outlive a quad-SPI reset, so they
+    // take qspi_board_reset, the same reset when it comes from the board,
     // released with it while CS# is high.
     logic protocol_reset;
     assign protocol_reset = qspi_reset || qspi_cs_n;
+
+    // io_in comes from the input registers of the pads, one SCK edge after
+    // the host placed it, and the pad registers are cleared with the protocol
+    assign io_clear = protocol_reset;
 
     phase_t       phase;
     kind_t        kind;
@@ -121,7 +126,7 @@ module qspi_target #(
     logic acknowledge_synced, acknowledge_seen, acknowledge_event, register_outstanding;
 
     sync_bits #(.WIDTH(1), .STAGES(2)) acknowledge_sync (
-        .clk(qspi_sck), .reset(qspi_reset), .data_in(register_acknowledge), .data_out(acknowledge_synced)
+        .clk(qspi_sck), .reset(qspi_board_reset), .data_in(register_acknowledge), .data_out(acknowledge_synced)
     );
 
     assign acknowledge_event    = acknowledge_synced != acknowledge_seen;
@@ -194,7 +199,7 @@ module qspi_target #(
     // protocol
     always_ff @(posedge qspi_sck or posedge protocol_reset) begin
         if (protocol_reset) begin
-            phase                   <= Command;
+            phase                   <= Start;
             kind                    <= KindStatus;
             count                   <= '0;
             dummy_last              <= '0;
@@ -222,6 +227,13 @@ module qspi_target #(
             end
 
             case (phase)
+                // the first edge of a transaction samples the first nibble, and
+                // the pad registers still hold their clear value
+                Start: begin
+                    phase <= Command;
+                    count <= '0;
+                end
+
                 Command: begin
                     if (count[0]) begin
                         count <= '0;
@@ -232,7 +244,7 @@ module qspi_target #(
                                 ReadStatus: begin
                                     kind       <= KindStatus;
                                     phase      <= Dummy;
-                                    dummy_last <= 5'd1;
+                                    dummy_last <= 5'd0;
                                 end
                                 RegisterWrite: begin
                                     kind  <= KindRegisterWrite;
@@ -241,7 +253,7 @@ module qspi_target #(
                                 RegisterRead: begin
                                     kind       <= KindRegisterRead;
                                     phase      <= Address;
-                                    dummy_last <= 5'd7;
+                                    dummy_last <= 5'd6;
                                 end
                                 MemoryWrite: begin
                                     kind  <= KindMemoryWrite;
@@ -250,7 +262,7 @@ module qspi_target #(
                                 default: begin
                                     kind       <= KindMemoryRead;
                                     phase      <= Address;
-                                    dummy_last <= 5'd15;
+                                    dummy_last <= 5'd14;
                                 end
                             endcase
                         end
@@ -359,33 +371,36 @@ module qspi_target #(
         end
     end
 
-    // Data lines change on the falling edge. The drive is also cut by CS#
-    // itself, so the lines are released the moment CS# rises.
-    logic drive;
+    // The pad registers launch these on the falling edge. io_clear presets
+    // their enables, so the lines are released the moment CS# rises.
+    assign io_out = tx_nibble;
+    assign io_oe  = tx_enable && !qspi_cs_n;
 
-    always_ff @(negedge qspi_sck or posedge protocol_reset) begin
-        if (protocol_reset) begin
-            io_out <= '0;
-            drive  <= 1'b0;
-        end else begin
-            io_out <= tx_nibble;
-            drive  <= tx_enable;
-        end
-    end
-
-    assign io_oe = drive && !qspi_cs_n;
-
-    // Transactions that were not admitted, or were cut by a quad-SPI reset.
+    // Transactions that were not admitted, were cut by a quad-SPI reset, or
+    // ended on the last nibble of a command byte or of a write word.
     // qspi_admit is taken on the falling edge of CS# and cleared by the reset,
-    // so on the rising edge that ends the transaction it is low for both. The
-    // toggle turns only while no earlier one is waiting, because a second
-    // turn would hide the first. ignored_seen changes on SCK edges of an
-    // admitted transaction alone, never near a rising edge of CS#.
-    logic ignored_toggle, ignored_seen;
+    // so on the rising edge that ends the transaction it is low for the first
+    // two. The protocol logic sees every nibble one SCK edge after it was
+    // sampled, so a command or word completed on the final edge is never
+    // decoded, and nibble_waiting marks it. The toggle turns only while no
+    // earlier one is waiting, because a second turn would hide the first.
+    // ignored_seen and nibble_waiting change on SCK edges of an admitted
+    // transaction alone, never near a rising edge of CS#.
+    logic ignored_toggle, ignored_seen, nibble_waiting;
 
     always_ff @(posedge qspi_cs_n or posedge qspi_board_reset) begin
-        if (qspi_board_reset)                                    ignored_toggle <= 1'b0;
-        else if (!qspi_admit && ignored_toggle == ignored_seen) ignored_toggle <= !ignored_toggle;
+        if (qspi_board_reset) ignored_toggle <= 1'b0;
+        else if ((!qspi_admit || nibble_waiting) && ignored_toggle == ignored_seen) ignored_toggle <= !ignored_toggle;
+    end
+
+    always_ff @(posedge qspi_sck or posedge qspi_reset) begin
+        if (qspi_reset) begin
+            nibble_waiting <= 1'b0;
+        end else if (qspi_admit) begin
+            nibble_waiting <= ((phase == Command) && !count[0]) ||
+                              ((phase == Receive) && !burst_refused &&
+                               ((kind == KindRegisterWrite) ? (count == 5'd6) : (count[1:0] == 2'd2)));
+        end
     end
 
     // Refusals from the sram side are counted there in Gray code. Only host
@@ -430,9 +445,11 @@ module qspi_target #(
         end
     end
 
-    // register requests
-    always_ff @(posedge qspi_sck or posedge qspi_reset) begin
-        if (qspi_reset) begin
+    // Register requests. A quad-SPI reset leaves the toggles, the request bus
+    // and the acknowledge copy alone, because the register file keeps its own
+    // side. A request still open at the reset is answered as usual.
+    always_ff @(posedge qspi_sck or posedge qspi_board_reset) begin
+        if (qspi_board_reset) begin
             register_request    <= 1'b0;
             register_write      <= 1'b0;
             register_address    <= '0;

@@ -132,16 +132,25 @@ module register_file (
     // request handshake
     logic request_synced, request_seen, access;
 
+    // The handshake is not reset with the register file, because the SCK
+    // side keeps its toggle through this reset. While the reset is held the
+    // file follows the request toggle and answers any request as refused, so
+    // a reset of this side alone neither makes a request nor loses one.
     sync_bits #(.WIDTH(1), .STAGES(2)) request_sync (
-        .clk(core_clk), .reset(register_reset), .data_in(register_request), .data_out(request_synced)
+        .clk(core_clk), .reset(1'b0), .data_in(register_request), .data_out(request_synced)
     );
 
-    assign access = request_synced != request_seen;
+    // the access is registered, because it fans out to every register and
+    // to the commit state
+    logic request_moved;
+
+    assign request_moved = (request_synced != request_seen) && !register_reset;
+
+    always_ff @(posedge core_clk) access <= request_moved && !register_reset;
 
     // The SCK side holds the request bus from its toggle until the
-    // acknowledge. The bus and its decode are taken into flops on every clock
-    // without synchronizers, and they are used only in the access clock,
-    // which comes two clocks after the toggle moved, when the bus has settled.
+    // acknowledge. The bus and its decode are taken into flops in the clock
+    // after the synchronized toggle moved, and used a clock later.
     logic [5:0]  address;
     logic [31:0] data;
     logic        write;
@@ -154,28 +163,30 @@ module register_file (
     logic [31:0] staging_field;
 
     always_ff @(posedge core_clk) begin
-        staging_index   <= staging_word(register_address[7:0]);
-        staging_present <= staging_used(register_address[7:0]);
-        staging_field   <= staging_mask(register_address[7:0]);
-        address        <= register_address[5:0];
-        data           <= register_write_data;
-        write          <= register_write;
-        select_low     <= register_address[23:6] == 18'd0;
-        hit_control          <= register_address == 24'h000002;
-        hit_status           <= register_address == 24'h000003;
-        hit_lane_enable      <= register_address == 24'h000004;
-        hit_frame_period     <= register_address == 24'h000005;
-        hit_frame_origin     <= register_address == 24'h000006;
-        hit_hazard_min_valid <= register_address == 24'h000009;
-        hit_slope_limit      <= register_address == 24'h00000A;
-        hit_rough_limit      <= register_address == 24'h00000B;
-        hit_fix_min_valid    <= register_address == 24'h00000C;
-        hit_search_extent    <= register_address == 24'h00000D;
-        hit_irq_status       <= register_address == 24'h00000E;
-        hit_irq_enable       <= register_address == 24'h00000F;
-        hit_pose_commit      <= register_address == 24'h000011;
-        select_counter <= register_address[23:6] == 18'd1 && register_address[5:0] < 6'(CounterCount);
-        select_staging <= register_address[23:8] == 16'h0001;
+        if (request_moved) begin
+            staging_index   <= staging_word(register_address[7:0]);
+            staging_present <= staging_used(register_address[7:0]);
+            staging_field   <= staging_mask(register_address[7:0]);
+            address        <= register_address[5:0];
+            data           <= register_write_data;
+            write          <= register_write;
+            select_low     <= register_address[23:6] == 18'd0;
+            hit_control          <= register_address == 24'h000002;
+            hit_status           <= register_address == 24'h000003;
+            hit_lane_enable      <= register_address == 24'h000004;
+            hit_frame_period     <= register_address == 24'h000005;
+            hit_frame_origin     <= register_address == 24'h000006;
+            hit_hazard_min_valid <= register_address == 24'h000009;
+            hit_slope_limit      <= register_address == 24'h00000A;
+            hit_rough_limit      <= register_address == 24'h00000B;
+            hit_fix_min_valid    <= register_address == 24'h00000C;
+            hit_search_extent    <= register_address == 24'h00000D;
+            hit_irq_status       <= register_address == 24'h00000E;
+            hit_irq_enable       <= register_address == 24'h00000F;
+            hit_pose_commit      <= register_address == 24'h000011;
+            select_counter <= register_address[23:6] == 18'd1 && register_address[5:0] < 6'(CounterCount);
+            select_staging <= register_address[23:8] == 16'h0001;
+        end
     end
 
     logic access_write, access_read;
@@ -221,6 +232,7 @@ module register_file (
     logic [1:0]  copy_slot;
     logic [1:0]  pose_status_result;
     logic        acknowledge_synced;
+    logic        commit_settled;
     logic        commit_busy;
 
     assign commit_busy = commit_state != CommitIdle;
@@ -439,8 +451,14 @@ module register_file (
             copy_load          <= 1'b0;
             copy_load_word     <= '0;
             commit_request     <= 1'b0;
+            commit_settled     <= 1'b0;
             pose_status_result <= '0;
         end else begin
+            // The gate samples commit_frame on every clock, so the request
+            // rises two clocks after the last header word to give the header
+            // two core periods ahead of the gate's first synchronizer stage.
+            commit_settled <= commit_state == CommitWait;
+
             // copy pipeline: address, read, data, write
             copy_read      <= copy_step;
             copy_write     <= copy_read;
@@ -460,7 +478,7 @@ module register_file (
                 end
 
                 CommitWait: begin
-                    commit_request <= !acknowledge_synced;
+                    commit_request <= !acknowledge_synced && commit_settled;
                     // commit_accepted and commit_slot are held by the gate while
                     // its acknowledge is high
                     if (acknowledge_synced && commit_request) begin
@@ -691,25 +709,30 @@ module register_file (
 
     always_ff @(posedge core_clk or posedge register_reset) begin
         if (register_reset) begin
-            request_seen         <= 1'b0;
-            register_acknowledge <= 1'b0;
-            register_refused     <= 1'b0;
-            register_read_data   <= '0;
-            low_read             <= '0;
-            read_staging         <= 1'b0;
-            read_counter         <= 1'b0;
-            answer_pending       <= 1'b0;
-            answer_ready         <= 1'b0;
+            low_read       <= '0;
+            read_staging   <= 1'b0;
+            read_counter   <= 1'b0;
+            answer_pending <= 1'b0;
+            answer_ready   <= 1'b0;
         end else begin
-            request_seen   <= request_synced;
             answer_pending <= access;
             answer_ready   <= answer_pending;
             if (access) begin
-                read_staging     <= select_staging;
-                read_counter     <= select_counter;
-                register_refused <= staging_refused || commit_refused;
+                read_staging <= select_staging;
+                read_counter <= select_counter;
             end
             if (answer_pending) low_read <= select_low ? low_group[address[5:3]] : 32'd0;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        request_seen <= request_synced;
+        if (register_reset) begin
+            register_acknowledge <= request_synced;
+            register_refused     <= 1'b1;
+            register_read_data   <= '1;
+        end else begin
+            if (access) register_refused <= staging_refused || commit_refused;
             if (answer_ready) begin
                 register_acknowledge <= request_seen;
                 register_read_data   <= register_refused ? 32'hFFFF_FFFF :
@@ -720,10 +743,19 @@ module register_file (
     end
 
     // acc domain copy of the frame configuration
+    // The toggle leaves a clock after the registers it announces, so they
+    // are stable for a core period before the first synchronizer stage.
+    logic acc_config_launch;
+
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) acc_config_launch <= 1'b0;
+        else               acc_config_launch <= acc_config_toggle;
+    end
+
     logic acc_toggle_synced, acc_toggle_seen;
 
     sync_bits #(.WIDTH(1), .STAGES(2)) acc_config_sync (
-        .clk(acc_clk), .reset(acc_board_reset), .data_in(acc_config_toggle), .data_out(acc_toggle_synced)
+        .clk(acc_clk), .reset(acc_board_reset), .data_in(acc_config_launch), .data_out(acc_toggle_synced)
     );
 
     always_ff @(posedge acc_clk or posedge acc_board_reset) begin

@@ -47,6 +47,7 @@ module io_shell #(
     output logic [3:0]       host_io_in,
     input  logic [3:0]       host_io_out,
     input  logic             host_io_oe,
+    input  logic             host_io_clear,
     input  logic             host_irq,
 
     // sram clocks
@@ -119,12 +120,37 @@ module io_shell #(
     assign host_cs_n = qspi_cs_n;
     assign irq_n     = !host_irq;
 
+    // data lines, registered in their i/o cells
+    // an iologic has one clock and one set or reset input for its three
+    // registers, but its output side can invert the clock. the lines are
+    // sampled on the rising edge and driven on the falling edge of sck, and
+    // host_io_clear clears the input and output registers and presets the
+    // tristate registers.
     for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : host_io
+        logic pad_in;
+        (* syn_useioff *) logic pad_out;
+        (* syn_useioff *) logic pad_tristate;
+
+        always_ff @(negedge qspi_sck or posedge host_io_clear) begin
+            if (host_io_clear) pad_out <= 1'b0;
+            else               pad_out <= host_io_out[bit_index];
+        end
+
+        // keep stops the four identical enable flops being merged into one
+        (* keep *) always_ff @(negedge qspi_sck or posedge host_io_clear) begin
+            if (host_io_clear) pad_tristate <= 1'b1;
+            else               pad_tristate <= !host_io_oe;
+        end
+
         BB buffer (
-            .I(host_io_out[bit_index]),
-            .T(!host_io_oe),
-            .O(host_io_in[bit_index]),
+            .I(pad_out),
+            .T(pad_tristate),
+            .O(pad_in),
             .B(qspi_io[bit_index])
+        );
+
+        IFS1P3DX capture (
+            .SCLK(qspi_sck), .SP(1'b1), .CD(host_io_clear), .D(pad_in), .Q(host_io_in[bit_index])
         );
     end
 

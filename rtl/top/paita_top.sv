@@ -126,6 +126,7 @@ module paita_top (
     logic [3:0]      host_io_in;
     logic [3:0]      host_io_out;
     logic            host_io_oe;
+    logic            host_io_clear;
     logic            irq;
 
     logic [20:0] sram_a_out_addr,  sram_b_out_addr;
@@ -176,6 +177,7 @@ module paita_top (
         .host_io_in         (host_io_in),
         .host_io_out        (host_io_out),
         .host_io_oe         (host_io_oe),
+        .host_io_clear      (host_io_clear),
         .host_irq           (irq),
         .sram_clk           (sram_clk),
         .sram_a_capture_clk (sram_a_capture_clk),
@@ -943,6 +945,7 @@ module paita_top (
         .io_in               (host_io_in),
         .io_out              (host_io_out),
         .io_oe               (host_io_oe),
+        .io_clear            (host_io_clear),
         .core_reset          (core_reset),
         .acc_reset           (acc_reset),
         .lane_down           (lane_down),

@@ -168,10 +168,10 @@ module four_state_tb;
         expect_byte(2, 8'h54, "ID");
         expect_byte(3, 8'h52, "ID");
         expect_byte(4, 8'h4E, "ID");
-        transfer(8'h02, 6, 24'h00000F, 0, 8, 32'h1, 0);
+        transfer(8'h02, 6, 24'h00000F, 2, 8, 32'h1, 0);
         transfer(8'h0B, 6, 24'h00000F, 8, 0, 32'h0, 5);
         expect_byte(4, 8'h01, "IRQ_ENABLE");
-        transfer(8'h32, 6, 24'h100010, 0, 4, 32'h1234_0000, 0);
+        transfer(8'h32, 6, 24'h100010, 2, 4, 32'h1234_0000, 0);
         transfer(8'hEB, 6, 24'h100010, 16, 0, 32'h0, 4);
         if ((^received[1] === 1'bx) || (^received[2] === 1'bx) || (^received[3] === 1'bx)) begin
             failures++;

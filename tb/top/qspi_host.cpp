@@ -110,6 +110,7 @@ Task<void> QspiHost::write_registers(uint32_t address, const std::vector<uint32_
     push_address(transfer.send, address);
     for (uint32_t value : values)
         for (int shift = 28; shift >= 0; shift -= 4) transfer.send.push_back(uint8_t((value >> shift) & 0xF));
+    transfer.dummy = qspi::WriteTrail;
     co_await this->transfer(transfer);
 }
 
@@ -129,5 +130,6 @@ Task<void> QspiHost::write_memory(uint32_t address, const std::vector<uint32_t>&
     push_address(transfer.send, address);
     for (uint32_t word : words)
         for (int shift = 12; shift >= 0; shift -= 4) transfer.send.push_back(uint8_t((word >> shift) & 0xF));
+    transfer.dummy = qspi::WriteTrail;
     co_await this->transfer(transfer);
 }

@@ -25,6 +25,7 @@ constexpr uint8_t MemoryRead = 0xEB;
 constexpr int StatusDummy = 2;
 constexpr int RegisterDummy = 8;
 constexpr int MemoryDummy = 16;
+constexpr int WriteTrail = 2;
 
 // status byte
 constexpr uint8_t CoreReset = 1 << 7;

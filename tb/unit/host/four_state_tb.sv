@@ -17,7 +17,7 @@ module four_state_tb;
 
     // quad-spi target
     logic [3:0]       io_out;
-    logic             io_oe;
+    logic             io_oe, io_clear;
     logic             register_request, register_write, status_read_done;
     logic [23:0]      register_address;
     logic [31:0]      register_write_data;
@@ -28,7 +28,7 @@ module four_state_tb;
     logic [1:0][17:0] host_request_data;
 
     qspi_target target (
-        .qspi_sck, .qspi_cs_n, .qspi_reset(reset), .qspi_board_reset(reset), .qspi_admit(1'b0), .io_in(4'hF), .io_out, .io_oe,
+        .qspi_sck, .qspi_cs_n, .qspi_reset(reset), .qspi_board_reset(reset), .qspi_admit(1'b0), .io_in(4'hF), .io_out, .io_oe, .io_clear,
         .core_reset(reset), .acc_reset(reset), .lane_down(reset), .register_reset(reset), .irq_pending(1'b0),
         .register_request, .register_write, .register_address, .register_write_data,
         .register_acknowledge, .register_refused, .register_read_data, .status_read_done,
@@ -109,6 +109,7 @@ module four_state_tb;
         #200 reset = 1'b0;
         #2000;
         expect_known("io_oe", io_oe);
+        expect_known("io_clear", io_clear);
         expect_known("register_request", register_request);
         expect_known("status_read_done", status_read_done);
         expect_known("host_request_valid", host_request_valid);

@@ -5,6 +5,9 @@ localparam realtime SckHalf = 10.0;
 localparam realtime CsSetup = 10.0;
 localparam realtime CsHold  = 40.0;
 
+// clocks after the data of a write, the first of which takes its last nibble
+localparam int WriteTrail = 2;
+
 bit dut_drove;
 
 always @(posedge dut_io_oe) dut_drove = 1'b1;
@@ -83,7 +86,7 @@ task automatic qspi_register_write(input logic [23:0] address, input logic [31:0
     push_byte(out, 8'h02);
     push_address(out, address);
     foreach (words[i]) for (int n = 7; n >= 0; n--) out.push_back(words[i][4*n +: 4]);
-    qspi_cycle_transaction(out, 0, 0, in);
+    qspi_cycle_transaction(out, WriteTrail, 0, in);
 endtask
 
 task automatic qspi_memory_write(input logic [23:0] address, input logic [15:0] words[$]);
@@ -92,7 +95,7 @@ task automatic qspi_memory_write(input logic [23:0] address, input logic [15:0] 
     push_byte(out, 8'h32);
     push_address(out, address);
     foreach (words[i]) for (int n = 3; n >= 0; n--) out.push_back(words[i][4*n +: 4]);
-    qspi_cycle_transaction(out, 0, 0, in);
+    qspi_cycle_transaction(out, WriteTrail, 0, in);
 endtask
 
 task automatic qspi_memory_read(input logic [23:0] address, input int count, output logic [23:0] words[$],

@@ -33,6 +33,25 @@ module qspi_register_tb;
 
     assign io_bus = host_oe ? host_out : dut_io_oe ? dut_io_out : 4'hF;
 
+    // pad registers of the i/o shell
+    logic [3:0] target_io_in, target_io_out;
+    logic       target_io_oe, target_io_clear;
+
+    always_ff @(posedge qspi_sck or posedge target_io_clear) begin
+        if (target_io_clear) target_io_in <= '0;
+        else                 target_io_in <= io_bus;
+    end
+
+    always_ff @(negedge qspi_sck or posedge target_io_clear) begin
+        if (target_io_clear) begin
+            dut_io_out <= '0;
+            dut_io_oe  <= 1'b0;
+        end else begin
+            dut_io_out <= target_io_out;
+            dut_io_oe  <= target_io_oe;
+        end
+    end
+
     // admission flop as in the clock and reset block
     logic qspi_admit;
 
@@ -59,6 +78,20 @@ module qspi_register_tb;
         end
     end
 
+    // toggles of the register handshake, counted while handshake_watch is set
+    bit   handshake_watch = 1'b0;
+    int   request_toggles = 0, answer_toggles = 0;
+    logic request_last, answer_last;
+
+    always @(posedge core_clk) begin
+        if (handshake_watch) begin
+            if (register_request !== request_last) request_toggles++;
+            if (register_acknowledge !== answer_last) answer_toggles++;
+        end
+        request_last <= register_request;
+        answer_last  <= register_acknowledge;
+    end
+
     // domain status levels
     logic core_reset = 1'b0, acc_reset = 1'b0, lane_down = 1'b0;
 
@@ -75,7 +108,7 @@ module qspi_register_tb;
 
     qspi_target target (
         .qspi_sck, .qspi_cs_n, .qspi_reset, .qspi_board_reset, .qspi_admit,
-        .io_in(io_bus), .io_out(dut_io_out), .io_oe(dut_io_oe),
+        .io_in(target_io_in), .io_out(target_io_out), .io_oe(target_io_oe), .io_clear(target_io_clear),
         .core_reset, .acc_reset, .lane_down, .register_reset, .irq_pending,
         .register_request, .register_write, .register_address, .register_write_data,
         .register_acknowledge, .register_refused, .register_read_data, .status_read_done,
@@ -442,6 +475,36 @@ module qspi_register_tb;
         read_one(24'h000007, value);
         check(value == 32'h0ABC_DEF0, $sformatf("ENGINE_TIME follows, %08x", value));
 
+        $display("test: write without its trailing clocks");
+        expect_status(8'h01, "clean before a write without its trail");
+        begin
+            logic [3:0] out[$];
+            logic [3:0] in[$];
+            push_byte(out, 8'h02);
+            push_address(out, 24'h00000D);
+            for (int n = 7; n >= 0; n--) out.push_back(4'(32'd9 >> (4 * n)));
+            qspi_cycle_transaction(out, 0, 0, in);
+        end
+        expect_status(8'h05, "write without its trail refused");
+        read_one(24'h00000D, value);
+        check(value == 32'd7, $sformatf("search extent %0d after a write without its trail", value));
+        begin
+            logic [3:0] out[$];
+            logic [3:0] in[$];
+            push_byte(out, 8'h02);
+            push_address(out, 24'h00000D);
+            for (int n = 7; n >= 0; n--) out.push_back(4'(32'd9 >> (4 * n)));
+            qspi_cycle_transaction(out, 1, 0, in);
+        end
+        begin
+            // the spec leaves the sticky bit after a half byte open, so it
+            // is only cleared here
+            logic [7:0] cleared;
+            qspi_read_status(cleared);
+        end
+        read_one(24'h00000D, value);
+        check(value == 32'd9, $sformatf("search extent %0d after a write with one trailing clock", value));
+
         $display("test: counters from the acc and lane domains");
         for (int n = 0; n < 35; n++) counts[n] = 1 + (n * 13) % 70;
         fork
@@ -757,6 +820,12 @@ module qspi_register_tb;
         expect_status(8'h01, "clean after reset");
 
         $display("test: register file in reset");
+        // the reset comes with the request toggle odd, and must not answer a
+        // request that was never made
+        if (!register_request) read_one(24'h000000, value);
+        #200;
+        check(register_request && register_acknowledge, "handshake toggles odd before the register file reset");
+        handshake_watch = 1'b1;
         board_reset = 1'b1;
         #100;
         qspi_register_read(24'h000000, 2, words, status);
@@ -768,6 +837,10 @@ module qspi_register_tb;
         #500;
         read_one(24'h000009, value);
         check(value == 32'd41, "register reset value after board reset");
+        #200;
+        handshake_watch = 1'b0;
+        check(request_toggles > 0 && answer_toggles == request_toggles,
+              $sformatf("register file reset alone: %0d requests, %0d answers", request_toggles, answer_toggles));
 
         $display("test: quad-spi soft reset");
         write_one(24'h000002, 32'h2000);

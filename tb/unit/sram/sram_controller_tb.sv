@@ -52,6 +52,25 @@ module sram_controller_tb;
 
     assign io_bus = host_oe ? host_out : dut_io_oe ? dut_io_out : 4'hF;
 
+    // pad registers of the i/o shell
+    logic [3:0] target_io_in, target_io_out;
+    logic       target_io_oe, target_io_clear;
+
+    always_ff @(posedge qspi_sck or posedge target_io_clear) begin
+        if (target_io_clear) target_io_in <= '0;
+        else                 target_io_in <= io_bus;
+    end
+
+    always_ff @(negedge qspi_sck or posedge target_io_clear) begin
+        if (target_io_clear) begin
+            dut_io_out <= '0;
+            dut_io_oe  <= 1'b0;
+        end else begin
+            dut_io_out <= target_io_out;
+            dut_io_oe  <= target_io_oe;
+        end
+    end
+
     always_ff @(negedge qspi_cs_n or posedge qspi_reset) begin
         if (qspi_reset) qspi_admit <= 1'b0;
         else            qspi_admit <= 1'b1;
@@ -79,7 +98,7 @@ module sram_controller_tb;
 
     qspi_target target (
         .qspi_sck, .qspi_cs_n, .qspi_reset, .qspi_board_reset(qspi_reset), .qspi_admit,
-        .io_in(io_bus), .io_out(dut_io_out), .io_oe(dut_io_oe),
+        .io_in(target_io_in), .io_out(target_io_out), .io_oe(target_io_oe), .io_clear(target_io_clear),
         .core_reset(1'b0), .acc_reset(1'b0), .lane_down(1'b0), .register_reset(1'b0), .irq_pending(1'b0),
         .register_request, .register_write, .register_address, .register_write_data,
         .register_acknowledge(1'b0), .register_refused(1'b0), .register_read_data(32'd0), .status_read_done,

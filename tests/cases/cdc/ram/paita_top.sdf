@@ -30,6 +30,9 @@
         (INTERCONNECT read_address/Q fifo.storage.0.0\$DPRAM_COMB0/A (200:250:300) (200:250:300))
         (INTERCONNECT read_address/Q table/ADB0 (200:250:300) (200:250:300))
         (INTERCONNECT fifo.storage.0.0\$DPRAM_COMB0/F taken/DI (400:500:600) (400:500:600))
+        (INTERCONNECT \$gbuf\$clk_b/CLKO empty/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT sync.stage_TRELLIS_FF_Q_1/Q empty/M (300:350:400) (300:350:400))
+        (INTERCONNECT empty/Q read_address/CE (300:350:400) (300:350:400))
         (INTERCONNECT toggle/Q sync.stage_TRELLIS_FF_Q/M (400:450:500) (400:450:500))
         (INTERCONNECT sync.stage_TRELLIS_FF_Q/Q sync.stage_TRELLIS_FF_Q_1/M (100:120:150) (100:120:150))
         (INTERCONNECT sync.stage_TRELLIS_FF_Q_1/Q held/CE (300:350:400) (300:350:400))
@@ -175,6 +178,23 @@
       (ABSOLUTE
         (IOPATH CLK Q (250:275:300) (250:275:300))
       )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge CE) (posedge CLK) (100:125:150) (0:0:0))
+      (SETUPHOLD (negedge CE) (posedge CLK) (100:125:150) (0:0:0))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE empty)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (250:275:300) (250:275:300))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (150:175:200))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (150:175:200))
     )
   )
   (CELL

@@ -16,7 +16,7 @@
         (INTERCONNECT \$gbuf\$clk/CLKO slow/CLK (0:0:0) (0:0:0))
         (INTERCONNECT source/Q fast/DI (20:25:30) (20:25:30))
         (INTERCONNECT source/Q gate/A (100:110:120) (100:110:120))
-        (INTERCONNECT gate/F slow/DI (50:60:70) (50:60:70))
+        (INTERCONNECT gate/F slow/DI (450:460:470) (450:460:470))
       )
     )
   )
