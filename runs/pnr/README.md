@@ -354,3 +354,62 @@ The heat-map files were on a build folder that was lost with the machine, so
 only the figures above remain. The fix to try is a floorplan that keeps the
 product array's multipliers on rows 10 and 34 and the hazard fit's on row
 58. Run 8 measures the netlist with the reset copies of commit 2dfbff4 first.
+
+## Run 8
+
+```
+flow/seeds.sh    (commit 3ac4394, RTL of commit 2dfbff4, heap placer)
+```
+
+The netlist adds the registered reset copy of every unit and the registered
+routes of commit 2dfbff4: 36,210 LUT4 equivalents, 54,502 flip-flops, 117
+DP16KD and 107 MULT18X18D, with 40,282 TRELLIS_COMB and 54,336 TRELLIS_FF
+placed. The four seeds ran side by side on a machine shared with other
+work.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| lane_clk | 160 | no route | no route | 169.92, met | 181.49, met |
+| core_clk | 112.5 | | | 102.18 | 113.02, met |
+| acc_clk | 75 | | | 75.42, met | 76.83, met |
+| sram_clk | 125 | | | 140.53, met | 162.79, met |
+| qspi_sck | 50 | | | 116.90, met | 148.63, met |
+| ref_clk | 25 | | | 274.35, met | 238.55, met |
+| router2 iterations | | stopped at 28 | stopped at 24 | 48 | 41 |
+
+Seed 4 is the first seed to meet every clock, with 0.040 ns to spare on the
+core clock. Seeds 3 and 4 placed and routed in 27 minutes each.
+
+Seeds 1 and 2 were stopped. Their overuse fell to a minimum at iteration 15
+(3,607 and 2,931 wires) and then grew at every iteration, to 8,362 at
+iteration 28 and 4,719 at iteration 24. Both had about 1.07 M routed wires
+against 1.02 M for seeds 3 and 4.
+
+The domain resets no longer appear among the failing paths. Seed 3 misses
+the core clock on two paths:
+
+```
+core_clk: period 8.888 ns, 63695 endpoints timed, 16 failing
+    -0.899 ns     10  sram_a.strip_return -> correlator.fetch
+    -0.288 ns      6  registers -> registers  (request_seen -> copy_index LSR)
+```
+
+The first runs 9.8 ns from the empty flag of the SRAM A return FIFO, which
+sits beside the SRAM controller, through the strip fetch's word accounting
+to the enables of its row counters. Commit e02ec67 registers the read data
+at the input of the strip fetch. The second runs from the register
+request's synchronizer through the access decode into the commit state, and
+commit 8092bb6 registers the access.
+
+Hold is met on all 103,946 register inputs of seeds 3 and 4 (worst 0.358
+ns), and every crossing endpoint was within its bound. The quad-SPI pins
+still miss the setup side of their budget by up to 7.05 ns, because this
+netlist predates their I/O registers. The placement of seed 4, coloured by
+unit, is `placement-run8-seed4.png`.
+
+From run 8 on, `flow/placement_png.py` colours each tile by the unit that
+holds most of its cells: correlator blue, hazard unit green, frame gate
+orange, return geometry red, grid accumulator purple, register file brown,
+quad-SPI target pink, result writer teal, lane merge olive, lane receivers
+light yellow, SRAM A controller violet, SRAM B controller cyan, and the rest
+grey. The shade deepens with the number of cells in the tile.
