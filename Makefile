@@ -38,6 +38,10 @@ pnr: synth
 seeds: synth
 	flow/seeds.sh
 
+# every unit placed alone on two seeds, a third above its device clocks
+ooc:
+	flow/ooc.sh
+
 model:
 	protocol/run.sh
 	$(PYTHON) -m pytest -q tests/protocol

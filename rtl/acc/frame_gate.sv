@@ -117,11 +117,19 @@ module frame_gate (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // two-slot sequence, evaluate then apply
+    // The evaluate stage has a phase flop of its own, kept through synthesis,
+    // because one flop cannot reach every enable of the gate in a clock.
     logic apply_phase;
+    logic evaluate_phase;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) apply_phase <= 1'b0;
         else       apply_phase <= !apply_phase;
+    end
+
+    (* keep *) always_ff @(posedge clk or posedge reset) begin
+        if (reset) evaluate_phase <= 1'b0;
+        else       evaluate_phase <= !evaluate_phase;
     end
 
     // event queue, two deep so that the ready to the merge FIFO comes from a register
@@ -375,7 +383,7 @@ module frame_gate (
             eval_seek_early <= 1'b0;
             eval_timebase_ahead <= 1'b0;
             eval_timebase <= '0;
-        end else if (!apply_phase) begin
+        end else if (!evaluate_phase) begin
             if (decide_due)                eval_action <= ACTION_DECIDE;
             else if (close_due)            eval_action <= ACTION_CLOSE;
             else if (commit_due)           eval_action <= ACTION_COMMIT;

@@ -229,7 +229,6 @@ module return_geometry (
     logic [16:0] stage4_depth;
     logic [13:0] stage4_tangent_x;
     logic [13:0] stage4_tangent_y;
-    logic [16:0] stage4_alpha;
     logic [2:0]  stage6_lane;
     logic        stage6_no_return;
     logic        stage6_outside;
@@ -263,7 +262,6 @@ module return_geometry (
             stage4_depth <= stage2_depth;
             stage4_tangent_x <= stage2_tangent_x;
             stage4_tangent_y <= stage2_tangent_y;
-            stage4_alpha <= stage2_alpha;
 
             stage6_lane <= stage4_lane;
             stage6_no_return <= stage4_no_return;
@@ -307,12 +305,19 @@ module return_geometry (
     end
 
     // interpolation products, R rows 0 and 1 first, then R row 2 and T
+    // Each multiplier takes alpha from a copy of its own, kept through
+    // synthesis, so that one register does not fan out over a multiplier row.
+    logic [16:0] alpha_copy [6];
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (!phase) for (int m = 0; m < 6; m++) alpha_copy[m] <= stage2_alpha;
+    end
+
     // alpha reaches 65,536, so it takes the operand as a signed 18-bit value
-    wire signed [17:0] alpha_operand = signed'({1'b0, stage4_alpha});
     logic signed [35:0] interpolation [6];
 
     always_ff @(posedge clk) begin
-        for (int m = 0; m < 6; m++) interpolation[m] <= alpha_operand * delta_operand[m];
+        for (int m = 0; m < 6; m++) interpolation[m] <= signed'({1'b0, alpha_copy[m]}) * delta_operand[m];
     end
 
     // interpolated pose

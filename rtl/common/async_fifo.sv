@@ -1,6 +1,7 @@
 module async_fifo #(
     parameter int WIDTH = 64,
-    parameter int DEPTH_LOG2 = 5
+    parameter int DEPTH_LOG2 = 5,
+    parameter bit REGISTERED_WRITE = 1'b0
 ) (
     input  logic             write_clk,
     input  logic             write_reset,
@@ -30,40 +31,72 @@ module async_fifo #(
         return value ^ (value >> 1);
     endfunction
 
-    // write side. the pointer one ahead is kept in a register, so the full
-    // flag for either outcome is a plain compare and the increment stays out
-    // of the flag loop
+    // write side
+    // The full flag counts accepted entries and compares the registered
+    // pointer one ahead. It can only be early, because the read pointer it
+    // sees is two clocks old.
     logic write_full;
-    logic [DEPTH_LOG2:0] write_binary_ahead, write_gray_ahead;
+    logic [DEPTH_LOG2:0] write_binary_ahead;
+    logic [DEPTH_LOG2:0] accepted_gray, accepted_gray_ahead;
     wire write_fire = write_valid && !write_full;
     wire [DEPTH_LOG2:0] read_gray_inverted =
         {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_at_write[DEPTH_LOG2-2:0]};
-    wire write_full_next = write_fire ? write_gray_ahead == read_gray_inverted
-                                      : write_gray == read_gray_inverted;
+    wire write_full_next = write_fire ? accepted_gray_ahead == read_gray_inverted
+                                      : accepted_gray == read_gray_inverted;
 
     assign write_ready = !write_full;
-
-    always_ff @(posedge write_clk) begin
-        if (write_fire) storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
-    end
 
     // full while in reset, so nothing is written before the pointers are known
     always_ff @(posedge write_clk or posedge write_reset) begin
         if (write_reset) begin
             write_binary <= '0;
-            write_gray <= '0;
             write_binary_ahead <= (DEPTH_LOG2 + 1)'(1);
-            write_gray_ahead <= to_gray((DEPTH_LOG2 + 1)'(1));
+            accepted_gray <= '0;
+            accepted_gray_ahead <= to_gray((DEPTH_LOG2 + 1)'(1));
             write_full <= 1'b1;
         end else begin
             if (write_fire) begin
                 write_binary <= write_binary_ahead;
-                write_gray <= write_gray_ahead;
                 write_binary_ahead <= write_binary_ahead + 1'b1;
-                write_gray_ahead <= to_gray(write_binary_ahead + 1'b1);
+                accepted_gray <= accepted_gray_ahead;
+                accepted_gray_ahead <= to_gray(write_binary_ahead + 1'b1);
             end
             write_full <= write_full_next;
         end
+    end
+
+    // storage write
+    // A registered write holds each entry one clock and writes it from there,
+    // so the storage write enable comes from flops, and write_gray follows
+    // accepted_gray on the edge that writes the entry. It needs one more
+    // write clock edge after the last entry, so a FIFO written on the
+    // quad-SPI clock, which stops with CS#, must keep the direct write.
+    if (REGISTERED_WRITE) begin : registered
+        logic write_pending;
+        logic [DEPTH_LOG2-1:0] pending_address;
+        logic [WIDTH-1:0] pending_data;
+
+        always_ff @(posedge write_clk) begin
+            pending_address <= write_binary[DEPTH_LOG2-1:0];
+            pending_data <= write_data;
+            if (write_pending) storage[pending_address] <= pending_data;
+        end
+
+        always_ff @(posedge write_clk or posedge write_reset) begin
+            if (write_reset) begin
+                write_pending <= 1'b0;
+                write_gray <= '0;
+            end else begin
+                write_pending <= write_fire;
+                write_gray <= accepted_gray;
+            end
+        end
+    end else begin : direct
+        always_ff @(posedge write_clk) begin
+            if (write_fire) storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+        end
+
+        assign write_gray = accepted_gray;
     end
 
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(2)) read_pointer_sync (

@@ -139,6 +139,18 @@ module strip_fetch #(
         end
     end
 
+    // a kept word is registered before it moves the strip position, so the
+    // enables of the position counters come from flops
+    logic        word_write;
+    logic [15:0] word_data;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) word_write <= 1'b0;
+        else       word_write <= word_kept && active && !start && !abandon && !in_reset;
+    end
+
+    always_ff @(posedge clk) word_data <= read_data_held;
+
     // a row is never completed in the clock after another
     always_ff @(posedge clk) last_row <= rows_received + 9'd1 == rows_wanted;
 
@@ -166,13 +178,13 @@ module strip_fetch #(
                 if (fire)  request_valid <= 1'b0;
                 if (issue) request_valid <= 1'b1;
 
-                // strip rows
-                if (word_kept && active && column == 8'd255) begin
-                    rows_received <= rows_received + 9'd1;
-                    if (last_row) all_rows <= 1'b1;
-                end
-
                 if (abandon) active <= 1'b0;
+            end
+
+            // strip rows, counted for a word taken before any reset
+            if (word_write && column == 8'd255) begin
+                rows_received <= rows_received + 9'd1;
+                if (last_row) all_rows <= 1'b1;
             end
 
             if (start) begin
@@ -193,11 +205,11 @@ module strip_fetch #(
                 next_burst      <= next_burst + 4'd1;
                 if (next_burst == 4'd15) next_row <= next_row + 9'd1;
             end
+        end
 
-            if (word_kept && active) begin
-                column <= column + 8'd1;
-                if (column == 8'd255) strip_row <= strip_row == 7'(STRIP_ROWS - 1) ? 7'd0 : strip_row + 7'd1;
-            end
+        if (word_write) begin
+            column <= column + 8'd1;
+            if (column == 8'd255) strip_row <= strip_row == 7'(STRIP_ROWS - 1) ? 7'd0 : strip_row + 7'd1;
         end
 
         if (start) begin
@@ -212,9 +224,9 @@ module strip_fetch #(
     end
 
     always_ff @(posedge clk) begin
-        write_enable  <= word_kept && active && !start && !abandon && !in_reset;
+        write_enable  <= word_write;
         write_address <= {strip_row, column};
-        write_data    <= read_data_held;
+        write_data    <= word_data;
     end
 
     assign fetching = active && !all_rows;

@@ -66,8 +66,11 @@ module qspi_target #(
     assign protocol_reset = qspi_reset || qspi_cs_n;
 
     // io_in comes from the input registers of the pads, one SCK edge after
-    // the host placed it, and the pad registers are cleared with the protocol
-    assign io_clear = protocol_reset;
+    // the host placed it. The pad registers are cleared by CS# alone, so that
+    // the clear runs straight from the CS# pad and is released well before
+    // the first SCK edge. A quad-SPI reset inside a transaction clears the
+    // enable, which releases the lines at the next falling edge.
+    assign io_clear = qspi_cs_n;
 
     phase_t       phase;
     kind_t        kind;

@@ -55,22 +55,26 @@ module lane_merge #(
         .reset_out(acc_hold_at_lane)
     );
 
-    // Each side's reset goes through a flop that sets at once and clears a
-    // clock later, so the gate that combines the sources drives one flop and
-    // not every flop of the side.
+    // Each side's reset goes through a synchronizer of its own clock, so the
+    // gate that combines the sources of both domains drives two flops and
+    // not every flop of the side, and the release is synchronous.
     wire read_reset_any  = acc_reset || lane_hold || lane_reset_at_acc;
     wire write_reset_any = lane_reset || acc_hold_at_lane;
 
-    (* keep *) always_ff @(posedge acc_clk or posedge read_reset_any)
-        if (read_reset_any) read_reset <= 1'b1; else read_reset <= 1'b0;
-    (* keep *) always_ff @(posedge lane_clk or posedge write_reset_any)
-        if (write_reset_any) write_reset <= 1'b1; else write_reset <= 1'b0;
+    reset_sync #(.STAGES(2)) read_reset_sync (
+        .clk(acc_clk), .reset_in(read_reset_any), .reset_out(read_reset)
+    );
+
+    reset_sync #(.STAGES(2)) write_reset_sync (
+        .clk(lane_clk), .reset_in(write_reset_any), .reset_out(write_reset)
+    );
 
     // per-lane queues
     // The level of each queue is a thermometer code, so full is one bit.
     logic [5:0]       accept;
     logic [5:0]       pop;
     logic [5:0][3:0]  lane_level;
+    logic [5:0]       lane_open;
     logic [5:0][76:0] lane_head;
     logic             order_full;
 
@@ -81,10 +85,13 @@ module lane_merge #(
 
         assign accept[lane] = event_valid[lane] && !lane_level[lane][3] && !order_full;
 
-        // The head is copied every clock, and the server reads the copy one
-        // clock after its grant, when the head cannot have moved.
+        // The free entry at the write pointer is written whenever the queue
+        // is short of full, accepted or not, so the RAM write enable comes
+        // straight from a flop (lane_open). The head is copied every clock,
+        // and the server reads the copy one clock after its grant, when the
+        // head cannot have moved.
         always_ff @(posedge lane_clk) begin
-            if (accept[lane]) store[write_pointer] <= {event_data[lane][79:78], event_data[lane][74:0]};
+            if (lane_open[lane]) store[write_pointer] <= {event_data[lane][79:78], event_data[lane][74:0]};
             lane_head[lane] <= store[read_pointer];
         end
 
@@ -93,13 +100,17 @@ module lane_merge #(
                 write_pointer <= '0;
                 read_pointer <= '0;
                 lane_level[lane] <= '0;
+                lane_open[lane] <= 1'b1;
             end else begin
                 if (accept[lane]) write_pointer <= write_pointer + 1'b1;
                 if (pop[lane]) read_pointer <= read_pointer + 1'b1;
-                if (accept[lane] && !pop[lane])
+                if (accept[lane] && !pop[lane]) begin
                     lane_level[lane] <= {lane_level[lane][2:0], 1'b1};
-                else if (pop[lane] && !accept[lane])
+                    lane_open[lane] <= !lane_level[lane][2];
+                end else if (pop[lane] && !accept[lane]) begin
                     lane_level[lane] <= {1'b0, lane_level[lane][3:1]};
+                    lane_open[lane] <= 1'b1;
+                end
             end
         end
     end
@@ -169,7 +180,22 @@ module lane_merge #(
         end
     end
 
-    assign pop = serve_phase ? grant : '0;
+    // grant is cleared on every second phase, so it is the pop itself
+    assign pop = grant;
+
+    // The event mux takes the grant from four kept copies, a quarter of the
+    // event bits each, because one grant flop per lane cannot reach 77 LUTs
+    // within the lane period.
+    localparam int GrantCopies = 4;
+    localparam int CopyBits = 20;
+
+    logic [GrantCopies-1:0][5:0] grant_copy;
+
+    (* keep *) always_ff @(posedge lane_clk or posedge write_reset) begin
+        if (write_reset) grant_copy <= '0;
+        else for (int copy = 0; copy < GrantCopies; copy++)
+            grant_copy[copy] <= serve_phase ? '0 : lowest(serving);
+    end
 
     // granted event with its lane number
     logic        granted_valid;
@@ -178,14 +204,19 @@ module lane_merge #(
     logic [76:0] selected_event;
     logic [2:0]  selected_lane;
 
+    for (genvar bit_index = 0; bit_index < 77; bit_index++) begin : event_bits
+        logic [5:0] heads;
+
+        for (genvar lane = 0; lane < 6; lane++) begin : lanes
+            assign heads[lane] = lane_head[lane][bit_index];
+        end
+        assign selected_event[bit_index] = |(grant_copy[bit_index / CopyBits] & heads);
+    end
+
     always_comb begin
-        selected_event = '0;
         selected_lane = '0;
         for (int lane = 0; lane < 6; lane++) begin
-            if (grant[lane]) begin
-                selected_event = selected_event | lane_head[lane];
-                selected_lane = selected_lane | 3'(lane);
-            end
+            if (grant[lane]) selected_lane = selected_lane | 3'(lane);
         end
     end
 
@@ -204,7 +235,9 @@ module lane_merge #(
     // record fifo to the acc clock
     logic fifo_ready;
 
-    async_fifo #(.WIDTH(80), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) record_fifo (
+    // the lane clock runs until the monitor holds this side in reset, so the
+    // fifo can take a clock to write each entry
+    async_fifo #(.WIDTH(80), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_WRITE(1'b1)) record_fifo (
         .write_clk(lane_clk),
         .write_reset(write_reset),
         .write_valid(granted_valid),

@@ -104,3 +104,63 @@ at once and clears a clock later, because the combined write reset drove flop
 LSR pins across the die in run 5 seed 3. Rerun at `--speed 8`: lane_clk
 248.57 MHz against 213 MHz, acc_clk 291.29 MHz against 100 MHz, with 1,364
 TRELLIS_COMB and 661 FF placed.
+
+## flow/ooc.sh on the 80-bit event
+
+The lane event grew to 80 bits after the last run above, and `flow/ooc.sh`
+(heap placer, router2, speed grade 8, seeds 1 and 2) found the lane side
+short of 213 MHz again on the source of commit 3ac4394:
+
+| Seed | lane_clk | acc_clk | Worst lane path |
+|---|---|---|---|
+| 1 | 187.62 MHz | 274.73 MHz | `accept` into `arrived_any`, 5.33 ns, 0.76 ns logic |
+| 2 | 190.01 MHz | 285.06 MHz | `record_fifo.write_full` into the storage WRE, 5.26 ns, 1.02 ns logic |
+
+Both are fan-out routes. The record FIFO storage is 40 TRELLIS_DPR16X4, and
+each lane queue 20, so a write enable that passes a LUT after its flop
+reaches its RAM cells late:
+
+```
+clk-to-q 0.395 record_fifo.write_full_next_TRELLIS_FF_DI.Q
+routing  0.867 -> record_fifo.write_fire_LUT4_Z.D
+logic    0.180
+routing  1.186 -> record_fifo.write_binary_ahead_TRELLIS_FF_DI_Q_LUT4_C.D
+logic    0.180
+routing  2.189 -> record_fifo.storage.0.5$DPRAM_COMB3.WRE
+setup    0.266
+```
+
+The changes, each placed on both seeds:
+
+| Step | Change | lane_clk, seed 1 | lane_clk, seed 2 | Worst lane path after it |
+|---|---|---|---|---|
+| 0 | none (3ac4394) | 187.62 MHz | 190.01 MHz | above |
+| 1 | record FIFO written from a register one clock after it accepts an entry; lane queue RAM written whenever the queue is short of full | 199.12 MHz | 217.44 MHz | seed 1: a grant flop into the 77-bit event mux, 5.02 ns with a 3.38 ns route |
+| 2 | grant kept in four copies for the event mux; a `lane_open` flop drives the queue RAM write enable | 253.29 MHz | 208.12 MHz | seed 2: grant through `pop` and the level logic into `lane_open`, 4.80 ns over four LUTs |
+| 3 | `pop` is the grant itself, which is zero on every second phase | 256.21 MHz | 216.59 MHz | seed 2: lane queue write pointer into the RAM WAD, 4.15 ns of routing |
+| 4 | registered write made a FIFO parameter, set by the merge alone; event mux written per bit | 238.61 MHz | 236.07 MHz | |
+
+acc_clk stays between 241 and 320 MHz on every step. After step 4 the unit has
+the same ports and the same drop accounting, with one lane clock more from a
+grant to the acc side.
+
+The registered write is a parameter (`REGISTERED_WRITE`) because it needs one
+write clock edge after the last accepted entry to publish it. The quad-SPI
+FIFOs are written on SCK, which stops when CS# rises, and with the write
+registered in every FIFO the SRAM and quad-SPI unit testbenches failed (a
+word short in a burst and a refusal seen after the status byte that should
+have cleared it). On the lane side an entry accepted on the last edge before
+the lane clock stops stays in the register, as entries still in the lane
+queues do, and the monitor's reset then empties the FIFO. The clock_loss
+scene passes with this.
+
+The full flag stays safe with the registered write. It counts accepted
+entries, including the one held in the register, and compares the pointer
+after this clock's write with a read pointer two clocks old, so it can only
+be asserted early. An entry is written into a place that the read side left
+at least three write clocks before, and the read side sees the new write
+pointer only from the edge that writes the entry.
+
+The lane, acc, host and SRAM unit testbenches (every user of the FIFO) and
+the top-level CI set pass on step 4 (29 passed, `qspi_reset_handshake` the
+listed miss). Hold timing was not checked.

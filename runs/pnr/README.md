@@ -413,3 +413,55 @@ orange, return geometry red, grid accumulator purple, register file brown,
 quad-SPI target pink, result writer teal, lane merge olive, lane receivers
 light yellow, SRAM A controller violet, SRAM B controller cyan, and the rest
 grey. The shade deepens with the number of cells in the tile.
+
+## Run 9
+
+```
+flow/seeds.sh    (commit 8092bb6, heap placer)
+```
+
+The netlist adds the quad-SPI pad registers, the handshake and crossing
+changes of commit 8092bb6 and the registered strip fetch input of commit
+e02ec67: 36,231 LUT4 equivalents, 40,299 TRELLIS_COMB and 54,370
+TRELLIS_FF placed, 117 DP16KD and 107 MULT18X18D.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| lane_clk | 160 | 182.38, met | 188.54, met | 169.69, met |
+| core_clk | 112.5 | 106.59 | 123.85, met | 103.68 |
+| acc_clk | 75 | 73.59 | 88.94, met | 81.52, met |
+| sram_clk | 125 | 152.56, met | 125.14, met | 149.75, met |
+| qspi_sck | 50 | 90.80, met | 93.79, met | 91.66, met |
+| ref_clk | 25 | 242.48, met | 300.12, met | 160.98, met |
+| router2 iterations | | 80 | 40 | 72 |
+| quad-SPI CS# setup margin, ns | | -0.801 | -0.466 | 1.071 |
+
+Three of the four seeds routed, each in 20 to 25 minutes, and seed 2 met
+every clock. The setup sides of the quad-SPI data, output and enable
+budgets are met on every routed seed for the first time (5.133, 0.740 and
+0.871 ns), because the registers now sit in the I/O cells. Hold is met on
+all 104,143 register inputs with the 0.35 ns clock skew allowance (worst
+0.009 ns) and on every pin budget.
+
+The misses:
+
+```
+seed 1  acc_clk   -0.255 ns  gate.apply_phase -> gate.return_slot CE (4.4 ns first hop)
+        acc_clk   -0.233 ns  geometry.stage4_alpha -> multiplier -> interpolation (4.8 and 5.3 ns routes)
+        core_clk  -0.494 ns  correlator.fit.denominator -> remainder (58-bit carry chain)
+seed 3  core_clk  -0.757 ns  correlator.dem_in_reset -> strip fetch row counter enables
+seed 1, 2  CS# setup        CS# pad -> clear of the quad-SPI pad registers, 10.9 to 11.2 ns
+```
+
+The fixes that followed: the frame gate's evaluate stage gets a phase flop of
+its own, each interpolation multiplier takes alpha from a copy of its own,
+the strip fetch registers a kept word before it moves its row and column
+counters, and the pad registers are cleared by CS# straight from its pad
+instead of through the protocol reset. The peak fit's divider step is left
+as it is, because its carry chain fits with a shorter route on the other
+seeds.
+
+The crossing check found 2 unrecognised endpoints of 2,235, the two reset
+flops of the lane merge, which were set asynchronously from the other
+domain and released by one flop. They now pass through `reset_sync`, which
+the check recognises. No crossing was over its bound.
