@@ -425,19 +425,21 @@ changes of commit 8092bb6 and the registered strip fetch input of commit
 e02ec67: 36,231 LUT4 equivalents, 40,299 TRELLIS_COMB and 54,370
 TRELLIS_FF placed, 117 DP16KD and 107 MULT18X18D.
 
-| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|
-| lane_clk | 160 | 182.38, met | 188.54, met | 169.69, met |
-| core_clk | 112.5 | 106.59 | 123.85, met | 103.68 |
-| acc_clk | 75 | 73.59 | 88.94, met | 81.52, met |
-| sram_clk | 125 | 152.56, met | 125.14, met | 149.75, met |
-| qspi_sck | 50 | 90.80, met | 93.79, met | 91.66, met |
-| ref_clk | 25 | 242.48, met | 300.12, met | 160.98, met |
-| router2 iterations | | 80 | 40 | 72 |
-| quad-SPI CS# setup margin, ns | | -0.801 | -0.466 | 1.071 |
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| lane_clk | 160 | 182.38, met | 188.54, met | 169.69, met | no route |
+| core_clk | 112.5 | 106.59 | 123.85, met | 103.68 | |
+| acc_clk | 75 | 73.59 | 88.94, met | 81.52, met | |
+| sram_clk | 125 | 152.56, met | 125.14, met | 149.75, met | |
+| qspi_sck | 50 | 90.80, met | 93.79, met | 91.66, met | |
+| ref_clk | 25 | 242.48, met | 300.12, met | 160.98, met | |
+| router2 iterations | | 80 | 40 | 72 | stopped at 23 |
+| quad-SPI CS# setup margin, ns | | -0.801 | -0.466 | 1.071 | |
 
 Three of the four seeds routed, each in 20 to 25 minutes, and seed 2 met
-every clock. The setup sides of the quad-SPI data, output and enable
+every clock. Seed 4 placed last, and its router's overuse fell to 2,156
+wires at iteration 16 and rose again to 2,426 at iteration 23, when it was
+stopped to make room for run 10. The setup sides of the quad-SPI data, output and enable
 budgets are met on every routed seed for the first time (5.133, 0.740 and
 0.871 ns), because the registers now sit in the I/O cells. Hold is met on
 all 104,143 register inputs with the 0.35 ns clock skew allowance (worst
