@@ -3,7 +3,7 @@ PYTHON ?= python3
 SEED ?= $(shell cat flow/seed)
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all ci lint test-model test-pins test-units tb mutants synth pack pnr seeds model accuracy release clean
+.PHONY: all ci lint test-model test-pins test-units tb mutants synth pack pnr seeds model accuracy bitstream ooc release clean
 
 all: ci
 
@@ -38,6 +38,10 @@ pnr: synth
 seeds: synth
 	flow/seeds.sh
 
+# bitstream of the committed seed's routed design, never committed
+bitstream:
+	flow/bitstream.sh $(SEED)
+
 # every unit placed alone on two seeds, a third above its device clocks
 ooc:
 	flow/ooc.sh
@@ -49,8 +53,8 @@ model:
 accuracy:
 	$(PYTHON) -m paita_model.accuracy --scenes 200 --out runs/accuracy
 
-release: ci seeds model accuracy
-	$(MAKE) -C tb release
+release:
+	flow/release.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb

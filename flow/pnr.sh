@@ -13,9 +13,10 @@ if [ "$floorplan" = 1 ]; then
 fi
 mkdir -p $out
 hash=$(stage_hash $inputs; echo $seed $floorplan)
-if stage_current $out/inputs.sha "$hash" $out/report.json $out/paita_top.config; then
+if stage_current $out/inputs.sha "$hash" $out/report.json $out/paita_top.config $out/pnr.rc; then
     echo "pnr: seed $seed inputs unchanged, keeping $out"
-    exit $(cat $out/nextpnr.rc)
+    cat $out/summary.txt
+    exit $(cat $out/pnr.rc)
 fi
 rm -f $out/inputs.sha
 
@@ -55,5 +56,6 @@ if [ "$floorplan" = 1 ] && [ -s $out/routed.json ] &&
     echo "pnr: cells placed outside their regions, see $out/floorplan_placed.txt"
     rc=1
 fi
+echo $rc > $out/pnr.rc
 echo "$hash" > $out/inputs.sha
 exit $rc
