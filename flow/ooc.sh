@@ -61,7 +61,7 @@ ssd_correlator    ssd_correlator   -             core_clk:core
     rtl/correlator/strip_fetch.sv rtl/correlator/template_capture.sv
 "
 
-# unit table, one line per unit
+# parse the unit table
 declare -A top parameters clocks sources
 names=()
 name=""

@@ -36,7 +36,7 @@ module peak_fit (
     localparam logic [2:0] ReasonNoTable = 3'd1;
     localparam logic [7:0] LastColumn    = 8'd192;
 
-    typedef enum logic [3:0] {Idle, Check, Decide, Prepare, Order, Settle, Divide, Next, Form, Emit} state_t;
+    typedef enum logic [3:0] {Idle, Check, Decide, Prepare, Order, Settle, Start, Divide, Next, Form, Emit} state_t;
 
     state_t      state;
     logic        axis;
@@ -59,20 +59,17 @@ module peak_fit (
     logic [55:0] below_centre, above_centre;
     logic [56:0] sum, below_minus_above, above_minus_below;
     logic [56:0] denominator;
+    logic [57:0] negated_denominator;
     logic [57:0] remainder;
+    logic [57:0] partial;
     logic        negative;
     logic [7:0]  quotient;
     logic [3:0]  bit_count;
     logic signed [8:0] delta_u, delta_v;
 
-    logic [57:0]       trial;
-    logic              fits;
     logic signed [8:0] signed_quotient;
 
     assign signed_quotient = negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
-
-    assign trial = remainder - {1'b0, denominator};
-    assign fits  = !trial[57];
 
     assign request_ready = state == Idle;
 
@@ -97,7 +94,9 @@ module peak_fit (
 
                 Order:   state <= Settle;
 
-                Settle:  state <= Divide;
+                Settle:  state <= Start;
+
+                Start:   state <= Divide;
 
                 Divide:  if (bit_count == 4'd1) state <= Next;
 
@@ -132,7 +131,7 @@ module peak_fit (
                 skip   <= reason != '0 || on_border;
             end
 
-            Settle: bit_count <= 4'd8;
+            Start: bit_count <= 4'd8;
 
             Divide: bit_count <= bit_count - 4'd1;
 
@@ -185,9 +184,19 @@ module peak_fit (
             remainder   <= 58'(below_minus_above[56] ? above_minus_below : below_minus_above);
             quotient    <= '0;
         end
+
+        // Nonrestoring steps. partial holds the restoring trial difference
+        // (remainder minus denominator), so each quotient bit is its sign and
+        // the step adds or subtracts the denominator chosen by a flop, with no
+        // select behind the carry chain. 2 x partial may wrap, but the result
+        // lies within plus or minus the denominator, so 58 bits hold it.
+        if (state == Start) begin
+            partial             <= remainder - {1'b0, denominator};
+            negated_denominator <= -{1'b0, denominator};
+        end
         if (state == Divide) begin
-            quotient  <= {quotient[6:0], fits};
-            remainder <= fits ? {trial[56:0], 1'b0} : {remainder[56:0], 1'b0};
+            quotient <= {quotient[6:0], !partial[57]};
+            partial  <= {partial[56:0], 1'b0} + (partial[57] ? {1'b0, denominator} : negated_denominator);
         end
     end
 

@@ -235,8 +235,8 @@ module lane_merge #(
     // record fifo to the acc clock
     logic fifo_ready;
 
-    // the lane clock runs until the monitor holds this side in reset, so the
-    // fifo can take a clock to write each entry
+    // registered write, because the lane clock runs freely. if it stops, the
+    // monitor's reset empties the fifo and the held entry with it
     async_fifo #(.WIDTH(80), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_WRITE(1'b1)) record_fifo (
         .write_clk(lane_clk),
         .write_reset(write_reset),

@@ -39,3 +39,14 @@ measures 69 acc clocks from the last toggle of the divider to the loss pulse,
 64 of them without an edge and the rest in the synchronizer and registers.
 
 Hold timing was not checked in these runs.
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 (heap placer,
+router2, speed grade 8, method in `README.md`). Earlier figures in this file
+came from other placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| lane_clk | 213 MHz | 699.30 MHz | 570.78 MHz | met |
+| acc_clk | 100 MHz | 236.52 MHz | 228.41 MHz | met |

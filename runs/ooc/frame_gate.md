@@ -71,3 +71,19 @@ The source has not changed since these runs. It was synthesized again at
 commit 9e42db4 with the commands above and placed with `--speed 8`. Fmax
 was 151.63 MHz and every cell count matched the table, so the figures above
 still stand. Hold timing was not checked.
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 (heap placer,
+router2, speed grade 8, method in `README.md`). Earlier figures in this file
+came from other placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| clk | 100 MHz | 84.96 MHz | 110.55 MHz | missed |
+
+The unit misses on seed 1. The worst path runs from `apply_phase` into the
+enable of `return_time`, 11.77 ns of which 10.30 ns routing, and on seed 2
+from `apply_phase` through a carry chain into the run state, 9.05 ns of which
+7.75 ns routing. Both seeds meet the 75 MHz acc clock. The unit was not
+changed here.

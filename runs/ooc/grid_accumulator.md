@@ -181,3 +181,18 @@ finisher's clear enable is formed beside each column, and registers the test
 for the pass's last cell. Rerun at `--speed 8`: clk 125.53 MHz against
 100 MHz, core_clk 308.83 MHz against 150 MHz, with 2,559 TRELLIS_COMB, 2,198
 FF and 80 DP16KD placed.
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 with the
+`async_fifo` change of `lane_merge.md` (heap placer, router2, speed grade 8,
+method in `README.md`). Earlier figures in this file came from other
+placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| clk | 100 MHz | 109.12 MHz | 110.01 MHz | met |
+| core_clk | 150 MHz | 287.77 MHz | 264.76 MHz | met |
+
+The finished-cell FIFO is the shared `async_fifo` with its direct write,
+which changed in source but not in behaviour.

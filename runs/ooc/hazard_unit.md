@@ -136,3 +136,21 @@ unit into the operand select of a three-bit top chunk (1.71 ns logic, 4.47
 ns routing), and with seed 2 through that chunk's partial product (2.01 ns
 logic, 3.45 ns routing). Neither passes a multiplier. Hold was not checked.
 
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 (heap placer,
+router2, speed grade 8, method in `README.md`). Earlier figures in this file
+came from other placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| core_clk | 150 MHz | 128.93 MHz | 142.25 MHz | missed |
+
+The unit misses on both seeds. Seed 1 ends in `fit.x3` behind
+`fit.x1.first`, the operand select that the three cofactor multipliers
+share, with a 5.15 ns route across the die (7.76 ns in all). Seed 2 ends in
+the divider step of `fit.rough_divide`, divisor through the trial subtract
+and its select into the remainder, 7.03 ns of which 5.47 ns routing. A copy
+of the select per multiplier and a nonrestoring step, as in the peak fit,
+are the likely fixes. Neither was made here.

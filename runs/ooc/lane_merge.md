@@ -145,11 +145,13 @@ the same ports and the same drop accounting, with one lane clock more from a
 grant to the acc side.
 
 The registered write is a parameter (`REGISTERED_WRITE`) because it needs one
-write clock edge after the last accepted entry to publish it. The quad-SPI
-FIFOs are written on SCK, which stops when CS# rises, and with the write
-registered in every FIFO the SRAM and quad-SPI unit testbenches failed (a
-word short in a burst and a refusal seen after the status byte that should
-have cleared it). On the lane side an entry accepted on the last edge before
+write clock edge after the last accepted entry to publish it. With the write
+registered in every FIFO the host and SRAM unit testbenches failed (`ERROR
+sram 0 word 000013`, three words refused by the SRAM side, and
+the refused bit still set in the status byte after the one that should have
+cleared it). The request FIFOs of the quad-SPI target are written on SCK,
+which stops when CS# rises, and that is the likely cause. It was not traced
+further. On the lane side an entry accepted on the last edge before
 the lane clock stops stays in the register, as entries still in the lane
 queues do, and the monitor's reset then empties the FIFO. The clock_loss
 scene passes with this.

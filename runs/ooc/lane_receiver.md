@@ -166,3 +166,13 @@ lock and the lock comes with a reload, and a copy of the receiver with the old
 reset value also passed every unit case. The one-lower value keeps the
 counter equal to the old design's from the release on. Hold timing was not
 checked.
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 (heap placer,
+router2, speed grade 8, method in `README.md`). Earlier figures in this file
+came from other placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| lane_clk | 213 MHz | 260.69 MHz | 267.45 MHz | met |

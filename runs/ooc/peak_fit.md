@@ -66,3 +66,47 @@ placed.
 
 Not checked here: hold timing, and the paths into and out of the unit's
 ports, which an out-of-context run leaves unconstrained.
+
+## Nonrestoring divider
+
+`flow/ooc.sh` (heap placer, router2, seeds 1 and 2) put the peak fit of
+commit 3ac4394 at 135.91 and 143.88 MHz, and the divider step was the worst
+path on both seeds and in both runs of the whole correlator:
+
+```
+clk-to-q 0.395 denominator_TRELLIS_FF_Q_17.Q
+routing  2.772 -> trial subtract, CCU2C B input
+logic    2.052    58-bit carry chain
+routing  1.491 -> fits select
+logic    0.180
+routing  0.454
+logic    0.180
+routing  0.118 -> remainder_TRELLIS_FF_Q_54.DI
+7.36 ns, 2.52 ns logic, 4.84 ns routing
+```
+
+The same netlist and seed reach 188.79 MHz with nextpnr's default router,
+as run e did, so the drop since run e comes from router2.
+
+The divider now keeps the trial difference (`partial`, the remainder minus
+the denominator) instead of the remainder. Each quotient bit is the inverted
+sign of `partial`, taken from its register, and each step adds or subtracts
+the denominator as that sign selects, so no select follows the carry chain.
+A new state (`Start`) forms the first difference and the negated denominator
+between `Settle` and `Divide`, one clock more per axis. The quotient bits
+are those of the restoring divider, and a comparison of the two over 200,000
+random operand pairs, with the 58-bit wrap of the register, found no
+difference.
+
+| Figure | Restoring (3ac4394) | Nonrestoring |
+|---|---|---|
+| Fmax, clk, seed 1 | 135.91 MHz | 154.18 MHz |
+| Fmax, clk, seed 2 | 143.88 MHz | 150.33 MHz |
+| LUT4 (synthesis) | 458 | 466 |
+| CCU2C | 201 | 259 |
+| TRELLIS_FF | 852 | 968 |
+
+The worst path is now the sign of `partial` through the operand select into
+the chain and the load select of `partial`, 6.65 ns on seed 2 (3.93 ns
+routing). The correlator unit testbench (peak fit cases included), lint and
+the top-level CI set pass. Hold timing was not checked.

@@ -96,3 +96,20 @@ taken at nextpnr's default grade and are not comparable with these.
 | qspi_cs_n, routed | 1154.73 MHz | 789.89 MHz |
 
 Both runs meet every target. Hold was not checked out of context.
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 with the
+`async_fifo` change of `lane_merge.md` (heap placer, router2, speed grade 8,
+method in `README.md`). Earlier figures in this file came from other
+placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| qspi_sck | 67 MHz | 158.96 MHz | 164.45 MHz | met |
+| qspi_cs_n | 67 MHz | 801.28 MHz | 702.74 MHz | met |
+| sram_clk | 167 MHz | 288.10 MHz | 283.93 MHz | met |
+
+`qspi_cs_n` is constrained at the quad-SPI target. With the FIFO source of
+commit 3ac4394 the same seeds gave 145.75 and 173.94 MHz on qspi_sck and
+279.88 and 280.27 MHz on sram_clk.

@@ -96,3 +96,15 @@ run 5 seed 3 had its worst core path in the old ripple conversion. Rerun at
 4,038 TRELLIS_COMB, 2,464 FF and 3 DP16KD were placed. The figures in the
 table above this section were taken at nextpnr's default speed grade, so they
 are not comparable.
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 (heap placer,
+router2, speed grade 8, method in `README.md`). Earlier figures in this file
+came from other placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| core_clk | 150 MHz | 164.37 MHz | 151.70 MHz | met |
+| acc_clk | 100 MHz | 299.13 MHz | 304.41 MHz | met |
+| lane_clk | 213 MHz | 325.31 MHz | 312.99 MHz | met |

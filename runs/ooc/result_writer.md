@@ -117,3 +117,18 @@ logic and 3.86 ns routing; seed 2: into `slot_busy`, 1.29 ns logic and 4.26
 ns routing). The unit testbench, the four-state run and the register
 testbench pass. Hold was not checked.
 
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 (heap placer,
+router2, speed grade 8, method in `README.md`). Earlier figures in this file
+came from other placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| core_clk | 150 MHz | 138.52 MHz | 139.84 MHz | missed |
+
+The unit misses on both seeds. Both worst paths start at the free-slot
+choice and pass `push` and `take_cell`, into the enable of `slot_dropped`
+(seed 1, 7.22 ns, 6.10 ns routing) or into `free_slot` itself (seed 2,
+7.15 ns, 5.86 ns routing). The unit was not changed here.

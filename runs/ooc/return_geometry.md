@@ -79,3 +79,13 @@ a reference that rounds ties upward failed on 22 of 12,000 returns, so the
 comparison does see the tie rule. The unit testbenches in `tb/unit/acc`
 still drive the beam-table record, so the geometry, gate and chain benches
 do not build against this source.
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 (heap placer,
+router2, speed grade 8, method in `README.md`). Earlier figures in this file
+came from other placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| clk | 100 MHz | 118.74 MHz | 123.59 MHz | met |

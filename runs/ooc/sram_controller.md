@@ -162,3 +162,25 @@ request head with seed 2 (1.12 ns logic, 3.61 ns routing). Both unit testbenches
 (`sram_controller_tb` and the four-state run). Hold was not checked out of
 context.
 
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 with the
+`async_fifo` change of `lane_merge.md` (heap placer, router2, speed grade 8,
+method in `README.md`). Earlier figures in this file came from other
+placers, routers or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| SRAM A, sram_clk | 167 MHz | 145.20 MHz | 163.61 MHz | missed |
+| SRAM A, core_clk | 150 MHz | 250.13 MHz | 282.41 MHz | met |
+| SRAM B, sram_clk | 167 MHz | 162.05 MHz | 177.15 MHz | missed |
+| SRAM B, core_clk | 150 MHz | 327.33 MHz | 240.73 MHz | met |
+
+SRAM A misses on both seeds and SRAM B on seed 1. SRAM A ends in the
+enable of `strip_requests.head.out_data` behind the arbiter's reset copy
+(seed 1, 6.89 ns, 5.59 ns routing) and in `burst_remaining` behind
+`issue_host` (seed 2, 6.11 ns). SRAM B ends in the enable of
+`result_requests.head.out_data` behind `host_after_pop` (seed 1, 6.17 ns,
+5.24 ns routing). Both meet the 125 MHz SRAM clock. The unit was not
+changed here.

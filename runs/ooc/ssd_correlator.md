@@ -183,3 +183,22 @@ synthesis merges registers with equal inputs. Every copy is now kept.
 Not checked here: hold timing, the paths into and out of the unit's ports,
 which an out-of-context run leaves unconstrained, and seeds other than the
 two in the table.
+
+## flow/ooc.sh
+
+Placed by `flow/ooc.sh` on the source of commit 3ac4394 with the peak fit
+change of `peak_fit.md` (heap placer, router2, speed grade 8, method in
+`README.md`). Earlier figures in this file came from other placers, routers
+or speed grades and are not comparable.
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| core_clk | 150 MHz | 130.28 MHz | 130.62 MHz | missed |
+
+The unit misses on both seeds. With the restoring peak fit divider of commit
+3ac4394 it reached 136.48 and 143.51 MHz, and both seeds ended in that
+divider. With the nonrestoring divider (`peak_fit.md`) the worst paths move
+to the record queue and run decision: `tail` into a queue entry on seed 1
+(7.68 ns, 6.38 ns routing) and `start_in` into the emit state on seed 2
+(7.66 ns, 6.54 ns routing). Both paths pass four or five LUTs spread over
+the unit.
