@@ -408,6 +408,12 @@ def analyse(run, lpf, rules_path):
                 return clocks.period(root)
         return None
 
+    def pll(name):
+        for root in {root for root, _ in clocks.memo.values()}:
+            if clocks.name(root) == name and design.cell_type.get(root[0]) == "EHXPLLL":
+                return root[0]
+        return None
+
     # register inputs reached from another clock
     endpoints = []
     for (cell, data, clock, edge), setup in design.setups.items():
@@ -444,7 +450,7 @@ def analyse(run, lpf, rules_path):
             graph.first_stages[cell] = capture
 
     context = {"graph": graph, "netlist": netlist, "synchronizers": synchronizers,
-               "clock_of_instance": clock_of_instance, "period": period, "design": design,
+               "clock_of_instance": clock_of_instance, "period": period, "pll": pll, "design": design,
                "gates": {}, "outputs": {}}
     results = []
     for cell, data, edge, capture, foreign, setup, reset in endpoints:
@@ -516,8 +522,10 @@ def classify(rules, context, cell, pin, reset, launch, capture, source_names, en
             elif launch not in clocks and capture not in clocks:
                 reason = f"no synchronizer {rule.qualifier} on {launch} or {capture}"
         elif rule.kind == "phase":
-            period = context["period"]
-            if period(launch) is None or period(launch) != period(capture):
+            period, pll = context["period"], context["pll"]
+            if pll(launch) is None or pll(launch) != pll(capture):
+                reason = "phase rule between clocks that are not outputs of one PLL"
+            elif period(launch) is None or period(launch) != period(capture):
                 reason = "phase rule between clocks of different periods"
         if reason is None:
             rule.used += 1

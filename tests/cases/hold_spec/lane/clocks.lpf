@@ -1,0 +1,1 @@
+FREQUENCY PORT "lane_clk_p" 160 MHZ;

@@ -1,0 +1,1 @@
+FREQUENCY PORT "qspi_sck" 50 MHZ;

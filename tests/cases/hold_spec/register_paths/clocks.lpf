@@ -1,0 +1,2 @@
+FREQUENCY PORT "clk" 100 MHZ;
+FREQUENCY PORT "clk_other" 100 MHZ;
