@@ -272,4 +272,8 @@ register write to a unit in reset               registers accept it, the unit se
 memory access to an SRAM in reset               refused
 two frames' returns to one cell                 never, each frame has its own bank
 two returns of one frame to one cell            merged exactly, order free
+register request and a register file reset      answered once, as refused, and nothing is
+                                                written
+register request and a quad-SPI reset           no request is made or lost, and the cut
+                                                transaction is refused
 ==============================================  ================================================
