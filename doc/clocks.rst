@@ -250,10 +250,13 @@ the line on the rising edge of ``qspi_sck``. The output and tristate
 registers launch the data and the drive enable on the falling edge, because
 the output side of an IOLOGIC can invert its clock. SCK enters on PCLKT7_1
 and reaches the I/O cells through a DCCA and the primary network. CS# clears
-the protocol logic, clocks the record of ignored transactions and releases
-the lines asynchronously, and no logic samples it on SCK, so it has no input
-register. Times are in ns, and the figures marked assumed stand for a host
-and board that are not chosen yet.
+the protocol logic (with the quad-SPI reset) and, straight from its pad, the
+I/O registers, releases the lines and clocks the record of ignored
+transactions, all asynchronously. Its only path to an SCK
+register is one term of the drive enable, which the preset of the tristate
+register already overrides while CS# is high, so CS# has no input register.
+Times are in ns, and the figures marked assumed stand for a host and board
+that are not chosen yet.
 
 ================================================  ==============  ==============================
 Figure                                            Value           Source
@@ -306,10 +309,17 @@ at least half a period from every SCK edge. CS# into the ``ref_clk``
 synchronizer is the crossing from CS# to ``ref_clk`` and has no pin budget.
 
 With the registers in the I/O cells the routed figures are the pad wires
-alone. nextpnr gives the wire from the pad buffer to the input register
-0.050, from the output register to the pad buffer 0.100 and from the
-tristate register 0.050, so ``R`` is 0.050, ``Q`` is 0.250 + 1.018 + 0.100
-= 1.368 for the data and 0.250 + 0.763 + 0.050 = 1.063 for the enable.
+alone. Every routed seed of run 9 (``runs/pnr/README.md``) gave the wire
+from the pad buffer to the input register 0.050, from the output register to
+the pad buffer 0.100 and from the tristate register 0.050 in every I/O cell.
+With these ``R`` is 0.050, ``Q`` is 0.250 + 1.018 + 0.100 = 1.368 for the
+data and 0.250 + 0.763 + 0.050 = 1.063 for the enable, and the margins are
+as below. ``flow/hold_check.py`` takes the figures of each run from its SDF.
+The CS# setup side runs through the fabric to the reset input of every
+register that CS# clears, and it is the one that depends on placement: in
+run 9 it was met on one seed (1.071) and missed on two (down to -0.801) on
+the clear of the I/O registers, which then passed through the protocol
+reset. The clear now comes straight from the CS# pad.
 
 =================  ======
 Side               Margin
@@ -605,8 +615,10 @@ clock. Its input side takes the edge that ``CLKIMUX`` selects and its output
 side the edge of ``CLKOMUX``, whereas the SDF checks every input on the
 rising edge. The check replaces nextpnr's fixed figures of such a cell with
 the database figures below and times the input register at the pad input
-(``PADDI``), where the SDF has no check. An I/O cell with another clock mux
-setting or a latch in place of the input register stops the check.
+(``PADDI``), where the SDF has no check. The SIOLOGIC cells of the top and
+bottom sides take the same figures, since the database has none of their
+own. An I/O cell with another clock mux setting or a latch in place of the
+input register stops the check.
 
 =====================================  ===========  ============  ============
 Register input or arc                  Side         Setup         Hold

@@ -84,8 +84,9 @@ word is then back after at most 3 SRAM clocks of request crossing, 16 clocks
 of burst, 2 clocks of SRAM pipeline, 2 clocks of capture and transfer, and 2
 SCK edges of FIFO crossing: 23 x 8 ns + 40 ns = 224 ns. The request enters
 the FIFO one SCK edge after the last address nibble, so fifteen of the
-sixteen dummy clocks (300 ns) are left, which leaves 76 ns. The controller reads ahead in bursts of 16 words, so
-later words, one every 6 SCK (120 ns), are always ready.
+sixteen dummy clocks (300 ns) are left for it, a margin of 76 ns. The
+controller reads ahead in bursts of 16 words, so later words, one every 6
+SCK (120 ns), are always ready.
 
 Status byte
 ~~~~~~~~~~~

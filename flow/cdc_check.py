@@ -292,6 +292,32 @@ class Synchronizers:
             words = str(marks[0].get("hdlname", "")).split()
             if len(words) > 1 and words[-1] in ("stage", "chain"):
                 self.instance[cell] = ".".join(words[:-1])
+        # a last stage whose net was renamed after an alias outside the
+        # synchronizer carries no attribute, so it is taken as the flop that a
+        # marked stage drives directly, on the same clock and from the same
+        # source line
+        def clock_and_source(cell):
+            entry = netlist.cells.get(cell, {})
+            return (tuple(entry.get("connections", {}).get("CLK", [])),
+                    entry.get("attributes", {}).get("src", ""))
+
+        growing = True
+        while growing:
+            growing = False
+            for cell, kind in design.cell_type.items():
+                if kind != "TRELLIS_FF" or cell in self.kind:
+                    continue
+                for port in DATA_PORTS:
+                    pin = design.pin_id.get((cell, port))
+                    drivers = [source for source, through in graph.back.get(pin, ()) if not through]
+                    if len(drivers) != 1:
+                        continue
+                    driver = design.pin_name[drivers[0]][0]
+                    if driver in self.kind and clock_and_source(driver) == clock_and_source(cell):
+                        self.kind[cell] = self.kind[driver]
+                        growing = True
+                        break
+
         self.previous = {}
         for cell in self.kind:
             for port in DATA_PORTS:

@@ -7,16 +7,12 @@ import sys
 from collections import Counter
 
 # regions of the LFE5U-85F, in nextpnr tile coordinates (x right, y down,
-# bounds inclusive). rectangles must not overlap, and a cell goes to the
-# region of its longest matching hierarchy prefix.
+# bounds inclusive). rectangles must not overlap, a cell goes to the region
+# of its longest matching hierarchy prefix, and a region holds only the
+# resources it names (None holds every cell of the prefix).
 REGIONS = [
-    ("sram_a", [(2, 2, 124, 3)], ["sram_a", "host.sram_side[0]"]),
-    ("array", [(2, 4, 124, 34)], ["correlator.array"]),
-    ("lanes", [(2, 36, 45, 69)], ["lanes", "merge", "monitor"]),
-    ("stream", [(46, 46, 124, 69)],
-     ["grid.finished_cells", "correlator.capture", "hazard.window", "writer"]),
-    ("grid", [(2, 70, 109, 82)], ["grid", "gate"]),
-    ("sram_b", [(110, 70, 124, 93)], ["sram_b", "host.sram_side[1]"]),
+    ("array", [(2, 10, 124, 10), (2, 34, 124, 34)], ["correlator.array"], ("dsp", "alu")),
+    ("fit", [(2, 58, 124, 58)], ["hazard.fit"], ("dsp", "alu")),
 ]
 
 # highest share of a region's sites that its own cells may take. logic stays
@@ -45,7 +41,13 @@ NETLIST_COST = {
     "ALU54B": ("alu", 1),
 }
 
-PACKED_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+RESOURCES = ("comb", "ff", "ebr", "dsp", "alu")
+PACKED_TYPES = {"comb": ("TRELLIS_COMB", "TRELLIS_RAMW"), "ff": ("TRELLIS_FF",), "ebr": ("DP16KD",),
+                "dsp": ("MULT18X18D",), "alu": ("ALU54B",)}
+
+
+def packed_types(resources):
+    return {kind for resource in resources or RESOURCES for kind in PACKED_TYPES[resource]}
 
 TILEGRID_PLACES = [
     "/usr/local/share/trellis/database/ECP5/LFE5U-85F/tilegrid.json",
@@ -108,7 +110,7 @@ def region_of(cell_name, prefixes):
 
 def prefix_table(regions):
     table = []
-    for name, _, prefixes in regions:
+    for name, _, prefixes, _ in regions:
         table += [(prefix, name) for prefix in prefixes]
     seen = Counter(prefix for prefix, _ in table)
     repeated = [prefix for prefix, count in seen.items() if count > 1]
@@ -119,7 +121,7 @@ def prefix_table(regions):
 
 def check(regions, netlist_path, sites, fill_limit):
     problems = []
-    rectangles = [(name, rect) for name, rects, _ in regions for rect in rects]
+    rectangles = [(name, rect) for name, rects, _, _ in regions for rect in rects]
     for index, (name, rect) in enumerate(rectangles):
         x0, y0, x1, y1 = rect
         if x0 > x1 or y0 > y1:
@@ -135,7 +137,8 @@ def check(regions, netlist_path, sites, fill_limit):
     if len(top) != 1:
         sys.exit(f"floorplan: {netlist_path} has no single top module")
     prefixes = prefix_table(regions)
-    demand = {name: Counter() for name, _, _ in regions}
+    demand = {name: Counter() for name, _, _, _ in regions}
+    held = {name: resources or RESOURCES for name, _, _, resources in regions}
     free = Counter()
     for cell_name, cell in top[0]["cells"].items():
         cost = NETLIST_COST.get(cell["type"])
@@ -143,28 +146,28 @@ def check(regions, netlist_path, sites, fill_limit):
             continue
         resource, count = cost
         region = region_of(cell_name, prefixes)
-        if region is None:
+        if region is None or resource not in held[region]:
             free[resource] += count
         else:
             demand[region][resource] += count
 
     capacity = {}
-    for name, rects, _ in regions:
+    for name, rects, _, _ in regions:
         capacity[name] = Counter()
         for resource, places in sites.items():
             capacity[name][resource] = sum(
                 n for x, y, n in places if any(inside(rect, x, y) for rect in rects))
 
     rows = []
-    for name, _, _ in regions:
+    for name, _, _, _ in regions:
         used = demand[name]
         if not used:
             problems.append(f"region {name} matches no cell of the netlist")
         line = [name]
-        for resource in ("comb", "ff", "ebr", "dsp", "alu"):
+        for resource in RESOURCES:
             have, need = capacity[name][resource], used[resource]
             limit = fill_limit.get(resource, 0.90)
-            line.append(f"{need}/{have}")
+            line.append(f"{need}/{have}" if resource in held[name] else "-")
             if need > have * limit:
                 problems.append(f"region {name} needs {need} {resource} sites, "
                                 f"has {have}, limit {limit:.0%}")
@@ -182,6 +185,7 @@ PLACE_SCRIPT = '''import collections
 
 regions = {regions!r}
 prefixes = {prefixes!r}
+held = {held!r}
 report_path = {report!r}
 
 # packed cell types to the bel types that hold them
@@ -229,7 +233,7 @@ assigned = {{}}
 for cell_name, cell in ctx.cells:
     bel_type = bel_of.get(str(cell.type))
     region = region_of(cell_name)
-    if bel_type is None or region is None:
+    if bel_type is None or region is None or bel_type not in held[region]:
         continue
     ctx.constrainCellToRegion(cell_name, region)
     cells[region][bel_type] += 1
@@ -312,19 +316,20 @@ def check_placed(regions, routed_path):
     top = [module for module in routed["modules"].values()
            if module.get("attributes", {}).get("top")]
     prefixes = prefix_table(regions)
-    rectangles = {name: rects for name, rects, _ in regions}
+    rectangles = {name: rects for name, rects, _, _ in regions}
+    held = {name: packed_types(resources) for name, _, _, resources in regions}
     placed, outside = Counter(), Counter()
     for cell_name, cell in top[0]["cells"].items():
         region = region_of(cell_name, prefixes)
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
-        if region is None or not match or cell["type"] not in PACKED_TYPES:
+        if region is None or not match or cell["type"] not in held[region]:
             continue
         x, y = int(match.group(1)), int(match.group(2))
         placed[region] += 1
         if not any(inside(rect, x, y) for rect in rectangles[region]):
             outside[region] += 1
-    for name, _, _ in regions:
+    for name, _, _, _ in regions:
         print(f"{name:12s} {placed[name]:7d} placed {outside[name]:5d} outside")
     if not placed:
         print("floorplan: no placed cell matches a region", file=sys.stderr)
@@ -344,8 +349,9 @@ def main():
     regions = REGIONS
     if arguments.regions:
         with open(arguments.regions) as handle:
-            regions = [(name, [tuple(rect) for rect in rects], prefixes)
-                       for name, rects, prefixes in json.load(handle)]
+            regions = [(entry[0], [tuple(rect) for rect in entry[1]], entry[2],
+                        tuple(entry[3]) if len(entry) > 3 and entry[3] else None)
+                       for entry in json.load(handle)]
 
     if arguments.placed:
         sys.exit(check_placed(regions, arguments.placed))
@@ -358,11 +364,16 @@ def main():
         sys.exit(1)
 
     if arguments.script:
-        table = {name: [list(rect) for rect in rects] for name, rects, _ in regions}
+        table = {name: [list(rect) for rect in rects] for name, rects, _, _ in regions}
+        held = {name: sorted(packed_types(resources)) for name, _, _, resources in regions}
         with open(arguments.script, "w") as handle:
             handle.write("# generated by flow/floorplan.py from its region table\n")
-            handle.write(PLACE_SCRIPT.format(regions=table, prefixes=prefix_table(regions),
+            handle.write(PLACE_SCRIPT.format(regions=table, prefixes=prefix_table(regions), held=held,
                                              report=os.path.splitext(arguments.script)[0] + ".sites"))
+        # the table as applied, for the check of the routed design
+        with open(os.path.splitext(arguments.script)[0] + ".json", "w") as handle:
+            json.dump([[name, [list(rect) for rect in rects], prefixes, list(resources or RESOURCES)]
+                       for name, rects, prefixes, resources in regions], handle)
         print(f"floorplan: wrote {arguments.script}")
 
 

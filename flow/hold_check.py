@@ -58,7 +58,8 @@ HOST_SETUP, HOST_HOLD = 2000, 1000
 HOST_FLIGHT = (200, 600)
 
 # Registers in the I/O cells, speed grade 8 figures of the Trellis timing
-# database (IOLOGIC modes IREG, OREG and TSREG). nextpnr writes 0.5 ns clock to
+# database (IOLOGIC modes IREG, OREG and TSREG), which has none of its own for
+# the SIOLOGIC of the top and bottom sides. nextpnr writes 0.5 ns clock to
 # output, 0.1 ns setup and zero hold for every IOLOGIC, so these replace them.
 # Each check is (input, side, setup, hold), and the side names the clock mux
 # that sets its edge.
@@ -387,7 +388,7 @@ def analyse(run, lpf):
     # edge that its clock mux selects
     io_registers = {}
     for cell, kind in design.cell_type.items():
-        if kind != "IOLOGIC":
+        if kind not in ("IOLOGIC", "SIOLOGIC"):
             continue
         entry = netlist.cells.get(cell, {})
         params = {key: str(value).strip() for key, value in entry.get("parameters", {}).items()}

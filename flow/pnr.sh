@@ -11,8 +11,10 @@ if [ "$floorplan" = 1 ]; then
     inputs="$inputs flow/floorplan.py"
     out=build/pnr/seed$seed-floorplan
 fi
+heatmap=${HEATMAP:-0}
+[ "$heatmap" = 1 ] && inputs="$inputs flow/heatmap.py"
 mkdir -p $out
-hash=$(stage_hash $inputs; echo $seed $floorplan)
+hash=$(stage_hash $inputs; echo $seed $floorplan $heatmap)
 if stage_current $out/inputs.sha "$hash" $out/report.json $out/paita_top.config $out/pnr.rc; then
     echo "pnr: seed $seed inputs unchanged, keeping $out"
     cat $out/summary.txt
@@ -30,10 +32,18 @@ if [ "$floorplan" = 1 ]; then
     place_options=(--pre-place $out/floorplan_place.py)
 fi
 
+# router2 congestion maps per iteration, with the placed net boxes to read them by
+route_options=()
+if [ "$heatmap" = 1 ]; then
+    rm -rf $out/heat
+    mkdir -p $out/heat
+    route_options=(--router2-heatmap $out/heat/router2 --pre-route flow/heatmap.py)
+fi
+
 start=$(date +%s)
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+PNR_NET_DUMP=$out/placed_nets.tsv nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json build/synth/paita_top.json --lpf constraints/paita.lpf \
-    --placer heap --router router2 --seed $seed "${place_options[@]}" \
+    --placer heap --router router2 --seed $seed "${place_options[@]}" "${route_options[@]}" \
     --report $out/report.json --detailed-timing-report \
     --sdf $out/paita_top.sdf --write $out/routed.json \
     --textcfg $out/paita_top.config -l $out/nextpnr.log > /dev/null 2>&1
@@ -52,8 +62,13 @@ python3 flow/hold_check.py $out > $out/hold.txt 2>&1 || [ $rc -ne 0 ] || rc=1
 tail -n 1 $out/hold.txt | tee -a $out/summary.txt
 [ -s $out/routed.json ] && python3 flow/placement_png.py $out/routed.json $out/placement.png
 if [ "$floorplan" = 1 ] && [ -s $out/routed.json ] &&
-        ! python3 flow/floorplan.py build/synth/paita_top.json --placed $out/routed.json > $out/floorplan_placed.txt; then
+        ! python3 flow/floorplan.py build/synth/paita_top.json --regions $out/floorplan_place.json \
+            --placed $out/routed.json > $out/floorplan_placed.txt; then
     echo "pnr: cells placed outside their regions, see $out/floorplan_placed.txt"
+    rc=1
+fi
+if [ "$heatmap" = 1 ] && ! python3 flow/heatmap.py $out > $out/heatmap.txt 2>&1; then
+    echo "pnr: heat maps could not be read, see $out/heatmap.txt"
     rc=1
 fi
 echo $rc > $out/pnr.rc

@@ -57,6 +57,7 @@ module peak_fit (
 
     // axis operands
     logic [55:0] below_centre, above_centre;
+    logic [55:0] minus_axis, plus_axis;
     logic [56:0] sum, below_minus_above, above_minus_below;
     logic [56:0] denominator;
     logic [57:0] negated_denominator;
@@ -169,9 +170,15 @@ module peak_fit (
 
     // divider datapath
     always_ff @(posedge clk) begin
+        // the axis operands are chosen in the state before Prepare, so the
+        // select stays off the subtract
+        if (state == Decide || state == Next) begin
+            minus_axis <= state == Next ? minus_v : minus_u;
+            plus_axis  <= state == Next ? plus_v : plus_u;
+        end
         if (state == Prepare) begin
-            below_centre <= (axis ? minus_v : minus_u) - centre;
-            above_centre <= (axis ? plus_v : plus_u) - centre;
+            below_centre <= minus_axis - centre;
+            above_centre <= plus_axis - centre;
         end
         if (state == Order) begin
             sum               <= {1'b0, below_centre} + {1'b0, above_centre};

@@ -129,45 +129,65 @@ module score_unit (
     logic [27:0]        smd_now;
     logic [7:0]         column_now, line_now;
 
+    // issue_free is kept as a flop, equal to !issuing || step == 6, so that
+    // operand_taken is one gate from flops
     logic issue_free;
 
-    assign issue_free    = !issuing || step == 3'd6;
     assign operand_taken = issue_free && !template_pending && !start && operand_ready;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             issuing          <= 1'b0;
+            issue_free       <= 1'b1;
             issue_template   <= 1'b0;
             template_pending <= 1'b0;
             step             <= '0;
         end else if (flush) begin
             issuing          <= 1'b0;
+            issue_free       <= 1'b1;
             template_pending <= 1'b0;
         end else if (start) begin
             issuing          <= 1'b0;
+            issue_free       <= 1'b1;
             template_pending <= 1'b1;
         end else if (template_pending && issue_free) begin
             issuing          <= 1'b1;
+            issue_free       <= 1'b0;
             issue_template   <= 1'b1;
             template_pending <= 1'b0;
             step             <= '0;
         end else if (operand_taken) begin
             issuing        <= 1'b1;
+            issue_free     <= 1'b0;
             issue_template <= 1'b0;
             step           <= '0;
         end else if (issuing) begin
-            step <= step + 3'd1;
+            step       <= step + 3'd1;
+            issue_free <= step == 3'd5 || step == 3'd6;
             if (step == 3'd6) issuing <= 1'b0;
         end
     end
 
+    // Step 0 needs only the low part of X and the position, so the rest is
+    // taken a clock later from a flop enable. The next operand cannot
+    // overwrite x_next, y_next and smd_next for five more clocks.
+    logic operand_late;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) operand_late <= 1'b0;
+        else       operand_late <= operand_taken;
+    end
+
     always_ff @(posedge clk) begin
         if (operand_taken) begin
-            x_now      <= x_next;
-            y_now      <= y_next;
-            smd_now    <= smd_next;
-            column_now <= column_next;
-            line_now   <= line_next;
+            x_now[16:0] <= x_next[16:0];
+            column_now  <= column_next;
+            line_now    <= line_next;
+        end
+        if (operand_late) begin
+            x_now[45:17] <= x_next[45:17];
+            y_now        <= y_next;
+            smd_now      <= smd_next;
         end
     end
 

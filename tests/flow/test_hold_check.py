@@ -294,3 +294,13 @@ def test_io_input_latch_fails(tmp_path):
     result = run_io_registers(case)
     assert result.returncode == 2, result.stdout + result.stderr
     assert "the input register is a latch" in result.stderr
+
+
+def test_io_registers_top_side(tmp_path):
+    case = copied(tmp_path, "io_registers")
+    edit(case / "paita_top.sdf", '(CELLTYPE "IOLOGIC")', '(CELLTYPE "SIOLOGIC")')
+    edit(case / "routed.json", '"type": "IOLOGIC"', '"type": "SIOLOGIC"')
+    result = run_io_registers(case)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0.614  host_io[0]$IOL/INFF" in result.stdout
+    assert "qspi_io      data in setup          1          5.133" in result.stdout

@@ -463,7 +463,12 @@ instead of through the protocol reset. The peak fit's divider step is left
 as it is, because its carry chain fits with a shorter route on the other
 seeds.
 
-The crossing check found 2 unrecognised endpoints of 2,235, the two reset
-flops of the lane merge, which were set asynchronously from the other
-domain and released by one flop. They now pass through `reset_sync`, which
-the check recognises. No crossing was over its bound.
+The crossing check found 2 unrecognised endpoints of 2,235, both the last
+stage of a reset synchronizer in the lane merge. The net of that stage had
+taken the name of the gate that it feeds and lost its `cdc_synchronizer`
+attribute, so the check did not know the flop. The check now takes a flop
+that a marked stage drives directly, on the same clock and from the same
+source line, as the next stage, and it passes on every routed seed of run 9.
+The lane merge's two side resets, each set from the other domain and
+released by a single flop, were also moved into `reset_sync`. No crossing
+was over its bound.

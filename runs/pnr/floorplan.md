@@ -1,6 +1,6 @@
 # Floorplan runs
 
-Every run places and routes the netlist of commit 15922f5, synthesized with
+Runs A to F place and route the netlist of commit 15922f5, synthesized with
 `flow/synth.sh` (17,540 LUT4, 8,284 CCU2C, 470 TRELLIS_DPR16X4, 51,178
 flip-flops, 120 DP16KD, 109 MULT18X18D), with the options of `flow/pnr.sh`:
 `--speed 8 --placer static --router router2`, no allow-fail option. The
@@ -129,12 +129,150 @@ lanes          10499 placed     4 outside
 
 nextpnr therefore does not hold every cell to its region.
 
+## Multiplier regions on commit 3ac4394
+
+Runs G to I place and route the netlist of commit 3ac4394 (36,210 LUT4
+equivalents, 54,502 flip-flops, 117 DP16KD, 107 MULT18X18D), byte for byte
+the netlist of run 8 in `README.md`, with the heap placer and router2 of
+`flow/pnr.sh` and its heat maps:
+
+```
+FLOORPLAN=1 HEATMAP=1 flow/pnr.sh SEED
+```
+
+The regions hold only the MULT18X18D and ALU54B cells of a unit. The
+baseline is run 8, the same netlist and options without regions. Up to four
+runs went side by side with the four of run 8 and other work.
+
+| Run | Regions |
+|---|---|
+| G | product array in eight segments of three multiplier blocks, tap groups 0 to 3 left to right on row 34 and 4 to 7 right to left on row 10; hazard fit on row 58 |
+| H | product array on the whole of rows 10 and 34, hazard fit on the whole of row 58 |
+| I | product array on columns 2 to 83 of rows 10 and 34, hazard fit on columns 85 to 124 of row 34 and 66 to 124 of row 58 |
+
+### The stall without regions
+
+Seed 1 of run 8 was run again with heat maps and repeated run 8 exactly (the
+same placement wirelength, 587,288 at detail iteration 25, and the same
+overuse at the router iterations compared, 4,517 at 11, 3,607 at 15 and
+3,777 at 19). It was stopped at iteration 22, with
+the overuse growing from 3,607 wires at iteration 15 to 4,214.
+`flow/heatmap.py` on iteration 19:
+
+```
+80% window: columns 34 to 81, rows 23 to 53, 5009 of 7572 (66%) inside both
+rows 22 to 45:    5007 (66%)
+     4444    4227  correlator.array
+     1828    1359  hazard.fit
+```
+
+Of the 7,626 units of excess use, the product array has 58% and the hazard
+fit 24%, and the window lies around multiplier row 34. On that row the two
+units alternate over its whole width (A array, F fit, o other, columns 4 to
+119):
+
+```
+34 AA..AA...AA..FF...FA..FF...AF..AA...Fo..AA...AA..AF...AA..FF.....AA..FF...oA..AF...oA..AF...AA..FF...AF..AF...AA..AF
+```
+
+Seeds 3 and 4 of run 8, which routed, hold about as many of each unit on row
+34 (29 array and 18 or 17 fit multipliers), but side by side: the array in
+columns 4 to 79 and the fit in columns 82 to 119. The run 7 reading holds on
+this netlist. The stall comes from the array's and the fit's multipliers
+interleaved on one row, so that their operand and product buses cross in
+the same channels.
+
+### Run G
+
+All four seeds placed with 6 to 26% more wire than run 8 (658k, 609k, 634k
+and 611k against 586k, 574k, 505k and 486k) and more overuse than run 8 at
+every iteration, 1.8 to 10 times as much where they were stopped. They were stopped after 34 minutes, at
+iterations 7, 14, 8 and 11 with 13,978, 9,719, 12,304 and 6,879 overused
+wires, seeds 2 and 4 rising again. Between 66% and 78% of the excess use is
+the array's own nets, in a window of rows 3 to 51 over columns 11 to 74.
+The placer put each tap's multiplier in its segment but left its registers
+in one block in the middle of the die, so the operands cross it. On seed 2,
+tap 35's multiplier sits at (101,10) and its elevation register at (42,24):
+
+```
+net  correlator.array.tap[35].elevation[3]   box (42,10)-(101,24)
+net  correlator.array.shift_group[4]          box (27,21)-(44,44)    segment of group 4: columns 87 to 110 of row 10
+```
+
+### Runs H and I
+
+Run H routed all four seeds, including seeds 1 and 2, on which run 8
+diverged. Against run 8 the placements had 11% less wire on seed 1 (520k),
+1% more on seed 2 (579k), 3% less on seed 3 (491k) and 11% more on seed 4
+(538k). The routes converged slowly, in 55 to 113 iterations against 41 and
+48. The last tens of overused wires sat in a few tiles around the array's
+rows and belonged to the correlator: on seed 1 to its score unit, pushed
+against the top edge above row 10 (columns 87 to 94, rows 4 to 6 at
+iteration 75), on seed 2 to the array (columns 42 to 67, rows 26 to 50 at
+iteration 58), and on seed 4 to the peak fit and the array (rows 5 to 28 at
+iteration 56). The router cleared them with long detours, and every seed
+missed the core clock by more than seeds 3 and 4 of run 8:
+
+```
+seed 1  core  correlator.scorer.total_next[30]        8.11 ns  (92,5) -> (92,7)
+seed 2  core  registers.staging_read_word[3]          7.61 ns  (94,37) -> (66,38)
+seed 4  core  correlator.fit.remainder[20]            3.47 ns  (96,20) -> (100,18)
+```
+
+Run I puts the two units side by side as seeds 3 and 4 of run 8 had them,
+with the array on the left 72 multiplier sites of rows 10 and 34 and the
+fit on the right of rows 34 and 58. Seed 4 routed in 49 iterations and came
+closest, 0.233 ns short on the core clock (the strip return path of run 8
+seed 3, and a register file select). Seeds 1 and 2 diverged like run 8:
+their overuse fell to 781 and 548 wires at iterations 22 and 30 and then
+rose to 4,833 and 957 when they were stopped. On seed 1 at iteration 30, 77%
+of the excess use was the array's own nets in columns 37 to 59 and rows 16
+to 47, because the narrower region packs it more densely. Seed 3 was not
+run.
+
+Every constrained multiplier of runs H and I was inside its region
+(`flow/floorplan.py --placed`). Every routed run met hold on all 103,946
+register inputs and passed the crossing check, and the quad-SPI pins miss
+the setup side of their budget as in run 8.
+
+| Seed | Regions | Router iterations | Overused wires at the end | lane_clk | core_clk | acc_clk | sram_clk | qspi_sck |
+|---|---|---|---|---|---|---|---|---|
+| 1 | none (run 8) | stopped at 28 | 8,362 | | | | | |
+| 2 | none (run 8) | stopped at 24 | 4,719 | | | | | |
+| 3 | none (run 8) | 48 | 0 | 169.92 | 102.18 | 75.42 | 140.53 | 116.90 |
+| 4 | none (run 8) | 41 | 0 | 181.49 | 113.02 | 76.83 | 162.79 | 148.63 |
+| 1 | G | stopped at 7 | 13,978 | | | | | |
+| 2 | G | stopped at 14 | 9,719 | | | | | |
+| 3 | G | stopped at 8 | 12,304 | | | | | |
+| 4 | G | stopped at 11 | 6,879 | | | | | |
+| 1 | H | 113 | 0 | 163.69 | 73.57 | 78.73 | 109.49 | 161.94 |
+| 2 | H | 88 | 0 | 161.94 | 90.40 | 77.14 | 127.11 | 157.26 |
+| 3 | H | 55 | 0 | 162.89 | 94.38 | 84.50 | 141.10 | 157.88 |
+| 4 | H | 85 | 0 | 159.03 | 99.83 | 87.71 | 131.41 | 152.63 |
+| 1 | I | stopped at 41 | 4,833 | | | | | |
+| 2 | I | stopped at 44 | 957 | | | | | |
+| 3 | I | not run | | | | | | |
+| 4 | I | 49 | 0 | 161.29 | 109.64 | 82.25 | 150.67 | 141.06 |
+
+Targets are 160, 112.5, 75, 125 and 50 MHz, and ref_clk met on every routed
+run. No run with regions meets every clock, and run 8 seed 4 without them
+does. The floorplan therefore stays off.
+
 ## Open
 
-- The cause of the endless legalisation in runs B to E is not known. No
-  region was short of sites, as the pre-place script's counts show.
-- Run F seed 1 did not finish routing, so the lanes region alone is measured
-  on one seed only.
-- Four cells of run F lay outside their region, which nextpnr allowed.
-- Hold was not checked on any of these runs.
-- Seeds 3 and 4 were not run.
+- Runs A to E never finished legalisation with the static placer, for a
+  reason not found. No region was short of sites, as the pre-place script's
+  counts show. Run F seed 1 did not finish routing, four cells of run F lay
+  outside their region, and hold was not checked on runs A to F.
+- No table of runs G to I meets the core clock on any seed. The whole-row
+  table routes every seed, so the interleaving is the cause of the
+  divergence, but the detours that finish its routes cost more than the
+  regions save. A table that also holds each tap's operand registers (the
+  elevation, sample and held product registers) beside its multiplier was
+  not tried.
+- Runs G were stopped after 34 minutes, so their stall is judged from the
+  trend. Three runs (H seeds 1 and 2 and the repeat of run 8 seed 1) were
+  ended from outside at 930 s, during placement, and were started again.
+- Every figure rests on one run per seed. With the same seed and netlist
+  nextpnr repeated run 8 exactly, so the spread between seeds is the
+  placement's, not noise of the tool.
