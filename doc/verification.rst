@@ -484,10 +484,10 @@ The handshake tests count the register file's answers on the acknowledge
 toggle between the quad-SPI target and the register file
 (``register_acknowledge`` in ``paita_top``), which the harness reads from the
 Verilator model by name every 2 ns. A build without that net fails both
-tests. ``qspi_reset_handshake`` is a listed miss in ``tb/known_misses.txt``,
-because the quad-SPI reset clears the request toggle on its own side only and
-the register file then answers one access more after an odd number of
-requests.
+tests. ``qspi_reset_handshake`` failed on the RTL before commit 8092bb6,
+where the quad-SPI reset cleared the request toggle on its own side only and
+the register file answered one access more after an odd number of requests.
+Both tests pass from that commit on.
 
 ``tb/top/run_tests.py`` registers these eight tests with their scenes and
 adds them to every run that names a directed test. It builds the plans of
