@@ -173,7 +173,7 @@ Gradients, slope and roughness
 
 ``trunc(64 Da / D)`` is the sign of Da times ``q = floor(64 |Da| / D)``. The
 quotient saturates the 18-bit gradient once ``q >= 2^18``, that is once
-``|Da| >= 2^12 D``, and otherwise a restoring divider produces 18 quotient bits
+``|Da| >= 2^12 D``, and otherwise a nonrestoring divider produces 18 quotient bits
 from the remainder ``|Da| >> 12``, which is then below D. The gradient is
 ``min(q, 131071)``, or ``-min(q, 131072)`` for a negative Da.
 
@@ -181,7 +181,7 @@ from the remainder ``|Da| >> 12``, which is then below D. The gradient is
 ``s = gx^2 + gy^2`` reaches ``2^30`` and otherwise the 12-bit root of the
 24-bit ``s >> 6``. ``isqrt(q)`` passes 4095 exactly when ``q >= 2^24``, so the
 roughness is 4095 when ``SSR_num >= 2^24 N D`` and otherwise the root of a
-24-bit quotient from a second restoring divider. One root unit serves both,
+24-bit quotient from a second nonrestoring divider. One root unit serves both,
 the slope one clock ahead of the roughness.
 
 Pipeline

@@ -37,6 +37,7 @@ module minimum_search (
     logic [55:0] above_read;
     logic [55:0] held_above;
     logic [7:0]  last_line;
+    logic        high_less, high_equal, low_less;
 
     // the block ram is read every clock, and its output goes straight into
     // a register, because its clock to output takes most of a cycle
@@ -47,6 +48,15 @@ module minimum_search (
             held_score  <= score;
             held_column <= score_column;
             held_line   <= score_line;
+        end
+
+        // The score is compared with the best one in two halves as it
+        // arrives, to keep the 56-bit carry chain out of one clock. The best
+        // score is settled by then, as scores come at least seven clocks apart.
+        if (score_valid) begin
+            high_less  <= score[55:28] < best[55:28];
+            high_equal <= score[55:28] == best[55:28];
+            low_less   <= score[27:0] < best[27:0];
         end
         if (held_valid) begin
             held_above                 <= above_read;
@@ -63,7 +73,7 @@ module minimum_search (
     logic has_right, has_below;
 
     always_ff @(posedge clk) begin
-        better      <= (held_column == 8'd0 && held_line == 8'd0) || held_score < best;
+        better      <= (held_column == 8'd0 && held_line == 8'd0) || high_less || (high_equal && low_less);
         right_match <= held_line == best_line && held_column == best_column + 8'd1;
         below_match <= held_line == best_line + 8'd1 && held_column == best_column;
         final_score <= held_column == LastColumn && held_line == last_line;
@@ -121,5 +131,23 @@ module minimum_search (
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // the split compare takes the best score of the score before, which is
+    // settled only if scores are at least three clocks apart
+    int since_score;
+
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            since_score <= 1000;
+        end else if (score_valid) begin
+            assert (since_score >= 3)
+                else $error("minimum_search: scores %0d clocks apart", since_score);
+            since_score <= 1;
+        end else if (since_score < 1000) begin
+            since_score <= since_score + 1;
+        end
+    end
+`endif
 
 endmodule

@@ -124,6 +124,7 @@ module score_unit (
     logic               issuing;
     logic               issue_template;
     logic [2:0]         step;
+    logic [7:0]         template_hot, data_hot;
     logic signed [45:0] x_now;
     logic signed [29:0] y_now;
     logic [27:0]        smd_now;
@@ -142,6 +143,8 @@ module score_unit (
             issue_template   <= 1'b0;
             template_pending <= 1'b0;
             step             <= '0;
+            template_hot     <= '0;
+            data_hot         <= 8'd1;
         end else if (flush) begin
             issuing          <= 1'b0;
             issue_free       <= 1'b1;
@@ -156,14 +159,20 @@ module score_unit (
             issue_template   <= 1'b1;
             template_pending <= 1'b0;
             step             <= '0;
+            template_hot     <= 8'd1;
+            data_hot         <= '0;
         end else if (operand_taken) begin
             issuing        <= 1'b1;
             issue_free     <= 1'b0;
             issue_template <= 1'b0;
             step           <= '0;
+            template_hot   <= '0;
+            data_hot       <= 8'd1;
         end else if (issuing) begin
-            step       <= step + 3'd1;
-            issue_free <= step == 3'd5 || step == 3'd6;
+            step         <= step + 3'd1;
+            issue_free   <= step == 3'd5 || step == 3'd6;
+            template_hot <= {template_hot[6:0], template_hot[7]};
+            data_hot     <= {data_hot[6:0], data_hot[7]};
             if (step == 3'd6) issuing <= 1'b0;
         end
     end
@@ -193,37 +202,53 @@ module score_unit (
 
     // operands of each step
     // shift codes: 0, 17, 18 and 34 bits
+    // The select is an AND-OR of one-hot step flops, one set per operand
+    // set, which follow step and issue_template. A decode of step would
+    // otherwise fan out to every operand bit ahead of the mux.
     logic signed [17:0] operand_a, operand_b;
     logic [1:0]         shift;
     logic               subtract;
 
     always_comb begin
-        operand_a = '0;
-        operand_b = '0;
-        shift     = '0;
-        subtract  = 1'b0;
-        if (issue_template) begin
-            unique case (step)
-                3'd0: begin operand_a = 18'(n_held); operand_b = 18'(st2_held[16:0]); end
-                3'd1: begin operand_a = 18'(n_held); operand_b = 18'(st2_held[33:17]); shift = 2'd1; end
-                3'd2: begin operand_a = 18'(n_held); operand_b = 18'(st2_held[43:34]); shift = 2'd3; end
-                3'd3: begin operand_a = 18'(st_held[16:0]);  operand_b = 18'(st_held[16:0]);  subtract = 1'b1; end
-                3'd4: begin operand_a = 18'(st_held[16:0]);  operand_b = 18'(st_held[27:17]); subtract = 1'b1; shift = 2'd2; end
-                3'd5: begin operand_a = 18'(st_held[27:17]); operand_b = 18'(st_held[27:17]); subtract = 1'b1; shift = 2'd3; end
-                default: ;
-            endcase
-        end else begin
-            unique case (step)
-                3'd0: begin operand_a = 18'(n_held); operand_b = 18'(x_now[16:0]); end
-                3'd1: begin operand_a = 18'(n_held); operand_b = 18'(x_now[33:17]); shift = 2'd1; end
-                3'd2: begin operand_a = 18'(n_held); operand_b = 18'(signed'(x_now[45:34])); shift = 2'd3; end
-                3'd3: begin operand_a = 18'(smd_now[16:0]);  operand_b = 18'(y_now[16:0]);  subtract = 1'b1; end
-                3'd4: begin operand_a = 18'(smd_now[16:0]);  operand_b = 18'(signed'(y_now[29:17])); subtract = 1'b1; shift = 2'd1; end
-                3'd5: begin operand_a = 18'(smd_now[27:17]); operand_b = 18'(y_now[16:0]);  subtract = 1'b1; shift = 2'd1; end
-                default: begin operand_a = 18'(smd_now[27:17]); operand_b = 18'(signed'(y_now[29:17])); subtract = 1'b1; shift = 2'd3; end
-            endcase
-        end
+        operand_a = ({18{template_hot[0] | template_hot[1] | template_hot[2] |
+                         data_hot[0] | data_hot[1] | data_hot[2]}} & 18'(n_held))
+                  | ({18{template_hot[3] | template_hot[4]}}       & 18'(st_held[16:0]))
+                  | ({18{template_hot[5]}}                         & 18'(st_held[27:17]))
+                  | ({18{data_hot[3] | data_hot[4]}}               & 18'(smd_now[16:0]))
+                  | ({18{data_hot[5] | data_hot[6] | data_hot[7]}} & 18'(smd_now[27:17]));
+
+        operand_b = ({18{template_hot[0]}}                         & 18'(st2_held[16:0]))
+                  | ({18{template_hot[1]}}                         & 18'(st2_held[33:17]))
+                  | ({18{template_hot[2]}}                         & 18'(st2_held[43:34]))
+                  | ({18{template_hot[3]}}                         & 18'(st_held[16:0]))
+                  | ({18{template_hot[4] | template_hot[5]}}       & 18'(st_held[27:17]))
+                  | ({18{data_hot[0]}}                             & 18'(x_now[16:0]))
+                  | ({18{data_hot[1]}}                             & 18'(x_now[33:17]))
+                  | ({18{data_hot[2]}}                             & 18'(signed'(x_now[45:34])))
+                  | ({18{data_hot[3] | data_hot[5]}}               & 18'(y_now[16:0]))
+                  | ({18{data_hot[4] | data_hot[6] | data_hot[7]}} & 18'(signed'(y_now[29:17])));
+
+        shift[0] = template_hot[1] | template_hot[2] | template_hot[5] |
+                   data_hot[1] | data_hot[2] | data_hot[4] | data_hot[5] | data_hot[6] | data_hot[7];
+        shift[1] = template_hot[2] | template_hot[4] | template_hot[5] |
+                   data_hot[2] | data_hot[6] | data_hot[7];
+        subtract = template_hot[3] | template_hot[4] | template_hot[5] |
+                   data_hot[3] | data_hot[4] | data_hot[5] | data_hot[6] | data_hot[7];
     end
+
+`ifndef SYNTHESIS
+    // checked only once a reset has set the step flops
+    bit reset_seen;
+
+    always @(posedge clk or posedge reset) begin
+        if (reset)
+            reset_seen <= 1'b1;
+        else if (reset_seen)
+            assert (template_hot == (issue_template ? 8'd1 << step : 8'd0) &&
+                    data_hot == (issue_template ? 8'd0 : 8'd1 << step))
+                else $error("score_unit: step flops %b %b disagree with step %0d", template_hot, data_hot, step);
+    end
+`endif
 
     // step pipeline: operands, multiplier (2), shift, sign, sum
     typedef struct packed {

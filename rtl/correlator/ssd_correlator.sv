@@ -88,6 +88,7 @@ module ssd_correlator (
     logic [7:0]  extent_in;
     logic [7:0]  first_line_in;
     logic        outside_in;
+    logic        allowed_in;
     logic [12:0] min_valid_in;
 
     always_ff @(posedge core_clk or posedge control_reset) begin
@@ -120,6 +121,7 @@ module ssd_correlator (
             extent_in     <= extent;
             first_line_in <= 8'd96 - ((extent - 8'd1) >> 1);
             outside_in    <= start_window_x > WindowLimit || start_window_y > WindowLimit;
+            allowed_in    <= start_table_present && start_window_x <= WindowLimit && start_window_y <= WindowLimit;
             min_valid_in  <= start_min_valid;
         end
     end
@@ -140,9 +142,9 @@ module ssd_correlator (
     entry_t [Entries-1:0] entry;
     logic [Entries-1:0]   entry_used, entry_determined;
     logic [1:0]           head, tail;
+    logic [2:0]           queue_count;
     logic                 queue_full;
-
-    assign queue_full = entry_used[tail];
+    logic                 allocate;
 
     // engine and capture context
     typedef enum logic [1:0] {EngineIdle, EngineCapture, EngineCorrelate, EngineResult} engine_t;
@@ -258,7 +260,36 @@ module ssd_correlator (
     // a start frees the engine only when it cuts the template of the engine's
     // own frame. any other abort in the same clock leaves the new frame busy.
     assign engine_free = engine == EngineIdle || (capture_run && stream_active && !capture_closed);
-    assign run         = start_in && table_in && !outside_in && engine_free && !queue_full;
+    assign run         = start_in && allowed_in && engine_free && !queue_full;
+
+    // Entries are taken at the tail and freed at the head in order, so
+    // entry_used[tail] is set exactly when all of them are used. queue_full
+    // keeps that as a register of its own, to avoid the tail select in front
+    // of the run decision and the entry enables.
+    assign allocate = start_in && !queue_full;
+
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
+            queue_count <= '0;
+            queue_full  <= 1'b0;
+        end else begin
+            queue_count <= queue_count + 3'(allocate) - 3'(emit);
+            queue_full  <= (queue_full || (allocate && queue_count == 3'(Entries - 1))) && !emit;
+        end
+    end
+
+`ifndef SYNTHESIS
+    // checked only once a reset has cleared the queue
+    bit reset_seen;
+
+    always @(posedge core_clk or posedge control_reset) begin
+        if (control_reset)
+            reset_seen <= 1'b1;
+        else if (reset_seen)
+            assert (queue_full == entry_used[tail] && queue_count == (queue_full ? 3'(Entries) : 3'(2'(tail - head))))
+                else $error("ssd_correlator: queue_full %0d disagrees with the queue", queue_full);
+    end
+`endif
 
     // entries are closed a clock after the decision, which only delays the
     // record. a closed entry is never the tail, so a start cannot collide
@@ -321,7 +352,7 @@ module ssd_correlator (
                 capture_run    <= run;
                 capture_owned  <= run;
                 capture_closed <= queue_full;
-                if (!queue_full) begin
+                if (allocate) begin
                     entry_used[tail]       <= 1'b1;
                     entry_determined[tail] <= 1'b0;
                     tail                   <= tail + 2'd1;
@@ -348,21 +379,26 @@ module ssd_correlator (
             capture_reason    <= !table_in ? ReasonNoTable :
                                  outside_in ? ReasonOutside :
                                  !engine_free ? ReasonBusy : ReasonValid;
-            if (!queue_full) begin
-                entry[tail] <= '{reason: ReasonValid, frame: frame_in, incomplete: incomplete_in,
-                                 valid_cells: 13'd0, tile: tile_in,
-                                 window_x: window_x_in, window_y: window_y_in,
-                                 first_line: first_line_in,
-                                 last_line: first_line_in + extent_in - 8'd1};
-            end
             if (run) begin
                 engine_entry  <= tail;
                 engine_extent <= extent_in;
             end
         end
+
+        // The tail entry is free while the queue is not full, so it is written
+        // in every such clock and its enable does not wait for the start. The
+        // last write before the entry is taken is the one in the start's clock.
+        if (!queue_full) begin
+            entry[tail] <= '{reason: ReasonValid, frame: frame_in, incomplete: incomplete_in,
+                             valid_cells: 13'd0, tile: tile_in,
+                             window_x: window_x_in, window_y: window_y_in,
+                             first_line: first_line_in,
+                             last_line: first_line_in + extent_in - 8'd1};
+        end
     end
 
-    always_ff @(posedge core_clk or posedge control_reset) begin
+    // keep, so that the search's copies of flush and go stay apart
+    (* keep *) always_ff @(posedge core_clk or posedge control_reset) begin
         if (control_reset) begin
             fetch_start   <= 1'b0;
             fetch_abandon <= 1'b0;
@@ -633,11 +669,26 @@ module ssd_correlator (
     logic [55:0] best, left, right, above, below;
     logic [7:0]  best_column, best_line;
 
+    // The search takes copies of go and flush of its own, placed with the
+    // enables of its score registers. keep on both processes stops synthesis
+    // from merging them back into the shared ones.
+    logic search_go, search_flush;
+
+    (* keep *) always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
+            search_go    <= 1'b0;
+            search_flush <= 1'b0;
+        end else begin
+            search_go    <= correlate;
+            search_flush <= engine_cut || engine_dropped;
+        end
+    end
+
     minimum_search search (
         .clk          (core_clk),
         .reset        (search_reset),
-        .flush        (flush),
-        .start        (go),
+        .flush        (search_flush),
+        .start        (search_go),
         .extent       (engine_extent),
         .score_valid  (score_valid),
         .score        (score),

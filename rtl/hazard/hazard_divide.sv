@@ -12,42 +12,51 @@ module hazard_divide #(
     output logic [QUOTIENT_WIDTH-1:0] quotient
 );
 
-    // state after each step
-    logic [DIVISOR_WIDTH-1:0]  remainder [1:QUOTIENT_WIDTH];
-    logic [QUOTIENT_WIDTH-1:0] low       [1:QUOTIENT_WIDTH];
-    logic [DIVISOR_WIDTH-1:0]  divisor   [1:QUOTIENT_WIDTH];
-    logic [QUOTIENT_WIDTH-1:0] bits      [1:QUOTIENT_WIDTH];
+    // Nonrestoring steps. partial holds the restoring trial difference
+    // (remainder minus divisor), so each quotient bit is its inverted sign
+    // and the next step adds or subtracts the divisor by that sign, with no
+    // select behind the carry chain. The doubled partial may wrap, but every
+    // result lies within plus or minus the divisor.
+    logic [DIVISOR_WIDTH:0]    partial [1:QUOTIENT_WIDTH];
+    logic [QUOTIENT_WIDTH-1:0] low     [1:QUOTIENT_WIDTH];
+    logic [DIVISOR_WIDTH-1:0]  divisor [1:QUOTIENT_WIDTH];
+    logic [QUOTIENT_WIDTH-1:0] bits    [2:QUOTIENT_WIDTH];
 
-    for (genvar step = 0; step < QUOTIENT_WIDTH; step++) begin : stage
-        logic [DIVISOR_WIDTH-1:0]  remainder_before, divisor_before;
-        logic [QUOTIENT_WIDTH-1:0] low_before;
+    always_ff @(posedge clk) begin
+        partial[1] <= {remainder_in, low_in[QUOTIENT_WIDTH-1]} - {1'b0, divisor_in};
+        low[1]     <= low_in << 1;
+        divisor[1] <= divisor_in;
+    end
+
+    for (genvar step = 1; step < QUOTIENT_WIDTH; step++) begin : stage
+        logic                   negative;
+        logic [DIVISOR_WIDTH:0] shifted, operand;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [DIVISOR_WIDTH+1:0] sum;  // the low bit only makes the carry
+        /* verilator lint_on UNUSEDSIGNAL */
         logic [QUOTIENT_WIDTH-2:0] bits_before;
-        logic [DIVISOR_WIDTH:0]    trial, difference;
 
-        if (step == 0) begin : first
-            assign remainder_before = remainder_in;
-            assign low_before       = low_in;
-            assign divisor_before   = divisor_in;
-            assign bits_before      = '0;
+        if (step == 1) begin : first
+            assign bits_before = '0;
         end else begin : later
-            assign remainder_before = remainder[step];
-            assign low_before       = low[step];
-            assign divisor_before   = divisor[step];
-            assign bits_before      = bits[step][QUOTIENT_WIDTH-2:0];
+            assign bits_before = bits[step][QUOTIENT_WIDTH-2:0];
         end
 
-        assign trial      = {remainder_before, low_before[QUOTIENT_WIDTH-1]};
-        assign difference = trial - {1'b0, divisor_before};
+        assign negative = partial[step][DIVISOR_WIDTH];
+        assign shifted  = {partial[step][DIVISOR_WIDTH-1:0], low[step][QUOTIENT_WIDTH-1]};
+        assign operand  = {1'b0, divisor[step]} ^ {(DIVISOR_WIDTH+1){!negative}};
+
+        // the low bit carries the one that completes the negation
+        assign sum = {shifted, 1'b1} + {operand, !negative};
 
         always_ff @(posedge clk) begin
-            remainder[step+1] <= difference[DIVISOR_WIDTH] ? trial[DIVISOR_WIDTH-1:0]
-                                                           : difference[DIVISOR_WIDTH-1:0];
-            low[step+1]       <= low_before << 1;
-            divisor[step+1]   <= divisor_before;
-            bits[step+1]      <= {bits_before, !difference[DIVISOR_WIDTH]};
+            partial[step+1] <= sum[DIVISOR_WIDTH+1:1];
+            low[step+1]     <= low[step] << 1;
+            divisor[step+1] <= divisor[step];
+            bits[step+1]    <= {bits_before, !negative};
         end
     end
 
-    assign quotient = bits[QUOTIENT_WIDTH];
+    assign quotient = {bits[QUOTIENT_WIDTH][QUOTIENT_WIDTH-2:0], !partial[QUOTIENT_WIDTH][DIVISOR_WIDTH]};
 
 endmodule

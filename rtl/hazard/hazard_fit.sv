@@ -240,6 +240,18 @@ module hazard_fit #(
 
     always_ff @(posedge clk) sum_yz_n1 <= sum_yz_n;
 
+    // The product strobe fans out to every operand register of x1 to x6, so
+    // each multiplier takes its own copy, placed with its loads. keep stops
+    // synthesis from merging the copies back into one register.
+    logic [6:1] product_first;
+
+    for (genvar i = 1; i <= 6; i++) begin : strobe
+        (* keep *) always_ff @(posedge clk or posedge reset) begin
+            if (reset) product_first[i] <= 1'b0;
+            else       product_first[i] <= stage_valid[Cofactor-1];
+        end
+    end
+
     // determinant, scaled determinant and the three numerators
     logic signed [SlopeWidth-1:0]     x1_first, x1_second;
     logic signed [InterceptWidth-1:0] x2_first, x2_second, x3_first, x3_second;
@@ -248,40 +260,40 @@ module hazard_fit #(
     logic signed [PositionWidth+EdgeWidth-1:0] x6_first, x6_unused;
 
     hazard_multiply #(.A_WIDTH(X1A), .B_WIDTH(X1B), .PRODUCT_WIDTH(SlopeWidth), .LATENCY(ProductLatency)) x1 (
-        .clk, .first(stage_valid[Cofactor]),
+        .clk, .first(product_first[1]),
         .a_first(X1A'(a12)), .b_first(X1B'(t12)),
         .a_second(X1A'(u1)), .b_second(X1B'(sum_xz_w)),
         .product_first(x1_first), .product_second(x1_second)
     );
     hazard_multiply #(.A_WIDTH(X2A), .B_WIDTH(X2B), .PRODUCT_WIDTH(InterceptWidth), .LATENCY(ProductLatency)) x2 (
-        .clk, .first(stage_valid[Cofactor]),
+        .clk, .first(product_first[2]),
         .a_first(X2A'(a13)), .b_first(X2B'(t13)),
         .a_second(X2A'(u2)), .b_second(X2B'(sum_yz_w)),
         .product_first(x2_first), .product_second(x2_second)
     );
     hazard_multiply #(.A_WIDTH(X3A), .B_WIDTH(X3B), .PRODUCT_WIDTH(InterceptWidth), .LATENCY(ProductLatency)) x3 (
-        .clk, .first(stage_valid[Cofactor]),
+        .clk, .first(product_first[3]),
         .a_first(X3A'(a23)), .b_first(X3B'(t23)),
         .a_second(X3A'(u3)), .b_second(X3B'(sum_z_w)),
         .product_first(x3_first), .product_second(x3_second)
     );
     hazard_multiply #(.A_WIDTH(X4A), .B_WIDTH(DiagonalWidth), .PRODUCT_WIDTH(X4A + DiagonalWidth),
                       .LATENCY(ProductLatency)) x4 (
-        .clk, .first(stage_valid[Cofactor]),
+        .clk, .first(product_first[4]),
         .a_first(X4A'(sum_xx_c)), .b_first(a11),
         .a_second(X4A'(a11_w)),   .b_second(a22_w),
         .product_first(x4_first), .product_second(x4_second)
     );
     hazard_multiply #(.A_WIDTH(X5A), .B_WIDTH(DiagonalWidth), .PRODUCT_WIDTH(X5A + DiagonalWidth),
                       .LATENCY(ProductLatency)) x5 (
-        .clk, .first(stage_valid[Cofactor]),
+        .clk, .first(product_first[5]),
         .a_first(X5A'(sum_xy_c)), .b_first(a12),
         .a_second(X5A'(a12_w)),   .b_second(a12_w),
         .product_first(x5_first), .product_second(x5_second)
     );
     hazard_multiply #(.A_WIDTH(PositionWidth), .B_WIDTH(EdgeWidth), .PRODUCT_WIDTH(PositionWidth + EdgeWidth),
                       .LATENCY(ProductLatency)) x6 (
-        .clk, .first(stage_valid[Cofactor]),
+        .clk, .first(product_first[6]),
         .a_first(sum_x_c), .b_first(a13),
         .a_second('0),     .b_second('0),
         .product_first(x6_first), .product_second(x6_unused)

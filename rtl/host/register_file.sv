@@ -157,7 +157,7 @@ module register_file (
     logic        select_low, select_counter, select_staging;
     logic        hit_control, hit_status, hit_lane_enable, hit_frame_period, hit_frame_origin;
     logic        hit_hazard_min_valid, hit_slope_limit, hit_rough_limit, hit_fix_min_valid, hit_search_extent;
-    logic        hit_irq_status, hit_irq_enable, hit_pose_commit;
+    logic        hit_irq_status, hit_irq_enable;
     logic [6:0]  staging_index;
     logic        staging_present;
     logic [31:0] staging_field;
@@ -183,11 +183,17 @@ module register_file (
             hit_search_extent    <= register_address == 24'h00000D;
             hit_irq_status       <= register_address == 24'h00000E;
             hit_irq_enable       <= register_address == 24'h00000F;
-            hit_pose_commit      <= register_address == 24'h000011;
             select_counter <= register_address[23:6] == 18'd1 && register_address[5:0] < 6'(CounterCount);
             select_staging <= register_address[23:8] == 16'h0001;
         end
     end
+
+    // a pose commit write, decoded beside the access so that the commit
+    // state sees a single flop
+    logic commit_write;
+
+    always_ff @(posedge core_clk)
+        commit_write <= request_moved && !register_reset && register_write && register_address == 24'h000011;
 
     logic access_write, access_read;
     assign access_write = access && write;
@@ -240,7 +246,7 @@ module register_file (
     // write decode
     logic staging_refused, commit_refused;
     assign staging_refused = access && select_staging && commit_busy;
-    assign commit_refused        = access_write && hit_pose_commit && commit_busy;
+    assign commit_refused        = commit_write && commit_busy;
 
     // Control state is reset from a copy of its own, so the reset
     // synchronizer drives one flop. The copy is released a clock after the
@@ -467,7 +473,7 @@ module register_file (
 
             unique case (commit_state)
                 CommitIdle: begin
-                    if (access_write && hit_pose_commit) begin
+                    if (commit_write) begin
                         commit_state       <= CommitHeader;
                         pose_status_result <= '0;
                     end
@@ -526,7 +532,7 @@ module register_file (
 
         case (commit_state)
             CommitIdle: begin
-                if (access_write && hit_pose_commit) begin
+                if (commit_write) begin
                     commit_frame <= data[15:0];
                     copy_index   <= '0;
                     copy_word    <= '0;
@@ -699,8 +705,16 @@ module register_file (
         low_value['h28] = {16'd0, frame_flags};
     end
 
+    // each group selects its word by a copy of the low address bits of its
+    // own, so that three flops do not fan out to every read mux
+    logic [7:0][2:0] word_select;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+        if (request_moved) for (int group = 0; group < 8; group++) word_select[group] <= register_address[2:0];
+    end
+
     always_ff @(posedge core_clk) begin
-        for (int group = 0; group < 8; group++) low_group[group] <= low_value[{3'(group), address[2:0]}];
+        for (int group = 0; group < 8; group++) low_group[group] <= low_value[{3'(group), word_select[group]}];
     end
 
     // answer two clocks after the access

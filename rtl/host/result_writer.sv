@@ -250,8 +250,11 @@ module result_writer #(
         end
     end
 
+    // The entry at queue_write is free whenever the queue is not full, so it
+    // is written in every such clock and the enable does not wait for push.
+    // An entry is read only after its push, which is the last write to it.
     always_ff @(posedge core_clk) begin
-        if (push) begin
+        if (load) begin
             queue_address[queue_write] <= push_address;
             queue_data[queue_write]    <= push_data;
             queue_fence[queue_write]   <= push_fence;
@@ -346,17 +349,29 @@ module result_writer #(
         end
     end
 
+    // The frame fields are written into the free slot in every clock between
+    // archives and not only as the frame is taken, so that their enable is a
+    // term of flops. The free slot is never busy while it is offered, its
+    // fields are read only once it is busy, and the frame data are held until
+    // frame_taken, so the last write before the archive is the frame's own.
+    logic fields_open;
+
+    assign fields_open = !archive_active && free_slot_found;
+
     // frame fields, counts and record words, read only behind the flags above
     always_ff @(posedge core_clk) begin
+        if (fields_open) begin
+            slot_number[free_slot]   <= frame_number;
+            slot_base[free_slot]     <= frame_number[3:0];
+            slot_flags[free_slot]    <= frame_flags;
+            slot_accepted[free_slot] <= frame_accepted;
+            slot_dropped[free_slot]  <= frame_dropped;
+        end
+
         if (take_cell) begin
             if (!archive_active) begin
-                slot_number[free_slot]   <= frame_number;
-                slot_base[free_slot]     <= frame_number[3:0];
-                slot_flags[free_slot]    <= frame_flags;
-                slot_accepted[free_slot] <= frame_accepted;
-                slot_dropped[free_slot]  <= frame_dropped;
-                valid_cells              <= 16'(cell_data[17]);
-                saturated_cells          <= 16'(cell_data[16]);
+                valid_cells     <= 16'(cell_data[17]);
+                saturated_cells <= 16'(cell_data[16]);
             end else begin
                 valid_cells     <= valid_cells + 16'(cell_data[17]);
                 saturated_cells <= saturated_cells + 16'(cell_data[16]);

@@ -176,7 +176,9 @@ module sram_controller #(
             .read_data  (fifo_entry)
         );
 
-        head_buffer #(.WIDTH(40)) head (
+        // the result entry feeds only the issue selects, so it can take the
+        // output select that keeps the grant out of the buffer's enables
+        head_buffer #(.WIDTH(40), .ALTERNATE(1'b1)) head (
             .clk      (sram_clk),
             .reset    (client_sram_reset),
             .in_valid (fifo_valid),
@@ -331,11 +333,17 @@ module sram_controller #(
         end
     end
 
+    // The count of a client burst is formed from its head entry alone, so
+    // that the grant only selects it and no carry chain waits for the grant.
+    logic [4:0] core_remaining;
+
+    assign core_remaining = core_length - 1'b1;
+
     // burst and session addresses, which the flags above qualify
     always_ff @(posedge sram_clk) begin
         if (start_host_burst || start_core_burst) begin
             burst_address   <= start_host_burst ? session_next : core_next;
-            burst_remaining <= (start_host_burst ? 5'(Burst) : core_length) - 1'b1;
+            burst_remaining <= start_host_burst ? 5'(Burst - 1) : core_remaining;
         end else if (burst_active) begin
             burst_address   <= burst_address + 1'b1;
             burst_remaining <= burst_remaining - 1'b1;

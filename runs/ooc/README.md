@@ -51,18 +51,22 @@ skipped when the content of their inputs and their command are unchanged.
 
 ## Results
 
-Source of commit 3ac4394 with the changes to `async_fifo`, `lane_merge` and
-`peak_fit` recorded in `lane_merge.md` and `peak_fit.md`. Yosys 0.69,
-nextpnr-0.11.1. Figures are Fmax in MHz.
+The rows of the frame gate, hazard unit, result writer, SRAM controllers and
+correlator come from the source of commit c86686e with the changes recorded
+in `hazard_unit.md`, `result_writer.md`, `sram_controller.md` and
+`ssd_correlator.md` (the frame gate is unchanged, see `frame_gate.md`). The
+other rows come from the source of commit 3ac4394 with the changes to
+`async_fifo`, `lane_merge` and `peak_fit` recorded in `lane_merge.md` and
+`peak_fit.md`. Yosys 0.69, nextpnr-0.11.1. Figures are Fmax in MHz.
 
 | Unit | Clock | Target | Seed 1 | Seed 2 | Result |
 |---|---|---|---|---|---|
 | clock_monitor | lane_clk | 213 | 699.30 | 570.78 | met |
 | clock_monitor | acc_clk | 100 | 236.52 | 228.41 | met |
-| frame_gate | clk | 100 | 84.96 | 110.55 | missed |
+| frame_gate | clk | 100 | 114.27 | 102.38 | met |
 | grid_accumulator | clk | 100 | 109.12 | 110.01 | met |
 | grid_accumulator | core_clk | 150 | 287.77 | 264.76 | met |
-| hazard_unit | core_clk | 150 | 128.93 | 142.25 | missed |
+| hazard_unit | core_clk | 150 | 154.08 | 173.91 | met |
 | lane_merge | lane_clk | 213 | 238.61 | 236.07 | met |
 | lane_merge | acc_clk | 100 | 285.55 | 320.31 | met |
 | lane_receiver | lane_clk | 213 | 260.69 | 267.45 | met |
@@ -73,36 +77,42 @@ nextpnr-0.11.1. Figures are Fmax in MHz.
 | register_file | core_clk | 150 | 164.37 | 151.70 | met |
 | register_file | acc_clk | 100 | 299.13 | 304.41 | met |
 | register_file | lane_clk | 213 | 325.31 | 312.99 | met |
-| result_writer | core_clk | 150 | 138.52 | 139.84 | missed |
+| result_writer | core_clk | 150 | 181.75 | 182.15 | met |
 | return_geometry | clk | 100 | 118.74 | 123.59 | met |
-| sram_controller_a | sram_clk | 167 | 145.20 | 163.61 | missed |
-| sram_controller_a | core_clk | 150 | 250.13 | 282.41 | met |
-| sram_controller_b | sram_clk | 167 | 162.05 | 177.15 | missed |
-| sram_controller_b | core_clk | 150 | 327.33 | 240.73 | met |
-| ssd_correlator | core_clk | 150 | 130.28 | 130.62 | missed |
+| sram_controller_a | sram_clk | 167 | 159.41 | 160.64 | missed |
+| sram_controller_a | core_clk | 150 | 274.05 | 214.27 | met |
+| sram_controller_b | sram_clk | 167 | 212.00 | 190.66 | met |
+| sram_controller_b | core_clk | 150 | 257.20 | 245.34 | met |
+| ssd_correlator | core_clk | 150 | 145.82 | 133.65 | missed |
 
-Six of the fourteen units miss. Each still runs above its device clock on
-both seeds, the frame gate with the least margin (84.96 MHz against 75 MHz).
-Every miss is a route of 4 to 10 ns between registers a few LUTs apart.
+Two of the fourteen units miss, SRAM A's controller and the correlator.
+Both still run above their device clocks on both seeds, by 27% (159.41 MHz
+against 125 MHz) and 19% (133.65 MHz against 112.5 MHz). Both misses are
+routes of 5 to 6.6 ns between flops a few LUTs apart.
 
 | Unit | Seed | Worst path | Delay |
 |---|---|---|---|
-| frame_gate | 1 | `apply_phase` into the enable of `return_time` | 11.77 ns, 10.30 ns routing |
-| frame_gate | 2 | `apply_phase` through a carry chain into the run state | 9.05 ns, 7.75 ns routing |
-| hazard_unit | 1 | `fit.x1.first`, the operand select shared by the three cofactor multipliers, into `fit.x3` | 7.76 ns, a 5.15 ns route across the die |
-| hazard_unit | 2 | `fit.rough_divide` divider step, divisor through the trial subtract and its select into the remainder | 7.03 ns, 5.47 ns routing |
-| result_writer | 1 | `free_slot` through `push` and `take_cell` into the enable of `slot_dropped` | 7.22 ns, 6.10 ns routing |
-| result_writer | 2 | the same start into `free_slot` | 7.15 ns, 5.86 ns routing |
-| sram_controller_a | 1 | the arbiter's reset copy into the enable of `strip_requests.head.out_data` | 6.89 ns, 5.59 ns routing |
-| sram_controller_a | 2 | `issue_host` into `burst_remaining` | 6.11 ns, 4.29 ns routing |
-| sram_controller_b | 1 | `host_after_pop` into the enable of `result_requests.head.out_data` | 6.17 ns, 5.24 ns routing |
-| ssd_correlator | 1 | record queue `tail` through the run decision into a queue entry | 7.68 ns, 6.38 ns routing |
-| ssd_correlator | 2 | `start_in` through the run decision into the emit state | 7.66 ns, 6.54 ns routing |
+| sram_controller_a | 1 | an arbiter flop through the strip grant into the enable of `strip_requests.head.out_data` | 6.27 ns, 4.98 ns routing |
+| sram_controller_a | 2 | the same start into the enable of `burst_address` | 6.23 ns, 4.93 ns routing |
+| ssd_correlator | 1 | `stream_abort_in` through the engine decision into `search.final_score` | 6.86 ns, 5.38 ns routing |
+| ssd_correlator | 2 | `close_engine` into the enable of `sequencer.template_address` | 7.48 ns, 6.55 ns routing |
 
-Before the peak fit change both correlator seeds ended in the peak fit
-divider (136.48 and 143.51 MHz). With the divider step shortened, the record
-queue paths above, which the change does not touch, placed worse on both
-seeds. The frame gate, result writer and SRAM controllers were not changed.
+The figures before the changes, on the same flow, were:
+
+| Unit | Clock | Seed 1 | Seed 2 | Source |
+|---|---|---|---|---|
+| frame_gate | clk | 84.96 | 110.55 | 3ac4394 |
+| hazard_unit | core_clk | 128.93 | 142.25 | 3ac4394, the same hazard source as c86686e |
+| result_writer | core_clk | 138.52 | 139.84 | 3ac4394, the same source as c86686e |
+| sram_controller_a | sram_clk | 145.20 | 163.61 | c86686e, rerun |
+| sram_controller_b | sram_clk | 162.05 | 177.15 | c86686e, rerun |
+| ssd_correlator | core_clk | 130.51 | 141.70 | c86686e, rerun |
+
+The frame gate meets without a change of its own, through the phase flop of
+commit 309ddf1. On seed 2 its margin is 2.3%. The correlator's worst paths
+moved from run to run with a spread of up to 12 MHz between seeds, and its
+record holds each run. None of the changes adds a clock to a record, a fix
+or a map word, so the fix latency budget of the specification is unchanged.
 
 ## Router
 

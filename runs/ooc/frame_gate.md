@@ -87,3 +87,17 @@ enable of `return_time`, 11.77 ns of which 10.30 ns routing, and on seed 2
 from `apply_phase` through a carry chain into the run state, 9.05 ns of which
 7.75 ns routing. Both seeds meet the 75 MHz acc clock. The unit was not
 changed here.
+
+The figures above predate commit 309ddf1, which gave the evaluate stage its
+own phase flop. The unit was placed again by `flow/ooc.sh` on the source of
+commit c86686e, unchanged:
+
+| Clock | Target | Seed 1 | Seed 2 | Result |
+|---|---|---|---|---|
+| clk | 100 MHz | 114.27 MHz | 102.38 MHz | met |
+
+Both seeds now meet 100 MHz. Seed 1 still ends in the enable of
+`return_time` behind `apply_phase` (8.75 ns, 7.28 ns routing). Seed 2 ends
+in a carry chain behind `return_valid` and `return_ready`, with a 4.39 ns
+route across the unit (9.77 ns, 8.48 ns routing), so its margin is 2.3%.
+Hold timing was not checked.

@@ -154,3 +154,47 @@ the divider step of `fit.rough_divide`, divisor through the trial subtract
 and its select into the remainder, 7.03 ns of which 5.47 ns routing. A copy
 of the select per multiplier and a nonrestoring step, as in the peak fit,
 are the likely fixes. Neither was made here.
+
+## Strobe copies and a nonrestoring divider
+
+Two changes, both without a change of latency or of any map word:
+
+- Each of the six numerator and determinant multipliers (`fit.x1` to
+  `fit.x6`) takes its own copy of the product strobe, registered from the
+  stage before and kept apart from the others (`keep` on the process). The
+  shared strobe had one register for all of their operand selects, so its
+  net crossed the die to the far multipliers. The netlist has the six copies,
+  with fan-outs of 44, 46, 46, 1, 1 and 1.
+- `hazard_divide` is a nonrestoring divider. Each stage holds the restoring
+  trial difference, takes its quotient bit from the sign, and adds or
+  subtracts the divisor by that sign. The carry chain now ends in the stage
+  register, and no select waits for its carry out. The one that completes
+  the negation enters through an extra low bit of the adder. A dividend whose
+  high part is not below the divisor gives a different quotient than before,
+  but both callers replace the quotient then by their overflow flags.
+
+The hazard testbench passes at F = 9, 5 and 13, its corrupted-map check
+fails as it must (`make -C tb/unit/hazard test`), and the four-state run
+passes (`make -C tb/unit/hazard fourstate`).
+
+| Figure | Before (3ac4394) | After |
+|---|---|---|
+| core_clk, seed 1 | 128.93 MHz | 154.08 MHz |
+| core_clk, seed 2 | 142.25 MHz | 173.91 MHz |
+| TRELLIS_FF (synthesis) | 14,943 | 14,953 |
+| LUT4 (synthesis) | 2,695 | 2,699 |
+| CCU2C (synthesis) | 2,282 | 2,322 |
+
+The unit now meets 150 MHz on both seeds, with 2.7% to spare on seed 1. The
+worst path of seed 1 runs from the x slope numerator into the gradient
+magnitude, through its negation and select:
+
+```
+clk-to-q   0.40  0.40 fit.slope_x_TRELLIS_FF_Q_2.Q
+routing    2.43  2.82 fit.slope_x[3]
+...
+total 6.49 ns, 4.10 ns routing
+```
+
+The worst path of seed 2 leaves a line-buffer DP16KD for `output_word0`
+(5.75 ns, 1.49 ns routing). Hold timing was not checked.

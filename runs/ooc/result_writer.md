@@ -132,3 +132,47 @@ The unit misses on both seeds. Both worst paths start at the free-slot
 choice and pass `push` and `take_cell`, into the enable of `slot_dropped`
 (seed 1, 7.22 ns, 6.10 ns routing) or into `free_slot` itself (seed 2,
 7.15 ns, 5.86 ns routing). The unit was not changed here.
+
+## Enables from flops alone
+
+Both misses above end in a clock enable behind the choice of the next word:
+the frame fields of the free slot were loaded with the first cell of a
+frame, and the two queue entries with `push`. Each enable therefore waited
+for `take_map`, `take_cell` and `push`, and then fanned out to about a
+hundred flops. Two changes take those terms out of the enables.
+
+- The frame fields are written into `slot[free_slot]` in every clock
+  between archives (`!archive_active && free_slot_found`). The free slot is
+  never busy while it is offered, its fields are read only once it is busy,
+  and the frame data are held until `frame_taken`, so the write in the clock
+  of the first cell is the last one and carries the same values as before.
+- The queue entry at `queue_write` is written in every clock in which the
+  queue is not full, since that entry is then free. An entry is read only
+  after its push, which is the last write to it. The address and data
+  outputs change while `client_request_valid` is low, and the fence output
+  is still gated by it.
+
+Run 1 has the first change alone. Its seed 1 path then ran into the queue
+enable:
+
+```
+clk-to-q   0.40  0.40 fix_ready_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_C_TRELLIS_FF_Q.Q
+...
+routing    0.88  3.57 map_ready
+logic      0.18  3.75 push_LUT4_Z.F
+routing    1.35  5.10 push
+logic      0.18  5.28 push_LUT4_D_C_LUT4_C.F
+routing    1.49  6.77 push_LUT4_D_C_LUT4_C_Z
+setup      0.00  6.77 queue_data_TRELLIS_FF_Q_33.CE
+```
+
+| Run | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|
+| before (3ac4394) | 138.52 MHz | 139.84 MHz | `free_slot` through `take_cell` into the enable of `slot_dropped` |
+| 1, slot fields | 147.67 MHz | 188.04 MHz | seed 1 above, 6.77 ns, 5.48 ns routing |
+| 2, slot fields and queue | 181.75 MHz | 182.15 MHz | `slot_busy` into itself (5.50 ns), `oldest` into `queue_address` (5.49 ns) |
+
+Run 2 meets 150 MHz on both seeds. Synthesis gives 705 LUT4, 43 CCU2C and
+1,234 TRELLIS_FF. `result_writer_tb` and the four-state run pass, and
+`result_writer_tb` was seen to fail on a copy that loaded `slot_dropped`
+into the other slot. Hold timing was not checked.

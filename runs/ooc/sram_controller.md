@@ -184,3 +184,56 @@ enable of `strip_requests.head.out_data` behind the arbiter's reset copy
 `result_requests.head.out_data` behind `host_after_pop` (seed 1, 6.17 ns,
 5.24 ns routing). Both meet the 125 MHz SRAM clock. The unit was not
 changed here.
+
+## Grant out of the head enables
+
+The source of commit c86686e gives the figures above again (seeds 1 and 2,
+both client sets). Every miss is the arbiter's grant, a flat term of flops
+that still takes three to five LUTs once placed, and then a clock enable or
+a carry chain behind it: the head buffer's output register loads on its pop,
+and the burst count was formed by a subtract after the choice between a host
+and a client burst.
+
+- `head_buffer` has an `ALTERNATE` form, which SRAM B's result requests use.
+  Its two entries are used in turn, and the entry at the write pointer is
+  written in every clock in which the spare is free, so no data enable waits
+  for `out_ready`. The output passes a 2:1 select driven by the read pointer.
+  The valid, ready and data of the ports are the same in every clock in
+  which `out_valid` is set.
+- The count of a client burst (`core_remaining`) is formed from its head
+  entry alone, so the grant only selects between it and 15.
+
+Run 2 also gave SRAM A's strip requests the alternate head and loaded the
+burst address and count in every clock between bursts. SRAM A then got
+slower on both seeds, with the grant, now one select longer, ending in the
+enable of the host head (`host_read_entry`, 6.40 ns) and in `stage_read`
+(6.71 ns). Both parts were taken out again, and run 3 is the source as it
+stands, which gives the run 1 figures exactly.
+
+| Run | A, seed 1 | A, seed 2 | B, seed 1 | B, seed 2 |
+|---|---|---|---|---|
+| before (c86686e) | 145.20 MHz | 163.61 MHz | 162.05 MHz | 177.15 MHz |
+| 1, result head alternate, client count ahead | 159.41 MHz | 160.64 MHz | 212.00 MHz | 190.66 MHz |
+| 2, as 1 and strip head alternate, burst registers loaded between bursts | 149.05 MHz | 156.23 MHz | 201.09 MHz | 171.47 MHz |
+| 3, source of run 1 | 159.41 MHz | 160.64 MHz | 212.00 MHz | 190.66 MHz |
+
+The figures are the SRAM clock against 167 MHz. The core clock meets 150 MHz
+in every run (214.27 MHz or more). SRAM B now meets its target on both
+seeds. SRAM A still misses on both, by 4.5% and 3.8%:
+
+```
+sram_controller_a  seed 1  sram_clk  159.41 MHz  target 167 MHz  MISSED
+    worst path issue_host_LUT4_Z_B_LUT4_B_Z_LUT4_D_Z_LUT4_C_Z_TRELLIS_FF_DI.Q -> strip_requests.head.out_data_TRELLIS_FF_Q_18.CE 6.27 ns, 1.30 logic, 4.98 routing, 6 nets
+sram_controller_a  seed 2  sram_clk  160.64 MHz  target 167 MHz  MISSED
+    worst path issue_host_LUT4_Z_B_LUT4_B_Z_LUT4_D_Z_LUT4_C_Z_TRELLIS_FF_DI.Q -> burst_address_TRELLIS_FF_Q_3.CE 6.23 ns, 1.30 logic, 4.93 routing, 6 nets
+```
+
+Both start at an arbiter state flop and pass the strip grant (`core_pop`)
+into a 21- or 28-bit enable. The strip entry's read flag is itself an input
+of that grant, so the alternate head lengthens the grant as much as it
+shortens the enable. A further fix would form the strip grant a clock
+ahead, which changes the clock in which the arbiter turns between bursts. It
+was not tried. Synthesis gives A 435 LUT4 and 584 TRELLIS_FF (436 and
+584 before) and B 336 LUT4 and 523 TRELLIS_FF (340 and 521). The unit
+testbench and the four-state run pass on the final source. Hold timing was
+not checked.

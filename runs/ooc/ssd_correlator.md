@@ -202,3 +202,75 @@ to the record queue and run decision: `tail` into a queue entry on seed 1
 (7.68 ns, 6.38 ns routing) and `start_in` into the emit state on seed 2
 (7.66 ns, 6.54 ns routing). Both paths pass four or five LUTs spread over
 the unit.
+
+## Record queue, operand select, search
+
+The source of commit c86686e was placed again first, since the strip fetch
+has changed since 3ac4394. It gives 130.51 and 141.70 MHz, both ending in a
+record queue entry behind `start_in`:
+
+```
+ssd_correlator  seed 1  core_clk  130.51 MHz  target 150 MHz  MISSED
+    worst path start_in_TRELLIS_FF_Q.Q -> entry_TRELLIS_FF_Q_122.CE 7.66 ns, 0.94 logic, 6.73 routing, 4 nets
+ssd_correlator  seed 2  core_clk  141.70 MHz  target 150 MHz  MISSED
+    worst path start_in_TRELLIS_FF_Q.Q -> entry_TRELLIS_FF_Q_14.DI 7.06 ns, 1.12 logic, 5.94 routing, 5 nets
+```
+
+Each change below removed the worst path of the run before it. None of
+them moves a record or a score by a clock.
+
+- `queue_full` is a register of its own, kept from a count of used entries,
+  in place of the select `entry_used[tail]`. Entries are taken at the tail
+  and freed at the head in order, so the two are equal in every clock, which
+  an assertion in the unit checks. The table and window checks of a start
+  are folded into one flag (`allowed_in`) as the start is registered.
+- The tail entry is written in every clock in which the queue is not full,
+  since it is free then. The last write before it is taken is the one in the
+  clock of the start, with the same fields as before, and its enable is now
+  `!queue_full` and the tail alone.
+- The score unit's operand select is an AND-OR of one-hot step flops, one
+  set for the template steps and one for the offset steps, which follow
+  `step` and `issue_template`. An assertion checks them against `step`. The
+  decode of `step` had fanned out to every operand bit.
+- The minimum search takes copies of `go` and `flush` of its own. `keep` is
+  on both processes, because in run 3 synthesis merged the kept copies with
+  the unkept originals, so that change had no effect there.
+- The search compares an arriving score with the best one in two 28-bit
+  halves as the score is held, and `better` is formed from the two results a
+  clock later. The best score is settled by then, as scores come at least
+  seven clocks apart. An assertion checks that they come at least three
+  clocks apart, which is what the split needs, and it was seen to fail when
+  raised to eight.
+
+| Run | Changes | Seed 1 | Seed 2 | Worst path, seed 1 and seed 2 |
+|---|---|---|---|---|
+| before (c86686e) | | 130.51 MHz | 141.70 MHz | `start_in` into a queue entry, both seeds |
+| 1 | queue flag, tail write | 143.18 MHz | 134.44 MHz | step flop into `scorer.b_held`, both seeds |
+| 2 | and one-hot operand select | 145.01 MHz | 142.76 MHz | `go` into the enable of `search.below`; `stream_abort_in` through the engine decision (7 nets) |
+| 3 | and search copies (merged) | 146.86 MHz | 137.89 MHz | strip fetch `word_write` into the fetch state; `search.held_score` into `search.better` (56-bit compare, 46 nets) |
+| 4 | and kept copies, split compare | 145.82 MHz | 133.65 MHz | `stream_abort_in` through the engine decision (7 nets); `close_engine` into the enable of `sequencer.template_address` |
+
+The unit still misses 150 MHz on both seeds. The worst paths of runs 2 to 4
+no longer repeat. They end in the frame control (`engine`, the capture
+flags and the enables behind them), in the strip fetch and in the pass
+sequencer, each a route of 5.4 to 6.6 ns between flops four to seven LUTs
+apart. The spread between seeds (up to 12 MHz) and between runs whose
+logic hardly differs (runs 2 and 3 have the same netlist logic) is as large
+as any one change, so two seeds cannot rank the later changes. Run 3
+differs from run 2 only by the merged copies. The best figure on both seeds
+is that of run 2 (142.76 MHz). Run 4, the source as it stands, reaches
+133.65 MHz on seed 2.
+
+```
+ssd_correlator  seed 1  core_clk  145.82 MHz  target 150 MHz  MISSED
+    worst path stream_abort_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q -> search.final_score_LUT4_C_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.DI 6.86 ns, 1.48 logic, 5.38 routing, 7 nets
+ssd_correlator  seed 2  core_clk  133.65 MHz  target 150 MHz  MISSED
+    worst path close_engine_LUT4_Z_D_TRELLIS_FF_DI_1.Q -> sequencer.template_address_TRELLIS_FF_Q_9.CE 7.48 ns, 0.94 logic, 6.55 routing, 4 nets
+```
+
+Synthesis of run 4 gives 2,392 LUT4, 3,682 CCU2C and 22,217 TRELLIS_FF
+(2,360, 3,682 and 22,191 before). The unit testbench passes every case
+(`make -C tb/unit/correlator test`, with `--assert` added to its Verilator
+command so that the three assertions are checked). The queue assertion was seen to fail on the
+short cases with a copy in which `queue_full` never clears. Hold timing was
+not checked.
