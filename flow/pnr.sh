@@ -43,7 +43,7 @@ fi
 start=$(date +%s)
 PNR_NET_DUMP=$out/placed_nets.tsv nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json build/synth/paita_top.json --lpf constraints/paita.lpf \
-    --placer heap --router router2 --seed $seed "${place_options[@]}" "${route_options[@]}" \
+    --placer heap --router router1 --seed $seed "${place_options[@]}" "${route_options[@]}" \
     --report $out/report.json --detailed-timing-report \
     --sdf $out/paita_top.sdf --write $out/routed.json \
     --textcfg $out/paita_top.config -l $out/nextpnr.log > /dev/null 2>&1
