@@ -134,7 +134,7 @@ place() {
         clock_args+=(--clock "$port=${target[$domain]}")
     done
 
-    local options="--85k --package CABGA381 --speed 8 --out-of-context --placer heap --router router2 --seed $seed"
+    local options="--85k --package CABGA381 --speed 8 --out-of-context --placer heap --router router1 --seed $seed"
     local hash=$( { stage_hash $netlist; echo "$options"; echo "$constraints"; } | sha256sum | cut -d' ' -f1)
     mkdir -p $run
     if ! stage_current $run/inputs.sha "$hash" $run/report.json $run/nextpnr.rc; then

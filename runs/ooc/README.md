@@ -3,7 +3,8 @@
 Every unit is synthesized alone and placed and routed with each of its clocks
 a third above its device frequency, so that the whole device can take back
 the margin. `flow/ooc.sh` (`make ooc`) does this for every unit on seeds 1
-and 2, and the files beside this one keep the history of each unit.
+and 2, and the files beside this one keep the history of each unit, most of
+it made with router2.
 
 | Clock | Device | Out-of-context target |
 |---|---|---|
@@ -27,7 +28,7 @@ controller is run once per client set (`sram_controller_a` with
 routing use
 
 ```
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer heap --router router2 --seed N \
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer heap --router router1 --seed N \
     --json netlist.json --pre-pack clocks.py --report report.json --detailed-timing-report
 ```
 
@@ -51,44 +52,53 @@ skipped when the content of their inputs and their command are unchanged.
 
 ## Results
 
-The rows of the frame gate, hazard unit, result writer, SRAM controllers and
-correlator come from the source of commit c86686e with the changes recorded
-in `hazard_unit.md`, `result_writer.md`, `sram_controller.md` and
-`ssd_correlator.md` (the frame gate is unchanged, see `frame_gate.md`). The
-other rows come from the source of commit 3ac4394 with the changes to
-`async_fifo`, `lane_merge` and `peak_fit` recorded in `lane_merge.md` and
-`peak_fit.md`. Yosys 0.69, nextpnr-0.11.1. Figures are Fmax in MHz.
+`make ooc` on the source of commit 17ff0da with `flow/ooc.sh` routing by
+router1, nextpnr's default router, which the whole-design flow uses from
+commit ff5b91a on. Yosys 0.69, nextpnr-0.11.1. Figures are Fmax in MHz.
 
-| Unit | Clock | Target | Seed 1 | Seed 2 | Result |
+| Unit | Clock | Target MHz | Seed 1 | Seed 2 | Result |
 |---|---|---|---|---|---|
-| clock_monitor | lane_clk | 213 | 699.30 | 570.78 | met |
-| clock_monitor | acc_clk | 100 | 236.52 | 228.41 | met |
-| frame_gate | clk | 100 | 114.27 | 102.38 | met |
-| grid_accumulator | clk | 100 | 109.12 | 110.01 | met |
-| grid_accumulator | core_clk | 150 | 287.77 | 264.76 | met |
-| hazard_unit | core_clk | 150 | 154.08 | 173.91 | met |
-| lane_merge | lane_clk | 213 | 238.61 | 236.07 | met |
-| lane_merge | acc_clk | 100 | 285.55 | 320.31 | met |
-| lane_receiver | lane_clk | 213 | 260.69 | 267.45 | met |
-| peak_fit | clk | 150 | 154.18 | 150.33 | met |
-| qspi_target | qspi_sck | 67 | 158.96 | 164.45 | met |
-| qspi_target | qspi_cs_n | 67 | 801.28 | 702.74 | met |
-| qspi_target | sram_clk | 167 | 288.10 | 283.93 | met |
-| register_file | core_clk | 150 | 164.37 | 151.70 | met |
-| register_file | acc_clk | 100 | 299.13 | 304.41 | met |
-| register_file | lane_clk | 213 | 325.31 | 312.99 | met |
-| result_writer | core_clk | 150 | 181.75 | 182.15 | met |
-| return_geometry | clk | 100 | 118.74 | 123.59 | met |
-| sram_controller_a | sram_clk | 167 | 159.41 | 160.64 | missed |
-| sram_controller_a | core_clk | 150 | 274.05 | 214.27 | met |
-| sram_controller_b | sram_clk | 167 | 212.00 | 190.66 | met |
-| sram_controller_b | core_clk | 150 | 257.20 | 245.34 | met |
-| ssd_correlator | core_clk | 150 | 145.82 | 133.65 | missed |
+| clock_monitor | lane_clk | 213 | 728.86 | 597.37 | met |
+| clock_monitor | acc_clk | 100 | 279.96 | 244.80 | met |
+| frame_gate | clk | 100 | 133.23 | 147.23 | met |
+| grid_accumulator | clk | 100 | 112.96 | 110.14 | met |
+| grid_accumulator | core_clk | 150 | 275.56 | 294.72 | met |
+| hazard_unit | core_clk | 150 | 190.33 | 180.54 | met |
+| lane_merge | lane_clk | 213 | 302.11 | 281.61 | met |
+| lane_merge | acc_clk | 100 | 335.91 | 306.56 | met |
+| lane_receiver | lane_clk | 213 | 295.25 | 305.44 | met |
+| peak_fit | clk | 150 | 187.41 | 173.52 | met |
+| qspi_target | qspi_sck | 67 | 204.46 | 210.66 | met |
+| qspi_target | qspi_cs_n | 67 | 741.84 | 740.74 | met |
+| qspi_target | sram_clk | 167 | 268.38 | 268.96 | met |
+| register_file | core_clk | 150 | 205.59 | 201.13 | met |
+| register_file | acc_clk | 100 | 318.78 | 312.89 | met |
+| register_file | lane_clk | 213 | 337.95 | 333.67 | met |
+| result_writer | core_clk | 150 | 217.44 | 223.31 | met |
+| return_geometry | clk | 100 | 129.38 | 126.15 | met |
+| sram_controller_a | sram_clk | 167 | 192.34 | 196.85 | met |
+| sram_controller_a | core_clk | 150 | 299.94 | 260.15 | met |
+| sram_controller_b | sram_clk | 167 | 226.96 | 219.83 | met |
+| sram_controller_b | core_clk | 150 | 324.99 | 303.31 | met |
+| ssd_correlator | core_clk | 150 | 164.10 | 166.50 | met |
 
-Two of the fourteen units miss, SRAM A's controller and the correlator.
-Both still run above their device clocks on both seeds, by 27% (159.41 MHz
-against 125 MHz) and 19% (133.65 MHz against 112.5 MHz). Both misses are
-routes of 5 to 6.6 ns between flops a few LUTs apart.
+Every unit meets its target on both seeds. The narrowest rows are the grid
+accumulator's acc clock (110.14 MHz against 100 MHz) and the return
+geometry (126.15 MHz against 100 MHz).
+
+## Router2
+
+The runs before commit ff5b91a routed with router2, as the whole-design
+flow then did. On the same source of commit 17ff0da, router2 gave these rows
+below their targets, and 21 of the 23 rows met:
+
+| Unit | Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| sram_controller_a | sram_clk | 167 | 159.41 | 160.64 |
+| ssd_correlator | core_clk | 150 | 151.79 | 147.15 |
+
+Their worst paths were routes of 5 to 6.6 ns between flops a few LUTs
+apart:
 
 | Unit | Seed | Worst path | Delay |
 |---|---|---|---|
@@ -97,7 +107,8 @@ routes of 5 to 6.6 ns between flops a few LUTs apart.
 | ssd_correlator | 1 | `stream_abort_in` through the engine decision into `search.final_score` | 6.86 ns, 5.38 ns routing |
 | ssd_correlator | 2 | `close_engine` into the enable of `sequencer.template_address` | 7.48 ns, 6.55 ns routing |
 
-The figures before the changes, on the same flow, were:
+The figures of the earlier router2 runs, before the changes recorded in
+the unit files, were:
 
 | Unit | Clock | Seed 1 | Seed 2 | Source |
 |---|---|---|---|---|
@@ -108,22 +119,10 @@ The figures before the changes, on the same flow, were:
 | sram_controller_b | sram_clk | 162.05 | 177.15 | c86686e, rerun |
 | ssd_correlator | core_clk | 130.51 | 141.70 | c86686e, rerun |
 
-The frame gate meets without a change of its own, through the phase flop of
-commit 309ddf1. On seed 2 its margin is 2.3%. The correlator's worst paths
-moved from run to run with a spread of up to 12 MHz between seeds, and its
-record holds each run. None of the changes adds a clock to a record, a fix
+For the peak fit alone the router accounted for the whole difference: its
+netlist of commit 3ac4394 on seed 1 reached 188.79 MHz with router1 and
+135.91 MHz with router2. None of the changes adds a clock to a record, a fix
 or a map word, so the fix latency budget of the specification is unchanged.
-
-## Router
-
-Most earlier records used nextpnr's default router, and several of them show
-higher figures for the same source. For the peak fit the router accounts for
-the whole difference: its netlist of commit 3ac4394 on seed 1 reaches 188.79
-MHz with the default router, the figure of run e in `peak_fit.md`, and
-135.91 MHz with router2, which the whole-design flow uses. The other units
-were not rerun with the default router. The
-figures in this table are therefore not comparable with those of runs that
-name another router, placer or speed grade.
 
 ## Checks of the script
 
