@@ -13,8 +13,15 @@ if [ "$floorplan" = 1 ]; then
 fi
 heatmap=${HEATMAP:-0}
 [ "$heatmap" = 1 ] && inputs="$inputs flow/heatmap.py"
+
+# router1 by default; the heat maps are router2's own
+router=${ROUTER:-router1}
+if [ "$heatmap" = 1 ] && [ "$router" != router2 ]; then
+    echo "pnr: HEATMAP=1 needs ROUTER=router2"
+    exit 2
+fi
 mkdir -p $out
-hash=$(stage_hash $inputs; echo $seed $floorplan $heatmap)
+hash=$(stage_hash $inputs; echo $seed $floorplan $heatmap $router)
 if stage_current $out/inputs.sha "$hash" $out/report.json $out/paita_top.config $out/pnr.rc; then
     echo "pnr: seed $seed inputs unchanged, keeping $out"
     cat $out/summary.txt
@@ -43,7 +50,7 @@ fi
 start=$(date +%s)
 PNR_NET_DUMP=$out/placed_nets.tsv nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json build/synth/paita_top.json --lpf constraints/paita.lpf \
-    --placer heap --router router1 --seed $seed "${place_options[@]}" "${route_options[@]}" \
+    --placer heap --router $router --seed $seed "${place_options[@]}" "${route_options[@]}" \
     --report $out/report.json --detailed-timing-report \
     --sdf $out/paita_top.sdf --write $out/routed.json \
     --textcfg $out/paita_top.config -l $out/nextpnr.log > /dev/null 2>&1
