@@ -128,7 +128,8 @@ and hashes ``flow/heatmap.py`` too.
 Congestion heat maps
 --------------------
 
-With ``HEATMAP=1`` the place and route script passes ``--router2-heatmap`` to
+With ``HEATMAP=1``, which needs ``ROUTER=router2`` because the maps are
+router2's own, the place and route script passes ``--router2-heatmap`` to
 nextpnr, which writes four CSV files to ``heat/`` at every router iteration.
 Two are read: the overuse per tile (one line per tile column, one field per
 tile row, each the bound count summed over the tile's overused wires) and the
@@ -211,7 +212,10 @@ rows. A region table
 alone does not fix it without cost, because it moves the congestion into
 the array or onto its neighbours. Holding each tap's operand registers
 beside its multiplier, or a placement seed that keeps the units apart, are
-the remaining choices.
+the remaining choices. The runs above were routed by router2. From run 12 on
+the flow routes with router1, which routed three of the four seeds without
+regions (``runs/pnr/README.md``), and the floorplan has not been tried with
+it.
 
 Before this netlist, six whole-unit regions were tried with the static
 placer on the netlist of commit 15922f5. Their legalisation never ended

@@ -471,4 +471,156 @@ that a marked stage drives directly, on the same clock and from the same
 source line, as the next stage, and it passes on every routed seed of run 9.
 The lane merge's two side resets, each set from the other domain and
 released by a single flop, were also moved into `reset_sync`. No crossing
-was over its bound.
+was over its bound. The placement of seed 2 is `placement-run9-seed2.png`.
+
+## Run 10
+
+```
+flow/seeds.sh    (commit 309ddf1, heap placer)
+```
+
+The netlist adds the fixes from run 9, the registered write of the lane
+merge FIFO and the nonrestoring divider of the peak fit: 36,096 LUT4
+equivalents, 40,160 TRELLIS_COMB and 54,506 TRELLIS_FF placed, 117 DP16KD
+and 107 MULT18X18D.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| lane_clk | 160 | no route | 165.59, met | no route | 166.09, met |
+| core_clk | 112.5 | | 87.96 | | 105.14 |
+| acc_clk | 75 | | 88.51, met | | 85.06, met |
+| sram_clk | 125 | | 124.36 | | 132.59, met |
+| qspi_sck | 50 | | 106.70, met | | 105.21, met |
+| ref_clk | 25 | | 290.95, met | | 289.86, met |
+| router2 iterations | | stopped at 17 | 118 | stopped at 23 | 39 |
+
+Seeds 1 and 3 diverged in the router as in runs 8 and 9, from a minimum of
+4,471 and 3,399 overused wires at iterations 13 and 15, and were stopped.
+The fixes of run 9 held: the acc clock, the strip fetch and the CS# setup
+side (4.173 and 2.489 ns) are met on both routed seeds, and no crossing is
+over its bound. New paths fail on the core clock:
+
+```
+seed 2  -2.481 ns  108  correlator.scorer operand_taken -> 120 operand register enables (7.8 ns route)
+        -0.437 ns   15  writer record_index -> record_group
+        -0.337 ns    2  hazard.fit.rough_divide divisor -> remainder
+        -0.262 ns   10  correlator.fit axis -> above_centre
+seed 2  sram_clk  -0.041 ns  host.sram_side[1] read FIFO full flag -> sram_b host_after_pop
+seed 4  -0.623 ns    9  correlator.fetch word_write -> correlator.sequencer offset_ready
+```
+
+The score unit's operand enable was four gates deep and fanned out to 120
+registers across the correlator. It now comes one gate from flops, and only
+the low part of the operand, which the first step needs, is taken under it;
+the rest follows a clock later under a flop. The peak fit chooses its axis
+operands a state earlier, so the select is off the subtract.
+
+Hold misses on seed 4 by 0.087 ns on 4 endpoints, the write address of the
+register file's counter LUT RAM (`registers.counter_last`), driven from
+`registers.select_index` in the next slice. The arrival is 0.680 ns against
+0.231 ns of hold, 0.150 ns of clock insertion and the 0.35 ns clock skew
+allowance, which is assumed (`doc/clocks.rst`, Hold). Seed 2 meets hold with
+0.009 ns to spare on the shortest flop to flop paths.
+
+The crossing check reported the same 2 endpoints as in run 9, which the
+corrected check recognises. The placement of seed 4 is
+`placement-run10-seed4.png`.
+
+## Run 11
+
+```
+flow/seeds.sh    (commit 17ff0da, heap placer, router2)
+```
+
+The netlist adds the run 10 fixes and the out-of-context fixes of commit
+17ff0da: 36,395 LUT4 equivalents, 40,471 TRELLIS_COMB and 54,795
+TRELLIS_FF placed, 117 DP16KD and 107 MULT18X18D. It is the netlist of the
+release runs of the testbench (`runs/tb/README.md`), with an equal hash.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| lane_clk | 160 | no route | no route | 167.90, met | 168.72, met |
+| core_clk | 112.5 | | | 102.05 | 115.07, met |
+| acc_clk | 75 | | | 77.83, met | 80.16, met |
+| sram_clk | 125 | | | 122.99 | 133.21, met |
+| qspi_sck | 50 | | | 107.63, met | 95.93, met |
+| ref_clk | 25 | | | 282.73, met | 358.68, met |
+| router2 iterations | | stopped at 39 | stopped at 64 | 54 | 30 |
+| worst hold slack, ns | | | | -0.033 | -0.044 |
+
+Seed 4 meets every clock and every pin budget, and every crossing endpoint
+of seeds 3 and 4 (2,253) is recognised and within its bound. Seeds 1 and 2
+diverged again: seed 1 from 817 overused wires at iteration 24 and seed 2
+from 255 at iteration 32, and both were stopped.
+
+```
+seed 3  core  -0.911 ns  7  junction reset flop -> correlator.start -> window_x_in enables (5.8 ns route)
+        sram  -0.131 ns  1  sram_b.arbiter_copy -> sram_b.issue
+```
+
+The correlator's start is one gate that enables every register of the frame
+request, and on seed 3 it sits 5.8 ns from some of them. This path is not
+fixed yet.
+
+Hold misses by 0.033 ns on seed 3 and 0.044 ns on seed 4, each on one
+endpoint, a flop of the grid's port B driving the address or write enable of
+its block RAM over a 0.07 to 0.30 ns wire. Both paths meet hold by more
+than 0.3 ns on the routed figures, and they miss only against the assumed
+0.35 ns clock skew allowance.
+
+Because router2 diverged on seven of sixteen seeds in runs 8 to 11, and the
+peak fit alone reaches 188.79 MHz with router1 against 135.91 MHz with
+router2 (`runs/ooc/README.md`), commit ff5b91a routes with router1, and run
+12 places the same netlist again. The placement of seed 4, coloured by
+unit, is `placement-run11-seed4.png`.
+
+## Run 12
+
+```
+flow/seeds.sh    (commit ff5b91a, heap placer, router1, netlist of run 11)
+```
+
+The netlist and the placements are those of run 11, since the placer and
+its seed are unchanged, and only the router differs.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| lane_clk | 160 | no route | 221.78, met | 198.14, met | 202.72, met |
+| core_clk | 112.5 |  | 128.02, met | 135.98, met | 121.91, met |
+| acc_clk | 75 |  | 95.58, met | 94.52, met | 94.70, met |
+| sram_clk | 125 |  | 135.91, met | 144.95, met | 140.77, met |
+| qspi_sck | 50 |  | 130.63, met | 117.48, met | 120.74, met |
+| ref_clk | 25 |  | 323.31, met | 322.79, met | 367.24, met |
+| place and route, s | | stopped at 3,080 | 1,433 | 1,347 | 1,978 |
+| worst hold slack, ns | |  | -0.087 | 0.009 | -0.046 |
+
+Router1 left 156 of its nets unrouted on seed 1 after 297,000 iterations,
+about 30 minutes into routing, and then printed no progress for 17 minutes,
+so the run was stopped. Its placement is the one on which router2 diverged
+in run 11.
+
+Router1 routed seeds 2, 3 and 4, and all three meet every clock, with 0.642
+to 2.871 ns of slack, where router2 had left 0.04 to 2.5 ns misses on the
+same placements. The core clock rises from 115.07 to 121.91 MHz on seed 4
+and from 102.05 to 135.98 MHz on seed 3. Every pin budget is met on the
+three seeds (quad-SPI CS# setup 4.121 ns on seed 3), and every crossing
+endpoint (2,253) is recognised and within its bound.
+
+Seed 3 meets hold on all 104,888 register inputs with the 0.35 ns clock
+skew allowance, and is now the committed seed (`flow/seed`). Seeds 2 and 4
+miss it on 6 and 2 endpoints by up to 0.087 and 0.046 ns. The paths are the
+same in every run: a flop of the grid's port B driving the address or write
+enable of its block RAM over a 0.07 to 0.30 ns wire, and the register file's
+`select_index` driving the write address of its counter LUT RAM in the next
+slice. Each meets hold by more than 0.26 ns on the routed figures alone, so
+they miss only against the assumed allowance. nextpnr 0.11 does no hold
+repair, and no change has been made for them yet.
+
+`flow/seeds.sh`, run with seed 1 committed, ended with `seeds: committed
+seed 1 exit 1, 1 of 3 others passed`. With seed 3 committed the same runs
+give the committed seed and none of the three others passing every check,
+because seeds 2 and 4 miss hold against the allowance.
+
+The bitstream of seed 3 packed with `flow/bitstream.sh 3` (1,390,688 bytes,
+not committed). The placement of seed 3, coloured by unit, is
+`placement-run12-seed3.png`.

@@ -1,9 +1,9 @@
 # Testbench release runs
 
-The release runs of the top-level testbench were made on commit e587f86,
-and before it on commits 7d1aa80 and 2a1a367 as the RTL changed. Each run
-used a detached worktree of its commit with a fresh `build/` folder, so no
-uncommitted edit reached it, and synthesized the netlist there first.
+The release runs of the top-level testbench for release 1.0 were made on
+commit 17ff0da, in a detached worktree of that commit with an empty
+`build/` folder, so no uncommitted edit reached them. Earlier release runs,
+on commits 7d1aa80, 2a1a367 and e587f86, are kept below.
 
 ```
 make synth
@@ -13,9 +13,68 @@ make -C tb icarus
 ```
 
 Tools: Verilator 5.046, yosys 0.69 with read_slang, Icarus Verilog 13.0.
-The netlist and four-state runs went beside the full-length scene.
+All four ran side by side with the out-of-context runs and four
+place-and-route seeds.
 
-## Results
+## Release 1.0
+
+Every release rule of the testbench was met. No test is listed as a known
+miss in `tb/known_misses.txt`.
+
+| Run | Release rule | 17ff0da |
+|---|---|---|
+| CI set in the coverage build, 16 scenes and 14 directed tests | every test passes | 30 passed, 0 failed |
+| Line coverage of that set | 90% of the RTL's lines | 99.2% (3,591 of 3,621 lines) |
+| Full-length scene `full_length` | 23.94 M returns/s, fix within 40 ms, bit-exact | passed, 2,394,019 returns of the frame into the gate in 100 ms (23.94 M/s), 28.50 ms from close to interrupt |
+| Netlist smoke scene `accuracy_base` | passes on the synthesized netlist | passed, grid, map, record and fix bit-exact, 1.70 ms from close to interrupt |
+| Four-state run (Icarus) | no unknown control output after reset | passed, no unknown output or data pin |
+
+The netlist has 36,395 LUT4 equivalents, 54,973 flip-flops, 117 DP16KD and
+107 MULT18X18D. Its hash equals that of the netlist placed in run 11
+(`runs/pnr/README.md`).
+
+```
+full_length: 3235841 symbols per lane, 16179205 lane clocks (101.120 ms), 2409598 returns
+frame 0: flags 0x0000, 2059522 accepted, 334497 dropped, 16384 valid cells, fix reason 0 flags 0x0 at (110085, 116440)
+136959.500 us 1 frames checked, longest close to interrupt 28500.126 us, 517 quad-SPI transactions
+full_length: 136.959 ms simulated in 331.4 s, 328782805 evaluations
+
+6077.703 us 1 frames checked, longest close to interrupt 1702.095 us, 52 quad-SPI transactions
+netlist_accuracy_base: 6.078 ms simulated in 415.7 s, 11449604 evaluations
+
+PASS four_state
+1 passed, 0 failed
+```
+
+The full-length scene is the same 100 ms frame at 150 m with the full search
+extent of 193 as before, now on the depth and tangent record with the raster
+scan. The frame's 2,394,019 returns are 2,059,522 accumulated and 334,497
+dropped outside the grid, and every cell of the grid is valid. The CI set in
+the coverage build took 304 s on six processes, the full-length scene 331 s
+and the netlist smoke scene 416 s.
+
+Of the 30 lines that the CI set leaves uncovered, none is reachable
+behaviour without a test:
+
+| Lines | Files | Nature |
+|---|---|---|
+| 12 | return_geometry (8), register_file (4) | branches inside functions (`saturate_18`, `sample_entry`, `direction`, `staging_mask`), whose first line counts every call |
+| 6 | hazard_sum | bodies of constant functions, elaboration only |
+| 1 | hazard_operand | FORM 0 arm, which no instance selects |
+| 4 | pass_sequencer, peak_fit, result_writer | `default` arm of a state machine whose states are all named |
+| 2 | frame_gate | refill of the two-entry event buffer, which happens only inside a branch that the first entry's hand-on already takes |
+| 2 | frame_gate | a return classified late for a lane that has closed the open frame, which a lane can do only after the frame's end |
+| 1 | ssd_correlator | search extent 0 clamped to 1, which the register file already stores as 1 |
+| 2 | ssd_correlator, score_unit | the branch of the simulation-only assertions taken after a reset has been seen |
+
+The last row is a weakness. The assertions of `score_unit` and
+`ssd_correlator` are checked only after their flop has seen a reset, and
+that branch is never reached in the top-level testbench, whose cause was not
+investigated. The correlator unit testbench is built without `--assert`, so
+those assertions ran only in a separate build of it with `--assert` added,
+on the commit that added them.
+
+## Earlier release runs
 
 Every release rule of the testbench was met at each commit. No test is
 listed as a known miss in `tb/known_misses.txt` at any of them.
