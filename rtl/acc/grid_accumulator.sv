@@ -528,8 +528,18 @@ module grid_accumulator (
                 end
             end
 
+            // the port b flops sit beside their block ram, so their paths
+            // into it pass a buffer to meet hold with the skew allowance
+            logic                   b_enable_held;
+            logic [13:0]            b_address_held;
+            logic [COLUMN_BITS-1:0] b_data_held;
+
+            hold_buffer #(.WIDTH(15 + COLUMN_BITS)) port_b_hold (
+                .data_in({b_enable, b_address, b_data}), .data_out({b_enable_held, b_address_held, b_data_held})
+            );
+
             always_ff @(posedge clk) begin
-                if (b_enable) memory[b_address] <= b_data;
+                if (b_enable_held) memory[b_address_held] <= b_data_held;
             end
         end
     end

@@ -353,6 +353,10 @@ module register_file (
     logic                 scan_clearing;
     logic [Groups-1:0][GrayWidth-1:0] group_binary;
     logic [5:0]           group_index, select_index, convert_index;
+    logic [5:0]           select_write;
+
+    // the write address of the lut ram passes a buffer to meet hold
+    hold_buffer #(.WIDTH(6)) select_hold (.data_in(select_index), .data_out(select_write));
     logic [GrayWidth-1:0] select_binary, select_last;
     logic [31:0]          select_value, convert_value;
     logic [GrayWidth-1:0] convert_binary, convert_delta;
@@ -376,7 +380,7 @@ module register_file (
         select_value  <= counter_value[group_index];
         convert_value <= select_value;
         convert_delta <= convert_binary - select_last;
-        counter_last[select_index] <= convert_binary;
+        counter_last[select_write] <= convert_binary;
         counter_value[convert_index] <= scan_clearing ? 32'd0 :
                                         counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
         if (access) host_counter_value <= counter_value[address[5:0]];

@@ -61,6 +61,18 @@ module EHXPLLL #(
 endmodule
 
 (* blackbox *)
+module LUT4 #(
+    parameter logic [15:0] INIT = 16'h0000
+) (
+    input  A,
+    input  B,
+    input  C,
+    input  D,
+    output Z
+);
+endmodule
+
+(* blackbox *)
 module DELAYG #(
     parameter string DEL_MODE  = "USER_DEFINED",
     parameter string DEL_VALUE = "DELAY0"
