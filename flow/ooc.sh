@@ -26,7 +26,8 @@ clock_monitor     clock_monitor    -             lane_clk:lane,acc_clk:acc
 frame_gate        frame_gate       -             clk:acc
     rtl/common/sync_bits.sv rtl/acc/frame_gate.sv
 grid_accumulator  grid_accumulator -             clk:acc,core_clk:core
-    rtl/common/async_fifo.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/acc/grid_accumulator.sv
+    rtl/top/ecp5_blackbox.sv rtl/common/hold_buffer.sv rtl/common/async_fifo.sv rtl/common/reset_sync.sv
+    rtl/common/sync_bits.sv rtl/acc/grid_accumulator.sv
 hazard_unit       hazard_unit      -             core_clk:core
     rtl/correlator/correlator_blackbox.sv rtl/common/reset_copy.sv rtl/hazard/hazard_pkg.sv
     rtl/hazard/hazard_delay.sv rtl/hazard/hazard_divide.sv rtl/hazard/hazard_fit.sv
@@ -42,7 +43,8 @@ peak_fit          peak_fit         -             clk:core
 qspi_target       qspi_target      -             qspi_sck:qspi,qspi_cs_n:qspi,sram_clk:sram
     rtl/common/async_fifo.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/host/qspi_target.sv
 register_file     register_file    -             core_clk:core,acc_clk:acc,lane_clk:lane
-    rtl/common/sync_bits.sv rtl/host/pose_table_ram.sv rtl/host/register_file.sv
+    rtl/top/ecp5_blackbox.sv rtl/common/hold_buffer.sv rtl/common/sync_bits.sv rtl/host/pose_table_ram.sv
+    rtl/host/register_file.sv
 result_writer     result_writer    -             core_clk:core
     rtl/host/result_writer.sv
 return_geometry   return_geometry  -             clk:acc

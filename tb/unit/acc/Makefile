@@ -5,7 +5,7 @@ TB := $(ROOT)/tb/unit/acc
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-WIDTH
 
-COMMON := $(RTL)/common/sync_bits.sv $(RTL)/common/reset_sync.sv $(RTL)/common/pulse_sync.sv \
+COMMON := $(RTL)/common/sync_bits.sv $(RTL)/common/reset_sync.sv $(RTL)/common/pulse_sync.sv $(RTL)/common/hold_buffer.sv \
           $(RTL)/common/async_fifo.sv
 
 .PHONY: all lint geometry gate grid chain clean
@@ -17,7 +17,7 @@ lint:
 	verilator --lint-only -Wall $(RTL)/acc/return_geometry.sv --top-module return_geometry
 	verilator --lint-only -Wall $(COMMON) $(RTL)/acc/grid_accumulator.sv --top-module grid_accumulator
 	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/slang.log -p "read_slang $(COMMON) $(RTL)/acc/frame_gate.sv $(RTL)/acc/return_geometry.sv \
+	yosys -q -l $(BUILD)/slang.log -p "read_slang $(RTL)/top/ecp5_blackbox.sv $(COMMON) $(RTL)/acc/frame_gate.sv $(RTL)/acc/return_geometry.sv \
 		$(RTL)/acc/grid_accumulator.sv --top frame_gate --top return_geometry --top grid_accumulator"
 	! grep -i "warning:" $(BUILD)/slang.log
 

@@ -1,6 +1,6 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/host/tb
-COMMON := $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/async_fifo.sv
+COMMON := $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/common/hold_buffer.sv
 HOST   := $(ROOT)/rtl/host/pose_table_ram.sv \
           $(ROOT)/rtl/host/register_file.sv $(ROOT)/rtl/host/qspi_target.sv
 
