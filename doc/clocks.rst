@@ -609,6 +609,14 @@ this much. The pin budgets carry the spread in their own clock figures and
 take no allowance on top. The allowance must be replaced once a device
 figure for primary clock skew is known.
 
+nextpnr 0.11 does no hold repair, and a flop placed in the slice beside a
+RAM reaches it in 0.07 to 0.30 ns. Against the allowance this missed hold
+by up to 0.087 ns in runs 10 to 12, on the port B address, write enable and
+data of the grid's block RAMs and on the write address of the register
+file's counter LUT RAM. These inputs therefore pass one LUT each
+(``rtl/common/hold_buffer.sv``, a ``LUT4`` kept through synthesis), 236 LUTs
+in all. The buffer is a plain wire in simulation.
+
 An IOLOGIC in register mode (``MODE`` ``IREG_OREG`` in ``routed.json``)
 holds an input register, an output register and a tristate register on one
 clock. Its input side takes the edge that ``CLKIMUX`` selects and its output

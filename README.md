@@ -53,9 +53,8 @@ Verilator 5.046, Icarus Verilog 13 and, for `make model`, rumur.
 ## Status
 
 Figures below name the commit or run that made them, and each names the
-record in `runs/` that holds it. Place-and-route figures are those of run 12
-(commit ff5b91a, the netlist of commit 17ff0da) unless a row names another
-run.
+record in `runs/` that holds it. Place-and-route figures are those of run 13
+(commit a961902) unless a row names another run.
 
 | Item | Target | Result | Record |
 |---|---|---|---|
@@ -64,82 +63,81 @@ run.
 | Pins and banks | every port on its pin and I/O standard | 119 port bits on 119 balls, checked by flow/pins_check.py | doc/pins.rst |
 | Murphi models | pass, under five minutes each | memory_order 6,255,144 states in 138 s, accumulator_pipeline 2,276,896 states in 168 s (commit 589e848, protocol/ unchanged since) | doc/protocol_models.rst |
 | Model accuracy | at least 190 of 200 fixes within 0.25 cell | 200 of 200, median 0.041, worst 0.150 cell, mean error +0.020 in x and +0.002 in y (commit c82a400, model/ unchanged since) | runs/accuracy |
-| Model, pin and flow tests | pass | 383 passed (tests/model, tests/pins, tests/flow, CI of commit 17ff0da) | tests/ |
-| Unit testbenches | pass | all six pass (CI of commit 17ff0da) | tb/unit |
-| Top-level testbench, CI set | every scenario bit-exact with the model | 30 of 30 tests pass, 16 scenes (hover and 5 m/s among them) and 14 directed tests, no listed misses (CI of commit 17ff0da) | tb/known_misses.txt, doc/verification.rst |
-| Line coverage of the RTL by the testbench | 90% | 99.2% (3,591 of 3,621 lines), met, release run on commit 17ff0da | runs/tb |
-| Full-length scene | stated rates | 23.94 M returns/s into the gate (2,394,019 in the 100 ms frame), fix bit-exact, 28.50 ms from close to interrupt, release run on commit 17ff0da | runs/tb |
-| Netlist smoke scene, four-state run | pass | both pass, release run on commit 17ff0da | runs/tb |
-| Planted bugs | each caught | rows 1, 2, 4, 6 and 7 caught, row 5 equivalent (CI of commit 17ff0da) | tests/mutants.csv |
-| Utilization | fits | 40,471 TRELLIS_COMB of 83,640, 54,795 FF, 117 of 208 DP16KD, 107 of 156 MULT18X18D | runs/pnr |
-| Clocks on the committed seed and one other | every clock met | met on the committed seed 3 and on seeds 2 and 4: core 135.98, 128.02 and 121.91 MHz, acc 94.52 to 95.58, sram 135.91 to 144.95, lane 198.14 to 221.78, qspi_sck 117.48 to 130.63, ref 322.79 to 367.24 MHz; seed 1 stopped unrouted, with 156 nets left after 297,000 router1 iterations | runs/pnr |
-| Hold and pin budgets | met on the same seeds | every pin budget met on seeds 2, 3 and 4; hold met on every register input of seed 3 with the assumed 0.35 ns skew allowance (worst 0.009 ns), missed on seeds 2 and 4 by up to 0.087 ns on 6 and 2 endpoints; not met on a second seed | runs/pnr, doc/clocks.rst |
-| Clock crossings | listed, synchronized, bounded, qualified captures enabled by their synchronizers | 2,253 crossing endpoints on each of seeds 2, 3 and 4, all recognised, enabled by their synchronizers where qualified, and within their bounds, met | doc/clocks.rst, runs/pnr |
-| Out-of-context margin | every unit a third above its clocks | all 23 clock rows of the 14 units met on seeds 1 and 2, with router1 (source of commit 17ff0da); with router2 the SRAM A controller and the correlator missed | runs/ooc |
-| Bitstream | packs from the routed committed seed | packed from seed 3 of run 12, 1,390,688 bytes, not committed, met | runs/pnr |
-| Fix latency | within 40 ms of the frame close | 28.43 ms by derivation (specification), 28.50 ms in the full-length scene (commit 17ff0da) | doc/specification.rst |
+| Model, pin and flow tests | pass | 383 passed (tests/model, tests/pins, tests/flow, CI of commit 8be8bf4) | tests/ |
+| Unit testbenches | pass | all six pass (CI of commit 8be8bf4) | tb/unit |
+| Top-level testbench, CI set | every scenario bit-exact with the model | 30 of 30 tests pass, 16 scenes (hover and 5 m/s among them) and 14 directed tests, no listed misses (CI of commit 8be8bf4) | tb/known_misses.txt, doc/verification.rst |
+| Line coverage of the RTL by the testbench | 90% | 99.2% (3,591 of 3,621 lines), met, release run on commit a961902 | runs/tb |
+| Full-length scene | stated rates | 23.94 M returns/s into the gate (2,394,019 in the 100 ms frame), fix bit-exact, 28.50 ms from close to interrupt, release run on commit a961902 | runs/tb |
+| Netlist smoke scene, four-state run | pass | both pass, release run on commit a961902 | runs/tb |
+| Planted bugs | each caught | rows 1, 2, 4, 6 and 7 caught, row 5 equivalent (CI of commit 8be8bf4) | tests/mutants.csv |
+| Utilization | fits | 40,809 TRELLIS_COMB of 83,640, 54,795 FF, 117 of 208 DP16KD, 107 of 156 MULT18X18D | runs/pnr |
+| Clocks on the committed seed and one other | every clock met | the committed seed 3 meets every clock (core 131.53, acc 92.98, sram 130.34, lane 196.73, qspi_sck 115.61, ref 251.89 MHz); seeds 1, 2 and 4 meet every clock but sram_clk (112.76, 111.26 and 123.95 MHz), missed on one path of the SRAM B controller; not met on a second seed. Run 12, without the hold buffers, met every clock on seeds 2, 3 and 4 | runs/pnr |
+| Hold and pin budgets | met on the same seeds | hold met on every register input of all four seeds with the assumed 0.35 ns skew allowance (worst 0.009 ns), and every pin budget met on all four, met | runs/pnr, doc/clocks.rst |
+| Clock crossings | listed, synchronized, bounded, qualified captures enabled by their synchronizers | 2,253 crossing endpoints on every routed seed, all recognised, enabled by their synchronizers where qualified, and within their bounds, met | doc/clocks.rst, runs/pnr |
+| Out-of-context margin | every unit a third above its clocks | all 23 clock rows of the 14 units met on seeds 1 and 2, with router1 (source of commit 17ff0da, and of a961902 for the grid accumulator and the register file); with router2 the SRAM A controller and the correlator missed | runs/ooc |
+| Bitstream | packs from the routed committed seed | packed from seed 3 of run 13, 1,399,285 bytes, not committed, met | runs/pnr |
+| Fix latency | within 40 ms of the frame close | 28.43 ms by derivation (specification), 28.50 ms in the full-length scene (commit a961902) | doc/specification.rst |
 
-`.ci/run` in a fresh clone of commit 17ff0da, with an empty HOME, passed
-every stage in 600 s on a machine shared with four place-and-route runs.
-The later commits change only `flow/pnr.sh`, `flow/ooc.sh` and
-`flow/seed`, which CI does not run, and the documents.
+`.ci/run` in a fresh clone of commit 8be8bf4, with an empty HOME, passed
+every stage in 620 s. The later commits change only the documents.
 
 ## Release 1.0
 
-Release 1.0 is the RTL of commit 17ff0da with the flow of commit ff5b91a
-and the commits after it, which route the out-of-context runs with router1,
-add a router option to `flow/pnr.sh` whose default keeps the command of run
-12, set the committed seed to 3 and change the documents. Its release runs
-were made as follows, and each is recorded where the table above points.
+Release 1.0 is commit 8be8bf4, the RTL of commit a961902 with the unit
+testbench file lists and out-of-context sources that take its hold buffer.
+Its release runs were made as follows, and each is recorded where the table
+above points.
 
 | Run | Where | Result |
 |---|---|---|
-| CI (`.ci/run`) | fresh clone of 17ff0da, empty HOME | every stage passed in 600 s |
-| testbench release runs (`make -C tb release netlist icarus`) | clean worktree of 17ff0da, empty `build/` | all passed |
-| place and route on four seeds | the netlist of 17ff0da, equal in hash to that of the clean worktree, routed by the flow of ff5b91a | every clock met on seeds 2, 3 and 4; hold with the assumed allowance met on seed 3 only; seed 1 stopped unrouted |
+| CI (`.ci/run`) | fresh clone of 8be8bf4, empty HOME | every stage passed in 620 s |
+| testbench release runs (`make -C tb release netlist icarus`) | clean worktree of a961902, empty `build/` | all passed |
+| place and route on four seeds (run 13) | the netlist of a961902, equal in hash to that of the clean worktree, router1 | every check passed on the committed seed 3; seeds 1, 2 and 4 miss sram_clk by 0.868, 0.988 and 0.068 ns on one path |
 | bitstream | seed 3, the committed seed | packed |
-| out of context (`make ooc`) | source of 17ff0da, router1 | every unit met |
+| out of context (`make ooc`) | source of 17ff0da, and of a961902 for the two units it changes, router1 | every unit met |
 
-Two release targets are not met: hold with the assumed skew allowance on a
-second seed, and convergence on every seed (known issues 1 and 2). `make
-model` and `make accuracy` were not run again for the release, because
-`protocol/` and `model/` are unchanged since their runs on commits 589e848
-and c82a400. `make release` was not run as one command.
+One release target is not met: every clock on a seed besides the committed
+one (known issue 1). `make model` and `make accuracy` were not run again for
+the release, because `protocol/` and `model/` are unchanged since their runs on
+commits 589e848 and c82a400. `make release` was not run as one command.
 
 ## Known issues
 
 Each entry gives its reason. None of them eases a target.
 
-1. **Hold meets the assumed skew allowance on one seed only.** In run 12
-   every clock is met on seeds 2, 3 and 4, but only seed 3, the committed
-   seed, meets hold on every register input with the 0.35 ns clock skew
-   allowance of `flow/hold_check.py`. Seeds 2 and 4 miss it by up to 0.087
-   and 0.046 ns on 6 and 2 endpoints, all flops that drive the address or
-   write enable of a block RAM of the grid, or the write address of the
-   register file's counter LUT RAM, over 0.07 to 0.30 ns wires. They meet
-   hold by more than 0.26 ns on the routed figures alone. nextpnr 0.11 does
-   no hold repair. Another register stage or a forced distance between
-   these flops and their RAMs has not been tried, and the allowance itself
-   is assumed (known issue 3). The release target of a second seed is not met.
-2. **Place and route does not converge on every seed.** In run 12 router1 routed seeds 2, 3 and 4, and on seed 1 it left 156 nets unrouted after 297,000 iterations and then made no progress for 17 minutes, so it was stopped. Router2,
-   which the flow used up to run 11, diverged on seven of sixteen seeds in
-   runs 8 to 11: the overuse fell to a minimum near iteration 15 to 32 and
-   then grew. Its heat maps (`ROUTER=router2 HEATMAP=1 make pnr`) put the
-   stalled overuse in tile columns 34 to 81 and rows 23 to 53, 58% of it on
-   the correlator's product array and 24% on the hazard fit, whose
-   multipliers alternate with the array's along multiplier row 34 on the
-   seeds that stall (`runs/pnr/floorplan.md`). A floorplan that keeps the
-   array on rows 10 and 34 and the fit on row 58 made all four seeds route
-   with router2 but cost the core clock 13 to 39 MHz, so it stays off. It
-   has not been tried with router1.
+1. **The SRAM clock misses on three of four seeds.** In run 13 the
+   committed seed 3 meets every clock, hold and every pin budget, and seeds
+   1, 2 and 4 meet all of them but the SRAM clock, at 112.76, 111.26 and
+   123.95 MHz against 125 MHz. The path is the same on the three: the host's
+   pop of SRAM B's request head, formed from a carry chain, enables the 28
+   to 39 flops of the head register, some of them up to 5 ns away. Run 12,
+   on the RTL before the hold buffers and other placements, met every clock
+   on seeds 2, 3 and 4 but hold on seed 3 only. A registered pop, so that
+   the enables come from a flop, is the next fix and has not been made.
+2. **Place and route has not converged on every seed of every run.**
+   Router2, which the flow used up to run 11, diverged on seven of sixteen
+   seeds in runs 8 to 11: the overuse fell to a minimum near iteration 15
+   to 32 and then grew. Router1 routed every seed of run 13 and three of
+   four in run 12, where seed 1 left 156 nets unrouted after 297,000
+   iterations and was stopped. Router2's heat maps
+   (`ROUTER=router2 HEATMAP=1 make pnr`) put the stalled overuse in tile
+   columns 34 to 81 and rows 23 to 53, 58% of it on the correlator's product
+   array and 24% on the hazard fit, whose multipliers alternate with the
+   array's along multiplier row 34 on the seeds that stall
+   (`runs/pnr/floorplan.md`). A floorplan that keeps them apart made all
+   four seeds route with router2 but cost the core clock 13 to 39 MHz, so
+   it stays off. It has not been tried with router1.
 3. **The clock skew allowance of the hold check is assumed.** The SDF gives
    every primary clock net zero delay, so `flow/hold_check.py` requires
    0.35 ns more hold margin than the routed figures show, the spread of the
    assumed primary network insertion of the pin budgets. No source on this
    machine gives the skew of the ECP5 primary network, and the figure must
-   be replaced from the device data sheet. With it the shortest flop to
-   flop paths pass by 0.009 ns. The lane, SRAM and quad-SPI budgets rest on
-   assumed head, board and host figures too, marked in `doc/clocks.rst`.
+   be replaced from the device data sheet. Against it, flops placed beside
+   a RAM missed hold by up to 0.087 ns in runs 10 to 12, and those RAM
+   inputs now pass one kept LUT each (236 LUTs, `doc/clocks.rst`). The
+   shortest flop to flop paths pass by 0.009 ns. The lane, SRAM and quad-SPI
+   budgets rest on assumed head, board and host figures too, marked in
+   `doc/clocks.rst`.
 4. **The crossing check proves a connection, not a selection.**
    `flow/cdc_check.py` finds synchronizers by their `cdc_synchronizer`
    attribute and requires the clock enable or data input of every
@@ -180,7 +178,7 @@ Each entry gives its reason. None of them eases a target.
     copies, so it stays outside CI. The accumulator model takes 168 to 180 s,
     more than half of its five-minute limit.
 12. **Some lines have no top-level test.** Of the 30 lines that the CI set leaves
-    uncovered (release run on commit 17ff0da), 25 are branches inside
+    uncovered (release run on commit a961902), 25 are branches inside
     functions, constant functions, an unused operand form and the default
     arms of fully named state machines. Five more are argued unreachable in
     `runs/tb/README.md` (two refills of the frame gate's event buffer, two

@@ -624,3 +624,54 @@ because seeds 2 and 4 miss hold against the allowance.
 The bitstream of seed 3 packed with `flow/bitstream.sh 3` (1,390,688 bytes,
 not committed). The placement of seed 3, coloured by unit, is
 `placement-run12-seed3.png`.
+
+## Run 13
+
+```
+flow/seeds.sh    (commit a961902, heap placer, router1)
+```
+
+The netlist adds one LUT, kept through synthesis, in front of each port B
+input of the grid's block RAMs and each write address bit of the register
+file's counter LUT RAM (`rtl/common/hold_buffer.sv`), 236 LUTs in all:
+36,729 LUT4 equivalents, 40,809 TRELLIS_COMB and 54,795 TRELLIS_FF placed,
+117 DP16KD and 107 MULT18X18D. Its hash equals that of the netlist of the
+testbench release runs of the same commit (`runs/tb/README.md`).
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| lane_clk | 160 | 213.27, met | 187.93, met | 196.73, met | 200.88, met |
+| core_clk | 112.5 | 128.55, met | 128.55, met | 131.53, met | 143.51, met |
+| acc_clk | 75 | 93.39, met | 90.85, met | 92.98, met | 85.10, met |
+| sram_clk | 125 | 112.76 | 111.26 | 130.34, met | 123.95 |
+| qspi_sck | 50 | 130.96, met | 122.74, met | 115.61, met | 116.00, met |
+| ref_clk | 25 | 324.89, met | 318.88, met | 251.89, met | 298.06, met |
+| place and route, s | | 1,691 | 1,934 | 2,268 | 2,506 |
+| worst hold slack, ns | | 0.009 | 0.009 | 0.009 | 0.009 |
+
+All four seeds routed, and hold is met with the 0.35 ns allowance on every
+one of them, so the buffers remove the misses of runs 10 to 12. Every pin budget is met (quad-SPI CS#
+setup 3.333 to 3.855 ns), and every crossing endpoint (2,253) is recognised
+and within its bound. The committed seed 3 meets every check.
+
+Seeds 1 and 2 miss the SRAM clock by 0.868 and 0.988 ns on one path of SRAM
+B's controller:
+
+```
+sram_clk  -0.868 ns  2  sram_b.host_after_pop -> sram_b.host_read_entry CE
+          -0.741 ns 35  sram_b.host_after_pop -> sram_b.host_head.out_data CE
+```
+
+The host's pop of the request head enables the 28 to 39 flops of the head
+register from a carry chain, and on these two placements the enables lie up
+to 5 ns away. The same RTL met the SRAM clock on every routed seed of run 12,
+whose placements differ. It is not fixed yet.
+
+Seed 4 misses the SRAM clock by 0.068 ns on the same path, into the enable
+of `host_read_entry`. So the committed seed meets every check and each of
+the other three misses the SRAM clock alone, where run 12 met every clock on
+three seeds but hold on one. The fix that follows is a registered pop for
+the host head of SRAM B, so that its enables come from a flop.
+
+The bitstream of seed 3 packed with `flow/bitstream.sh 3` (not committed).
+The placement of seed 3, coloured by unit, is `placement-run13-seed3.png`.

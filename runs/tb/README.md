@@ -1,9 +1,11 @@
 # Testbench release runs
 
 The release runs of the top-level testbench for release 1.0 were made on
-commit 17ff0da, in a detached worktree of that commit with an empty
-`build/` folder, so no uncommitted edit reached them. Earlier release runs,
-on commits 7d1aa80, 2a1a367 and e587f86, are kept below.
+commit a961902, in a detached worktree of that commit with an empty
+`build/` folder, so no uncommitted edit reached them. They were made once
+before on commit 17ff0da, the same RTL without the hold buffers, with the
+same results. Earlier release runs, on commits 7d1aa80, 2a1a367 and e587f86,
+are kept below.
 
 ```
 make synth
@@ -21,7 +23,7 @@ place-and-route seeds.
 Every release rule of the testbench was met. No test is listed as a known
 miss in `tb/known_misses.txt`.
 
-| Run | Release rule | 17ff0da |
+| Run | Release rule | a961902 |
 |---|---|---|
 | CI set in the coverage build, 16 scenes and 14 directed tests | every test passes | 30 passed, 0 failed |
 | Line coverage of that set | 90% of the RTL's lines | 99.2% (3,591 of 3,621 lines) |
@@ -29,18 +31,19 @@ miss in `tb/known_misses.txt`.
 | Netlist smoke scene `accuracy_base` | passes on the synthesized netlist | passed, grid, map, record and fix bit-exact, 1.70 ms from close to interrupt |
 | Four-state run (Icarus) | no unknown control output after reset | passed, no unknown output or data pin |
 
-The netlist has 36,395 LUT4 equivalents, 54,973 flip-flops, 117 DP16KD and
-107 MULT18X18D. Its hash equals that of the netlist placed in run 11
-(`runs/pnr/README.md`).
+The netlist has 36,729 LUT4 equivalents, 54,973 flip-flops, 117 DP16KD and
+107 MULT18X18D. Its hash equals that of the netlist placed in run 13
+(`runs/pnr/README.md`). On 17ff0da the netlist had 36,395 LUT4 equivalents,
+and its hash equalled that of runs 11 and 12.
 
 ```
 full_length: 3235841 symbols per lane, 16179205 lane clocks (101.120 ms), 2409598 returns
 frame 0: flags 0x0000, 2059522 accepted, 334497 dropped, 16384 valid cells, fix reason 0 flags 0x0 at (110085, 116440)
 136959.500 us 1 frames checked, longest close to interrupt 28500.126 us, 517 quad-SPI transactions
-full_length: 136.959 ms simulated in 331.4 s, 328782805 evaluations
+full_length: 136.959 ms simulated in 325.4 s, 328782805 evaluations
 
 6077.703 us 1 frames checked, longest close to interrupt 1702.095 us, 52 quad-SPI transactions
-netlist_accuracy_base: 6.078 ms simulated in 415.7 s, 11449604 evaluations
+netlist_accuracy_base: 6.078 ms simulated in 438.9 s, 11449604 evaluations
 
 PASS four_state
 1 passed, 0 failed
@@ -50,11 +53,11 @@ The full-length scene is the same 100 ms frame at 150 m with the full search
 extent of 193 as before, now on the depth and tangent record with the raster
 scan. The frame's 2,394,019 returns are 2,059,522 accumulated and 334,497
 dropped outside the grid, and every cell of the grid is valid. The CI set in
-the coverage build took 304 s on six processes, the full-length scene 331 s
-and the netlist smoke scene 416 s.
+the coverage build took 370 s on four processes, the full-length scene 325 s
+and the netlist smoke scene 439 s.
 
-Of the 30 lines that the CI set leaves uncovered, none is reachable
-behaviour without a test:
+Of the 30 lines that the CI set leaves uncovered, the same on both commits,
+none is reachable behaviour without a test:
 
 | Lines | Files | Nature |
 |---|---|---|
