@@ -178,7 +178,7 @@ Each entry gives its reason. None of them eases a target.
     copies, so it stays outside CI. The accumulator model takes 168 to 180 s,
     more than half of its five-minute limit.
 12. **Some lines have no top-level test.** Of the 30 lines that the CI set leaves
-    uncovered (release run on commit a961902), 25 are branches inside
+    uncovered (release run on commit a961902), 23 are branches inside
     functions, constant functions, an unused operand form and the default
     arms of fully named state machines. Five more are argued unreachable in
     `runs/tb/README.md` (two refills of the frame gate's event buffer, two
