@@ -25,7 +25,8 @@ tb:
 mutants:
 	$(PYTHON) flow/mutants.py run
 
-# each stage compares the content of its inputs with its last run itself
+# a yosys or nextpnr run is kept while the content of its own inputs is
+# unchanged, and the checks on its result run on every call
 synth:
 	flow/synth.sh
 
@@ -39,7 +40,7 @@ seeds: synth
 	flow/seeds.sh
 
 # bitstream of the committed seed's routed design, never committed
-bitstream:
+bitstream: synth
 	flow/bitstream.sh $(SEED)
 
 # every unit placed alone on two seeds, a third above its device clocks

@@ -121,9 +121,10 @@ The place and route script uses the floorplan when ``FLOORPLAN=1`` is set::
 
     FLOORPLAN=1 flow/pnr.sh 1
 
-Its outputs then go to ``build/pnr/seed<n>-floorplan``, and ``flow/floorplan.py``
-is one of the stage's hashed inputs. ``HEATMAP=1`` adds the heat maps below
-and hashes ``flow/heatmap.py`` too.
+Its outputs then go to ``build/pnr/seed<n>-floorplan``, and the generated
+pre-place script is one of the inputs that the kept nextpnr result is hashed
+by. ``HEATMAP=1`` adds the heat maps below, and ``flow/heatmap.py``, which
+nextpnr runs before routing, joins those inputs.
 
 Congestion heat maps
 --------------------

@@ -1,4 +1,4 @@
-# sourced by the flow scripts: skip a stage whose inputs' content is unchanged
+# sourced by the flow scripts to keep a tool run whose inputs' content is unchanged
 stage_hash() {
     { for file in "$@"; do printf '%s\n' "$file"; cat "$file"; done
       yosys -V; nextpnr-ecp5 --version 2>&1; } | sha256sum | cut -d' ' -f1

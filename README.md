@@ -39,14 +39,16 @@ Outside CI:
 | `make model` | Murphi protocol models and their seeded faults (needs the rumur package, about 17 minutes) |
 | `make pnr` | place and route on the committed seed (flow/seed), with the timing summary, every failing setup endpoint, the hold, pin budget and crossing checks and a placement picture; `FLOORPLAN=1` adds the region constraints of `doc/floorplan.rst`, `ROUTER=router2` routes with router2 and `HEATMAP=1` adds its congestion maps |
 | `make seeds` | place and route on the committed seed and three others, side by side; passes when the committed seed and at least one other pass every check |
-| `make bitstream` | bitstream of the committed seed's routed design in `build/bitstream`, never committed |
+| `make bitstream` | bitstream of the committed seed's routed design in `build/bitstream`, never committed; it calls `flow/pnr.sh` first and fails unless every check of that call passes |
 | `make ooc` | every unit placed alone on two seeds with its clocks a third above the device clocks |
 | `make accuracy` | 200-scene accuracy run of the model (about 40 minutes on three cores) |
 | `make test-units` | every unit testbench |
 | `make release` | all of the above and the testbench's release runs (coverage, full length, netlist smoke, four-state), stage by stage, from a clean checkout |
 
-`build/` holds every output. It may be a link to a cache folder, and every
-stage reruns when the content of its inputs changes. Python packages: NumPy
+`build/` holds every output. It may be a link to a cache folder. A yosys or
+nextpnr run is kept until the content of its own inputs changes, and the
+checks that read its results run again on every call, so a changed rule or
+budget is applied to a kept routed design. Python packages: NumPy
 and pytest. Tools: yosys with read_slang, nextpnr-ecp5 0.11, ecppack,
 Verilator 5.046, Icarus Verilog 13 and, for `make model`, rumur.
 
