@@ -447,10 +447,12 @@ register answer             ``host.acknowledge_sync``           none         ena
 Bounds are in ns. The frame record request rises a clock after the record in
 ``grid_accumulator``. The frame gate raises the commit acknowledge a clock
 after ``commit_accepted`` and ``commit_slot``, and the register file raises
-the commit request two clocks after the last header word and the
-configuration toggle a clock after the registers it announces. The gate
-takes the commit header into its own registers in every clock in which the
-synchronized request is high, and evaluates the commit a clock later. The
+the commit request two clocks after it loads the header of its oldest
+waiting commit and the configuration toggle a clock after the registers it
+announces. The gate takes the commit frame into a register of its own in
+every clock in which the synchronized request is high, evaluates the commit a
+clock later, and takes the rest of the header into the slot when it applies
+the commit. The
 register file takes the register request bus and its decode in the clock
 after the synchronized toggle moved, and acts on them a clock later. Every
 qualified capture is therefore enabled by its synchronizer, and
@@ -466,7 +468,7 @@ write to read path has no arc in the SDF, so the routed figure starts at the
 RAM output.
 
 The pose tables have no qualifier of their own. A table is copied into its
-slot after the gate has accepted the commit, in about 100 core clocks, and the
+slot after the gate has accepted the commit, in 10 core clocks, and the
 gate decides whether a frame has a table four epochs (409.6 us) before the
 frame starts. A commit for a slot whose frame is decided and open is
 refused. The read registers of the tables therefore never take a word in
@@ -507,6 +509,10 @@ register of the capture clock. A qualifier on the launch clock (the CS#
 rules) is only confirmed to exist, and ``-`` marks a bus that a protocol
 rule separates from its capture.
 
+The state and copy flops of the register file's pose commit lose their
+``src`` in the recoding of its state machine, so a second commit answer row
+takes any endpoint of that qualifier.
+
 ==========  ==========  =========  ====================================  ===============================================  ===============================================  ======
 Launch      Capture     Class      Source                                Endpoint                                         Qualifier                                        Bound
 ==========  ==========  =========  ====================================  ===============================================  ===============================================  ======
@@ -541,6 +547,7 @@ acc_clk     core_clk    bus        rtl/acc/frame_gate.sv                 registe
 \*          qspi_sck    sync       \*                                    \*                                               \-                                               20
 acc_clk     core_clk    qualified  rtl/acc/grid_accumulator.sv           \*                                               grid.request_sync                                31.111
 acc_clk     core_clk    qualified  rtl/acc/frame_gate.sv                 rtl/host/register_file.sv                        registers.commit_acknowledge_sync                31.111
+acc_clk     core_clk    qualified  rtl/acc/frame_gate.sv                 \*                                               registers.commit_acknowledge_sync                31.111
 core_clk    acc_clk     qualified  rtl/host/register_file.sv             \*                                               gate.commit_sync                                 44.444
 core_clk    acc_clk     qualified  rtl/host/register_file.sv             \*                                               registers.acc_config_sync                        35.556
 core_clk    acc_clk     qualified  registers.pose_table.words*.storage   \*                                               \-                                               26.667

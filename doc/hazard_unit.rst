@@ -72,10 +72,14 @@ because its determinant is zero.
 
 ``core_reset`` drops the frame in progress, its queued results and a held
 strobe. No ``frame_done`` is given for that frame. While the reset is
-asserted ``cell_ready``, ``map_valid`` and ``frame_done`` are low. A strobe may
-come in the first clock after the reset is released, and the unit takes the
-frame's first cell two clocks later. The line buffers are not cleared, because
-no footprint reads a row of an earlier frame.
+asserted ``cell_ready``, ``map_valid`` and ``frame_done`` are low. The frame
+control is reset from a registered copy of ``core_reset``, so a strobe in the
+first clock after the release is ignored. The first strobe that the unit takes
+is in the second clock, and the frame's first cell can be taken two clocks
+after it. The frame start of the top level stays high until it has been
+taken, so a frame offered at the release is taken in the second clock. The
+line buffers are not cleared, because no footprint reads a row of an earlier
+frame.
 
 Arithmetic
 ----------
@@ -263,8 +267,8 @@ words leave with random stalls. Strobes come both after the previous
 ``frame_done`` and during the previous frame, where a first strobe with other
 registers must be replaced by the second. A reset is applied once in the
 middle of the cell stream and once while the map drains, each followed by a
-strobe in the first clock after the reset. The testbench checks
-that no transfer happens during a reset, that cells are never taken on
+strobe at the first clock edge at which the unit can take it. The testbench
+checks that no transfer happens during a reset, that cells are never taken on
 consecutive clocks, that ``frame_done`` follows the last word of each frame
 exactly, and that a frame without gaps or stalls takes no more than
 ``2 * 16,384 + 256`` clocks.

@@ -141,10 +141,10 @@ Address  Name              Acc   Reset         Fields
 0x002    CONTROL           RW    0             0 run, 8 lane reset, 9 acc reset,
                                                10 core reset, 11 SRAM A reset,
                                                12 SRAM B reset, 13 quad-SPI reset
-0x003    STATUS            RO    ..            0 lane clock present, 1 lanes relocking,
+0x003    STATUS            RO    \-            0 lane clock present, 1 lanes relocking,
                                                7:2 lane framed, 13:8 lane barred,
                                                14 offset changed since read
-0x004    LANE_ENABLE       RW    0x3F          5:0 lanes taking part in frame closing
+0x004    LANE_ENABLE       RW    0x3F          5:0 lanes that close frames
 0x005    FRAME_PERIOD      RW    16,000,000    29:0 P in ticks, at least 2^18
 0x006    FRAME_ORIGIN      RW    0             29:0 O in engine time
 0x007    ENGINE_TIME       RO    0             29:0 gate time, epoch resolution
@@ -158,8 +158,8 @@ Address  Name              Acc   Reset         Fields
                                                2 offset changed
 0x00F    IRQ_ENABLE        RW    0             as IRQ_STATUS
 0x010    LAST_FRAME        RO    0xFFFF        15:0 last frame with results complete
-0x011    POSE_COMMIT       WO    ..            15:0 frame number of the staged table
-0x012    POSE_STATUS       RO    0             0 accepted, 1 refused, 31:16 last decided
+0x011    POSE_COMMIT       WO    \-            15:0 frame number of the staged table
+0x012    POSE_STATUS       RO    0xFFFF0000    0 accepted, 1 refused, 31:16 last decided
 0x020    FIX_FRAME         RO    0             15:0 frame, 23:16 reason, 31:24 flags
 0x021    FIX_OFFSET        RO    0             7:0 u0, 15:8 v0, 24:16 delta_u
 0x022    FIX_DELTA_V       RO    0             8:0 delta_v
@@ -170,8 +170,27 @@ Address  Name              Acc   Reset         Fields
 0x027    FIX_VALID_CELLS   RO    0             12:0 N
 0x028    FRAME_FLAGS       RO    0             flags of the last frame
 0x040    COUNTERS          RO    0             0x040 + n, see below
-0x100    POSE_STAGING      RW    0             0x100 + n, see below
+0x100    POSE_STAGING      RW    none          0x100 + n, see below
 =======  ================  ====  ============  ==========================================
+
+Frames are decided only while CONTROL bit 0 (run) is set. Frames that are
+already decided when it is cleared still close and are reported. Once they
+have closed the gate stops, and when run is set again the first frame that it
+decides is the first that can still be decided in time. If run is set again
+before they have closed, the gate goes on with the next frame in sequence and
+decides it at once if its decision time has passed.
+
+STATUS bits 13:8 show a lane as barred from a reset of the acc or lane domain,
+or a loss of the lane clock, until the first frame decided after the lane's
+first real marker is the oldest open frame.
+
+LANE_ENABLE selects the lanes whose markers close frames and move the gate
+time and the reference timebase, and whose bar flags a frame incomplete. The
+returns of every lane are classified alike, whether it is enabled or not.
+
+POSE_STATUS bits 31:16 are copied from the acc domain. A read that the
+register file takes within four core clocks of leaving the board reset
+returns zero in them.
 
 Fix flags (FIX_FRAME bits 31:24): 0 border, 3 frame incomplete. Bits 1, 2
 and 4 to 7 read as zero.
@@ -209,6 +228,9 @@ Offset          Field
 0x10 + 16 i     sample i: T x, T y, T z (32 bits), then R row-major in
                 nine words (17:0), i from 0 to 7
 ==============  =====================================================
+
+The staging registers are not reset. Each holds what was last written to it
+and is undefined until its first write.
 
 SRAM memory maps
 ----------------
@@ -255,17 +277,31 @@ Word   Field
 23     tile
 =====  =================================
 
+With fix reason 5, words 9 to 20 and the registers FIX_OFFSET to
+FIX_VALID_CELLS carry no meaning, N (word 20 and FIX_VALID_CELLS) among them.
+
 Requests that meet
 ------------------
 
 ==============================================  ================================================
 Case                                            Outcome
 ==============================================  ================================================
-host tile write against strip read, same slot   the write is refused while a fix reads the slot
+host tile write against a fix, same slot        refused from the fix's frame start, just after
+                                                the close, until the fix has read its last DEM
+                                                row. A write before then is taken, also for a
+                                                frame that is decided and not closed, and the
+                                                fix reads the new data. A later write does not
+                                                reach the fix
 host write and any read of one SRAM word        served in grant order, a read granted later
                                                 returns the new data
 host read of a result slot being written        order free per word, the word as it is at grant
 pose commit for an open or decided frame        refused, POSE_STATUS bit 1
+pose staging write or read during a commit      taken, and the commit keeps the table as it
+                                                stood at its POSE_COMMIT write
+pose commit while earlier commits wait          taken and offered to the gate in order,
+                                                POSE_STATUS answers the newest commit
+pose commit while four commits wait, which      taken in place of the oldest commit not yet
+only an acc domain reset makes                  offered to the gate, which is never answered
 pose commit racing the decision                 the decision samples the slot once, a commit
                                                 seen after it is refused
 register write to a unit in reset               registers accept it, the unit sees the value
@@ -277,4 +313,7 @@ register request and a register file reset      answered once, as refused, and n
                                                 written
 register request and a quad-SPI reset           no request is made or lost, and the cut
                                                 transaction is refused
+FIX_FRAME to FRAME_FLAGS burst and a report     the words can come from two frames. The host
+                                                reads FIX_FRAME again after the burst and
+                                                repeats the burst until the two agree
 ==============================================  ================================================

@@ -84,10 +84,14 @@ Symbol decode
 A 10-bit code is a code violation when it is not a valid code in either
 running-disparity column. Running disparity is not checked, because the slot
 rules below already bound what a single bit error can do. The receiver aligns
-its symbol boundary on the comma of a K28.5 or K28.1. After reset it takes the
-first comma it finds. It moves an established alignment only when two
-consecutive commas are found at the same new bit offset, with no comma at the
-current offset in between.
+its symbol boundary on a whole K28.5 or K28.1 code of either running
+disparity, not on the seven-bit comma alone. After reset it takes the first
+such code it finds. It moves an established alignment only when two
+consecutive codes are found at the same new bit offset, with none at the
+current offset in between. A new alignment leaves the lane unframed until the
+next K28.1, which can be the code that moved the alignment, and the lane takes
+its next marker as an unlocked lane. The slot cut by the realignment is
+dropped and not counted.
 
 Slot framing
 ~~~~~~~~~~~~
@@ -103,8 +107,9 @@ counts symbols modulo 8 and classifies each slot by its symbol 0:
 * K28.5: an idle slot. The remaining symbols are not examined.
 * any other K symbol or a code violation: the slot is dropped and counted.
 
-A K28.1 at a slot position other than 0 is counted as a misplaced marker and
-remembers its phase. A second misplaced K28.1 at the same phase, with no
+A K28.1 at a slot position other than 0 is a misplaced marker, and the lane
+remembers its phase. The slot that holds it is classified by the rules above,
+and no counter counts misplaced markers. A second misplaced K28.1 at the same phase, with no
 marker at position 0 in between, moves the framing so that it starts a slot.
 A K28.1 at position 0 forgets the remembered phase.
 
@@ -120,11 +125,12 @@ Each lane keeps its epoch ``e`` (16 bits) and a pending epoch. The prediction
 is ``e + 1``. A candidate equal to the prediction is taken. A candidate that
 differs is held as pending and the lane takes the prediction. A candidate that
 equals the pending epoch plus one confirms it and is taken. A failed marker
-also makes the lane take the prediction. Every marker slot, taken, predicted
-or failed, emits a marker event with the lane's new epoch, and the event is
-flagged ``predicted`` when the epoch came from the prediction. An unlocked lane
-(no marker taken since reset or since framing was lost) takes its first
-candidate directly.
+also makes the lane take the prediction. Every marker slot of a locked lane,
+taken, predicted or failed, emits a marker event with the lane's new epoch,
+and the event is flagged ``predicted`` when the epoch came from the
+prediction. An unlocked lane (no marker taken since reset or since framing was
+lost) takes its first candidate directly, and a failed marker of an unlocked
+lane emits no event.
 
 A return's extended head time is
 
@@ -134,7 +140,8 @@ mod 4`` read as signed (0, +1, -2, -1),
 ``head_time = (E * 2^14 + timestamp[13:0]) mod 2^30``.
 
 A return delayed by the head across one epoch boundary is placed correctly.
-Returns are dropped, and counted, until the lane has taken its first marker.
+While a lane is unlocked its returns are dropped and counted as returns
+dropped, lane barred (COUNTERS offset 31).
 
 Synthetic markers
 ~~~~~~~~~~~~~~~~~
@@ -157,9 +164,9 @@ offset is zero after reset. Every comparison of two engine times is a
 modular difference read as a signed 30-bit number.
 
 The gate also runs a reference timebase on the acc clock, which advances by
-32/15 ticks per 75 MHz clock. While any lane delivers real markers the
-timebase is set to the latest real marker's engine time. While the lane clock
-is absent it runs free, and frames close on it.
+32/15 ticks per 75 MHz clock. While any enabled lane delivers real markers
+the timebase is set to the latest real marker's engine time. While the lane
+clock is absent it runs free, and frames close on it.
 
 The clock monitor watches the lane clock divided by 16 on the acc clock. The
 lane clock is lost when 64 acc clocks pass without an edge of the divided
@@ -178,7 +185,9 @@ the marker's engine epoch with the timebase's epoch. If they differ by at most
 they differ by more, the head has restarted its counter, and the offset is
 changed so that the marker's engine epoch equals the timebase's epoch. The
 change is counted and shown in the status register, so the host's pose tags,
-which are in engine time, stay valid across a head restart.
+which are in engine time, stay valid across a head restart. The comparison
+needs a running timebase, which a board or acc reset clears. The first real
+marker after either reset only starts the timebase, and the offset stays zero.
 
 Frames
 ------
@@ -226,8 +235,10 @@ At most two frames are decided and not yet closed, so the decision of frame
 A commit for frame ``j`` is accepted only when ``j`` is one or two frames
 after the last decided frame and at most two frames after the oldest open
 frame, so it never writes the slot of a decided frame. Any other commit is
-refused and shown in ``POSE_STATUS``. Before the first decision the last
-decided frame reads as 0xFFFF.
+refused and shown in ``POSE_STATUS``. After a reset the last decided frame
+reads 0xFFFF until the gate has found the first frame ``j0`` that it can still
+decide in time, and ``j0 - 1`` from then, so commits for ``j0`` and ``j0 + 1``
+are accepted.
 
 Banks and drops
 ~~~~~~~~~~~~~~~
@@ -240,14 +251,14 @@ returns older than ``k0`` are late whatever their lane's state.
 Incomplete frames
 ~~~~~~~~~~~~~~~~~
 
-A frame is flagged ``incomplete`` if, at any time between its decision and its
-close, the lane clock was absent, the lane domain was in reset, or an enabled
-lane was barred. After the lane clock returns (or after a lane domain reset)
-every lane is barred until it has taken a real marker and the first frame
-decided after that marker has begun. A barred lane's returns are dropped. A
-barred lane still closes frames with its markers, and a lane that has not
-taken any marker since the loss is treated as having closed every frame that
-the reference timebase has closed.
+After a reset of the acc or lane domain, or a loss of the lane clock, a lane
+is barred for every frame decided before it takes its first real marker. Its
+returns for such a frame are dropped, and the frame is flagged ``incomplete``
+if the lane is enabled. A frame is also incomplete if the lane clock was
+absent, or the lane domain in reset, at any time between its decision and its
+close. A barred lane still closes frames with its markers, and a lane that has
+not taken any marker since the loss is treated as having closed every frame
+that the reference timebase has closed.
 
 Geometry
 --------
@@ -256,7 +267,8 @@ Pose table
 ~~~~~~~~~~
 
 The host writes a table into the staging registers and commits it with a frame
-number. The gate copies it into slot ``frame mod 3``. A table holds:
+number. The commit takes the table as it stands at the commit, and the gate
+accepts it into slot ``frame mod 3`` or refuses it. A table holds:
 
 =============  ======  ========================================================
 Field          Bits    Meaning
@@ -277,6 +289,34 @@ architecture document. With ``spacing_log2 = 22`` (26.2 ms) eight samples span
 
 The grid frame has x along grid columns, y along grid rows, z up, and its
 origin at the corner of cell (0, 0) on the elevation datum.
+
+Pose commit
+~~~~~~~~~~~
+
+A POSE_COMMIT write takes a snapshot of the staging registers in the 12 core
+clocks after its register access (107 ns) and places it in a queue of four
+commits. The next register access comes at least 8 SCK periods (160 ns)
+later, so the snapshot is complete before a staging write can reach it.
+Staging writes, staging reads and further commits are taken at any time, and
+a staging write never changes a table already committed.
+
+The oldest commit in the queue is offered to the gate with its header. When
+the gate accepts it, its eight samples are copied into the slot in 10 core
+clocks, and the commit leaves the queue once the gate has dropped its
+acknowledge. POSE_STATUS answers the newest commit, and its bits 1:0 read 0
+until the gate has answered that one.
+
+Two POSE_COMMIT writes are at least 17 SCK periods (340 ns) apart: the
+command, address and data take 16 clocks and the first write ends with a
+trailing clock. The gate answers a commit within 6 core and 8 acc clocks
+(160 ns). Because it holds commits off for 32 acc clocks after a frame
+closes, the answer can take 590 ns once per frame. The copy and the release
+of the handshake add 100 ns, so a commit is served in 260 ns, or 690 ns after
+a close. The queue then holds at most three commits, and it drains long
+before the next close, because frames are at least 2^18 ticks (1.6 ms) apart.
+The queue fills only when the gate answers nothing, which happens while the
+acc domain is held in reset. A further commit then takes the place of the
+oldest commit not yet offered to the gate, which is never answered.
 
 Return transform
 ~~~~~~~~~~~~~~~~
@@ -485,20 +525,26 @@ Reason   Meaning
 Fix latency
 ~~~~~~~~~~~
 
-The first 64 DEM rows are fetched when the frame is decided. The finisher
-reaches template row 95 after 96 x 128 cells at three SRAM B words each, and
-the correlation then takes ``E * 64 * 256`` core clocks:
+Nothing is read from SRAM A for a frame before it closes. The correlator
+takes the tile and window with the frame start on the core clock, just after
+the close, and reads DEM rows from then on. The finisher reaches template row
+95 after 96 x 128 cells at three SRAM B words each, and the 64 rows of the
+first offset (16,384 words) arrive within that time, so they add nothing to
+the total. The correlation then takes ``E * 64 * 256`` core clocks:
 
-=============================  ===================  ========
-Step                           Clocks               Time
-=============================  ===================  ========
-stream to template row 95      36,864 SRAM clocks   0.30 ms
-correlation, E = 193           3,162,112 core       28.11 ms
-peak fit and record write      under 2,000 core     0.02 ms
-total                                               28.43 ms
-=============================  ===================  ========
+=====================================  ===================  ==========
+Step                                   Clocks               Time
+=====================================  ===================  ==========
+stream to template row 95              36,864 SRAM clocks   0.30 ms
+first 64 DEM rows, during the stream   16,384 SRAM clocks   (0.13 ms)
+correlation, E = 193                   3,162,112 core       28.11 ms
+peak fit and record write              under 2,000 core     0.02 ms
+total                                                       28.43 ms
+=====================================  ===================  ==========
 
-The budget is 40 ms from the frame close, a margin of 29%.
+The full-length testbench scene measures 28.50 ms from the close to the
+interrupt (release run on commit a961902). The budget is 40 ms from the frame
+close, a margin of 29%.
 
 Frame result
 ------------
@@ -519,7 +565,7 @@ Bit    Flag            Meaning
 2      bank_held       returns dropped because the bank was still held
 3      overflow        the merge FIFO overflowed during the frame
 4      saturated       at least one saturated cell
-5      fix_aborted     the fix was aborted by a reset
+5      fix_aborted     the fix or the frame's results were cut by a reset
 6      offset_changed  the engine time offset changed during the frame
 13:8   synthetic       lanes that emitted a synthetic marker in the frame
 =====  ==============  ===================================================
@@ -546,7 +592,9 @@ acc         Gate, geometry, accumulator and finisher restart. Pose slots are
             flag. A frame without a pose table keeps reason 1 and is not
             flagged. After the clear the gate waits for a
             marker and resumes at the first frame that can still be decided
-            in time. Counters are kept.
+            in time. Returns and markers that reach the merge while the
+            domain is in reset are dropped and not counted. Counters are
+            kept.
 core        Hazard unit, template capture, correlator, peak fit and result
             writer restart, and the finisher drops the rest of its pass.
             Every frame that the core had started and not yet reported is
@@ -555,11 +603,12 @@ core        Hazard unit, template capture, correlator, peak fit and result
             are therefore only seen on frames that the core finishes after a
             reset of another domain. Registers are kept, because they are
             reset by the board reset only.
-sram_a/b    Controller and arbiter restart. Queued requests are dropped,
-            host writes are refused, a fix reading SRAM A is aborted, and a
-            frame whose archive is lost is flagged fix_aborted. A write that
-            is already on the SRAM pins when the reset asserts still gets its
-            data.
+sram_a/b    Controller and arbiter restart. Queued requests are dropped and
+            host writes are refused. An SRAM A reset aborts a fix that is
+            still reading its DEM rows. A frame whose results an SRAM B reset
+            cuts is flagged fix_aborted and keeps the fix reason that the
+            correlator gave. A write that is already on the SRAM pins when
+            the reset asserts still gets its data.
 qspi        The protocol logic is idle and the refused bit is kept. A
             transaction that began before the release, or during which the
             reset asserted, is ignored from then on and counted as refused.

@@ -85,33 +85,38 @@ says otherwise, at 30 m/s along x and -10 m/s along y with a descent of
 2 m/s, and
 every lane fills every slot that is not a marker.
 
-=================  ======================================================================
-Scene              Purpose
-=================  ======================================================================
-clean              three frames of 2^19 ticks with every table on time
-hover              no ground speed, three frames of 2^18 ticks, each with a full map
-                   and a fix
-slow               5 m/s over the ground, three frames of 2^18 ticks, each with a full
-                   map and a fix
-overlap            latencies up to 1.5 epochs, so two banks fill at once, across the
-                   30-bit time wrap
-pose_commits       late, early, racing, missing, short and repeated commits
-kflip              single-bit errors into K28.5, K28.1, other data and code violations,
-                   and a pair of misplaced K28.1 that moves the framing
-shadows            150 m, tilted 20 degrees, large rocks in the template, and a frame
-                   with no returns
-marker_faults      corrupted copies and CRCs, a wrong copy that passes, a confirmed jump
-silent_lane        lane 3 sends code violations for two and a half frames
-clock_loss         10 ms without the lane clock, lane clock 1% slow, a fix in the
-                   incomplete frame before the loss
-head_restart       3 ms loss in which the head restarts its counter
-full_extent        one frame searched over all 193 rows, one that finds the correlator
-                   busy
-saturation         hovering head, cells with exactly 4095, 4096 and more returns
-corrupt_timestamp  returns moved across frame boundaries by timestamp faults
-accuracy_base      one clean frame, the netlist smoke scene
-full_length        one 100 ms frame at 150 m, outside CI
-=================  ======================================================================
+==================  ======================================================================
+Scene               Purpose
+==================  ======================================================================
+clean               three frames of 2^19 ticks with every table on time
+hover               no ground speed, three frames of 2^18 ticks, each with a full map
+                    and a fix
+slow                5 m/s over the ground, three frames of 2^18 ticks, each with a full
+                    map and a fix
+overlap             latencies up to 1.5 epochs, so two banks fill at once, across the
+                    30-bit time wrap
+pose_commits        late, early, racing, missing, short and repeated commits
+kflip               single-bit errors into K28.5, K28.1, other data and code violations,
+                    and a pair of misplaced K28.1 that moves the framing
+shadows             150 m, tilted 20 degrees, large rocks in the template, and a frame
+                    with no returns
+marker_faults       corrupted copies and CRCs, a wrong copy that passes, a confirmed jump
+silent_lane         lane 3 sends code violations for two and a half frames
+clock_loss          10 ms without the lane clock, lane clock 1% slow, a fix in the
+                    incomplete frame before the loss
+head_restart        3 ms loss in which the head restarts its counter
+full_extent         one frame searched over all 193 rows, one that finds the correlator
+                    busy
+saturation          hovering head, cells with exactly 4095, 4096 and more returns
+corrupt_timestamp   returns moved across frame boundaries by timestamp faults
+first_marker_fails  the first marker of every lane fails its CRC on every copy, so each
+                    lane frames on it, takes no epoch and drops the records up to the next
+                    marker as barred
+commit_pair         frames 0 and 1 share one pose table that spans both, committed for
+                    each (commit mode ``pair``), the scene of two directed tests
+accuracy_base       one clean frame, the netlist smoke scene
+full_length         one 100 ms frame at 150 m, outside CI
+==================  ======================================================================
 
 The testbench's CI list is in ``tb/Makefile``. ``hover`` and ``slow`` are run
 end to end in the model by ``tests/model/test_scene.py``, which requires all
@@ -436,38 +441,45 @@ the status byte must show SRAM A in reset and the refused bit. The harness
 reaches the lock counter of ``pll_sim.sv`` through ``tb/top/public.vlt``.
 
 The tests below reach behaviour that the interface defines and that no scene
-shows. The first six run on a scene and compare every frame that they
+shows. The first eight run on a scene and compare every frame that they
 leave untouched with the model. The two handshake tests run after the setup
 alone, with no lane traffic.
 
-======================  ==========  =============================================  ==============================================
-Test                    Scene       Action                                         Checked
-======================  ==========  =============================================  ==============================================
-tile_write_refused      overlap     16-word MEM_WRITE into frame 1's DEM window    refused bit in the next status byte and no
-                                    100 us after its close, while the fix          word changed; the free slot and the later
-                                    fetches strips, one into the free slot, and    writes served; every frame, counter and the
-                                    1.3 ms after the close the same words          readout exact
-                                    written and restored
-reset_acc_pass          overlap     CONTROL bit 9, 60 us into frame 1's            frame 1 cut before cell 12,288 (the template
-                                    finisher pass                                  rows), checked as below; 0 and 4 exact, 2
-                                                                                   never reported, 3 exact if it has its table
-reset_acc_tail          overlap     CONTROL bit 9, 440 us into the pass            as reset_acc_pass, with the cut after the
-                                                                                   template rows
-reset_acc_busy          busy_pass   CONTROL bit 9, 60 us into the pass of frame    as reset_acc_pass; frame 1 reports reason 5
-                                    1, which finds the correlator busy with        in place of the model's 4
-                                    frame 0's 16-row search
-run_stop                overlap     run bit cleared at 0.6 of frame 1 and set      0, 1, 3 and 4 exact, 2 never reported;
-                                    again at 0.6 of frame 2                        POSE_STATUS at 0.55 of frame 2 shows frame
-                                                                                   3's commit accepted and frame 1 as the last
-                                                                                   decided
-extent_zero             extent_one  SEARCH_EXTENT written as 0 where the scene     reads back as 1, every frame exact
-                                    writes 1
-qspi_reset_handshake    none        CONTROL bit 13 written with the request        the register file answers exactly the
-                                    toggle left low and left high, twice each,     requests made, and a register write after
-                                    then one register write                        the release lands
-core_reset_handshake    none        as above with CONTROL bit 10, a write          as above
-                                    during the reset and its release
-======================  ==========  =============================================  ==============================================
+======================  ===========  =============================================  ==============================================
+Test                    Scene        Action                                         Checked
+======================  ===========  =============================================  ==============================================
+tile_write_refused      overlap      16-word MEM_WRITE into frame 1's DEM window    refused bit in the next status byte and no
+                                     100 us after its close, while the fix          word changed; the free slot and the later
+                                     fetches strips, one into the free slot, and    writes served; every frame, counter and the
+                                     1.3 ms after the close the same words          readout exact
+                                     written and restored
+reset_acc_pass          overlap      CONTROL bit 9, 60 us into frame 1's            frame 1 cut before cell 12,288 (the template
+                                     finisher pass                                  rows), checked as below; 0 and 4 exact, 2
+                                                                                    never reported, 3 exact if it has its table
+reset_acc_tail          overlap      CONTROL bit 9, 440 us into the pass            as reset_acc_pass, with the cut after the
+                                                                                    template rows
+reset_acc_busy          busy_pass    CONTROL bit 9, 60 us into the pass of frame    as reset_acc_pass; frame 1 reports reason 5
+                                     1, which finds the correlator busy with        in place of the model's 4
+                                     frame 0's 16-row search
+run_stop                overlap      run bit cleared at 0.6 of frame 1 and set      0, 1, 3 and 4 exact, 2 never reported;
+                                     again at 0.6 of frame 2                        POSE_STATUS at 0.55 of frame 2 shows frame
+                                                                                    3's commit accepted and frame 1 as the last
+                                                                                    decided
+extent_zero             extent_one   SEARCH_EXTENT written as 0 where the scene     reads back as 1, every frame exact
+                                     writes 1
+staging_after_commit    commit_pair  every staged word changed within its field     each word read back, no status byte with the
+                                     at once after the commits of frame 0 (header   refused bit, POSE_STATUS as the model's;
+                                     first) and frame 2 (samples first), 40 ns of   every frame exact, so frames 0 and 2 kept the
+                                     CS# high between transactions                  table as it stood at their commit
+commit_pair             commit_pair  POSE_COMMIT for frames 0 and 1, 40 ns apart,   no refused bit in the status byte after them,
+                                     with the one table staged                      POSE_STATUS as the model's for frame 1; every
+                                                                                    frame exact, frame 1 with its table
+qspi_reset_handshake    none         CONTROL bit 13 written with the request        the register file answers exactly the
+                                     toggle left low and left high, twice each,     requests made, and a register write after
+                                     then one register write                        the release lands
+core_reset_handshake    none         as above with CONTROL bit 10, a write          as above
+                                     during the reset and its release
+======================  ===========  =============================================  ==============================================
 
 A frame whose finisher pass is cut by an acc reset is checked against the
 outcome that the specification gives for it. Its archived grid must hold the
@@ -489,10 +501,21 @@ where the quad-SPI reset cleared the request toggle on its own side only and
 the register file answered one access more after an odd number of requests.
 Both tests pass from that commit on.
 
-``tb/top/run_tests.py`` registers these eight tests with their scenes and
-adds them to every run that names a directed test. It builds the plans of
-``extent_one`` and ``busy_pass`` through the testbench Makefile when they are
-missing.
+The interface refuses neither a staging access nor a commit because a
+commit is being handled, so a commit must take the staged table as it stood
+and a second commit must be taken. The register file of commit 0c98dee
+refuses both for about 1.0 to 1.4 us after every commit, and there
+``staging_after_commit`` reads back the old words with the refused bit set
+and ``commit_pair`` leaves frame 1 without its table. A stand-in register
+file that starts the copy 2.2 us after the commit and reads the live staging
+fails ``staging_after_commit`` on frames 0 and 2. The lane receivers of the
+same commit drop the records before their lane's first marker without
+counting them, so ``first_marker_fails`` reads 0 in counter 31 against the
+model's 2,452.
+
+``tb/Makefile`` lists these ten tests with their scenes (``DIRECTED_ON``) and
+builds the plans of ``extent_one``, ``busy_pass`` and ``commit_pair`` when
+they are missing.
 
 Three lines that the list of uncovered lines names cannot be reached from
 the pins. In ``frame_gate`` the two-entry event buffer never takes an event
@@ -511,7 +534,7 @@ Targets
 =======================  =====================================================
 Command                  Runs
 =======================  =====================================================
-``make -C tb``           the twelve scenes and sixteen directed tests, six
+``make -C tb``           the fifteen scenes and eighteen directed tests, six
                          processes at a time
 ``make -C tb release``   line coverage of that set, then the full-length scene
 ``make -C tb netlist``   the ``accuracy_base`` scene on the synthesized netlist

@@ -9,12 +9,13 @@ TIMEOUT ?= 1500
 export PYTHONPATH := $(ROOT)/model
 
 SCENES := clean hover slow overlap pose_commits kflip shadows marker_faults silent_lane clock_loss head_restart \
-          full_extent saturation corrupt_timestamp
+          full_extent saturation corrupt_timestamp first_marker_fails
 DIRECTED := reset_lane reset_acc reset_core reset_sram_a reset_sram_b reset_qspi reset_board burst_cut
 DIRECTED_SCENE := overlap
 # directed tests that need a scene of their own, as test:scene
 DIRECTED_ON := tile_write_refused:overlap reset_acc_pass:overlap reset_acc_tail:overlap reset_acc_busy:busy_pass \
-               run_stop:overlap extent_zero:extent_one qspi_reset_handshake:overlap core_reset_handshake:overlap
+               run_stop:overlap extent_zero:extent_one qspi_reset_handshake:overlap core_reset_handshake:overlap \
+               staging_after_commit:commit_pair commit_pair:commit_pair
 DIRECTED_PLANS := $(sort $(foreach pair,$(DIRECTED_ON),$(BUILD)/plans/$(word 2,$(subst :, ,$(pair))).plan))
 SMOKE_SCENE := accuracy_base
 
@@ -123,8 +124,12 @@ coverage: $(BUILD)/coverage/paita_tb plans $(BUILD)/plans/$(DIRECTED_SCENE).plan
 
 NETLIST_JSON := $(ROOT)/build/synth/paita_top.json
 
-$(NETLIST_JSON):
-	@echo "tb: $@ missing, run make synth first"; exit 1
+# the synthesis stage keeps an unchanged netlist, so the smoke scene never
+# runs on the netlist of older sources
+$(NETLIST_JSON): FORCE
+	$(ROOT)/flow/synth.sh
+
+FORCE:
 
 $(BUILD)/netlist/paita_top.v: $(NETLIST_JSON)
 	mkdir -p $(BUILD)/netlist

@@ -166,12 +166,14 @@ def run(case_dir, write=True):
 
     # counters after the last symbol
     stats = [r.stats for r in lane_results]
+    # a record before its lane's first marker has no epoch and no frame, so it is counted as barred here alone
+    unlocked = sum(s["unlocked_drops"] for s in stats)
     counter_values = (list(accepted_lane)
                       + [s["slot_errors"] for s in stats] + [s["marker_failures"] for s in stats]
                       + [s["synthetic"] for s in stats]
                       + [drops["late"], drops["out_of_range"], drops["no_table"], drops["outside_table"],
-                         drops["outside_grid"], drops["no_return"], drops["bank_held"], drops["barred"],
-                         0, result.frames_closed, len(result.offset_changes)])
+                         drops["outside_grid"], drops["no_return"], drops["bank_held"],
+                         drops["barred"] + unlocked, 0, result.frames_closed, len(result.offset_changes)])
     counters = {name: int(min(value, 0xFFFFFFFF)) for name, value in zip(COUNTER_NAMES, counter_values)}
 
     expected = dict(

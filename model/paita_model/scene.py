@@ -878,10 +878,11 @@ class Scene:
 
     # host
 
-    def pose_table(self, frame, offset, short=False, window_shift=(0, 0)):
+    def pose_table(self, frame, offset, short=False, window_shift=(0, 0), frames=1):
         start = (self.origin + frame * self.period) & MASK30
-        spacing = int(self.description.get("spacing_log2", 0)) or self.spacing()
-        count = min(8, -(-(self.period + 2 * EPOCH) // (1 << spacing)) + 1)
+        span = frames * self.period + 2 * EPOCH
+        spacing = int(self.description.get("spacing_log2", 0)) or self.spacing(span)
+        count = min(8, -(-span // (1 << spacing)) + 1)
         t0 = (start - EPOCH) & MASK30
         if short:
             spacing = max(14, int(math.log2(self.period)) - 1)
@@ -913,9 +914,10 @@ class Scene:
         reference = int(self.clock.head(after))
         return reference + ((head - reference + (1 << 29)) & MASK30) - (1 << 29)
 
-    def spacing(self):
+    def spacing(self, span=None):
+        span = span or self.period + 2 * EPOCH
         spacing = 14
-        while 7 * (1 << spacing) < self.period + 2 * EPOCH:
+        while 7 * (1 << spacing) < span:
             spacing += 1
         if spacing > 24:
             raise ValueError("frame period too long for eight pose samples")
@@ -950,9 +952,9 @@ class Scene:
         actions = []
         modes = {int(c["frame"]): c["mode"] for c in self.description.get("commits", [])}
 
-        def commit(frame, tau=None, **options):
+        def commit(frame, tau=None, table=None, **options):
             action = dict(action="pose_commit", frame=frame,
-                          table=self.pose_table(frame, offsets.get(frame, 0), **options))
+                          table=table or self.pose_table(frame, offsets.get(frame, 0), **options))
             if tau is None:
                 setup.append(action)
             else:
@@ -962,7 +964,10 @@ class Scene:
         def frame_tau(frame, fraction=0.0, epochs=0):
             return self.tau_origin + int(round((frame + fraction) * self.period)) + epochs * EPOCH
 
+        paired = set()
         for frame in range(self.frames):
+            if frame in paired:
+                continue
             mode = modes.get(frame, "normal")
             regular = None if frame < 2 else frame_tau(frame - 1, 0.5)
             if mode == "normal":
@@ -979,6 +984,14 @@ class Scene:
                 first = None if frame < 2 else frame_tau(frame - 1, 0.25)
                 commit(frame, first, window_shift=(3, 0))
                 commit(frame, frame_tau(frame - 1, 0.5) if frame >= 1 else None)
+            elif mode == "pair":
+                # one table spans this frame and the next, and is committed for each
+                if frame + 1 >= self.frames or (frame + 1) in modes:
+                    raise ValueError(f"a pair of commits from frame {frame} needs the next frame free")
+                table = self.pose_table(frame, offsets.get(frame, 0), frames=2)
+                commit(frame, regular, table=table)
+                commit(frame + 1, regular, table=table)
+                paired.add(frame + 1)
             elif mode != "missing":
                 raise ValueError(f"unknown commit mode {mode}")
         for entry in self.description.get("writes", []):

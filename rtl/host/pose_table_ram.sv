@@ -1,9 +1,9 @@
 module pose_table_ram (
     input  logic         core_clk,
-    input  logic [11:0]  write_enable,
+    input  logic         write_enable,
     input  logic [1:0]   write_slot,
     input  logic [2:0]   write_sample,
-    input  logic [31:0]  write_data,
+    input  logic [257:0] write_data,
 
     input  logic         acc_clk,
     input  logic         read_enable,
@@ -11,9 +11,8 @@ module pose_table_ram (
     output logic [257:0] read_data
 );
 
-    // A sample is read whole, T x, y and z in bits 95:0 and the nine rotation
-    // entries above them, so each of its twelve words has a memory of its own
-    // and its own write enable.
+    // A sample is written and read whole, T x, y and z in bits 95:0 and the
+    // nine rotation entries above them.
     // The 24 entries fit distributed RAM far better than eight block RAMs.
     logic [4:0] write_address;
     assign write_address = {write_slot, write_sample};
@@ -25,7 +24,7 @@ module pose_table_ram (
         (* ram_style = "distributed" *) logic [Width-1:0] storage [32];
 
         always_ff @(posedge core_clk) begin
-            if (write_enable[word]) storage[write_address] <= write_data[Width-1:0];
+            if (write_enable) storage[write_address] <= write_data[Base +: Width];
         end
 
         always_ff @(posedge acc_clk) begin

@@ -56,6 +56,7 @@ module register_file (
     input  logic              lane_board_reset,
     input  logic [5:0]        slot_error_event,
     input  logic [5:0]        marker_failure_event,
+    input  logic [5:0]        unlocked_drop_event,
     input  logic [5:0]        synthetic_marker_event,
 
     // pose commit to the frame gate
@@ -87,6 +88,7 @@ module register_file (
 );
 
     localparam int CounterCount = 35;
+    localparam int SourceCount = 36;
     localparam int GrayWidth = 6;
 
     localparam logic [31:0] IdValue      = 32'h5054524E;
@@ -95,8 +97,9 @@ module register_file (
     localparam logic [29:0] PeriodReset  = 30'd16_000_000;
     localparam logic [29:0] PeriodLeast  = 30'd262_144;
 
-    // counters 6 to 23 and 32 come from the lane domain, the rest from acc
-    localparam logic [CounterCount-1:0] LaneCounters = 35'h0_00FF_FFC0;
+    // sources 6 to 23 and 35 are in the lane domain, the rest in acc, and
+    // source 35 counts the lane-domain part of counter 31
+    localparam logic [SourceCount-1:0] LaneSources = 36'h8_00FF_FFC0;
 
     function automatic logic [GrayWidth-1:0] gray_to_binary(input logic [GrayWidth-1:0] gray);
         logic [GrayWidth-1:0] binary;
@@ -110,12 +113,9 @@ module register_file (
         return offset[7:4] < 4'd9 && offset[3:0] < 4'd12;
     endfunction
 
-    // header words at 0 to 2, then sample i word k at 3 + 12 i + k
-    function automatic logic [6:0] staging_word(input logic [7:0] offset);
-        logic [2:0] sample;
-        sample = 3'(offset[7:4] - 4'd1);
-        if (offset[7:4] == 4'd0) return {5'd0, offset[1:0]};
-        return 7'd3 + {1'b0, sample, 3'd0} + {2'b0, sample, 2'd0} + {3'd0, offset[3:0]};
+    // source 35 adds to counter 31
+    function automatic logic [5:0] counter_target(input logic [5:0] source);
+        return (source == 6'd35) ? 6'd31 : source;
     endfunction
 
     // The tile bit is placed in bit 31, because bits 9:0 hold window_x.
@@ -158,13 +158,15 @@ module register_file (
     logic        hit_control, hit_status, hit_lane_enable, hit_frame_period, hit_frame_origin;
     logic        hit_hazard_min_valid, hit_slope_limit, hit_rough_limit, hit_fix_min_valid, hit_search_extent;
     logic        hit_irq_status, hit_irq_enable;
-    logic [6:0]  staging_index;
+    logic [3:0]  staging_row;
+    logic [3:0]  staging_column;
     logic        staging_present;
     logic [31:0] staging_field;
 
     always_ff @(posedge core_clk) begin
         if (request_moved) begin
-            staging_index   <= staging_word(register_address[7:0]);
+            staging_row     <= register_address[7:4];
+            staging_column  <= register_address[3:0];
             staging_present <= staging_used(register_address[7:0]);
             staging_field   <= staging_mask(register_address[7:0]);
             address        <= register_address[5:0];
@@ -225,28 +227,6 @@ module register_file (
     logic offset_changed;
     logic offset_flag, offset_reported, offset_new;
 
-    // pose commit
-    typedef enum logic [2:0] {CommitIdle, CommitHeader, CommitWait, CommitCopy, CommitRelease} commit_t;
-    commit_t     commit_state;
-    logic [7:0]  copy_index;
-    logic [6:0]  copy_word;
-    logic        copy_read, copy_write, copy_load;
-    logic [7:0]  copy_read_index, copy_write_index;
-    logic [2:0]  copy_load_sample;
-    logic [11:0] copy_load_word;
-    logic [31:0] copy_data;
-    logic [1:0]  copy_slot;
-    logic [1:0]  pose_status_result;
-    logic        acknowledge_synced;
-    logic        commit_settled;
-    logic        commit_busy;
-
-    assign commit_busy = commit_state != CommitIdle;
-
-    // write decode
-    logic staging_refused, commit_refused;
-    assign staging_refused = access && select_staging && commit_busy;
-    assign commit_refused        = commit_write && commit_busy;
 
     // Control state is reset from a copy of its own, so the reset
     // synchronizer drives one flop. The copy is released a clock after the
@@ -303,18 +283,36 @@ module register_file (
     end
 
     // counter sources
-    logic [CounterCount-1:0] counter_events;
-    logic [CounterCount-1:0][GrayWidth-1:0] counter_gray_synced;
+    logic [SourceCount-1:0] counter_events;
+    logic [SourceCount-1:0][GrayWidth-1:0] counter_gray_synced;
 
-    assign counter_events = {offset_changed_event, frame_closed_event, merge_overflow_event, drop_event,
+    // The unlocked drops of the six lanes are counted one a clock. A lane
+    // drops at most one record in 40 clocks, so its pending bit is always
+    // cleared before it can be set again.
+    logic [5:0] unlocked_pending, unlocked_lowest;
+
+    assign unlocked_lowest = unlocked_pending & (~unlocked_pending + 1'b1);
+
+    always_ff @(posedge lane_clk or posedge lane_board_reset) begin
+        if (lane_board_reset) unlocked_pending <= '0;
+        else                  unlocked_pending <= (unlocked_pending & ~unlocked_lowest) | unlocked_drop_event;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge lane_clk)
+        if (|(unlocked_drop_event & unlocked_pending & ~unlocked_lowest))
+            $error("register_file: unlocked drop of a lane still pending");
+`endif
+
+    assign counter_events = {|unlocked_pending, offset_changed_event, frame_closed_event, merge_overflow_event, drop_event,
                              synthetic_marker_event, marker_failure_event, slot_error_event, accepted_event};
 
     // Each event source keeps a Gray count in its own domain, reset by the
     // board reset alone, so a lane or acc soft reset never moves a counter.
-    for (genvar n = 0; n < CounterCount; n++) begin : counter_source
+    for (genvar n = 0; n < SourceCount; n++) begin : counter_source
         logic [GrayWidth-1:0] binary, gray;
 
-        if (LaneCounters[n]) begin : lane_source
+        if (LaneSources[n]) begin : lane_source
             always_ff @(posedge lane_clk or posedge lane_board_reset) begin
                 if (lane_board_reset) begin
                     binary <= '0;
@@ -342,13 +340,14 @@ module register_file (
     end
 
     // counter scan
-    // One counter is brought up to date per clock, in stages: pick within a
-    // group of four, pick the group, convert and add. A round of 35 clocks
-    // stays under 64 events of the fastest source.
-    localparam int Groups = (CounterCount + 3) / 4;
+    // One source is brought up to date per clock, in stages: pick within a
+    // group of four, pick the group, convert and add. A round of 36 clocks
+    // stays under 64 events of the fastest source. Sources 31 and 35 are
+    // scanned four clocks apart, so each reads the sum that the other wrote.
+    localparam int Groups = (SourceCount + 3) / 4;
 
     logic [31:0]          counter_value [CounterCount];
-    logic [GrayWidth-1:0] counter_last [CounterCount];
+    logic [GrayWidth-1:0] counter_last [SourceCount];
     logic [5:0]           scan_index;
     logic                 scan_clearing;
     logic [Groups-1:0][GrayWidth-1:0] group_binary;
@@ -372,16 +371,16 @@ module register_file (
         for (int group = 0; group < Groups; group++) begin
             group_binary[group] <= '0;
             for (int member = 0; member < 4; member++)
-                if (4 * group + member < CounterCount && scan_index[1:0] == 2'(member))
+                if (4 * group + member < SourceCount && scan_index[1:0] == 2'(member))
                     group_binary[group] <= gray_to_binary(counter_gray_synced[4 * group + member]);
         end
         select_binary <= group_binary[group_index[5:2]];
         select_last   <= counter_last[group_index];
-        select_value  <= counter_value[group_index];
+        select_value  <= counter_value[counter_target(group_index)];
         convert_value <= select_value;
         convert_delta <= convert_binary - select_last;
         counter_last[select_write] <= convert_binary;
-        counter_value[convert_index] <= scan_clearing ? 32'd0 :
+        counter_value[counter_target(convert_index)] <= scan_clearing ? 32'd0 :
                                         counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
         if (access) host_counter_value <= counter_value[address[5:0]];
     end
@@ -395,49 +394,183 @@ module register_file (
             convert_index  <= '0;
             offset_changed <= 1'b0;
         end else begin
-            scan_index    <= (scan_index == 6'(CounterCount - 1)) ? 6'd0 : scan_index + 1'b1;
+            scan_index    <= (scan_index == 6'(SourceCount - 1)) ? 6'd0 : scan_index + 1'b1;
             group_index   <= scan_index;
             select_index  <= group_index;
             convert_index <= select_index;
 
             // the first round after reset writes zeros, because the counters are not reset flops
             offset_changed <= !scan_clearing && convert_index == 6'd34 && convert_delta != '0;
-            if (convert_index == 6'(CounterCount - 1)) scan_clearing <= 1'b0;
+            if (convert_index == 6'(SourceCount - 1)) scan_clearing <= 1'b0;
         end
     end
 
     // pose staging
-    // The staging offsets that hold a field (the header and twelve words of
-    // each sample) are packed into 128 words of distributed RAM. Host writes
-    // and the copy never meet on one word, because staging writes are
-    // refused while a commit runs.
-    (* ram_style = "distributed", no_rw_check *) logic [31:0] staging [128];
-    logic [31:0] staging_read;
-    logic        staging_write;
-    logic [6:0]  staging_read_word;
-    logic        staging_read_zero;
+    // Row 0 holds the header in words 0 to 2 and rows 1 to 8 the samples.
+    // Each word of a row has a memory of its own, so that a whole row is
+    // read in one clock for the snapshot of a commit.
+    logic [3:0]   staging_read_row;
+    logic [3:0]   staging_read_column;
+    logic [257:0] staging_row_data;
+    logic [31:0]  staging_read;
+    logic         staging_write;
+    logic         staging_read_zero;
 
-    // the staging registers are the copy's alone while a commit runs
-    logic copy_step;
-    assign copy_step = (commit_state == CommitHeader && copy_index < 8'd3) || commit_state == CommitCopy;
+    always_ff @(posedge core_clk)
+        staging_write <= access_write && select_staging && staging_present;
 
-    // the read address is registered, then the distributed RAM is read into a flop
+    for (genvar word = 0; word < 12; word++) begin : staging_words
+        localparam int Width = (word < 3) ? 32 : 18;
+        localparam int Base  = (word < 3) ? 32 * word : 96 + 18 * (word - 3);
+
+        (* ram_style = "distributed", no_rw_check *) logic [Width-1:0] storage [16];
+
+        // written a clock after the access, while the bus is still held
+        always_ff @(posedge core_clk)
+            if (staging_write && staging_column == 4'(word))
+                storage[staging_row] <= data[Width-1:0] & staging_field[Width-1:0];
+
+        assign staging_row_data[Base +: Width] = storage[staging_read_row];
+    end
+
+    // The row address is taken with the request, a clock before the access,
+    // so the row is read into a flop before one word of it is selected.
+    logic         snapshot_active;
+    logic [3:0]   snapshot_row;
+    logic [257:0] staging_row_read;
 
     always_ff @(posedge core_clk) begin
-        // written a clock after the access, while the bus is still held
-        staging_write <= access_write && select_staging && !staging_refused && staging_present;
-        if (staging_write) staging[staging_index] <= data & staging_field;
-        staging_read_word <= copy_step ? copy_word : staging_index;
-        staging_read_zero <= !copy_step && !staging_present;
-        staging_read      <= staging_read_zero ? 32'd0 : staging[staging_read_word];
+        if (snapshot_active)    staging_read_row <= snapshot_row;
+        else if (request_moved) staging_read_row <= register_address[7:4];
+        staging_row_read    <= staging_row_data;
+        staging_read_column <= staging_column;
+        staging_read_zero   <= !staging_present;
+        if (staging_read_zero) begin
+            staging_read <= 32'd0;
+        end else begin
+            staging_read <= 32'(staging_row_read[96 +: 18]);
+            for (int word = 0; word < 12; word++)
+                if (staging_read_column == 4'(word))
+                    staging_read <= (word < 3) ? staging_row_read[32 * word +: 32] :
+                                                 32'(staging_row_read[96 + 18 * (word - 3) +: 18]);
+        end
+    end
+
+    // commit queue
+    // A commit is held as a snapshot of the staging until the gate has
+    // answered it and its samples are in the pose table. Entries are kept in
+    // the order of their commits by a list of entry numbers.
+    logic [3:0][1:0]  queue_order;
+    logic [2:0]       queue_count;
+    logic [3:0]       entry_busy;
+    logic [3:0][15:0] entry_frame;
+    logic [3:0][29:0] entry_t0;
+    logic [3:0][4:0]  entry_spacing_log2;
+    logic [3:0][3:0]  entry_count;
+    logic [3:0]       entry_tile;
+    logic [3:0][9:0]  entry_window_x;
+    logic [3:0][9:0]  entry_window_y;
+    logic             queue_pop;
+
+    logic [3:0][1:0]  order_next;
+    logic [2:0]       count_next;
+    logic [3:0]       busy_next;
+    logic [1:0]       push_entry;
+
+    always_comb begin
+        order_next = queue_order;
+        count_next = queue_count;
+        busy_next  = entry_busy;
+        push_entry = '0;
+
+        if (queue_pop) begin
+            busy_next[queue_order[0]] = 1'b0;
+            order_next = {2'd0, queue_order[3:1]};
+            count_next = queue_count - 1'b1;
+        end
+
+        if (commit_write) begin
+            if (count_next == 3'd4) begin
+                // only while the gate answers nothing: the oldest commit not yet offered makes room
+                push_entry = order_next[1];
+                order_next = {order_next[1], order_next[3:2], order_next[0]};
+            end else begin
+                for (int entry = 3; entry >= 0; entry--)
+                    if (!busy_next[entry]) push_entry = 2'(entry);
+                busy_next[push_entry]  = 1'b1;
+                order_next[count_next[1:0]] = push_entry;
+                count_next             = count_next + 1'b1;
+            end
+        end
+    end
+
+    // snapshot, one row a clock: address, read, store
+    logic [1:0]   snapshot_entry;
+    logic         snapshot_fetch, snapshot_store;
+    logic [3:0]   snapshot_fetch_row, snapshot_store_row;
+    logic         snapshot_busy;
+
+    assign snapshot_busy = snapshot_active || snapshot_fetch || snapshot_store;
+
+    always_ff @(posedge core_clk or posedge control_reset) begin
+        if (control_reset) begin
+            queue_order     <= '0;
+            queue_count     <= '0;
+            entry_busy      <= '0;
+            snapshot_active <= 1'b0;
+            snapshot_row    <= '0;
+            snapshot_fetch  <= 1'b0;
+            snapshot_store  <= 1'b0;
+        end else begin
+            queue_order <= order_next;
+            queue_count <= count_next;
+            entry_busy  <= busy_next;
+
+            if (commit_write) begin
+                snapshot_active <= 1'b1;
+                snapshot_row    <= '0;
+            end else if (snapshot_active) begin
+                snapshot_active <= snapshot_row != 4'd8;
+                snapshot_row    <= snapshot_row + 1'b1;
+            end
+            snapshot_fetch <= snapshot_active;
+            snapshot_store <= snapshot_fetch;
+        end
+    end
+
+    (* ram_style = "distributed", no_rw_check *) logic [257:0] queue_samples [32];
+
+    always_ff @(posedge core_clk) begin
+        if (commit_write) begin
+            snapshot_entry            <= push_entry;
+            entry_frame[push_entry]   <= data[15:0];
+        end
+        snapshot_fetch_row <= snapshot_row;
+        snapshot_store_row <= snapshot_fetch_row;
+
+        if (snapshot_store && snapshot_store_row == 4'd0) begin
+            entry_t0[snapshot_entry]           <= staging_row_read[29:0];
+            entry_spacing_log2[snapshot_entry] <= staging_row_read[36:32];
+            entry_count[snapshot_entry]        <= staging_row_read[43:40];
+            entry_tile[snapshot_entry]         <= staging_row_read[95];
+            entry_window_y[snapshot_entry]     <= staging_row_read[89:80];
+            entry_window_x[snapshot_entry]     <= staging_row_read[73:64];
+        end
+        if (snapshot_store && snapshot_store_row != 4'd0)
+            queue_samples[{snapshot_entry, 3'(snapshot_store_row - 4'd1)}] <= staging_row_read;
     end
 
     // pose tables, written by the commit copy
+    logic         copy_write;
+    logic [2:0]   copy_write_sample;
+    logic [257:0] copy_data;
+    logic [1:0]   copy_slot;
+
     pose_table_ram pose_table (
         .core_clk    (core_clk),
-        .write_enable(copy_load_word),
+        .write_enable(copy_write),
         .write_slot  (copy_slot),
-        .write_sample(copy_load_sample),
+        .write_sample(copy_write_sample),
         .write_data  (copy_data),
         .acc_clk     (acc_clk),
         .read_enable (pose_read_enable),
@@ -445,10 +578,24 @@ module register_file (
         .read_data   (pose_read_data)
     );
 
-    // Pose commit, a four-phase handshake with the gate. The header words go
-    // with the request and the gate keeps them. The gate marks the slot as
-    // committed when it accepts, and the samples are copied after that, about
-    // 100 clocks, while the frame's first return is at least 4 epochs away.
+    // Pose commit, a four-phase handshake with the gate for the oldest entry.
+    // The header goes with the request and the gate keeps it. The gate marks
+    // the slot as committed when it accepts, and the eight samples are copied
+    // after that, while the frame's first return is at least 4 epochs away.
+    typedef enum logic [1:0] {CommitIdle, CommitWait, CommitCopy, CommitRelease} commit_t;
+    commit_t    commit_state;
+    logic       acknowledge_synced;
+    logic       commit_settled;
+    logic       head_ready;
+    logic [2:0] copy_sample;
+    logic       copy_read;
+    logic [2:0] copy_read_sample;
+    logic [4:0] copy_read_address;
+    logic [1:0] pose_status_result;
+
+    assign head_ready = queue_count != 3'd0 && !(snapshot_busy && snapshot_entry == queue_order[0]);
+    assign queue_pop  = commit_state == CommitRelease && !acknowledge_synced && !copy_read && !copy_write;
+
     sync_bits #(.WIDTH(1), .STAGES(2)) commit_acknowledge_sync (
         .clk(core_clk), .reset(register_reset), .data_in(commit_acknowledge), .data_out(acknowledge_synced)
     );
@@ -456,35 +603,27 @@ module register_file (
     always_ff @(posedge core_clk or posedge control_reset) begin
         if (control_reset) begin
             commit_state       <= CommitIdle;
-            copy_read          <= 1'b0;
-            copy_write         <= 1'b0;
-            copy_load          <= 1'b0;
-            copy_load_word     <= '0;
             commit_request     <= 1'b0;
             commit_settled     <= 1'b0;
+            copy_sample        <= '0;
+            copy_read          <= 1'b0;
+            copy_write         <= 1'b0;
             pose_status_result <= '0;
         end else begin
-            // The gate samples commit_frame on every clock, so the request
-            // rises two clocks after the last header word to give the header
-            // two core periods ahead of the gate's first synchronizer stage.
+            // The gate samples the header on every clock, so the request
+            // rises two clocks after it is loaded to give it two core periods
+            // ahead of the gate's first synchronizer stage.
             commit_settled <= commit_state == CommitWait;
 
-            // copy pipeline: address, read, data, write
-            copy_read      <= copy_step;
-            copy_write     <= copy_read;
-            copy_load      <= copy_write;
-            copy_load_word <= (copy_write && copy_write_index[7:4] != 4'd0) ? 12'(1) << copy_write_index[3:0] : 12'd0;
+            copy_read  <= commit_state == CommitCopy;
+            copy_write <= copy_read;
+
+            // POSE_STATUS answers the newest commit
+            if (commit_write) pose_status_result <= '0;
 
             unique case (commit_state)
                 CommitIdle: begin
-                    if (commit_write) begin
-                        commit_state       <= CommitHeader;
-                        pose_status_result <= '0;
-                    end
-                end
-
-                CommitHeader: begin
-                    if (copy_write && copy_write_index == 8'd2) commit_state <= CommitWait;
+                    if (head_ready) commit_state <= CommitWait;
                 end
 
                 CommitWait: begin
@@ -492,18 +631,21 @@ module register_file (
                     // commit_accepted and commit_slot are held by the gate while
                     // its acknowledge is high
                     if (acknowledge_synced && commit_request) begin
-                        pose_status_result <= commit_accepted ? 2'b01 : 2'b10;
+                        if (queue_count == 3'd1 && !commit_write)
+                            pose_status_result <= commit_accepted ? 2'b01 : 2'b10;
+                        copy_sample <= '0;
                         if (commit_accepted) commit_state <= CommitCopy;
                         else                 commit_state <= CommitRelease;
                     end
                 end
 
                 CommitCopy: begin
-                    if (copy_step && copy_index == 8'h8B) commit_state <= CommitRelease;
+                    copy_sample <= copy_sample + 1'b1;
+                    if (copy_sample == 3'd7) commit_state <= CommitRelease;
                 end
 
                 CommitRelease: begin
-                    if (!acknowledge_synced && !copy_read && !copy_write && !copy_load) commit_state <= CommitIdle;
+                    if (queue_pop) commit_state <= CommitIdle;
                 end
 
                 default: commit_state <= CommitIdle;
@@ -511,63 +653,39 @@ module register_file (
         end
     end
 
-    // commit data, used only in the states and copy stages that load it
+`ifndef SYNTHESIS
+    // Register accesses come at least 8 SCK periods apart, so a snapshot of
+    // 12 clocks is over before the next one. A full queue needs the gate to
+    // leave the oldest commit unanswered for about a microsecond, which only
+    // its reset does.
+    int answer_wait;
+
+    always @(posedge core_clk) begin
+        answer_wait <= (commit_state == CommitWait) ? answer_wait + 1 : 0;
+        if (access && snapshot_busy)
+            $error("register_file: access during the snapshot of a pose commit");
+        if (commit_write && queue_count == 3'd4 && !queue_pop && answer_wait < 200)
+            $error("register_file: pose commit queue full after %0d clocks of waiting for the gate", answer_wait);
+    end
+`endif
+
+    // header of the oldest entry, copy addresses and data
     always_ff @(posedge core_clk) begin
-        copy_read_index  <= copy_index;
-        copy_write_index <= copy_read_index;
-        copy_load_sample <= 3'(copy_write_index[7:4] - 4'd1);
-        copy_data        <= staging_read;
-
-        // header words arrive one clock after their read
-        if (copy_write && commit_state == CommitHeader) begin
-            unique case (copy_write_index[1:0])
-                2'd0: commit_t0 <= staging_read[29:0];
-                2'd1: begin
-                    commit_spacing_log2 <= staging_read[4:0];
-                    commit_count        <= staging_read[11:8];
-                end
-                default: begin
-                    commit_tile     <= staging_read[31];
-                    commit_window_y <= staging_read[25:16];
-                    commit_window_x <= staging_read[9:0];
-                end
-            endcase
+        if (commit_state == CommitIdle) begin
+            commit_frame        <= entry_frame[queue_order[0]];
+            commit_t0           <= entry_t0[queue_order[0]];
+            commit_spacing_log2 <= entry_spacing_log2[queue_order[0]];
+            commit_count        <= entry_count[queue_order[0]];
+            commit_tile         <= entry_tile[queue_order[0]];
+            commit_window_x     <= entry_window_x[queue_order[0]];
+            commit_window_y     <= entry_window_y[queue_order[0]];
         end
+        if (commit_state == CommitWait && acknowledge_synced && commit_request) copy_slot <= commit_slot;
 
-        case (commit_state)
-            CommitIdle: begin
-                if (commit_write) begin
-                    commit_frame <= data[15:0];
-                    copy_index   <= '0;
-                    copy_word    <= '0;
-                end
-            end
-
-            CommitHeader: begin
-                if (copy_step) begin
-                    copy_index <= copy_index + 1'b1;
-                    copy_word  <= copy_word + 1'b1;
-                end
-            end
-
-            CommitWait: begin
-                if (acknowledge_synced && commit_request) begin
-                    copy_slot  <= commit_slot;
-                    copy_index <= 8'h10;
-                    copy_word  <= 7'd3;
-                end
-            end
-
-            // samples at staging offsets 0x10 + 16 i + k, k from 0 to 11
-            CommitCopy: begin
-                if (copy_step) begin
-                    copy_word  <= copy_word + 1'b1;
-                    copy_index <= (copy_index[3:0] == 4'd11) ? copy_index + 8'd5 : copy_index + 1'b1;
-                end
-            end
-
-            default: ;
-        endcase
+        copy_read_address <= {queue_order[0], copy_sample};
+        copy_read_sample  <= copy_sample;
+        copy_write_sample <= copy_read_sample;
+        copy_data         <= queue_samples[copy_read_address];
     end
 
     // register writes and events
@@ -750,7 +868,7 @@ module register_file (
             register_refused     <= 1'b1;
             register_read_data   <= '1;
         end else begin
-            if (access) register_refused <= staging_refused || commit_refused;
+            if (access) register_refused <= 1'b0;
             if (answer_ready) begin
                 register_acknowledge <= request_seen;
                 register_read_data   <= register_refused ? 32'hFFFF_FFFF :

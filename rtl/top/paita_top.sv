@@ -212,6 +212,7 @@ module paita_top (
     logic [5:0]       slot_error;
     logic [5:0]       marker_failure;
     logic [5:0]       synthetic_marker;
+    logic [5:0]       dropped_unlocked;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [5:0]       lane_aligned;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -220,7 +221,6 @@ module paita_top (
     for (genvar lane = 0; lane < 6; lane++) begin : lanes
         /* verilator lint_off UNUSEDSIGNAL */
         logic misplaced_marker;
-        logic dropped_unlocked;
         /* verilator lint_on UNUSEDSIGNAL */
 
         // a reset copy per receiver keeps the reset net local, because the
@@ -241,7 +241,7 @@ module paita_top (
             .marker_failure  (marker_failure[lane]),
             .synthetic_marker(synthetic_marker[lane]),
             .misplaced_marker(misplaced_marker),
-            .dropped_unlocked(dropped_unlocked),
+            .dropped_unlocked(dropped_unlocked[lane]),
             .aligned         (lane_aligned[lane]),
             .framed          (lane_framed[lane])
         );
@@ -393,6 +393,7 @@ module paita_top (
         .lane_board_reset      (lane_board_reset),
         .slot_error_event      (slot_error),
         .marker_failure_event  (marker_failure),
+        .unlocked_drop_event   (dropped_unlocked),
         .synthetic_marker_event(synthetic_marker),
         .merge_overflow_event  (merge_overflow),
         .commit_request        (commit_request),

@@ -1,5 +1,6 @@
 #include "directed.h"
 
+#include <algorithm>
 #include <cstring>
 #include <memory>
 
@@ -340,6 +341,124 @@ Task<void> check_register(Scenario& scene, uint32_t address, uint32_t expected) 
         scene.bench.report.failf("register %03x reads %08x, expected %08x", address, value.values[0], expected);
 }
 
+// pose staging and commits
+
+std::vector<const HostGroup*> all_groups(const Plan& plan) {
+    std::vector<const HostGroup*> groups{&plan.setup};
+    for (const auto& group : plan.actions) groups.push_back(&group);
+    return groups;
+}
+
+uint32_t staging_field(uint32_t offset) {
+    if (offset == 0) return 0x3FFFFFFF;
+    if (offset == 1) return 0x00000F1F;
+    if (offset == 2) return 0x83FF03FF;
+    if (offset < 0x10 || offset >= 0x90) return 0;
+    uint32_t word = offset % 16;
+    return word < 3 ? 0xFFFFFFFF : word < 12 ? 0x3FFFF : 0;
+}
+
+uint32_t model_pose_status(Scenario& scene, int index) {
+    if (index < 0 || index >= int(scene.plan.commits.size())) throw Fatal("commit without an expected outcome");
+    const auto& expected = scene.plan.commits[index];
+    return (expected.accepted ? 1u : 2u) | (expected.last_decided << 16);
+}
+
+Task<void> stage(Scenario& scene, uint32_t address, std::vector<uint32_t> values) {
+    co_await scene.bench.host->write_registers(address, values);
+    for (size_t n = 0; n < values.size(); n++) scene.staged[address + uint32_t(n)] = values[n];
+}
+
+Task<void> read_back(Scenario& scene, uint32_t address, std::vector<uint32_t> values, std::string what) {
+    Report& report = scene.bench.report;
+    auto read = co_await scene.bench.host->read_registers(address, int(values.size()));
+    if (!read.driven || !(read.status & qspi::One))
+        report.failf("%s: read at %03x not driven (status %02x)", what.c_str(), address, read.status);
+    if (read.status & qspi::Refused)
+        report.failf("%s: status byte %02x of the read at %03x shows a refused transfer", what.c_str(), read.status,
+                     address);
+    int wrong = 0;
+    for (size_t n = 0; n < values.size(); n++)
+        if (read.values[n] != values[n] && wrong++ < 3)
+            report.failf("%s: staging word %03x reads %08x, written %08x", what.c_str(), address + unsigned(n),
+                         read.values[n], values[n]);
+}
+
+// Every staged word is changed within its field at once after the commit,
+// with 40 ns of CS# high between transactions, header or samples first. The
+// writes and reads must all be served, and the frame is compared with the
+// model, which holds it only if the commit kept the table as it stood.
+Task<void> restage_after_commit(Scenario& scene, HostOp op, bool header_first) {
+    Report& report = scene.bench.report;
+    QspiHost& host = *scene.bench.host;
+    std::string what = "staging after the commit of frame " + std::to_string(op.frame);
+
+    std::vector<uint32_t> header;
+    for (uint32_t offset = 0; offset < 3; offset++) {
+        auto word = scene.staged.find(reg::PoseStaging + offset);
+        if (word == scene.staged.end()) throw Fatal(what + ": no pose table header staged before the commit");
+        header.push_back(~word->second & staging_field(offset));
+    }
+    std::vector<std::pair<uint32_t, std::vector<uint32_t>>> samples;
+    for (uint32_t offset = 0x10; offset < 0x90; offset += 16) {
+        if (!scene.staged.count(reg::PoseStaging + offset)) continue;
+        std::vector<uint32_t> words;
+        for (uint32_t k = 0; k < 12; k++)
+            words.push_back(~scene.staged[reg::PoseStaging + offset + k] & staging_field(offset + k));
+        samples.emplace_back(reg::PoseStaging + offset, words);
+    }
+    if (samples.empty()) throw Fatal(what + ": no pose sample staged before the commit");
+
+    Time deselect = host.deselect();
+    co_await scene.write_registers(reg::PoseCommit, {op.frame});
+    Time committed = scene.bench.now();
+    host.set_deselect(40 * NS);
+    if (header_first) {
+        co_await stage(scene, reg::PoseStaging, header);
+        co_await read_back(scene, reg::PoseStaging, header, what);
+    }
+    for (const auto& [address, words] : samples) co_await stage(scene, address, words);
+    if (!header_first) {
+        co_await stage(scene, reg::PoseStaging, header);
+        co_await read_back(scene, reg::PoseStaging, header, what);
+    }
+    for (const auto& [address, words] : samples) co_await read_back(scene, address, words, what);
+    auto status = co_await host.read_status();
+    host.set_deselect(deselect);
+    if (status.status & qspi::Refused)
+        report.failf("%s: status byte %02x shows a refused transfer", what.c_str(), status.status);
+    report.note("%s: %zu header and %zu sample words rewritten within %s of the commit", what.c_str(), header.size(),
+                12 * samples.size(), format_time(scene.bench.now() - committed).c_str());
+
+    co_await scene.bench.scheduler.until(std::max(scene.bench.now(), committed + 2 * US));
+    co_await check_pose_status(scene, model_pose_status(scene, op.commit_index));
+}
+
+// Commits for this frame and the next, 40 ns apart, of one staged table.
+// Neither may be refused, POSE_STATUS must give the model's outcome of the
+// second, and the next frame is compared with the model, which gives it the
+// table.
+Task<void> commit_twice(Scenario& scene, HostOp op) {
+    Report& report = scene.bench.report;
+    QspiHost& host = *scene.bench.host;
+    int second = op.commit_index + 1;
+    if (second >= int(scene.plan.commits.size()) || scene.plan.commits[second].frame != ((op.frame + 1) & 0xFFFF))
+        throw Fatal("commit_pair needs a scene whose next commit is for frame " + std::to_string(op.frame + 1));
+
+    Time deselect = host.deselect();
+    co_await scene.write_registers(reg::PoseCommit, {op.frame});
+    host.set_deselect(40 * NS);
+    co_await scene.write_registers(reg::PoseCommit, {op.frame + 1});
+    auto status = co_await host.read_status();
+    host.set_deselect(deselect);
+    if (status.status & qspi::Refused)
+        report.failf("commits of frames %u and %u 40 ns apart: status byte %02x shows a refused transfer", op.frame,
+                     op.frame + 1, status.status);
+
+    co_await scene.bench.scheduler.delay(2 * US);
+    co_await check_pose_status(scene, model_pose_status(scene, second));
+}
+
 // host tile writes against the strip reads of a fix
 
 uint32_t window_address(const ExpectedFrame& frame, uint32_t column, uint32_t row) {
@@ -596,6 +715,8 @@ const Domain Qspi{"quad-SPI", reg::QspiReset, 0, Port::Registers, false};
 
 Task<void> with_scene(Scenario& scene) { co_await scene.main(); }
 
+Task<void> nothing() { co_return; }
+
 }  // namespace
 
 Task<void> run_directed(const std::string& name, Scenario& scene) {
@@ -764,6 +885,47 @@ Task<void> run_directed(const std::string& name, Scenario& scene) {
                                            return check_register(scene, reg::SearchExtent, 1);
                                        }});
         co_await with_scene(scene);
+        co_return;
+    }
+
+    // the host stages new words at once after the commits of frames 0 and 2:
+    // header first after frame 0's, samples first after frame 2's
+    if (name == "staging_after_commit") {
+        auto made = std::make_shared<int>(0);
+        for (const auto& [frame, header_first] : {std::pair{0u, true}, std::pair{2u, false}}) {
+            int index = -1;
+            for (const auto* group : all_groups(scene.plan))
+                for (const auto& op : group->ops)
+                    if (op.kind == HostOp::Commit && op.frame == frame && index < 0) index = op.commit_index;
+            if (index < 0) throw Fatal("staging_after_commit needs a scene that commits frames 0 and 2");
+            scene.commit_overrides[index] = [&scene, made, first = header_first](const HostOp& op) {
+                ++*made;
+                return restage_after_commit(scene, op, first);
+            };
+        }
+        co_await with_scene(scene);
+        if (*made != 2) scene.bench.report.failf("%d of the 2 commits with staging after them were made", *made);
+        co_return;
+    }
+
+    // frames 0 and 1 committed 40 ns apart with the one table that the scene stages for both
+    if (name == "commit_pair") {
+        auto made = std::make_shared<int>(0);
+        auto table = std::make_shared<std::map<uint32_t, uint32_t>>();
+        scene.commit_overrides[0] = [&scene, made, table](const HostOp& op) {
+            if (op.frame != 0) throw Fatal("commit_pair needs a scene whose first commit is for frame 0");
+            ++*made;
+            *table = scene.staged;
+            return commit_twice(scene, op);
+        };
+        scene.commit_overrides[1] = [&scene, made, table](const HostOp& op) {
+            if (scene.staged != *table) throw Fatal("commit_pair needs a scene that stages one table for frames 0 and 1");
+            ++*made;
+            scene.bench.report.note("commit of frame %u was made with the one before it", op.frame);
+            return nothing();
+        };
+        co_await with_scene(scene);
+        if (*made != 2) scene.bench.report.failf("%d of the 2 paired commits were reached", *made);
         co_return;
     }
 

@@ -260,12 +260,19 @@ Task<void> Scenario::perform(const HostGroup& group) {
             auto found = write_overrides.find(op.address);
             if (found != write_overrides.end() && op.values.size() == 1) co_await write_registers(op.address, {found->second});
             else co_await write_registers(op.address, op.values);
+            for (size_t n = 0; n < op.values.size(); n++)
+                if (op.address + n >= reg::PoseStaging) staged[op.address + uint32_t(n)] = op.values[n];
             break;
         }
         case HostOp::Tile:
             bench.sram_a->load_tile(op.slot, op.path);
             break;
         case HostOp::Commit: {
+            auto custom = commit_overrides.find(op.commit_index);
+            if (custom != commit_overrides.end()) {
+                co_await custom->second(op);
+                break;
+            }
             co_await write_registers(reg::PoseCommit, {op.frame});
             co_await bench.scheduler.delay(CommitSettle);
             auto status = co_await read_registers(reg::PoseStatus, 1);

@@ -67,6 +67,8 @@ public:
     std::set<uint32_t> expect_commit_skip;   // commits whose outcome a directed test changes
     std::map<uint32_t, uint32_t> write_overrides;  // register values written instead of the plan's
     std::function<void(uint32_t)> on_report;       // extra checks once a frame has reported
+    std::map<int, std::function<Task<void>(const HostOp&)>> commit_overrides;  // commits a directed test makes
+    std::map<uint32_t, uint32_t> staged;     // pose staging words as the host last wrote them
     uint32_t control = 0;                    // value the host keeps in CONTROL
 
     static constexpr uint32_t sram_b_seed = 0x5B5B;

@@ -194,6 +194,7 @@ def test_returns_wait_for_the_first_marker():
     result = receive(stream)
     check(events(result), [(stream.clock(taken), MARKER, 0x0555, False)], "events")
     check(records(result), [(stream.clock(kept), head_time(0x0555, 3), 100, 2)], "records")
+    check(result.stats["unlocked_drops"], 2, "records dropped before the first marker")
 
 
 # epoch extension

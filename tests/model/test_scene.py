@@ -92,6 +92,24 @@ def test_hot_cells_need_a_hovering_head(tmp_path):
         scene.generate(description, tmp_path)
 
 
+# returns before a lane's first marker
+
+def test_returns_before_the_first_marker_are_counted(tmp_path):
+    expected = run_case("first_marker_fails", tmp_path)
+    case = json.loads((tmp_path / "case.json").read_text())
+    lanes = expected["lanes"]
+    check([lane["marker_failures"] for lane in lanes], [1] * 6, "marker failures per lane")
+    unlocked = [lane["unlocked_drops"] for lane in lanes]
+    assert min(unlocked) > 0, unlocked
+    counters = expected["counters"]
+    check(counters["dropped_barred"], sum(unlocked), "returns dropped, lane barred")
+
+    # every record sent lands in exactly one counter
+    words = expected["counter_words"]
+    counted = sum(words[0:6]) + sum(words[6:12]) + sum(words[24:32])
+    check(counted, case["size"]["returns"], "returns accepted, slot errors and drops")
+
+
 # accuracy set
 
 def test_accuracy_set_is_the_drawn_one():

@@ -67,6 +67,7 @@ module four_state_tb;
         .engine_time(30'd0), .time_offset(16'd0), .last_decided(16'd0),
         .accepted_event(6'd0), .drop_event(8'd0), .frame_closed_event(1'b0), .offset_changed_event(1'b0),
         .lane_clk, .lane_board_reset(reset), .slot_error_event(6'd0), .marker_failure_event(6'd0),
+        .unlocked_drop_event(6'd0),
         .synthetic_marker_event(6'd0), .merge_overflow_event(1'b0),
         .commit_request, .commit_frame, .commit_t0, .commit_spacing_log2, .commit_count, .commit_tile,
         .commit_window_x, .commit_window_y, .commit_acknowledge(1'b0), .commit_accepted(1'b0), .commit_slot(2'd0),

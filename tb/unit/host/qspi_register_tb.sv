@@ -137,6 +137,7 @@ module qspi_register_tb;
     logic [7:0]  drop_event = '0;
     logic        frame_closed_event = 1'b0, offset_changed_event = 1'b0;
     logic [5:0]  slot_error_event = '0, marker_failure_event = '0, synthetic_marker_event = '0;
+    logic [5:0]  unlocked_drop_event = '0;
     logic        merge_overflow_event = 1'b0;
 
     logic        commit_request, commit_tile;
@@ -166,6 +167,7 @@ module qspi_register_tb;
         .lane_clock_present, .lanes_relocking, .lane_framed, .lane_barred, .engine_time, .time_offset, .last_decided,
         .accepted_event, .drop_event, .frame_closed_event, .offset_changed_event,
         .lane_clk, .lane_board_reset, .slot_error_event, .marker_failure_event, .synthetic_marker_event,
+        .unlocked_drop_event,
         .merge_overflow_event,
         .commit_request, .commit_frame, .commit_t0, .commit_spacing_log2, .commit_count, .commit_tile,
         .commit_window_x, .commit_window_y, .commit_acknowledge, .commit_accepted, .commit_slot,
@@ -409,10 +411,23 @@ module qspi_register_tb;
         end
     endtask
 
+    task automatic check_pose_slot(input int slot, input logic [31:0] table_words[256], input string where);
+        logic [257:0] samples[8];
+        logic [257:0] expected;
+        read_pose_slot(slot, samples);
+        for (int sample = 0; sample < 8; sample++) begin
+            for (int k = 0; k < 3; k++) expected[32*k +: 32] = table_words[16 + 16*sample + k];
+            for (int k = 0; k < 9; k++) expected[96 + 18*k +: 18] = table_words[16 + 16*sample + 3 + k][17:0];
+            check(samples[sample] == expected, $sformatf("%s, sample %0d: %h, expected %h", where, sample,
+                                                         samples[sample], expected));
+        end
+    endtask
+
     initial begin
         int counts[35];
         logic [31:0] value;
         logic [31:0] staging_values[256];
+        logic [31:0] other_values[256];
 
         #100;
         board_reset = 1'b0;
@@ -623,29 +638,63 @@ module qspi_register_tb;
             for (int k = 0; k < 9; k++) expected[96 + 18*k +: 18] = staging_values[16 + 16*sample + 3 + k][17:0];
             check(pose_read_data == expected, $sformatf("pose slot 2 sample %0d: %h, expected %h", sample, pose_read_data, expected));
         end
+        // a second commit at once after the first, refused by the gate
         refuse_frames.push_back(45);
-        write_one(24'h000011, 32'd45);
         write_one(24'h000011, 32'd46);
+        write_one(24'h000011, 32'd45);
         qspi_read_status(status);
-        check(status[2], "a commit written while one is in progress is a refused transfer");
+        check(status == StatusClean, $sformatf("a commit written while one is handled, status %02x", status));
         #3000;
         read_one(24'h000012, value);
-        check(value[1:0] == 2'b10, $sformatf("POSE_STATUS after a refused commit %08x", value));
-        check(commits_seen == 2, $sformatf("gate saw %0d commits", commits_seen));
-        write_one(24'h000100, 32'h0);
-        write_one(24'h000011, 32'd46);
-        qspi_register_write(24'h000101, {32'h0});
-        #3000;
-        qspi_read_status(status);
-        check(status[2], "staging write during a commit is refused");
-        read_one(24'h000101, value);
-        check(value == staging_values[1], "staging kept during the commit");
+        check(value == {16'd40, 16'd2}, $sformatf("POSE_STATUS after the gate refused the second commit %08x", value));
+        check(commits_seen == 3, $sformatf("gate saw %0d commits", commits_seen));
+        check(gate_frame == 16'd45, $sformatf("gate saw frame %0d last", gate_frame));
+        check_pose_slot(1, staging_values, "pose slot 1 of the first commit");
+
+        // another table staged and committed, then the staging rewritten at
+        // once, samples first and then the header
+        for (int i = 0; i < 256; i++) other_values[i] = ~staging_values[i] & staging_mask(i);
+        write_values = {};
+        for (int i = 0; i < 256; i++) write_values.push_back(other_values[i]);
+        qspi_register_write(24'h000100, write_values);
         write_one(24'h000011, 32'd47);
-        qspi_register_read(24'h000101, 1, words, status);
-        check(words[0] == 32'hFFFF_FFFF, $sformatf("staging read during a commit reads %08x", words[0]));
-        #3000;
+        write_values = {};
+        for (int i = 16; i < 256; i++) write_values.push_back(staging_values[i]);
+        qspi_register_write(24'h000110, write_values);
+        write_values = {staging_values[0], staging_values[1], staging_values[2]};
+        qspi_register_write(24'h000100, write_values);
         qspi_read_status(status);
-        check(status[2], "staging read during a commit is refused");
+        check(status == StatusClean, $sformatf("staging writes at once after a commit, status %02x", status));
+        #3000;
+        read_one(24'h000012, value);
+        check(value == {16'd40, 16'd1}, $sformatf("POSE_STATUS after commit 47 %08x", value));
+        check(gate_frame == 16'd47 && gate_t0 == other_values[0][29:0] && gate_spacing == other_values[1][4:0] &&
+              gate_count == other_values[1][11:8] && gate_tile == other_values[2][31] &&
+              gate_window_y == other_values[2][25:16] && gate_window_x == other_values[2][9:0],
+              "header fields at the gate are those staged at the commit");
+        check_pose_slot(2, other_values, "pose slot 2 with the staging rewritten after the commit");
+        qspi_register_read(24'h000100, 256, words, status);
+        check(status == StatusClean, $sformatf("staging read after the rewrite, status %02x", status));
+        for (int i = 0; i < 256; i++)
+            check(words[i] == staging_values[i], $sformatf("staging %02x reads %08x after the rewrite", i, words[i]));
+
+        // staging read at once after a commit, then the header rewritten
+        write_one(24'h000011, 32'd48);
+        qspi_register_read(24'h000101, 1, words, status);
+        check(status == StatusClean && words[0] == staging_values[1],
+              $sformatf("staging read during a commit reads %08x, status %02x", words[0], status));
+        write_values = {other_values[0], other_values[1], other_values[2]};
+        qspi_register_write(24'h000100, write_values);
+        qspi_register_read(24'h000100, 3, words, status);
+        check(status == StatusClean, $sformatf("header read during a commit, status %02x", status));
+        for (int i = 0; i < 3; i++)
+            check(words[i] == other_values[i], $sformatf("staging %02x reads %08x during a commit", i, words[i]));
+        #3000;
+        check(gate_frame == 16'd48 && gate_t0 == staging_values[0][29:0] &&
+              gate_window_x == staging_values[2][9:0], "header fields of commit 48 at the gate");
+        check_pose_slot(0, staging_values, "pose slot 0 with the header rewritten after the commit");
+        read_one(24'h000012, value);
+        check(value == {16'd40, 16'd1}, $sformatf("POSE_STATUS after commit 48 %08x", value));
 
         $display("test: the former beam table range is not decoded");
         begin
