@@ -56,6 +56,7 @@ sram_controller_b sram_controller  CLIENT_SET=1  sram_clk:sram,core_clk:core
     rtl/common/async_fifo.sv rtl/common/pulse_sync.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv
     rtl/common/sync_bits.sv rtl/sram/head_buffer.sv rtl/sram/return_buffer.sv rtl/sram/sram_controller.sv
 ssd_correlator    ssd_correlator   -             core_clk:core
+    rtl/top/ecp5_blackbox.sv rtl/common/hold_buffer.sv
     rtl/correlator/correlator_blackbox.sv rtl/common/reset_copy.sv rtl/correlator/delay_line.sv
     rtl/correlator/minimum_search.sv rtl/correlator/offset_accumulator.sv rtl/correlator/pass_sequencer.sv
     rtl/correlator/peak_fit.sv rtl/correlator/product_array.sv rtl/correlator/product_multiplier.sv

@@ -34,11 +34,25 @@ module strip_buffer #(
     logic [Groups-1:0][15:0] write_data_near;
     logic [Banks-1:0]        write_near;
 
+    // the copies sit beside their block rams, so their paths into them pass
+    // a buffer to meet hold with the skew allowance
+    logic [Groups-1:0][9:0]  read_address_held;
+    logic [Groups-1:0][9:0]  write_address_held;
+    logic [Groups-1:0][15:0] write_data_held;
+    logic [Banks-1:0]        write_held;
+
     for (genvar g = 0; g < Groups; g++) begin : near
         (* keep *) always_ff @(posedge clk) read_address_near[g]  <= read_address;
         (* keep *) always_ff @(posedge clk) write_address_near[g] <= write_address[9:0];
         (* keep *) always_ff @(posedge clk) write_data_near[g]    <= write_data;
+
+        hold_buffer #(.WIDTH(36)) near_hold (
+            .data_in ({read_address_near[g][9:0], write_address_near[g], write_data_near[g]}),
+            .data_out({read_address_held[g], write_address_held[g], write_data_held[g]})
+        );
     end
+
+    hold_buffer #(.WIDTH(Banks)) write_hold (.data_in(write_near), .data_out(write_held));
 
     for (genvar b = 0; b < Banks; b++) begin : bank
         // a strip row is never written while a pass reads it, so yosys is
@@ -47,8 +61,8 @@ module strip_buffer #(
 
         always_ff @(posedge clk) begin
             write_near[b] <= write_enable && write_address[14:10] == 5'(b);
-            if (write_near[b]) memory[write_address_near[b / 4]] <= write_data_near[b / 4];
-            bank_data[b] <= memory[read_address_near[b / 4][9:0]];
+            if (write_held[b]) memory[write_address_held[b / 4]] <= write_data_held[b / 4];
+            bank_data[b] <= memory[read_address_held[b / 4]];
         end
     end
 

@@ -4,7 +4,7 @@ RTL   := $(ROOT)/rtl/correlator
 TB    := $(ROOT)/tb/unit/correlator
 SEED  ?= 1
 
-SOURCES := $(ROOT)/rtl/common/reset_copy.sv $(RTL)/product_multiplier.sv $(RTL)/delay_line.sv $(RTL)/template_capture.sv \
+SOURCES := $(ROOT)/rtl/common/reset_copy.sv $(ROOT)/rtl/common/hold_buffer.sv $(RTL)/product_multiplier.sv $(RTL)/delay_line.sv $(RTL)/template_capture.sv \
            $(RTL)/strip_fetch.sv $(RTL)/strip_buffer.sv $(RTL)/pass_sequencer.sv \
            $(RTL)/product_array.sv $(RTL)/offset_accumulator.sv $(RTL)/score_unit.sv \
            $(RTL)/minimum_search.sv $(RTL)/peak_fit.sv $(RTL)/ssd_correlator.sv
@@ -23,7 +23,7 @@ test: all
 lint:
 	mkdir -p $(BUILD)
 	verilator --lint-only -Wall $(SOURCES) --top-module ssd_correlator
-	yosys -p "read_slang $(RTL)/correlator_blackbox.sv $(SOURCES) --top ssd_correlator" > $(BUILD)/slang.log
+	yosys -p "read_slang $(ROOT)/rtl/top/ecp5_blackbox.sv $(RTL)/correlator_blackbox.sv $(SOURCES) --top ssd_correlator" > $(BUILD)/slang.log
 	grep -q "Build succeeded: 0 errors, 0 warnings" $(BUILD)/slang.log
 
 $(BUILD)/correlator_tb/Vtb: $(SOURCES) $(TB)/correlator_tb.sv
@@ -95,7 +95,7 @@ ooc: $(OOC)/ssd_correlator/report.json $(OOC)/peak_fit/report.json
 
 $(BUILD)/ssd_correlator/ssd_correlator.json: $(SOURCES) $(RTL)/correlator_blackbox.sv
 	mkdir -p $(@D)
-	yosys -l $(@D)/synth.log -p "read_slang $(RTL)/correlator_blackbox.sv $(SOURCES) --top ssd_correlator; \
+	yosys -l $(@D)/synth.log -p "read_slang $(ROOT)/rtl/top/ecp5_blackbox.sv $(RTL)/correlator_blackbox.sv $(SOURCES) --top ssd_correlator; \
 	    synth_ecp5 -nowidelut -top ssd_correlator -json $@" > /dev/null
 
 $(BUILD)/peak_fit/peak_fit.json: $(RTL)/peak_fit.sv
