@@ -301,7 +301,8 @@ pose staging write or read during a commit      taken, and the commit keeps the 
 pose commit while earlier commits wait          taken and offered to the gate in order,
                                                 POSE_STATUS answers the newest commit
 pose commit while four commits wait, which      taken in place of the oldest commit not yet
-only an acc domain reset makes                  offered to the gate, which is never answered
+only a long acc or core reset makes             offered to the gate, which is never answered
+(specification, Pose commit)
 pose commit racing the decision                 the decision samples the slot once, a commit
                                                 seen after it is refused
 register write to a unit in reset               registers accept it, the unit sees the value

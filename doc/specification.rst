@@ -314,9 +314,12 @@ closes, the answer can take 590 ns once per frame. The copy and the release
 of the handshake add 100 ns, so a commit is served in 260 ns, or 690 ns after
 a close. The queue then holds at most three commits, and it drains long
 before the next close, because frames are at least 2^18 ticks (1.6 ms) apart.
-The queue fills only when the gate answers nothing, which happens while the
-acc domain is held in reset. A further commit then takes the place of the
-oldest commit not yet offered to the gate, which is never answered.
+The queue fills only when the gate answers nothing. That happens while the
+acc domain is held in reset, and while the core domain is held in reset
+across five frame closes, because the gate then keeps evaluating a close that
+the accumulator cannot take ahead of every commit. A further commit then
+takes the place of the oldest commit not yet offered to the gate, which is
+never answered.
 
 Return transform
 ~~~~~~~~~~~~~~~~

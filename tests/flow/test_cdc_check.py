@@ -140,7 +140,7 @@ def test_clock_plan_table_parses():
     periods = {"lane_clk_p": 6250, "acc_clk": 13333, "core_clk": 8889, "sram_clk": 8000, "qspi_sck": 20000}
     qualified = [rule for rule in rules if rule.kind == "qualified" and rule.qualifier != "-"
                  and rule.launch in periods and rule.capture in periods]
-    assert len(qualified) == 12
+    assert len(qualified) == 13
     for rule in qualified:
         assert rule.bound >= 2 * periods[rule.capture] - 1, rule.label()
 
