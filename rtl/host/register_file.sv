@@ -410,11 +410,9 @@ module register_file (
     // Each word of a row has a memory of its own, so that a whole row is
     // read in one clock for the snapshot of a commit.
     logic [3:0]   staging_read_row;
-    logic [3:0]   staging_read_column;
     logic [257:0] staging_row_data;
     logic [31:0]  staging_read;
     logic         staging_write;
-    logic         staging_read_zero;
 
     always_ff @(posedge core_clk)
         staging_write <= access_write && select_staging && staging_present;
@@ -434,26 +432,28 @@ module register_file (
     end
 
     // The row address is taken with the request, a clock before the access,
-    // so the row is read into a flop before one word of it is selected.
+    // so the row is read into a flop before one word of it is selected. The
+    // word select is one-hot and empty for an offset that holds no field.
     logic         snapshot_active;
     logic [3:0]   snapshot_row;
     logic [257:0] staging_row_read;
+    logic [11:0]  staging_read_select;
 
     always_ff @(posedge core_clk) begin
         if (snapshot_active)    staging_read_row <= snapshot_row;
         else if (request_moved) staging_read_row <= register_address[7:4];
         staging_row_read    <= staging_row_data;
-        staging_read_column <= staging_column;
-        staging_read_zero   <= !staging_present;
-        if (staging_read_zero) begin
-            staging_read <= 32'd0;
-        end else begin
-            staging_read <= 32'(staging_row_read[96 +: 18]);
-            for (int word = 0; word < 12; word++)
-                if (staging_read_column == 4'(word))
-                    staging_read <= (word < 3) ? staging_row_read[32 * word +: 32] :
-                                                 32'(staging_row_read[96 + 18 * (word - 3) +: 18]);
-        end
+        staging_read_select <= staging_present ? 12'(1) << staging_column : 12'd0;
+    end
+
+    always_ff @(posedge core_clk) begin
+        logic [31:0] word_read;
+        word_read = '0;
+        for (int word = 0; word < 12; word++)
+            if (staging_read_select[word])
+                word_read |= (word < 3) ? staging_row_read[32 * word +: 32] :
+                                          32'(staging_row_read[96 + 18 * (word - 3) +: 18]);
+        staging_read <= word_read;
     end
 
     // commit queue
