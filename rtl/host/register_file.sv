@@ -300,8 +300,8 @@ module register_file (
 
 `ifndef SYNTHESIS
     always @(posedge lane_clk)
-        if (|(unlocked_drop_event & unlocked_pending & ~unlocked_lowest))
-            $error("register_file: unlocked drop of a lane still pending");
+        assert (!(|(unlocked_drop_event & unlocked_pending & ~unlocked_lowest)))
+            else $error("register_file: unlocked drop of a lane still pending");
 `endif
 
     assign counter_events = {|unlocked_pending, offset_changed_event, frame_closed_event, merge_overflow_event, drop_event,
@@ -657,15 +657,15 @@ module register_file (
     // Register accesses come at least 8 SCK periods apart, so a snapshot of
     // 12 clocks is over before the next one. A full queue needs the gate to
     // leave the oldest commit unanswered for about a microsecond, which only
-    // its reset does.
+    // a long acc or core reset does.
     int answer_wait;
 
     always @(posedge core_clk) begin
         answer_wait <= (commit_state == CommitWait) ? answer_wait + 1 : 0;
-        if (access && snapshot_busy)
-            $error("register_file: access during the snapshot of a pose commit");
-        if (commit_write && queue_count == 3'd4 && !queue_pop && answer_wait < 200)
-            $error("register_file: pose commit queue full after %0d clocks of waiting for the gate", answer_wait);
+        assert (!(access && snapshot_busy))
+            else $error("register_file: access during the snapshot of a pose commit");
+        assert (!(commit_write && queue_count == 3'd4 && !queue_pop && answer_wait < 200))
+            else $error("register_file: pose commit queue full after %0d clocks of waiting for the gate", answer_wait);
     end
 `endif
 
