@@ -618,10 +618,12 @@ figure for primary clock skew is known.
 
 nextpnr 0.11 does no hold repair, and a flop placed in the slice beside a
 RAM reaches it in 0.07 to 0.30 ns. Against the allowance this missed hold
-by up to 0.087 ns in runs 10 to 12, on the port B address, write enable and
-data of the grid's block RAMs and on the write address of the register
-file's counter LUT RAM. These inputs therefore pass one LUT each
-(``rtl/common/hold_buffer.sv``, a ``LUT4`` kept through synthesis), 236 LUTs
+by up to 0.087 ns in runs 10 to 14, on the port B address, write enable and
+data of the grid's block RAMs, on the write address of the register file's
+counter LUT RAM, and on the read address of a correlator strip bank fed by
+its near copy. These inputs, and every block RAM input of the strip
+buffer's near copies, therefore pass one LUT each
+(``rtl/common/hold_buffer.sv``, a ``LUT4`` kept through synthesis), 433 LUTs
 in all. The buffer is a plain wire in simulation.
 
 An IOLOGIC in register mode (``MODE`` ``IREG_OREG`` in ``routed.json``)

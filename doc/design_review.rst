@@ -371,3 +371,48 @@ The change was worked through for each command before it was kept.
      - host reads against continuous strip bursts in the SRAM unit
        testbench
 
+
+Pose commit queue
+-----------------
+
+The register file takes a snapshot of the staging at every POSE_COMMIT write
+and queues up to four commits for the gate, and the records that a lane
+drops before its first marker are counted into COUNTERS offset 31. The
+change was worked through by a review that had only the requirements, the
+plan, the change and its RTL. Its cases were run in simulation against a
+stand-in gate, the gate alone and the register file alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The host unit testbench still expected a second commit, a staging
+       write and a staging read during a commit to be refused, and failed
+       with seven errors.
+     - moderate
+     - The pose commit checks were rewritten to the new rule: both commits
+       answered in order, staging writes and reads taken, and each slot
+       holding the table as it stood at its commit.
+     - pose staging and commit test of ``tb/unit/host``
+   * - Q2
+     - The model counted only the gate's barred drops in counter 31, so a
+       scene whose first marker fails would differ from the RTL by the
+       lanes' unlocked drops, and no scene had such a marker.
+     - moderate
+     - The model adds every lane's unlocked drops to counter 31.
+     - ``first_marker_fails`` scene; model test of the counter
+   * - Q3
+     - A core reset held across five frame closes leaves the accumulator
+       unable to take a close, and the gate then evaluates that close ahead
+       of every commit, so commits go unanswered and the queue fills, not
+       only during an acc reset as the change stated.
+     - minor
+     - The specification and the interface name both resets. The gate's
+       priority is kept, and the case is a known issue.
+     - none, known issue of the README

@@ -55,8 +55,10 @@ Verilator 5.046, Icarus Verilog 13 and, for `make model`, rumur.
 ## Status
 
 Figures below name the commit or run that made them, and each names the
-record in `runs/` that holds it. Place-and-route figures are those of run 13
-(commit a961902) unless a row names another run.
+record in `runs/` that holds it. Place-and-route figures are those of run 15
+(the netlist of commits 53a033e and 6db0b9c, which are byte-identical) unless
+a row names another run. The RTL of commit 6db0b9c is the one that the
+release runs below describe.
 
 | Item | Target | Result | Record |
 |---|---|---|---|
@@ -64,64 +66,66 @@ record in `runs/` that holds it. Place-and-route figures are those of run 13
 | Every unit of the requirements' table at full size | built | all built, the step height is a later change (see known issues) | |
 | Pins and banks | every port on its pin and I/O standard | 119 port bits on 119 balls, checked by flow/pins_check.py | doc/pins.rst |
 | Murphi models | pass, under five minutes each | memory_order 6,255,144 states in 138 s, accumulator_pipeline 2,276,896 states in 168 s (commit 589e848, protocol/ unchanged since) | doc/protocol_models.rst |
-| Model accuracy | at least 190 of 200 fixes within 0.25 cell | 200 of 200, median 0.041, worst 0.150 cell, mean error +0.020 in x and +0.002 in y (commit c82a400, model/ unchanged since) | runs/accuracy |
-| Model, pin and flow tests | pass | 383 passed (tests/model, tests/pins, tests/flow, CI of commit 8be8bf4) | tests/ |
-| Unit testbenches | pass | all six pass (CI of commit 8be8bf4) | tb/unit |
-| Top-level testbench, CI set | every scenario bit-exact with the model | 30 of 30 tests pass, 16 scenes (hover and 5 m/s among them) and 14 directed tests, no listed misses (CI of commit 8be8bf4) | tb/known_misses.txt, doc/verification.rst |
-| Line coverage of the RTL by the testbench | 90% | 99.2% (3,591 of 3,621 lines), met, release run on commit a961902 | runs/tb |
-| Full-length scene | stated rates | 23.94 M returns/s into the gate (2,394,019 in the 100 ms frame), fix bit-exact, 28.50 ms from close to interrupt, release run on commit a961902 | runs/tb |
-| Netlist smoke scene, four-state run | pass | both pass, release run on commit a961902 | runs/tb |
-| Planted bugs | each caught | rows 1, 2, 4, 6 and 7 caught, row 5 equivalent (CI of commit 8be8bf4) | tests/mutants.csv |
-| Utilization | fits | 40,809 TRELLIS_COMB of 83,640, 54,795 FF, 117 of 208 DP16KD, 107 of 156 MULT18X18D | runs/pnr |
-| Clocks on the committed seed and one other | every clock met | the committed seed 3 meets every clock (core 131.53, acc 92.98, sram 130.34, lane 196.73, qspi_sck 115.61, ref 251.89 MHz); seeds 1, 2 and 4 meet every clock but sram_clk (112.76, 111.26 and 123.95 MHz), missed on one path of the SRAM B controller; not met on a second seed. Run 12, without the hold buffers, met every clock on seeds 2, 3 and 4 | runs/pnr |
-| Hold and pin budgets | met on the same seeds | hold met on every register input of all four seeds with the assumed 0.35 ns skew allowance (worst 0.009 ns), and every pin budget met on all four, met | runs/pnr, doc/clocks.rst |
-| Clock crossings | listed, synchronized, bounded, qualified captures enabled by their synchronizers | 2,253 crossing endpoints on every routed seed, all recognised, enabled by their synchronizers where qualified, and within their bounds, met | doc/clocks.rst, runs/pnr |
-| Out-of-context margin | every unit a third above its clocks | all 23 clock rows of the 14 units met on seeds 1 and 2, with router1 (source of commit 17ff0da, and of a961902 for the grid accumulator and the register file); with router2 the SRAM A controller and the correlator missed | runs/ooc |
-| Bitstream | packs from the routed committed seed | packed from seed 3 of run 13, 1,399,285 bytes, not committed, met | runs/pnr |
-| Fix latency | within 40 ms of the frame close | 28.43 ms by derivation (specification), 28.50 ms in the full-length scene (commit a961902) | doc/specification.rst |
+| Model accuracy | at least 190 of 200 fixes within 0.25 cell | 200 of 200, median 0.041, worst 0.150 cell, mean error +0.020 in x and +0.002 in y (commit c82a400; the later model change touches counter 31 alone, known issue 18) | runs/accuracy |
+| Model, pin and flow tests | pass | 387 passed (tests/model, tests/pins, tests/flow, CI of commit 6db0b9c) | tests/ |
+| Unit testbenches | pass | all six pass (CI of commit 6db0b9c) | tb/unit |
+| Top-level testbench, CI set | every scenario bit-exact with the model | 33 of 33 tests pass, 17 scenes (hover and 5 m/s among them) and 16 directed tests, no listed misses (CI of commit 6db0b9c) | tb/known_misses.txt, doc/verification.rst |
+| Line coverage of the RTL by the testbench | 90% | 99.1% (3,637 of 3,670 lines), met, release run on commit 53a033e | runs/tb |
+| Full-length scene | stated rates | 23.94 M returns/s into the gate (2,394,019 in the 100 ms frame), fix bit-exact, 28.50 ms from close to interrupt, release run on commit 53a033e | runs/tb |
+| Netlist smoke scene, four-state run | pass | both pass, release runs on commits 53a033e and 6db0b9c | runs/tb |
+| Planted bugs | each caught | rows 1, 2, 4, 6 and 7 caught, row 5 equivalent (CI of commit 6db0b9c) | tests/mutants.csv |
+| Utilization | fits | 42,197 TRELLIS_COMB of 83,640, 55,630 FF, 117 of 208 DP16KD, 107 of 156 MULT18X18D | runs/pnr |
+| Clocks on the committed seed and one other | every clock met | the committed seed 3 meets every clock (core 128.02, acc 98.68, sram 158.58, lane 211.60, qspi_sck 127.26, ref 335.23 MHz), and so do seed 1 and the extra seed 5, met. Seeds 2 and 4 miss the core clock by 0.131 and 0.138 ns on one path of the counter scan (known issue 1) | runs/pnr |
+| Hold and pin budgets | met on the same seeds | hold met on every register input of all five seeds with the assumed 0.35 ns skew allowance (worst 0.009 ns), and every pin budget met on all five, met | runs/pnr, doc/clocks.rst |
+| Clock crossings | listed, synchronized, bounded, qualified captures enabled by their synchronizers | 2,252 crossing endpoints on every seed, all recognised, enabled by their synchronizers where qualified, and within their bounds, met | doc/clocks.rst, runs/pnr |
+| Out-of-context margin | every unit a third above its clocks | all 23 clock rows of the 14 units met on seeds 1 and 2, with router1 (source of commit 17ff0da, of a961902 for the grid accumulator, and of 53a033e for the register file and the correlator); with router2 the SRAM A controller and the correlator missed | runs/ooc |
+| Bitstream | packs from the routed committed seed | packed from seed 3 of run 15, 1,403,398 bytes, not committed, met | runs/pnr |
+| Fix latency | within 40 ms of the frame close | 28.43 ms by derivation (specification), 28.50 ms in the full-length scene (commit 53a033e) | doc/specification.rst |
 
-`.ci/run` in a fresh clone of commit 8be8bf4, with an empty HOME, passed
-every stage in 620 s. The later commits change only the documents.
+`.ci/run` in a fresh clone of commit 6db0b9c, with an empty HOME, passed
+every stage in 1,213 s (20 min 15 s), on a machine shared with place and
+route; on commit 53a033e it took 1,084 s. The later commits change only the
+documents.
 
-## Release 1.0
+## Release
 
-Release 1.0 is commit 8be8bf4, the RTL of commit a961902 with the unit
-testbench file lists and out-of-context sources that take its hold buffer.
-Its release runs were made as follows, and each is recorded where the table
-above points.
+Release 1.0 was commit 8be8bf4. The RTL since then queues pose commits as
+snapshots, counts the records that a lane drops before its first marker,
+and adds hold buffers to the correlator's strip buffer. Its release runs
+were made as follows, and each is recorded where the table above points.
 
 | Run | Where | Result |
 |---|---|---|
-| CI (`.ci/run`) | fresh clone of 8be8bf4, empty HOME | every stage passed in 620 s |
-| testbench release runs (`make -C tb release netlist icarus`) | clean worktree of a961902, empty `build/` | all passed |
-| place and route on four seeds (run 13) | the netlist of a961902, equal in hash to that of the clean worktree, router1 | every check passed on the committed seed 3; seeds 1, 2 and 4 miss sram_clk by 0.868, 0.988 and 0.068 ns on one path |
-| bitstream | seed 3, the committed seed | packed |
-| out of context (`make ooc`) | source of 17ff0da, and of a961902 for the two units it changes, router1 | every unit met |
+| CI (`.ci/run`) | fresh clones of 53a033e and 6db0b9c, empty HOME | every stage passed, in 1,084 and 1,213 s |
+| testbench release runs (`make -C tb release netlist`) | clean worktree of 53a033e, empty `build/` | all passed |
+| four-state run (`make -C tb icarus`) | the same worktree at 6db0b9c | passed |
+| place and route on four seeds and an extra one (run 15) | the netlist of 53a033e, byte-identical to those of 6db0b9c and the clean worktree, router1 | every check passed on the committed seed 3 and on seeds 1 and 5; seeds 2 and 4 miss the core clock by 0.131 and 0.138 ns |
+| bitstream | seed 3, the committed seed, its checks rerun on the kept result | packed |
+| out of context (`flow/ooc.sh`) | source of 53a033e for the register file and the correlator, of 17ff0da and a961902 for the units unchanged since, router1 | every unit met |
 
-One release target is not met: every clock on a seed besides the committed
-one (known issue 1). `make model` and `make accuracy` were not run again for
-the release, because `protocol/` and `model/` are unchanged since their runs on
-commits 589e848 and c82a400. `make release` was not run as one command.
+Every release target is met on the committed seed and one other. `make
+model` and `make accuracy` were not run again, because `protocol/` is
+unchanged since commit 589e848 and the model changed only in counter 31
+(known issue 18). `make release` was not run as one command.
 
 ## Known issues
 
 Each entry gives its reason. None of them eases a target.
 
-1. **The SRAM clock misses on three of four seeds.** In run 13 the
-   committed seed 3 meets every clock, hold and every pin budget, and seeds
-   1, 2 and 4 meet all of them but the SRAM clock, at 112.76, 111.26 and
-   123.95 MHz against 125 MHz. The path is the same on the three: the host's
-   pop of SRAM B's request head, formed from a carry chain, enables the 28
-   to 39 flops of the head register, some of them up to 5 ns away. Run 12,
-   on the RTL before the hold buffers and other placements, met every clock
-   on seeds 2, 3 and 4 but hold on seed 3 only. A registered pop, so that
-   the enables come from a flop, is the next fix and has not been made.
+1. **Two seeds of run 15 miss the core clock.** Seeds 2 and 4 miss it by
+   0.131 and 0.138 ns on one path of the register file's counter scan,
+   where the mapping of the lane-domain source 35 onto counter 31 sat
+   before the read address of the counter LUT RAM. Commit 61edba7 moves
+   the mapping a stage earlier. The committed seed 3 and seeds 1 and 5
+   meet every clock, and the SRAM clock, which run 13 missed on three
+   seeds, is met on all five.
 2. **Place and route has not converged on every seed of every run.**
    Router2, which the flow used up to run 11, diverged on seven of sixteen
    seeds in runs 8 to 11: the overuse fell to a minimum near iteration 15
-   to 32 and then grew. Router1 routed every seed of run 13 and three of
-   four in run 12, where seed 1 left 156 nets unrouted after 297,000
-   iterations and was stopped. Router2's heat maps
+   to 32 and then grew. Router1 routed every seed of runs 13 and 15, three
+   of four in run 12, where seed 1 left 156 nets unrouted after 297,000
+   iterations and was stopped, and two of four in run 14, where seeds 1 and
+   3 still had 22,674 and 24,418 arcs to route after 5,879 s. Router2's heat maps
    (`ROUTER=router2 HEATMAP=1 make pnr`) put the stalled overuse in tile
    columns 34 to 81 and rows 23 to 53, 58% of it on the correlator's product
    array and 24% on the hazard fit, whose multipliers alternate with the
@@ -135,8 +139,8 @@ Each entry gives its reason. None of them eases a target.
    assumed primary network insertion of the pin budgets. No source on this
    machine gives the skew of the ECP5 primary network, and the figure must
    be replaced from the device data sheet. Against it, flops placed beside
-   a RAM missed hold by up to 0.087 ns in runs 10 to 12, and those RAM
-   inputs now pass one kept LUT each (236 LUTs, `doc/clocks.rst`). The
+   a RAM missed hold by up to 0.087 ns in runs 10 to 14, and those RAM
+   inputs now pass one kept LUT each (433 LUTs, `doc/clocks.rst`). The
    shortest flop to flop paths pass by 0.009 ns. The lane, SRAM and quad-SPI
    budgets rest on assumed head, board and host figures too, marked in
    `doc/clocks.rst`.
@@ -179,19 +183,56 @@ Each entry gives its reason. None of them eases a target.
 11. **make model takes about 17 minutes**, most of it the seeded protocol
     copies, so it stays outside CI. The accumulator model takes 168 to 180 s,
     more than half of its five-minute limit.
-12. **Some lines have no top-level test.** Of the 30 lines that the CI set leaves
-    uncovered (release run on commit a961902), 23 are branches inside
+12. **Some lines have no top-level test.** Of the 33 lines that the CI set
+    leaves uncovered (release run on commit 53a033e), 24 are branches inside
     functions, constant functions, an unused operand form and the default
-    arms of fully named state machines. Five more are argued unreachable in
+    arms of fully named state machines. Two are the full commit queue's
+    replacement of a waiting commit (known issue 17). Five more are argued unreachable in
     `runs/tb/README.md` (two refills of the frame gate's event buffer, two
     late classifications for a lane that has closed an open frame, and a
     search extent of 0, which the register stores as 1). The last two are
     the armed branches of the simulation-only assertions in the score unit
     and the correlator, which the top-level testbench never reaches, and the
-    correlator unit testbench is built without `--assert`.
+    correlator unit testbench is built without `--assert`. The top-level
+    testbench is built without `--assert` too, so the register file's checks
+    of the snapshot, the queue and the unlocked-drop counting run only in
+    the host unit testbench.
 13. **Every quad-SPI write needs two trailing clocks.** The data lines are
     registered in their I/O cells, so the last nibble of a write is decoded
     on one more SCK edge. A host that raises CS# right after the data loses
     the last word, which is counted as refused (`doc/interface.rst`). This
     is a departure from a plain quad-SPI write, reviewed as P1 of
     `doc/design_review.rst`.
+14. **A gate that answers nothing lets the commit queue fill.** While the
+    acc domain is held in reset, or the core domain across five frame
+    closes, the gate answers no pose commit. In the second case it keeps
+    evaluating a close that the accumulator cannot take ahead of every commit
+    and every event, so returns also back up into the merge FIFO. A fifth
+    waiting commit takes the place of the oldest one not yet offered, which
+    is never answered (`doc/specification.rst`, Pose commit). The gate's
+    priority was left as it is, because a change there would reach the
+    model and every scene.
+15. **Behaviour found in the documents' review and left as it is.** A frame
+    decided late after the run bit is set again drops its earlier returns as
+    out of range and is not flagged incomplete. With LANE_ENABLE at 0 after
+    a reset nothing sets the timebase, so no frame is ever decided. A lane's
+    bar clears only while the gate is active. POSE_STATUS bits 31:16 read
+    zero for four core clocks after the board reset. The latency figures
+    assume no host traffic on either SRAM. Each is stated in the
+    specification or the interface.
+16. **The hold check keeps its own figures.** The budget figures and the
+    skew allowance are constants in `flow/hold_check.py`, apart from the
+    clock plan in `doc/clocks.rst`, so the two can drift apart. A setup miss
+    is taken from nextpnr's exit status, and the Trellis tile grid that the
+    floorplan generator reads is not part of the stage hash.
+17. **Some pose commit outcomes have no top-level test.** POSE_STATUS bits
+    1:0 reading 0 while the newest commit waits, and the replacement of a
+    waiting commit in a full queue, are not checked by any committed test.
+    `staging_after_commit` catches a table that takes later staging writes
+    only when the copy comes after them, which the snapshot of 12 clocks
+    never allows, so it guards the rule rather than the snapshot's timing.
+    `commit_pair` tells its two commits apart by frame 1's results, because
+    both are accepted.
+18. **The accuracy run predates the last model change.** The model now adds
+    the lanes' unlocked drops to counter 31. Nothing on the path to a fix
+    changed, so `make accuracy` was not run again.

@@ -54,7 +54,10 @@ skipped when the content of their inputs and their command are unchanged.
 
 `make ooc` on the source of commit 17ff0da with `flow/ooc.sh` routing by
 router1, nextpnr's default router, which the whole-design flow uses from
-commit ff5b91a on. Yosys 0.69, nextpnr-0.11.1. Figures are Fmax in MHz.
+commit ff5b91a on. The register file and the correlator rows are those of
+`flow/ooc.sh register_file ssd_correlator` on commit 53a033e, the pose
+commit queue and the strip buffer's hold buffers. Yosys 0.69,
+nextpnr-0.11.1. Figures are Fmax in MHz.
 
 | Unit | Clock | Target MHz | Seed 1 | Seed 2 | Result |
 |---|---|---|---|---|---|
@@ -71,16 +74,16 @@ commit ff5b91a on. Yosys 0.69, nextpnr-0.11.1. Figures are Fmax in MHz.
 | qspi_target | qspi_sck | 67 | 204.46 | 210.66 | met |
 | qspi_target | qspi_cs_n | 67 | 741.84 | 740.74 | met |
 | qspi_target | sram_clk | 167 | 268.38 | 268.96 | met |
-| register_file | core_clk | 150 | 205.59 | 201.13 | met |
-| register_file | acc_clk | 100 | 318.78 | 312.89 | met |
-| register_file | lane_clk | 213 | 337.95 | 333.67 | met |
+| register_file | core_clk | 150 | 188.18 | 161.60 | met |
+| register_file | acc_clk | 100 | 337.04 | 326.69 | met |
+| register_file | lane_clk | 213 | 311.04 | 312.99 | met |
 | result_writer | core_clk | 150 | 217.44 | 223.31 | met |
 | return_geometry | clk | 100 | 129.38 | 126.15 | met |
 | sram_controller_a | sram_clk | 167 | 192.34 | 196.85 | met |
 | sram_controller_a | core_clk | 150 | 299.94 | 260.15 | met |
 | sram_controller_b | sram_clk | 167 | 226.96 | 219.83 | met |
 | sram_controller_b | core_clk | 150 | 324.99 | 303.31 | met |
-| ssd_correlator | core_clk | 150 | 164.10 | 166.50 | met |
+| ssd_correlator | core_clk | 150 | 161.37 | 154.32 | met |
 
 Every unit meets its target on both seeds. The narrowest rows are the grid
 accumulator's acc clock (110.14 MHz against 100 MHz) and the return

@@ -108,3 +108,21 @@ came from other placers, routers or speed grades and are not comparable.
 | core_clk | 150 MHz | 164.37 MHz | 151.70 MHz | met |
 | acc_clk | 100 MHz | 299.13 MHz | 304.41 MHz | met |
 | lane_clk | 213 MHz | 325.31 MHz | 312.99 MHz | met |
+
+## Pose commit queue
+
+The staging became nine rows of twelve word memories read a whole row at a
+time, with a queue of four snapshots (32 x 258 bits of LUT RAM), and a sixth
+lane-domain counter source was added. `flow/ooc.sh register_file`, heap
+placer and router1:
+
+| Source | core_clk seed 1 | core_clk seed 2 | Worst core path |
+|---|---|---|---|
+| row read straight into the word select | 154.89 | 147.54, missed | `staging_read_row` through the LUT RAM and a twelve-way select into `staging_read`, 6.78 ns, 5.12 ns routing |
+| row read into a flop first, address taken with the request | 156.47 | 164.31 | the word select, a chain of twelve priority compares |
+| one-hot word select (commit 53a033e) | 188.18 | 161.60 | |
+
+The acc and lane clocks met on every run (above 300 MHz). The row address
+is now loaded a clock before the access from the request bus, and the word
+is an and-or of a registered one-hot select, so a register read still
+answers two clocks after its access.

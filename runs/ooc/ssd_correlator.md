@@ -274,3 +274,10 @@ Synthesis of run 4 gives 2,392 LUT4, 3,682 CCU2C and 22,217 TRELLIS_FF
 command so that the three assertions are checked). The queue assertion was seen to fail on the
 short cases with a copy in which `queue_full` never clears. Hold timing was
 not checked.
+
+## Strip buffer hold buffers
+
+With one kept LUT between each near copy and its block RAM (commit 53a033e),
+`flow/ooc.sh ssd_correlator` on router1 gives 161.37 MHz on seed 1 and
+154.32 MHz on seed 2 against 150 MHz, where the source of commit 17ff0da
+gave 164.10 and 166.50 MHz.

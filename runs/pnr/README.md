@@ -675,3 +675,102 @@ the host head of SRAM B, so that its enables come from a flop.
 
 The bitstream of seed 3 packed with `flow/bitstream.sh 3` (not committed).
 The placement of seed 3, coloured by unit, is `placement-run13-seed3.png`.
+
+## Run 14
+
+```
+flow/seeds.sh    (RTL of commit a460e6f, heap placer, router1, the pnr.sh of run 13)
+```
+
+The first layout of the pose commit queue and the counted unlocked drops,
+made before the checks were split from the nextpnr result. The netlist has
+37,767 LUT4 equivalents (643 TRELLIS_DPR16X4), placed as 42,109
+TRELLIS_COMB and 55,623 TRELLIS_FF, with 117 DP16KD and 107 MULT18X18D.
+
+| Clock | Target MHz | Seed 2 | Seed 4 |
+|---|---|---|---|
+| lane_clk | 160 | 210.61, met | 219.11, met |
+| core_clk | 112.5 | 116.40, met | 118.43, met |
+| acc_clk | 75 | 101.63, met | 96.68, met |
+| sram_clk | 125 | 147.08, met | 148.13, met |
+| qspi_sck | 50 | 132.45, met | 137.61, met |
+| ref_clk | 25 | 270.71, met | 314.47, met |
+| place and route, s | | 2,598 | 3,024 |
+| worst hold slack, ns | | 0.009 | -0.033 |
+
+Seeds 1 and 3 did not finish routing. Router1 reached iterations 380,000 and
+361,000 with 22,674 and 24,418 arcs still to route, at 30 to 100 s per 1,000
+iterations, and both were stopped after 5,879 s.
+
+Three findings decided the next netlist:
+
+- The crossing check found two unrecognised endpoints on both routed seeds,
+  the commit answer (`commit_accepted`) into the register file's commit
+  state and copy flops. The state machine recoding leaves those flops no
+  RTL `src`, so no row of the table named them. A second commit answer row
+  with any endpoint was added to `doc/clocks.rst`, and the check then passes
+  on both seeds with all 2,252 endpoints recognised, both enabled directly
+  by the acknowledge synchronizer.
+- Seed 4 missed hold by 0.033 ns against the 0.35 ns allowance, from a near
+  copy of the correlator strip read address into its block RAM in the next
+  slice. The near copies and the bank write enables now pass a hold buffer
+  (197 LUTs).
+- The worst core path on both seeds was the new staging read, a four-bit
+  word select in a chain of twelve priority selects (8.59 and 8.44 ns of
+  8.89 ns). The select is now registered one-hot.
+
+```
+core_clk  8.59 ns  registers.staging_read_column -> registers.staging_read
+```
+
+Every pin budget is met on both routed seeds (quad-SPI CS# setup 4.351 and
+4.605 ns). The placement of seed 2 is `placement-run14-seed2.png`.
+
+## Run 15
+
+```
+flow/seeds.sh    (commit 53a033e, heap placer, router1)
+flow/pnr.sh 5    (the same netlist, beside it)
+flow/bitstream.sh 3
+```
+
+The netlist of commit 53a033e, byte-identical to that of 6db0b9c and to the
+netlist of the testbench release runs (`runs/tb/README.md`), with the strip
+buffer's hold buffers and the one-hot staging read: 37,863 LUT4
+equivalents, placed as 42,197 TRELLIS_COMB and 55,630 TRELLIS_FF, with 117
+DP16KD and 107 MULT18X18D. This was the first run of the split stage, in
+which nextpnr's result is kept and every check reads its rules afresh; the
+bitstream call reran the checks of seed 3 on the kept result.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|
+| lane_clk | 160 | 196.54, met | 221.19, met | 211.60, met | 234.63, met | 205.51, met |
+| core_clk | 112.5 | 124.91, met | 110.88 | 128.02, met | 110.79 | 126.94, met |
+| acc_clk | 75 | 100.70, met | 97.27, met | 98.68, met | 84.15, met | 83.57, met |
+| sram_clk | 125 | 143.64, met | 162.60, met | 158.58, met | 146.26, met | 146.67, met |
+| qspi_sck | 50 | 135.81, met | 104.85, met | 127.26, met | 105.10, met | 115.73, met |
+| ref_clk | 25 | 303.12, met | 229.73, met | 335.23, met | 217.82, met | 218.15, met |
+| place and route, s | | 3,062 | 3,405 | 3,226 | 4,311 | 3,266 |
+| worst hold slack, ns | | 0.009 | 0.009 | 0.009 | 0.009 | 0.009 |
+
+`flow/seeds.sh` ended with `seeds: committed seed 3 exit 0, 1 of 3 others
+passed`. Every seed routed, and on every one hold is met on all 109,264
+register inputs with the 0.35 ns allowance, every pin budget is met
+(quad-SPI CS# setup 2.029 to 4.938 ns) and all 2,252 crossing endpoints are
+recognised and within their bounds. Seeds 3, 1 and 5 meet every check. The
+SRAM clock, which run 13 missed on three seeds, is met on all five.
+
+Seeds 2 and 4 miss the core clock by 0.131 and 0.138 ns on eight endpoints,
+all on one path of the counter scan:
+
+```
+core_clk  -0.131 ns  8  registers.group_index -> registers.select_value
+```
+
+The read address of the counter LUT RAM passed the new mapping of source 35
+onto counter 31 (three LUTs) before the RAM. Commit 61edba7 registers the
+counter of each source a stage early, so both RAM addresses come from flops
+(run 16).
+
+The bitstream of seed 3 packed with `flow/bitstream.sh 3` (1,403,398 bytes,
+not committed). The placement of seed 3 is `placement-run15-seed3.png`.

@@ -1,10 +1,12 @@
 # Testbench release runs
 
-The release runs of the top-level testbench for release 1.0 were made on
-commit a961902, in a detached worktree of that commit with an empty
-`build/` folder, so no uncommitted edit reached them. They were made once
-before on commit 17ff0da, the same RTL without the hold buffers, with the
-same results. Earlier release runs, on commits 7d1aa80, 2a1a367 and e587f86,
+The release runs of the top-level testbench were last made on commit
+53a033e, in a detached worktree of that commit with an empty `build/`
+folder, so no uncommitted edit reached them. The four-state run was made on
+commit 6db0b9c, which changes only the form of the register file's
+simulation checks, because the elaboration of 53a033e for Icarus refused
+their bare `$error` calls. The synthesized netlists of the two commits are
+byte-identical. Release 1.0 was made on commit a961902, and earlier runs
 are kept below.
 
 ```
@@ -15,8 +17,31 @@ make -C tb icarus
 ```
 
 Tools: Verilator 5.046, yosys 0.69 with read_slang, Icarus Verilog 13.0.
-All four ran side by side with the out-of-context runs and four
-place-and-route seeds.
+The runs shared the machine with place and route and CI.
+
+## Pose commit queue, commit 53a033e
+
+No test is listed as a known miss in `tb/known_misses.txt`.
+
+| Run | Release rule | 53a033e |
+|---|---|---|
+| CI set in the coverage build, 17 scenes and 16 directed tests | every test passes | 33 passed, 0 failed |
+| Line coverage of that set | 90% of the RTL's lines | 99.1% (3,637 of 3,670 lines) |
+| Full-length scene `full_length` | 23.94 M returns/s, fix within 40 ms, bit-exact | passed, 2,394,019 returns of the frame into the gate in 100 ms (23.94 M/s), 28.50 ms from close to interrupt |
+| Netlist smoke scene `accuracy_base` | passes on the synthesized netlist | passed, 1.70 ms from close to interrupt |
+| Four-state run (Icarus), commit 6db0b9c | no unknown control output after reset | passed |
+
+The netlist has 37,863 LUT4 equivalents, 55,808 flip-flops, 117 DP16KD and
+107 MULT18X18D, and its hash equals that of the netlist placed in run 15
+(`runs/pnr/README.md`). The full-length scene took 547 s and the netlist
+smoke scene 625 s.
+
+The CI set leaves 33 lines uncovered. They are the 30 of release 1.0 below,
+by the same causes, and three lines of the register file: the two lines of
+the full commit queue, in which a new commit replaces the oldest one not yet
+offered to the gate (no scene holds the gate from answering, known issue 17
+of the README), and the `default` arm of the commit state machine, whose
+states are all named.
 
 ## Release 1.0
 
