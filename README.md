@@ -114,18 +114,21 @@ Each entry gives its reason. None of them eases a target.
 
 1. **Two seeds of run 15 miss the core clock.** Seeds 2 and 4 miss it by
    0.131 and 0.138 ns on one path of the register file's counter scan,
-   where the mapping of the lane-domain source 35 onto counter 31 sat
-   before the read address of the counter LUT RAM. Commit 61edba7 moves
-   the mapping a stage earlier. The committed seed 3 and seeds 1 and 5
-   meet every clock, and the SRAM clock, which run 13 missed on three
-   seeds, is met on all five.
+   where the mapping of the lane-domain source 35 onto counter 31 sits
+   before the read address of the counter LUT RAM. A trial that registers
+   the mapping a stage earlier (run 16) met every check on one seed, but
+   its committed seed did not route within the session, so it was not
+   kept. The committed seed 3 and seeds 1 and 5 of run 15 meet every
+   clock, and the SRAM clock, which run 13 missed on three seeds, is met
+   on all five.
 2. **Place and route has not converged on every seed of every run.**
    Router2, which the flow used up to run 11, diverged on seven of sixteen
    seeds in runs 8 to 11: the overuse fell to a minimum near iteration 15
    to 32 and then grew. Router1 routed every seed of runs 13 and 15, three
    of four in run 12, where seed 1 left 156 nets unrouted after 297,000
    iterations and was stopped, and two of four in run 14, where seeds 1 and
-   3 still had 22,674 and 24,418 arcs to route after 5,879 s. Router2's heat maps
+   3 still had 22,674 and 24,418 arcs to route after 5,879 s. In the run 16
+   trial the committed seed 3 was stopped with 159,152 arcs left. Router2's heat maps
    (`ROUTER=router2 HEATMAP=1 make pnr`) put the stalled overuse in tile
    columns 34 to 81 and rows 23 to 53, 58% of it on the correlator's product
    array and 24% on the hazard fit, whose multipliers alternate with the
@@ -141,6 +144,9 @@ Each entry gives its reason. None of them eases a target.
    be replaced from the device data sheet. Against it, flops placed beside
    a RAM missed hold by up to 0.087 ns in runs 10 to 14, and those RAM
    inputs now pass one kept LUT each (433 LUTs, `doc/clocks.rst`). The
+   write address of the pose table's LUT RAMs has no buffer. It met hold on
+   all five seeds of run 15, but missed by 0.087 ns on seed 1 of the run 16
+   trial, from `copy_write_sample` in the next slice. The
    shortest flop to flop paths pass by 0.009 ns. The lane, SRAM and quad-SPI
    budgets rest on assumed head, board and host figures too, marked in
    `doc/clocks.rst`.

@@ -774,3 +774,48 @@ counter of each source a stage early, so both RAM addresses come from flops
 
 The bitstream of seed 3 packed with `flow/bitstream.sh 3` (1,403,398 bytes,
 not committed). The placement of seed 3 is `placement-run15-seed3.png`.
+
+## Run 16
+
+```
+flow/seeds.sh    (a trial netlist: run 15's with the counter scan change below, heap placer, router1)
+```
+
+The trial registered the counter of each source a stage early in the
+register file's counter scan, so that both addresses of the counter LUT RAM
+come from flops, to remove the core miss of run 15's seeds 2 and 4. Its
+netlist has 37,855 LUT4 equivalents and 55,826 flip-flops, and it passed
+the CI set, CI in a fresh clone (1,276 s), and the testbench release runs
+(coverage 99.1%, full-length scene 28.50 ms, netlist smoke and four-state
+run) on a clean worktree.
+
+| Clock | Target MHz | Seed 1 | Seed 2 |
+|---|---|---|---|
+| lane_clk | 160 | 212.99, met | 199.16, met |
+| core_clk | 112.5 | 110.22 | 122.50, met |
+| acc_clk | 75 | 79.69, met | 92.51, met |
+| sram_clk | 125 | 173.94, met | 152.84, met |
+| qspi_sck | 50 | 114.51, met | 123.24, met |
+| ref_clk | 25 | 295.33, met | 312.79, met |
+| worst hold slack, ns | | -0.087 | 0.009 |
+
+Seed 2 met every check. Seed 1 missed the core clock by 0.185 ns on ten
+endpoints of the correlator's minimum search (`search.previous_line` into
+`search.held_above`), and hold by 0.087 ns on four endpoints, from
+`registers.copy_write_sample` into the write address of a pose table LUT RAM
+in the next slice:
+
+```
+core_clk  -0.185 ns  10  correlator.search.previous_line -> correlator.search.held_above
+hold      -0.087 ns   4  registers.copy_write_sample -> registers.pose_table.words[2].storage WAD2
+```
+
+The committed seed 3 placed slowly on the loaded machine, and its router
+then took 170 to 280 s per 1,000 iterations. It was stopped at iteration
+89,000 with 159,152 arcs left. Seed 4 had 129,818 arcs left when this record was
+written. Because the committed seed did not route, the trial was not kept,
+and the tree stays at the netlist of run 15.
+
+The pose table's write address has no hold buffer in the kept netlist
+either. It met hold on all five seeds of run 15, but seed 1 of this run
+shows that a placement can miss it against the allowance.
