@@ -768,9 +768,9 @@ core_clk  -0.131 ns  8  registers.group_index -> registers.select_value
 ```
 
 The read address of the counter LUT RAM passed the new mapping of source 35
-onto counter 31 (three LUTs) before the RAM. Commit 61edba7 registers the
-counter of each source a stage early, so both RAM addresses come from flops
-(run 16).
+onto counter 31 (three LUTs) before the RAM. A trial that registers the
+counter of each source a stage early, so that both RAM addresses come from
+flops, is run 16.
 
 The bitstream of seed 3 packed with `flow/bitstream.sh 3` (1,403,398 bytes,
 not committed). The placement of seed 3 is `placement-run15-seed3.png`.
